@@ -1,0 +1,248 @@
+.. ===========================================================================
+.. interface.rst : ports, register port and register map
+.. ===========================================================================
+
+==========================================
+Kandy-DDC interface
+==========================================
+
+1 Top ports
+===========
+
+The top's ports are given in the following table. Every input is driven
+by BUFx4_ASAP7_75t_R and every output loads 10 fF.
+
+=====  ===========================  ====  =====  ========  ===========================================
+Edge   Port                         Dir   Width  Clock     Budget
+=====  ===========================  ====  =====  ========  ===========================================
+West   clk_fs                       in    1      master    1.125 GHz
+West   rst_fs_n                     in    1      async     synchronized on entry
+West   adc_data0, adc_data1         in    8      clk_fs    valid 100 ps min, 578 ps max after clk_fs
+West   adc_ovr                      in    1      clk_fs    as adc_data
+West   att_word                     out   6      clk_att   578 ps max, 0 min, against clk_att at pin
+West   clk_att                      out   1      clk_fs    forwarded clk_fs
+East   lane_clk                     out   1      clk_q     forwarded top clk_q
+East   lane0_iq .. lane3_iq         out   4      lane_clk  1.6 ns max, 0 min, against lane_clk at pin
+East   lane0_valid .. lane3_valid   out   1      lane_clk  as lane_iq
+North  clk_cfg                      in    1      async     100 MHz
+North  rst_cfg_n                    in    1      async     synchronized on entry
+North  cfg_req, cfg_we              in    1      clk_cfg   4.0 ns in
+North  cfg_addr                     in    12     clk_cfg   4.0 ns in
+North  cfg_wdata                    in    32     clk_cfg   4.0 ns in
+North  cfg_ack, cfg_err             out   1      clk_cfg   4.0 ns out
+North  cfg_rdata                    out   32     clk_cfg   4.0 ns out
+North  test_mode, scan_en           in    1      static    4.0 ns in shift
+North  scan_in                      in    9      clk_fs    4.0 ns in shift
+North  scan_out                     out   9      clk_fs    4.0 ns out shift, low in func
+=====  ===========================  ====  =====  ========  ===========================================
+
+lane_k_iq is {I sign, I magnitude bit, Q sign, Q magnitude bit}, bit 3
+first. lane_k_valid is high for one lane_clk cycle per output, and the
+lanes have no back-pressure.
+
+2 Band ports
+============
+
+All band ports lie on the band's south edge. They are given in the
+following table. Inputs are driven by BUFx4 cells and outputs load 5 fF in
+the band's own constraints.
+
+===========  ====  =====  ===================================================
+Port         Dir   Width  Clock and use
+===========  ====  =====  ===================================================
+clk_fs       in    1      sample clock
+rst_n        in    1      clk_fs, synchronous reset, low active
+sync         in    1      clk_fs, divider sync (loads 15 while high)
+strobe       in    1      clk_fs, NCO strobe, high for one cycle
+run          in    1      clk_fs, band runs while high
+smp_data0    in    8      clk_fs, earlier sample
+smp_data1    in    8      clk_fs, later sample
+smp_ovr      in    1      clk_fs, overrange flag of the pair
+bus_we       in    1      clk_fs, register write, one cycle
+bus_re       in    1      clk_fs, register read, one cycle
+bus_addr     in    6      clk_fs, register offset
+bus_wdata    in    32     clk_fs, write data
+bus_rdata    out   32     clk_fs, read data of the last read
+coef_data    in    128    clk_q, SRAM row, captured in the band's phase q
+out_iq       out   4      clk_q, output nibble
+out_valid    out   1      clk_q, high in phase 3 for one output
+test_mode    in    1      static
+scan_en      in    1      static in func, shift enable in shift
+scan_in      in    2      clk_fs in shift
+scan_out     out   2      clk_fs in shift
+===========  ====  =====  ===================================================
+
+Every band input is taken by a port register at the clk_fs edge, except
+coef_data. For a read, bus_rdata holds the register's value from the
+second clk_fs edge after the edge at which the port register takes
+bus_re = 1, and keeps it until the next read. A write takes effect at
+the edge after the port register takes bus_we = 1. bus_we and bus_re are
+never high together.
+
+3 Register port
+===============
+
+3.1 Protocol
+------------
+
+An access begins when cfg_req is high at a clk_cfg edge. cfg_we, cfg_addr
+and cfg_wdata must be stable while cfg_req is high. The port answers with
+cfg_ack high for exactly one clk_cfg cycle, with cfg_err and, for a read,
+cfg_rdata valid in that cycle. The master lowers cfg_req in the cycle
+after it samples cfg_ack. The port takes no new access until it has seen
+cfg_req low for one cycle after an acknowledge. Addresses are word
+addresses. A read of an address with no register, and any access that is
+refused, returns cfg_rdata = 0.
+
+3.2 Errors
+----------
+
+cfg_err = 1 is answered in the cases of the following table. In every
+case but the last two the access has no effect.
+
+==================================================  ==========================================
+Case                                                Effect
+==================================================  ==========================================
+Address with no register                            none
+Write to a read-only register                       none
+Sample side in reset at the start of the access     none
+COEF_CMD to a band whose RUN bit is set             none
+Access outstanding when rst_fs_n is asserted        may have been performed (section 5)
+COEF_CMD outstanding when rst_fs_n is asserted      the row is the old one or the new one
+==================================================  ==========================================
+
+Every other access is answered with cfg_err = 0.
+
+4 Register map
+==============
+
+The address ranges are given in the following table.
+
+=================  ===========  ================================================
+Range              Clock side   Contents
+=================  ===========  ================================================
+0x000 to 0x01F     clk_fs       top registers
+0x020 to 0x024     clk_cfg      coefficient staging and row command
+0x100 to 0x13F     clk_fs       band L1, offset = address - 0x100
+0x140 to 0x17F     clk_fs       band L2
+0x180 to 0x1BF     clk_fs       band L5
+0x1C0 to 0x1FF     clk_fs       band E6
+=================  ===========  ================================================
+
+4.1 Top registers
+-----------------
+
+The top registers are given in the following table. Reset values apply
+after rst_fs_n. Bits not named read as 0 and are ignored on write.
+
+=======  ==========  ====  ===========  =====================================================
+Addr     Name        Acc   Reset        Bits
+=======  ==========  ====  ===========  =====================================================
+0x000    ID          RO    0x4B444443   constant
+0x001    RUN         RW    0x0          [3:0] run L1, L2, L5, E6
+0x002    SET         RW    0x0          [5:0] L1, [13:8] L2, [21:16] L5, [29:24] E6
+0x003    LANE_SEL    RW    0xE4         [2k+1:2k] band that drives lane k
+0x004    CMD         WO    \-           [0] resync, [1] strobe; write 1 to issue
+0x005    CMD_STAT    RO    0x0          [0] resync pending, [1] strobe pending
+0x008    AGC_CTRL    RW    0x2000       [0] enable, [13:8] manual word
+0x009    AGC_WINDOW  RW    0x400        [15:0] window length in pairs, 0 taken as 1
+0x00A    AGC_TARGET  RW    0x100        [16:0] target occupancy of the upper bins
+0x00B    AGC_UPPER   RW    0x6          [2:0] lowest upper bin
+0x00C    AGC_FAST    RW    0x2004       [3:0] fast-attack step, [15:8] hold-off in cycles
+0x00D    AGC_WORD    RO    0x20         [5:0] attenuator word at the output register
+0x010    AGC_HIST0   RO    0x0          [16:0] bin 0 count of the last whole window
+...      ...         ...   ...          ...
+0x017    AGC_HIST7   RO    0x0          [16:0] bin 7 count
+=======  ==========  ====  ===========  =====================================================
+
+A resync or strobe written to CMD is pending until ``top_clocks`` issues
+it. Both bits may be written at once: the resync is issued first and the
+strobe in a later frame. A write to CMD while the same command is still
+pending has no further effect.
+
+4.2 Coefficient registers
+-------------------------
+
+The coefficient registers lie on the clk_cfg side and are given in the
+following table. The staging registers have no reset.
+
+=======  ==========  ====  ===========  =====================================================
+Addr     Name        Acc   Reset        Bits
+=======  ==========  ====  ===========  =====================================================
+0x020    COEF_DATA0  RW    none         row bits [31:0]
+0x021    COEF_DATA1  RW    none         row bits [63:32]
+0x022    COEF_DATA2  RW    none         row bits [95:64]
+0x023    COEF_DATA3  RW    none         row bits [127:96]
+0x024    COEF_CMD    RW    0x0          [7:0] row, [9:8] band, [16] 1 write, 0 read
+=======  ==========  ====  ===========  =====================================================
+
+A write to COEF_CMD performs the row operation and is acknowledged when
+it is complete. A write command stores COEF_DATA3 to COEF_DATA0 in the
+row. A read command loads the row into COEF_DATA3 to COEF_DATA0. A read
+of COEF_CMD returns the last command written.
+
+4.3 Band registers
+------------------
+
+Each band has the registers in the following table, at its base address
+plus the offset. Offsets 0x0A to 0x3F have no register.
+
+======  ===========  ====  =========  =======================================================
+Offset  Name         Acc   Reset      Bits
+======  ===========  ====  =========  =======================================================
+0x00    CTRL         RW    0x0        [0] blank: zero a pair whose overrange flag is set
+0x01    FREQ         RW    0x0        [31:0] pending frequency word
+0x02    PHASE        RW    0x0        [31:0] pending phase; a write arms the load
+0x03    NCO_STAT     RO    0x0        [0] armed
+0x04    QWIN         RW    0x100      [11:0] requantizer window in outputs, 0 taken as 1
+0x05    QTARGET      RW    0x100      [12:0] target count of magnitude bits in a window
+0x06    QSTEP        RW    0x10       [7:0] threshold step
+0x07    QTHR_INIT    RW    0x400      [17:0] threshold at reset and at each start
+0x08    QTHR         RO    0x400      [17:0] threshold in use
+0x09    STATUS       RW1C  0x0        [0] slip: realigned by a resync; write 1 to clear
+0x0A    DIVTEST      WO    \-         [0] write 1: the divider skips one count
+======  ===========  ====  =========  =======================================================
+
+DIVTEST is the only register at 0x0A. Reads of FREQ and PHASE return the
+pending values.
+
+5 Resets at the interface
+=========================
+
+The effect of each reset alone is given in the following table.
+
+================  ========================================================  ==========================================
+Reset             Sample side                                               Register port
+================  ========================================================  ==========================================
+rst_fs_n          every clk_fs, clk_h, clk_q register reset, bands          "sample side in reset" set; new and
+                  stopped, lanes and att_word at reset values, SRAMs kept   outstanding accesses end with cfg_err = 1
+rst_cfg_n         runs on, configuration kept                               port idle, drain of 32 cycles, then ready
+================  ========================================================  ==========================================
+
+During rst_fs_n and until "sample side in reset" releases, lane_k_valid
+is 0, lane_k_iq is 0 and att_word is the manual reset word 32. lane_clk
+keeps running, and no lane_clk period is shorter than 3,556 ps. An access
+that begins in the first clk_cfg cycle after rst_fs_n rises is answered
+with cfg_err = 1, because the sample side is still in reset. An access
+that begins in the first clk_cfg cycle after rst_cfg_n rises is held
+until the drain ends and is then performed normally.
+
+6 Requests that meet
+====================
+
+The outcomes where requests meet on one address or resource are given in
+the following table.
+
+=================================================  =========================================================
+Case                                               Outcome
+=================================================  =========================================================
+PHASE write and strobe in the same frame           order free: loaded at this strobe or kept armed for the next
+Two PHASE writes before a strobe                   the last one is loaded
+SET write while the band runs                      takes effect at a frame boundary, whole outputs only
+RUN set while a row command is outstanding         cannot happen: the port serves one access at a time
+Row command and sequencer on one SRAM              refused while RUN is set; a stopped band's SRAM is idle
+STATUS.slip cleared as a new slip is reported      the slip bit stays set
+Fast attack and window step in one cycle           fast attack taken, window step dropped
+Resync and strobe written together                 resync first, strobe in a later frame
+Reset during a row write                           row is old or new, never another row or a mix
+=================================================  =========================================================

@@ -1,0 +1,523 @@
+.. ===========================================================================
+.. spec.rst : Kandy-DDC specification, floorplan and clocking
+.. ===========================================================================
+
+==========================================
+Kandy-DDC four-band channelizer
+==========================================
+
+1 Design
+========
+
+Kandy-DDC is the digital channelizer of a multi-frequency direct-sampling
+GNSS timing receiver. The ADC samples at 2.25 GS/s in the second Nyquist
+zone and delivers two 8-bit samples and an overrange flag in every cycle
+of the 1.125 GHz sample clock clk_fs. The channelizer mixes each of the
+bands L1, L2, L5 and E6 to zero frequency, decimates by 32 and delivers
+a 2-bit complex stream of 70.3125 MS/s per band to the correlator array.
+A wideband AGC drives the ADC driver's 6-bit attenuator.
+
+The design is built on ASAP7 as a top level (``ddc_top``) that holds four
+placements of one hardened band partition (``ddc_band``), four
+256 x 128 SRAMs for the polyphase taps, and the capture, AGC, register
+port and output logic.
+
+The rate plan is given in the following table.
+
+=============================  =======  ============  ==============  ============
+Stage                          Clock    In per cycle  Out per cycle   Out rate
+=============================  =======  ============  ==============  ============
+ADC capture, blanking          clk_fs   2 real        2 real          2.25 GS/s
+NCO and complex mixer          clk_fs   2 real        2 complex       2.25 GS/s
+Halfband 1, decimate by 2      clk_fs   2 complex     1 complex       1.125 GS/s
+Halfband 2, decimate by 2      clk_h    2 complex     1 complex       562.5 MS/s
+Polyphase, decimate by 8       clk_q    2 complex     1 per 4 cycles  70.3125 MS/s
+Requantizer                    clk_q    1 per 4       2-bit I and Q   70.3125 MS/s
+=============================  =======  ============  ==============  ============
+
+Each band accepts two samples in every clk_fs cycle without stall and
+emits one complex sample every 4 clk_q cycles (16 clk_fs cycles).
+
+2 Levels and units
+==================
+
+Every unit is one module in one file. The band contains the units in the
+following table.
+
+================  ==============================================================
+Unit              Function
+================  ==============================================================
+``band_regs``     Band registers on the clk_fs register bus, status read-back
+``band_clocks``   clk_h and clk_q divider, sync alignment, test bypass, gates
+``nco``           32-bit phase accumulator, strobed phase and frequency set
+``sincos_table``  Quarter-wave sine and cosine of the truncated phase
+``mixer``         Two real samples times cosine and minus sine
+``halfband_fs``   Fixed halfband decimate-by-2 on clk_fs
+``halfband_h``    Fixed halfband decimate-by-2 on clk_h
+``polyphase``     TAPS-tap decimate-by-8 on clk_q, taps from the coefficient bus
+``requantizer``   2-bit I and Q, threshold loop held at a programmed occupancy
+================  ==============================================================
+
+The top contains the units in the following table.
+
+==================  ============================================================
+Unit                Function
+==================  ============================================================
+``adc_capture``     Input registers for both samples and the overrange flag
+``sample_pipe``     Equal-latency pipeline from capture to each band
+``agc_wideband``    Magnitude histogram, attenuator loop, overrange fast attack
+``att_output``      Attenuator word registers beside clk_att
+``top_clocks``      clk_q divider, test bypass, reset stretch, sync and strobe
+``reg_port``        Request/acknowledge slave on clk_cfg
+``reg_bridge``      Four-phase handshake from clk_cfg to the clk_fs register bus
+``coef_access``     Indirect 128-bit row read and write of a stopped band's SRAM
+``coef_sequencer``  Commutated row address for each running band
+``coef_ram``        Wrapper of the 256 x 128 SRAM macro
+``output_mux``      Lane source selection, lane registers beside lane_clk
+==================  ============================================================
+
+The common wrappers are ``clock_gate`` (integrated clock gate with a test
+enable), ``clock_mux`` (test bypass of a divided clock), ``sync_cell``
+(two-stage synchronizer) and ``reset_sync`` (reset synchronizer).
+
+The band's size is set by TAPS, the polyphase taps per band: 16, 24 or 32
+(32 planned and at most). TAPS must be a multiple of 8, because the delay
+line shifts by two samples a cycle and each multiplier serves lags of one
+parity. Each clk_q cycle uses TAPS/4 taps from one SRAM row for I and for
+Q, so the band has TAPS/2 multipliers and the output rate does not depend
+on TAPS. TAPS is a parameter of ``ddc_band`` and is never overridden at
+the top.
+
+3 Clocks and modes
+==================
+
+3.1 Clocks
+----------
+
+The SDC clock names are given in the following table. Periods are exact
+fractions of the 1.125 GHz master.
+
+==========  =====  =========================================  ===========  ===========
+Clock       Level  Source                                     Period (ps)  Setup unc.
+==========  =====  =========================================  ===========  ===========
+clk_fs      both   port, west edge                            888.889      27 ps
+clk_att     top    port clk_att, clk_fs divided by 1          888.889      27 ps
+clk_h       band   clk_fs divided by 2 in ``band_clocks``     1777.778     53 ps
+clk_q       both   clk_fs divided by 4, top and every band    3555.556     107 ps
+lane_clk    top    port lane_clk, top clk_q divided by 1      3555.556     107 ps
+clk_cfg     top    port, north edge, asynchronous             10000        300 ps
+==========  =====  =========================================  ===========  ===========
+
+Hold uncertainty is 8 ps for every clock in every mode.
+
+3.2 Dividers
+------------
+
+Every divider is a 4-bit counter C on clk_fs that steps by one at every
+clk_fs edge and has no reset. clk_h is the complement of C[0] and clk_q
+is the complement of C[1], each taken from a register output, so that
+clk_h rises whenever C steps to an even value and clk_q rises whenever C
+steps to a multiple of 4. Every clk_q rising edge therefore coincides
+with a clk_h rising edge. The commutation phase is p = C[3:2]. The clk_q
+cycle that begins when C steps to 4p is called phase p, and the 16 clk_fs
+cycles from C = 0 to C = 15 form one frame.
+
+The top and every band hold one divider each. All five see the same sync
+signal at the same clk_fs edge: while sync is high at an edge, the
+counter loads 15 (clk_h and clk_q low), and the edge after the last high
+sync cycle steps it to 0. Sync reaches every counter three clk_fs edges
+after ``top_clocks`` raises it (the issuing register, one launch
+register in the strip and one port register at the band, or two
+registers in the top).
+
+* At the release of the sample-side reset, sync is high for four
+  clk_fs cycles. No clk_q or lane_clk period is then shorter than four
+  clk_fs cycles, whatever phase the free-running counters were in.
+* A resync command raises sync for one cycle, timed so that it reaches
+  the counters at the edge at which the top counter steps from 14 to 15.
+  The top clk_q, lane_clk and the SRAM clocks therefore never change. A
+  band whose counter was not at 14 has slipped: it is realigned, holds
+  its divided-clock logic in reset for two clk_q cycles, and sets its
+  STATUS.slip bit.
+* The NCO strobe uses the same path and latency and takes effect at the
+  start of a frame.
+
+For tests, a write of 1 to a band's DIVTEST register makes that band's
+counter skip one count, so that the resync path can be exercised.
+
+3.3 Modes
+---------
+
+Two modes are constrained. In ``func``, test_mode = 0 and scan_en = 0.
+In ``shift``, test_mode = 1 and scan_en = 1, clk_fs runs at 10 ns, every
+divider output is bypassed by its ``clock_mux`` so that clk_h, clk_q and
+lane_clk carry clk_fs, the clk_cfg registers take clk_fs through a
+``clock_mux``, and every ``clock_gate`` is open. The scan outputs are
+gated by test_mode, so they are low in ``func``.
+
+4 Resets
+========
+
+There are two resets, both asynchronous at the pins and synchronized on
+entry by ``reset_sync``. Inside the logic every reset is synchronous,
+because the ASAP7 scan flip-flops have no reset pin. Clock gates are held
+open while their domain is in reset.
+
+4.1 Sample-side reset, rst_fs_n
+-------------------------------
+
+rst_fs_n resets all clk_fs, clk_h and clk_q logic at both levels, except
+the divider counters, which count through it. The sequence is:
+
+1. The pin is synchronized to clk_fs in two stages.
+2. The internal reset is asserted while the synchronized reset is low and
+   for 64 clk_fs cycles after it rises, so a pulse of any width gives a
+   reset of at least 64 cycles.
+3. It reaches each band's rst_n through a launch register and is fanned
+   out inside the band through a register tree.
+4. At its release the four-cycle sync is issued. Logic on clk_h and clk_q
+   at both levels stays in reset for at least two clk_q cycles after the
+   counters wrap to 0.
+5. The status "sample side in reset" is synchronized into clk_cfg. It is
+   raised within three clk_fs cycles of the synchronized reset and
+   released 32 clk_fs cycles after the internal reset releases, when
+   every band's tree and divided-clock reset have released.
+
+After rst_fs_n every band is stopped, every register of the sample side
+holds its reset value, and the SRAM contents are kept.
+
+4.2 Register-port reset, rst_cfg_n
+----------------------------------
+
+rst_cfg_n resets only the register port and the request and state
+registers on the clk_cfg side of ``reg_bridge`` and ``coef_access``. The
+datapath and its configuration keep running. The held address, data and
+command registers of a handshake and the request synchronizers have no
+reset, so a reset on one side never changes what the other side is
+loading. After rst_cfg_n releases, the port waits 32 clk_cfg cycles and
+then until both synchronized acknowledges are low before it takes a
+request. This drain time is longer than the slowest request-to-acknowledge
+round trip (about 12 clk_cfg cycles through the clk_q side of
+``coef_access``), so an acknowledge of an access cut by the reset can
+never complete a later one.
+
+4.3 Accesses and resets
+-----------------------
+
+While "sample side in reset" is asserted at the clk_cfg side, a new
+access to a sample-side register or to COEF_CMD is answered with
+cfg_err = 1 and has no effect, and an access already outstanding is ended
+with cfg_err = 1. Such an ended access may still have been performed: an
+SRAM row keeps a write, a register loses it to the reset. After its own
+reset the sample side takes a request only once it has seen the request
+low, so a request cut by a reset is never replayed. The coefficient
+staging registers are on the clk_cfg side and stay accessible.
+
+5 Band datapath
+===============
+
+All arithmetic is two's complement. A right shift ``>>>`` is arithmetic
+and truncates toward minus infinity. The model and the RTL give the same
+bits.
+
+5.1 Samples and blanking
+------------------------
+
+adc_data0 and adc_data1 are signed 8-bit samples, adc_data0 the earlier.
+The pair captured at one clk_fs edge has pair index e, and its samples
+are x[2e] and x[2e+1]. When CTRL.blank is set, both samples of a pair
+whose overrange flag is set are replaced by 0 in the band.
+
+5.2 NCO
+-------
+
+The NCO holds a 32-bit phase. Pair e is mixed with phase PHI(e) for
+sample 0 and PHI(e) + F for sample 1, where F is the frequency word in
+effect, and PHI(e + 1) = PHI(e) + 2F modulo 2^32. This is a one-cycle
+clk_fs loop through a 32-bit parallel-prefix adder behind the load mux.
+
+FREQ and PHASE are written into pending registers. A write to PHASE arms
+the load. A strobe, issued to all bands at once, takes effect at the
+first pair of a frame: that pair gets phase PHASE if the band was armed,
+otherwise PHI of the previous pair plus 2 times the old frequency word,
+and the pending FREQ becomes the word in effect from that pair on. The
+arm is then cleared. After rst_fs_n the phase, both frequency words and
+the pending phase are 0 and the band is not armed.
+
+5.3 Sine and cosine
+-------------------
+
+The table index is the top ten bits of the phase, t = phase[31:22], with
+quadrant q = t[9:8] and offset i = t[7:0]. A quarter-wave table holds
+
+    T[i] = round(255 * sin(2 * pi * (i + 0.5) / 1024)),  i = 0 .. 255
+
+rounded to the nearest integer (1 <= T[i] <= 255). The 9-bit signed
+values are given in the following table.
+
+=========  ===========  ===========
+Quadrant   sin          cos
+=========  ===========  ===========
+0          T[i]         T[255 - i]
+1          T[255 - i]   -T[i]
+2          -T[i]        -T[255 - i]
+3          -T[255 - i]  T[i]
+=========  ===========  ===========
+
+5.4 Mixer
+---------
+
+For each sample x with its sine s and cosine c:
+
+    mI = (x * c) >>> 4,    mQ = (x * (-s)) >>> 4
+
+Both are 12-bit signed. The complex mixer output of sample n is
+m[n] = (mI, mQ).
+
+5.5 Halfband 1
+--------------
+
+Halfband 1 has the integer taps H1 = [-1, 0, 9, 16, 9, 0, -1] with a
+gain of 1/32 and gives one output for each pair:
+
+    y1[e] = (sum over j = 0 .. 6 of H1[j] * m[2e + 1 - j]) >>> 5
+
+for I and Q alike, a 13-bit signed result.
+
+5.6 Halfband 2
+--------------
+
+Halfband 2 has the integer taps H2 = [3, 0, -25, 0, 150, 256, 150, 0,
+-25, 0, 3] with a gain of 1/512 and gives one output for every two
+pairs:
+
+    y2[r] = (sum over j = 0 .. 10 of H2[j] * y1[2r + 1 - j]) >>> 9
+
+a 13-bit signed result.
+
+5.7 Polyphase
+-------------
+
+The polyphase filter takes TAPS 16-bit signed taps g[0] .. g[TAPS-1] from
+one coefficient set and gives one output per frame:
+
+    z[s] = (sum over j = 0 .. TAPS-1 of g[j] * y2[8s + 7 - j]) >>> 15
+
+for I and Q alike. The sum is exact (34 bits at TAPS = 32) and z is its
+bits [33:15], a 19-bit signed value.
+
+The band keeps a delay line of complex y2 samples, shifted by two in
+every clk_q cycle. While z[s] is computed, the newest sample in the line
+in phase p is y2[8s + 2p + 1]. Multiplier m (m = 0 .. TAPS/4 - 1, for I and again for
+Q) sits at line position d(m) = 8 * floor(m/2) + (m mod 2), position 0
+being the newest, and in phase p multiplies tap g[d(m) + 6 - 2p]. The
+products of the four phases are summed, and z[s] is complete after
+phase 3.
+
+5.8 Requantizer
+---------------
+
+The requantizer gives a sign bit and a magnitude bit for I and for Q:
+
+    sign = 1 when z < 0
+    mag  = z when z >= 0, else ~z         (18-bit unsigned)
+    bit  = 1 when mag >= T
+
+T is an 18-bit threshold. The band counts the magnitude bits of I and Q
+over a window of QWIN outputs (so 0 to 2 * QWIN). After the window's last
+output, T moves toward the programmed occupancy:
+
+* count > QTARGET: T = min(T + QSTEP, 2^18 - 1)
+* count < QTARGET: T = max(T - QSTEP, 0)
+* count = QTARGET: T unchanged
+
+The new T applies from the first output of the next window. T is loaded
+from QTHR_INIT, and the window restarts, at rst_fs_n and whenever the
+band starts. QWIN, QTARGET and QSTEP are read at the start of each window.
+The lane nibble is {I sign, I bit, Q sign, Q bit}, bit 3 first.
+
+5.9 Frame alignment and output timing
+-------------------------------------
+
+Frames are aligned to the top divider: the pair captured by
+``adc_capture`` at the edge at which the top counter steps to 0 is the
+first pair of a frame, so frame s holds the pairs 16s to 16s + 15 and
+z[s] is computed from them and the samples before them. Halfband 2 pairs
+y1[2r] with y1[2r + 1] accordingly.
+
+The band holds out_iq and out_valid in its output port register for its
+clk_q cycle of phase 3, and the top lane registers take them at the next
+top clk_q edge, so every lane_valid is high for the one lane_clk cycle of
+phase 0 that follows. lane_clk rises whenever the top counter steps to a
+multiple of 4. The latency from the capture of a frame's last pair to its
+lane output is a whole number of frames, fixed for a build and at most 8.
+
+5.10 Run and stop
+-----------------
+
+RUN[b] starts and stops band b. The mixer, the halfbands and the delay
+line run at all times, so the first output after a start is exact. A band
+starts at a frame boundary at least one whole frame after run rises at
+its port, and its first output is that frame's. It stops at the next
+frame boundary after run falls, and a frame in progress is dropped. While
+a band is stopped its coefficient capture, multiply-accumulate and
+requantizer clocks are gated off, out_valid is 0 and out_iq is 0.
+
+6 Wideband AGC
+==============
+
+The AGC sees the captured raw samples, before blanking. The magnitude of
+a sample is mag = x when x >= 0, else ~x (0 to 127), and it falls in bin
+k = mag[6:4] (0 to 7). Both samples of every pair are counted.
+
+Windows are AGC_WINDOW pairs long. The first window begins with the first
+frame after the reset-release sync, and each window follows the last; a
+new AGC_WINDOW is used from the next window. At the end of a window the
+eight counts are copied to AGC_HIST0 to AGC_HIST7 and cleared, and the
+occupancy (the sum of bins AGC_UPPER to 7) moves the word one step:
+
+* occupancy > AGC_TARGET: word = min(word + 1, 63)
+* occupancy < AGC_TARGET: word = max(word - 1, 0)
+
+The overrange flag adds the fast-attack step: a flag captured at edge E
+gives min(word + AGC_FAST.step, 63) at the att_word pins from the clk_att
+edge E + 2. Flags captured at the next AGC_FAST.holdoff edges are then
+ignored, so flags already in the loop do not raise the word again. When a
+window step and a fast attack fall in the same cycle, the fast attack is
+taken and the window step is dropped. With AGC_CTRL.enable = 0 the word
+is AGC_CTRL.manual and fast attack is off; the histogram still runs. On
+enable, the loop starts from the manual word.
+
+The loop delay from a flag at the pin to the word at the pin is three
+clk_fs cycles (capture, decision, output register), within the five
+allowed.
+
+7 Memories and coefficient path
+===============================
+
+Each band has one SRAM in the top, under the band, holding 64 sets of
+four 128-bit rows. Row 4 * set + p holds in its lane m (bits 16m + 15 to
+16m, m = 0 .. TAPS/4 - 1) the tap g[d(m) + 6 - 2p] of section 5.7. The
+lanes above TAPS/4 - 1 are unused.
+
+While a band runs, its ``coef_sequencer`` reads one row at every top clk_q
+edge, and the SRAM output drives the band's coef_data port directly. The
+read latency from the sequencer's address register to the band's capture
+is L = 2 clk_q cycles: the address register, the SRAM's own clocked read,
+and the band's capture register at the next band clk_q edge. In phase p
+the sequencer therefore addresses row 4 * set + ((p + 2) mod 4), and the
+taps of row 4 * set + q reach the band in phase q. The set is sampled
+when (p + 2) mod 4 = 0, so every output uses the four rows of one set,
+and a new SET takes effect at a frame boundary.
+
+The register port reaches the SRAMs indirectly, through four 32-bit
+staging registers and a row command, because the macro has no write mask.
+A row command to a running band's SRAM is answered with cfg_err = 1 and
+has no effect. The macro's timing view is typical only, so SRAM path
+figures are estimates and carry the 10% derate.
+
+8 Crossings
+===========
+
+clk_cfg to the sample side and back uses a four-phase level handshake
+(request, acknowledge) through ``sync_cell`` pairs, with address and data
+held stable while the request is high and the read data held stable while
+the acknowledge is high. ``coef_access`` crosses clk_cfg to the top clk_q
+the same way. Both resets enter through ``reset_sync``.
+
+clk_fs, clk_h and clk_q are synchronous at both levels and all timed.
+Inside a band, data moves to a slower clock through registers that load
+on a known divider phase. A multicycle path is written only where that
+phase is held by an assertion in the RTL, which the testbench runs. At
+the top, a band's clk_q ports are seen in its timing view against clk_fs,
+so the top SDC sets multicycles of 4 (setup) and 3 (hold) on them:
+counted at the end into coef_data and at the start out of out_iq and
+out_valid, so that the timer shows 3,556 ps for setup and 0 for hold on
+both. The full clk_fs, clk_h and clk_q timing across the hierarchy is the
+flat timing run.
+
+9 Ports
+=======
+
+The top's ports are listed in the interface document with their edges and
+budgets. Every input is driven by BUFx4_ASAP7_75t_R and every output
+loads 10 fF. The ADC inputs are valid 100 ps to 578 ps after clk_fs and
+the attenuator word is due 578 ps after clk_att at the pin. The lanes are
+due 1.6 ns after lane_clk at the pin, and the register port has 4.0 ns in
+and out.
+
+Band ports are all on its south edge, and every band input and output is
+registered at the boundary, except coef_data, which the first polyphase
+stage captures. Band budgets are 50% of the port's clock on each side,
+against the mean register clock, with BUFx4 drivers and 5 fF loads.
+
+The top has N_SCAN = 9 scan chains: chains 0 to 7 are the two chains of
+each band (L1 first), chain 8 is the top's own.
+
+10 Floorplan
+============
+
+The four bands stand in one row, L1 to E6 from west to east, each 2:1
+with its long edge south on the strip. Each is sized from its
+synthesized cell area, scan flip-flops included, at 58% starting
+utilization. Channels between bands are 10 um. The strip below holds the
+top logic and the four SRAMs, one under each band. The SRAMs stand
+upright, never rotated by 90 degrees, so that their M4 supply straps stay
+horizontal and their M4 pins stay reachable. Because rd_out lies at the
+low end of the pin edge, only MX (pins west) and R180 (pins east) put it
+nearest the band. ADC capture, AGC and the attenuator registers lie at
+the west end, the output mux and lane registers at the east end,
+``reg_port`` and ``reg_bridge`` below the middle channel, and the sample
+pipeline and register bus along the north side of the strip. Register
+port pins sit on the north edge above the middle channel.
+
+The derived sizes are kept in the floorplan document section of the
+runs records until the first synthesis fixes them.
+
+11 Power
+========
+
+Bands route on M1 to M6 with their grid on M1, M2, M5 and M6, and supply
+pins on M6. The top routes signals on M1 to M7 and carries supply on M8
+and M9, with vertical M7 straps over the bands that cross the bands' M6
+pins and the M8 straps. The static drop is shared as 1.0% in each band
+and 2.0% at the top, with 3 mW for each SRAM. The top is fed at bumps on
+M9 at a 50 um pitch per rail.
+
+12 Clock trees
+==============
+
+clk_fs has a placed trunk along the strip from the west pin, tapped to
+each band's clk_fs pin and to the top's clusters, with the nearer taps
+delayed so that all registers, the far band's included, arrive within
+100 ps of each other and below 595 ps. Divider flip-flops are clk_fs
+registers with timed paths to their neighbours, so they lie within the
+80 ps clk_fs skew of their level, and the divided trees are shallow to
+stay below 714 ps. Clock cells are LVT or SLVT. The budget for the far
+band (E6, about 440 um from the pin) is given in the following table.
+
+========================================================  ========
+Segment                                                   Budget
+========================================================  ========
+West pin to E6's clk_fs pin, buffered trunk on M7         240 ps
+Band clk_fs tree to its registers                         240 ps
+Divider tap, ahead of the clk_fs leaves                   80 ps
+Divider clock to output and clock mux                     120 ps
+clk_h and clk_q trees                                     180 ps
+========================================================  ========
+
+The top divider sits mid-strip, and its clk_q tree (four SRAMs and the
+lane registers across about 400 um) is balanced to within 100 ps of every
+band's clk_q. The attenuator registers and clk_att share one clock
+buffer, as do the lane registers and lane_clk. SRAM clock pins join the
+top clk_q register tree after it is built.
+
+13 Scan
+=======
+
+Flip-flops are swapped for SDFHx1 after the floorplan (QN only, so chains
+invert) and stitched by location after global placement: two chains in
+each band and one at the top. Clock gates are ICG cells whose SE pin
+takes scan_en, so that shift paths behind them stay timed. The flow SDC
+holds test_mode = 1 and leaves scan_en free so that hold repair sees
+them. No chain ends on a synchronizer's first stage.

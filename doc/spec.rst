@@ -446,6 +446,14 @@ the attenuator word is due 578 ps after clk_att at the pin. The lanes are
 due 1.6 ns after lane_clk at the pin, and the register port has 4.0 ns in
 and out.
 
+The ADC budget is held twice. The sign-off constraints count it from the
+mean clock arrival at the registers, as the limits state. Because the ADC
+really launches on clk_fs at the pin, the capture registers are also
+checked against clk_fs at the pin with the clock tree's insertion delay
+propagated, at SS and FF. The clock tree gives the capture registers an
+early tap from the west trunk, and the data inputs carry the delay that
+matches it, so that both checks pass.
+
 Band ports are all on its south edge, and every band input and output is
 registered at the boundary, except coef_data, which the first polyphase
 stage captures. Band budgets are 50% of the port's clock on each side,
@@ -481,8 +489,10 @@ Bands route on M1 to M6 with their grid on M1, M2, M5 and M6, and supply
 pins on M6. The top routes signals on M1 to M7 and carries supply on M8
 and M9, with vertical M7 straps over the bands that cross the bands' M6
 pins and the M8 straps. The static drop is shared as 1.0% in each band
-and 2.0% at the top, with 3 mW for each SRAM. The top is fed at bumps on
-M9 at a 50 um pitch per rail.
+and 2.0% at the top, with 3 mW for each SRAM. Each band is loaded in the
+top's run with the power of its own sign-off run on the sustained
+workload, because the bands carry most of the current on M7 to M9. The
+top is fed at bumps on M9 at a 50 um pitch per rail.
 
 12 Clock trees
 ==============

@@ -1,0 +1,237 @@
+// ===========================================================================
+// reg_bridge.sv : register handshake to clk_fs, top registers, band bus
+// ===========================================================================
+
+module reg_bridge (
+  input  logic              clk_cfg,
+  input  logic              port_reset,
+  input  logic              sample_busy_cfg,
+  input  logic              start,
+  input  logic              write,
+  input  logic [8:0]        address,
+  input  logic [31:0]       write_data,
+  output logic              done,
+  output logic              error,
+  output logic              idle,
+  output logic [31:0]       read_data,
+  input  logic              clk_fs,
+  input  logic              sample_reset,
+  input  logic [1:0]        command_pending,
+  input  logic [5:0]        agc_word,
+  input  logic [7:0][16:0]  agc_hist,
+  input  logic [3:0][31:0]  bus_rdata,
+  output logic [3:0]        bus_we,
+  output logic [3:0]        bus_re,
+  output logic [3:0][5:0]   bus_addr,
+  output logic [3:0][31:0]  bus_wdata,
+  output logic [3:0]        band_run,
+  output logic [3:0]        run,
+  output logic [3:0][5:0]   set,
+  output logic [7:0]        lane_select,
+  output logic              resync_write,
+  output logic              strobe_write,
+  output logic              agc_enable,
+  output logic [5:0]        agc_manual,
+  output logic [15:0]       agc_window,
+  output logic [16:0]       agc_target,
+  output logic [2:0]        agc_upper,
+  output logic [3:0]        agc_step,
+  output logic [7:0]        agc_holdoff
+);
+
+  // -------------------------------------------------------------------------
+  // Request side, clk_cfg
+  // -------------------------------------------------------------------------
+
+  logic        request;
+  logic        acknowledge;
+  logic        acknowledge_cfg;
+  logic        held_write;
+  logic [8:0]  held_address;
+  logic [31:0] held_data;
+
+  // Held registers have no reset, so a port reset never moves an access
+  // that the sample side is still performing.
+  always_ff @(posedge clk_cfg) begin
+    if (start) begin
+      held_write   <= write;
+      held_address <= address;
+      held_data    <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (port_reset)
+      request <= 1'b0;
+    else if (start)
+      request <= 1'b1;
+    else if (done)
+      request <= 1'b0;
+  end
+
+  sync_cell u_acknowledge_sync (
+    .clk      (clk_cfg),
+    .data_in  (acknowledge),
+    .data_out (acknowledge_cfg)
+  );
+
+  // A sample-side reset ends the access with an error
+  assign done  = request && (acknowledge_cfg || sample_busy_cfg);
+  assign error = sample_busy_cfg;
+  assign idle  = !request && !acknowledge_cfg;
+
+  // -------------------------------------------------------------------------
+  // Acknowledge side, clk_fs
+  // -------------------------------------------------------------------------
+
+  logic       request_fs;
+  logic       armed;
+  logic       band_wait;
+  logic [1:0] wait_count;
+  logic       take;
+  logic       band_target;
+  logic [1:0] band_select;
+  logic       top_write;
+
+  sync_cell u_request_sync (
+    .clk      (clk_fs),
+    .data_in  (request),
+    .data_out (request_fs)
+  );
+
+  assign take        = request_fs && armed && !acknowledge && !band_wait;
+  assign band_target = held_address[8];
+  assign band_select = held_address[7:6];
+  assign top_write   = take && !band_target && held_write;
+
+  // A request cut by a reset is never replayed
+  always_ff @(posedge clk_fs) begin
+    if (sample_reset)
+      armed <= 1'b0;
+    else if (!request_fs)
+      armed <= 1'b1;
+  end
+
+  // Band read data is taken at the fourth edge after the launch
+  always_ff @(posedge clk_fs) begin
+    if (sample_reset) begin
+      band_wait   <= 1'b0;
+      wait_count  <= '0;
+      acknowledge <= 1'b0;
+    end else if (take && band_target) begin
+      band_wait   <= 1'b1;
+      wait_count  <= '0;
+    end else if (band_wait) begin
+      wait_count  <= wait_count + 2'd1;
+      if (wait_count == 2'd3) begin
+        band_wait   <= 1'b0;
+        acknowledge <= 1'b1;
+      end
+    end else if (take) begin
+      acknowledge <= 1'b1;
+    end else if (!request_fs) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Band register bus launch
+  // -------------------------------------------------------------------------
+
+  always_ff @(posedge clk_fs) begin
+    if (sample_reset) begin
+      bus_we    <= '0;
+      bus_re    <= '0;
+      bus_addr  <= '0;
+      bus_wdata <= '0;
+      band_run  <= '0;
+    end else begin
+      for (int band = 0; band < 4; band++) begin
+        bus_we[band] <= take && band_target && held_write && (band_select == 2'(band));
+        bus_re[band] <= take && band_target && !held_write && (band_select == 2'(band));
+        if (take && band_target) begin
+          bus_addr[band]  <= held_address[5:0];
+          bus_wdata[band] <= held_data;
+        end
+      end
+      band_run <= run;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Top registers
+  // -------------------------------------------------------------------------
+
+  always_ff @(posedge clk_fs) begin
+    if (sample_reset) begin
+      run         <= '0;
+      set         <= '0;
+      lane_select <= 8'hE4;
+      agc_enable  <= 1'b0;
+      agc_manual  <= 6'h20;
+      agc_window  <= 16'h0400;
+      agc_target  <= 17'h00100;
+      agc_upper   <= 3'd6;
+      agc_step    <= 4'd4;
+      agc_holdoff <= 8'h20;
+    end else if (top_write) begin
+      case (held_address[4:0])
+        5'h01: run <= held_data[3:0];
+        5'h02: set <= {held_data[29:24], held_data[21:16], held_data[13:8], held_data[5:0]};
+        5'h03: lane_select <= held_data[7:0];
+        5'h08: begin
+          agc_enable <= held_data[0];
+          agc_manual <= held_data[13:8];
+        end
+        5'h09: agc_window <= held_data[15:0];
+        5'h0A: agc_target <= held_data[16:0];
+        5'h0B: agc_upper <= held_data[2:0];
+        5'h0C: begin
+          agc_step    <= held_data[3:0];
+          agc_holdoff <= held_data[15:8];
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign resync_write = top_write && (held_address[4:0] == 5'h04) && held_data[0];
+  assign strobe_write = top_write && (held_address[4:0] == 5'h04) && held_data[1];
+
+  // -------------------------------------------------------------------------
+  // Read data
+  // -------------------------------------------------------------------------
+
+  logic [31:0] top_value;
+
+  always_comb begin
+    top_value = '0;
+    case (held_address[4:0])
+      5'h00: top_value = 32'h4B44_4443;
+      5'h01: top_value = {28'd0, run};
+      5'h02: top_value = {2'd0, set[3], 2'd0, set[2], 2'd0, set[1], 2'd0, set[0]};
+      5'h03: top_value = {24'd0, lane_select};
+      5'h05: top_value = {30'd0, command_pending};
+      5'h08: top_value = {18'd0, agc_manual, 7'd0, agc_enable};
+      5'h09: top_value = {16'd0, agc_window};
+      5'h0A: top_value = {15'd0, agc_target};
+      5'h0B: top_value = {29'd0, agc_upper};
+      5'h0C: top_value = {16'd0, agc_holdoff, 4'd0, agc_step};
+      5'h0D: top_value = {26'd0, agc_word};
+      5'h10, 5'h11, 5'h12, 5'h13,
+      5'h14, 5'h15, 5'h16, 5'h17: top_value = {15'd0, agc_hist[held_address[2:0]]};
+      default: top_value = '0;
+    endcase
+  end
+
+  // Held stable while the acknowledge is high
+  always_ff @(posedge clk_fs) begin
+    if (sample_reset)
+      read_data <= '0;
+    else if (take && !band_target)
+      read_data <= top_value;
+    else if (band_wait && (wait_count == 2'd3))
+      read_data <= bus_rdata[band_select];
+  end
+
+endmodule

@@ -1,0 +1,146 @@
+// ===========================================================================
+// coef_access.sv : staging registers and SRAM row command
+// ===========================================================================
+
+module coef_access (
+  input  logic              clk_cfg,
+  input  logic              port_reset,
+  input  logic              sample_busy_cfg,
+  input  logic [3:0]        staging_write,
+  input  logic [31:0]       write_data,
+  input  logic              command_start,
+  output logic              command_done,
+  output logic              command_error,
+  output logic              command_idle,
+  output logic [127:0]      staging,
+  output logic [16:0]       command_value,
+  input  logic              clk_q,
+  input  logic              divided_reset,
+  input  logic [3:0]        run,
+  input  logic [3:0][127:0] ram_read_data,
+  output logic [3:0]        access_enable,
+  output logic              access_write,
+  output logic [7:0]        access_row
+);
+
+  // -------------------------------------------------------------------------
+  // Command side, clk_cfg
+  // -------------------------------------------------------------------------
+
+  logic         request;
+  logic         acknowledge;
+  logic         acknowledge_cfg;
+  logic         access_error;
+  logic [127:0] read_hold;
+  logic         held_write;
+  logic [1:0]   held_band;
+  logic [7:0]   held_row;
+
+  // Held command has no reset; the row and data stay put for the SRAM port
+  always_ff @(posedge clk_cfg) begin
+    if (command_start) begin
+      held_write <= write_data[16];
+      held_band  <= write_data[9:8];
+      held_row   <= write_data[7:0];
+    end
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (port_reset)
+      request <= 1'b0;
+    else if (command_start)
+      request <= 1'b1;
+    else if (command_done)
+      request <= 1'b0;
+  end
+
+  sync_cell u_acknowledge_sync (
+    .clk      (clk_cfg),
+    .data_in  (acknowledge),
+    .data_out (acknowledge_cfg)
+  );
+
+  assign command_done  = request && (acknowledge_cfg || sample_busy_cfg);
+  assign command_error = sample_busy_cfg || access_error;
+  assign command_idle  = !request && !acknowledge_cfg;
+
+  always_ff @(posedge clk_cfg) begin
+    if (port_reset)
+      command_value <= '0;
+    else if (command_done && !command_error)
+      command_value <= {held_write, 6'd0, held_band, held_row};
+  end
+
+  // Staging words have no reset
+  always_ff @(posedge clk_cfg) begin
+    for (int word = 0; word < 4; word++) begin
+      if (staging_write[word])
+        staging[32*word +: 32] <= write_data;
+      else if (command_done && !command_error && !held_write)
+        staging[32*word +: 32] <= read_hold[32*word +: 32];
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Row access side, clk_q
+  // -------------------------------------------------------------------------
+
+  logic request_q;
+  logic armed;
+  logic reading;
+  logic take;
+
+  sync_cell u_request_sync (
+    .clk      (clk_q),
+    .data_in  (request),
+    .data_out (request_q)
+  );
+
+  assign take       = request_q && armed && !acknowledge && !reading && (access_enable == 4'd0);
+  assign access_row = held_row;
+
+  always_ff @(posedge clk_q) begin
+    if (divided_reset)
+      armed <= 1'b0;
+    else if (!request_q)
+      armed <= 1'b1;
+  end
+
+  // A running band's SRAM belongs to its sequencer
+  always_ff @(posedge clk_q) begin
+    if (divided_reset) begin
+      access_enable <= '0;
+      access_write  <= 1'b0;
+      access_error  <= 1'b0;
+      reading       <= 1'b0;
+      acknowledge   <= 1'b0;
+    end else if (take) begin
+      if (run[held_band]) begin
+        access_error <= 1'b1;
+        acknowledge  <= 1'b1;
+      end else begin
+        access_enable[held_band] <= 1'b1;
+        access_write             <= held_write;
+        access_error             <= 1'b0;
+      end
+    end else if (access_enable != 4'd0) begin
+      access_enable <= '0;
+      if (access_write)
+        acknowledge <= 1'b1;
+      else
+        reading <= 1'b1;
+    end else if (reading) begin
+      reading     <= 1'b0;
+      acknowledge <= 1'b1;
+    end else if (!request_q) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  // Held stable while the acknowledge is high
+  always_ff @(posedge clk_q) begin
+    if (reading)
+      read_hold <= ram_read_data[held_band];
+  end
+
+endmodule

@@ -1,0 +1,56 @@
+// ===========================================================================
+// coef_sequencer.sv : commutated SRAM row address per running band
+// ===========================================================================
+
+module coef_sequencer (
+  input  logic            clk_q,
+  input  logic            divided_reset,
+  input  logic [3:0]      run,
+  input  logic [3:0][5:0] set,
+  input  logic [1:0]      phase,
+  output logic [3:0]      sequence_enable,
+  output logic [3:0][7:0] sequence_row
+);
+
+  // -------------------------------------------------------------------------
+  // Row phase
+  // -------------------------------------------------------------------------
+
+  // phase is the counter's C[3:2] ahead of this edge, so the phase that
+  // begins is phase + 1 and its row is phase + 3, two ahead for the read.
+  logic [1:0] row_phase;
+  logic       take_set;
+
+  assign row_phase = phase + 2'd3;
+  assign take_set  = (row_phase == 2'd0);
+
+  // -------------------------------------------------------------------------
+  // Per-band address
+  // -------------------------------------------------------------------------
+
+  // The read port stays on for eight clk_q cycles after run falls, so the
+  // band's last frame before it stops never captures an idle SRAM output.
+  logic [3:0][5:0] held_set;
+  logic [3:0][2:0] linger;
+
+  always_ff @(posedge clk_q) begin
+    if (divided_reset) begin
+      held_set        <= '0;
+      linger          <= '0;
+      sequence_enable <= '0;
+      sequence_row    <= '0;
+    end else begin
+      for (int band = 0; band < 4; band++) begin
+        if (run[band])
+          linger[band] <= 3'd7;
+        else if (linger[band] != 3'd0)
+          linger[band] <= linger[band] - 3'd1;
+        sequence_enable[band] <= run[band] || (linger[band] != 3'd0);
+        if (take_set)
+          held_set[band] <= set[band];
+        sequence_row[band] <= {take_set ? set[band] : held_set[band], row_phase};
+      end
+    end
+  end
+
+endmodule

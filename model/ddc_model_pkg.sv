@@ -1,0 +1,373 @@
+// ===========================================================================
+// ddc_model_pkg.sv : bit-exact reference model of the channelizer
+// ===========================================================================
+
+package ddc_model_pkg;
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+
+  localparam int  TAPS        = 32;
+  localparam int  LANES_USED  = TAPS / 4;
+  localparam int  FRAME_PAIRS = 16;
+  localparam int  Y2_PER_FRAME = 8;
+  localparam real PI          = 3.14159265358979323846;
+
+  // Pairs before a frame's first pair that its polyphase output still uses
+  localparam int  HISTORY_PAIRS = 60;
+
+  typedef logic [127:0] row_t;
+
+  const int H1 [7]  = '{-1, 0, 9, 16, 9, 0, -1};
+  const int H2 [11] = '{3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3};
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic int line_position(int multiplier);
+    return 8 * (multiplier / 2) + (multiplier % 2);
+  endfunction
+
+  function automatic bit fits_signed(longint value, int width);
+    longint limit;
+    limit = longint'(1) <<< (width - 1);
+    return (value >= -limit) && (value < limit);
+  endfunction
+
+  // Taps of one set into its four rows
+  function automatic void pack_rows(input int taps [TAPS], output row_t rows [4]);
+    for (int phase = 0; phase < 4; phase++) begin
+      rows[phase] = '0;
+      for (int lane = 0; lane < LANES_USED; lane++)
+        rows[phase][16*lane +: 16] = 16'(taps[line_position(lane) + 6 - 2*phase]);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Sine and cosine table
+  // ==========================================================================
+
+  class sincos_table;
+    int quarter [256];
+
+    function new();
+      for (int i = 0; i < 256; i++)
+        quarter[i] = int'(255.0 * $sin(2.0 * PI * (real'(i) + 0.5) / 1024.0));
+    endfunction
+
+    function void lookup(input logic [31:0] phase, output int sine, output int cosine);
+      logic [1:0] quadrant;
+      int         offset;
+      quadrant = phase[31:30];
+      offset   = int'(phase[29:22]);
+      case (quadrant)
+        2'd0: begin sine =  quarter[offset];       cosine =  quarter[255 - offset]; end
+        2'd1: begin sine =  quarter[255 - offset]; cosine = -quarter[offset];       end
+        2'd2: begin sine = -quarter[offset];       cosine = -quarter[255 - offset]; end
+        default: begin sine = -quarter[255 - offset]; cosine = quarter[offset];    end
+      endcase
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // NCO
+  // ==========================================================================
+
+  // One strobe: the frame whose first pair it reaches, and what it loads
+  typedef struct {
+    int          frame;
+    bit          armed;
+    logic [31:0] phase;
+    logic [31:0] freq;
+  } strobe_t;
+
+  class nco_model;
+    strobe_t strobes [$];
+
+    function void clear();
+      strobes.delete();
+    endfunction
+
+    function void add_strobe(int frame, bit armed, logic [31:0] phase, logic [31:0] freq);
+      strobe_t entry;
+      entry.frame = frame;
+      entry.armed = armed;
+      entry.phase = phase;
+      entry.freq  = freq;
+      strobes.push_back(entry);
+      strobes.sort(item) with (item.frame);
+    endfunction
+
+    // Phase of sample 0 of pair e and the word in effect; 0 and 0 after reset
+    function void phase_of_pair(input int pair, output logic [31:0] phase, output logic [31:0] freq);
+      longint      base_pair;
+      logic [31:0] base_phase;
+      logic [31:0] word;
+      base_pair  = 0;
+      base_phase = '0;
+      word       = '0;
+      foreach (strobes[k]) begin
+        longint first;
+        first = longint'(strobes[k].frame) * FRAME_PAIRS;
+        if (first > pair) break;
+        if (strobes[k].armed)
+          base_phase = strobes[k].phase;
+        else
+          base_phase = 32'(base_phase + 64'(2) * word * 64'(first - base_pair));
+        base_pair = first;
+        word      = strobes[k].freq;
+      end
+      phase = 32'(base_phase + 64'(2) * word * 64'(longint'(pair) - base_pair));
+      freq  = word;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Band datapath: blanking, mixer, halfbands, polyphase
+  // ==========================================================================
+
+  // Captured pairs since the last reset-release sync, pair 0 first in frame 0
+  class pair_store;
+    int sample0 [$];
+    int sample1 [$];
+    bit overrange [$];
+
+    function void clear();
+      sample0.delete();
+      sample1.delete();
+      overrange.delete();
+    endfunction
+
+    function void push(int x0, int x1, bit ovr);
+      sample0.push_back(x0);
+      sample1.push_back(x1);
+      overrange.push_back(ovr);
+    endfunction
+  endclass
+
+  typedef struct {
+    int frame;
+    int set;
+  } set_change_t;
+
+  class band_model;
+    sincos_table table_ref;
+    pair_store   store;
+    nco_model    nco;
+    bit          blank;
+
+    // Rows of every set, and the set of each output frame
+    row_t        rows [64][4];
+    int          default_set;
+    set_change_t set_changes [$];
+
+    function new(sincos_table table_in, pair_store store_in);
+      table_ref   = table_in;
+      store       = store_in;
+      nco         = new();
+      blank       = 0;
+      default_set = 0;
+    endfunction
+
+    function int set_for(int frame);
+      int set;
+      set = default_set;
+      foreach (set_changes[k])
+        if (set_changes[k].frame <= frame) set = set_changes[k].set;
+      return set;
+    endfunction
+
+    // Mixer output of sample n (pairs before the epoch are 0)
+    function void mix(input int sample, output int out_i, output int out_q);
+      int          pair;
+      int          x;
+      int          sine;
+      int          cosine;
+      logic [31:0] phase;
+      logic [31:0] word;
+      pair = sample >>> 1;
+      if (pair < 0 || pair >= store.sample0.size()) begin
+        out_i = 0;
+        out_q = 0;
+        return;
+      end
+      x = (sample & 1) ? store.sample1[pair] : store.sample0[pair];
+      if (blank && store.overrange[pair]) x = 0;
+      nco.phase_of_pair(pair, phase, word);
+      if (sample & 1) phase = phase + word;
+      table_ref.lookup(phase, sine, cosine);
+      out_i = (x * cosine) >>> 4;
+      out_q = (x * (-sine)) >>> 4;
+    endfunction
+
+    // Polyphase outputs z[s] for frames first .. last
+    function void filter(input int first, input int last,
+                         output longint z_i [], output longint z_q []);
+      int pair_lo;
+      int pair_hi;
+      int m_i [];
+      int m_q [];
+      int y1_i [];
+      int y1_q [];
+      int y2_i [];
+      int y2_q [];
+      int y2_lo;
+      int y2_hi;
+
+      // Mixer
+      pair_lo = FRAME_PAIRS * first - HISTORY_PAIRS - 4;
+      pair_hi = FRAME_PAIRS * last + FRAME_PAIRS - 1;
+      m_i = new[2 * (pair_hi - pair_lo + 1)];
+      m_q = new[2 * (pair_hi - pair_lo + 1)];
+      for (int n = 0; n < m_i.size(); n++)
+        mix(2 * pair_lo + n, m_i[n], m_q[n]);
+
+      // Halfband 1, one output per pair
+      y1_i = new[pair_hi - pair_lo + 1];
+      y1_q = new[pair_hi - pair_lo + 1];
+      for (int e = pair_lo + 3; e <= pair_hi; e++) begin
+        int acc_i;
+        int acc_q;
+        acc_i = 0;
+        acc_q = 0;
+        for (int j = 0; j < 7; j++) begin
+          acc_i += H1[j] * m_i[2 * (e - pair_lo) + 1 - j];
+          acc_q += H1[j] * m_q[2 * (e - pair_lo) + 1 - j];
+        end
+        y1_i[e - pair_lo] = acc_i >>> 5;
+        y1_q[e - pair_lo] = acc_q >>> 5;
+        if (!fits_signed(y1_i[e - pair_lo], 13) || !fits_signed(y1_q[e - pair_lo], 13))
+          $display("BENCH FAIL: model halfband 1 output of pair %0d exceeds 13 bits", e);
+      end
+
+      // Halfband 2, one output per two pairs
+      y2_lo = FRAME_PAIRS / 2 * first - 24;
+      y2_hi = FRAME_PAIRS / 2 * last + 7;
+      y2_i = new[y2_hi - y2_lo + 1];
+      y2_q = new[y2_hi - y2_lo + 1];
+      for (int r = y2_lo; r <= y2_hi; r++) begin
+        int acc_i;
+        int acc_q;
+        acc_i = 0;
+        acc_q = 0;
+        for (int j = 0; j < 11; j++) begin
+          acc_i += H2[j] * y1_i[2 * r + 1 - j - pair_lo];
+          acc_q += H2[j] * y1_q[2 * r + 1 - j - pair_lo];
+        end
+        y2_i[r - y2_lo] = acc_i >>> 9;
+        y2_q[r - y2_lo] = acc_q >>> 9;
+        if (!fits_signed(y2_i[r - y2_lo], 13) || !fits_signed(y2_q[r - y2_lo], 13))
+          $display("BENCH FAIL: model halfband 2 output %0d exceeds 13 bits", r);
+      end
+
+      // Polyphase, by rows and line positions as the band computes it
+      z_i = new[last - first + 1];
+      z_q = new[last - first + 1];
+      for (int s = first; s <= last; s++) begin
+        longint acc_i;
+        longint acc_q;
+        int     set;
+        acc_i = 0;
+        acc_q = 0;
+        set   = set_for(s);
+        for (int phase = 0; phase < 4; phase++)
+          for (int lane = 0; lane < LANES_USED; lane++) begin
+            longint tap;
+            int     index;
+            tap   = longint'($signed(rows[set][phase][16*lane +: 16]));
+            index = Y2_PER_FRAME * s + 2 * phase + 1 - line_position(lane) - y2_lo;
+            acc_i += tap * y2_i[index];
+            acc_q += tap * y2_q[index];
+          end
+        if (!fits_signed(acc_i, 34) || !fits_signed(acc_q, 34))
+          $display("BENCH FAIL: model polyphase sum of frame %0d exceeds 34 bits", s);
+        z_i[s - first] = acc_i >>> 15;
+        z_q[s - first] = acc_q >>> 15;
+      end
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Requantizer
+  // ==========================================================================
+
+  typedef struct {
+    int qwin;
+    int qtarget;
+    int qstep;
+    int qthr_init;
+  } quant_cfg_t;
+
+  class requantizer_model;
+    quant_cfg_t cfg;
+    int         threshold;
+    int         count;
+    int         done;
+    int         window;
+    int         target;
+    int         step;
+
+    function void start(quant_cfg_t cfg_in);
+      cfg       = cfg_in;
+      threshold = cfg.qthr_init;
+      open_window();
+    endfunction
+
+    function void open_window();
+      window = (cfg.qwin == 0) ? 1 : cfg.qwin;
+      target = cfg.qtarget;
+      step   = cfg.qstep;
+      count  = 0;
+      done   = 0;
+    endfunction
+
+    function logic [3:0] quantize(longint z_i, longint z_q);
+      logic [17:0] mag_i;
+      logic [17:0] mag_q;
+      logic        bit_i;
+      logic        bit_q;
+      mag_i = (z_i >= 0) ? 18'(z_i) : 18'(~z_i);
+      mag_q = (z_q >= 0) ? 18'(z_q) : 18'(~z_q);
+      bit_i = int'(mag_i) >= threshold;
+      bit_q = int'(mag_q) >= threshold;
+      count += bit_i + bit_q;
+      done++;
+      if (done == window) begin
+        if (count > target)      threshold = (threshold + step > 262143) ? 262143 : threshold + step;
+        else if (count < target) threshold = (threshold - step < 0) ? 0 : threshold - step;
+        open_window();
+      end
+      return {z_i < 0, bit_i, z_q < 0, bit_q};
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Wideband AGC
+  // ==========================================================================
+
+  function automatic int agc_bin(int sample);
+    logic [6:0] mag;
+    mag = (sample >= 0) ? 7'(sample) : 7'(~sample);
+    return int'(mag[6:4]);
+  endfunction
+
+  // Bin counts of pairs first .. first + length - 1, before blanking
+  function automatic void agc_histogram(input pair_store store, input int first, input int length,
+                                        output int counts [8]);
+    foreach (counts[k]) counts[k] = 0;
+    for (int e = first; e < first + length; e++) begin
+      counts[agc_bin(store.sample0[e])]++;
+      counts[agc_bin(store.sample1[e])]++;
+    end
+  endfunction
+
+  function automatic int agc_occupancy(int counts [8], int upper);
+    int total;
+    total = 0;
+    for (int k = upper; k < 8; k++) total += counts[k];
+    return total;
+  endfunction
+
+endpackage

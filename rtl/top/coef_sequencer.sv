@@ -7,22 +7,15 @@ module coef_sequencer (
   input  logic            divided_reset,
   input  logic [3:0]      run,
   input  logic [3:0][5:0] set,
-  input  logic [1:0]      phase,
+  input  logic [1:0]      row_phase,
   output logic [3:0]      sequence_enable,
   output logic [3:0][7:0] sequence_row
 );
 
-  // -------------------------------------------------------------------------
-  // Row phase
-  // -------------------------------------------------------------------------
+  // The set is sampled with row 0 of the frame, so an output uses one set
+  logic take_set;
 
-  // phase is the counter's C[3:2] ahead of this edge, so the phase that
-  // begins is phase + 1 and its row is phase + 3, two ahead for the read.
-  logic [1:0] row_phase;
-  logic       take_set;
-
-  assign row_phase = phase + 2'd3;
-  assign take_set  = (row_phase == 2'd0);
+  assign take_set = (row_phase == 2'd0);
 
   // -------------------------------------------------------------------------
   // Per-band address

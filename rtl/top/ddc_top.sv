@@ -41,6 +41,8 @@ module ddc_top (
   logic       clk_q;
   logic       clk_cfg_core;
   logic [3:0] count;
+  logic       divided_load;
+  logic [1:0] row_phase;
   logic       sample_reset;
   logic       divided_reset;
   logic       sample_busy;
@@ -65,6 +67,8 @@ module ddc_top (
     .clk_q           (clk_q),
     .clk_cfg         (clk_cfg_core),
     .count           (count),
+    .divided_load    (divided_load),
+    .row_phase       (row_phase),
     .sample_reset    (sample_reset),
     .divided_reset   (divided_reset),
     .sample_busy     (sample_busy),
@@ -175,9 +179,9 @@ module ddc_top (
   logic [3:0][31:0]  bus_wdata;
   logic [3:0][31:0]  bus_rdata;
   logic [3:0]        band_run;
-  logic [3:0]        run;
-  logic [3:0][5:0]   set;
-  logic [7:0]        lane_select;
+  logic [3:0]        divided_run;
+  logic [3:0][5:0]   divided_set;
+  logic [7:0]        divided_lane_select;
 
   reg_port u_reg_port (
     .clk_cfg          (clk_cfg_core),
@@ -204,40 +208,41 @@ module ddc_top (
   );
 
   reg_bridge u_reg_bridge (
-    .clk_cfg         (clk_cfg_core),
-    .port_reset      (port_reset),
-    .sample_busy_cfg (sample_busy_cfg),
-    .start           (bridge_start),
-    .write           (cfg_we),
-    .address         (cfg_addr[8:0]),
-    .write_data      (cfg_wdata),
-    .done            (bridge_done),
-    .error           (bridge_error),
-    .idle            (bridge_idle),
-    .read_data       (bridge_read_data),
-    .clk_fs          (clk_fs),
-    .sample_reset    (sample_reset),
-    .command_pending (command_pending),
-    .agc_word        (att_word),
-    .agc_hist        (agc_hist),
-    .bus_rdata       (bus_rdata),
-    .bus_we          (bus_we),
-    .bus_re          (bus_re),
-    .bus_addr        (bus_addr),
-    .bus_wdata       (bus_wdata),
-    .band_run        (band_run),
-    .run             (run),
-    .set             (set),
-    .lane_select     (lane_select),
-    .resync_write    (resync_write),
-    .strobe_write    (strobe_write),
-    .agc_enable      (agc_enable),
-    .agc_manual      (agc_manual),
-    .agc_window      (agc_window),
-    .agc_target      (agc_target),
-    .agc_upper       (agc_upper),
-    .agc_step        (agc_step),
-    .agc_holdoff     (agc_holdoff)
+    .clk_cfg             (clk_cfg_core),
+    .port_reset          (port_reset),
+    .sample_busy_cfg     (sample_busy_cfg),
+    .start               (bridge_start),
+    .write               (cfg_we),
+    .address             (cfg_addr[8:0]),
+    .write_data          (cfg_wdata),
+    .done                (bridge_done),
+    .error               (bridge_error),
+    .idle                (bridge_idle),
+    .read_data           (bridge_read_data),
+    .clk_fs              (clk_fs),
+    .sample_reset        (sample_reset),
+    .divided_load        (divided_load),
+    .command_pending     (command_pending),
+    .agc_word            (att_word),
+    .agc_hist            (agc_hist),
+    .bus_rdata           (bus_rdata),
+    .bus_we              (bus_we),
+    .bus_re              (bus_re),
+    .bus_addr            (bus_addr),
+    .bus_wdata           (bus_wdata),
+    .band_run            (band_run),
+    .divided_run         (divided_run),
+    .divided_set         (divided_set),
+    .divided_lane_select (divided_lane_select),
+    .resync_write        (resync_write),
+    .strobe_write        (strobe_write),
+    .agc_enable          (agc_enable),
+    .agc_manual          (agc_manual),
+    .agc_window          (agc_window),
+    .agc_target          (agc_target),
+    .agc_upper           (agc_upper),
+    .agc_step            (agc_step),
+    .agc_holdoff         (agc_holdoff)
   );
 
   // -------------------------------------------------------------------------
@@ -265,7 +270,7 @@ module ddc_top (
     .command_value   (command_value),
     .clk_q           (clk_q),
     .divided_reset   (divided_reset),
-    .run             (run),
+    .run             (divided_run),
     .ram_read_data   (coef_data),
     .access_enable   (access_enable),
     .access_write    (access_write),
@@ -275,9 +280,9 @@ module ddc_top (
   coef_sequencer u_coef_sequencer (
     .clk_q           (clk_q),
     .divided_reset   (divided_reset),
-    .run             (run),
-    .set             (set),
-    .phase           (count[3:2]),
+    .run             (divided_run),
+    .set             (divided_set),
+    .row_phase       (row_phase),
     .sequence_enable (sequence_enable),
     .sequence_row    (sequence_row)
   );
@@ -439,7 +444,7 @@ module ddc_top (
   output_mux u_output_mux (
     .lane_clk       (clk_q),
     .divided_reset  (divided_reset),
-    .lane_select    (lane_select),
+    .lane_select    (divided_lane_select),
     .band_out_iq    (band_out_iq),
     .band_out_valid (band_out_valid),
     .lane_iq        (lane_iq),

@@ -16,6 +16,7 @@ module reg_bridge (
   output logic [31:0]       read_data,
   input  logic              clk_fs,
   input  logic              sample_reset,
+  input  logic              divided_load,
   input  logic [1:0]        command_pending,
   input  logic [5:0]        agc_word,
   input  logic [7:0][16:0]  agc_hist,
@@ -25,9 +26,9 @@ module reg_bridge (
   output logic [3:0][5:0]   bus_addr,
   output logic [3:0][31:0]  bus_wdata,
   output logic [3:0]        band_run,
-  output logic [3:0]        run,
-  output logic [3:0][5:0]   set,
-  output logic [7:0]        lane_select,
+  output logic [3:0]        divided_run,
+  output logic [3:0][5:0]   divided_set,
+  output logic [7:0]        divided_lane_select,
   output logic              resync_write,
   output logic              strobe_write,
   output logic              agc_enable,
@@ -84,14 +85,17 @@ module reg_bridge (
   // Acknowledge side, clk_fs
   // -------------------------------------------------------------------------
 
-  logic       request_fs;
-  logic       armed;
-  logic       band_wait;
-  logic [1:0] wait_count;
-  logic       take;
-  logic       band_target;
-  logic [1:0] band_select;
-  logic       top_write;
+  logic            request_fs;
+  logic            armed;
+  logic            band_wait;
+  logic [1:0]      wait_count;
+  logic            take;
+  logic            band_target;
+  logic [1:0]      band_select;
+  logic            top_write;
+  logic [3:0]      run;
+  logic [3:0][5:0] set;
+  logic [7:0]      lane_select;
 
   sync_cell u_request_sync (
     .clk      (clk_fs),
@@ -192,6 +196,19 @@ module reg_bridge (
         end
         default: ;
       endcase
+    end
+  end
+
+  // Copies for the clk_q logic, loaded away from clk_q edges
+  always_ff @(posedge clk_fs) begin
+    if (sample_reset) begin
+      divided_run         <= '0;
+      divided_set         <= '0;
+      divided_lane_select <= 8'hE4;
+    end else if (divided_load) begin
+      divided_run         <= run;
+      divided_set         <= set;
+      divided_lane_select <= lane_select;
     end
   end
 

@@ -13,6 +13,8 @@ module top_clocks (
   output logic       clk_q,
   output logic       clk_cfg,
   output logic [3:0] count,
+  output logic       divided_load,
+  output logic [1:0] row_phase,
   output logic       sample_reset,
   output logic       divided_reset,
   output logic       sample_busy,
@@ -80,11 +82,9 @@ module top_clocks (
 
   assign release_start = !sample_reset && (release_count == 6'd0);
 
-  // Divided-clock logic leaves reset five clk_q cycles after the wrap
   always_ff @(posedge clk_fs) begin
-    divided_reset <= sample_reset || (release_count < 6'd24);
-    sample_busy   <= !fs_reset_n || sample_reset || !release_count[5];
-    window_start  <= !sample_reset && (release_count == 6'd7);
+    sample_busy  <= !fs_reset_n || sample_reset || !release_count[5];
+    window_start <= !sample_reset && (release_count == 6'd7);
   end
 
   // -------------------------------------------------------------------------
@@ -163,6 +163,21 @@ module top_clocks (
   always_ff @(posedge clk_fs) begin
     count         <= count_next;
     clk_q_divided <= !count_next[1];
+    divided_load  <= (count_next[1:0] == 2'd1);
+  end
+
+  // -------------------------------------------------------------------------
+  // Values handed to the clk_q logic
+  // -------------------------------------------------------------------------
+
+  // clk_fs registers read on clk_q change only at the edge that steps the
+  // counter to 4p + 2. A clk_q flop then sees the same value in a zero-delay
+  // simulation as behind the balanced tree, where it takes the old one.
+  always_ff @(posedge clk_fs) begin
+    if (divided_load) begin
+      row_phase     <= count_next[3:2] + 2'd3;
+      divided_reset <= sample_reset || (release_count < 6'd24);
+    end
   end
 
   // -------------------------------------------------------------------------

@@ -1,0 +1,165 @@
+# ===========================================================================
+# Makefile : synthesis, band flow and checks
+# ===========================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+THREADS ?= 8
+BUILD   := build
+
+include tools/tools.mk
+include flow/common/kit.mk
+include flow/ddc_band/config.mk
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stage runs again only when the hash of its inputs changes, so a fresh
+# checkout or a touched file with the same content rebuilds nothing.
+# $(call stamp,TARGET,FILES,WORDS)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(sort $(2)); echo '$(strip $(3))'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Band synthesis
+# ---------------------------------------------------------------------------
+
+BAND_SYNTH := $(BUILD)/synth/ddc_band
+BAND_DIR   := $(BUILD)/ddc_band
+STAGE_DIR  := $(BAND_DIR)/stages
+REPORT_DIR := $(BAND_DIR)/reports
+STAMPS     := $(BAND_DIR)/stamps
+
+SYNTH_SETTINGS := $(LIBS_SS) $(DONT_USE) $(KEEP_CELLS) TAPS=$(BAND_TAPS)
+
+$(BAND_SYNTH)/inputs.hash: FORCE
+	$(call stamp,$@,$(BAND_RTL) $(BAND_SDC_FUNC) tools/synth.tcl $(SIGNOFF_SDC_DIR)/sdc.tcl,$(SYNTH_SETTINGS))
+
+$(BAND_SYNTH)/netlist.v: $(BAND_SYNTH)/inputs.hash
+	@echo "synthesis: $(BAND_TOP)"
+	@$(call synthesize,$(BAND_TOP),$(BAND_RTL),$(BAND_SDC_FUNC),,$(LIBS_SS),$(BAND_SYNTH),TAPS=$(BAND_TAPS))
+	cat $(BAND_SYNTH)/cells.rpt
+
+.PHONY: synth-band
+synth-band: $(BAND_SYNTH)/netlist.v
+
+# ---------------------------------------------------------------------------
+# Band flow
+# ---------------------------------------------------------------------------
+
+export THREADS TECH_LEF CELL_LEFS LIBS_SS KIT_RC KIT_TRACKS DONT_USE SCAN_CELL TAP_CELL
+export CORE_UTILIZATION ASPECT CORE_MARGIN PLACE_SITE TAP_DISTANCE PIN_LAYER PIN_ORDER COEF_ORDER
+export SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_TEST_MODE
+export SCAN_GATE_CELL SCAN_BUF_CELL SCAN_BUF_FANOUT PLACE_DENSITY PLACE_SEED
+export STAGE_DIR REPORT_DIR
+export TOP     := $(BAND_TOP)
+export NETLIST := $(BAND_SYNTH)/netlist.v
+export FLOW_SDC := $(BAND_SDC_FUNC)
+
+FLOW_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/ddc_band/config.mk flow/common/kit.mk
+BAND_STAGES := 1_floorplan 2_scan_swap 3_pdn 4_place_initial 5_scan_stitch 6_place
+
+stage_script_1_floorplan      := floorplan
+stage_script_2_scan_swap      := scan_swap
+stage_script_3_pdn            := pdn
+stage_script_4_place_initial  := place_initial
+stage_script_5_scan_stitch    := scan_stitch
+stage_script_6_place          := place
+
+stage_input_1_floorplan      := $(BAND_SYNTH)/netlist.v
+stage_input_2_scan_swap      := $(STAMPS)/1_floorplan.hash
+stage_input_3_pdn            := $(STAMPS)/2_scan_swap.hash
+stage_input_4_place_initial  := $(STAMPS)/3_pdn.hash
+stage_input_5_scan_stitch    := $(STAMPS)/4_place_initial.hash
+stage_input_6_place          := $(STAMPS)/5_scan_stitch.hash
+
+stage_before_2_scan_swap     := $(STAGE_DIR)/1_floorplan.odb
+stage_before_3_pdn           := $(STAGE_DIR)/2_scan_swap.odb
+stage_before_4_place_initial := $(STAGE_DIR)/3_pdn.odb
+stage_before_5_scan_stitch   := $(STAGE_DIR)/4_place_initial.odb
+stage_before_6_place         := $(STAGE_DIR)/5_scan_stitch.odb
+
+STAGE_SETTINGS = $(TECH_LEF) $(CELL_LEFS) $(LIBS_SS) $(DONT_USE) $(CORE_UTILIZATION) $(ASPECT) \
+    $(CORE_MARGIN) $(TAP_DISTANCE) $(PIN_LAYER) $(PIN_ORDER) $(COEF_ORDER) $(SIGNAL_LAYERS) \
+    $(CLOCK_LAYERS) $(SCAN_CHAINS) $(SCAN_BUF_FANOUT) $(PLACE_DENSITY) $(PLACE_SEED)
+
+define band_stage
+$(STAMPS)/$(1).hash: FORCE $(stage_before_$(1)) $(filter %.v,$(stage_input_$(1)))
+	$$(call stamp,$$@,flow/ddc_band/$(stage_script_$(1)).tcl $(FLOW_COMMON) $(BAND_SDC_FUNC) $(stage_input_$(1)),$$(STAGE_SETTINGS))
+
+$(STAGE_DIR)/$(1).odb: $(STAMPS)/$(1).hash
+	@mkdir -p $(STAGE_DIR) $(REPORT_DIR)
+	@echo "stage: $(1)"
+	@$$(call run_pnr,flow/ddc_band/$(stage_script_$(1)).tcl,$(BAND_DIR)/$(1).log)
+	@grep -h "^outline\|^pins:\|^scan_\|^checks:" $(BAND_DIR)/$(1).log || true
+
+.PHONY: band-$(stage_script_$(1))
+band-$(stage_script_$(1)): $(STAGE_DIR)/$(1).odb
+endef
+$(foreach stage,$(BAND_STAGES),$(eval $(call band_stage,$(stage))))
+
+$(STAMPS)/report.hash: FORCE $(STAGE_DIR)/6_place.odb
+	$(call stamp,$@,flow/ddc_band/report.tcl $(FLOW_COMMON) $(BAND_SDC_FUNC) $(STAMPS)/6_place.hash,$(STAGE_SETTINGS))
+
+$(REPORT_DIR)/slack.rpt: $(STAMPS)/report.hash
+	@$(call run_pnr,flow/ddc_band/report.tcl,$(BAND_DIR)/report.log)
+	cat $(REPORT_DIR)/cells.rpt $(REPORT_DIR)/slack.rpt
+
+.PHONY: band-report band
+band-report: $(REPORT_DIR)/slack.rpt
+band: band-report
+
+# ---------------------------------------------------------------------------
+# Band checks
+# ---------------------------------------------------------------------------
+
+.PHONY: band-equiv band-early band-floorplan-check floorplan-check-cases
+
+band-equiv: $(STAGE_DIR)/6_place.odb
+	@$(call equivalence,$(BAND_TOP),$(BAND_RTL),$(STAGE_DIR)/6_place.v,$(BAND_SYNTH)/stages, \
+	    $(LIBS_SS),$(BAND_DIR)/equiv,clk_fs,$(SCAN_OUT))
+
+band-early: $(STAGE_DIR)/6_place.odb
+	$(SIGNOFF_CMD) run signoff/ddc_band.toml --early $(STAGE_DIR)/6_place.def
+
+band-floorplan-check: $(STAGE_DIR)/6_place.odb
+	@$(call run_pnr,scripts/check_floorplan.tcl,$(BAND_DIR)/check_floorplan.log)
+	grep "^check_floorplan" $(BAND_DIR)/check_floorplan.log
+
+# Each kept bad input must make the check fail.
+floorplan-check-cases: $(STAGE_DIR)/6_place.odb
+	@mkdir -p $(BAND_DIR)/cases
+	@for case in tests/cases/*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    if CHECK_CASE=$$case $(PNR_CMD) scripts/check_floorplan.tcl > $(BAND_DIR)/cases/$$name.log 2>&1; then \
+	        echo "FAIL $$name: the check passed a bad input"; exit 1; \
+	    fi; \
+	    echo "ok   $$name: $$(grep -m1 '^check_floorplan: FAIL' $(BAND_DIR)/cases/$$name.log)"; \
+	done
+
+# ---------------------------------------------------------------------------
+# Top level
+# ---------------------------------------------------------------------------
+
+-include flow/ddc_top/rules.mk
+
+# ---------------------------------------------------------------------------
+# Entry points
+# ---------------------------------------------------------------------------
+
+.PHONY: all ci clean-band
+all: band band-floorplan-check band-equiv
+
+ci: band band-floorplan-check floorplan-check-cases band-equiv band-early
+
+clean-band:
+	rm -rf $(BAND_SYNTH) $(BAND_DIR)

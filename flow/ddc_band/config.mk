@@ -1,0 +1,62 @@
+# ===========================================================================
+# config.mk : band partition settings by stage
+# ===========================================================================
+
+BAND_TOP     := ddc_band
+BAND_TAPS    ?= 32
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+BAND_RTL := rtl/common/clock_gate.sv rtl/common/clock_mux.sv \
+            rtl/common/reset_sync.sv rtl/common/sync_cell.sv \
+            $(sort $(wildcard rtl/band/*.sv))
+BAND_SDC_FUNC  := constraints/ddc_band/func.sdc
+BAND_SDC_SHIFT := constraints/ddc_band/shift.sdc
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+CORE_UTILIZATION := 0.58
+ASPECT           := 2.0
+CORE_MARGIN      := 1.08
+PLACE_SITE       := asap7sc7p5t
+TAP_DISTANCE     := 25
+PIN_LAYER        := M3
+
+# South-edge order, west to east. coef_data runs from bit 127 to bit 0, so
+# that rd_out[0], the SRAM pin nearest the band when the macro is mirrored
+# about the x axis (pins west), meets the easternmost coef_data pin.
+PIN_ORDER  := clk_fs rst_n sync strobe run smp_data0 smp_data1 smp_ovr \
+              bus_we bus_re bus_addr bus_wdata bus_rdata coef_data \
+              out_iq out_valid test_mode scan_en scan_in scan_out
+COEF_ORDER := descending
+
+# ---------------------------------------------------------------------------
+# Layers
+# ---------------------------------------------------------------------------
+
+SIGNAL_LAYERS := M2-M6
+CLOCK_LAYERS  := M4-M6
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+SCAN_CHAINS    := 2
+SCAN_ENABLE    := scan_en
+SCAN_IN        := scan_in
+SCAN_OUT       := scan_out
+SCAN_TEST_MODE := test_mode
+SCAN_GATE_CELL := AND2x2_ASAP7_75t_L
+SCAN_BUF_CELL  := BUFx4_ASAP7_75t_L
+SCAN_BUF_FANOUT := 24
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+PLACE_DENSITY := 0.66
+PLACE_SEED    := 1

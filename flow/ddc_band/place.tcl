@@ -1,0 +1,22 @@
+# ===========================================================================
+# place.tcl : timing-driven global placement, repair and legalization
+# ===========================================================================
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+
+load_stage [env_setting STAGE_DIR]/5_scan_stitch.odb
+
+global_placement -timing_driven -density [env_setting PLACE_DENSITY] \
+    -random_seed [env_setting PLACE_SEED]
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+check_macros
+check_supplies
+check_constraints
+
+save_stage 6_place

@@ -176,11 +176,21 @@ module agc_wideband (
   // -------------------------------------------------------------------------
 
   logic [7:0] holdoff_count;
+  logic       loop_on;
   logic       fast_attack;
   logic [6:0] raised;
   logic [5:0] fast_word;
 
   assign fast_attack = overrange && (holdoff_count == 8'd0);
+
+  // The loop closes one cycle after enable, so a write that sets enable and
+  // the manual word together starts the loop from the new manual word.
+  always_ff @(posedge clk_fs) begin
+    if (sample_reset)
+      loop_on <= 1'b0;
+    else
+      loop_on <= enable;
+  end
   assign raised      = {1'b0, word} + {3'd0, fast_step};
   assign fast_word   = raised[6] ? 6'd63 : raised[5:0];
 
@@ -188,7 +198,7 @@ module agc_wideband (
     if (sample_reset) begin
       word          <= 6'd32;
       holdoff_count <= '0;
-    end else if (!enable) begin
+    end else if (!enable || !loop_on) begin
       word          <= manual;
       holdoff_count <= '0;
     end else if (fast_attack) begin

@@ -1,0 +1,134 @@
+// ===========================================================================
+// requantizer.sv : 2-bit I and Q with a threshold occupancy loop
+// ===========================================================================
+
+module requantizer (
+  input  logic               clk_fs,
+  input  logic               clk_q,
+  input  logic               clk_req,
+  input  logic               rst_n,
+  input  logic [3:0]         count,
+  input  logic [1:0]         ending_phase,
+  input  logic               frame_valid,
+  input  logic               frame_start,
+  input  logic signed [18:0] z_i,
+  input  logic signed [18:0] z_q,
+  input  logic [11:0]        qwin,
+  input  logic [12:0]        qtarget,
+  input  logic [7:0]         qstep,
+  input  logic [17:0]        qthr_init,
+  output logic [17:0]        threshold,
+  output logic [3:0]         out_iq,
+  output logic               out_valid
+);
+
+  // ------------------------------------------------------------------------
+  // Window settings
+  // ------------------------------------------------------------------------
+
+  logic [11:0] position;
+  logic        window_first;
+  logic [11:0] window_length;
+  logic [12:0] target;
+  logic [7:0]  step;
+  logic [17:0] start_threshold;
+
+  assign window_first = frame_start || (position == 12'd0);
+
+  // Taken at the step to 3, one clk_fs cycle before the clk_q edge that
+  // quantizes the first output of a window. Held for the whole window, so
+  // they never change at a clk_q edge while the register port may.
+  always_ff @(posedge clk_fs) begin
+    if (count == 4'd2 && window_first) begin
+      window_length   <= (qwin == 12'd0) ? 12'd1 : qwin;
+      target          <= qtarget;
+      step            <= qstep;
+      start_threshold <= qthr_init;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Quantizer and threshold loop, one clk_req edge per output
+  // ------------------------------------------------------------------------
+
+  logic [17:0] current_threshold;
+  logic [17:0] magnitude_i;
+  logic [17:0] magnitude_q;
+  logic        bit_i;
+  logic        bit_q;
+  logic [12:0] bit_count;
+  logic [12:0] count_sum;
+  logic [11:0] position_now;
+  logic        window_last;
+  logic [18:0] raised;
+  logic [18:0] lowered;
+  logic [17:0] next_threshold;
+  logic [3:0]  nibble;
+
+  assign current_threshold = frame_start ? start_threshold : threshold;
+
+  assign magnitude_i = z_i[18] ? ~z_i[17:0] : z_i[17:0];
+  assign magnitude_q = z_q[18] ? ~z_q[17:0] : z_q[17:0];
+  assign bit_i       = (magnitude_i >= current_threshold);
+  assign bit_q       = (magnitude_q >= current_threshold);
+
+  assign position_now = window_first ? 12'd0 : position;
+  assign count_sum    = (window_first ? 13'd0 : bit_count) + 13'(bit_i) + 13'(bit_q);
+  assign window_last  = (position_now == window_length - 12'd1);
+
+  assign raised  = {1'b0, current_threshold} + 19'(step);
+  assign lowered = {1'b0, current_threshold} - 19'(step);
+
+  always_comb begin
+    if (count_sum > target) begin
+      next_threshold = raised[18] ? 18'h3FFFF : raised[17:0];
+    end else if (count_sum < target) begin
+      next_threshold = lowered[18] ? 18'h00000 : lowered[17:0];
+    end else begin
+      next_threshold = current_threshold;
+    end
+  end
+
+  always_ff @(posedge clk_req) begin
+    if (!rst_n) begin
+      threshold <= qthr_init;
+      position  <= 12'd0;
+      bit_count <= 13'd0;
+    end else if (window_last) begin
+      threshold <= next_threshold;
+      position  <= 12'd0;
+      bit_count <= 13'd0;
+    end else begin
+      threshold <= current_threshold;
+      position  <= position_now + 12'd1;
+      bit_count <= count_sum;
+    end
+  end
+
+  always_ff @(posedge clk_req) begin
+    nibble <= {z_i[18], bit_i, z_q[18], bit_q};
+  end
+
+  // ------------------------------------------------------------------------
+  // Output port register, loaded at the edge that begins phase 3
+  // ------------------------------------------------------------------------
+
+  logic deliver;
+
+  assign deliver = frame_valid && (ending_phase == 2'd2);
+
+  always_ff @(posedge clk_q) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_iq    <= 4'd0;
+    end else begin
+      out_valid <= deliver;
+      out_iq    <= deliver ? nibble : 4'd0;
+    end
+  end
+
+  // Held phase of the window settings: never loaded at a clk_q rising edge
+  assert property (@(posedge clk_fs) $fell(count[1]) |->
+                   $stable({window_length, target, step, start_threshold}));
+
+endmodule

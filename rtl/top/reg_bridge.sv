@@ -199,16 +199,18 @@ module reg_bridge (
     end
   end
 
-  // Copies for the clk_q logic, loaded away from clk_q edges
+  // Copies for the clk_q logic, reset too only away from clk_q edges
   always_ff @(posedge clk_fs) begin
-    if (sample_reset) begin
-      divided_run         <= '0;
-      divided_set         <= '0;
-      divided_lane_select <= 8'hE4;
-    end else if (divided_load) begin
-      divided_run         <= run;
-      divided_set         <= set;
-      divided_lane_select <= lane_select;
+    if (divided_load) begin
+      if (sample_reset) begin
+        divided_run         <= '0;
+        divided_set         <= '0;
+        divided_lane_select <= 8'hE4;
+      end else begin
+        divided_run         <= run;
+        divided_set         <= set;
+        divided_lane_select <= lane_select;
+      end
     end
   end
 

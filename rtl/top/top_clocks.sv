@@ -217,7 +217,7 @@ module top_clocks (
   );
 
   resync_on_natural_step : assert property (
-    @(posedge clk_fs) disable iff (test_mode || sample_busy)
+    @(posedge clk_fs) disable iff (test_mode || (sample_busy !== 1'b0))
     sync_load |-> (count == 4'd14)
   );
 

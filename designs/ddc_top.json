@@ -1,0 +1,84 @@
+{
+  "top": "ddc_top",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sync_cell.sv",
+    "rtl/top/adc_capture.sv",
+    "rtl/top/agc_wideband.sv",
+    "rtl/top/att_output.sv",
+    "rtl/top/coef_access.sv",
+    "rtl/top/coef_ram.sv",
+    "rtl/top/coef_sequencer.sv",
+    "rtl/top/ddc_top.sv",
+    "rtl/top/output_mux.sv",
+    "rtl/top/reg_bridge.sv",
+    "rtl/top/reg_port.sv",
+    "rtl/top/sample_pipe.sv",
+    "rtl/top/top_clocks.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_fs",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_fs_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ddc_tb",
+    "files": [
+      "model/ddc_model_pkg.sv",
+      "tb/ddc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ddc_model_pkg.sv",
+  "macros": [
+    "ddc_band",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ddc_top/rules.mk",
+    "sdc": [
+      "constraints/ddc_top/func.sdc",
+      "constraints/ddc_top/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_fs_cycles_per_sample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/spec.rst",
+      "doc/interface.rst"
+    ]
+  }
+}

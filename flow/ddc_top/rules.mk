@@ -1,0 +1,98 @@
+# ===========================================================================
+# rules.mk : ddc_top synthesis, floorplan and placement
+# ===========================================================================
+
+TOP_DIR     := flow/ddc_top
+TOP_BUILD   := build/ddc_top
+TOP_SDC     := constraints/ddc_top/func.sdc
+TOP_THREADS ?= 4
+
+TOP_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
+
+# ---------------------------------------------------------------------------
+# Band views
+# ---------------------------------------------------------------------------
+
+# The band flow's views replace the placeholder abstract once they exist.
+BAND_VIEWS      := build/ddc_band/views
+BAND_ABSTRACT   := $(TOP_BUILD)/abstract
+BAND_LEF        := $(firstword $(wildcard $(BAND_VIEWS)/ddc_band.lef) $(BAND_ABSTRACT)/ddc_band.lef)
+BAND_LIB_SS     := $(firstword $(wildcard $(BAND_VIEWS)/ddc_band_SS.lib) $(BAND_ABSTRACT)/ddc_band.lib)
+
+$(BAND_ABSTRACT)/ddc_band.lef $(BAND_ABSTRACT)/ddc_band.lib: $(TOP_DIR)/band_abstract.py
+	mkdir -p $(BAND_ABSTRACT)
+	python3 $(TOP_DIR)/band_abstract.py --width 114.48 --height 57.24 \
+	    --lef $(BAND_ABSTRACT)/ddc_band.lef --lib $(BAND_ABSTRACT)/ddc_band.lib
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+$(TOP_BUILD)/synth/netlist.v: THREADS = $(TOP_THREADS)
+$(TOP_BUILD)/synth/netlist.v: $(TOP_RTL) $(TOP_SDC) $(BAND_LIB_SS)
+	$(call synthesize,ddc_top,$(TOP_RTL),$(TOP_SDC),ddc_band $(SRAM_NAME), \
+	    $(LIBS_SS) $(SRAM_LIB) $(BAND_LIB_SS),$(TOP_BUILD)/synth)
+
+# ---------------------------------------------------------------------------
+# Settings by stage
+# ---------------------------------------------------------------------------
+
+top_env = THREADS=$(TOP_THREADS) TOP=ddc_top STAGE_DIR=$(TOP_BUILD) \
+    TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
+    MACRO_LEFS='$(SRAM_LEF) $(BAND_LEF)' \
+    LIBS_SS='$(LIBS_SS)' MACRO_LIBS='$(SRAM_LIB) $(BAND_LIB_SS)' \
+    KIT_RC='$(KIT_RC)' KIT_TRACKS='$(KIT_TRACKS)' DONT_USE='$(DONT_USE)' \
+    FLOW_SDC=$(TOP_SDC) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
+    NETLIST=$(TOP_BUILD)/synth/netlist.v \
+    PLACE_SITE=asap7sc7p5t TAP_CELL=$(TAP_CELL) SCAN_CELL=$(SCAN_CELL) \
+    FILL_CELLS='$(FILL_CELLS)'
+
+# Floorplan (um): the derivation is in the floorplan document
+top_floorplan_env = \
+    CHANNEL=10.368 EDGE_MARGIN_X=5.184 EDGE_MARGIN_Y=2.16 \
+    STRIP_ROWS=352 BAND_GAP=2.16 SRAM_BOTTOM=2.16 SRAM_GAP=2.592 \
+    SRAM_HALO=1.08 SRAM_PIN_HALO=4.32 TAP_DISTANCE=25
+
+# Power grid (um)
+top_grid_env = \
+    STRAP_PITCH=10.8 M8_PITCH=25.0 BUMP_PITCH=50.0 \
+    CUT_PITCH_M6_M7=0.078 CUT_PITCH_M8_M9=0.114
+
+# Placement
+top_place_env = \
+    PLACE_DENSITY=0.55 SCAN_CHAIN=8
+
+# ---------------------------------------------------------------------------
+# Floorplan and placement
+# ---------------------------------------------------------------------------
+
+$(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/3_place.odb: THREADS = $(TOP_THREADS)
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/netlist.v $(TOP_SDC) $(BAND_LEF) \
+        $(wildcard $(TOP_DIR)/*.tcl) flow/common/setup.tcl
+	env $(top_env) $(top_floorplan_env) $(top_grid_env) \
+	    $(call run_pnr,$(TOP_DIR)/floorplan.tcl,$(TOP_BUILD)/1_floorplan.log)
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/1_floorplan.odb
+	env $(top_env) $(top_floorplan_env) $(top_place_env) \
+	    $(call run_pnr,$(TOP_DIR)/place.tcl,$(TOP_BUILD)/3_place.log)
+
+doc/images/ddc_top_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_DIR)/picture.tcl
+	mkdir -p doc/images
+	env $(top_env) PICTURE_DEF=$(TOP_BUILD)/3_place.def PICTURE_PNG=$@ \
+	    MACRO_LEFS='$(SRAM_LEF) $(BAND_LEF)' \
+	    $(call draw,$(TOP_DIR)/picture.tcl,$(TOP_BUILD)/picture.log)
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+.PHONY: ddc_top-synth ddc_top-floorplan ddc_top-place ddc_top-picture ddc_top-early
+
+ddc_top-synth: $(TOP_BUILD)/synth/netlist.v
+ddc_top-floorplan: $(TOP_BUILD)/1_floorplan.odb
+ddc_top-place: $(TOP_BUILD)/3_place.odb
+ddc_top-picture: doc/images/ddc_top_placed.png
+
+ddc_top-early: $(TOP_BUILD)/3_place.odb
+	$(SIGNOFF_CMD) run signoff/ddc_top.toml --early $(TOP_BUILD)/3_place.def

@@ -46,7 +46,7 @@ set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 
-set rows        [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height))}]
+set rows        [expr {int(round(($die_height - 2.0 * $margin) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height  [expr {$core_height + 2.0 * $margin}]
 set die_width   [expr {$aspect * $die_height}]

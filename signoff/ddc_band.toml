@@ -1,0 +1,52 @@
+# Band partition: implementation settings
+
+include = "signoff/ddc_band.limits.toml"
+design  = "designs/ddc_band.json"
+
+[files]
+synth = "build/synth/ddc_band/netlist.v"
+def   = "build/ddc_band/stages/6_place.def"
+gds   = "build/ddc_band/final.gds"
+
+# Modes: the functional constraints first, then scan shift
+[[mode]]
+name = "func"
+sdc  = ["constraints/ddc_band/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ddc_band/shift.sdc"]
+
+# clk_fs ports: half of clk_fs on each side
+[[timing.port]]
+name      = ["rst_n", "sync", "strobe", "run", "smp_*", "bus_*", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.444444]
+output_ns = [0.0, 0.444444]
+
+# clk_q ports: half of clk_q on each side
+[[timing.port]]
+name      = ["coef_data*", "out_iq*", "out_valid"]
+modes     = ["func"]
+input_ns  = [0.0, 1.777778]
+output_ns = [0.0, 1.777778]
+
+# Scan shift: every port at half of the 10 ns test clock
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drivers and loads at every port
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan chains and their gates are added in layout
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after the first placement"

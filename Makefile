@@ -60,7 +60,7 @@ export THREADS TECH_LEF CELL_LEFS LIBS_SS KIT_RC KIT_TRACKS DONT_USE SCAN_CELL T
 export CORE_UTILIZATION ASPECT CORE_MARGIN PLACE_SITE TAP_DISTANCE PIN_LAYER PIN_ORDER COEF_ORDER
 export SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_TEST_MODE
 export SCAN_GATE_CELL SCAN_BUF_CELL SCAN_BUF_FANOUT PLACE_DENSITY PLACE_SEED
-export STAGE_DIR REPORT_DIR
+export STAGE_DIR REPORT_DIR SRAM_LEF SRAM_NAME
 export TOP     := $(BAND_TOP)
 export NETLIST := $(BAND_SYNTH)/netlist.v
 export FLOW_SDC := $(BAND_SDC_FUNC)
@@ -143,7 +143,7 @@ floorplan-check-cases: $(STAGE_DIR)/6_place.odb
 	    if CHECK_CASE=$$case $(PNR_CMD) scripts/check_floorplan.tcl > $(BAND_DIR)/cases/$$name.log 2>&1; then \
 	        echo "FAIL $$name: the check passed a bad input"; exit 1; \
 	    fi; \
-	    echo "ok   $$name: $$(grep -m1 '^check_floorplan: FAIL' $(BAND_DIR)/cases/$$name.log)"; \
+	    echo "ok   $$name: $$(grep -m1 -E '^check_floorplan: FAIL|^Error' $(BAND_DIR)/cases/$$name.log)"; \
 	done
 
 # ---------------------------------------------------------------------------
@@ -156,8 +156,14 @@ floorplan-check-cases: $(STAGE_DIR)/6_place.odb
 # Entry points
 # ---------------------------------------------------------------------------
 
-.PHONY: all ci clean-band
+.PHONY: all ci clean-band check-tools
 all: band band-floorplan-check band-equiv
+
+check-tools:
+	@for tool in $(firstword $(SYNTH_CMD)) $(word 1,$(PNR_CMD)) $(firstword $(EQUIV_CMD)) \
+	    $(firstword $(SIM_CMD)) $(SIGNOFF_CMD) openroad python3; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
 
 ci: band band-floorplan-check floorplan-check-cases band-equiv band-early
 

@@ -294,6 +294,14 @@ if {$enable_loads > [env_setting SCAN_BUF_FANOUT]} {
 }
 
 # ---------------------------------------------------------------------------
+# Flow checks: constraints, macros, supplies
+# ---------------------------------------------------------------------------
+
+foreach check {check_constraints check_macros check_supplies} {
+    if {[catch {$check} message]} { fail $message } else { pass "$check" }
+}
+
+# ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
 

@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 
 load_stage [env_setting STAGE_DIR]/5_scan_stitch.odb
 
+# Sign-off wants a buffer at every port that switches.
+buffer_ports
+
 global_placement -timing_driven -density [env_setting PLACE_DENSITY] \
     -random_seed [env_setting PLACE_SEED]
 

@@ -112,7 +112,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$gate findITerm A] connect $test_net
     [$gate findITerm B] connect $source_net
     [$gate findITerm Y] connect $out_net
-    $gate setDoNotTouch 1
 
     set length [llength $members]
     puts $report [format "%-6d %7d %-10s %s / %s" $chain $length \

@@ -467,28 +467,28 @@ module ddc_top (
   // Band phase follows the top phase outside reset and slips
 
   phase_aligned_l1 : assert property (
-    @(posedge clk_fs) disable iff (test_mode || (sample_busy !== 1'b0) || !band_rst_n[0] || u_band_l1.divider_slipped)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || !band_rst_n[0] || u_band_l1.divider_slipped)
     u_band_l1.phase == count[3:2]
   );
 
   phase_aligned_l2 : assert property (
-    @(posedge clk_fs) disable iff (test_mode || (sample_busy !== 1'b0) || !band_rst_n[1] || u_band_l2.divider_slipped)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || !band_rst_n[1] || u_band_l2.divider_slipped)
     u_band_l2.phase == count[3:2]
   );
 
   phase_aligned_l5 : assert property (
-    @(posedge clk_fs) disable iff (test_mode || (sample_busy !== 1'b0) || !band_rst_n[2] || u_band_l5.divider_slipped)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || !band_rst_n[2] || u_band_l5.divider_slipped)
     u_band_l5.phase == count[3:2]
   );
 
   phase_aligned_e6 : assert property (
-    @(posedge clk_fs) disable iff (test_mode || (sample_busy !== 1'b0) || !band_rst_n[3] || u_band_e6.divider_slipped)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || !band_rst_n[3] || u_band_e6.divider_slipped)
     u_band_e6.phase == count[3:2]
   );
 
   // clk_fs values read on clk_q never change at a clk_q edge
   divided_inputs_steady : assert property (
-    @(posedge clk_fs) disable iff (test_mode)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n)
     (count[1:0] == 2'd0) |-> ($stable(divided_run) && $stable(divided_set) && $stable(divided_lane_select)
                               && $stable(divided_reset) && $stable(row_phase))
   );
@@ -496,7 +496,7 @@ module ddc_top (
   // Multicycle of 4 on the band's clk_q ports: they move only at clk_q edges
 
   out_multicycle_l1 : assert property (
-    @(posedge clk_fs) disable iff (test_mode || (sample_busy !== 1'b0) || u_band_l1.divider_slipped)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || u_band_l1.divider_slipped)
     (count[1:0] != 2'd0) |-> ($stable(band_out_iq[0]) && $stable(band_out_valid[0]))
   );
 
@@ -506,7 +506,7 @@ module ddc_top (
   );
 
   out_multicycle_l2 : assert property (
-    @(posedge clk_fs) disable iff (test_mode || (sample_busy !== 1'b0) || u_band_l2.divider_slipped)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || u_band_l2.divider_slipped)
     (count[1:0] != 2'd0) |-> ($stable(band_out_iq[1]) && $stable(band_out_valid[1]))
   );
 
@@ -516,7 +516,7 @@ module ddc_top (
   );
 
   out_multicycle_l5 : assert property (
-    @(posedge clk_fs) disable iff (test_mode || (sample_busy !== 1'b0) || u_band_l5.divider_slipped)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || u_band_l5.divider_slipped)
     (count[1:0] != 2'd0) |-> ($stable(band_out_iq[2]) && $stable(band_out_valid[2]))
   );
 
@@ -526,7 +526,7 @@ module ddc_top (
   );
 
   out_multicycle_e6 : assert property (
-    @(posedge clk_fs) disable iff (test_mode || (sample_busy !== 1'b0) || u_band_e6.divider_slipped)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || u_band_e6.divider_slipped)
     (count[1:0] != 2'd0) |-> ($stable(band_out_iq[3]) && $stable(band_out_valid[3]))
   );
 

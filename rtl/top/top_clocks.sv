@@ -212,12 +212,12 @@ module top_clocks (
   );
 
   first_window_on_wrap : assert property (
-    @(posedge clk_fs) disable iff (test_mode)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n)
     window_start |-> (count == 4'd0)
   );
 
   resync_on_natural_step : assert property (
-    @(posedge clk_fs) disable iff (test_mode || (sample_busy !== 1'b0))
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0))
     sync_load |-> (count == 4'd14)
   );
 

@@ -53,8 +53,6 @@ module band_clocks (
   logic [3:0] count_next;
   logic       skip_pending;
   logic       skip_now;
-  logic       clk_h_div;
-  logic       clk_q_div;
 
   // Skip only from a count of 4p + 1, so that clk_h and clk_q both stay low
   // across the skip and no clk_q edge appears without a clk_h edge.
@@ -71,9 +69,7 @@ module band_clocks (
   end
 
   always_ff @(posedge clk_fs) begin
-    count     <= count_next;
-    clk_h_div <= ~count_next[0];
-    clk_q_div <= ~count_next[1];
+    count <= count_next;
   end
 
   always_ff @(posedge clk_fs) begin
@@ -108,15 +104,16 @@ module band_clocks (
   // Test bypass
   // ------------------------------------------------------------------------
 
+  // clk_h and clk_q are the inverted outputs of counter bits 0 and 1
   clock_mux u_clock_mux_h (
-    .clk_func    (clk_h_div),
+    .clk_func    (~count[0]),
     .clk_test    (clk_fs),
     .select_test (test_mode),
     .clk_out     (clk_h)
   );
 
   clock_mux u_clock_mux_q (
-    .clk_func    (clk_q_div),
+    .clk_func    (~count[1]),
     .clk_test    (clk_fs),
     .select_test (test_mode),
     .clk_out     (clk_q)
@@ -169,7 +166,8 @@ module band_clocks (
   logic frame_valid_late;
 
   // Frame s is processed when run was high in the first cycle of frame s - 1
-  // and is still high in the last cycle of frame s.
+  // and is still high in the last cycle of frame s. frame_ok tells it from
+  // the step to 1 in frame s + 1.
   always_ff @(posedge clk_fs) begin
     if (!rst_ctl_n) begin
       run_first      <= 1'b0;
@@ -182,11 +180,18 @@ module band_clocks (
 
   always_ff @(posedge clk_fs) begin
     if (!rst_ctl_n) begin
-      frame_ok         <= 1'b0;
+      frame_ok <= 1'b0;
+    end else if (count_next == 4'd1) begin
+      frame_ok <= run_first_late && run_port;
+    end
+  end
+
+  // Output frame flags for the requantizer, held through frame s + 2
+  always_ff @(posedge clk_q) begin
+    if (!rst_q_n) begin
       frame_valid      <= 1'b0;
       frame_valid_late <= 1'b0;
-    end else if (count_next == 4'd1) begin
-      frame_ok         <= run_first_late && run_port;
+    end else if (slot[2:1] == 2'd3) begin
       frame_valid      <= frame_ok;
       frame_valid_late <= frame_valid;
     end
@@ -202,7 +207,10 @@ module band_clocks (
   logic req_enable;
 
   // Enables for the next clk_q edge, loaded at odd steps while clk_q is low.
-  // The edge that begins phase 0 also captures row 0 of a frame about to start.
+  // The multiply-accumulate of frame s runs from the edge that begins phase 0
+  // of frame s + 1 (row 0, captured while the start is still pending) to the
+  // edge that begins phase 0 of frame s + 2. The requantizer takes one edge
+  // per output, the one that begins phase 1.
   always_ff @(posedge clk_fs) begin
     if (count_next[0]) begin
       if (count_next[3:2] == 2'd3) begin
@@ -233,12 +241,11 @@ module band_clocks (
   // ------------------------------------------------------------------------
 
   // Every clk_q rising edge falls on a clk_h rising edge
-  assert property (@(posedge clk_fs) $rose(clk_q_div) |-> $rose(clk_h_div));
+  assert property (@(posedge clk_fs) $fell(count[1]) |-> $fell(count[0]));
 
   // Signals read by clk_h and clk_q logic never change at their edges
-  assert property (@(posedge clk_fs) $rose(clk_h_div) |-> $stable(slot));
-  assert property (@(posedge clk_fs) $rose(clk_q_div) |->
-                   $stable({div_hold, frame_valid, frame_valid_late,
-                            mac_enable, req_enable}));
+  assert property (@(posedge clk_fs) $fell(count[0]) |-> $stable(slot));
+  assert property (@(posedge clk_fs) $fell(count[1]) |->
+                   $stable({div_hold, frame_ok, mac_enable, req_enable}));
 
 endmodule

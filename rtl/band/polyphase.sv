@@ -82,12 +82,15 @@ module polyphase #(
     end
   end
 
-  // The sum restarts at the edge that ends phase 0
+  // The sum restarts at the edge that ends phase 0. The flag is a clk_q
+  // register, so the accumulator has a whole clk_q cycle.
   logic signed [ACC_W-1:0] acc_i;
   logic signed [ACC_W-1:0] acc_q;
   logic                    first;
 
-  assign first = (ending_phase == 2'd0);
+  always_ff @(posedge clk_q) begin
+    first <= (ending_phase == 2'd3);
+  end
 
   always_ff @(posedge clk_mac) begin
     acc_i <= (first ? '0 : acc_i) + ACC_W'(sum_i);

@@ -35,11 +35,12 @@ module requantizer (
 
   assign window_first = frame_start || (position == 12'd0);
 
-  // Taken at the step to 3, one clk_fs cycle before the clk_q edge that
-  // quantizes the first output of a window. Held for the whole window, so
-  // they never change at a clk_q edge while the register port may.
+  // Taken at the step to 1, three clk_fs cycles before the clk_q edge that
+  // quantizes the first output of a window, and held for the whole window.
+  // They never change at a clk_q edge, while the register port may, and the
+  // paths from them to the clk_q registers have three clk_fs cycles.
   always_ff @(posedge clk_fs) begin
-    if (count == 4'd2 && window_first) begin
+    if (count == 4'd0 && window_first) begin
       window_length   <= (qwin == 12'd0) ? 12'd1 : qwin;
       target          <= qtarget;
       step            <= qstep;

@@ -278,30 +278,33 @@ module sincos_table (
 
   logic [1:0] quadrant;
   logic [7:0] offset;
-  logic [7:0] cosine_index;
-  logic [7:0] sine_index;
+  logic [7:0] direct;
+  logic [7:0] mirror;
+  logic [1:0] quadrant_late;
+
+  assign quadrant = phase[9:8];
+  assign offset   = phase[7:0];
+
+  // T[i] and T[255 - i], both read every cycle
+  always_ff @(posedge clk_fs) begin
+    direct        <= quarter_wave(offset);
+    mirror        <= quarter_wave(~offset);
+    quadrant_late <= quadrant;
+  end
+
+  // ------------------------------------------------------------------------
+  // Quadrant and sign
+  // ------------------------------------------------------------------------
+
   logic [7:0] cosine_magnitude;
   logic [7:0] sine_magnitude;
   logic       cosine_negative;
   logic       sine_negative;
 
-  assign quadrant = phase[9:8];
-  assign offset   = phase[7:0];
-
-  // Odd quadrants swap T[i] and T[255 - i]
-  assign cosine_index = offset ^ {8{~quadrant[0]}};
-  assign sine_index   = offset ^ {8{quadrant[0]}};
-
-  always_ff @(posedge clk_fs) begin
-    cosine_magnitude <= quarter_wave(cosine_index);
-    sine_magnitude   <= quarter_wave(sine_index);
-    cosine_negative  <= quadrant[1] ^ quadrant[0];
-    sine_negative    <= ~quadrant[1];
-  end
-
-  // ------------------------------------------------------------------------
-  // Sign
-  // ------------------------------------------------------------------------
+  assign cosine_magnitude = quadrant_late[0] ? direct : mirror;
+  assign sine_magnitude   = quadrant_late[0] ? mirror : direct;
+  assign cosine_negative  = quadrant_late[1] ^ quadrant_late[0];
+  assign sine_negative    = ~quadrant_late[1];
 
   always_ff @(posedge clk_fs) begin
     if (cosine_negative) begin

@@ -8,7 +8,9 @@
 # Mode
 # ---------------------------------------------------------------------------
 
+# Functional mode: dividers and clock gates in use
 set_case_analysis 0 [get_ports test_mode]
+# Functional mode: scan flops take their D input
 set_case_analysis 0 [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
@@ -123,15 +125,17 @@ set_output_delay {*}$cfg_mean -min 0 $cfg_outputs
 # top's, so band clk_q and top clk_q rise together and one clk_q period
 # (4 clk_fs cycles) is allowed, with hold at the same edge.
 set coef_pins [get_pins u_band_*/coef_data*]
-
+# coef_data setup: one clk_q period, counted in band clk_fs cycles
 set_multicycle_path -setup 4 -end -to $coef_pins
+# coef_data hold: back at the launching clk_q edge
 set_multicycle_path -hold 3 -end -to $coef_pins
 
 # Same phase relation for the band outputs into the top lane registers,
 # counted in launch cycles because the view launches them on clk_fs.
 set band_out_pins [get_pins {u_band_*/out_iq* u_band_*/out_valid}]
-
+# Band outputs setup: one clk_q period, counted in band clk_fs cycles
 set_multicycle_path -setup 4 -start -through $band_out_pins
+# Band outputs hold: at the capturing clk_q edge
 set_multicycle_path -hold 3 -start -through $band_out_pins
 
 # ---------------------------------------------------------------------------
@@ -143,21 +147,28 @@ set_multicycle_path -hold 3 -start -through $band_out_pins
 # synchronizing clock, and hold has no meaning for an asynchronous level.
 # The zero input delay only gives the bounded path its start.
 set_input_delay 0 -clock clk_fs [get_ports rst_fs_n]
+# rst_fs_n: one clk_fs period to its synchronizer
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_fs_n]
+# rst_fs_n: asynchronous level, no hold relation
 set_false_path -hold -from [get_ports rst_fs_n]
 
 set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]
+# rst_cfg_n: one clk_cfg period to its synchronizer
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_cfg_n]
+# rst_cfg_n: asynchronous level, no hold relation
 set_false_path -hold -from [get_ports rst_cfg_n]
 
 # ---------------------------------------------------------------------------
 # Scan inputs
 # ---------------------------------------------------------------------------
 
-# scan_in carries no data while scan_en is low. It gets the band port
-# budget, half of clk_fs, so that no input is left without a delay.
-set_input_delay {*}$fs_mean -max 444 [get_ports scan_in*]
-set_input_delay {*}$fs_mean -min 0 [get_ports scan_in*]
+# scan_in carries data only in shift. In func it reaches scan inputs that
+# scan_en holds off, and it is bounded like an asynchronous pin.
+set_input_delay 0 -clock clk_fs [get_ports scan_in*]
+# scan_in: one clk_fs period to the first scan flop
+set_max_delay 888.889 -ignore_clock_latency -from [get_ports scan_in*]
+# scan_in: no hold relation while scan_en is low
+set_false_path -hold -from [get_ports scan_in*]
 
 # ---------------------------------------------------------------------------
 # clk_cfg crossings
@@ -172,20 +183,28 @@ set_input_delay {*}$fs_mean -min 0 [get_ports scan_in*]
 
 # Register handshake into clk_fs
 set cfg_to_fs [get_cells {u_reg_bridge.request* u_reg_bridge.held_*}]
+# Register handshake: one clk_fs period
 set_max_delay 888.889 -ignore_clock_latency -from $cfg_to_fs -to [get_clocks clk_fs]
+# Register handshake: held by the acknowledge
 set_false_path -hold -from $cfg_to_fs -to [get_clocks clk_fs]
 
 # Acknowledge, read-back and reset status into clk_cfg
 set fs_to_cfg [get_cells {u_reg_bridge.acknowledge* u_reg_bridge.read_data* u_top_clocks.sample_busy*}]
+# Acknowledge and read-back: one clk_fs period
 set_max_delay 888.889 -ignore_clock_latency -from $fs_to_cfg -to [get_clocks clk_cfg]
+# Acknowledge and read-back: held by the handshake
 set_false_path -hold -from $fs_to_cfg -to [get_clocks clk_cfg]
 
 # Row command and staging words into clk_q and the SRAMs
 set cfg_to_q [get_cells {u_coef_access.request* u_coef_access.held_* u_coef_access.staging*}]
+# Row command: one clk_q period
 set_max_delay 3555.556 -ignore_clock_latency -from $cfg_to_q -to [get_clocks clk_q]
+# Row command: held by the handshake
 set_false_path -hold -from $cfg_to_q -to [get_clocks clk_q]
 
 # Row acknowledge, error and read row into clk_cfg
 set q_to_cfg [get_cells {u_coef_access.acknowledge* u_coef_access.access_error* u_coef_access.read_hold*}]
+# Row acknowledge and read row: one clk_q period
 set_max_delay 3555.556 -ignore_clock_latency -from $q_to_cfg -to [get_clocks clk_cfg]
+# Row acknowledge and read row: held by the handshake
 set_false_path -hold -from $q_to_cfg -to [get_clocks clk_cfg]

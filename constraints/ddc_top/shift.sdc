@@ -8,8 +8,9 @@
 # Mode
 # ---------------------------------------------------------------------------
 
-# Every clock_mux selects clk_fs and every clock_gate is open.
+# Shift mode: every clock_mux selects clk_fs
 set_case_analysis 1 [get_ports test_mode]
+# Shift mode: scan flops shift and every clock_gate is open
 set_case_analysis 1 [get_ports scan_en]
 
 # ---------------------------------------------------------------------------

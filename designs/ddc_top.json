@@ -66,8 +66,7 @@
   "flow": {
     "config": "flow/ddc_top/rules.mk",
     "sdc": [
-      "constraints/ddc_top/func.sdc",
-      "constraints/ddc_top/shift.sdc"
+      "constraints/ddc_top/func.sdc"
     ]
   },
   "goal": {

@@ -33,7 +33,13 @@ PORTS = [
     ("coef_data", "input", 128),
 ]
 
-# Stand-in figures (ps, fF) until the band's own views exist
+# Stand-in figures (ps, fF) at SS until the band's own views exist. The
+# other corners scale them and take the kit's corner conditions.
+CORNERS = {
+    "SS": (1.00, 0.63, 100.0),
+    "TT": (0.75, 0.70, 25.0),
+    "FF": (0.60, 0.77, 0.0),
+}
 SETUP_PS = 100.0
 HOLD_PS = 0.0
 CLOCK_TO_OUT_PS = 350.0
@@ -123,7 +129,8 @@ def scalar(group, value):
     return [f"    {group} (scalar) {{ values (\"{value:.1f}\"); }}"]
 
 
-def write_lib(path, width, height):
+def write_lib(path, width, height, corner):
+    scale, voltage, temperature = CORNERS[corner]
     lines = [
         "library (ddc_band) {",
         "  delay_model : table_lookup;",
@@ -134,8 +141,8 @@ def write_lib(path, width, height):
         "  capacitive_load_unit (1, ff);",
         '  pulling_resistance_unit : "1kohm";',
         "  nom_process : 1;",
-        "  nom_temperature : 25;",
-        "  nom_voltage : 0.7;",
+        f"  nom_temperature : {temperature};",
+        f"  nom_voltage : {voltage};",
         "  input_threshold_pct_rise : 50;",
         "  input_threshold_pct_fall : 50;",
         "  output_threshold_pct_rise : 50;",
@@ -176,14 +183,14 @@ def write_lib(path, width, height):
             body += [f"  capacitance : {PIN_CAP_FF};"] if direction == "input" else []
         elif direction == "input":
             body += [f"  capacitance : {PIN_CAP_FF};"]
-            for kind, value in (("setup_rising", SETUP_PS), ("hold_rising", HOLD_PS)):
+            for kind, value in (("setup_rising", SETUP_PS * scale), ("hold_rising", HOLD_PS)):
                 body += ["  timing () {", '    related_pin : "clk_fs";', f"    timing_type : {kind};"]
                 body += scalar("rise_constraint", value) + scalar("fall_constraint", value)
                 body += ["  }"]
         else:
             body += ["  timing () {", '    related_pin : "clk_fs";', "    timing_type : rising_edge;"]
-            body += scalar("cell_rise", CLOCK_TO_OUT_PS) + scalar("cell_fall", CLOCK_TO_OUT_PS)
-            body += scalar("rise_transition", OUT_SLEW_PS) + scalar("fall_transition", OUT_SLEW_PS)
+            body += scalar("cell_rise", CLOCK_TO_OUT_PS * scale) + scalar("cell_fall", CLOCK_TO_OUT_PS * scale)
+            body += scalar("rise_transition", OUT_SLEW_PS * scale) + scalar("fall_transition", OUT_SLEW_PS * scale)
             body += ["  }"]
         body += ["}"]
         lines += [indent + line for line in body]
@@ -198,10 +205,11 @@ def main():
     parser.add_argument("--width", type=float, default=114.48)
     parser.add_argument("--height", type=float, default=57.24)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--lib", required=True)
+    parser.add_argument("--lib_prefix", required=True)
     args = parser.parse_args()
     write_lef(args.lef, args.width, args.height)
-    write_lib(args.lib, args.width, args.height)
+    for corner in CORNERS:
+        write_lib(f"{args.lib_prefix}_{corner}.lib", args.width, args.height, corner)
 
 
 if __name__ == "__main__":

@@ -17,12 +17,14 @@ TOP_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
 BAND_VIEWS      := build/ddc_band/views
 BAND_ABSTRACT   := $(TOP_BUILD)/abstract
 BAND_LEF        := $(firstword $(wildcard $(BAND_VIEWS)/ddc_band.lef) $(BAND_ABSTRACT)/ddc_band.lef)
-BAND_LIB_SS     := $(firstword $(wildcard $(BAND_VIEWS)/ddc_band_SS.lib) $(BAND_ABSTRACT)/ddc_band.lib)
+BAND_LIB_SS     := $(firstword $(wildcard $(BAND_VIEWS)/ddc_band_SS.lib) $(BAND_ABSTRACT)/ddc_band_SS.lib)
 
-$(BAND_ABSTRACT)/ddc_band.lef $(BAND_ABSTRACT)/ddc_band.lib: $(TOP_DIR)/band_abstract.py
+# The stand-in views carry the band flow's names, so that an early
+# sign-off run can point at this folder.
+$(BAND_ABSTRACT)/ddc_band.lef $(BAND_ABSTRACT)/ddc_band_SS.lib: $(TOP_DIR)/band_abstract.py
 	mkdir -p $(BAND_ABSTRACT)
 	python3 $(TOP_DIR)/band_abstract.py --width 114.48 --height 57.24 \
-	    --lef $(BAND_ABSTRACT)/ddc_band.lef --lib $(BAND_ABSTRACT)/ddc_band.lib
+	    --lef $(BAND_ABSTRACT)/ddc_band.lef --lib_prefix $(BAND_ABSTRACT)/ddc_band
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -87,12 +89,20 @@ doc/images/ddc_top_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_DIR)/picture.tcl
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: ddc_top-synth ddc_top-floorplan ddc_top-place ddc_top-picture ddc_top-early
+.PHONY: ddc_top-synth ddc_top-floorplan ddc_top-place ddc_top-picture ddc_top-early \
+        ddc_top-check-floorplan
 
 ddc_top-synth: $(TOP_BUILD)/synth/netlist.v
 ddc_top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 ddc_top-place: $(TOP_BUILD)/3_place.odb
 ddc_top-picture: doc/images/ddc_top_placed.png
 
+# Until the band flow writes its views, the stand-in abstract is named.
 ddc_top-early: $(TOP_BUILD)/3_place.odb
-	$(SIGNOFF_CMD) run signoff/ddc_top.toml --early $(TOP_BUILD)/3_place.def
+	$(SIGNOFF_CMD) run signoff/ddc_top.toml --early $(TOP_BUILD)/3_place.def \
+	    $(if $(wildcard $(BAND_VIEWS)/ddc_band.lef),,-D band_views=$(BAND_ABSTRACT))
+
+ddc_top-check-floorplan: THREADS = $(TOP_THREADS)
+ddc_top-check-floorplan: $(TOP_BUILD)/1_floorplan.odb
+	env $(top_env) CHECK_DEF=$(TOP_BUILD)/1_floorplan.def \
+	    $(call run_pnr,$(TOP_DIR)/check_floorplan.tcl,$(TOP_BUILD)/check_floorplan.log)

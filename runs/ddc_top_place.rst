@@ -1,0 +1,127 @@
+.. ===========================================================================
+.. ddc_top_place.rst : first top floorplan and placement
+.. ===========================================================================
+
+==========================================
+Top placement, first run
+==========================================
+
+1 Run
+=====
+
+The run took the top RTL as committed with this record through synthesis (band
+and SRAMs as black boxes), the floorplan with the M1 to M9 grid, the scan
+swap, a first global placement, pin placement, the chain 8 stitch,
+timing-driven global placement, port buffering, design repair and
+detailed placement. It was made with ``make ddc_top-place ddc_top-picture
+ddc_top-early`` at four threads, in about 15 s of flow time and 2 minutes
+of early sign-off. The band was the stand-in abstract of 114.48 x 57.24
+um, because the band flow had not written its views yet.
+
+The results of the run are given in the following table (SS, ideal
+clocks, placement parasitics).
+
+================================  ==================
+Item                              Value
+================================  ==================
+Logic cells and flip-flops        7,637 (1,438 flops)
+Synthesized logic and flops       5,724
+Die                               499.392 x 159.84 um
+Strip utilization                 3.1% of 39,945 um2
+Core utilization                  43.5% (macros included)
+Channels                          10.368 um, 2.16 um to the bands
+clk_fs WNS / TNS                  -40.9 / -133.5 ps
+clk_att WNS                       +94.9 ps
+clk_q WNS                         +182.2 ps
+lane_clk WNS                      +1,684.9 ps
+clk_cfg WNS                       +4,713.1 ps
+Chain 8                           1,438 flops, true polarity at scan_out[8]
+================================  ==================
+
+2 Causes and fixes
+==================
+
+The first floorplan put the strip's top row against the bands. Its VSS
+rail lay on the band obstruction and the grid reported a short:
+
+.. code-block:: text
+
+   [WARNING PDN-9522] The rail VSS (5.1840, 97.1910) - (494.2080, 97.2090)
+   on M1 lies on an obstruction of macro u_band_e6.
+
+A 2.16 um gap now separates the strip from the bands, and the rows are
+cut 1.08 um around the SRAMs in both directions.
+
+The chain first ran through the flops in location order only. With
+scan_en free in the flow, each step between clk_cfg and another clock
+became a crossing, and placement timing showed -602 ps on clk_cfg and
+-196 ps on clk_q. The chain now takes the clk_fs flops, then clk_cfg,
+then clk_q, and the flow leaves only its two steps into and out of
+clk_cfg out of placement timing. In shift all of them run on clk_fs and
+are timed there.
+
+Placement at first drew almost all logic to the middle of the strip,
+around the register bridge. Placement regions now hold the ADC capture,
+AGC and attenuator flops west of the L1 SRAM, the lane registers east of
+the E6 SRAM and the register port, bridge and divider below the middle
+channel. The clk_fs worst path then moved to the AGC's histogram sums.
+
+The early sign-off run first failed on exceptions without a reason right
+beside them, on a scan_in budget that the limits do not give in func, and
+on the stand-in band view, which had one Liberty for every corner. Every
+exception now has its own comment, scan_in is bounded like an
+asynchronous pin in func, and the stand-in has a view per corner.
+
+The effect of the fixes is given in the following table (ps).
+
+=========================  ==========  ==========
+Item                       Before      After
+=========================  ==========  ==========
+clk_fs WNS                 +3.9        -40.9
+clk_q WNS                  -196.1      +182.2
+clk_cfg WNS                -602.5      +4,713.1
+Early sign-off             FAIL        see section 3
+=========================  ==========  ==========
+
+The clk_fs figure before the fixes is from logic clustered next to the
+bridge, the one after from the west-end AGC. The worst clk_fs path runs
+from an AGC histogram flop through an inverter that drives 11.4 fF at a
+176 ps slew and a carry chain of nine full adders into
+``u_agc_wideband.quarter_sum[67]`` (arrival 868.2 ps, required 827.3 ps).
+It is within the 5% of the period that placement may miss, and it is an
+RTL matter: the histogram sums take one clk_fs cycle for a ripple of
+full adders.
+
+3 Sign-off and checks
+=====================
+
+``signoff run signoff/ddc_top.toml --early build/ddc_top/3_place.def``
+was run with the stand-in band views and ended SIGNOFF PARTIAL, the best
+verdict of an early run. lock, placement (taps only), constrained,
+exceptions and sdc passed in both modes:
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed, 54 s
+   PASS  exceptions   3 of 3 items passed, 54 s
+   PASS  sdc          21 of 21 items passed, 54 s
+   figures: timed_endpoints=8495 exceptions=23 excepted_endpoints=3388
+
+The four band clk_q multicycles rest on the top's assertions
+(``phase_aligned_*``, ``coef_multicycle_*`` and ``out_multicycle_*``),
+which only the testbench runs. The timer shows 3,555.6 ps of setup and 0
+ps of hold on coef_data, out_iq and out_valid. The floorplan check
+(``make ddc_top-check-floorplan``) passed on the floorplan DEF, and it
+failed on a copy in which one SRAM was turned to R0.
+
+4 Not run
+=========
+
+The following were not run or not judged in this run:
+
+* clock tree, hold repair, routing, parasitic extraction and the full
+  sign-off run,
+* timing against the band's own views, which do not exist yet,
+* the shift mode with the stitched chain, beyond the early run's check of
+  its constraints,
+* the crossings, structure and equivalence checks of the scanned netlist.

@@ -43,7 +43,9 @@ module ddc_top (
   logic [3:0] count;
   logic       divided_load;
   logic [1:0] row_phase;
-  logic       sample_reset;
+  logic       capture_reset;
+  logic       agc_reset;
+  logic       bridge_reset;
   logic       divided_reset;
   logic       sample_busy;
   logic       sample_busy_cfg;
@@ -69,7 +71,9 @@ module ddc_top (
     .count           (count),
     .divided_load    (divided_load),
     .row_phase       (row_phase),
-    .sample_reset    (sample_reset),
+    .capture_reset   (capture_reset),
+    .agc_reset       (agc_reset),
+    .bridge_reset    (bridge_reset),
     .divided_reset   (divided_reset),
     .sample_busy     (sample_busy),
     .sample_busy_cfg (sample_busy_cfg),
@@ -97,7 +101,7 @@ module ddc_top (
 
   adc_capture u_adc_capture (
     .clk_fs       (clk_fs),
-    .sample_reset (sample_reset),
+    .sample_reset (capture_reset),
     .adc_data0    (adc_data0),
     .adc_data1    (adc_data1),
     .adc_ovr      (adc_ovr),
@@ -108,7 +112,7 @@ module ddc_top (
 
   sample_pipe u_sample_pipe (
     .clk_fs       (clk_fs),
-    .sample_reset (sample_reset),
+    .sample_reset (capture_reset),
     .sample0      (sample0),
     .sample1      (sample1),
     .overrange    (overrange),
@@ -133,7 +137,7 @@ module ddc_top (
 
   agc_wideband u_agc_wideband (
     .clk_fs        (clk_fs),
-    .sample_reset  (sample_reset),
+    .sample_reset  (agc_reset),
     .sample0       (sample0[7:4]),
     .sample1       (sample1[7:4]),
     .overrange     (overrange),
@@ -151,7 +155,7 @@ module ddc_top (
 
   att_output u_att_output (
     .clk_fs       (clk_fs),
-    .sample_reset (sample_reset),
+    .sample_reset (agc_reset),
     .word         (agc_decision),
     .att_word     (att_word),
     .clk_att      (clk_att)
@@ -220,7 +224,7 @@ module ddc_top (
     .idle                (bridge_idle),
     .read_data           (bridge_read_data),
     .clk_fs              (clk_fs),
-    .sample_reset        (sample_reset),
+    .sample_reset        (bridge_reset),
     .divided_load        (divided_load),
     .command_pending     (command_pending),
     .agc_word            (att_word),

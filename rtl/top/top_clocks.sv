@@ -15,7 +15,9 @@ module top_clocks (
   output logic [3:0] count,
   output logic       divided_load,
   output logic [1:0] row_phase,
-  output logic       sample_reset,
+  output logic       capture_reset,
+  output logic       agc_reset,
+  output logic       bridge_reset,
   output logic       divided_reset,
   output logic       sample_busy,
   output logic       sample_busy_cfg,
@@ -52,6 +54,7 @@ module top_clocks (
   // -------------------------------------------------------------------------
 
   logic       fs_reset_n;
+  logic       sample_reset;
   logic [6:0] stretch_count;
   logic [5:0] release_count;
   logic       release_start;
@@ -69,8 +72,12 @@ module top_clocks (
       stretch_count <= stretch_count + 7'd1;
   end
 
+  // One copy per unit group bounds the fan-out; all release at one edge
   always_ff @(posedge clk_fs) begin
-    sample_reset <= !fs_reset_n || !stretch_count[6];
+    sample_reset  <= !fs_reset_n || !stretch_count[6];
+    capture_reset <= !fs_reset_n || !stretch_count[6];
+    agc_reset     <= !fs_reset_n || !stretch_count[6];
+    bridge_reset  <= !fs_reset_n || !stretch_count[6];
   end
 
   always_ff @(posedge clk_fs) begin

@@ -24,26 +24,30 @@ module agc_wideband (
   // Window counter
   // -------------------------------------------------------------------------
 
-  logic [15:0] window_pairs;
+  logic [15:0] window_less_one;
+  logic        window_single;
   logic        window_active;
   logic        window_first;
   logic [15:0] pairs_left;
-  logic [15:0] current_left;
+  logic        opens_window;
   logic        pair_counted;
   logic        pair_last;
 
-  assign current_left = (window_start || window_first) ? window_pairs : pairs_left;
-  assign pair_counted = window_active || window_start;
-  assign pair_last    = pair_counted && (current_left == 16'd1);
-
+  // Length less one and the single-pair flag are kept ready, so that the
+  // window start only selects behind the decrement and the compare.
   always_ff @(posedge clk_fs) begin
-    if (sample_reset)
-      window_pairs <= 16'h0400;
-    else if (window_length == 16'd0)
-      window_pairs <= 16'd1;
-    else
-      window_pairs <= window_length;
+    if (sample_reset) begin
+      window_less_one <= 16'h03FF;
+      window_single   <= 1'b0;
+    end else begin
+      window_less_one <= (window_length == 16'd0) ? 16'd0 : window_length - 16'd1;
+      window_single   <= (window_length <= 16'd1);
+    end
   end
+
+  assign opens_window = window_start || window_first;
+  assign pair_counted = window_active || window_start;
+  assign pair_last    = pair_counted && (opens_window ? window_single : (pairs_left == 16'd1));
 
   always_ff @(posedge clk_fs) begin
     if (sample_reset) begin
@@ -53,7 +57,7 @@ module agc_wideband (
     end else begin
       window_active <= pair_counted;
       window_first  <= pair_last;
-      pairs_left    <= current_left - 16'd1;
+      pairs_left    <= opens_window ? window_less_one : pairs_left - 16'd1;
     end
   end
 
@@ -118,7 +122,7 @@ module agc_wideband (
   // The upper bins of one window hold at most 2 * 65535 samples, so every
   // partial sum fits in 17 bits.
   logic [7:0]       upper_mask;
-  logic [7:0][16:0] masked;
+  logic [3:0][16:0] pair_sum;
   logic [3:0][16:0] quarter_sum;
   logic [1:0][16:0] half_sum;
   logic [16:0]      occupancy;
@@ -126,9 +130,11 @@ module agc_wideband (
   logic             half_ready;
   logic             occupancy_ready;
 
+  // The mask rises with the bin, so a pair of bins is summed whole, by its
+  // upper bin alone, or not at all. The mask then acts behind the adder.
   always_comb begin
-    for (int bin = 0; bin < 8; bin++)
-      masked[bin] = upper_mask[bin] ? histogram[bin] : 17'd0;
+    for (int index = 0; index < 4; index++)
+      pair_sum[index] = histogram[2*index] + histogram[2*index + 1];
   end
 
   always_ff @(posedge clk_fs) begin
@@ -143,8 +149,14 @@ module agc_wideband (
     end else begin
       for (int bin = 0; bin < 8; bin++)
         upper_mask[bin] <= (3'(bin) >= upper);
-      for (int index = 0; index < 4; index++)
-        quarter_sum[index] <= masked[2*index] + masked[2*index + 1];
+      for (int index = 0; index < 4; index++) begin
+        if (upper_mask[2*index])
+          quarter_sum[index] <= pair_sum[index];
+        else if (upper_mask[2*index + 1])
+          quarter_sum[index] <= histogram[2*index + 1];
+        else
+          quarter_sum[index] <= 17'd0;
+      end
       half_sum[0]     <= quarter_sum[0] + quarter_sum[1];
       half_sum[1]     <= quarter_sum[2] + quarter_sum[3];
       occupancy       <= half_sum[0] + half_sum[1];

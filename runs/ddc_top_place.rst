@@ -9,7 +9,7 @@ Top placement, first run
 1 Run
 =====
 
-The run took the top RTL as committed with this record through synthesis (band
+The run took the top RTL at commit 266dcbd through synthesis (band
 and SRAMs as black boxes), the floorplan with the M1 to M9 grid, the scan
 swap, a first global placement, pin placement, the chain 8 stitch,
 timing-driven global placement, port buffering, design repair and
@@ -24,18 +24,18 @@ clocks, placement parasitics).
 ================================  ==================
 Item                              Value
 ================================  ==================
-Logic cells and flip-flops        7,637 (1,438 flops)
-Synthesized logic and flops       5,724
+Logic cells and flip-flops        7,319 (1,442 flops)
+Synthesized logic and flops       5,636
 Die                               499.392 x 159.84 um
 Strip utilization                 3.1% of 39,945 um2
 Core utilization                  43.5% (macros included)
 Channels                          10.368 um, 2.16 um to the bands
-clk_fs WNS / TNS                  -40.9 / -133.5 ps
-clk_att WNS                       +94.9 ps
-clk_q WNS                         +182.2 ps
-lane_clk WNS                      +1,684.9 ps
-clk_cfg WNS                       +4,713.1 ps
-Chain 8                           1,438 flops, true polarity at scan_out[8]
+clk_fs WNS / TNS                  +46.6 / 0 ps
+clk_att WNS                       +65.8 ps
+clk_q WNS                         +281.5 ps
+lane_clk WNS                      +1,679.5 ps
+clk_cfg WNS                       +4,662.3 ps
+Chain 8                           1,442 flops, true polarity at scan_out[8]
 ================================  ==================
 
 2 Causes and fixes
@@ -72,40 +72,41 @@ on the stand-in band view, which had one Liberty for every corner. Every
 exception now has its own comment, scan_in is bounded like an
 asynchronous pin in func, and the stand-in has a view per corner.
 
-The effect of the fixes is given in the following table (ps).
+The effect of the fixes, measured on the RTL of the time (before
+a74dd5b), is given in the following table (ps).
 
-=========================  ==========  ==========
-Item                       Before      After
-=========================  ==========  ==========
-clk_fs WNS                 +3.9        -40.9
-clk_q WNS                  -196.1      +182.2
-clk_cfg WNS                -602.5      +4,713.1
-Early sign-off             FAIL        see section 3
-=========================  ==========  ==========
+=========================  ============  ============  ============
+Item                       Before        Regions       Final RTL
+=========================  ============  ============  ============
+clk_fs WNS                 +3.9          -40.9         +46.6
+clk_q WNS                  -196.1        +182.2        +281.5
+clk_cfg WNS                -602.5        +4,713.1      +4,662.3
+Early sign-off             FAIL          PARTIAL       PARTIAL
+=========================  ============  ============  ============
 
 The clk_fs figure before the fixes is from logic clustered next to the
-bridge, the one after from the west-end AGC. The worst clk_fs path runs
-from an AGC histogram flop through an inverter that drives 11.4 fF at a
-176 ps slew and a carry chain of nine full adders into
-``u_agc_wideband.quarter_sum[67]`` (arrival 868.2 ps, required 827.3 ps).
-It is within the 5% of the period that placement may miss, and it is an
-RTL matter: the histogram sums take one clk_fs cycle for a ripple of
-full adders.
+bridge. With the regions, the west-end AGC held the worst path, at -40.9
+ps on the earlier RTL. On 266dcbd the worst clk_fs path still runs
+through the AGC's histogram sums: ``u_agc_wideband.histogram[6]`` drives
+19.3 fF at a 188 ps slew into a chain of seven full adders that ends at
+``u_agc_wideband.quarter_sum[15]`` (arrival 778.5 ps, 46.6 ps of slack).
+The histogram sums take one clk_fs cycle for a ripple of full adders, so
+this path is the first to watch once the clock tree adds its skew.
 
 3 Sign-off and checks
 =====================
 
 ``signoff run signoff/ddc_top.toml --early build/ddc_top/3_place.def``
-was run with the stand-in band views and ended SIGNOFF PARTIAL, the best
+was run with the stand-in band views on 266dcbd and ended SIGNOFF PARTIAL, the best
 verdict of an early run. lock, placement (taps only), constrained,
 exceptions and sdc passed in both modes:
 
 .. code-block:: text
 
-   PASS  constrained  19 of 19 items passed, 54 s
-   PASS  exceptions   3 of 3 items passed, 54 s
-   PASS  sdc          21 of 21 items passed, 54 s
-   figures: timed_endpoints=8495 exceptions=23 excepted_endpoints=3388
+   PASS  constrained  19 of 19 items passed, 58 s
+   PASS  exceptions   3 of 3 items passed, 58 s
+   PASS  sdc          21 of 21 items passed, 58 s
+   figures: timed_endpoints=8511 exceptions=23 excepted_endpoints=3388
 
 The four band clk_q multicycles rest on the top's assertions
 (``phase_aligned_*``, ``coef_multicycle_*`` and ``out_multicycle_*``),

@@ -103,7 +103,6 @@ module reg_bridge (
     .data_out (request_fs)
   );
 
-  assign take        = request_fs && armed && !acknowledge && !band_wait;
   assign band_target = held_address[8];
   assign band_select = held_address[7:6];
   assign top_write   = take && !band_target && held_write;
@@ -114,6 +113,14 @@ module reg_bridge (
       armed <= 1'b0;
     else if (!request_fs)
       armed <= 1'b1;
+  end
+
+  // Registered so that the wide launch and register enables start at a flop
+  always_ff @(posedge clk_fs) begin
+    if (sample_reset)
+      take <= 1'b0;
+    else
+      take <= request_fs && armed && !acknowledge && !band_wait && !take;
   end
 
   // Band read data is taken at the fourth edge after the launch

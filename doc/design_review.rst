@@ -84,7 +84,7 @@ The findings of the first review are given in the following table.
    * - R9
      - medium
      - Clock gates with SE on test_mode hide shift paths from hold repair.
-     - ICG SE takes scan_en. The flow SDC holds test_mode = 1 and leaves scan_en free (specification, section 13).
+     - ICG SE takes scan_en. The flow SDC leaves scan_en free, so hold repair sees the shift paths (specification, section 13).
      - Sign-off slack in shift at FF. Scan shift simulation through every chain.
      - planned
    * - R10

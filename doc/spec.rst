@@ -529,5 +529,9 @@ Flip-flops are swapped for SDFHx1 after the floorplan (QN only, so chains
 invert) and stitched by location after global placement: two chains in
 each band and one at the top. Clock gates are ICG cells whose SE pin
 takes scan_en, so that shift paths behind them stay timed. The flow SDC
-holds test_mode = 1 and leaves scan_en free so that hold repair sees
-them. No chain ends on a synchronizer's first stage.
+is the functional one with scan_en left free and test_mode held at 0, so
+that hold repair sees the shift paths behind the clock gates while every
+divided clock keeps its functional period. Holding test_mode at 1 there
+would time the whole design on clk_fs through the bypass muxes and drop
+the clk_cfg crossing bounds. No chain ends on a synchronizer's first
+stage.

@@ -26,13 +26,14 @@ PLACE_SITE       := asap7sc7p5t
 TAP_DISTANCE     := 25
 PIN_LAYER        := M3
 
-# South-edge order, west to east. coef_data runs from bit 127 to bit 0, so
-# that rd_out[0], the SRAM pin nearest the band when the macro is mirrored
-# about the x axis (pins west), meets the easternmost coef_data pin.
+# South-edge order, west to east. The SRAM under the band stands at R180
+# with its pins east, so rd_out[0] is the pin nearest the band and its wire
+# turns north first. coef_data therefore rises from bit 0 in the west, and
+# the row wires do not cross.
 PIN_ORDER  := clk_fs rst_n sync strobe run smp_data0 smp_data1 smp_ovr \
               bus_we bus_re bus_addr bus_wdata bus_rdata coef_data \
               out_iq out_valid test_mode scan_en scan_in scan_out
-COEF_ORDER := descending
+COEF_ORDER := ascending
 
 # ---------------------------------------------------------------------------
 # Layers

@@ -109,18 +109,21 @@ set_multicycle_path -hold 1 -start -to [get_clocks clk_h] \
     -from [get_cells {u_halfband_fs.y_even* u_halfband_fs.y_odd*}]
 
 # Slot of the slow clocks, loaded at steps to an odd count (band_clocks
-# assertion: stable at every clk_h rise, and every clk_q rise is one)
+# assertions: stable whenever count[0] falls, and every clk_q edge is a
+# clk_h edge)
 set_multicycle_path -hold 1 -start -to [get_clocks {clk_h clk_q}] \
     -from [get_cells u_band_clocks.slot*]
 
-# Divided-clock reset, frame flags and clock gate enables, loaded at steps
-# to an odd count (band_clocks assertion: stable at every clk_q rise)
+# Divided-clock reset, frame flag and clock gate enables, loaded at steps
+# to an odd count (band_clocks assertion: stable whenever count[1] falls,
+# which is every clk_q edge)
 set_multicycle_path -hold 1 -start -to [get_clocks clk_q] \
-    -from [get_cells {u_band_clocks.div_hold* u_band_clocks.frame_valid* \
+    -from [get_cells {u_band_clocks.div_hold* u_band_clocks.frame_ok* \
         u_band_clocks.mac_enable* u_band_clocks.req_enable*}]
 
-# Requantizer window settings, loaded at the step to 3 (requantizer
-# assertion: stable whenever count[1] falls, which is every clk_q edge)
+# Requantizer window settings, loaded at the step to 1 (requantizer
+# assertion: stable whenever count[1] falls, which is every clk_q edge).
+# The RTL asserts no load phase beyond that, so setup keeps one clk_fs cycle.
 set_multicycle_path -hold 1 -start -to [get_clocks clk_q] \
     -from [get_cells {u_requantizer.window_length* u_requantizer.target* \
         u_requantizer.step* u_requantizer.start_threshold*}]

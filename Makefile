@@ -122,11 +122,20 @@ band: band-report
 # Band checks
 # ---------------------------------------------------------------------------
 
-.PHONY: band-equiv band-early band-floorplan-check floorplan-check-cases
+.PHONY: band-equiv band-equiv-case band-early band-floorplan-check floorplan-check-cases
 
 band-equiv: $(STAGE_DIR)/6_place.odb
 	@$(call equivalence,$(BAND_TOP),$(BAND_RTL),$(STAGE_DIR)/6_place.v,$(BAND_SYNTH)/stages, \
 	    $(LIBS_SS),$(BAND_DIR)/equiv,clk_fs,$(SCAN_OUT))
+
+# The same check must refuse a netlist with two input bits swapped.
+band-equiv-case: $(STAGE_DIR)/6_place.odb
+	@mkdir -p $(BAND_DIR)/cases
+	@python3 tests/cases/equiv_swap.py $(STAGE_DIR)/6_place.v $(BAND_DIR)/cases/equiv_swap.v
+	@if $(call equivalence,$(BAND_TOP),$(BAND_RTL),$(BAND_DIR)/cases/equiv_swap.v,$(BAND_SYNTH)/stages, \
+	    $(LIBS_SS),$(BAND_DIR)/cases/equiv,clk_fs,$(SCAN_OUT)); then \
+	    echo "FAIL equiv_swap: the check passed a bad netlist"; exit 1; \
+	fi; echo "ok   equiv_swap: rejected"
 
 band-early: $(STAGE_DIR)/6_place.odb
 	$(SIGNOFF_CMD) run signoff/ddc_band.toml --early $(STAGE_DIR)/6_place.def
@@ -165,7 +174,7 @@ check-tools:
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci: band band-floorplan-check floorplan-check-cases band-equiv band-early
+ci: band band-floorplan-check floorplan-check-cases band-equiv band-equiv-case band-early
 
 clean-band:
 	rm -rf $(BAND_SYNTH) $(BAND_DIR)

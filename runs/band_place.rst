@@ -2,9 +2,9 @@
 .. band_place.rst : band placement, port buffers and the clk_q paths
 .. ===========================================================================
 
-=========================
-Band placement, B1 and B2
-=========================
+===============================
+Band placement, B1, B2 and B3
+===============================
 
 1 Cause
 =======
@@ -71,13 +71,39 @@ setup multicycle may be written, so the path stays at 889 ps. The
 requantizer's threshold loop (frame_valid and start_threshold to
 threshold) has the same shape with about 30 ps of slack.
 
-4 Checks
+4 Run B3
 ========
 
-The floorplan check passed on B2, and each of its nine kept bad inputs
-was rejected. The placed netlist of B2 was proved equivalent to the RTL
-with scan_en held at 0 and the scan outputs removed. The early sign-off
-run on B2's DEF ended SIGNOFF PARTIAL with placement, constrained,
-exceptions and sdc passed. The following were not run: clock tree,
+Run B3 takes the band RTL at 6e84ae9, in which the accumulator restart
+flag and the run flags moved to clk_q, with the coef_data pins now rising
+from bit 0 in the west. The hold multicycle to clk_q now starts at
+frame_ok, the clk_fs flag that the assertion holds. Every clock is
+positive at placement, as the following table shows.
+
+=======  ==========================================  ====================================  =========
+Clock    Start                                       End                                   Slack
+=======  ==========================================  ====================================  =========
+clk_fs   u_band_regs.blank                           u_mixer.upper_product[2][11]          +31.0 ps
+clk_h    scan_en (flow constraints only)             u_halfband_h registers (SE)           +101.2 ps
+clk_q    u_requantizer.start_threshold[14]           u_requantizer.threshold[6]            +35.1 ps
+=======  ==========================================  ====================================  =========
+
+The worst clk_q path still starts at a clk_fs register and has one clk_fs
+period. The RTL comment says the window settings have three clk_fs
+cycles, but the assertion holds only their stability at clk_q edges, not
+the load at the step to 1, so no setup multicycle is written.
+
+5 Checks
+========
+
+The floorplan check passed on B2 and B3, and each of its nine kept bad
+inputs was rejected. The placed netlists of B2 and B3 were proved
+equivalent to the RTL with scan_en held at 0 and the scan outputs
+removed, and the same check refused a copy of B3's netlist with two
+bus_wdata bits swapped (exit 1, not equivalent). The early sign-off runs on B2's and B3's DEF ended SIGNOFF
+PARTIAL with placement, constrained, exceptions and sdc passed. The whole
+``make ci`` of B3 took 2 minutes 49 seconds at eight threads, of which
+the early sign-off run took about two, before the refused-netlist case
+was added to it (about 40 seconds more). The following were not run: clock tree,
 routing, DRC, extraction, the FF corner and every other sign-off check.
 Hold figures are at ideal clocks and are no sign-off figure.

@@ -1,4 +1,6 @@
-# Band partition: implementation settings
+# ===========================================================================
+# ddc_band.toml : band sign-off settings that follow the implementation
+# ===========================================================================
 
 include = "signoff/ddc_band.limits.toml"
 design  = "designs/ddc_band.json"

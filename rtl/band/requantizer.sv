@@ -92,7 +92,7 @@ module requantizer (
 
   always_ff @(posedge clk_req) begin
     if (!rst_n) begin
-      threshold <= qthr_init;
+      threshold <= 18'h400;
       position  <= 12'd0;
       bit_count <= 13'd0;
     end else if (window_last) begin
@@ -128,8 +128,11 @@ module requantizer (
     end
   end
 
-  // Held phase of the window settings: never loaded at a clk_q rising edge
+  // Held phase of the window settings: never loaded at a clk_q rising edge,
+  // and unchanged in the three clk_fs cycles before the step to 4
   assert property (@(posedge clk_fs) $fell(count[1]) |->
+                   $stable({window_length, target, step, start_threshold}));
+  assert property (@(posedge clk_fs) (count inside {4'd2, 4'd3, 4'd4}) |->
                    $stable({window_length, target, step, start_threshold}));
 
 endmodule

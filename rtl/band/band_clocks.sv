@@ -55,7 +55,9 @@ module band_clocks (
   logic       skip_now;
 
   // Skip only from a count of 4p + 1, so that clk_h and clk_q both stay low
-  // across the skip and no clk_q edge appears without a clk_h edge.
+  // across the skip and no clk_q edge appears without a clk_h edge. That
+  // clk_q period lasts three clk_fs cycles; the band has then slipped, and
+  // the next resync resets its divided-clock logic.
   assign skip_now = skip_pending && (count[1:0] == 2'b01) && !sync_port;
 
   always_comb begin

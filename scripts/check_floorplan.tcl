@@ -190,7 +190,7 @@ foreach inst [$block getInsts] {
     if {[string match "DFF*" $master]} { fail "[$inst getName] is not a scan flop" }
 }
 
-# Buffers and inverters that repair put between flops are followed only
+# Buffers and inverters, clock inverters among them, are followed only
 # where the net itself reaches no scan input.
 proc chain_successors {net {descend 1}} {
     set found {}
@@ -207,13 +207,13 @@ proc chain_successors {net {descend 1}} {
             lappend found [list flop $inst 0]
         } elseif {[string match "scan_out_gate_*" [$inst getName]]} {
             lappend found [list gate $inst 0]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
             lappend through $inst
         }
     }
     if {[llength $found] || !$descend} { return $found }
     foreach inst $through {
-        set inverted [string match "INV*" [[$inst getMaster] getName]]
+        set inverted [regexp {^(CK)?INV} [[$inst getMaster] getName]]
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             foreach next [chain_successors [$iterm getNet] 1] {

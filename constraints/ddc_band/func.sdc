@@ -8,13 +8,14 @@
 # Mode
 # ---------------------------------------------------------------------------
 
-# The flow reads this file with flow_sdc set. It then holds test_mode high,
-# so that scan_out and the shift paths through the bypass muxes get hold
-# repair, and leaves scan_en free, so that both D and SI paths are timed.
-if {[info exists ::flow_sdc]} {
-    set_case_analysis 1 [get_ports test_mode]
-} else {
-    set_case_analysis 0 [get_ports test_mode]
+# Functional mode: dividers and clock gates in use
+set_case_analysis 0 [get_ports test_mode]
+
+# The flow reads this file with flow_sdc set and leaves scan_en free, so
+# that hold repair sees the shift paths behind the clock gates while every
+# divided clock keeps its period.
+if {![info exists ::flow_sdc]} {
+    # Functional mode: scan flops take their D input
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -40,6 +41,11 @@ create_generated_clock -name clk_h -source [get_ports clk_fs] -edges {1 3 5} \
 create_generated_clock -name clk_q -source [get_ports clk_fs] -edges {1 5 9} \
     [get_pins u_band_clocks.u_clock_mux_q.u_mux/Y]
 
+# The bypass inputs are off in func. Without this their clk_fs would make
+# each divider output a gated data pin beside a clock.
+set_disable_timing -from B1 -to Y \
+    [get_cells {u_band_clocks.u_clock_mux_h.u_mux u_band_clocks.u_clock_mux_q.u_mux}]
+
 set_clock_uncertainty -setup 53 [get_clocks clk_h]
 set_clock_uncertainty -hold 8 [get_clocks clk_h]
 set_clock_uncertainty -setup 107 [get_clocks clk_q]
@@ -56,7 +62,11 @@ set_timing_derate -late 1.05
 # Drivers and loads
 # ---------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the port driver, because the view
+# writer would otherwise add its delay to every arc.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

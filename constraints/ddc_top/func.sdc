@@ -10,8 +10,15 @@
 
 # Functional mode: dividers and clock gates in use
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode: scan flops take their D input
-set_case_analysis 0 [get_ports scan_en]
+
+# The flow reads this file with flow_sdc set and leaves scan_en free, so
+# that hold repair sees the shift paths while every divided clock keeps its
+# period. scan_en gets no input delay there, because it reaches clk_cfg
+# flops as well, and the shift mode times it on clk_fs alone.
+if {![info exists ::flow_sdc]} {
+    # Functional mode: scan flops take their D input
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ---------------------------------------------------------------------------
 # clk_fs and its forwarded copy clk_att

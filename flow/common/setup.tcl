@@ -59,7 +59,7 @@ proc load_stage {odb_file} {
     read_constraints
 }
 
-# The flow variant of the constraints holds test_mode at 1 and leaves
+# The flow variant of the constraints holds test_mode at 0 and leaves
 # scan_en free. A name that matches nothing stops the stage.
 proc read_constraints {} {
     set ::flow_sdc 1

@@ -10,10 +10,6 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Shift paths get their hold repair in the flow, so scan_en stays free here
-# while the sign-off modes hold it.
-unset_case_analysis [get_ports scan_en]
-
 set density [env_setting PLACE_DENSITY]
 
 source [file join [file dirname [info script]] guide.tcl]

@@ -1,5 +1,5 @@
 # ===========================================================================
-# Makefile : synthesis, band flow and checks
+# Makefile : synthesis, band flow, band views and checks
 # ===========================================================================
 
 SHELL       := /bin/bash
@@ -119,6 +119,31 @@ band-report: $(REPORT_DIR)/slack.rpt
 band: band-report
 
 # ---------------------------------------------------------------------------
+# Band views
+# ---------------------------------------------------------------------------
+
+# Views of the placed band, before any clock tree: ideal clocks and
+# placement parasitics. Each corner's Liberty comes from a session of its own.
+export VIEW_DIR := $(BAND_DIR)/views
+VIEW_CORNERS := SS TT FF
+BAND_VIEW_FILES := $(addprefix $(VIEW_DIR)/ddc_band,.lef .v .def $(VIEW_CORNERS:%=_%.lib))
+
+$(STAMPS)/views.hash: FORCE $(STAGE_DIR)/6_place.odb
+	$(call stamp,$@,flow/ddc_band/abstract.tcl flow/ddc_band/timing_view.tcl $(FLOW_COMMON) \
+	    $(BAND_SDC_FUNC) $(STAMPS)/6_place.hash,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+
+$(BAND_VIEW_FILES) &: $(STAMPS)/views.hash
+	@mkdir -p $(VIEW_DIR)
+	@echo "views: ddc_band"
+	@$(call run_pnr,flow/ddc_band/abstract.tcl,$(BAND_DIR)/views_abstract.log)
+	@$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS='$(LIBS_$(corner))' \
+	    $(call run_pnr,flow/ddc_band/timing_view.tcl,$(BAND_DIR)/views_$(corner).log) &&) true
+	@ls $(BAND_VIEW_FILES)
+
+.PHONY: band-views
+band-views: $(BAND_VIEW_FILES)
+
+# ---------------------------------------------------------------------------
 # Band checks
 # ---------------------------------------------------------------------------
 
@@ -166,7 +191,7 @@ floorplan-check-cases: $(STAGE_DIR)/6_place.odb
 # ---------------------------------------------------------------------------
 
 .PHONY: all ci clean-band check-tools
-all: band band-floorplan-check band-equiv
+all: band band-floorplan-check band-equiv band-views
 
 check-tools:
 	@for tool in $(firstword $(SYNTH_CMD)) $(word 1,$(PNR_CMD)) $(firstword $(EQUIV_CMD)) \

@@ -1,0 +1,16 @@
+# ===========================================================================
+# abstract.tcl : band LEF abstract, netlist and DEF for the top
+# ===========================================================================
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+
+load_stage [env_setting STAGE_DIR]/6_place.odb
+
+set views [env_setting VIEW_DIR]
+file mkdir $views
+
+# Every layer from M1 to M6 is blocked over the whole outline, so the top
+# routes over the band on M7 and above only, whatever the band routes later.
+write_abstract_lef -bloat_occupied_layers $views/ddc_band.lef
+write_verilog $views/ddc_band.v
+write_def $views/ddc_band.def

@@ -199,7 +199,10 @@ check-tools:
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci: band band-floorplan-check floorplan-check-cases band-equiv band-equiv-case band-early
+# Band flow and its checks, band views, the top on them, then the early
+# sign-off runs of both levels on their placed DEFs
+ci: band band-floorplan-check floorplan-check-cases band-equiv band-equiv-case band-views \
+    ddc_top-place ddc_top-check-floorplan ddc_top-check-cases band-early ddc_top-early
 
 clean-band:
 	rm -rf $(BAND_SYNTH) $(BAND_DIR)

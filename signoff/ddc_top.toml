@@ -77,24 +77,26 @@ reason = "the top's flip-flops become scan flip-flops after the floorplan and fo
 # Power
 # ---------------------------------------------------------------------------
 
-# Bumps on M9 at a 50 um pitch per rail, one feed point each. Each band
-# carries the power of its own sign-off run.
+# Bumps on M9 at a 50 um pitch per rail, one feed point each, on the
+# straps of the 392.688 x 146.880 um die. The lists are written by
+# scripts/bump_points.py from the floorplan DEF. Each band carries the
+# power of its own sign-off run.
 [power]
 sources.VDD = [
-    ["M9", 36.396, 29.92], ["M9", 86.396, 29.92], ["M9", 136.396, 29.92], ["M9", 186.396, 29.92], ["M9", 236.396, 29.92],
-    ["M9", 286.396, 29.92], ["M9", 336.396, 29.92], ["M9", 386.396, 29.92], ["M9", 436.396, 29.92], ["M9", 486.396, 29.92],
-    ["M9", 36.396, 79.92], ["M9", 86.396, 79.92], ["M9", 136.396, 79.92], ["M9", 186.396, 79.92], ["M9", 236.396, 79.92],
-    ["M9", 286.396, 79.92], ["M9", 336.396, 79.92], ["M9", 386.396, 79.92], ["M9", 436.396, 79.92], ["M9", 486.396, 79.92],
-    ["M9", 36.396, 129.92], ["M9", 86.396, 129.92], ["M9", 136.396, 129.92], ["M9", 186.396, 129.92], ["M9", 236.396, 129.92],
-    ["M9", 286.396, 129.92], ["M9", 336.396, 129.92], ["M9", 386.396, 129.92], ["M9", 436.396, 129.92], ["M9", 486.396, 129.92],
+    ["M9", 33.044, 23.440], ["M9", 83.044, 23.440], ["M9", 133.044, 23.440], ["M9", 183.044, 23.440],
+    ["M9", 233.044, 23.440], ["M9", 283.044, 23.440], ["M9", 333.044, 23.440], ["M9", 383.044, 23.440],
+    ["M9", 33.044, 73.440], ["M9", 83.044, 73.440], ["M9", 133.044, 73.440], ["M9", 183.044, 73.440],
+    ["M9", 233.044, 73.440], ["M9", 283.044, 73.440], ["M9", 333.044, 73.440], ["M9", 383.044, 73.440],
+    ["M9", 33.044, 123.440], ["M9", 83.044, 123.440], ["M9", 133.044, 123.440], ["M9", 183.044, 123.440],
+    ["M9", 233.044, 123.440], ["M9", 283.044, 123.440], ["M9", 333.044, 123.440], ["M9", 383.044, 123.440],
 ]
 sources.VSS = [
-    ["M9", 11.396, 29.92], ["M9", 61.396, 29.92], ["M9", 111.396, 29.92], ["M9", 161.396, 29.92], ["M9", 211.396, 29.92],
-    ["M9", 261.396, 29.92], ["M9", 311.396, 29.92], ["M9", 361.396, 29.92], ["M9", 411.396, 29.92], ["M9", 461.396, 29.92],
-    ["M9", 11.396, 79.92], ["M9", 61.396, 79.92], ["M9", 111.396, 79.92], ["M9", 161.396, 79.92], ["M9", 211.396, 79.92],
-    ["M9", 261.396, 79.92], ["M9", 311.396, 79.92], ["M9", 361.396, 79.92], ["M9", 411.396, 79.92], ["M9", 461.396, 79.92],
-    ["M9", 11.396, 129.92], ["M9", 61.396, 129.92], ["M9", 111.396, 129.92], ["M9", 161.396, 129.92], ["M9", 211.396, 129.92],
-    ["M9", 261.396, 129.92], ["M9", 311.396, 129.92], ["M9", 361.396, 129.92], ["M9", 411.396, 129.92], ["M9", 461.396, 129.92],
+    ["M9", 8.044, 23.440], ["M9", 58.044, 23.440], ["M9", 108.044, 23.440], ["M9", 158.044, 23.440],
+    ["M9", 208.044, 23.440], ["M9", 258.044, 23.440], ["M9", 308.044, 23.440], ["M9", 358.044, 23.440],
+    ["M9", 8.044, 73.440], ["M9", 58.044, 73.440], ["M9", 108.044, 73.440], ["M9", 158.044, 73.440],
+    ["M9", 208.044, 73.440], ["M9", 258.044, 73.440], ["M9", 308.044, 73.440], ["M9", 358.044, 73.440],
+    ["M9", 8.044, 123.440], ["M9", 58.044, 123.440], ["M9", 108.044, 123.440], ["M9", 158.044, 123.440],
+    ["M9", 208.044, 123.440], ["M9", 258.044, 123.440], ["M9", 308.044, 123.440], ["M9", 358.044, 123.440],
 ]
 
 # ---------------------------------------------------------------------------

@@ -9,6 +9,12 @@ read_def [env_setting CHECK_DEF]
 
 set block  [ord::get_db_block]
 set faults 0
+
+# A kept bad input changes the floorplan here.
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    puts "check_floorplan: case $::env(CHECK_CASE)"
+    source $::env(CHECK_CASE)
+}
 proc fault {text} {
     puts "check_floorplan: $text"
     incr ::faults

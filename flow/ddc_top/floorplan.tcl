@@ -40,9 +40,11 @@ set row_height  0.27
 set strip_rows  [env_setting STRIP_ROWS]
 set strip_height [expr {$strip_rows * $row_height}]
 
+# The band step is the first grid step that leaves at least CHANNEL
+# between two bands.
 set band_gap    [env_setting BAND_GAP]
-set band_step   [expr {[snap_up $band_width $grid_x] + $channel}]
-set core_width  [expr {4 * $band_step - $channel}]
+set band_step   [snap_up [expr {$band_width + $channel}] $grid_x]
+set core_width  [expr {3 * $band_step + [snap_up $band_width $grid_x]}]
 set core_height [expr {$strip_height + $band_gap + [snap_up $band_height $grid_y]}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
@@ -63,8 +65,8 @@ foreach row [$block getRows] {
     if {[microns [lindex [$row getOrigin] 1]] >= $strip_top - 1e-3} { odb::dbRow_destroy $row }
 }
 
-puts [format "outline: die %.3f x %.3f um, strip %.3f um high, band step %.3f um" \
-    $die_width $die_height $strip_height $band_step]
+puts [format "outline: die %.3f x %.3f um, strip %.3f um high, band %.3f x %.3f um, band step %.3f um, channel %.3f um" \
+    $die_width $die_height $strip_height $band_width $band_height $band_step [expr {$band_step - $band_width}]]
 
 # ---------------------------------------------------------------------------
 # Bands, west to east

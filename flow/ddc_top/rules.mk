@@ -13,26 +13,18 @@ TOP_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
 # Band views
 # ---------------------------------------------------------------------------
 
-# The band flow's views replace the placeholder abstract once they exist.
-BAND_VIEWS      := build/ddc_band/views
-BAND_ABSTRACT   := $(TOP_BUILD)/abstract
-BAND_LEF        := $(firstword $(wildcard $(BAND_VIEWS)/ddc_band.lef) $(BAND_ABSTRACT)/ddc_band.lef)
-BAND_LIB_SS     := $(firstword $(wildcard $(BAND_VIEWS)/ddc_band_SS.lib) $(BAND_ABSTRACT)/ddc_band_SS.lib)
-
-# The stand-in views carry the band flow's names, so that an early
-# sign-off run can point at this folder.
-$(BAND_ABSTRACT)/ddc_band.lef $(BAND_ABSTRACT)/ddc_band_SS.lib: $(TOP_DIR)/band_abstract.py
-	mkdir -p $(BAND_ABSTRACT)
-	python3 $(TOP_DIR)/band_abstract.py --width 114.48 --height 57.24 \
-	    --lef $(BAND_ABSTRACT)/ddc_band.lef --lib_prefix $(BAND_ABSTRACT)/ddc_band
+# Views of the placed band, without a clock tree
+BAND_LEF    := $(VIEW_DIR)/ddc_band.lef
+BAND_LIB_SS := $(VIEW_DIR)/ddc_band_SS.lib
 
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
 
 $(TOP_BUILD)/synth/netlist.v: THREADS = $(TOP_THREADS)
-$(TOP_BUILD)/synth/netlist.v: $(TOP_RTL) $(TOP_SDC) $(BAND_LIB_SS)
-	$(call synthesize,ddc_top,$(TOP_RTL),$(TOP_SDC),ddc_band $(SRAM_NAME), \
+$(TOP_BUILD)/synth/netlist.v: $(TOP_RTL) $(TOP_SDC) $(BAND_LIB_SS) $(TOP_DIR)/rules.mk
+	@echo "synthesis: ddc_top"
+	@$(call synthesize,ddc_top,$(TOP_RTL),$(TOP_SDC),ddc_band $(SRAM_NAME), \
 	    $(LIBS_SS) $(SRAM_LIB) $(BAND_LIB_SS),$(TOP_BUILD)/synth)
 
 # ---------------------------------------------------------------------------
@@ -51,7 +43,7 @@ top_env = THREADS=$(TOP_THREADS) TOP=ddc_top STAGE_DIR=$(TOP_BUILD) \
 
 # Floorplan (um): the derivation is in the floorplan document
 top_floorplan_env = \
-    CHANNEL=10.368 EDGE_MARGIN_X=5.184 EDGE_MARGIN_Y=2.16 \
+    CHANNEL=10.0 EDGE_MARGIN_X=5.184 EDGE_MARGIN_Y=2.16 \
     STRIP_ROWS=352 BAND_GAP=2.16 SRAM_BOTTOM=2.16 SRAM_GAP=2.592 \
     SRAM_HALO=1.08 SRAM_PIN_HALO=4.32 TAP_DISTANCE=25
 
@@ -71,38 +63,64 @@ top_place_env = \
 $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/3_place.odb: THREADS = $(TOP_THREADS)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/netlist.v $(TOP_SDC) $(BAND_LEF) \
-        $(wildcard $(TOP_DIR)/*.tcl) flow/common/setup.tcl
-	env $(top_env) $(top_floorplan_env) $(top_grid_env) \
+        $(wildcard $(TOP_DIR)/*.tcl) $(TOP_DIR)/rules.mk flow/common/setup.tcl
+	@echo "stage: ddc_top 1_floorplan"
+	@env $(top_env) $(top_floorplan_env) $(top_grid_env) \
 	    $(call run_pnr,$(TOP_DIR)/floorplan.tcl,$(TOP_BUILD)/1_floorplan.log)
+	@grep -h "^outline\|^sram\|^pins\|^grid" $(TOP_BUILD)/1_floorplan.log
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/1_floorplan.odb
-	env $(top_env) $(top_floorplan_env) $(top_place_env) \
+	@echo "stage: ddc_top 3_place"
+	@env $(top_env) $(top_floorplan_env) $(top_place_env) \
 	    $(call run_pnr,$(TOP_DIR)/place.tcl,$(TOP_BUILD)/3_place.log)
+	@sed -n '/^Setup slack/,$$p' $(TOP_BUILD)/3_place_summary.rpt
 
-doc/images/ddc_top_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_DIR)/picture.tcl
-	mkdir -p doc/images
-	env $(top_env) PICTURE_DEF=$(TOP_BUILD)/3_place.def PICTURE_PNG=$@ \
-	    MACRO_LEFS='$(SRAM_LEF) $(BAND_LEF)' \
-	    $(call draw,$(TOP_DIR)/picture.tcl,$(TOP_BUILD)/picture.log)
+# The picture is drawn by KLayout from the placed DEF, cells filled.
+doc/images/ddc_top_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_DIR)/picture.py
+	@mkdir -p doc/images
+	@PICTURE_DEF=$(TOP_BUILD)/3_place.def PICTURE_PNG=$@ \
+	    PICTURE_LEFS='$(CELL_LEFS) $(SRAM_LEF) $(BAND_LEF)' QT_QPA_PLATFORM=offscreen \
+	    klayout -zz -r $(TOP_DIR)/picture.py > $(TOP_BUILD)/picture.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+	@cat $(TOP_BUILD)/picture.log
 
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
 
 .PHONY: ddc_top-synth ddc_top-floorplan ddc_top-place ddc_top-picture ddc_top-early \
-        ddc_top-check-floorplan
+        ddc_top-check-floorplan ddc_top-check-cases
 
 ddc_top-synth: $(TOP_BUILD)/synth/netlist.v
 ddc_top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 ddc_top-place: $(TOP_BUILD)/3_place.odb
 ddc_top-picture: doc/images/ddc_top_placed.png
 
-# Until the band flow writes its views, the stand-in abstract is named.
 ddc_top-early: $(TOP_BUILD)/3_place.odb
-	$(SIGNOFF_CMD) run signoff/ddc_top.toml --early $(TOP_BUILD)/3_place.def \
-	    $(if $(wildcard $(BAND_VIEWS)/ddc_band.lef),,-D band_views=$(BAND_ABSTRACT))
+	$(SIGNOFF_CMD) run signoff/ddc_top.toml --early $(TOP_BUILD)/3_place.def
 
 ddc_top-check-floorplan: THREADS = $(TOP_THREADS)
 ddc_top-check-floorplan: $(TOP_BUILD)/1_floorplan.odb
-	env $(top_env) CHECK_DEF=$(TOP_BUILD)/1_floorplan.def \
+	@env $(top_env) CHECK_DEF=$(TOP_BUILD)/1_floorplan.def \
 	    $(call run_pnr,$(TOP_DIR)/check_floorplan.tcl,$(TOP_BUILD)/check_floorplan.log)
+	@grep "^check_floorplan" $(TOP_BUILD)/check_floorplan.log
+
+# Each kept bad input must make the check report a fault, not merely stop.
+ddc_top-check-cases: THREADS = $(TOP_THREADS)
+ddc_top-check-cases: $(TOP_BUILD)/1_floorplan.odb
+	@mkdir -p $(TOP_BUILD)/cases
+	@for case in tests/cases/ddc_top/*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    log=$(TOP_BUILD)/cases/$$name.log; \
+	    if env $(top_env) CHECK_DEF=$(TOP_BUILD)/1_floorplan.def CHECK_CASE=$$case \
+	            $(PNR_CMD) $(TOP_DIR)/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "FAIL $$name: the check passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q "check_floorplan: [0-9]* faults in" $$log || { tail -20 $$log; echo "FAIL $$name: the check stopped without a fault"; exit 1; }; \
+	    echo "ok   $$name: $$(grep '^check_floorplan: ' $$log | grep -v -m1 ': case ')"; \
+	done
+
+# Supply feed points for the sign-off settings
+.PHONY: ddc_top-bumps
+ddc_top-bumps: $(TOP_BUILD)/1_floorplan.odb
+	@python3 scripts/bump_points.py $(TOP_BUILD)/1_floorplan.def

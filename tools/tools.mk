@@ -12,7 +12,6 @@ SYNTH_CMD    := gatesyn
 PNR_CMD      = laypnr -exit -no_init -no_splash -threads $(THREADS)
 SIM_CMD      := poppy sim
 EQUIV_CMD    := eqcheck
-PICTURE_CMD  := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 SIGNOFF_CMD  := signoff
 
 # signoff's port-budget helper, which the constraints source
@@ -38,9 +37,6 @@ synthesize = mkdir -p $(6) && env \
 
 # $(call run_pnr,SCRIPT,LOG): the script reads its settings from the environment
 run_pnr = $(PNR_CMD) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
-
-# $(call draw,SCRIPT,LOG): pictures from a DEF
-draw = $(PICTURE_CMD) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 # ---------------------------------------------------------------------------
 # Equivalence

@@ -98,9 +98,9 @@ puts $out [format "  %-28s %8.3f" "SRAM tops to strip top" [expr {($strip_top - 
 # ---------------------------------------------------------------------------
 
 # Every endpoint of a capture clock's path group, worst path each
-proc group_slack {group} {
+proc group_slack {group {delay max}} {
     with_output_to_variable text {
-        report_checks -path_delay max -path_group $group -format end \
+        report_checks -path_delay $delay -path_group $group -format end \
             -group_path_count 1000000 -endpoint_path_count 1
     }
     set worst ""
@@ -115,16 +115,18 @@ proc group_slack {group} {
     list $worst $total $count
 }
 
-puts $out "Setup slack at SS, placement parasitics (ps)"
-puts $out [format "  %-12s %10s %12s %10s %10s" group WNS TNS endpoints period]
+puts $out "Slack at SS, placement parasitics, ideal clocks (ps)"
+puts $out [format "  %-12s %10s %12s %10s %10s %10s %12s" group WNS TNS endpoints period hold_WNS hold_TNS]
 foreach clock {clk_fs clk_att clk_q lane_clk clk_cfg} {
     lassign [group_slack $clock] worst total count
+    lassign [group_slack $clock min] hold_worst hold_total
     if {$count == 0} {
         puts $out [format "  %-12s %10s %12s %10d" $clock - - 0]
         continue
     }
     set period [get_property [get_clocks $clock] period]
-    puts $out [format "  %-12s %10.1f %12.1f %10d %10.1f" $clock $worst $total $count $period]
+    puts $out [format "  %-12s %10.1f %12.1f %10d %10.1f %10.1f %12.1f" \
+        $clock $worst $total $count $period $hold_worst $hold_total]
 }
 lassign [group_slack {max_delay/setup}] worst total count
 puts $out [format "  %-12s %10.1f %12.1f %10d" "max_delay" $worst $total $count]

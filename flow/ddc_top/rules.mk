@@ -73,7 +73,7 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/1_floorplan.odb
 	@echo "stage: ddc_top 3_place"
 	@env $(top_env) $(top_floorplan_env) $(top_place_env) \
 	    $(call run_pnr,$(TOP_DIR)/place.tcl,$(TOP_BUILD)/3_place.log)
-	@sed -n '/^Setup slack/,$$p' $(TOP_BUILD)/3_place_summary.rpt
+	@sed -n '/^Slack at SS/,$$p' $(TOP_BUILD)/3_place_summary.rpt
 
 # The picture is drawn by KLayout from the placed DEF, cells filled.
 doc/images/ddc_top_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_DIR)/picture.py

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. band_place.rst : band placement, port buffers and the clk_q paths
+.. band_place.rst : band placement, port buffers, clk_q paths and flow rule
 .. ===========================================================================
 
 ===============================
-Band placement, B1, B2 and B3
+Band placement, B1 to B5
 ===============================
 
 1 Cause
@@ -107,3 +107,73 @@ the early sign-off run took about two, before the refused-netlist case
 was added to it (about 40 seconds more). The following were not run: clock tree,
 routing, DRC, extraction, the FF corner and every other sign-off check.
 Hold figures are at ideal clocks and are no sign-off figure.
+
+6 Runs B4 and B5, flow constraint rule
+======================================
+
+Up to run B4 the band's flow constraints held test_mode at 1. Every
+divided clock then passed its bypass mux, so placement timed clk_h and
+clk_q as clk_fs behind the mux while the functional mode divides them.
+The specification, section 13, now asks for the functional constraints
+with scan_en free and test_mode held at 0 in the flow of both levels.
+Run B4 is the last run under the old rule, on the band RTL of 32daffe.
+
+Run B5 holds test_mode at 0 in the flow as in the sign-off functional
+mode. Its first try stopped at the constraint check after placement:
+
+.. code-block:: text
+
+   Warning: There is 1 data pin beside a clock with no clock gating check.
+     u_band_clocks.u_clock_mux_h.u_mux/A1
+   Error: place.tcl, 23 checks.tcl: the constraints leave paths open
+
+Placement had buffered the divider bit in front of the clk_h mux, and the
+timer then took clk_fs at the mux's bypass input for a gating clock. The
+bypass arcs (B1 to Y) of both muxes are now disabled in func, with a
+written reason, as at the top. The floorplan check then failed chain 0
+after 81 flops, because repair had hung the next scan input behind a
+clock inverter (CKINVDCx20) on the functional QN net. The check now
+follows clock inverters as it follows buffers and inverters, and all
+2,181 flops are found on their chains.
+
+The comparison is given in the following table.
+
+============================  ================  ================
+Figure                        B4 (32daffe)      B5 (5c08d86)
+============================  ================  ================
+Flow constraints              test_mode = 1     test_mode = 0
+clk_fs setup WNS              +68.2 ps          +47.2 ps
+clk_h setup WNS               +98.0 ps          +90.0 ps
+clk_q setup WNS / TNS         -4.0 / -5.6 ps    +38.0 / 0 ps
+Hold WNS, ideal clocks        +18.2 ps          +18.3 ps
+clk_fs endpoints              2,683             2,681
+Placed cells without taps     13,995            13,995
+Placed utilization            60.07%            60.18%
+Final overflow                0.099             0.100
+============================  ================  ================
+
+The worst paths of B5 per clock are given in the following table.
+
+=======  ==========================================  =====================================  =========
+Clock    Start                                       End                                    Slack
+=======  ==========================================  =====================================  =========
+clk_fs   u_band_regs.blank                           u_mixer.lower_product[3][6]            +47.2 ps
+clk_h    u_halfband_fs.y_odd[1][0]                   u_halfband_h.g_channel[1].outer_pair   +90.0 ps
+clk_q    u_requantizer.start_threshold[0]            u_requantizer.threshold[14]            +38.0 ps
+=======  ==========================================  =====================================  =========
+
+The clk_h figure of B4 came from scan_en, which had an input delay there
+too, and B5's is a real halfband path. The clk_fs loss is a different
+draw of the timing-driven placement on the same path shape as B3. The
+clk_q path is the requantizer's window settings, loaded on clk_fs and
+held only at clk_q edges by the RTL's assertion, so it keeps one clk_fs
+period (see section 4). The two clk_fs endpoints that went are the scan
+outputs, which are constant once test_mode is 0.
+
+B5 passed the floorplan check, rejected all nine kept bad inputs, was
+proved equivalent to the RTL with scan_en held at 0, and the equivalence
+check refused the netlist with two bus_wdata bits swapped. Its early
+sign-off run ended SIGNOFF PARTIAL with placement, constrained,
+exceptions and sdc passing. The shift paths behind the clock gates are
+now timed at the functional clock periods in the flow, and their shift
+timing at the test clock is still unchecked until the whole sign-off run.

@@ -1,15 +1,15 @@
 .. ===========================================================================
-.. ddc_top_place.rst : first top floorplan and placement
+.. ddc_top_place.rst : top floorplan and placement, T1 and T2
 .. ===========================================================================
 
 ==========================================
-Top placement, first run
+Top placement, T1 and T2
 ==========================================
 
-1 Run
-=====
+1 Run T1
+========
 
-The run took the top RTL at commit 266dcbd through synthesis (band
+Run T1 took the top RTL at commit 266dcbd through synthesis (band
 and SRAMs as black boxes), the floorplan with the M1 to M9 grid, the scan
 swap, a first global placement, pin placement, the chain 8 stitch,
 timing-driven global placement, port buffering, design repair and
@@ -126,3 +126,102 @@ The following were not run or not judged in this run:
 * the shift mode with the stitched chain, beyond the early run's check of
   its constraints,
 * the crossings, structure and equivalence checks of the scanned netlist.
+
+5 Run T2 on the band views
+==========================
+
+Run T2 took the top RTL as committed at b47c779 through synthesis,
+floorplan and placement on the views of band run B5, in place of the
+stand-in abstract. It was made with ``make ddc_top-place
+ddc_top-check-floorplan ddc_top-check-cases ddc_top-early`` at six
+threads, in about 15 s of flow time and one minute of early sign-off.
+The band is 88.020 x 44.010 um, so the band step became 98.064 um (the
+first 0.432 um step that leaves 10 um between bands) and the die 392.688
+x 146.880 um. The SRAMs stand at R180, 12.96 um into each band, facing
+the coef_data pins.
+
+The results are given in the following table (SS, ideal clocks,
+placement parasitics).
+
+================================  ====================================
+Item                              Value
+================================  ====================================
+Logic cells and flip-flops        11,021 (9,578 logic, 1,443 flops)
+Synthesized logic and flops       5,652 (4,209 logic, 1,443 flops)
+Taps and end caps                 5,294
+Die                               392.688 x 146.880 um
+Strip utilization                 5.4% of 29,804 um2
+Core utilization                  41.7% (macros included)
+Channels                          10.044 um, 2.16 um to the bands
+clk_fs WNS / TNS, hold WNS        +22.6 / 0 ps, +40.5 ps
+clk_att WNS, hold WNS             +122.1 ps, +118.7 ps
+clk_q WNS / TNS, hold WNS         +294.8 / 0 ps, +40.6 ps
+lane_clk WNS                      +1,635.5 ps
+clk_cfg WNS                       +4,666.1 ps
+Chain 8                           1,443 flops, inverted at scan_out[8]
+================================  ====================================
+
+The first try gave scan_en the band's flow-only input delay of half a
+clk_fs period. At the top scan_en also reaches the clk_cfg flops, so the
+delay became a clk_fs to clk_cfg path of 222 ps, as these lines of its
+path report show:
+
+.. code-block:: text
+
+   Startpoint: scan_en (input port clocked by clk_fs)
+   Endpoint:   u_coef_access.staging[99]$_DFFE_PP_   (clk_cfg)
+                            -780.9   slack (VIOLATED)
+
+The top's flow constraints now leave scan_en free with no input delay,
+as the flow did before by removing its case analysis, and the shift mode
+times it on clk_fs. The effect is given in the following table (ps).
+
+=========================  ============  ============
+Item                       First try     T2
+=========================  ============  ============
+clk_fs WNS                 -97.7         +22.6
+clk_q WNS                  -199.3        +294.8
+clk_cfg WNS                -780.9        +4,666.1
+Logic cells                9,892         9,578
+=========================  ============  ============
+
+The worst clk_fs path runs from the bridge's ``take`` flop through the
+read-back select into ``u_reg_bridge.read_data[16]`` (+22.6 ps), ahead
+of the AGC histogram sums (+39.2 ps). The worst clk_q path starts at the
+clk_fs flop ``u_top_clocks.divided_reset`` and ends at the lane
+registers, with one clk_fs period (+294.8 ps).
+
+Placement added about 5,400 buffers to the 5,652 synthesized cells, and
+the standard-cell area rose to 1,442 um2 against 1,048 um2 in T1. Most of
+them lie in the corridor above the SRAMs, along the sample pipeline and
+the band register bus, where the timing-driven placement repaired long
+clk_fs wires. The strip is 5.4% full, so they cost no routing room, but
+their cause has not been traced further.
+
+The floorplan check passed on T2's floorplan DEF, and it rejected both
+kept bad inputs, an SRAM turned to R0 and two bands swapped. The early
+sign-off run on the placed DEF ended SIGNOFF PARTIAL with lock, placement
+(taps only), constrained, exceptions and sdc passing:
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed, 50 s
+           note: 8 scan pins have no driver yet, which only an early run allows
+   PASS  sdc          21 of 21 items passed, 50 s
+   PASS  exceptions   3 of 3 items passed, 50 s
+   figures: timed_endpoints=8523 exceptions=23 excepted_endpoints=3390
+
+The eight scan pins are scan_out[0] to scan_out[7], which the bands
+drive. The band views are written in the functional mode, where scan_out
+is constant and has no arc.
+
+The following were not run or not judged in T2:
+
+* clock tree, hold repair, routing, parasitic extraction, drop analysis
+  and the full sign-off run,
+* the band's own clock tree and routing: its views are placement-stage
+  views with ideal clocks and placement parasitics,
+* flat timing across the band boundary,
+* the shift mode through the bands, which have no scan arcs in their
+  views,
+* the equivalence, crossings and structure checks of the placed top.

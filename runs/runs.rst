@@ -1,63 +1,77 @@
 .. ===========================================================================
-.. runs.rst : band runs, floorplan sizes and results by run
+.. runs.rst : runs of both levels and their results
 .. ===========================================================================
 
-===================
-Kandy-DDC band runs
-===================
+==============
+Kandy-DDC runs
+==============
 
 1 Floorplan
 ===========
 
-The band outline is derived from the synthesized cell area of run B3, with
-every flip-flop counted as SDFHx1, at 58% starting utilization and a 2:1
-aspect with the long edge on the strip. The core keeps a margin of 1.08 um
-(four rows) on every side. The derived sizes are given in the following
-table.
-
-==============================  =======================================================
-Item                            Value (run B3)
-==============================  =======================================================
-Synthesized cells               13,119 (10,936 logic, 2,181 flip-flops, 2 clock gates)
-Synthesized area                1,929.07 um2
-Area with scan flip-flops       2,088.02 um2
-Die                             88.020 x 44.010 um
-Core                            85.860 x 41.850 um, 155 rows
-Starting utilization            58.1%
-Placed utilization              60.3% (taps excluded)
-Signal pins                     233 on M3, south edge, 0.324 um pitch
-Supply grid                     M1 and M2 rails, M5 and M6 straps, pins on M6
-Scan chains                     1,091 flip-flops (inverting) and 1,090 (true)
-==============================  =======================================================
-
-The pins run from west to east in the order clk_fs, rst_n, sync, strobe,
-run, smp_data0, smp_data1, smp_ovr, bus_*, coef_data[0] up to
-coef_data[127], out_iq, out_valid, test_mode, scan_en, scan_in and
-scan_out. The ascending coef_data order suits the SRAM at R180 (pins
-east), where rd_out[0] is the pin nearest the band. Runs B1 and B2 used
-the descending order, which suits MX.
+The band outline is derived from the synthesized cell area, with every
+flip-flop counted as SDFHx1, at 58% starting utilization and a 2:1 aspect
+with the long edge on the strip. The top is sized from the band outline,
+the SRAMs and the 10 um channels. Both derivations, with the sizes of run
+B5 and run T2, are given in the Kandy-DDC floorplan, sections 2 to 4.
 
 2 Runs
 ======
 
-Each run was made from a clean clone at the commit named, with the band
-RTL as committed there, eight threads and placement seed 1. Slack is
-at SS with ideal clocks, the specification's uncertainties and 5% derates,
-from the flow constraints (test_mode held at 1, scan_en free). The results
-are given in the following table.
+Each band run was made with placement seed 1, and each top run on the
+band views of the band run named. Slack is at SS with ideal clocks,
+placement parasitics, the specification's uncertainties and 5% derates,
+from the flow constraints. From run B5 on, these hold test_mode at 0 and
+leave scan_en free at both levels. Runs B4, B5 and T2 were made at six
+threads, and B5 and T2 were repeated with the same figures by ``make ci``
+in clean clones at 6018b87 and 0d91d48. The results are given in the
+following table.
 
-====  =======  =========  ==============  ==============  ==============  ===============  ========  =======  ===
-Run   Flow     Stage      clk_fs (ps)     clk_h (ps)      clk_q (ps)      Hold (ps)        Overflow  Area     DRC
-====  =======  =========  ==============  ==============  ==============  ===============  ========  =======  ===
-B1    d8c8a90  placement  +60.7 / 0       +77.5 / 0       -81.1 / -594.9  -7.4 / -865.2    0.099     2,167.0  n/r
-B2    6411ebc  placement  +70.7 / 0       +65.2 / 0       -26.3 / -73.6   +18.2 / 0        0.100     2,184.5  n/r
-B3    53bb92a  placement  +31.0 / 0       +101.2 / 0      +35.1 / 0       +18.3 / 0        0.099     2,165.1  n/r
-====  =======  =========  ==============  ==============  ==============  ===============  ========  =======  ===
+====  =====  =======  =========  ==============  ==============  ==============  ==============  ========  =======  ===
+Run   Level  Commit   Stage      clk_fs (ps)     clk_h (ps)      clk_q (ps)      Hold (ps)       Overflow  Area     DRC
+====  =====  =======  =========  ==============  ==============  ==============  ==============  ========  =======  ===
+B1    band   d8c8a90  placement  +60.7 / 0       +77.5 / 0       -81.1 / -594.9  -7.4 / -865.2   0.099     2,167.0  n/r
+B2    band   6411ebc  placement  +70.7 / 0       +65.2 / 0       -26.3 / -73.6   +18.2 / 0       0.100     2,184.5  n/r
+B3    band   53bb92a  placement  +31.0 / 0       +101.2 / 0      +35.1 / 0       +18.3 / 0       0.099     2,165.1  n/r
+B4    band   32daffe  placement  +68.2 / 0       +98.0 / 0       -4.0 / -5.6     +18.2 / 0       0.099     2,158.3  n/r
+B5    band   5c08d86  placement  +47.2 / 0       +90.0 / 0       +38.0 / 0       +18.3 / 0       0.100     2,162.5  n/r
+T1    top    0c341fa  placement  +46.6 / 0       none            +281.5 / 0      n/r             n/r       1,047.7  n/r
+T2    top    b47c779  placement  +22.6 / 0       none            +294.8 / 0      +40.5 / 0       0.093     1,442.0  n/r
+====  =====  =======  =========  ==============  ==============  ==============  ==============  ========  =======  ===
 
 Setup figures are WNS / TNS per clock, hold is the worst clock's WNS /
 TNS, overflow is that of the final global placement, and area is the
-placed cell area in um2 without taps. DRC is not run (n/r), because the
-band flow ends at placement. The runs are recorded in ``band_place.rst``.
+placed standard-cell area in um2 without taps. The top has no clk_h, and
+its other clocks are given in the records below. T1 reported no hold or
+overflow, and T2's hold figure is from its repeat at 0d91d48, whose
+summary first gives hold. DRC is not run (n/r), because both flows end at placement. The
+targets at placement are -44 ps on clk_fs, -89 ps on clk_h and -178 ps on
+clk_q, and every run from B3 on meets them.
 
-The targets at placement are -44 ps on
-clk_fs, -89 ps on clk_h and -178 ps on clk_q, and every run meets them.
+3 Records
+=========
+
+Runs B1 to B3 placed the band with the derived outline, buffered its
+ports (B2) and followed the RTL's clk_q run flags (B3). The causes and
+fixes are recorded in the band placement record.
+
+Run B4 repeated B3's flow on the band RTL of 32daffe, whose requantizer
+threshold now resets to QTHR_INIT. The flow constraints still held
+test_mode at 1, and clk_q missed by 4.0 ps on the requantizer's window
+settings (start_threshold to threshold), a clk_fs to clk_q path with one
+clk_fs period.
+
+Run B5 takes the flow constraint rule of the specification, section 13:
+test_mode held at 0 and scan_en free. Every divided clock now keeps its
+own period in placement, and clk_q is met by 38.0 ps. The same run gave
+the band views for the top. The before and after are in the band
+placement record, section 6.
+
+Run T1 placed the top on a stand-in band abstract of 114.48 x 57.24 um
+(top RTL of 266dcbd). Its record is the top placement record, section 1.
+
+Run T2 placed the top on the views of run B5, on a 392.688 x 146.880 um
+die with 10.044 um channels. Every clock is positive: clk_att +122.1 ps,
+lane_clk +1,635.5 ps and clk_cfg +4,666.1 ps beside the figures in the
+table. The early sign-off runs of B5 and T2 both ended SIGNOFF PARTIAL.
+The record is the top placement record, section 5.

@@ -206,3 +206,30 @@ ci: band band-floorplan-check floorplan-check-cases band-equiv band-equiv-case b
 
 clean-band:
 	rm -rf $(BAND_SYNTH) $(BAND_DIR)
+
+# ---------------------------------------------------------------------------
+# Tests named in the README
+# ---------------------------------------------------------------------------
+
+TEST_DIR    := $(BUILD)/test
+TEST_CHECKS ?= lock,design,bench
+
+# The generated sine table must match its formula, and a copy with one
+# altered entry must be refused.
+.PHONY: test table-check table-check-case
+table-check:
+	python3 scripts/gen_sincos_table.py --check
+
+table-check-case:
+	@mkdir -p $(TEST_DIR)
+	@sed 's/8'"'"'d128: quarter_wave = 8'"'"'d\([0-9]*\);/8'"'"'d128: quarter_wave = 8'"'"'d1;/' \
+	    rtl/band/sincos_table.sv > $(TEST_DIR)/sincos_table_bad.sv
+	@if cmp -s rtl/band/sincos_table.sv $(TEST_DIR)/sincos_table_bad.sv; then \
+	    echo "FAIL table case: no entry was altered"; exit 1; fi
+	@if python3 scripts/gen_sincos_table.py --check --file $(TEST_DIR)/sincos_table_bad.sv; then \
+	    echo "FAIL table case: an altered table passed"; exit 1; fi
+	@echo "ok   table case: altered table refused"
+
+test: table-check table-check-case
+	$(SIGNOFF_CMD) run signoff/ddc_top.toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/ddc_top.test
+	$(SIGNOFF_CMD) run signoff/ddc_band.toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/ddc_band.test

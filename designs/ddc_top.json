@@ -5,6 +5,16 @@
     "rtl/common/clock_mux.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sync_cell.sv",
+    "rtl/band/band_clocks.sv",
+    "rtl/band/band_regs.sv",
+    "rtl/band/ddc_band.sv",
+    "rtl/band/halfband_fs.sv",
+    "rtl/band/halfband_h.sv",
+    "rtl/band/mixer.sv",
+    "rtl/band/nco.sv",
+    "rtl/band/polyphase.sv",
+    "rtl/band/requantizer.sv",
+    "rtl/band/sincos_table.sv",
     "rtl/top/adc_capture.sv",
     "rtl/top/agc_wideband.sv",
     "rtl/top/att_output.sv",

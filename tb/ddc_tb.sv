@@ -120,6 +120,7 @@ module ddc_tb;
   int    seed;
   int    error_count;
   int    unchecked_count;
+  int    checked_runs;
 
   function automatic void fail(string text);
     error_count++;
@@ -757,7 +758,7 @@ module ddc_tb;
     quant.start(start.cfg);
     matched = 0;
     chunk   = 2;
-    for (int s = s0; s <= s_last; s += chunk) begin
+    for (int s = s0; s <= s_last; ) begin
       int top;
       top = (s + chunk - 1 > s_last) ? s_last : s + chunk - 1;
       model.filter(s, top, z_i, z_q);
@@ -776,6 +777,7 @@ module ddc_tb;
           matched++;
         end
       end
+      s     = top + 1;
       chunk = 8;
     end
     return matched;
@@ -792,6 +794,8 @@ module ddc_tb;
     int         kind  [$];
     int         which [$];
     int         pick  [];
+    int         saved [];
+    bit         ambiguous;
     int         strobe_frames [];
     int         set_frames [];
     int         best;
@@ -815,10 +819,14 @@ module ddc_tb;
     hi.push_back(latency < 0 ? 9 : latency);
     kind.push_back(0);
     which.push_back(0);
+    // A strobe that neither loads a phase nor changes this band's word leaves no trace in it
     strobe_frames = new[strobe_events.size()];
     foreach (strobe_events[k]) begin
+      bit no_effect;
+      no_effect = !strobe_events[k].armed[band] &&
+                  strobe_events[k].freq[band] == ((k == 0) ? 32'd0 : strobe_events[k - 1].freq[band]);
       strobe_frames[k] = (strobe_events[k].frame >= 0) ? strobe_events[k].frame : strobe_events[k].lo;
-      if (strobe_events[k].frame < 0 && strobe_events[k].lo <= last) begin
+      if (strobe_events[k].frame < 0 && strobe_events[k].lo <= last && !no_effect) begin
         lo.push_back(strobe_events[k].lo); hi.push_back(strobe_events[k].hi + 3);
         kind.push_back(1); which.push_back(k);
       end
@@ -841,13 +849,15 @@ module ddc_tb;
           t = which[a]; which[a] = which[b]; which[b] = t;
         end
 
-    pick = new[lo.size()];
+    pick  = new[lo.size()];
+    saved = new[lo.size()];
     foreach (pick[k]) pick[k] = lo[k];
     pick[0]   = lo[0] - 1;
     best      = -2;
     best_miss = -1;
     best_text = "";
     done      = 1'b0;
+    ambiguous = 1'b0;
     level     = 0;
     budget    = 20000;
     while (level >= 0 && !done && budget > 0) begin
@@ -882,8 +892,17 @@ module ddc_tb;
           pick[level] = lo[level] - 1;
           continue;
         end
-        done = 1'b1;
-        break;
+
+        // Keep searching for a second answer that moves the latency or a strobe
+        if (!done) begin
+          done  = 1'b1;
+          saved = pick;
+        end else begin
+          foreach (pick[k])
+            if (kind[k] != 2 && pick[k] != saved[k]) ambiguous = 1'b1;
+          if (ambiguous) break;
+        end
+        continue;
       end
       if (matched > best) begin
         best          = matched;
@@ -899,7 +918,7 @@ module ddc_tb;
     foreach (observed[f]) count++;
     if (!done) begin
       if (best_miss >= 0)
-        fail($sformatf("band %0d start %0d: lane%0d output at %0.3f ns (frame %0d) is %b, model %b; %0d of %0d outputs matched before it (best hypothesis: %s)",
+        fail($sformatf("band %0d start %0d: lane%0d output at %0.3f ns (frame %0d) is %04b, model %04b; %0d of %0d outputs matched before it (best hypothesis: %s)",
                        band, index, lane_of[best_miss], time_of[best_miss], best_miss,
                        observed[best_miss], best_expected, best, count, best_text));
       else
@@ -908,8 +927,19 @@ module ddc_tb;
       return;
     end
 
+    pick = saved;
+    foreach (pick[k]) begin
+      if (kind[k] == 1) strobe_frames[which[k]] = pick[k];
+      if (kind[k] == 2) set_frames[which[k]] = pick[k];
+    end
     void'(evaluate(band, first, last, last + extend, extend, pick[0], strobe_frames, set_frames, start,
                    observed, 1'b1, best_miss, best_expected));
+    checked_runs++;
+    if (ambiguous) begin
+      $display("NOTE: band %0d start %0d: %0d outputs from frame %0d match the model under more than one latency or strobe frame; neither is settled by them",
+               band, index, count, first);
+      return;
+    end
     if (latency < 0) begin
       latency = pick[0];
       $display("INFO: lane latency %0d frames", latency);
@@ -1034,7 +1064,7 @@ module ddc_tb;
       end
       if (!checked) unchecked_count++;
       else if (!agrees)
-        fail($sformatf("lane%0d output %b in frame %0d during a LANE_SEL change agrees neither band %0d nor band %0d",
+        fail($sformatf("lane%0d output %04b in frame %0d during a LANE_SEL change agrees neither band %0d nor band %0d",
                        unsure[k].lane, unsure[k].nibble, unsure[k].frame, old_band, new_band));
     end
     $display("INFO: %s: %0d lane outputs compared, %0d seen during LANE_SEL changes left unchecked",
@@ -1067,8 +1097,9 @@ module ddc_tb;
     tone_amp[3]   = 28.0;
   endtask
 
+  // Mixing frequency a little off the band's tone, so that its output turns
   function automatic logic [31:0] freq_word(int band);
-    return 32'(longint'(tone_freq[band] * 4294967296.0) + 64'(4096 * (band + 1)));
+    return 32'(longint'((tone_freq[band] - 0.0035 - 0.0005 * band) * 4294967296.0));
   endfunction
 
   // Requantizer, frequency and phase of the chosen bands, then one strobe
@@ -1411,10 +1442,10 @@ module ddc_tb;
     write_run(32'b0110);
     wait_frames(15);
 
+    slip_lane = 2;
     reg_write(band_addr(2, B_DIVTEST), 32'h1);
     ignore_lo[2].push_back(access_lo);
     ignore_hi[2].push_back(1 << 30);
-    slip_lane = 2;
     wait_frames(6);
     reg_expect(band_addr(2, B_STATUS), 32'h0, "STATUS of band 2 before the resync");
     write_cmd(32'h1);
@@ -1751,6 +1782,7 @@ module ddc_tb;
 
     error_count      = 0;
     unchecked_count  = 0;
+    checked_runs     = 0;
     cycle            = 0;
     cfg_cycle        = 0;
     locked           = 1'b0;
@@ -1815,6 +1847,8 @@ module ddc_tb;
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
+    if (checked_runs > 0 && latency < 0)
+      fail("no run of outputs settled the lane latency");
     if (unchecked_count > 0)
       $display("NOTE: %0d lane outputs during LANE_SEL changes had no model value to compare", unchecked_count);
     if (error_count == 0) $display("BENCH PASS");

@@ -86,9 +86,14 @@ set_output_delay {*}$fs_mean -max 444.444 $fs_outputs
 set_output_delay {*}$fs_mean -min 0 $fs_outputs
 
 # scan_en is static in this mode, except in the flow, which leaves it free.
+# Its own hold is not checked there: scan_en only changes in test, where
+# test_mode is 1 and every register takes clk_fs through the bypass, so a
+# hold check against the divided clocks of this mode is no check of any
+# operating mode. The shift paths behind it (SI) stay timed.
 if {[info exists ::flow_sdc]} {
     set_input_delay {*}$fs_mean -max 444.444 [get_ports scan_en]
     set_input_delay {*}$fs_mean -min 0 [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------------------

@@ -94,13 +94,14 @@ STAGE_SETTINGS = $(TECH_LEF) $(CELL_LEFS) $(LIBS_SS) $(DONT_USE) $(CORE_UTILIZAT
 
 define band_stage
 $(STAMPS)/$(1).hash: FORCE $(stage_before_$(1)) $(filter %.v,$(stage_input_$(1)))
-	$$(call stamp,$$@,flow/ddc_band/$(stage_script_$(1)).tcl $(FLOW_COMMON) $(BAND_SDC_FUNC) $(stage_input_$(1)),$$(STAGE_SETTINGS))
+	$$(call stamp,$$@,flow/ddc_band/$(stage_script_$(1)).tcl $(FLOW_COMMON) $(BAND_SDC_FUNC) $(stage_input_$(1)) \
+	    $(stage_files_$(1)),$$(STAGE_SETTINGS) $$(stage_settings_$(1)))
 
 $(STAGE_DIR)/$(1).odb: $(STAMPS)/$(1).hash
 	@mkdir -p $(STAGE_DIR) $(REPORT_DIR)
 	@echo "stage: $(1)"
 	@$$(call run_pnr,flow/ddc_band/$(stage_script_$(1)).tcl,$(BAND_DIR)/$(1).log)
-	@grep -h "^outline\|^pins:\|^scan_\|^checks:" $(BAND_DIR)/$(1).log || true
+	@grep -h "^outline\|^pins:\|^scan_\|^checks:\|^divider:\|^slack:\|^route:" $(BAND_DIR)/$(1).log || true
 
 .PHONY: band-$(stage_script_$(1))
 band-$(stage_script_$(1)): $(STAGE_DIR)/$(1).odb
@@ -119,6 +120,75 @@ band-report: $(REPORT_DIR)/slack.rpt
 band: band-report
 
 # ---------------------------------------------------------------------------
+# Band flow after placement
+# ---------------------------------------------------------------------------
+
+# Clock tree, global route, detailed route and fill, each from the database
+# of the stage before. These stages are outside CI.
+export LIBS_FF KIT_RCX FILL_CELLS CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_CLUSTER_SIZE CLOCK_MAX_SKEW
+export CLOCK_WIRE_LAYER DIVIDER_MUXES DIVIDER_FLOP DIVIDER_DATA_BUFFER DIVIDER_LEAD TAP_CORNER
+export SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT
+
+ROUTE_STAGES := 7_cts 8_grt 9_route 10_final
+
+stage_script_7_cts    := cts
+stage_script_8_grt    := grt
+stage_script_9_route  := route
+stage_script_10_final := final
+
+stage_input_7_cts     := $(STAMPS)/6_place.hash
+stage_input_8_grt     := $(STAMPS)/7_cts.hash
+stage_input_9_route   := $(STAMPS)/8_grt.hash
+stage_input_10_final  := $(STAMPS)/9_route.hash
+
+stage_before_7_cts    := $(STAGE_DIR)/6_place.odb
+stage_before_8_grt    := $(STAGE_DIR)/7_cts.odb
+stage_before_9_route  := $(STAGE_DIR)/8_grt.odb
+stage_before_10_final := $(STAGE_DIR)/9_route.odb
+
+ROUTE_SETTINGS = $(LIBS_FF) $(KIT_RCX) $(FILL_CELLS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) \
+    $(CLOCK_CLUSTER_SIZE) $(CLOCK_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(DIVIDER_MUXES) $(DIVIDER_FLOP) \
+    $(DIVIDER_DATA_BUFFER) $(DIVIDER_LEAD) $(TAP_CORNER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT)
+
+$(foreach stage,$(ROUTE_STAGES),$(eval stage_files_$(stage) := flow/common/corners.tcl))
+$(foreach stage,$(ROUTE_STAGES),$(eval stage_settings_$(stage) = $$(ROUTE_SETTINGS)))
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call band_stage,$(stage))))
+
+# ---------------------------------------------------------------------------
+# Band GDS
+# ---------------------------------------------------------------------------
+
+# KLayout streams the final DEF with the platform's layer map and the cell
+# layouts as instances. Its technology file finds the LEFs relative to the
+# DEF's folder, so it is written for the stage folder at run time. The
+# platform's DEF is in 1 nm units against its 0.25 nm database unit, which
+# the reader warns of and converts.
+BAND_GDS   := $(BAND_DIR)/final.gds
+KIT_LYT    := $(KIT_DIR)/KLayout/asap7.lyt
+KIT_GDS    := $(foreach vt,$(VT_LIST),$(KIT_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+STREAM_DIR := $(BAND_DIR)/stream
+
+$(BAND_GDS): $(STAGE_DIR)/10_final.odb
+	@mkdir -p $(STREAM_DIR)
+	@echo "gds: ddc_band"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) \
+	    --output $(STREAM_DIR)/asap7.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) \
+	    --reference-dir $(STAGE_DIR) > $(STREAM_DIR)/tech.log 2>&1
+	@klayout -zz -rd design_name=$(BAND_TOP) -rd in_def=$(STAGE_DIR)/10_final.def \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(STREAM_DIR)/ddc_band.gds \
+	    -rd tech_file=$(STREAM_DIR)/asap7.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(STREAM_DIR)/stream.log 2>&1 \
+	    || { tail -20 $(STREAM_DIR)/stream.log; exit 1; }
+	@if grep -i "error\|warn" $(STREAM_DIR)/stream.log | grep -v "DEF UNITS does not match reader DBU"; then \
+	    echo "gds: the stream log has the messages above"; exit 1; fi
+	@mv $(STREAM_DIR)/ddc_band.gds $@
+	@ls -l $@
+
+.PHONY: band-gds band-final
+band-gds: $(BAND_GDS)
+band-final: $(BAND_GDS)
+
+# ---------------------------------------------------------------------------
 # Band views
 # ---------------------------------------------------------------------------
 
@@ -128,20 +198,46 @@ export VIEW_DIR := $(BAND_DIR)/views
 VIEW_CORNERS := SS TT FF
 BAND_VIEW_FILES := $(addprefix $(VIEW_DIR)/ddc_band,.lef .v .def $(VIEW_CORNERS:%=_%.lib))
 
+VIEW_SCRIPTS := flow/ddc_band/abstract.tcl flow/ddc_band/timing_view.tcl flow/common/corners.tcl
+
 $(STAMPS)/views.hash: FORCE $(STAGE_DIR)/6_place.odb
-	$(call stamp,$@,flow/ddc_band/abstract.tcl flow/ddc_band/timing_view.tcl $(FLOW_COMMON) \
+	$(call stamp,$@,$(VIEW_SCRIPTS) $(FLOW_COMMON) \
 	    $(BAND_SDC_FUNC) $(STAMPS)/6_place.hash,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+
+# $(call write_views,STAGE,PARASITICS,LOG_PREFIX)
+write_views = \
+    VIEW_STAGE=$(1) $(call run_pnr,flow/ddc_band/abstract.tcl,$(BAND_DIR)/$(3)_abstract.log) && \
+    $(foreach corner,$(VIEW_CORNERS),VIEW_STAGE=$(1) VIEW_PARASITICS=$(2) VIEW_CORNER=$(corner) \
+        VIEW_LIBS='$(LIBS_$(corner))' $(call run_pnr,flow/ddc_band/timing_view.tcl,$(BAND_DIR)/$(3)_$(corner).log) &&) true
 
 $(BAND_VIEW_FILES) &: $(STAMPS)/views.hash
 	@mkdir -p $(VIEW_DIR)
 	@echo "views: ddc_band"
-	@$(call run_pnr,flow/ddc_band/abstract.tcl,$(BAND_DIR)/views_abstract.log)
-	@$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS='$(LIBS_$(corner))' \
-	    $(call run_pnr,flow/ddc_band/timing_view.tcl,$(BAND_DIR)/views_$(corner).log) &&) true
+	@rm -f $(VIEW_DIR)/routed.txt
+	@$(call write_views,6_place,placement,views)
 	@ls $(BAND_VIEW_FILES)
 
 .PHONY: band-views
 band-views: $(BAND_VIEW_FILES)
+
+# Views of the routed band, with the built tree and extracted wires, in
+# place of the placement-stage ones, and one SPEF per corner for flat
+# timing. A later change of the placed band writes placement views again.
+ROUTED_VIEWS := $(VIEW_DIR)/routed.txt
+
+$(STAMPS)/views_routed.hash: FORCE $(STAGE_DIR)/10_final.odb
+	$(call stamp,$@,$(VIEW_SCRIPTS) $(FLOW_COMMON) \
+	    $(BAND_SDC_FUNC) $(STAMPS)/10_final.hash,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(KIT_RCX))
+
+$(ROUTED_VIEWS): $(STAMPS)/views_routed.hash
+	@mkdir -p $(VIEW_DIR)
+	@echo "views: ddc_band, routed"
+	@$(call write_views,10_final,extracted,views_routed)
+	@ls $(BAND_VIEW_FILES) $(VIEW_CORNERS:%=$(VIEW_DIR)/ddc_band_%.spef) | tee $@.new
+	@mv $@.new $@
+
+.PHONY: band-views-routed
+band-views-routed: $(ROUTED_VIEWS)
 
 # ---------------------------------------------------------------------------
 # Band checks

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 
-load_stage [env_setting STAGE_DIR]/6_place.odb
+load_stage [env_setting STAGE_DIR]/[env_setting VIEW_STAGE].odb
 
 set views [env_setting VIEW_DIR]
 file mkdir $views

@@ -61,3 +61,36 @@ SCAN_BUF_FANOUT := 24
 
 PLACE_DENSITY := 0.66
 PLACE_SEED    := 1
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# SLVT buffers for the trees, estimated on M5 wires
+CLOCK_BUFFERS      := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CLOCK_ROOT_BUFFER  := BUFx12f_ASAP7_75t_SL
+CLOCK_CLUSTER_SIZE := 24
+CLOCK_MAX_SKEW     := 30
+CLOCK_WIRE_LAYER   := M5
+
+# Divider bits drive their clock muxes from an SLVT x4 scan flop tapped
+# about 60 ps ahead of the mean clk_fs register arrival at SS.
+DIVIDER_MUXES       := u_band_clocks.u_clock_mux_h.u_mux u_band_clocks.u_clock_mux_q.u_mux
+DIVIDER_FLOP        := SDFHx4_ASAP7_75t_SL
+DIVIDER_DATA_BUFFER := BUFx2_ASAP7_75t_L
+DIVIDER_LEAD        := 60
+TAP_CORNER          := SS
+
+# ---------------------------------------------------------------------------
+# Repair after the tree (ps)
+# ---------------------------------------------------------------------------
+
+# Hold inside a band reads 4 to 6 ps worse in flat timing than alone.
+SETUP_MARGIN := 10
+HOLD_MARGIN  := 10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+ROUTE_ADJUSTMENT := 0.25

@@ -1,0 +1,201 @@
+# ===========================================================================
+# cts.tcl : clock trees, constraints on the tree, setup and hold repair
+# ===========================================================================
+
+source [file join [file dirname [info script]] .. common corners.tcl]
+
+load_stage_corners [env_setting STAGE_DIR]/6_place.odb
+
+set block [ord::get_db_block]
+
+proc inst_of {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "cts.tcl: no instance $name" }
+    return $inst
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    error "cts.tcl: [$inst getName] has no output"
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Late arrival of the rising clock edge at a pin, in ps
+proc clock_arrival {pin_name corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $pin_name] }
+    if {![regexp {\(clk_fs \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts.tcl: no clk_fs arrival at $pin_name"
+    }
+    return $late
+}
+
+# ---------------------------------------------------------------------------
+# Divider outputs
+# ---------------------------------------------------------------------------
+
+# Placement hung each clock mux input on the divider bit's data net, behind
+# up to four inverters that also drive the counter logic. The mux input is
+# moved to the flop's own output, with the data loads behind one buffer, so
+# the divided clocks leave the divider by the shortest way.
+foreach mux_name [env_setting DIVIDER_MUXES] {
+    set mux  [inst_of $mux_name]
+    set func [$mux findITerm A1]
+    set net  [$func getNet]
+    set inverted 0
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { error "cts.tcl: $mux_name/A1 has no driver" }
+        set cell [[$driver getInst] getMaster]
+        if {[$cell isSequential]} break
+        set name [$cell getName]
+        if {[string match INV* $name]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match BUF* $name]} {
+            error "cts.tcl: $mux_name/A1 is driven through $name"
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$inverted} { error "cts.tcl: $mux_name/A1 is the divider output inverted" }
+    set flop [$driver getInst]
+    $flop swapMaster [[ord::get_db] findMaster [env_setting DIVIDER_FLOP]]
+
+    $func disconnect
+    set others [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        pin_name $iterm
+    }]
+    $func connect $net
+    if {[llength $others] > 0} {
+        insert_buffer -buffer_cell [env_setting DIVIDER_DATA_BUFFER] -load_pins [get_pins $others] \
+            -buffer_name [$flop getName]_data -net_name [$flop getName]_data
+    }
+    lassign [$flop getLocation] x y
+    $mux setLocation $x $y
+    puts "divider: $mux_name/A1 on [$flop getName], [llength $others] data loads behind a buffer"
+}
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Trees
+# ---------------------------------------------------------------------------
+
+apply_clock_wires
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -buf_list [env_setting CLOCK_BUFFERS] \
+    -root_buf [env_setting CLOCK_ROOT_BUFFER] \
+    -sink_clustering_size [env_setting CLOCK_CLUSTER_SIZE] \
+    -max_skew [env_setting CLOCK_MAX_SKEW]
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Divider taps
+# ---------------------------------------------------------------------------
+
+# Nets of the clk_fs tree with the late arrival at their driver
+proc tree_taps {corner} {
+    set taps {}
+    set queue [list [[[ord::get_db_block] findBTerm clk_fs] getNet]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        set driver [$net getFirstOutput]
+        set arrival [expr {$driver eq "NULL" ? 0.0 : [clock_arrival [pin_name $driver] $corner]}]
+        lappend taps [list $net $arrival]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ni [env_setting CLOCK_BUFFERS]} continue
+            lappend queue [[output_iterm $inst] getNet]
+        }
+    }
+    return $taps
+}
+
+proc nearest_tap {taps target} {
+    set best ""
+    set gap 1e30
+    foreach tap $taps {
+        lassign $tap net arrival
+        if {abs($arrival - $target) < $gap} {
+            set gap [expr {abs($arrival - $target)}]
+            set best $tap
+        }
+    }
+    return $best
+}
+
+proc move_clock_pin {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# The divider flops take clk_fs from the tree level nearest DIVIDER_LEAD
+# ahead of the mean register arrival, which keeps them within the clk_fs
+# skew of the band and brings the divided trees close to the clk_fs leaves.
+set corner [env_setting TAP_CORNER]
+set dividers {}
+foreach mux_name [env_setting DIVIDER_MUXES] {
+    set driver [[[inst_of $mux_name] findITerm A1] getNet]
+    lappend dividers [[$driver getFirstOutput] getInst]
+}
+set divider_names [lmap flop $dividers { $flop getName }]
+
+set total 0.0
+set count 0
+foreach pin [all_registers -clock clk_fs -rise_clock clk_fs -edge_triggered -clock_pins] {
+    if {[get_name [get_property $pin instance]] in $divider_names} continue
+    set total [expr {$total + [clock_arrival [get_full_name $pin] $corner]}]
+    incr count
+}
+set mean [expr {$total / $count}]
+set taps [tree_taps $corner]
+
+lassign [nearest_tap $taps [expr {$mean - [env_setting DIVIDER_LEAD]}]] divider_net divider_arrival
+foreach flop $dividers {
+    move_clock_pin [$flop findITerm CLK] $divider_net
+}
+estimate_parasitics -placement
+puts [format "divider: flops on %s, %.1f ps against a mean clk_fs register arrival of %.1f ps" \
+    [$divider_net getName] $divider_arrival $mean]
+
+# Each bypass input takes the tap nearest the arrival at its functional
+# input, so shift mode sees the divided trees where func sees them.
+foreach mux_name [env_setting DIVIDER_MUXES] {
+    set target [clock_arrival $mux_name/A1 $corner]
+    lassign [nearest_tap $taps $target] bypass_net bypass_arrival
+    move_clock_pin [[inst_of $mux_name] findITerm B1] $bypass_net
+    puts [format "divider: %s/B1 on %s, %.1f ps against %.1f ps at A1" \
+        $mux_name [$bypass_net getName] $bypass_arrival $target]
+}
+detailed_placement
+
+read_constraints_built
+estimate_parasitics -placement
+clock_summary 7_cts_tree
+slack_summary 7_cts_tree
+
+# ---------------------------------------------------------------------------
+# Repair on the tree
+# ---------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin [env_setting SETUP_MARGIN]
+repair_timing -hold -hold_margin [env_setting HOLD_MARGIN]
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+clock_summary 7_cts
+slack_summary 7_cts
+
+check_supplies
+check_constraints
+
+save_stage 7_cts

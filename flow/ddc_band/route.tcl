@@ -1,0 +1,30 @@
+# ===========================================================================
+# route.tcl : detailed route on the global routes
+# ===========================================================================
+
+source [file join [file dirname [info script]] .. common corners.tcl]
+
+read_corner_views
+read_db [env_setting STAGE_DIR]/8_grt.odb
+apply_layer_settings
+read_constraints_built
+
+set reports [env_setting REPORT_DIR]
+
+# The global routes are made again from the repaired placement, with the
+# same settings, to give the guides.
+set_global_routing_layer_adjustment [env_setting SIGNAL_LAYERS] [env_setting ROUTE_ADJUSTMENT]
+global_route -congestion_report_file $reports/9_route.congestion.rpt
+
+detailed_route -output_drc $reports/9_route.drc.rpt -verbose 1
+
+# A fresh check of the routed layout, which must find no marker
+with_output_to_variable text { detailed_route -check_only }
+if {![regexp {Number of violations = ([0-9]+)} $text -> markers]} {
+    puts $text
+    error "route.tcl: the router's check gave no count"
+}
+puts "route: $markers router violations"
+if {$markers > 0} { error "route.tcl: $markers router violations remain" }
+
+save_stage 9_route

@@ -188,6 +188,16 @@ $(BAND_GDS): $(STAGE_DIR)/10_final.odb
 band-gds: $(BAND_GDS)
 band-final: $(BAND_GDS)
 
+# Routing layers of the final GDS, drawn by KLayout
+doc/images/ddc_band_routed.png: $(BAND_GDS) flow/ddc_band/picture.py
+	@mkdir -p doc/images
+	@PICTURE_GDS=$(BAND_GDS) PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
+	    klayout -zz -r flow/ddc_band/picture.py
+	@ls -l $@
+
+.PHONY: band-picture
+band-picture: doc/images/ddc_band_routed.png
+
 # ---------------------------------------------------------------------------
 # Band views
 # ---------------------------------------------------------------------------
@@ -221,19 +231,21 @@ $(BAND_VIEW_FILES) &: $(STAMPS)/views.hash
 band-views: $(BAND_VIEW_FILES)
 
 # Views of the routed band, with the built tree and extracted wires, in
-# place of the placement-stage ones, and one SPEF per corner for flat
-# timing. A later change of the placed band writes placement views again.
+# place of the placement-stage ones, its GDS, and one SPEF per corner for
+# flat timing. A later change of the placed band writes placement views
+# again.
 ROUTED_VIEWS := $(VIEW_DIR)/routed.txt
 
 $(STAMPS)/views_routed.hash: FORCE $(STAGE_DIR)/10_final.odb
 	$(call stamp,$@,$(VIEW_SCRIPTS) $(FLOW_COMMON) \
 	    $(BAND_SDC_FUNC) $(STAMPS)/10_final.hash,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(KIT_RCX))
 
-$(ROUTED_VIEWS): $(STAMPS)/views_routed.hash
+$(ROUTED_VIEWS): $(STAMPS)/views_routed.hash $(BAND_GDS)
 	@mkdir -p $(VIEW_DIR)
 	@echo "views: ddc_band, routed"
 	@$(call write_views,10_final,extracted,views_routed)
-	@ls $(BAND_VIEW_FILES) $(VIEW_CORNERS:%=$(VIEW_DIR)/ddc_band_%.spef) | tee $@.new
+	@cp $(BAND_GDS) $(VIEW_DIR)/ddc_band.gds
+	@ls $(BAND_VIEW_FILES) $(VIEW_DIR)/ddc_band.gds $(VIEW_CORNERS:%=$(VIEW_DIR)/ddc_band_%.spef) | tee $@.new
 	@mv $@.new $@
 
 .PHONY: band-views-routed

@@ -46,6 +46,10 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# The top's testbench, which runs the band, holds the SRAMs
+[[macro]]
+name = "fakeram_256x128"
+
 # Scan chains and their gates are added in layout
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -41,7 +41,10 @@ proc clock_arrival {pin_name corner} {
 # Placement hung each clock mux input on the divider bit's data net, behind
 # up to four inverters that also drive the counter logic. The mux input is
 # moved to the flop's own output, with the data loads behind one buffer, so
-# the divided clocks leave the divider by the shortest way.
+# the divided clocks leave the divider by the shortest way. The divider
+# flop itself becomes the strongest SLVT scan flop. The new buffer and net
+# get plain names, because a net named after a flop ('$' and brackets)
+# comes out of extraction as a SPEF name that the timer cannot read.
 foreach mux_name [env_setting DIVIDER_MUXES] {
     set mux  [inst_of $mux_name]
     set func [$mux findITerm A1]
@@ -72,10 +75,8 @@ foreach mux_name [env_setting DIVIDER_MUXES] {
     $func connect $net
     if {[llength $others] > 0} {
         insert_buffer -buffer_cell [env_setting DIVIDER_DATA_BUFFER] -load_pins [get_pins $others] \
-            -buffer_name [$flop getName]_data -net_name [$flop getName]_data
+            -buffer_name divider_data -net_name divider_data
     }
-    lassign [$flop getLocation] x y
-    $mux setLocation $x $y
     puts "divider: $mux_name/A1 on [$flop getName], [llength $others] data loads behind a buffer"
 }
 detailed_placement

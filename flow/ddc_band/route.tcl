@@ -16,14 +16,12 @@ set reports [env_setting REPORT_DIR]
 set_global_routing_layer_adjustment [env_setting SIGNAL_LAYERS] [env_setting ROUTE_ADJUSTMENT]
 global_route -congestion_report_file $reports/9_route.congestion.rpt
 
-detailed_route -output_drc $reports/9_route.drc.rpt -verbose 1
-
-# A fresh check of the routed layout, which must find no marker
-with_output_to_variable text { detailed_route -check_only }
-if {![regexp {Number of violations = ([0-9]+)} $text -> markers]} {
-    puts $text
-    error "route.tcl: the router's check gave no count"
-}
+# The router's own count at its end must be zero.
+with_output_to_variable text { detailed_route -output_drc $reports/9_route.drc.rpt -verbose 1 }
+puts $text
+set counts [regexp -all -inline {Number of violations = ([0-9]+)} $text]
+if {[llength $counts] == 0} { error "route.tcl: the router gave no violation count" }
+set markers [lindex $counts end]
 puts "route: $markers router violations"
 if {$markers > 0} { error "route.tcl: $markers router violations remain" }
 

@@ -123,34 +123,41 @@ band: band-report
 # Band flow after placement
 # ---------------------------------------------------------------------------
 
-# Clock tree, global route, detailed route and fill, each from the database
-# of the stage before. These stages are outside CI.
+# Clock tree, hold repair in shift mode, global route, detailed route and
+# fill, each from the database of the stage before. These stages are
+# outside CI.
 export LIBS_FF KIT_RCX FILL_CELLS CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_CLUSTER_SIZE CLOCK_MAX_SKEW
 export CLOCK_WIRE_LAYER DIVIDER_MUXES DIVIDER_FLOP DIVIDER_DATA_BUFFER DIVIDER_LEAD TAP_CORNER
-export SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT
+export SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT PORT_BUFFER
+export SHIFT_SDC := $(BAND_SDC_SHIFT)
 
-ROUTE_STAGES := 7_cts 8_grt 9_route 10_final
+ROUTE_STAGES := 7_cts 8_shift 9_grt 10_route 11_final
 
 stage_script_7_cts    := cts
-stage_script_8_grt    := grt
-stage_script_9_route  := route
-stage_script_10_final := final
+stage_script_8_shift  := shift_hold
+stage_script_9_grt    := grt
+stage_script_10_route := route
+stage_script_11_final := final
 
 stage_input_7_cts     := $(STAMPS)/6_place.hash
-stage_input_8_grt     := $(STAMPS)/7_cts.hash
-stage_input_9_route   := $(STAMPS)/8_grt.hash
-stage_input_10_final  := $(STAMPS)/9_route.hash
+stage_input_8_shift   := $(STAMPS)/7_cts.hash
+stage_input_9_grt     := $(STAMPS)/8_shift.hash
+stage_input_10_route  := $(STAMPS)/9_grt.hash
+stage_input_11_final  := $(STAMPS)/10_route.hash
 
 stage_before_7_cts    := $(STAGE_DIR)/6_place.odb
-stage_before_8_grt    := $(STAGE_DIR)/7_cts.odb
-stage_before_9_route  := $(STAGE_DIR)/8_grt.odb
-stage_before_10_final := $(STAGE_DIR)/9_route.odb
+stage_before_8_shift  := $(STAGE_DIR)/7_cts.odb
+stage_before_9_grt    := $(STAGE_DIR)/8_shift.odb
+stage_before_10_route := $(STAGE_DIR)/9_grt.odb
+stage_before_11_final := $(STAGE_DIR)/10_route.odb
 
 ROUTE_SETTINGS = $(LIBS_FF) $(KIT_RCX) $(FILL_CELLS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) \
     $(CLOCK_CLUSTER_SIZE) $(CLOCK_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(DIVIDER_MUXES) $(DIVIDER_FLOP) \
-    $(DIVIDER_DATA_BUFFER) $(DIVIDER_LEAD) $(TAP_CORNER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT)
+    $(DIVIDER_DATA_BUFFER) $(DIVIDER_LEAD) $(TAP_CORNER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT) \
+    $(PORT_BUFFER)
 
 $(foreach stage,$(ROUTE_STAGES),$(eval stage_files_$(stage) := flow/common/corners.tcl))
+stage_files_8_shift += $(BAND_SDC_SHIFT)
 $(foreach stage,$(ROUTE_STAGES),$(eval stage_settings_$(stage) = $$(ROUTE_SETTINGS)))
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call band_stage,$(stage))))
 
@@ -168,13 +175,13 @@ KIT_LYT    := $(KIT_DIR)/KLayout/asap7.lyt
 KIT_GDS    := $(foreach vt,$(VT_LIST),$(KIT_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 STREAM_DIR := $(BAND_DIR)/stream
 
-$(BAND_GDS): $(STAGE_DIR)/10_final.odb
+$(BAND_GDS): $(STAGE_DIR)/11_final.odb
 	@mkdir -p $(STREAM_DIR)
 	@echo "gds: ddc_band"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) \
 	    --output $(STREAM_DIR)/asap7.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) \
 	    --reference-dir $(STAGE_DIR) > $(STREAM_DIR)/tech.log 2>&1
-	@klayout -zz -rd design_name=$(BAND_TOP) -rd in_def=$(STAGE_DIR)/10_final.def \
+	@klayout -zz -rd design_name=$(BAND_TOP) -rd in_def=$(STAGE_DIR)/11_final.def \
 	    -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(STREAM_DIR)/ddc_band.gds \
 	    -rd tech_file=$(STREAM_DIR)/asap7.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(STREAM_DIR)/stream.log 2>&1 \
@@ -220,11 +227,15 @@ write_views = \
     $(foreach corner,$(VIEW_CORNERS),VIEW_STAGE=$(1) VIEW_PARASITICS=$(2) VIEW_CORNER=$(corner) \
         VIEW_LIBS='$(LIBS_$(corner))' $(call run_pnr,flow/ddc_band/timing_view.tcl,$(BAND_DIR)/$(3)_$(corner).log) &&) true
 
+# Routed views newer than the placed band are kept.
 $(BAND_VIEW_FILES) &: $(STAMPS)/views.hash
 	@mkdir -p $(VIEW_DIR)
-	@echo "views: ddc_band"
-	@rm -f $(VIEW_DIR)/routed.txt
-	@$(call write_views,6_place,placement,views)
+	@if [ $(VIEW_DIR)/routed.txt -nt $(STAGE_DIR)/6_place.odb ]; then \
+	    echo "views: ddc_band, routed views kept"; touch $(BAND_VIEW_FILES); \
+	else \
+	    echo "views: ddc_band"; rm -f $(VIEW_DIR)/routed.txt; \
+	    $(call write_views,6_place,placement,views); \
+	fi
 	@ls $(BAND_VIEW_FILES)
 
 .PHONY: band-views
@@ -233,17 +244,17 @@ band-views: $(BAND_VIEW_FILES)
 # Views of the routed band, with the built tree and extracted wires, in
 # place of the placement-stage ones, its GDS, and one SPEF per corner for
 # flat timing. A later change of the placed band writes placement views
-# again.
+# again at the next make band-views.
 ROUTED_VIEWS := $(VIEW_DIR)/routed.txt
 
-$(STAMPS)/views_routed.hash: FORCE $(STAGE_DIR)/10_final.odb
+$(STAMPS)/views_routed.hash: FORCE $(STAGE_DIR)/11_final.odb
 	$(call stamp,$@,$(VIEW_SCRIPTS) $(FLOW_COMMON) \
-	    $(BAND_SDC_FUNC) $(STAMPS)/10_final.hash,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(KIT_RCX))
+	    $(BAND_SDC_FUNC) $(STAMPS)/11_final.hash,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(KIT_RCX))
 
 $(ROUTED_VIEWS): $(STAMPS)/views_routed.hash $(BAND_GDS)
 	@mkdir -p $(VIEW_DIR)
 	@echo "views: ddc_band, routed"
-	@$(call write_views,10_final,extracted,views_routed)
+	@$(call write_views,11_final,extracted,views_routed)
 	@cp $(BAND_GDS) $(VIEW_DIR)/ddc_band.gds
 	@ls $(BAND_VIEW_FILES) $(VIEW_DIR)/ddc_band.gds $(VIEW_CORNERS:%=$(VIEW_DIR)/ddc_band_%.spef) | tee $@.new
 	@mv $@.new $@
@@ -272,6 +283,18 @@ band-equiv-case: $(STAGE_DIR)/6_place.odb
 
 band-early: $(STAGE_DIR)/6_place.odb
 	$(SIGNOFF_CMD) run signoff/ddc_band.toml --early $(STAGE_DIR)/6_place.def
+
+# The whole sign-off of the routed band, and its timing and electrical
+# checks alone between layout changes, each in a folder of its own
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff-band signoff-band-timing
+signoff-band: $(BAND_GDS)
+	$(SIGNOFF_CMD) run signoff/ddc_band.toml --out $(BUILD)/signoff/ddc_band -j $(SIGNOFF_JOBS)
+
+signoff-band-timing: $(BAND_GDS)
+	$(SIGNOFF_CMD) run signoff/ddc_band.toml --only slack,electrical --out $(BUILD)/signoff/band_timing \
+	    -j $(SIGNOFF_JOBS)
 
 band-floorplan-check: $(STAGE_DIR)/6_place.odb
 	@$(call run_pnr,scripts/check_floorplan.tcl,$(BAND_DIR)/check_floorplan.log)

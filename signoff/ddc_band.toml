@@ -7,7 +7,7 @@ design  = "designs/ddc_band.json"
 
 [files]
 synth = "build/synth/ddc_band/netlist.v"
-def   = "build/ddc_band/stages/10_final.def"
+def   = "build/ddc_band/stages/11_final.def"
 gds   = "build/ddc_band/final.gds"
 
 # Modes: the functional constraints first, then scan shift

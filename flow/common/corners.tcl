@@ -36,9 +36,10 @@ proc apply_clock_wires {} {
 # the first timing update of a fresh session, which warns once for each
 # XOR and XNOR cell of the FF RVT library with a missing arc (STA-1122).
 # Those lines are let through and any other message stops the stage.
-proc read_constraints_checked {} {
+proc read_constraints_checked {{sdc_file ""}} {
+    if {$sdc_file eq ""} { set sdc_file [env_setting FLOW_SDC] }
     set ::clock_tree_built 1
-    with_output_to_variable text { read_sdc [env_setting FLOW_SDC] }
+    with_output_to_variable text { read_sdc $sdc_file }
     set lines [lsearch -all -inline -not -regexp [split $text "\n"] {STA-1122|^\s*$}]
     if {[llength $lines] > 0} {
         puts $text

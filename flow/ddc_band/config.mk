@@ -81,6 +81,9 @@ DIVIDER_DATA_BUFFER := BUFx2_ASAP7_75t_L
 DIVIDER_LEAD        := 60
 TAP_CORNER          := SS
 
+# Buffer for output ports that a gate still drives after placement
+PORT_BUFFER := BUFx4_ASAP7_75t_L
+
 # ---------------------------------------------------------------------------
 # Repair after the tree (ps)
 # ---------------------------------------------------------------------------

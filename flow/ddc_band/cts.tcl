@@ -25,13 +25,17 @@ proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Late arrival of the rising clock edge at a pin, in ps
-proc clock_arrival {pin_name corner} {
+# Late arrival of a clock's rising edge at a pin, in ps
+proc clock_arrival_of {pin_name clock corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $pin_name] }
-    if {![regexp {\(clk_fs \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "cts.tcl: no clk_fs arrival at $pin_name"
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "cts.tcl: no $clock arrival at $pin_name"
     }
     return $late
+}
+
+proc clock_arrival {pin_name corner} {
+    return [clock_arrival_of $pin_name clk_fs $corner]
 }
 
 # ---------------------------------------------------------------------------
@@ -78,6 +82,23 @@ foreach mux_name [env_setting DIVIDER_MUXES] {
             -buffer_name divider_data -net_name divider_data
     }
     puts "divider: $mux_name/A1 on [$flop getName], [llength $others] data loads behind a buffer"
+}
+
+# ---------------------------------------------------------------------------
+# Output port buffers
+# ---------------------------------------------------------------------------
+
+# Sign-off wants a buffer at every port that switches, and the scan output
+# gates still drive their ports. The new buffers are kept out of repair.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set buffer [insert_buffer -buffer_cell [env_setting PORT_BUFFER] -net [get_nets [$net getName]] \
+        -buffer_name port_buffer -net_name port_buffer]
+    set_dont_touch $buffer
+    puts "ports: [$bterm getName] buffered"
 }
 detailed_placement
 
@@ -166,14 +187,26 @@ estimate_parasitics -placement
 puts [format "divider: flops on %s, %.1f ps against a mean clk_fs register arrival of %.1f ps" \
     [$divider_net getName] $divider_arrival $mean]
 
-# Each bypass input takes the tap nearest the arrival at its functional
-# input, so shift mode sees the divided trees where func sees them.
+# In shift mode each divided tree hangs on its mux's bypass input. That
+# input takes the tap that brings the tree's registers nearest the mean
+# clk_fs register arrival, so shift paths between the trees need little
+# hold padding. Func does not see these inputs.
 foreach mux_name [env_setting DIVIDER_MUXES] {
-    set target [clock_arrival $mux_name/A1 $corner]
+    set clock [lindex [get_property [get_pins $mux_name/Y] clocks] 0]
+    set through [expr {[clock_arrival_of $mux_name/Y [get_full_name $clock] $corner] \
+        - [clock_arrival $mux_name/A1 $corner]}]
+    set tree_total 0.0
+    set tree_count 0
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        set tree_total [expr {$tree_total + [clock_arrival_of [get_full_name $pin] [get_full_name $clock] $corner]}]
+        incr tree_count
+    }
+    set tree [expr {$tree_total / $tree_count - [clock_arrival_of $mux_name/Y [get_full_name $clock] $corner]}]
+    set target [expr {$mean - $tree - $through}]
     lassign [nearest_tap $taps $target] bypass_net bypass_arrival
     move_clock_pin [[inst_of $mux_name] findITerm B1] $bypass_net
-    puts [format "divider: %s/B1 on %s, %.1f ps against %.1f ps at A1" \
-        $mux_name [$bypass_net getName] $bypass_arrival $target]
+    puts [format "divider: %s/B1 on %s, %.1f ps for %.1f ps, tree %.1f ps" \
+        $mux_name [$bypass_net getName] $bypass_arrival $target $tree]
 }
 detailed_placement
 

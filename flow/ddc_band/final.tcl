@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] .. common corners.tcl]
 
 read_corner_views
-read_db [env_setting STAGE_DIR]/9_route.odb
+read_db [env_setting STAGE_DIR]/10_route.odb
 apply_layer_settings
 
 # ---------------------------------------------------------------------------
@@ -19,25 +19,25 @@ check_supplies
 
 # Extraction drops the router's patches from the database, so the final
 # views are written ahead of it.
-save_stage 10_final
+save_stage 11_final
 
 # ---------------------------------------------------------------------------
 # Timing on extracted wires
 # ---------------------------------------------------------------------------
 
-set spef [env_setting STAGE_DIR]/10_final.spef
+set spef [env_setting STAGE_DIR]/11_final.spef
 extract_parasitics -ext_model_file [env_setting KIT_RCX]
 write_spef $spef
 read_spef $spef
 read_constraints_built
 
-clock_summary 10_final
-slack_summary 10_final
+clock_summary 11_final
+slack_summary 11_final
 check_constraints
 
 with_output_to_variable text {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-set out [open [env_setting REPORT_DIR]/10_final.electrical.rpt w]
+set out [open [env_setting REPORT_DIR]/11_final.electrical.rpt w]
 puts $out $text
 close $out

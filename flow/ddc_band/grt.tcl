@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] .. common corners.tcl]
 
 read_corner_views
-read_db [env_setting STAGE_DIR]/7_cts.odb
+read_db [env_setting STAGE_DIR]/8_shift.odb
 apply_layer_settings
 read_constraints_built
 apply_clock_wires
@@ -17,11 +17,11 @@ set reports [env_setting REPORT_DIR]
 # ---------------------------------------------------------------------------
 
 set_global_routing_layer_adjustment [env_setting SIGNAL_LAYERS] [env_setting ROUTE_ADJUSTMENT]
-global_route -congestion_report_file $reports/8_grt.congestion.rpt -verbose
+global_route -congestion_report_file $reports/9_grt.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-clock_summary 8_grt_routed
-slack_summary 8_grt_routed
+clock_summary 9_grt_routed
+slack_summary 9_grt_routed
 
 # ---------------------------------------------------------------------------
 # Repair on the routes
@@ -32,20 +32,20 @@ repair_design
 repair_timing -setup -setup_margin [env_setting SETUP_MARGIN]
 repair_timing -hold -hold_margin [env_setting HOLD_MARGIN]
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/8_grt.congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/9_grt.congestion.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
-clock_summary 8_grt
-slack_summary 8_grt
+clock_summary 9_grt
+slack_summary 9_grt
 
 # ASAP7's technology LEF has no antenna rules, so this is expected to
 # report nothing; a count above zero stops the stage.
-set antennas [check_antennas -report_file $reports/8_grt.antenna.rpt]
+set antennas [check_antennas -report_file $reports/9_grt.antenna.rpt]
 if {$antennas > 0} { error "grt.tcl: $antennas antenna violations" }
 puts "route: no antenna violations"
 
 check_supplies
 check_constraints
 
-save_stage 8_grt
+save_stage 9_grt

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] .. common corners.tcl]
 
 read_corner_views
-read_db [env_setting STAGE_DIR]/8_grt.odb
+read_db [env_setting STAGE_DIR]/9_grt.odb
 apply_layer_settings
 read_constraints_built
 
@@ -14,10 +14,10 @@ set reports [env_setting REPORT_DIR]
 # The global routes are made again from the repaired placement, with the
 # same settings, to give the guides.
 set_global_routing_layer_adjustment [env_setting SIGNAL_LAYERS] [env_setting ROUTE_ADJUSTMENT]
-global_route -congestion_report_file $reports/9_route.congestion.rpt
+global_route -congestion_report_file $reports/10_route.congestion.rpt
 
 # The router's own count at its end must be zero.
-with_output_to_variable text { detailed_route -output_drc $reports/9_route.drc.rpt -verbose 1 }
+with_output_to_variable text { detailed_route -output_drc $reports/10_route.drc.rpt -verbose 1 }
 puts $text
 set counts [regexp -all -inline {Number of violations = ([0-9]+)} $text]
 if {[llength $counts] == 0} { error "route.tcl: the router gave no violation count" }
@@ -25,4 +25,4 @@ set markers [lindex $counts end]
 puts "route: $markers router violations"
 if {$markers > 0} { error "route.tcl: $markers router violations remain" }
 
-save_stage 9_route
+save_stage 10_route

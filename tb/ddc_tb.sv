@@ -266,9 +266,11 @@ module ddc_tb;
       // Counters run free before the release; nothing to lock to yet
     end else if (rise && low_run >= 3) begin
       if (fs_reset_window) begin
-        if (fs_reset_rise_cycle >= 0 && cycle - fs_reset_rise_cycle < min_lock_delay)
+        if (cycle - fs_reset_rise_cycle < min_lock_delay)
           fail($sformatf("divider wrap %0d clk_fs cycles after rst_fs_n rose, expected at least %0d",
                          cycle - fs_reset_rise_cycle, min_lock_delay));
+        else
+          $display("INFO: divider wrap %0d clk_fs cycles after rst_fs_n rose", cycle - fs_reset_rise_cycle);
         locked          = 1'b1;
         fs_reset_window = 1'b0;
         count_c         = 0;
@@ -833,8 +835,10 @@ module ddc_tb;
     end
     set_frames = new[set_events.size()];
     foreach (set_events[k]) begin
+      bit same_set;
+      same_set = ((set_events[k].value ^ set_events[k].previous) >> (8 * band) & 63) == 0;
       set_frames[k] = set_events[k].lo - 12;
-      if (set_events[k].hi + 3 >= first - 10 && set_events[k].lo - 12 <= last) begin
+      if (set_events[k].hi + 3 >= first - 10 && set_events[k].lo - 12 <= last && !same_set) begin
         lo.push_back(set_events[k].lo - 12); hi.push_back(set_events[k].hi + 3);
         kind.push_back(2); which.push_back(k);
       end

@@ -101,20 +101,21 @@ number of clk_fs cycles between valid outputs of a lane over its whole
 run of outputs, the largest over the four lanes. The specification
 requires 16. The results of every run on the RTL at commit 55dc1a3,
 built with Verilator 5.046 as the sign-off bench builds it and run with
-seed 1, are given in the following table.
+seed 1, are given in the following table. Seeds 2, 3 and 7 also pass
+every run.
 
 ==================  ======  ========  ======================================
-Run                 Result  CPU time  Settled by matching
+Run                 Result  Run time  Settled by matching
 ==================  ======  ========  ======================================
-+test=workload      pass    0.12 s    latency 3 frames, figure 16.000
-+test=reset_fs      pass    0.05 s    latency 3 frames
-+test=reset_cfg     pass    0.09 s    drain 39 clk_cfg cycles
-+test=cut_access    pass    0.06 s    every cut row new
-+test=run_set       pass    0.09 s    latency 3 frames
-+test=resync        pass    0.07 s    latency 3 frames
-+test=strobe        pass    0.13 s    three strobe frames
-+test=agc           pass    0.01 s    window step 8 edges after capture
-+test=registers     pass    0.12 s    latency 3 frames
++test=workload      pass    0.23 s    latency 3 frames, figure 16.000
++test=reset_fs      pass    0.10 s    latency 3 frames
++test=reset_cfg     pass    0.07 s    drain 39 clk_cfg cycles
++test=cut_access    pass    0.08 s    every cut row new
++test=run_set       pass    0.08 s    latency 3 frames
++test=resync        pass    0.06 s    latency 3 frames
++test=strobe        pass    0.11 s    three strobe frames
++test=agc           pass    0.03 s    window step 8 edges after capture
++test=registers     pass    0.21 s    latency 3 frames
 ==================  ======  ========  ======================================
 
 4 Checks seen to fail

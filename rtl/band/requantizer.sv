@@ -130,9 +130,9 @@ module requantizer (
 
   // Held phase of the window settings: never loaded at a clk_q rising edge,
   // and unchanged in the three clk_fs cycles before the step to 4
-  assert property (@(posedge clk_fs) $fell(count[1]) |->
+  assert property (@(posedge clk_fs) disable iff (!rst_n) $fell(count[1]) |->
                    $stable({window_length, target, step, start_threshold}));
-  assert property (@(posedge clk_fs) (count inside {4'd2, 4'd3, 4'd4}) |->
+  assert property (@(posedge clk_fs) disable iff (!rst_n) (count inside {4'd2, 4'd3, 4'd4}) |->
                    $stable({window_length, target, step, start_threshold}));
 
 endmodule

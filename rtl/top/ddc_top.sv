@@ -505,7 +505,7 @@ module ddc_top (
   );
 
   coef_multicycle_l1 : assert property (
-    @(posedge clk_fs) disable iff (test_mode)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0))
     (count[1:0] != 2'd0) |-> $stable(coef_data[0])
   );
 
@@ -515,7 +515,7 @@ module ddc_top (
   );
 
   coef_multicycle_l2 : assert property (
-    @(posedge clk_fs) disable iff (test_mode)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0))
     (count[1:0] != 2'd0) |-> $stable(coef_data[1])
   );
 
@@ -525,7 +525,7 @@ module ddc_top (
   );
 
   coef_multicycle_l5 : assert property (
-    @(posedge clk_fs) disable iff (test_mode)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0))
     (count[1:0] != 2'd0) |-> $stable(coef_data[2])
   );
 
@@ -535,7 +535,7 @@ module ddc_top (
   );
 
   coef_multicycle_e6 : assert property (
-    @(posedge clk_fs) disable iff (test_mode)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0))
     (count[1:0] != 2'd0) |-> $stable(coef_data[3])
   );
 

@@ -49,11 +49,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "instance": "dut.u_band_l1",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=reset_fs",
+      "+test=reset_cfg",
+      "+test=cut_access",
+      "+test=run_set",
+      "+test=resync",
+      "+test=strobe",
+      "+test=agc",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/ddc_model_pkg.sv",

@@ -61,10 +61,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=reset_fs",
+      "+test=reset_cfg",
+      "+test=cut_access",
+      "+test=run_set",
+      "+test=resync",
+      "+test=strobe",
+      "+test=agc",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/ddc_model_pkg.sv",

@@ -49,3 +49,17 @@ equivalence = python3 $(TOOLS_DIR)/equiv.py --top '$(strip $(1))' --rtl '$(strip
     --threads '$(THREADS)' --wall '$(EQUIV_WALL_S)'
 
 EQUIV_WALL_S ?= 1800
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+
+SIM_THREADS ?= 1
+SIM_SEED    ?= 1
+
+# $(call simulate,TOP,FILES,LIBRARIES,LOG[,GATE]): four-state run of TOP,
+# every register starting unknown. Modules in LIBRARIES are never tops. A
+# non-empty GATE turns the cell models' path delays and timing checks off.
+# The run exits 1 on $error or a failed assertion.
+simulate = $(SIM_CMD) --top $(strip $(1)) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+    --timescale 1ns/1ps $(if $(strip $(5)),-nospecify) $(addprefix -v ,$(3)) $(2) > $(4) 2>&1

@@ -120,6 +120,15 @@ module reset_x_tb;
     endcase
   endfunction
 
+  function automatic string control_text(int index);
+    int widths[OUTPUTS] = '{6, 1, 1, 1, 1, 1, 1, 1, 1, 9, 16};
+    logic [63:0] value = control_value(index);
+    string text = "";
+    for (int bit_index = widths[index] - 1; bit_index >= 0; bit_index--)
+      text = {text, $sformatf("%b", value[bit_index])};
+    return text;
+  endfunction
+
   function automatic string control_name(int index);
     string names[OUTPUTS] = '{"att_word", "clk_att", "lane_clk", "lane0_valid", "lane1_valid",
                               "lane2_valid", "lane3_valid", "cfg_ack", "cfg_err", "scan_out",
@@ -162,7 +171,7 @@ module reset_x_tb;
       #1ps;
       for (int index = 0; index < OUTPUTS - 1; index++)
         if ($isunknown(control_value(index)))
-          fail($sformatf("%s = %b after the reset sequence", control_name(index), control_value(index)));
+          fail($sformatf("%s = %s after the reset sequence", control_name(index), control_text(index)));
     end
   end
 

@@ -316,6 +316,7 @@ floorplan-check-cases: $(STAGE_DIR)/6_place.odb
 # ---------------------------------------------------------------------------
 
 -include flow/ddc_top/rules.mk
+-include tests/sim/rules.mk
 
 # ---------------------------------------------------------------------------
 # Entry points

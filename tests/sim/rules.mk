@@ -1,0 +1,154 @@
+# ===========================================================================
+# rules.mk : reset, divider and scan simulation checks
+# ===========================================================================
+
+SIM_DIR       := $(BUILD)/sim
+SIM_CELL_DIR  := $(KIT_DIR)/verilog/stdcell
+SIM_RTL_CELLS := $(wildcard $(SIM_CELL_DIR)/*.v)
+SIM_SRAM      := $(KIT_DIR)/verilog/$(SRAM_NAME).v
+SIM_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ddc_top.json"))["files"]))')
+
+# ---------------------------------------------------------------------------
+# Pass and expected failure
+# ---------------------------------------------------------------------------
+
+# A run passes on exit 0 with the bench's own PASS line. A case passes only
+# when the bench itself reports the failure, so a crash or a compile error
+# never counts as the expected miss.
+# $(call sim_pass,NAME,TOP,FILES,LIBRARIES,MARK[,GATE][,PLUSARGS])
+define sim_pass
+	@mkdir -p $(SIM_DIR)
+	@test -n "$(SIM_RTL_CELLS)" || { echo "FAIL $(1): no cell models in $(SIM_CELL_DIR)"; exit 1; }
+	@start=$$(date +%s.%N); status=0; \
+	$(call simulate,$(2),$(3) $(7),$(4),$(SIM_DIR)/$(1).log,$(6)) || status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	grep "^$(5) " $(SIM_DIR)/$(1).log | grep -v " PASS$$" || true; \
+	if [ $$status -eq 0 ] && grep -q "^$(5) PASS$$" $(SIM_DIR)/$(1).log \
+	    && ! grep -q "^$(5) FAIL" $(SIM_DIR)/$(1).log; then \
+	    printf "ok   %s: pass in %.1f s\n" $(1) $$seconds; \
+	else \
+	    tail -5 $(SIM_DIR)/$(1).log; \
+	    printf "FAIL %s: exit %d after %.1f s, log %s\n" $(1) $$status $$seconds $(SIM_DIR)/$(1).log; exit 1; \
+	fi
+endef
+
+# $(call sim_refused,NAME,TOP,FILES,LIBRARIES,MARK[,GATE][,PLUSARGS])
+define sim_refused
+	@status=0; \
+	$(call simulate,$(2),$(3) $(7),$(4),$(SIM_DIR)/$(1).log,$(6)) || status=$$?; \
+	grep "^$(5) FAIL" $(SIM_DIR)/$(1).log | head -3 || true; \
+	if [ $$status -ne 0 ] && grep -q "^$(5) FAIL" $(SIM_DIR)/$(1).log \
+	    && ! grep -q "^$(5) PASS$$" $(SIM_DIR)/$(1).log; then \
+	    echo "ok   $(1): bad input refused"; \
+	else \
+	    tail -5 $(SIM_DIR)/$(1).log; \
+	    echo "FAIL $(1): exit $$status without the bench's own failure, log $(SIM_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+# Copy of the RTL with one patch from tests/cases applied
+# $(call sim_rtl_copy,NAME,PATCH)
+define sim_rtl_copy
+	@rm -rf $(SIM_DIR)/cases/$(1)
+	@mkdir -p $(SIM_DIR)/cases/$(1)
+	@cp -r rtl $(SIM_DIR)/cases/$(1)/rtl
+	@patch -s -d $(SIM_DIR)/cases/$(1) -p1 < $(2)
+	@if diff -rq rtl $(SIM_DIR)/cases/$(1)/rtl > /dev/null; then \
+	    echo "FAIL $(1): the patch changed nothing"; exit 1; fi
+endef
+
+SIM_RTL_LIBS = $(SIM_RTL_CELLS) $(SIM_SRAM)
+
+# ---------------------------------------------------------------------------
+# RTL checks
+# ---------------------------------------------------------------------------
+
+.PHONY: check-reset-x check-dividers check-sim-rtl
+
+check-reset-x:
+	$(call sim_pass,reset_x,reset_x_tb,$(SIM_RTL) tests/sim/reset_x_tb.sv,$(SIM_RTL_LIBS),RESET-X)
+
+check-dividers:
+	$(call sim_pass,divider_phase,divider_phase_tb,$(SIM_RTL) tests/sim/divider_phase_tb.sv,$(SIM_RTL_LIBS),DIVIDER)
+
+check-sim-rtl: check-reset-x check-dividers
+
+# ---------------------------------------------------------------------------
+# Scan shift on the netlists
+# ---------------------------------------------------------------------------
+
+SCAN_PLACED   := $(STAGE_DIR)/6_place.v
+SCAN_ROUTED   := $(STAGE_DIR)/11_final.v
+SCAN_REPORT   := $(REPORT_DIR)/scan_chains.rpt
+SCAN_ORDER    := $(REPORT_DIR)/scan_order.txt
+SCAN_TOP      := $(BUILD)/ddc_top/3_place.v
+SCAN_TOP_LOG  := $(BUILD)/ddc_top/3_place.log
+SCAN_CELLS    := $(SIM_DIR)/cells.v
+
+$(SCAN_CELLS): tests/sim/cell_models.py $(SIM_RTL_CELLS)
+	@mkdir -p $(SIM_DIR)
+	python3 tests/sim/cell_models.py --models $(SIM_CELL_DIR) --output $@
+
+# Lengths and polarities as plusargs, from the band's chain report and the
+# top's placement log. A missing line leaves a chain without its plusargs,
+# which the bench fails.
+band_chain_args = $(shell awk '$$1 ~ /^[0-9]+$$/ { print "+length" $$1+$(1) "=" $$2, \
+    "+inverted" $$1+$(1) "=" ($$3 == "inverted") }' $(SCAN_REPORT) 2>/dev/null)
+top_chain_args  = $(shell sed -n 's/^scan: chain \([0-9]*\) of \([0-9]*\) flops, \([a-z]*\) at scan_out.*/+length\1=\2 +inverted\1=\3/p' \
+    $(SCAN_TOP_LOG) 2>/dev/null | sed 's/=inverted/=1/; s/=true/=0/')
+
+scan_inputs = @for file in $(1); do \
+    test -s $$file || { echo "FAIL scan: $$file is missing, run the flow first"; exit 1; }; done
+
+.PHONY: check-scan check-scan-placed check-scan-routed check-scan-top
+
+check-scan-placed: $(SCAN_CELLS)
+	$(call scan_inputs,$(SCAN_PLACED) $(SCAN_REPORT))
+	$(call sim_pass,scan_placed,scan_shift_tb,$(SCAN_PLACED) tests/sim/scan_shift_tb.sv,$(SCAN_CELLS),SCAN,gate, \
+	    $(call band_chain_args,0))
+
+check-scan-routed: $(SCAN_CELLS)
+	$(call scan_inputs,$(SCAN_ROUTED) $(SCAN_REPORT))
+	$(call sim_pass,scan_routed,scan_shift_tb,$(SCAN_ROUTED) tests/sim/scan_shift_tb.sv,$(SCAN_CELLS),SCAN,gate, \
+	    $(call band_chain_args,0))
+
+# The top netlist holds the bands as instances, so the routed band netlist
+# is read with it and the top flushes chains 0 to 7 as well as its own.
+check-scan-top: $(SCAN_CELLS)
+	$(call scan_inputs,$(SCAN_TOP) $(SCAN_TOP_LOG) $(SCAN_ROUTED) $(SCAN_REPORT))
+	$(call sim_pass,scan_top,scan_shift_top_tb,$(SCAN_ROUTED) $(SCAN_TOP) tests/sim/scan_shift_tb.sv, \
+	    $(SCAN_CELLS) $(SIM_SRAM),SCAN,gate,$(foreach band,0 2 4 6,$(call band_chain_args,$(band))) $(top_chain_args))
+
+check-scan: check-scan-placed check-scan-routed check-scan-top
+
+# ---------------------------------------------------------------------------
+# Bad inputs
+# ---------------------------------------------------------------------------
+
+.PHONY: check-sim-cases check-reset-x-case check-dividers-case check-scan-case
+
+check-reset-x-case:
+	$(call sim_rtl_copy,release_no_reset,tests/cases/sim_release_no_reset.patch)
+	$(call sim_refused,release_no_reset,reset_x_tb, \
+	    $(addprefix $(SIM_DIR)/cases/release_no_reset/,$(SIM_RTL)) tests/sim/reset_x_tb.sv,$(SIM_RTL_LIBS),RESET-X)
+
+check-dividers-case:
+	$(call sim_rtl_copy,band_load_14,tests/cases/sim_band_load_14.patch)
+	$(call sim_refused,band_load_14,divider_phase_tb, \
+	    $(addprefix $(SIM_DIR)/cases/band_load_14/,$(SIM_RTL)) tests/sim/divider_phase_tb.sv,$(SIM_RTL_LIBS),DIVIDER)
+
+check-scan-case: $(SCAN_CELLS)
+	$(call scan_inputs,$(SCAN_PLACED) $(SCAN_REPORT) $(SCAN_ORDER))
+	@mkdir -p $(SIM_DIR)/cases
+	python3 tests/cases/sim_chain_cut.py $(SCAN_PLACED) $(SCAN_ORDER) $(SIM_DIR)/cases/chain_cut.v
+	$(call sim_refused,chain_cut,scan_shift_tb,$(SIM_DIR)/cases/chain_cut.v tests/sim/scan_shift_tb.sv, \
+	    $(SCAN_CELLS),SCAN,gate,$(call band_chain_args,0))
+
+check-sim-cases: check-reset-x-case check-dividers-case check-scan-case
+
+# ---------------------------------------------------------------------------
+# All simulation checks
+# ---------------------------------------------------------------------------
+
+.PHONY: check-sim
+check-sim: check-sim-rtl check-scan check-sim-cases

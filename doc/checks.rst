@@ -1,0 +1,264 @@
+.. ===========================================================================
+.. checks.rst : reset, divider and scan simulation checks
+.. ===========================================================================
+
+==========================================
+Kandy-DDC simulation checks
+==========================================
+
+1 Design
+========
+
+Three simulation benches complement the top-level testbench. They run
+in the four-state simulator, and every register, divider counter and SRAM
+array starts unknown. The two RTL benches load the whole RTL of
+``ddc_top`` from the design file list, with the kit's models of the cells
+that the RTL places (clock mux, clock gate) and of the SRAM macro. They
+may probe inside the design. The scan bench runs the band and top
+netlists of the flow with the kit's cell models. Together they cover the
+simulation items of the design review on the four-state reset (R7), the
+divider phase (R1, R4, R8 and S5) and the scan chains (R9).
+
+A run passes only when the simulator exits with 0 and the bench prints its
+own PASS line. Each check has a bad input in ``tests/cases``, and the case
+target passes only when the bench itself reports the failure, so a compile
+error is never taken for the expected miss. The make targets are given in
+the following table.
+
+=====================  =======================================================
+Target                 Runs
+=====================  =======================================================
+``check-reset-x``      ``reset_x_tb`` on the RTL
+``check-dividers``     ``divider_phase_tb`` on the RTL
+``check-sim-rtl``      both RTL checks
+``check-scan``         ``scan_shift_tb`` on the placed and the routed band
+                       netlist, ``scan_shift_top_tb`` on the placed top
+``check-sim-cases``    the three bad inputs, each as an expected failure
+``check-sim``          all of the above
+=====================  =======================================================
+
+The RTL checks need no flow output. The scan checks read the netlists and
+chain reports under ``build/`` and fail when one is missing.
+
+2 Four-state reset
+==================
+
+2.1 Run
+-------
+
+``reset_x_tb`` holds rst_fs_n and rst_cfg_n low for 200 clk_fs cycles with
+clk_fs at 0.888889 ns, clk_cfg at 10 ns and random ADC samples, then
+releases both at one clk_fs falling edge. test_mode, scan_en and cfg_req
+are 0. The bench first checks that the top counter, two band counters,
+the port state and an SRAM row are unknown, so that the start is really
+unknown.
+
+2.2 Checks
+----------
+
+The reset sequence ends at the later of two instants, both counted from
+the release of the pins:
+
+* 98 clk_fs cycles: two synchronizer stages, the 64-cycle stretch and the
+  32-cycle release of "sample side in reset" (specification, section 4.1).
+* 34 clk_cfg cycles: two synchronizer stages and the 32-cycle drain of the
+  register port (specification, section 4.2).
+
+From that instant, for 2,000 clk_fs cycles, att_word, clk_att, lane_clk,
+lane0_valid to lane3_valid, cfg_ack, cfg_err and scan_out must be known
+at every edge of both clocks. From the first clk_fs edge after release at
+which lane_clk is known low, it must stay known, its first rise must come
+at least four clk_fs cycles later, and every later rise must follow the
+one before by at least four clk_fs cycles.
+
+2.3 Results
+-----------
+
+The results of ``make check-sim`` at commit e3c056e are given in the
+following table. The pins are released at 177.600 ns, and the checks
+start at 508.217 ns (372 clk_fs cycles later, set by the clk_cfg drain).
+
+===================  ==========================  ==================
+Output               Known from (ns)             Result
+===================  ==========================  ==================
+att_word             3.552                       known
+clk_att              0.000                       known
+lane_clk             240.648                     known
+lane0..3_valid       247.752                     known
+cfg_ack, cfg_err     8.436                       known
+scan_out             0.000                       known
+lane0..3_iq          247.752                     printed, not judged
+===================  ==========================  ==================
+
+lane_clk rose 575 times after release, and its shortest period was four
+clk_fs cycles. The check passes. The simulation takes 0.4 s.
+
+2.4 Band divided-clock reset
+----------------------------
+
+The bench also prints, without judging it, the value of each band's
+rst_q_n at the first two band clk_q edges after the counters wrap to 0,
+and whether the requantizer threshold is known at the end. In the run
+above, every band shows rst_q_n unknown at both edges and never low, and
+the threshold (QTHR) is still unknown 2,000 clk_fs cycles after the
+reset sequence.
+
+The cause is in ``band_clocks``. div_hold is updated only at steps to an
+odd count (``if (count_next[0])``), and while the counter is unknown that
+condition is unknown, so the reset never sets div_hold. In the run,
+sync_port and rst_ctl_n of band L1 rise at 239.316 ns, the counters wrap
+at 243.756 ns, div_hold first becomes known as 0 at 248.196 ns, and rst_q_n
+first becomes known as 1 at 250.860 ns. The clk_q logic of every band is
+therefore never reset from an unknown start, which the specification
+requires (section 4.1, step 4). In silicon the counter always has a value
+and div_hold is set during the reset, so the fault shows in four-state
+simulation only. It leaves the reset value of QTHR (0x400) unknown until
+the band first starts. Whether the design or this pessimism is changed is
+left open. A check of it would fail on the current RTL.
+
+3 Divider phase
+===============
+
+3.1 Run
+-------
+
+``divider_phase_tb`` starts from unknowns and releases both resets as the
+reset bench does. After the reset sequence it reads STATUS of every band,
+writes 1 to DIVTEST of band L5 over the register port, reads STATUS
+again, writes the resync bit of CMD, and reads STATUS a third time. It
+then runs 64 more frames. It reads the counters of ``u_top_clocks`` and of
+every band's ``u_band_clocks``, and each band's phase.
+
+3.2 Checks
+----------
+
+The checks are:
+
+* Every rise of a band's clk_q falls on a rise of its clk_h, in every
+  band, from the first known top count to the end.
+* All five counters are equal at every clk_fs falling edge from the end of
+  the reset sequence, except band L5 between the DIVTEST write and 32
+  clk_fs cycles after the CMD acknowledge. Band L5 must differ from the
+  top in that window, so the slip is known to have happened.
+* From the end of the reset sequence, the top counter steps by exactly one
+  at every clk_fs edge, the top clk_q rises only on a step to a multiple of
+  4, and the top clk_q and lane_clk rise exactly every four clk_fs cycles,
+  through the resync.
+* STATUS reads 0 in every band after reset and before the resync, and
+  after the resync STATUS.slip is set in band L5 only.
+
+3.3 Results
+-----------
+
+The counters and band phases printed by ``make check-sim`` at commit
+e3c056e are given in the following table (p1 to p6 are the phases of
+bands L1, L2, L5 and E6).
+
+====================  ===  ==  ==  ==  ==  ==  ==  ==  ==  ===========
+Event                 Top  L1  L2  L5  E6  p1  p2  p5  p6  Time (ns)
+====================  ===  ==  ==  ==  ==  ==  ==  ==  ==  ===========
+Before release        x    x   x   x   x   x   x   x   x   177.600
+Reset sequence end    10   10  10  10  10  2   2   2   2   508.824
+Before DIVTEST        14   14  14  14  14  3   3   3   3   753.912
+After DIVTEST         0    0   0   1   0   0   0   0   0   840.936
+Before resync         6    6   6   7   6   1   1   1   1   1073.592
+After resync          9    9   9   9   9   2   2   2   2   1161.504
+End                   13   13  13  13  13  3   3   3   3   2301.696
+====================  ===  ==  ==  ==  ==  ==  ==  ==  ==  ===========
+
+580 clk_q rises were checked in each band, and 505 periods each of the
+top clk_q and lane_clk. STATUS.slip read 1 in band L5 only after the
+resync. The check passes. The simulation takes 0.3 s.
+
+4 Scan shift
+============
+
+4.1 Run
+-------
+
+``scan_shift_tb`` holds test_mode and scan_en at 1 with clk_fs at 10 ns,
+the shift mode of the specification (section 3.3). It drives one
+pseudo-random bit into every scan_in at each falling edge, for the longest
+chain plus 512 bits, and then zeros until the last bit has left the
+longest chain. scan_out is sampled 1 ns after each rising edge. Chain
+lengths and polarities come from the band flow's chain report
+(``reports/scan_chains.rpt``) and from the chain line of the top's
+placement log. A chain without a report line fails.
+
+The kit's models cover the R cells only, so ``tests/sim/cell_models.py``
+writes a copy in ``build/sim`` with L and SL modules renamed from them and
+with 10 ps on every flip-flop output. Cell timing is off. A run of the
+placed and routed band with zero flop delay, outside make, gave the same
+result.
+
+4.2 Checks
+----------
+
+After edge j, a chain of length L must show at its scan_out the bit taken
+at edge j - L + 1, inverted for an inverted chain, for every edge from
+the one that fills the chain to the end. The bench also finds the shortest
+length and polarity that match the output alone and prints them beside
+the report's.
+
+4.3 Results
+-----------
+
+The results of ``make check-sim`` at commit e3c056e, on the netlists in
+the build folder at that time, are given in the following table. The top
+was read with the routed band netlist for its four bands, so it flushes
+chains 0 to 7 through the bands and chain 8 through its own flops.
+
+==============  ==========  ======  ========  =====  ========  ========  =====
+Netlist         Chain       Report  Polarity  Found  Polarity  Compared  Time
+==============  ==========  ======  ========  =====  ========  ========  =====
+Band, placed    0           1091    inverted  1091   inverted  1604      1.1 s
+Band, placed    1           1090    true      1090   true      1605
+Band, routed    0           1091    inverted  1091   inverted  1604      1.1 s
+Band, routed    1           1090    true      1090   true      1605
+Top, placed     0, 2, 4, 6  1091    inverted  1091   inverted  2308      3.2 s
+Top, placed     1, 3, 5, 7  1090    true      1090   true      2309
+Top, placed     8           1443    inverted  1443   inverted  1956
+==============  ==========  ======  ========  =====  ========  ========  =====
+
+Every chain passes. The placed band is ``stages/6_place.v``, the routed
+band ``stages/11_final.v`` and the top ``build/ddc_top/3_place.v``.
+
+5 Bad inputs
+============
+
+Each check was seen to fail on the bad input in the following table, in
+the same ``make check-sim`` run.
+
+==============  ===================================  ======================================
+Check           Bad input                            Outcome
+==============  ===================================  ======================================
+check-reset-x   ``sim_release_no_reset.patch``, the  lane_clk and every lane valid unknown
+                release counter of ``top_clocks``    at 508.381 ns, after the reset
+                without its reset                    sequence
+check-dividers  ``sim_band_load_14.patch``, band     every band at count 9 against the
+                counters that load 14 on sync        top's 10 at the end of the reset
+                                                     sequence
+check-scan      ``sim_chain_cut.py``, the scan       chain 1 with 816 of 1605 bits wrong,
+                input of flop 545 of chain 1 tied    the first after edge 1089
+                low in the placed band
+==============  ===================================  ======================================
+
+The patches are applied to a copy of ``rtl/`` under ``build/sim/cases``,
+and the cut is made in a copy of the placed band netlist.
+
+6 Not checked
+=============
+
+The following were not run or not judged:
+
+* One start state and one release instant. A second rst_fs_n during
+  traffic, reset pulses of other widths and resets released apart are left
+  to the top-level testbench, which runs in two states.
+* The data outputs (lane0_iq to lane3_iq, cfg_rdata) after the reset. The
+  lane nibbles are printed only, and no register is read back.
+* Slips of bands other than L5, two slips before one resync, a slip that
+  meets a STATUS clear, and the NCO strobe on the sync path.
+* The divider checks on a netlist. They run on the RTL only.
+* Scan capture, and shift with cell or wire delays. The shift runs in zero
+  delay, so it shows connectivity and polarity but not hold in shift.
+* The scan benches and the RTL benches in two-state simulation.

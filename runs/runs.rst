@@ -37,6 +37,8 @@ B4    band   32daffe  placement  +68.2 / 0       +98.0 / 0       -4.0 / -5.6    
 B5    band   5c08d86  placement  +47.2 / 0       +90.0 / 0       +38.0 / 0       +18.3 / 0       0.100     2,162.5  n/r
 T1    top    0c341fa  placement  +46.6 / 0       none            +281.5 / 0      n/r             n/r       1,047.7  n/r
 T2    top    b47c779  placement  +22.6 / 0       none            +294.8 / 0      +40.5 / 0       0.093     1,442.0  n/r
+B6    band   16aff2e  route      +70.6 / 0       +150.4 / 0      +58.9 / 0       +7.8 / 0        0         2,235.6  0
+B7    band   1454acb  route      +50.9 / 0       +150.5 / 0      +44.4 / 0       +9.8 / 0        0         2,240.6  0
 ====  =====  =======  =========  ==============  ==============  ==============  ==============  ========  =======  ===
 
 Setup figures are WNS / TNS per clock, hold is the worst clock's WNS /
@@ -44,7 +46,10 @@ TNS, overflow is that of the final global placement, and area is the
 placed standard-cell area in um2 without taps. The top has no clk_h, and
 its other clocks are given in the records below. T1 reported no hold or
 overflow, and T2's hold figure is from its repeat at 0d91d48, whose
-summary first gives hold. DRC is not run (n/r), because both flows end at placement. The
+summary first gives hold. DRC is not run (n/r) on the placement runs. Runs B6 and B7
+are routed from the placement of B5 and give setup at SS and hold at FF
+on extracted wires with propagated clocks, the final global route's
+overflow, and the router's violation count as DRC. The
 targets at placement are -44 ps on clk_fs, -89 ps on clk_h and -178 ps on
 clk_q, and every run from B3 on meets them.
 
@@ -75,3 +80,10 @@ die with 10.044 um channels. Every clock is positive: clk_att +122.1 ps,
 lane_clk +1,635.5 ps and clk_cfg +4,666.1 ps beside the figures in the
 table. The early sign-off runs of B5 and T2 both ended SIGNOFF PARTIAL.
 The record is the top placement record, section 5.
+
+Runs B6 and B7 took the band of B5 through the clock tree, routing and
+fill to GDS. B6 failed sign-off on hold in shift (-113.8 ps at SS on 175
+endpoints) and on the unbuffered scan outputs. B7 taps each divided
+tree's bypass for shift, repairs hold on the shift constraints and
+buffers the scan outputs, and passes every timing check of its sign-off
+run. The record is the band routing record.

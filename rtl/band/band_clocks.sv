@@ -140,15 +140,18 @@ module band_clocks (
     end
   end
 
-  // Held from reset or a slip until the counter steps to 5 after the wrap
-  // that follows the sync. clk_q registers then see two reset edges after
-  // the wrap. Updated at odd steps only, like every clk_fs signal that the
-  // slow clocks read.
+  // Held from reset or a slip until the counter steps to 9 after the wrap
+  // that follows the sync, so clk_q registers see reset at the second and
+  // third edges after the wrap even from an unknown start, where the first
+  // edge still reads an unknown rst_q_n. The wait for the sync also sets it,
+  // because the counter is unknown in simulation until the sync loads it and
+  // the band reset may release in the same cycle. Updated at odd steps only,
+  // like every clk_fs signal that the slow clocks read.
   always_ff @(posedge clk_fs) begin
     if (count_next[0]) begin
-      if (!rst_ctl_n || slip_now) begin
+      if (!rst_ctl_n || slip_now || await_sync) begin
         div_hold <= 1'b1;
-      end else if (count_next == 4'd5 && !await_sync) begin
+      end else if (count_next == 4'd9 && !await_sync) begin
         div_hold <= 1'b0;
       end
     end

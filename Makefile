@@ -290,7 +290,7 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff-band signoff-band-timing
 signoff-band: $(BAND_GDS)
-	$(SIGNOFF_CMD) run signoff/ddc_band.toml --out $(BUILD)/signoff/ddc_band -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_CMD) run signoff/ddc_band.toml --out $(BUILD)/signoff/ddc_band -j $(SIGNOFF_JOBS) --record
 
 signoff-band-timing: $(BAND_GDS)
 	$(SIGNOFF_CMD) run signoff/ddc_band.toml --only slack,electrical --out $(BUILD)/signoff/band_timing \

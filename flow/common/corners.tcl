@@ -34,13 +34,13 @@ proc apply_clock_wires {} {
 # After the tree the port budgets count from the mean register arrival,
 # so the constraints are read again with the tree in place. That read runs
 # the first timing update of a fresh session, which warns once for each
-# XOR and XNOR cell of the FF RVT library with a missing arc (STA-1122).
-# Those lines are let through and any other message stops the stage.
+# XOR and XNOR cell of the FF RVT library with a missing arc group. Those
+# lines are let through and any other message stops the stage.
 proc read_constraints_checked {{sdc_file ""}} {
     if {$sdc_file eq ""} { set sdc_file [env_setting FLOW_SDC] }
     set ::clock_tree_built 1
     with_output_to_variable text { read_sdc $sdc_file }
-    set lines [lsearch -all -inline -not -regexp [split $text "\n"] {STA-1122|^\s*$}]
+    set lines [lsearch -all -inline -not -regexp [split $text "\n"] {SIMPLE_RVT_FF_nldm_[0-9]+/X(N)?OR2x[12]_ASAP7_75t_R |^\s*$}]
     if {[llength $lines] > 0} {
         puts $text
         error "corners.tcl: reading the constraints gave messages"

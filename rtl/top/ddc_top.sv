@@ -468,26 +468,48 @@ module ddc_top (
   // Assertions
   // -------------------------------------------------------------------------
 
-  // Band phase follows the top phase outside reset and slips
+  // Bands under a divider skip test, from the DIVTEST write to the next sync
+  logic [3:0] divtest_write;
+  logic [3:0] slip_test;
+
+  always_comb begin
+    for (int band = 0; band < 4; band++) begin
+      divtest_write[band] = bus_we[band] && (bus_addr[band] == 6'h0A);
+    end
+  end
+
+  always_ff @(posedge clk_fs) begin
+    for (int band = 0; band < 4; band++) begin
+      if (band_sync[band]) begin
+        slip_test[band] <= 1'b0;
+      end else if (divtest_write[band]) begin
+        slip_test[band] <= 1'b1;
+      end
+    end
+  end
+
+  // Band phase follows the top phase: a band output is valid only in the
+  // top's phase 3. The check uses the band's ports alone, so that it also
+  // holds around a hardened band or its netlist.
 
   phase_aligned_l1 : assert property (
-    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || !band_rst_n[0] || u_band_l1.divider_slipped)
-    u_band_l1.phase == count[3:2]
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || (slip_test[0] !== 1'b0))
+    band_out_valid[0] |-> (count[3:2] == 2'd3)
   );
 
   phase_aligned_l2 : assert property (
-    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || !band_rst_n[1] || u_band_l2.divider_slipped)
-    u_band_l2.phase == count[3:2]
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || (slip_test[1] !== 1'b0))
+    band_out_valid[1] |-> (count[3:2] == 2'd3)
   );
 
   phase_aligned_l5 : assert property (
-    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || !band_rst_n[2] || u_band_l5.divider_slipped)
-    u_band_l5.phase == count[3:2]
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || (slip_test[2] !== 1'b0))
+    band_out_valid[2] |-> (count[3:2] == 2'd3)
   );
 
   phase_aligned_e6 : assert property (
-    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || !band_rst_n[3] || u_band_e6.divider_slipped)
-    u_band_e6.phase == count[3:2]
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || (slip_test[3] !== 1'b0))
+    band_out_valid[3] |-> (count[3:2] == 2'd3)
   );
 
   // clk_fs values read on clk_q never change at a clk_q edge
@@ -500,7 +522,7 @@ module ddc_top (
   // Multicycle of 4 on the band's clk_q ports: they move only at clk_q edges
 
   out_multicycle_l1 : assert property (
-    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || u_band_l1.divider_slipped)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || (slip_test[0] !== 1'b0))
     (count[1:0] != 2'd0) |-> ($stable(band_out_iq[0]) && $stable(band_out_valid[0]))
   );
 
@@ -510,7 +532,7 @@ module ddc_top (
   );
 
   out_multicycle_l2 : assert property (
-    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || u_band_l2.divider_slipped)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || (slip_test[1] !== 1'b0))
     (count[1:0] != 2'd0) |-> ($stable(band_out_iq[1]) && $stable(band_out_valid[1]))
   );
 
@@ -520,7 +542,7 @@ module ddc_top (
   );
 
   out_multicycle_l5 : assert property (
-    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || u_band_l5.divider_slipped)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || (slip_test[2] !== 1'b0))
     (count[1:0] != 2'd0) |-> ($stable(band_out_iq[2]) && $stable(band_out_valid[2]))
   );
 
@@ -530,7 +552,7 @@ module ddc_top (
   );
 
   out_multicycle_e6 : assert property (
-    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || u_band_e6.divider_slipped)
+    @(posedge clk_fs) disable iff (test_mode || !rst_fs_n || (sample_busy !== 1'b0) || (slip_test[3] !== 1'b0))
     (count[1:0] != 2'd0) |-> ($stable(band_out_iq[3]) && $stable(band_out_valid[3]))
   );
 

@@ -151,7 +151,9 @@ stage_before_9_grt    := $(STAGE_DIR)/8_shift.odb
 stage_before_10_route := $(STAGE_DIR)/9_grt.odb
 stage_before_11_final := $(STAGE_DIR)/10_route.odb
 
-ROUTE_SETTINGS = $(LIBS_FF) $(KIT_RCX) $(FILL_CELLS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) \
+# The router's results follow its thread count, so a new count redoes
+# these stages rather than mix layouts.
+ROUTE_SETTINGS = THREADS=$(THREADS) $(LIBS_FF) $(KIT_RCX) $(FILL_CELLS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) \
     $(CLOCK_CLUSTER_SIZE) $(CLOCK_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(DIVIDER_MUXES) $(DIVIDER_FLOP) \
     $(DIVIDER_DATA_BUFFER) $(DIVIDER_LEAD) $(TAP_CORNER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT) \
     $(PORT_BUFFER)

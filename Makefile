@@ -151,8 +151,8 @@ stage_before_9_grt    := $(STAGE_DIR)/8_shift.odb
 stage_before_10_route := $(STAGE_DIR)/9_grt.odb
 stage_before_11_final := $(STAGE_DIR)/10_route.odb
 
-# The router's results follow its thread count, so a new count redoes
-# these stages rather than mix layouts.
+# The thread count is one of the stamped settings, so each database is
+# remade at the count it is stamped with.
 ROUTE_SETTINGS = THREADS=$(THREADS) $(LIBS_FF) $(KIT_RCX) $(FILL_CELLS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) \
     $(CLOCK_CLUSTER_SIZE) $(CLOCK_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(DIVIDER_MUXES) $(DIVIDER_FLOP) \
     $(DIVIDER_DATA_BUFFER) $(DIVIDER_LEAD) $(TAP_CORNER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT) \

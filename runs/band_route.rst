@@ -1,16 +1,18 @@
 .. ===========================================================================
-.. band_route.rst : band clock tree, routing and sign-off, B6 and B7
+.. band_route.rst : band clock tree, routing and sign-off, B6 to B8
 .. ===========================================================================
 
-==================================
-Band clock tree and routing, B6-B7
-==================================
+=====================================
+Band clock tree and routing, B6 to B8
+=====================================
 
 1 Flow
 ======
 
-Both runs start from the placed band of run B5 (13,995 cells, 60.2%
-utilization), which ``make band-final`` reproduced unchanged. The stages
+Runs B6 and B7 start from the placed band of run B5 (13,995 cells, 60.2%
+utilization), which ``make band-final`` reproduced unchanged. Run B8
+starts from a new placement of the band RTL of 58455c4 (14,058 cells,
+60.1%). The stages
 after placement are given in the following table.
 
 ==========  ==========================================================================
@@ -120,7 +122,68 @@ first pass with 2 tracks over on 2 gcell edges, and the incremental route
 after repair left no overflow. The detailed route took 3 seconds at eight
 threads and ended with no violation.
 
-5 Checks and what was not run
+5 Sign-off of run B7
+====================
+
+The whole sign-off run of B7 (``make signoff-band``, four cores, 16
+minutes 37 seconds) passed 22 checks, among them slack, clocks,
+electrical, sdc, exceptions, constrained, routing, lvs and drc. Its
+figures are given in the following table.
+
+=====================  ==========  ==========  ==========
+Figure                 SS          TT          FF
+=====================  ==========  ==========  ==========
+Setup WNS, func        +52.6 ps    +260.7 ps   +303.9 ps
+Hold WNS, func         +21.4 ps    +13.7 ps    +9.6 ps
+Setup WNS, shift       +4,397 ps   +4,500 ps   +4,556 ps
+Hold WNS, shift        +21.3 ps    +12.2 ps    +5.4 ps
+=====================  ==========  ==========  ==========
+
+The clock check found the tree on all 2,181 clock pins, a largest clock
+pin slew of 38.0 ps at TT against 60 ps, and the port registers within
+7.3 ps of their clock's mean. The router's checker and the drc deck found
+no marker (the deck ran on 36 of the 45 windows, and 13,108 markers of
+the ten rules that stock blocks break too are not judged). The verdict
+line was the following.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ddc_band (not signed off): 22 passed; failed: mutants,
+   gatesim, power, ir, record
+
+Gate simulation, power, drop and mutants could not build the testbench,
+because the top RTL's assertions name u_band_l1.divider_slipped inside
+the band, which a netlist does not keep (ddc_top.sv, line 474 on). This is
+an RTL cause outside the band flow, and the four checks stand in the
+pending list, so the band has no power or drop figure yet. The record
+check failed because the run table of sign-off figures had no band row;
+the whole sign-off target now records its figures.
+
+6 Run B8
+========
+
+Run B8 repeats the flow of B7 on the band RTL of 58455c4, whose
+divided-clock reset changed. The divider flops were tapped at 142.5 ps
+against a mean clk_fs register arrival of 185.8 ps, and the bypass inputs
+at 43.7 ps (clk_q) and 98.7 ps (clk_h). Its figures are given in the
+following table, from the final stage with both corners in one session.
+
+=======  ===============  ===============  ===============  ==============
+Clock    SS setup WNS     FF hold WNS      SS latency (ps)  FF latency (ps)
+=======  ===============  ===============  ===============  ==============
+clk_fs   +54.4 ps         +6.2 ps          113.6 - 172.6    69.5 - 104.7
+clk_h    +186.0 ps        +10.5 ps         230.2 - 272.8    142.2 - 166.4
+clk_q    +84.2 ps         +9.9 ps          277.4 - 330.8    166.1 - 197.4
+=======  ===============  ===============  ===============  ==============
+
+Every TNS is 0. The band has 15,010 cells without taps and fill (772
+hold buffers, 138 clock cells) on 2,245.0 um2, 62.5% of the core. The
+global route in the route stage ran 10 tracks over the adjusted capacity
+on 10 gcell edges, all with free tracks, and the detailed route ended with
+no violation. The clk_fs hold margin at FF came out at 6.2 ps in the flow,
+under the 10 ps that it aims at.
+
+7 Checks and what was not run
 =============================
 
 The route stage stops on any router violation, and the stream stops on

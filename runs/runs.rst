@@ -39,6 +39,7 @@ T1    top    0c341fa  placement  +46.6 / 0       none            +281.5 / 0     
 T2    top    b47c779  placement  +22.6 / 0       none            +294.8 / 0      +40.5 / 0       0.093     1,442.0  n/r
 B6    band   16aff2e  route      +70.6 / 0       +150.4 / 0      +58.9 / 0       +7.8 / 0        0         2,235.6  0
 B7    band   1454acb  route      +50.9 / 0       +150.5 / 0      +44.4 / 0       +9.8 / 0        0         2,240.6  0
+B8    band   bd7b62e  route      +54.4 / 0       +186.0 / 0      +84.2 / 0       +6.2 / 0        10        2,245.0  0
 ====  =====  =======  =========  ==============  ==============  ==============  ==============  ========  =======  ===
 
 Setup figures are WNS / TNS per clock, hold is the worst clock's WNS /
@@ -46,10 +47,11 @@ TNS, overflow is that of the final global placement, and area is the
 placed standard-cell area in um2 without taps. The top has no clk_h, and
 its other clocks are given in the records below. T1 reported no hold or
 overflow, and T2's hold figure is from its repeat at 0d91d48, whose
-summary first gives hold. DRC is not run (n/r) on the placement runs. Runs B6 and B7
-are routed from the placement of B5 and give setup at SS and hold at FF
-on extracted wires with propagated clocks, the final global route's
-overflow, and the router's violation count as DRC. The
+summary first gives hold. DRC is not run (n/r) on the placement runs.
+Runs B6 and B7 are routed from the placement of B5, and B8 from its own.
+Routed runs give setup at SS and hold at FF on extracted wires with
+propagated clocks, the final global route's overflow in tracks, the
+routed cell area, and the router's violation count as DRC. The
 targets at placement are -44 ps on clk_fs, -89 ps on clk_h and -178 ps on
 clk_q, and every run from B3 on meets them.
 
@@ -81,9 +83,13 @@ lane_clk +1,635.5 ps and clk_cfg +4,666.1 ps beside the figures in the
 table. The early sign-off runs of B5 and T2 both ended SIGNOFF PARTIAL.
 The record is the top placement record, section 5.
 
-Runs B6 and B7 took the band of B5 through the clock tree, routing and
-fill to GDS. B6 failed sign-off on hold in shift (-113.8 ps at SS on 175
+Runs B6 to B8 took the band through the clock tree, routing and fill to
+GDS, B6 and B7 from the placement of B5 and B8 from a new placement of
+the band RTL of 58455c4. B6 failed sign-off on hold in shift (-113.8 ps at SS on 175
 endpoints) and on the unbuffered scan outputs. B7 taps each divided
 tree's bypass for shift, repairs hold on the shift constraints and
 buffers the scan outputs, and passes every timing check of its sign-off
-run. The record is the band routing record.
+run. B8 repeats the flow of B7 on the new RTL; its final global route
+runs 10 tracks over the adjusted capacity on 10 gcell edges, all with
+free tracks, and the router ends with no violation. The record is the
+band routing record.

@@ -126,24 +126,28 @@ set_output_delay {*}$cfg_mean -min 0 $cfg_outputs
 # Band clk_q ports
 # ---------------------------------------------------------------------------
 
-# The band's timing view has clk_fs as its only clock, so coef_data,
-# out_iq and out_valid are timed against it although band clk_q registers
-# take or launch them. The top asserts that every band's phase equals the
-# top's, so band clk_q and top clk_q rise together and one clk_q period
-# (4 clk_fs cycles) is allowed, with hold at the same edge.
-set coef_pins [get_pins u_band_*/coef_data*]
-# coef_data setup: one clk_q period, counted in band clk_fs cycles
-set_multicycle_path -setup 4 -end -to $coef_pins
-# coef_data hold: back at the launching clk_q edge
-set_multicycle_path -hold 3 -end -to $coef_pins
+# The flat timing run reads both levels' netlists and clocks, where these
+# paths run from clk_q to clk_q and need no multicycle.
+if {![info exists ::flat_timing]} {
+    # The band's timing view has clk_fs as its only clock, so coef_data,
+    # out_iq and out_valid are timed against it although band clk_q registers
+    # take or launch them. The top asserts that every band's phase equals the
+    # top's, so band clk_q and top clk_q rise together and one clk_q period
+    # (4 clk_fs cycles) is allowed, with hold at the same edge.
+    set coef_pins [get_pins u_band_*/coef_data*]
+    # coef_data setup: one clk_q period, counted in band clk_fs cycles
+    set_multicycle_path -setup 4 -end -to $coef_pins
+    # coef_data hold: back at the launching clk_q edge
+    set_multicycle_path -hold 3 -end -to $coef_pins
 
-# Same phase relation for the band outputs into the top lane registers,
-# counted in launch cycles because the view launches them on clk_fs.
-set band_out_pins [get_pins {u_band_*/out_iq* u_band_*/out_valid}]
-# Band outputs setup: one clk_q period, counted in band clk_fs cycles
-set_multicycle_path -setup 4 -start -through $band_out_pins
-# Band outputs hold: at the capturing clk_q edge
-set_multicycle_path -hold 3 -start -through $band_out_pins
+    # Same phase relation for the band outputs into the top lane registers,
+    # counted in launch cycles because the view launches them on clk_fs.
+    set band_out_pins [get_pins {u_band_*/out_iq* u_band_*/out_valid}]
+    # Band outputs setup: one clk_q period, counted in band clk_fs cycles
+    set_multicycle_path -setup 4 -start -through $band_out_pins
+    # Band outputs hold: at the capturing clk_q edge
+    set_multicycle_path -hold 3 -start -through $band_out_pins
+}
 
 # ---------------------------------------------------------------------------
 # Reset pins

@@ -13,16 +13,28 @@ TOP_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
 # Band views
 # ---------------------------------------------------------------------------
 
-# Views of the placed band, without a clock tree
-BAND_LEF    := $(VIEW_DIR)/ddc_band.lef
-BAND_LIB_SS := $(VIEW_DIR)/ddc_band_SS.lib
+# The top reads the band views as they stand and never remakes them, so
+# that a top run cannot start the band flow. Routed views carry their own
+# list in routed.txt, and the top falls back to placement views without it.
+BAND_LEF     := $(VIEW_DIR)/ddc_band.lef
+BAND_NETLIST := $(VIEW_DIR)/ddc_band.v
+BAND_LIB_SS  := $(VIEW_DIR)/ddc_band_SS.lib
+BAND_LIB_TT  := $(VIEW_DIR)/ddc_band_TT.lib
+BAND_LIB_FF  := $(VIEW_DIR)/ddc_band_FF.lib
+BAND_GDS_VIEW := $(VIEW_DIR)/ddc_band.gds
+BAND_FILES   := $(BAND_LEF) $(BAND_NETLIST) $(BAND_LIB_SS) $(BAND_LIB_TT) $(BAND_LIB_FF)
+
+$(TOP_BUILD)/band_views.hash: FORCE
+	@for file in $(BAND_FILES); do [ -f $$file ] || { echo "missing band view: $$file"; exit 1; }; done
+	$(call stamp,$@,$(BAND_FILES),)
+	@if [ -f $(VIEW_DIR)/routed.txt ]; then echo "band views: routed"; else echo "band views: placement"; fi
 
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
 
 $(TOP_BUILD)/synth/netlist.v: THREADS = $(TOP_THREADS)
-$(TOP_BUILD)/synth/netlist.v: $(TOP_RTL) $(TOP_SDC) $(BAND_LIB_SS) $(TOP_DIR)/rules.mk
+$(TOP_BUILD)/synth/netlist.v: $(TOP_RTL) $(TOP_SDC) $(TOP_BUILD)/band_views.hash $(TOP_DIR)/rules.mk
 	@echo "synthesis: ddc_top"
 	@$(call synthesize,ddc_top,$(TOP_RTL),$(TOP_SDC),ddc_band $(SRAM_NAME), \
 	    $(LIBS_SS) $(SRAM_LIB) $(BAND_LIB_SS),$(TOP_BUILD)/synth)
@@ -62,7 +74,7 @@ top_place_env = \
 
 $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/3_place.odb: THREADS = $(TOP_THREADS)
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/netlist.v $(TOP_SDC) $(BAND_LEF) \
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/netlist.v $(TOP_SDC) $(TOP_BUILD)/band_views.hash \
         $(wildcard $(TOP_DIR)/*.tcl) $(TOP_DIR)/rules.mk flow/common/setup.tcl
 	@echo "stage: ddc_top 1_floorplan"
 	@env $(top_env) $(top_floorplan_env) $(top_grid_env) \
@@ -124,3 +136,6 @@ ddc_top-check-cases: $(TOP_BUILD)/1_floorplan.odb
 .PHONY: ddc_top-bumps
 ddc_top-bumps: $(TOP_BUILD)/1_floorplan.odb
 	@python3 scripts/bump_points.py $(TOP_BUILD)/1_floorplan.def
+
+# Clock tree, routing, final views, GDS and the timing reports
+include $(TOP_DIR)/route.mk

@@ -1,0 +1,384 @@
+# ===========================================================================
+# cts.tcl : ddc_top clock trees, band and macro taps, repair
+# ===========================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+load_top_stage [env_setting STAGE_DIR]/3_place.odb 0
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set dbu    [$block getDbUnitsPerMicron]
+set corner [env_setting TAP_CORNER]
+set bands  {u_band_l1 u_band_l2 u_band_l5 u_band_e6}
+
+proc move_clock_pin {iterm net} {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+}
+
+proc net_of_pin {pin_name} {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+    if {$net eq "NULL"} { error "cts.tcl: no net on $pin_name" }
+    return $net
+}
+
+proc port_buffer_input {port} {
+    set driver [[[[ord::get_db_block] findBTerm $port] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "cts.tcl: $port has no port buffer"
+    }
+    return [[$driver getInst] findITerm A]
+}
+
+# ---------------------------------------------------------------------------
+# Pins kept off the tree builder
+# ---------------------------------------------------------------------------
+
+# The tree builder would put the bands and the SRAMs on one macro tree of
+# their own. Their clock pins, the forwarded clock buffers and the test
+# bypass inputs are taken off, and each is hung on the built trees below.
+set band_pins {}
+foreach band $bands {
+    set iterm [[inst_of $band] findITerm clk_fs]
+    lappend band_pins $iterm
+    $iterm disconnect
+}
+
+set sram_pins {}
+foreach band {l1 l2 l5 e6} {
+    set iterm [[inst_of u_coef_ram_$band.u_sram] findITerm clk]
+    lappend sram_pins $iterm
+    $iterm disconnect
+}
+
+set att_buffer  [port_buffer_input clk_att]
+set lane_buffer [port_buffer_input lane_clk]
+$att_buffer disconnect
+$lane_buffer disconnect
+
+set q_mux   u_top_clocks.u_clk_q_mux.u_mux
+set cfg_mux u_top_clocks.u_clk_cfg_mux.u_mux
+foreach mux [list $q_mux $cfg_mux] { [[inst_of $mux] findITerm B1] disconnect }
+
+# The divider flop drives the clk_q mux through inverters or buffers.
+set net [[[inst_of $q_mux] findITerm A1] getNet]
+while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "cts.tcl: $q_mux/A1 has no driver" }
+    if {[[[$driver getInst] getMaster] isSequential]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+}
+set divider [$driver getInst]
+$divider swapMaster [$db findMaster [env_setting DIVIDER_FLOP]]
+puts "divider: [$divider getName] drives $q_mux/A1"
+
+# ---------------------------------------------------------------------------
+# Trees
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -buf_list [env_setting CLOCK_BUFFERS] \
+    -root_buf [env_setting CLOCK_ROOT_BUFFER] \
+    -sink_clustering_size [env_setting CLOCK_CLUSTER_SIZE] \
+    -max_skew [env_setting CLOCK_MAX_SKEW]
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Trunk to the bands
+# ---------------------------------------------------------------------------
+
+# The bands take clk_fs from a trunk of their own, one buffer under each
+# band's pin, fed from the west pin ahead of the register tree. A band pin
+# on the register tree's root net came 176 ps late at L5 for its wire alone.
+set fs_port [[$block findBTerm clk_fs] getNet]
+set trunk_master [$db findMaster [env_setting TRUNK_BUFFER]]
+set strip_top [[[inst_of u_band_l1] getBBox] yMin]
+set trunk_y [expr {$strip_top - 4 * [$trunk_master getHeight]}]
+proc trunk_buffer {name x feed} {
+    set buffer [odb::dbInst_create [ord::get_db_block] $::trunk_master $name]
+    $buffer setLocation [expr {int($x)}] $::trunk_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    [output_iterm $buffer] connect $net
+    return $net
+}
+
+# A repeater halfway between two band pins made the far pin 16 ps later,
+# because the buffers and not the wires set the trunk's delay.
+set feed $fs_port
+foreach band $bands iterm $band_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set feed [trunk_buffer trunk_$band $pin_x $feed]
+    $iterm connect $feed
+}
+detailed_placement
+estimate_parasitics -placement
+
+set trunk_end [clock_arrival_of u_band_e6/clk_fs clk_fs $corner]
+set band_fs [expr {$trunk_end + [env_setting BAND_FS_LATENCY]}]
+set fs_target [expr {$band_fs - [env_setting FS_LEAD]}]
+puts [format "trunk: E6 pin at %.1f ps, band clk_fs registers near %.1f ps at %s" $trunk_end $band_fs $corner]
+
+# Nearer bands are delayed to the far band's pin arrival.
+proc delay_pin {pin_name target corner cell label} {
+    set arrival [clock_arrival_of $pin_name clk_fs $corner]
+    set count 0
+    while {$arrival < $target - [env_setting DELAY_STEP] / 2.0} {
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
+            -buffer_name ${label}_delay -net_name ${label}_delay
+        estimate_parasitics -placement
+        set arrival [clock_arrival_of $pin_name clk_fs $corner]
+        incr count
+    }
+    return [list $count $arrival]
+}
+foreach band [lrange $bands 0 end-1] {
+    lassign [delay_pin $band/clk_fs $trunk_end $corner [env_setting DELAY_BUFFER] $band] count arrival
+    puts [format "band: %s/clk_fs %.1f ps behind %d delay cells for %.1f ps" $band $arrival $count $trunk_end]
+}
+puts [format "band: u_band_e6/clk_fs %.1f ps at the trunk end" $trunk_end]
+
+# The register tree's root is delayed until the top's clk_fs registers
+# come FS_LEAD ahead of the bands' own. The lead lets the divider, which
+# must stay within the top's clk_fs skew, clock the top clk_q tree late
+# enough to meet the bands' clk_q.
+set root_pins {}
+foreach iterm [$fs_port getITerms] {
+    if {![string match trunk_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} { lappend root_pins [pin_name $iterm] }
+}
+set fs_mean [mean_register_arrival clk_fs $corner [list [$divider getName]]]
+set root_count 0
+while {$fs_mean < $fs_target - [env_setting DELAY_STEP] / 2.0} {
+    insert_buffer -buffer_cell [env_setting DELAY_BUFFER] -load_pins [get_pins $root_pins] \
+        -buffer_name root_delay -net_name root_delay -load_pins_on_diff_nets
+    estimate_parasitics -placement
+    set fs_mean [mean_register_arrival clk_fs $corner [list [$divider getName]]]
+    incr root_count
+}
+detailed_placement
+estimate_parasitics -placement
+set fs_mean [mean_register_arrival clk_fs $corner [list [$divider getName]]]
+puts [format "root: %d delay cells, mean clk_fs register arrival %.1f ps for %.1f ps" $root_count $fs_mean $fs_target]
+
+# ---------------------------------------------------------------------------
+# Taps of the clk_fs tree
+# ---------------------------------------------------------------------------
+
+# Nets of a tree with the late arrival at their driver
+proc tree_taps {root clock corner} {
+    set taps {}
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        set driver [$net getFirstOutput]
+        set arrival [expr {$driver eq "NULL" ? 0.0 : [clock_arrival_of [pin_name $driver] $clock $corner]}]
+        lappend taps [list $net $arrival]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ni [env_setting CLOCK_BUFFERS]} continue
+            lappend queue [[output_iterm $inst] getNet]
+        }
+    }
+    return $taps
+}
+
+proc taps_near {taps target count} {
+    set ranked [lsort -real -index 1 [lmap tap $taps { list [lindex $tap 0] [expr {abs([lindex $tap 1] - $target)}] }]]
+    return [lmap tap [lrange $ranked 0 [expr {$count - 1}]] { lindex $tap 0 }]
+}
+
+# Hangs a pin on each of the candidate nets in turn and keeps the net whose
+# measured figure comes nearest the target.
+proc best_tap {iterm candidates measure target} {
+    set best ""
+    set gap 1e30
+    foreach net $candidates {
+        move_clock_pin $iterm $net
+        estimate_parasitics -placement
+        set value [{*}$measure]
+        if {abs($value - $target) < $gap} {
+            set gap [expr {abs($value - $target)}]
+            set best [list $net $value]
+        }
+    }
+    move_clock_pin $iterm [lindex $best 0]
+    estimate_parasitics -placement
+    return $best
+}
+
+# Taps of the register tree only, the trunk left out
+set taps {}
+foreach pin $root_pins {
+    set net [[[ord::get_db_block] findITerm $pin] getNet]
+    foreach tap [tree_taps $net clk_fs $corner] { lappend taps $tap }
+}
+set taps [lsort -unique -index 0 $taps]
+puts [format "taps: %d clk_fs tree nets" [llength $taps]]
+
+# ---------------------------------------------------------------------------
+# Divider
+# ---------------------------------------------------------------------------
+
+# The divider flop takes the tap that brings the top clk_q registers to the
+# bands' clk_q, each band's internal clk_q insertion counted.
+set band_q 0.0
+foreach band $bands {
+    set band_q [expr {$band_q + [clock_arrival_of $band/clk_fs clk_fs $corner] + [env_setting BAND_Q_LATENCY]}]
+}
+set band_q [expr {$band_q / [llength $bands]}]
+# Only taps that keep the divider within DIVIDER_LEAD of the latest top
+# clk_fs register are tried.
+set fs_latest 0.0
+foreach pin [all_registers -clock clk_fs -rise_clock clk_fs -edge_triggered -clock_pins] {
+    set fs_latest [expr {max($fs_latest, [clock_arrival_of [get_full_name $pin] clk_fs $corner])}]
+}
+set earliest [expr {$fs_latest - [env_setting DIVIDER_LEAD]}]
+set divider_clock [$divider findITerm CLK]
+set allowed [lsearch -all -inline -not -regexp [lmap tap $taps { expr {[lindex $tap 1] >= $earliest ? $tap : ""} }] {^$}]
+set candidates [taps_near $allowed $earliest 8]
+lassign [best_tap $divider_clock $candidates [list mean_register_arrival clk_q $corner] $band_q] net q_mean
+puts [format "divider: %s on %s at %.1f ps, latest clk_fs register %.1f ps, top clk_q registers %.1f ps for the bands' %.1f ps" \
+    [$divider getName] [$net getName] [clock_arrival_of [$divider getName]/CLK clk_fs $corner] $fs_latest $q_mean $band_q]
+
+# ---------------------------------------------------------------------------
+# ADC capture registers
+# ---------------------------------------------------------------------------
+
+# The ADC launches on clk_fs at its pin, while the sign-off constraints
+# count its window from the mean register arrival. The capture registers
+# take an early tap so that the window against the pin loses less, and
+# they stay late enough to meet setup against the mean. The tap may be
+# any net from the pin, the band trunk included, and the hold that the
+# early tap opens towards the next stage is left to repair.
+set capture_pins {}
+set x 0
+set y 0
+foreach inst [$block getInsts] {
+    if {![string match u_adc_capture.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    lappend capture_pins [$inst findITerm CLK]
+    set location [$inst getLocation]
+    incr x [lindex $location 0]
+    incr y [lindex $location 1]
+}
+if {[llength $capture_pins] == 0} { error "cts.tcl: no ADC capture registers" }
+set count [llength $capture_pins]
+set capture_buffer [odb::dbInst_create $block [$db findMaster [env_setting CAPTURE_BUFFER]] capture_clock]
+$capture_buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+$capture_buffer setPlacementStatus PLACED
+set capture_net [odb::dbNet_create $block capture_clock]
+[output_iterm $capture_buffer] connect $capture_net
+foreach iterm $capture_pins { move_clock_pin $iterm $capture_net }
+set capture_target [expr {$fs_mean - [env_setting CAPTURE_LEAD]}]
+set first [lindex $capture_pins 0]
+set all_taps [tree_taps $fs_port clk_fs $corner]
+lassign [best_tap [$capture_buffer findITerm A] [taps_near $all_taps [expr {$capture_target - 20}] 8] \
+    [list clock_arrival_of [pin_name $first] clk_fs $corner] $capture_target] net arrival
+puts [format "capture: %d registers behind capture_clock on %s, %.1f ps for %.1f ps" \
+    $count [$net getName] $arrival $capture_target]
+
+# ---------------------------------------------------------------------------
+# SRAMs and forwarded clocks
+# ---------------------------------------------------------------------------
+
+# Each SRAM clock pin takes a buffer of its own beside the pin, hung on
+# the clk_q tree net that brings it nearest the mean clk_q register arrival.
+set q_root [net_of_pin $q_mux/Y]
+set q_taps [tree_taps $q_root clk_q $corner]
+set q_mean [mean_register_arrival clk_q $corner]
+set sram_master [$db findMaster [env_setting SRAM_BUFFER]]
+foreach iterm $sram_pins {
+    set sram [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found sram_x sram_y
+    set buffer [odb::dbInst_create $block $sram_master ${sram}_clock]
+    $buffer setLocation [expr {int($sram_x) + 2 * [$sram_master getHeight]}] [expr {int($sram_y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${sram}_clock]
+    [output_iterm $buffer] connect $net
+    $iterm connect $net
+    lassign [best_tap [$buffer findITerm A] [taps_near $q_taps [expr {$q_mean - 30}] 8] \
+        [list clock_arrival_of $sram/clk clk_q $corner] $q_mean] tap arrival
+    puts [format "sram: %s/clk on %s, %.1f ps for %.1f ps" $sram [$tap getName] $arrival $q_mean]
+}
+
+# clk_att and lane_clk leave from the leaf net that clocks most of their
+# registers (the attenuator word and the lane outputs), and the rest of
+# those registers move onto it.
+proc forward_clock {buffer pattern} {
+    set registers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} { lappend registers [$inst getName] }
+    }
+    set nets [dict create]
+    set pins {}
+    foreach name $registers {
+        set inst [inst_of $name]
+        if {![[$inst getMaster] isSequential]} continue
+        set iterm [$inst findITerm CLK]
+        lappend pins $iterm
+        dict incr nets [$iterm getNet]
+    }
+    if {[llength $pins] == 0} { error "cts.tcl: no registers match $pattern" }
+    set net [lindex [lsort -integer -stride 2 -index 1 -decreasing $nets] 0]
+    foreach iterm $pins { move_clock_pin $iterm $net }
+    move_clock_pin $buffer $net
+    puts "forward: [[$buffer getInst] getName] and [llength $pins] registers on [$net getName]"
+}
+forward_clock $att_buffer u_att_output.*
+forward_clock $lane_buffer u_output_mux.lane_*
+
+# ---------------------------------------------------------------------------
+# Test bypass inputs
+# ---------------------------------------------------------------------------
+
+# In shift the clk_q and clk_cfg trees hang on their mux's bypass input.
+# Each takes the tap that brings its tree's registers nearest the mean
+# clk_fs register arrival, so shift paths need little hold padding.
+estimate_parasitics -placement
+foreach mux [list $q_mux $cfg_mux] clock {clk_q clk_cfg} {
+    set tree [expr {[mean_register_arrival $clock $corner] - [clock_arrival_of $mux/Y $clock $corner]}]
+    set target [expr {$fs_mean - $tree - 25}]
+    set tap [lindex [taps_near $taps $target 1] 0]
+    move_clock_pin [[inst_of $mux] findITerm B1] $tap
+    puts [format "bypass: %s/B1 on %s for %.1f ps, tree %.1f ps" $mux [$tap getName] $target $tree]
+}
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Constraints on the tree
+# ---------------------------------------------------------------------------
+
+read_top_constraints
+estimate_parasitics -placement
+clock_summary 4_cts_tree
+slack_summary 4_cts_tree
+report_checks -path_delay min -group_path_count 12 -format end -scenes SS > [env_setting REPORT_DIR]/4_cts_tree.hold.rpt
+report_checks -path_delay max -group_path_count 12 -format end -scenes SS > [env_setting REPORT_DIR]/4_cts_tree.setup.rpt
+
+# ---------------------------------------------------------------------------
+# Repair on the tree
+# ---------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin [env_setting SETUP_MARGIN]
+repair_timing -hold -hold_margin [env_setting HOLD_MARGIN]
+detailed_placement
+
+check_placement -verbose
+
+estimate_parasitics -placement
+clock_summary 4_cts
+slack_summary 4_cts
+report_checks -path_delay min -group_path_count 12 -format end -scenes FF > [env_setting REPORT_DIR]/4_cts.hold.rpt
+report_checks -path_delay max -group_path_count 12 -format end -scenes SS > [env_setting REPORT_DIR]/4_cts.setup.rpt
+
+global_connect
+check_supplies
+check_top_constraints
+
+save_stage 4_cts

@@ -1,0 +1,157 @@
+# ===========================================================================
+# route.mk : ddc_top clock tree, routing, final views and GDS
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and final stages
+# ---------------------------------------------------------------------------
+
+TOP_REPORTS := $(TOP_BUILD)/reports
+
+top_route_env = REPORT_DIR=$(TOP_REPORTS) LIBS_FF='$(LIBS_FF)' \
+    MACRO_LIBS_SS='$(SRAM_LIB) $(BAND_LIB_SS)' MACRO_LIBS_FF='$(SRAM_LIB) $(BAND_LIB_FF)' \
+    KIT_RCX=$(KIT_RCX) SHIFT_SDC=constraints/ddc_top/shift.sdc
+
+# Clock tree (ps). The band latencies are the midpoints of the routed
+# band's own clk_fs and clk_q register ranges at SS.
+top_cts_env = \
+    CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
+    CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_CLUSTER_SIZE=24 CLOCK_MAX_SKEW=30 \
+    CLOCK_WIRE_LAYER=M5 TAP_CORNER=SS \
+    BAND_FS_LATENCY=139 BAND_Q_LATENCY=298 \
+    DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL DIVIDER_LEAD=76 FS_LEAD=39 \
+    CAPTURE_BUFFER=BUFx8_ASAP7_75t_SL CAPTURE_LEAD=110 SRAM_BUFFER=BUFx4_ASAP7_75t_SL \
+    TRUNK_BUFFER=BUFx12f_ASAP7_75t_SL DELAY_BUFFER=BUFx4_ASAP7_75t_SL DELAY_STEP=20 \
+    SETUP_MARGIN=10 HOLD_MARGIN=15
+
+# Routing
+top_grt_env = ROUTE_ADJUSTMENT=0.25
+
+# A stage follows its script and the shared ones. The settings above are
+# not tracked, so a changed value needs the stage's database removed.
+TOP_ROUTE_SCRIPTS := $(TOP_DIR)/corners.tcl flow/common/corners.tcl flow/common/setup.tcl
+
+# $(call top_stage,STAGE,SCRIPT,BEFORE)
+define top_stage
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(3).odb $(TOP_DIR)/$(2).tcl $(TOP_ROUTE_SCRIPTS)
+	@mkdir -p $(TOP_REPORTS)
+	@echo "stage: ddc_top $(1)"
+	@env $$(top_env) $$(top_route_env) $$(top_cts_env) $$(top_grt_env) \
+	    $$(call run_pnr,$(TOP_DIR)/$(2).tcl,$(TOP_BUILD)/$(1).log)
+	@grep -h "^band:\|^divider:\|^capture:\|^sram:\|^forward:\|^bypass:\|^slack:\|^route:\|^taps:" \
+	    $(TOP_BUILD)/$(1).log || true
+endef
+
+$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_grt.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/6_final.odb: THREADS = $(TOP_THREADS)
+$(eval $(call top_stage,4_cts,cts,3_place))
+$(eval $(call top_stage,5_grt,grt,4_cts))
+$(eval $(call top_stage,5_route,route,5_grt))
+$(eval $(call top_stage,6_final,final,5_route))
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+# KLayout streams the final DEF with the cells, the band GDS and the
+# platform's layer map, cells kept as instances. The SRAM has no layout in
+# the kit and stays an empty cell, which the merge is told to allow.
+TOP_GDS    := $(TOP_BUILD)/6_final.gds
+TOP_STREAM := $(TOP_BUILD)/stream
+
+$(TOP_GDS): $(TOP_BUILD)/6_final.odb
+	@mkdir -p $(TOP_STREAM)
+	@echo "gds: ddc_top"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) \
+	    --output $(TOP_STREAM)/asap7.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(BAND_LEF) \
+	    --reference-dir $(TOP_BUILD) > $(TOP_STREAM)/tech.log 2>&1
+	@GDS_ALLOW_EMPTY=$(SRAM_NAME) klayout -zz -rd design_name=ddc_top -rd in_def=$(TOP_BUILD)/6_final.def \
+	    -rd in_files="$(KIT_GDS) $(BAND_GDS_VIEW)" -rd seal_file="" -rd out_file=$(TOP_STREAM)/ddc_top.gds \
+	    -rd tech_file=$(TOP_STREAM)/asap7.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_STREAM)/stream.log 2>&1 \
+	    || { tail -20 $(TOP_STREAM)/stream.log; exit 1; }
+	@if grep -i "error\|warn" $(TOP_STREAM)/stream.log | grep -v "DEF UNITS does not match reader DBU"; then \
+	    echo "gds: the stream log has the messages above"; exit 1; fi
+	@mv $(TOP_STREAM)/ddc_top.gds $@
+	@ls -l $@
+
+doc/images/ddc_top_routed.png: $(TOP_GDS) flow/ddc_band/picture.py
+	@mkdir -p doc/images
+	@PICTURE_GDS=$(TOP_GDS) PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
+	    klayout -zz -r flow/ddc_band/picture.py
+	@ls -l $@
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+.PHONY: ddc_top-cts ddc_top-grt ddc_top-route ddc_top-final ddc_top-gds ddc_top-routed-picture signoff-top
+
+ddc_top-cts: $(TOP_BUILD)/4_cts.odb
+ddc_top-grt: $(TOP_BUILD)/5_grt.odb
+ddc_top-route: $(TOP_BUILD)/5_route.odb
+ddc_top-final: $(TOP_BUILD)/6_final.odb
+ddc_top-gds: $(TOP_GDS)
+ddc_top-routed-picture: doc/images/ddc_top_routed.png
+
+signoff-top: $(TOP_GDS)
+	$(SIGNOFF_CMD) run signoff/ddc_top.toml --out $(BUILD)/signoff/ddc_top -j $(SIGNOFF_JOBS)
+
+# ---------------------------------------------------------------------------
+# Flat timing and clock report
+# ---------------------------------------------------------------------------
+
+# Both levels' final netlists, each band copy with the band's SPEF of the
+# corner and the top with its own. ASAP7 has one set of extraction rules,
+# so the top's SPEF serves both corners.
+FLAT_DIR := $(TOP_BUILD)/flat
+
+# $(call flat_env,CORNER,MODE,REPORT)
+flat_env = THREADS=$(TOP_THREADS) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORT=$(3) \
+    FLAT_LIBS='$(LIBS_$(1)) $(SRAM_LIB)' \
+    FLAT_BAND_NETLIST=$(BAND_NETLIST) FLAT_BAND_SPEF=$(VIEW_DIR)/ddc_band_$(1).spef \
+    FLAT_TOP_NETLIST=$(TOP_BUILD)/6_final.v FLAT_TOP_SPEF=$(TOP_BUILD)/6_final.spef \
+    FLAT_TOP_SDC=constraints/ddc_top/$(2).sdc FLAT_BAND_SDC=$(BAND_SDC_FUNC)
+
+.PHONY: flat-timing clock-report flat-timing-cases clock-report-cases
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@for corner in SS FF; do for mode in func shift; do \
+	    echo "flat timing: $$mode $$corner"; \
+	    env $(call flat_env,$$corner,$$mode,$(FLAT_DIR)/$${mode}_$$corner.rpt) \
+	        $(PNR_CMD) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(FLAT_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    grep "^flat:" $(FLAT_DIR)/$${mode}_$$corner.log; \
+	done; done
+
+clock-report:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for corner in SS FF; do \
+	    env $(call flat_env,$$corner,func,$(FLAT_DIR)/clocks_$$corner.rpt) \
+	        $(PNR_CMD) scripts/clock_report.tcl > $(FLAT_DIR)/clocks_$$corner.log 2>&1 || status=1; \
+	    cat $(FLAT_DIR)/clocks_$$corner.rpt 2>/dev/null || tail -5 $(FLAT_DIR)/clocks_$$corner.log; \
+	done; exit $$status
+
+# Each bad input must make its check fail with its own message.
+# $(call expect_fail,NAME,LOG,MESSAGE,COMMAND)
+expect_fail = if $(4) > $(2) 2>&1; then echo "FAIL $(1): the check passed a bad input"; exit 1; fi; \
+    grep -q "$(3)" $(2) || { tail -5 $(2); echo "FAIL $(1): the check stopped for another cause"; exit 1; }; \
+    echo "ok   $(1): $$(grep -m1 "$(3)" $(2))"
+
+flat-timing-cases:
+	@mkdir -p $(FLAT_DIR)/cases
+	@$(call expect_fail,flat_missing_spef,$(FLAT_DIR)/cases/missing_spef.log,cannot read, \
+	    env $(call flat_env,SS,func,$(FLAT_DIR)/cases/missing_spef.rpt) FLAT_TOP_SPEF=$(TOP_BUILD)/missing.spef \
+	    $(PNR_CMD) scripts/flat_timing.tcl)
+	@$(call expect_fail,flat_unclocked,$(FLAT_DIR)/cases/unclocked.log,unconstrained endpoints, \
+	    env $(call flat_env,SS,func,$(FLAT_DIR)/cases/unclocked.rpt) FLAT_CASE=tests/cases/flat_unclocked.tcl \
+	    $(PNR_CMD) scripts/flat_timing.tcl)
+
+clock-report-cases:
+	@mkdir -p $(FLAT_DIR)/cases
+	@$(call expect_fail,clock_slow_trunk,$(FLAT_DIR)/cases/slow_trunk.log,limits missed, \
+	    env $(call flat_env,SS,func,$(FLAT_DIR)/cases/slow_trunk.rpt) FLAT_CASE=tests/cases/clock_slow_trunk.tcl \
+	    $(PNR_CMD) scripts/clock_report.tcl)
+	@$(call expect_fail,clock_missing_netlist,$(FLAT_DIR)/cases/missing_netlist.log,cannot read, \
+	    env $(call flat_env,FF,func,$(FLAT_DIR)/cases/missing_netlist.rpt) FLAT_BAND_NETLIST=$(TOP_BUILD)/missing.v \
+	    $(PNR_CMD) scripts/clock_report.tcl)

@@ -183,6 +183,35 @@ on 10 gcell edges, all with free tracks, and the detailed route ended with
 no violation. The clk_fs hold margin at FF came out at 6.2 ps in the flow,
 under the 10 ps that it aims at.
 
+The whole sign-off run of B8 (``make signoff-band``, 23 minutes) ended
+with the following line.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ddc_band (not signed off): 22 passed; failed: power, ir;
+   open: mutants, gatesim
+
+Power (4.288 mW at SS on the workload) and drop (0.29% on VDD, 0.23% on
+VSS, limit 1%) passed their own items and failed only on the pending rows
+that B7 had needed, which are now removed. Gate simulation now builds but
+every run stops at 3.556 ns on the testbench's lane_clk period check,
+which runs before the first reset and sync, on the synthesized netlist as
+on the final one. Mutants caught 80% (24 of 30, at least 85% asked). Both
+are testbench causes and stand open. The timing figures of B8 are given
+in the following table.
+
+=====================  ==========  ==========  ==========
+Figure                 SS          TT          FF
+=====================  ==========  ==========  ==========
+Setup WNS, func        +58.8 ps    +297.2 ps   +340.6 ps
+Hold WNS, func         +23.4 ps    +14.6 ps    +9.5 ps
+Hold WNS, shift        +17.1 ps    +9.9 ps     +6.1 ps
+=====================  ==========  ==========  ==========
+
+The sign-off clock figures are 302 ps of latency, 41.8 ps of skew, 26.0 ps
+of clock pin slew and 4.2 ps of port register skew. The router's checker
+and the drc deck found no marker.
+
 7 Checks and what was not run
 =============================
 
@@ -193,6 +222,8 @@ one with no count, and the stream on a technology file that named the
 technology LEF alone, which left the vias undefined. The flow figures come
 from one session with SS and FF loaded, which gives a divided clock the
 slow latency up to its divider at FF as well, so the sign-off figures,
-one corner at a time, rule. No ECO on the routed database was needed.
+one corner at a time, rule.
 Hold inside the band is held to 10 ps at FF in the flow, so the 4 to 6 ps
-that flat timing loses are covered; flat timing with the top was not run.
+that flat timing loses are covered, except clk_fs in B8 (6.2 ps in the
+flow, 9.5 ps at sign-off in func and 6.1 ps in shift); flat timing with
+the top was not run, and no ECO on the routed database was made.

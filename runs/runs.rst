@@ -92,4 +92,6 @@ buffers the scan outputs, and passes every timing check of its sign-off
 run. B8 repeats the flow of B7 on the new RTL; its final global route
 runs 10 tracks over the adjusted capacity on 10 gcell edges, all with
 free tracks, and the router ends with no violation. The record is the
-band routing record.
+band routing record. The whole sign-off run of B8 ended SIGNOFF FAIL on
+two stale pending rows (power and drop passed, 4.288 mW and 0.29%), with
+gate simulation and mutants open on testbench causes.

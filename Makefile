@@ -336,7 +336,8 @@ check-tools:
 # Band flow and its checks, band views, the top on them, then the early
 # sign-off runs of both levels on their placed DEFs
 ci: band band-floorplan-check floorplan-check-cases band-equiv band-equiv-case band-views \
-    ddc_top-place ddc_top-check-floorplan ddc_top-check-cases band-early ddc_top-early
+    ddc_top-place ddc_top-check-floorplan ddc_top-check-cases band-early ddc_top-early \
+    check-scan-placed check-scan-case
 
 clean-band:
 	rm -rf $(BAND_SYNTH) $(BAND_DIR)
@@ -346,7 +347,7 @@ clean-band:
 # ---------------------------------------------------------------------------
 
 TEST_DIR    := $(BUILD)/test
-TEST_CHECKS ?= lock,design,bench
+TEST_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The generated sine table must match its formula, and a copy with one
 # altered entry must be refused.
@@ -364,6 +365,6 @@ table-check-case:
 	    echo "FAIL table case: an altered table passed"; exit 1; fi
 	@echo "ok   table case: altered table refused"
 
-test: table-check table-check-case
+test: table-check table-check-case check-sim-rtl check-reset-x-case check-dividers-case
 	$(SIGNOFF_CMD) run signoff/ddc_top.toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/ddc_top.test
 	$(SIGNOFF_CMD) run signoff/ddc_band.toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/ddc_band.test

@@ -466,6 +466,7 @@ module ddc_tb;
   sincos_table   table_main;
   band_model     bands [4];
   int            latency;
+  int            threshold_after [4];
 
   function automatic void reset_shadows();
     run_reg      = '0;
@@ -624,6 +625,18 @@ module ddc_tb;
     end
   endtask
 
+  // Taps drawn evenly from -scale to scale
+  task automatic load_scaled_set(input int band, input int set, input int scale);
+    int   taps [TAPS];
+    row_t rows [4];
+    for (int j = 0; j < TAPS; j++) taps[j] = int'($urandom_range(2 * scale)) - scale;
+    pack_rows(taps, rows);
+    for (int phase = 0; phase < 4; phase++) begin
+      write_row(band, 4 * set + phase, rows[phase]);
+      bands[band].rows[set][phase] = rows[phase];
+    end
+  endtask
+
   // ==========================================================================
   // Resets and waits
   // ==========================================================================
@@ -770,6 +783,7 @@ module ddc_tb;
         nibble     = quant.quantize(z_i[k], z_q[k]);
         lane_frame = s + k + lat;
         if (keep) pred[band][lane_frame] = nibble;
+        if (keep && lane_frame == last) threshold_after[band] = quant.threshold;
         if (observed.exists(lane_frame)) begin
           if (observed[lane_frame] != nibble) begin
             miss_frame    = lane_frame;
@@ -1431,6 +1445,14 @@ module ddc_tb;
     write_run(32'b0000);
     wait_frames(6);
     check_epoch("run and set");
+
+    // Requantizer near its threshold, after a reset
+    assert_fs_reset();
+    expect_quiet_after_fall();
+    #200ns;
+    release_fs_reset();
+    wait_ready();
+    quantizer_checks();
   endtask
 
   // DIVTEST slip of band 2, resync, STATUS.slip, realigned lanes
@@ -1511,6 +1533,47 @@ module ddc_tb;
       reg_expect(band_addr(b, B_STATUS), 32'h0, $sformatf("STATUS of band %0d after a resync with no slip", b));
     wait_frames(6);
     check_epoch("strobe");
+  endtask
+
+  // Requantizer near its threshold, windows of one and two outputs.
+  // Taps of -2 to 2 keep each polyphase sum within a few hundred of 0, so the
+  // sign bit turns on the low bits of every product. Taps up to 1000 keep z
+  // within a few steps of a threshold that moves by 1 to 3.
+  task automatic quantizer_checks();
+    quant_cfg_t cfg [4];
+    setup_tones();
+    stim_mode = MODE_QUIET;
+    for (int b = 0; b < 4; b++) begin
+      load_scaled_set(b, 30 + b, 2);
+      load_scaled_set(b, 40 + b, 1000);
+    end
+    cfg[0] = '{qwin: 0, qtarget: 1, qstep: 1, qthr_init: 0};
+    cfg[1] = '{qwin: 1, qtarget: 1, qstep: 1, qthr_init: 2};
+    cfg[2] = '{qwin: 0, qtarget: 1, qstep: 1, qthr_init: 0};
+    cfg[3] = '{qwin: 2, qtarget: 2, qstep: 3, qthr_init: 5};
+    for (int b = 0; b < 4; b++) begin
+      write_quant(b, cfg[b]);
+      write_freq(b, freq_word(b));
+      write_phase(b, 32'h2468_ACE1 * (b + 3));
+    end
+    write_cmd(32'h2);
+
+    // L1 and L5 on small taps first, then on the larger ones
+    write_set(32'h2B20_291E);
+    write_run(32'hF);
+    wait_frames(50);
+    write_set(32'h212A_1F28);
+    wait_frames(50);
+    write_run(32'h0);
+    wait_frames(6);
+    foreach (threshold_after[b]) threshold_after[b] = -1;
+    check_epoch("quantizer");
+
+    // QTHR of a stopped band holds the threshold after its last output
+    for (int b = 0; b < 4; b++) begin
+      if (threshold_after[b] < 0) fail($sformatf("band %0d: no model threshold after its last output", b));
+      else reg_expect(band_addr(b, B_QTHR), 32'(threshold_after[b]), $sformatf("QTHR of band %0d after the stop", b));
+    end
   endtask
 
   // ==========================================================================
@@ -1596,7 +1659,45 @@ module ddc_tb;
     end
     reg_expect(A_AGC_WORD, 32'(word), "AGC_WORD");
 
-    // Window loop: quiet input below the target walks the word down
+    // Manual words below 32, and every bit at both levels
+    reg_write(A_AGC_CTRL, 32'h1500);
+    wait_fs(4);
+    for (int c = cycle - 3; c <= cycle; c++) expect_word(c, 21, "manual word 21");
+    reg_expect(A_AGC_WORD, 32'd21, "AGC_WORD of manual word 21");
+    reg_write(A_AGC_CTRL, 32'h2A00);
+    wait_fs(4);
+    for (int c = cycle - 3; c <= cycle; c++) expect_word(c, 42, "manual word 42");
+
+    // Hold-off lengths: a flag at the last edge inside is ignored, one at the next edge is taken
+    begin
+      int holdoffs [5];
+      int starts   [5];
+      holdoffs = '{0, 1, 5, 17, 100};
+      starts   = '{10, 2, 21, 14, 26};
+      foreach (holdoffs[k]) begin
+        int length;
+        int base;
+        length = holdoffs[k];
+        base   = starts[k];
+        reg_write(A_AGC_CTRL, 32'(base) << 8);
+        reg_write(A_AGC_FAST, (32'(length) << 8) | 32'h1);
+        reg_write(A_AGC_CTRL, (32'(base) << 8) | 32'h1);
+        wait_fs(4);
+        flag = cycle + 10;
+        ovr_at_edge[flag] = 1'b1;
+        if (length > 0) ovr_at_edge[flag + length] = 1'b1;
+        ovr_at_edge[flag + length + 1] = 1'b1;
+        wait_fs(length + 20);
+        expect_word(flag + 1, base, $sformatf("hold-off %0d, before the first flag", length));
+        for (int c = flag + 2; c <= flag + length + 2; c++)
+          expect_word(c, base + 1, $sformatf("hold-off %0d, first flag taken, later ones ignored", length));
+        expect_word(flag + length + 3, base + 2, $sformatf("hold-off %0d, flag at the first edge after it", length));
+      end
+    end
+
+    // Window loop: quiet input below the target walks the word down from 33
+    reg_write(A_AGC_CTRL, 32'h2100);
+    reg_write(A_AGC_CTRL, 32'h2101);
     reg_write(A_AGC_FAST, 32'h2004);
     reg_write(A_AGC_UPPER, 32'h3);
     reg_write(A_AGC_TARGET, 32'd40);
@@ -1650,6 +1751,28 @@ module ddc_tb;
       expect_word(window_end + step_delay, (word + 4 > 63) ? 63 : word + 4, "fast attack and window step together");
     end else begin
       note("window step too early after the window's last capture to place a fast attack beside it");
+    end
+
+    // Floor: the loop steps down from 1 and holds 0
+    stim_mode = MODE_QUIET;
+    reg_write(A_AGC_CTRL, 32'h0100);
+    reg_write(A_AGC_CTRL, 32'h0101);
+    wait_fs(6 * window);
+    for (int c = cycle - 2 * window - 4; c <= cycle; c++) expect_word(c, 0, "word held at 0 by quiet windows");
+
+    // Every att_word bit seen at 0 and at 1 since the divider wrap
+    begin
+      logic [5:0] seen_low;
+      logic [5:0] seen_high;
+      seen_low  = '0;
+      seen_high = '0;
+      foreach (att_log[c]) begin
+        if (c <= lock_cycle) continue;
+        seen_low  |= ~att_log[c];
+        seen_high |= att_log[c];
+      end
+      if (seen_low != 6'h3F || seen_high != 6'h3F)
+        fail($sformatf("att_word bits seen low %b and high %b", seen_low, seen_high));
     end
   endtask
 

@@ -337,7 +337,7 @@ check-tools:
 # sign-off runs of both levels on their placed DEFs
 ci: band band-floorplan-check floorplan-check-cases band-equiv band-equiv-case band-views \
     ddc_top-place ddc_top-check-floorplan ddc_top-check-cases band-early ddc_top-early \
-    check-scan-placed check-scan-case
+    check-scan-placed check-scan-case vt-share-placed
 
 clean-band:
 	rm -rf $(BAND_SYNTH) $(BAND_DIR)
@@ -365,6 +365,28 @@ table-check-case:
 	    echo "FAIL table case: an altered table passed"; exit 1; fi
 	@echo "ok   table case: altered table refused"
 
-test: table-check table-check-case check-sim-rtl check-reset-x-case check-dividers-case
+test: table-check table-check-case check-sim-rtl check-reset-x-case check-dividers-case vt-share-case
 	$(SIGNOFF_CMD) run signoff/ddc_top.toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/ddc_top.test
 	$(SIGNOFF_CMD) run signoff/ddc_band.toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/ddc_band.test
+
+# ---------------------------------------------------------------------------
+# SLVT share per level
+# ---------------------------------------------------------------------------
+
+# At most 35% of each level's cells may be SLVT. A netlist with half of its
+# logic cells in SLVT must be refused.
+VT_NETLISTS ?= $(wildcard $(BUILD)/ddc_band/stages/11_final.v $(BUILD)/ddc_top/6_final.v)
+
+.PHONY: vt-share vt-share-case
+vt-share:
+	@test -n "$(VT_NETLISTS)" || { echo "vt_share FAIL: no final netlist built"; exit 1; }
+	python3 scripts/vt_share.py --max-slvt 35 $(VT_NETLISTS)
+
+vt-share-case:
+	@if python3 scripts/vt_share.py --max-slvt 35 tests/cases/vt_slvt_heavy.v; then \
+	    echo "FAIL vt case: an SLVT-heavy netlist passed"; exit 1; fi
+	@echo "ok   vt case: SLVT-heavy netlist refused"
+
+.PHONY: vt-share-placed
+vt-share-placed:
+	$(MAKE) -s vt-share VT_NETLISTS="$(BUILD)/ddc_band/stages/6_place.v $(BUILD)/ddc_top/3_place.v"

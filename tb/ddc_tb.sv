@@ -1840,6 +1840,22 @@ module ddc_tb;
     reg_expect(band_addr(1, B_QSTEP), 32'hFF, "QSTEP width");
     reg_write(band_addr(1, B_QTHR_INIT), 32'hFFFF_FFFF);
     reg_expect(band_addr(1, B_QTHR_INIT), 32'h3FFFF, "QTHR_INIT width");
+
+    // Every band keeps its full words through writes to its other registers
+    for (int b = 0; b < 4; b++) begin
+      reg_write(band_addr(b, B_QWIN), 32'hFFFF_FFFF);
+      reg_write(band_addr(b, B_QTARGET), 32'hFFFF_FFFF);
+      reg_write(band_addr(b, B_QSTEP), 32'hFFFF_FFFF);
+      reg_write(band_addr(b, B_QTHR_INIT), 32'hFFFF_FFFF);
+      reg_write(band_addr(b, B_FREQ), 32'hFFFF_FFFF);
+      reg_write(band_addr(b, B_CTRL), 32'h0);
+      reg_expect(band_addr(b, B_QWIN), 32'hFFF, $sformatf("QWIN of band %0d", b));
+      reg_expect(band_addr(b, B_QTARGET), 32'h1FFF, $sformatf("QTARGET of band %0d", b));
+      reg_expect(band_addr(b, B_QSTEP), 32'hFF, $sformatf("QSTEP of band %0d", b));
+      reg_expect(band_addr(b, B_QTHR_INIT), 32'h3FFFF, $sformatf("QTHR_INIT of band %0d", b));
+      reg_expect(band_addr(b, B_FREQ), 32'hFFFF_FFFF, $sformatf("FREQ of band %0d", b));
+      reg_write(band_addr(b, B_FREQ), 32'h0);
+    end
     reg_write(band_addr(3, B_FREQ), 32'hDEAD_BEEF);
     reg_expect(band_addr(3, B_FREQ), 32'hDEAD_BEEF, "FREQ");
     reg_write(band_addr(3, B_FREQ), 32'h0);

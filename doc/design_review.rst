@@ -14,9 +14,12 @@ reviewers who had no part in it, and a second time later. Each finding
 gives a concrete failing case. The tables below keep the case, its
 severity, the fix taken into the specification (or the reason for none),
 and the test or run that covers it. The state column says whether that
-cover has run: "planned" means that it is written into the test plan and
-has not passed yet, "not built" that the part it needs does not exist
-yet, and "passed" names the run.
+cover has run and names the run that passed, "planned" means that it is
+written into the test plan and has not run yet, and "not built" that the
+part it needs does not exist yet. The testbench runs are those of the
+Kandy-DDC testbench document, the reset and divider checks those of the
+Kandy-DDC simulation checks, and runs T1 to B8 those of the Kandy-DDC
+runs. The states hold for commit 2dbc4e6.
 
 2 First review
 ==============
@@ -38,97 +41,97 @@ The findings of the first review are given in the following table.
      - Rows reach the band two clk_q cycles late and p is not shared, so outputs mix lags and sets.
      - 4-bit counters in all five dividers, p = C[3:2]. Latency L = 2 stated, rows addressed for phase (p + 2) mod 4, set sampled when (p + 2) mod 4 = 0 (specification, sections 3.2 and 7).
      - Testbench set-change run against the model. RTL assertion that every band's p equals the top's.
-     - planned
+     - passed: run_set and phase assertions
    * - R2
      - medium
      - Fast attack repeats on flags already in its own loop and saturates the word.
      - Programmed hold-off after each fast-attack step. The word saturates at 0 and 63 (specification, section 6).
      - Testbench overrange run: a 30-cycle overload gives one step, and the pin-to-pin latency is checked.
-     - planned
+     - passed: agc run
    * - R3
      - medium
      - Top multicycles of 4 and 3 on band clk_q pins point the wrong way in one direction.
      - -end into coef_data, -start out of out_iq and out_valid (specification, section 8).
      - Timer report of 3,556 ps setup and 0 hold on those pins. Flat timing run.
-     - planned
+     - passed at placement (run T1)
    * - R4
      - medium
      - Divider bits give clk_q rises on clk_h falls.
      - clk_h is the complement of C[0] and clk_q of C[1]. Generated clocks follow the real edges (specification, section 3.2).
      - RTL assertion of a clk_q rise on a clk_h rise in every band, run by the testbench.
-     - planned
+     - passed: every bench run and the divider check
    * - R5
      - low
      - TAPS = 28 cannot be split between lags of two parities.
      - TAPS is 16, 24 or 32 (specification, section 2).
      - Parameter range. Model run at the chosen TAPS.
-     - planned
+     - passed: TAPS 32
    * - R6
      - high
      - An access cut by rst_fs_n is replayed after the reset without error.
      - The sample side takes a request only after seeing it low. The clk_cfg side ends outstanding accesses with cfg_err on the synchronized status (specification, section 4.3).
      - Testbench run of a write cut by rst_fs_n.
-     - planned
+     - passed: cut_access run
    * - R7
      - high
      - Divided-clock registers get no edge while rst_fs_n is held, so lane valids stay stale or unknown.
      - Counters have no reset and count through it. The sync is issued at release, and divided logic is held in reset two clk_q cycles after it.
      - Four-state reset simulation. Reset-in-traffic run checking lane valids.
-     - planned
+     - passed: reset check and reset_fs run
    * - R8
      - medium
      - A resync shortens the top clk_q and lane_clk.
      - The resync reaches the counters as the top steps from 14 to 15. A slipped band is realigned and reports it.
      - Resync run with a slipped band. lane_clk period checked in every run.
-     - planned
+     - passed: resync run and divider check
    * - R9
      - medium
      - Clock gates with SE on test_mode hide shift paths from hold repair.
      - ICG SE takes scan_en. The flow SDC leaves scan_en free, so hold repair sees the shift paths (specification, section 13).
      - Sign-off slack in shift at FF. Scan shift simulation through every chain.
-     - planned
+     - band passed (run B8), top planned
    * - R10
      - medium
      - rst_cfg_n clears a held row command while the clk_q side loads it, so a write lands in the wrong row.
      - Held address, data and command registers have no reset (specification, section 4.2).
      - Testbench row write cut by rst_cfg_n: old or new row, never another.
-     - planned
+     - passed: cut_access run
    * - R11
      - medium
      - A reset during a row write returns cfg_err although the row was written.
      - cfg_err from a reset means that the access may have been performed (interface document, section 3.2).
      - Row write cut by rst_fs_n.
-     - planned
+     - passed: cut_access run
    * - R12
      - high
      - Dividers near the root break the 80 ps clk_fs skew, and at the leaves they break 714 ps in RVT.
      - Divider flip-flops within the level's clk_fs skew, LVT or SLVT clock cells, far-band budget table (specification, section 12).
      - Own clock report per domain and level. Flat timing.
-     - planned
+     - band passed (run B8), across levels planned
    * - R13
      - medium
      - The top cannot join the bands' M6 supply pins from M8.
      - Vertical M7 straps over the bands (specification, section 11).
      - Sign-off grid and ir at both levels.
-     - planned
+     - band passed (run B8), top planned
    * - R14
      - medium
      - The cells limits are twice the estimates.
      - None. The ceiling is twice each estimate on purpose, and the band is held near 26,000 placed cells by TAPS.
      - Placed cell count per level in the runs table.
-     - planned
+     - passed (runs B5, T2)
    * - R15
      - low
      - Tuning TAPS to synthesized cells overshoots the placed total.
      - TAPS is set for placed cells with the growth measured on the trial layout.
      - Placed cell count per level in the runs table.
-     - planned
+     - passed (runs B5, T2)
    * - R16
      - low
      - R0 and MY put rd_out at the far end of the SRAM.
      - MX or R180 only (specification, section 10).
      - The floorplan check in CI fails on another orientation.
-     - planned
+     - passed: floorplan check in CI
 
 3 Second review
 ===============
@@ -157,13 +160,13 @@ case was read against the plan as it then stood.
      - After a one-cycle rst_cfg_n a stale acknowledge in the synchronizer completes the next access with old data.
      - After rst_cfg_n the port waits 32 clk_cfg cycles and until both synchronized acknowledges are low (specification, section 4.2).
      - Testbench one-cycle rst_cfg_n during an outstanding access.
-     - planned
+     - passed: reset_cfg run
    * - S3
      - high
      - A 2 ns rst_fs_n is missed by clk_cfg, hanging the port or replaying the cut access.
      - The sample-side reset and its status are stretched to at least 64 clk_fs cycles, and the request synchronizers have no reset (specification, section 4.1).
      - Testbench 2 ns rst_fs_n pulse during an access.
-     - planned
+     - passed: reset_fs run
    * - S4
      - medium
      - The top IR-drop run has no load for the four bands.
@@ -175,4 +178,4 @@ case was read against the plan as it then stood.
      - The sync at reset release can give lane_clk a 2.67 ns period.
      - All five counters are held at 15 for four clk_fs cycles at release (specification, section 3.2).
      - Testbench check of every lane_clk period in every run. RTL assertion in the top.
-     - planned
+     - passed: every bench run and the reset check

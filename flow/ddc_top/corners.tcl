@@ -18,29 +18,25 @@ proc load_top_stage {odb_file {built 1} {sdc_file ""}} {
     read_top_corner_views
     read_db $odb_file
     apply_layer_settings
-    if {$built} {
-        read_top_constraints $sdc_file
-    } else {
-        read_constraints
-    }
+    read_top_constraints $sdc_file $built
     apply_clock_wires
 }
 
-# In this flow view scan_en is free, so the chain's two steps between
-# clk_cfg and the other clocks look like crossings. They carry data only
-# in shift, where every flop runs on clk_fs and the shift mode times them,
-# so they are left out here as at placement.
-proc read_top_constraints {{sdc_file ""}} {
+# The first timing update of a session warns once for each XOR and XNOR
+# cell of the FF RVT library with a missing arc group, and notes where the
+# routes close every layer. Those lines pass and any other stops the stage.
+proc read_top_constraints {{sdc_file ""} {built 1}} {
+    if {$sdc_file eq ""} { set sdc_file [env_setting FLOW_SDC] }
     set ::flow_sdc 1
-    read_constraints_checked $sdc_file
-    set cfg_registers [all_registers -clock clk_cfg -cells]
-    set other_registers [all_registers -clock {clk_fs clk_q} -cells]
-    set cfg_scan [get_pins -of_objects $cfg_registers -filter "name == SI"]
-    set other_scan [get_pins -of_objects $other_registers -filter "name == SI"]
-    # Chain steps into clk_cfg: shift data only
-    set_false_path -from [get_clocks {clk_fs clk_q}] -through $cfg_scan -to [get_clocks clk_cfg]
-    # Chain steps out of clk_cfg: shift data only
-    set_false_path -from [get_clocks clk_cfg] -through $other_scan -to [get_clocks {clk_fs clk_q}]
+    set ::clock_tree_built $built
+    with_output_to_variable text { read_sdc $sdc_file }
+    set known {SIMPLE_RVT_FF_nldm_[0-9]+/X(N)?OR2x[12]_ASAP7_75t_R |signal layers along x or y are closed|^read .*generated-by|^\s*$}
+    set lines [lsearch -all -inline -not -regexp [split $text "\n"] $known]
+    if {[llength $lines] > 0} {
+        puts $text
+        error "corners.tcl: reading the constraints gave messages"
+    }
+    if {$built} { set_propagated_clock [all_clocks] }
 }
 
 # The flow view leaves scan_en free without a delay, and clk_att and
@@ -60,6 +56,19 @@ proc check_top_constraints {} {
         error "corners.tcl: the constraints leave [llength $open] paths open"
     }
     puts "checks: constraints cover every endpoint but scan_en and the forwarded clocks"
+}
+
+# The tree builder gives its upper nets a wider rule, and on the clk_fs,
+# clk_att and lane_clk port nets that wire broke the M4 pin rules at the
+# die edge. Port nets keep the default rule.
+proc clear_port_rules {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            puts "route: default rule on port net [$net getName]"
+        }
+    }
 }
 
 proc inst_of {name} {

@@ -35,6 +35,9 @@ proc port_buffer_input {port} {
 # Pins kept off the tree builder
 # ---------------------------------------------------------------------------
 
+# New buffers and their nets never share a name, because a netlist reader
+# refuses a cell named like a wire.
+
 # The tree builder would put the bands and the SRAMs on one macro tree of
 # their own. Their clock pins, the forwarded clock buffers and the test
 # bypass inputs are taken off, and each is hung on the built trees below.
@@ -73,6 +76,25 @@ set divider [$driver getInst]
 $divider swapMaster [$db findMaster [env_setting DIVIDER_FLOP]]
 puts "divider: [$divider getName] drives $q_mux/A1"
 
+# The divider's output is a clock net, which hold repair leaves alone, so
+# its data loads (the counter and the next scan input) go behind a buffer
+# that repair can pad.
+set divider_net [[output_iterm $divider] getNet]
+set clock_net [[[inst_of $q_mux] findITerm A1] getNet]
+set data_loads {}
+foreach iterm [$divider_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[$load getName] eq $q_mux} continue
+    if {![[$load getMaster] isSequential] && [[output_iterm $load] getNet] eq $clock_net} continue
+    lappend data_loads [pin_name $iterm]
+}
+if {[llength $data_loads] > 0} {
+    insert_buffer -buffer_cell [env_setting DIVIDER_DATA_BUFFER] -load_pins [get_pins $data_loads] \
+        -buffer_name divider_data -net_name divider_data
+}
+puts "divider: [llength $data_loads] data loads behind a buffer"
+
 # ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
@@ -99,7 +121,7 @@ set trunk_master [$db findMaster [env_setting TRUNK_BUFFER]]
 set strip_top [[[inst_of u_band_l1] getBBox] yMin]
 set trunk_y [expr {$strip_top - 4 * [$trunk_master getHeight]}]
 proc trunk_buffer {name x feed} {
-    set buffer [odb::dbInst_create [ord::get_db_block] $::trunk_master $name]
+    set buffer [odb::dbInst_create [ord::get_db_block] $::trunk_master ${name}_buffer]
     $buffer setLocation [expr {int($x)}] $::trunk_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
@@ -268,7 +290,7 @@ foreach inst [$block getInsts] {
 }
 if {[llength $capture_pins] == 0} { error "cts.tcl: no ADC capture registers" }
 set count [llength $capture_pins]
-set capture_buffer [odb::dbInst_create $block [$db findMaster [env_setting CAPTURE_BUFFER]] capture_clock]
+set capture_buffer [odb::dbInst_create $block [$db findMaster [env_setting CAPTURE_BUFFER]] capture_clock_buffer]
 $capture_buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
 $capture_buffer setPlacementStatus PLACED
 set capture_net [odb::dbNet_create $block capture_clock]
@@ -279,7 +301,7 @@ set first [lindex $capture_pins 0]
 set all_taps [tree_taps $fs_port clk_fs $corner]
 lassign [best_tap [$capture_buffer findITerm A] [taps_near $all_taps [expr {$capture_target - 20}] 8] \
     [list clock_arrival_of [pin_name $first] clk_fs $corner] $capture_target] net arrival
-puts [format "capture: %d registers behind capture_clock on %s, %.1f ps for %.1f ps" \
+puts [format "capture: %d registers behind capture_clock_buffer on %s, %.1f ps for %.1f ps" \
     $count [$net getName] $arrival $capture_target]
 
 # ---------------------------------------------------------------------------
@@ -295,7 +317,7 @@ set sram_master [$db findMaster [env_setting SRAM_BUFFER]]
 foreach iterm $sram_pins {
     set sram [[$iterm getInst] getName]
     lassign [$iterm getAvgXY] found sram_x sram_y
-    set buffer [odb::dbInst_create $block $sram_master ${sram}_clock]
+    set buffer [odb::dbInst_create $block $sram_master ${sram}_clock_buffer]
     $buffer setLocation [expr {int($sram_x) + 2 * [$sram_master getHeight]}] [expr {int($sram_y)}]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${sram}_clock]
@@ -348,6 +370,44 @@ foreach mux [list $q_mux $cfg_mux] clock {clk_q clk_cfg} {
     puts [format "bypass: %s/B1 on %s for %.1f ps, tree %.1f ps" $mux [$tap getName] $target $tree]
 }
 detailed_placement
+
+# ---------------------------------------------------------------------------
+# Hand-built clock nets
+# ---------------------------------------------------------------------------
+
+# Nets made here start as signal nets, and repair put slew buffers into
+# the band trunk and the delay chains, which made the routed L1 and L5
+# pins about 200 ps later than placed. Every net of the clock network
+# becomes a clock net, and every buffer added by this stage is kept out
+# of repair.
+set clock_nets 0
+set queue [list $fs_port [net_of_pin $q_mux/Y] [net_of_pin $cfg_mux/Y]]
+set seen [dict create]
+while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    $net setSigType CLOCK
+    incr clock_nets
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ni [env_setting CLOCK_BUFFERS]} continue
+        lappend queue [[output_iterm $inst] getNet]
+    }
+}
+set kept 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(trunk_|root_delay|u_band_[a-z0-9]+_delay|capture_clock_buffer|u_coef_ram_.*_clock_buffer)} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { $net setDoNotTouch 1 }
+        }
+        incr kept
+    }
+}
+puts "clock: $clock_nets clock nets, $kept hand-placed buffers kept out of repair"
 
 # ---------------------------------------------------------------------------
 # Constraints on the tree

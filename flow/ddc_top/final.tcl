@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 read_top_corner_views
-read_db [env_setting STAGE_DIR]/5_route.odb
+read_db [env_setting STAGE_DIR]/5_eco.odb
 apply_layer_settings
 
 # ---------------------------------------------------------------------------

@@ -12,6 +12,7 @@ set reports [env_setting REPORT_DIR]
 # Route
 # ---------------------------------------------------------------------------
 
+clear_port_rules
 set_global_routing_layer_adjustment [env_setting SIGNAL_LAYERS] [env_setting ROUTE_ADJUSTMENT]
 global_route -congestion_report_file $reports/5_grt.congestion.rpt -verbose
 
@@ -27,6 +28,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [env_setting SETUP_MARGIN]
 repair_timing -hold -hold_margin [env_setting HOLD_MARGIN]
+
+# The hold buffers of the first try took the west-end AGC paths from +12
+# to -96 ps at SS, so setup is repaired once more behind them.
+repair_timing -setup -setup_margin [env_setting SETUP_MARGIN]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt.congestion.rpt
 check_placement -verbose

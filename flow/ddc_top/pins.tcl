@@ -48,7 +48,9 @@ set north_pins [port_bits {clk_cfg rst_cfg_n cfg_* test_mode scan_en scan_in* sc
 # bands, so the clock pins sit at that height on M4 tracks.
 set corridor_y [expr {($sram_top + $strip_top) / 2.0}]
 set track_y    [expr {0.012 + round(($corridor_y - 0.012) / 0.048) * 0.048}]
-set pin_size   {0.024 0.192}
+# Pin shapes lie along M4, the way its wires run, or the router cannot
+# reach them on a track.
+set pin_size   {0.084 0.024}
 
 place_pin -pin_name clk_fs -layer M4 -location [list 0 $track_y] \
     -pin_size $pin_size -force_to_die_boundary

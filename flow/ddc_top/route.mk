@@ -19,10 +19,10 @@ top_cts_env = \
     CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_CLUSTER_SIZE=24 CLOCK_MAX_SKEW=30 \
     CLOCK_WIRE_LAYER=M5 TAP_CORNER=SS \
     BAND_FS_LATENCY=139 BAND_Q_LATENCY=298 \
-    DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL DIVIDER_LEAD=76 FS_LEAD=39 \
+    DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL DIVIDER_DATA_BUFFER=BUFx2_ASAP7_75t_L DIVIDER_LEAD=76 FS_LEAD=39 \
     CAPTURE_BUFFER=BUFx8_ASAP7_75t_SL CAPTURE_LEAD=110 SRAM_BUFFER=BUFx4_ASAP7_75t_SL \
     TRUNK_BUFFER=BUFx12f_ASAP7_75t_SL DELAY_BUFFER=BUFx4_ASAP7_75t_SL DELAY_STEP=20 \
-    SETUP_MARGIN=10 HOLD_MARGIN=15
+    SETUP_MARGIN=10 HOLD_MARGIN=15 PORT_BUFFER=BUFx4_ASAP7_75t_L ECO_MARGIN=5
 
 # Routing
 top_grt_env = ROUTE_ADJUSTMENT=0.25
@@ -31,22 +31,25 @@ top_grt_env = ROUTE_ADJUSTMENT=0.25
 # not tracked, so a changed value needs the stage's database removed.
 TOP_ROUTE_SCRIPTS := $(TOP_DIR)/corners.tcl flow/common/corners.tcl flow/common/setup.tcl
 
-# $(call top_stage,STAGE,SCRIPT,BEFORE)
+# $(call top_stage,STAGE,SCRIPT,BEFORE,SETTINGS)
 define top_stage
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(3).odb $(TOP_DIR)/$(2).tcl $(TOP_ROUTE_SCRIPTS)
 	@mkdir -p $(TOP_REPORTS)
 	@echo "stage: ddc_top $(1)"
-	@env $$(top_env) $$(top_route_env) $$(top_cts_env) $$(top_grt_env) \
+	@env $$(top_env) $$(top_route_env) $$(top_cts_env) $$(top_grt_env) $(4) \
 	    $$(call run_pnr,$(TOP_DIR)/$(2).tcl,$(TOP_BUILD)/$(1).log)
 	@grep -h "^band:\|^divider:\|^capture:\|^sram:\|^forward:\|^bypass:\|^slack:\|^route:\|^taps:" \
 	    $(TOP_BUILD)/$(1).log || true
 endef
 
-$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_grt.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/6_final.odb: THREADS = $(TOP_THREADS)
+$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_grt.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_shift.odb $(TOP_BUILD)/5_eco.odb \
+    $(TOP_BUILD)/6_final.odb: THREADS = $(TOP_THREADS)
 $(eval $(call top_stage,4_cts,cts,3_place))
 $(eval $(call top_stage,5_grt,grt,4_cts))
 $(eval $(call top_stage,5_route,route,5_grt))
-$(eval $(call top_stage,6_final,final,5_route))
+$(eval $(call top_stage,5_shift,eco,5_route,ECO_FROM=5_route ECO_TO=5_shift ECO_MODE=shift))
+$(eval $(call top_stage,5_eco,eco,5_shift,ECO_FROM=5_shift ECO_TO=5_eco ECO_MODE=func))
+$(eval $(call top_stage,6_final,final,5_eco))
 
 # ---------------------------------------------------------------------------
 # GDS
@@ -69,7 +72,8 @@ $(TOP_GDS): $(TOP_BUILD)/6_final.odb
 	    -rd tech_file=$(TOP_STREAM)/asap7.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_STREAM)/stream.log 2>&1 \
 	    || { tail -20 $(TOP_STREAM)/stream.log; exit 1; }
-	@if grep -i "error\|warn" $(TOP_STREAM)/stream.log | grep -v "DEF UNITS does not match reader DBU"; then \
+	@if grep -i "error\|warn" $(TOP_STREAM)/stream.log | grep -v "DEF UNITS does not match reader DBU" \
+	        | grep -v "LEF Cell '$(SRAM_NAME)' ignored. Matches GDS_ALLOW_EMPTY"; then \
 	    echo "gds: the stream log has the messages above"; exit 1; fi
 	@mv $(TOP_STREAM)/ddc_top.gds $@
 	@ls -l $@
@@ -84,11 +88,12 @@ doc/images/ddc_top_routed.png: $(TOP_GDS) flow/ddc_band/picture.py
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: ddc_top-cts ddc_top-grt ddc_top-route ddc_top-final ddc_top-gds ddc_top-routed-picture signoff-top
+.PHONY: ddc_top-cts ddc_top-grt ddc_top-route ddc_top-eco ddc_top-final ddc_top-gds ddc_top-routed-picture signoff-top
 
 ddc_top-cts: $(TOP_BUILD)/4_cts.odb
 ddc_top-grt: $(TOP_BUILD)/5_grt.odb
 ddc_top-route: $(TOP_BUILD)/5_route.odb
+ddc_top-eco: $(TOP_BUILD)/5_eco.odb
 ddc_top-final: $(TOP_BUILD)/6_final.odb
 ddc_top-gds: $(TOP_GDS)
 ddc_top-routed-picture: doc/images/ddc_top_routed.png
@@ -114,23 +119,25 @@ flat_env = THREADS=$(TOP_THREADS) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORT=$(
 
 .PHONY: flat-timing clock-report flat-timing-cases clock-report-cases
 
+# $(call flat_run,CORNER,MODE): one session, its figures printed
+flat_run = echo "flat timing: $(2) $(1)"; \
+    env $(call flat_env,$(1),$(2),$(FLAT_DIR)/$(2)_$(1).rpt) \
+        $(PNR_CMD) scripts/flat_timing.tcl > $(FLAT_DIR)/$(2)_$(1).log 2>&1 \
+        || { tail -5 $(FLAT_DIR)/$(2)_$(1).log; exit 1; }; \
+    grep "^flat:" $(FLAT_DIR)/$(2)_$(1).log;
+
+# $(call clock_run,CORNER): one session; a missed limit fails after both
+clock_run = env $(call flat_env,$(1),func,$(FLAT_DIR)/clocks_$(1).rpt) \
+        $(PNR_CMD) scripts/clock_report.tcl > $(FLAT_DIR)/clocks_$(1).log 2>&1 || status=1; \
+    cat $(FLAT_DIR)/clocks_$(1).rpt 2>/dev/null || tail -5 $(FLAT_DIR)/clocks_$(1).log;
+
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
-	@for corner in SS FF; do for mode in func shift; do \
-	    echo "flat timing: $$mode $$corner"; \
-	    env $(call flat_env,$$corner,$$mode,$(FLAT_DIR)/$${mode}_$$corner.rpt) \
-	        $(PNR_CMD) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 \
-	        || { tail -5 $(FLAT_DIR)/$${mode}_$$corner.log; exit 1; }; \
-	    grep "^flat:" $(FLAT_DIR)/$${mode}_$$corner.log; \
-	done; done
+	@$(foreach corner,SS FF,$(foreach mode,func shift,$(call flat_run,$(corner),$(mode))))
 
 clock-report:
 	@mkdir -p $(FLAT_DIR)
-	@status=0; for corner in SS FF; do \
-	    env $(call flat_env,$$corner,func,$(FLAT_DIR)/clocks_$$corner.rpt) \
-	        $(PNR_CMD) scripts/clock_report.tcl > $(FLAT_DIR)/clocks_$$corner.log 2>&1 || status=1; \
-	    cat $(FLAT_DIR)/clocks_$$corner.rpt 2>/dev/null || tail -5 $(FLAT_DIR)/clocks_$$corner.log; \
-	done; exit $$status
+	@status=0; $(foreach corner,SS FF,$(call clock_run,$(corner))) exit $$status
 
 # Each bad input must make its check fail with its own message.
 # $(call expect_fail,NAME,LOG,MESSAGE,COMMAND)

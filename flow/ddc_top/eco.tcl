@@ -1,0 +1,91 @@
+# ===========================================================================
+# eco.tcl : ddc_top timing repair on the routed database
+# ===========================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+# One round of repair on the routed database, from stage ECO_FROM to
+# ECO_TO, on the constraints of ECO_MODE: hold in shift first, then setup
+# and hold in the flow's func view.
+set from    [env_setting ECO_FROM]
+set to      [env_setting ECO_TO]
+set mode    [env_setting ECO_MODE]
+set sdc     [expr {$mode eq "shift" ? [env_setting SHIFT_SDC] : [env_setting FLOW_SDC]}]
+
+read_top_corner_views
+read_db [env_setting STAGE_DIR]/$from.odb
+apply_layer_settings
+
+set block   [ord::get_db_block]
+set reports [env_setting REPORT_DIR]
+
+# ---------------------------------------------------------------------------
+# Extracted wires
+# ---------------------------------------------------------------------------
+
+# ASAP7 has one set of extraction rules, so both corners read one SPEF.
+proc extracted_timing {name sdc} {
+    set spef [env_setting STAGE_DIR]/$name.spef
+    extract_parasitics -ext_model_file [env_setting KIT_RCX]
+    write_spef $spef
+    read_spef -corner SS $spef
+    read_spef -corner FF $spef
+    read_top_constraints $sdc
+}
+
+extracted_timing ${to}_before $sdc
+slack_summary ${to}_before
+report_checks -path_delay max -group_path_count 10 -format end -scenes SS > $reports/${to}_before.setup.rpt
+report_checks -path_delay min -group_path_count 10 -format end -scenes FF > $reports/${to}_before.hold.rpt
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Every cell is recorded, so that the nets of new, moved or resized cells
+# lose their wires before the router takes them again.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+if {$mode ne "shift"} { repair_timing -setup -setup_margin [env_setting ECO_MARGIN] }
+repair_timing -hold -hold_margin [env_setting ECO_MARGIN]
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "route: [dict size $touched] nets rerouted after repair"
+global_route -end_incremental -congestion_report_file $reports/$to.congestion.rpt
+
+# ---------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ---------------------------------------------------------------------------
+
+with_output_to_variable text { detailed_route -output_drc $reports/$to.drc.rpt -verbose 1 }
+puts $text
+set counts [regexp -all -inline {Number of violations = ([0-9]+)} $text]
+if {[llength $counts] == 0} { error "eco.tcl: the router gave no violation count" }
+set markers [lindex $counts end]
+puts "route: $markers router violations"
+if {$markers > 0} { error "eco.tcl: $markers router violations remain" }
+
+global_connect
+check_placement -verbose
+save_stage $to
+
+extracted_timing $to $sdc
+slack_summary $to

@@ -64,7 +64,8 @@ Run                 Checks
                     sample side is in reset; row writes cut by rst_cfg_n and by rst_fs_n, one
                     and several cycles into the command, each row afterwards old or new
 +test=run_set       Start and stop of two bands, restarts, a SET change on a running band;
-                    every output from one set, start and stop frames against the RUN writes
+                    every output from one set, start and stop frames against the RUN writes;
+                    after a reset, the requantizer near its threshold (section 2.1)
 +test=resync        DIVTEST slip of band L5, resync, STATUS.slip of the slipped band only,
                     write-one-to-clear, lane 2 back to one output a frame in phase 0, band L2
                     against the model throughout, restart of band L5 against the model
@@ -74,13 +75,60 @@ Run                 Checks
 +test=agc           Manual word with fast attack off, loop start from the manual word, fast
                     attack at the pins exactly two edges after the flag's capture, a 30-cycle
                     overload giving one step, the hold-off edge at 32 and 33, saturation at
-                    63, AGC_WORD, window steps toward the target against the model occupancy,
-                    AGC_HIST7 against the model, fast attack and window step in one cycle
-+test=registers     ID and every reset value, unnamed bits, unmapped addresses and writes to
-                    read-only registers (cfg_err = 1, cfg_rdata = 0, no effect), COEF_CMD to a
-                    running band refused with its row unchanged, LANE_SEL set to 0x1B, 0x00
-                    and 0x9C with all lanes against the model
+                    63, AGC_WORD, manual words 21 and 42, hold-off lengths 0, 1, 5, 17 and
+                    100, the loop from 33 across 32 in both directions, window steps toward
+                    the target against the model occupancy, AGC_HIST7 against the model, fast
+                    attack and window step in one cycle, the floor at 0, every att_word bit
+                    seen at 0 and at 1
++test=registers     ID and every reset value, unnamed bits, every band's QWIN, QTARGET, QSTEP,
+                    QTHR_INIT and FREQ at full width after writes to its other registers,
+                    unmapped addresses and writes to read-only registers (cfg_err = 1,
+                    cfg_rdata = 0, no effect), COEF_CMD to a running band refused with its
+                    row unchanged, LANE_SEL set to 0x1B, 0x00 and 0x9C with all lanes
+                    against the model
 ==================  ==========================================================================
+
+2.1 Requantizer near its threshold
+----------------------------------
+
+The second half of the run_set run drives small noise (samples of -15 to
+15) into all four bands, each with two coefficient sets. Taps drawn from
+-2 to 2 keep every polyphase sum within a few hundred of 0, so z is 0 or
+-1 and the sign bit depends on the low bits of every product. Taps drawn
+from -1000 to 1000 keep z within a few steps of the threshold. Bands L1
+and L5 start on the small taps and bands L2 and E6 on the larger ones,
+and a SET write while the bands run swaps them. The requantizer settings
+are given in the following table.
+
+======  ====  =======  =====  =========
+Band    QWIN  QTARGET  QSTEP  QTHR_INIT
+======  ====  =======  =====  =========
+L1      0     1        1      0
+L2      1     1        1      2
+L5      0     1        1      0
+E6      2     2        3      5
+======  ====  =======  =====  =========
+
+QWIN = 0 must act as a window of one output (Kandy-DDC interface,
+section 4.3), so the threshold of bands L1 and L5 moves after every
+output. Every output is compared with the model. After the stop, QTHR of
+each band must read the model threshold after that band's last output.
+
+2.2 Attenuator word and hold-off
+--------------------------------
+
+In the agc run the manual words 21 and 42 (each bit at both levels) are
+checked at the pins. For each hold-off length H of 0, 1, 5, 17 and 100,
+the loop is restarted from a manual word below 32 with a step of 1, and
+flags are captured at edges E, E + H and E + H + 1. The word must rise
+by one two edges after E, hold through edge E + H + 2, and rise again
+at edge E + H + 3. The window loop then starts from 33, so quiet windows
+take it below 32 and loud ones back above it. At the end the loop starts
+from 1 on quiet input and must hold 0 for two whole windows. Over the run
+every att_word bit must have been seen at 0 and at 1.
+
+2.3 Checks in every run
+-----------------------
 
 Every run also checks, from the first divider wrap on, that no lane_clk
 period is shorter than four clk_fs cycles, that lane_clk stays in step
@@ -99,23 +147,23 @@ hypothesis that matched longest.
 The workload run prints ``FIGURE lane_fs_cycles_per_sample``, the mean
 number of clk_fs cycles between valid outputs of a lane over its whole
 run of outputs, the largest over the four lanes. The specification
-requires 16. The results of every run on the RTL at commit 55dc1a3,
-built with Verilator 5.046 as the sign-off bench builds it and run with
-seed 1, are given in the following table. Seeds 2, 3 and 7 also pass
-every run.
+requires 16. The results of every run on the RTL, from the sign-off
+bench check of the top at commit 2dbc4e6 (Verilator 5.046, seed 1), are
+given in the following table. Seeds 2, 3 and 7 pass the run_set and agc
+runs in a local build of the same sources.
 
 ==================  ======  ========  ======================================
 Run                 Result  Run time  Settled by matching
 ==================  ======  ========  ======================================
-+test=workload      pass    0.23 s    latency 3 frames, figure 16.000
++test=workload      pass    0.20 s    latency 3 frames, figure 16.000
 +test=reset_fs      pass    0.10 s    latency 3 frames
-+test=reset_cfg     pass    0.07 s    drain 39 clk_cfg cycles
-+test=cut_access    pass    0.08 s    every cut row new
-+test=run_set       pass    0.08 s    latency 3 frames
-+test=resync        pass    0.06 s    latency 3 frames
-+test=strobe        pass    0.11 s    three strobe frames
-+test=agc           pass    0.03 s    window step 8 edges after capture
-+test=registers     pass    0.21 s    latency 3 frames
++test=reset_cfg     pass    0.09 s    drain 39 clk_cfg cycles
++test=cut_access    pass    0.07 s    every cut row new
++test=run_set       pass    0.31 s    latency 3 frames, two SET writes
++test=resync        pass    0.08 s    latency 3 frames
++test=strobe        pass    0.12 s    three strobe frames
++test=agc           pass    0.07 s    window step 8 edges after capture
++test=registers     pass    0.27 s    latency 3 frames
 ==================  ======  ========  ======================================
 
 4 Checks seen to fail
@@ -137,7 +185,18 @@ LANE_SEL reset value 0xE5                     +test=registers     BENCH FAIL
 Drain of 45 clk_cfg cycles                    +test=reset_cfg     BENCH FAIL
 Shortest lane_clk period of five cycles       +test=workload      BENCH FAIL
 Run that never ends                           +test=workload      BENCH FAIL (watchdog)
+QWIN = 0 taken as a window of two outputs     +test=run_set       BENCH FAIL
+QTHR after the stop one above the model       +test=run_set       BENCH FAIL
+Flag after the hold-off ignored               +test=agc           BENCH FAIL
+Manual word 21 expected with bit 5 set        +test=agc           BENCH FAIL
+Floor of the loop at 1                        +test=agc           BENCH FAIL
+att_word bits taken from the last ten edges   +test=agc           BENCH FAIL
+QTARGET read back without bit 12              +test=registers     BENCH FAIL
 ============================================  ==================  =================
+
+The last seven cases were altered together in one scratch build, each in
+its own check, and every one failed. The att_word bit case is counted in
+the error total of its run, past the sixty failure lines printed.
 
 The model itself was compared once, outside the bench, with a direct
 implementation of the formulas of sections 5.2 to 5.8 (including the
@@ -145,7 +204,62 @@ polyphase sum over g[j] rather than rows) on 640 random pairs with
 blanking, an armed and an unarmed strobe and extreme taps; all 35
 outputs, their thresholds and nibbles agreed.
 
-5 Not checked
+5 Mutants
+=========
+
+The mutant figures of the sign-off mutant check, run on both levels at
+the commits given, are given in the following table. The band's mutants
+are placed in band L1, which the top-level bench drives through its
+ports.
+
+========  =======  ===============  ===============  ==================
+Level     Commit   All drawn        Control          Before these tests
+========  =======  ===============  ===============  ==================
+ddc_top   2dbc4e6  28 of 30 (93%)   19 of 20 (95%)   25 of 30, 18 of 20
+ddc_band  2dbc4e6  26 of 30 (87%)   18 of 20 (90%)   25 of 30, 18 of 20
+========  =======  ===============  ===============  ==================
+
+The earlier top figures are those before the tests of sections 2.1 and
+2.2, and the earlier band figures those at commit fea4020, which had
+them but not the register read-back of every band. The bars are 26 of
+30 and 14 of 20. In the same runs the bench and
+coverage checks passed on both levels, with line and branch coverage of
+99.9% and 99.5% at the top and 100% and 99.7% at the band. The nine runs
+take 1.2 s together at the top and 1.4 s at the band.
+
+The survivors that remain are given below with the reason that no port
+shows them in a run. The NCO terms are the exception: they can be seen
+but have no test yet.
+
+* Top, band E6 run_first reset to 1: after a band reset the MAC clock
+  runs for one more frame, before any RUN write can reach the band, and
+  the accumulator restarts at the first frame of every start.
+* Top, coef_sequencer linger held at 7: the SRAM of a stopped band keeps
+  being read. The band captures no row while stopped and a row command
+  takes the port first, so no output uses these reads.
+* Top (control), divided_reset loaded at every clk_fs edge: the clk_q
+  logic enters and leaves reset up to three clk_fs cycles earlier. Lanes
+  are held quiet through the reset and the bands are stopped after it,
+  so no lane or register value changes.
+* Band, halfband 1 even output loaded at every edge: it differs only
+  while the counter holds 15 during a sync or skips a count, and the
+  difference has left the delay line before any compared output.
+* Band, clk_h mux select held at function: it differs only with
+  test_mode = 1, which the bench never drives.
+* Band, one propagate term of the NCO's sample-1 adder, stuck at 0 and
+  inverted: the term matters only when a carry runs through its whole
+  span of propagate bits, which the frequency and phase words of these
+  runs seldom give. A test would need words that do so at every pair,
+  such as FREQ = 0x7FFFFFFF with a small phase, and compare the lanes
+  with the model. It was not tried.
+* Band (control), re_port inverted: bus_rdata follows the held address
+  in every cycle but the read, and the top takes it a fixed number of
+  cycles after the read, when both versions hold the same value.
+* Band (control), window settings loaded at every frame: start_threshold
+  is used only in the first output after a start, when both versions
+  have just loaded it.
+
+6 Not checked
 =============
 
 The following are not checked, or are checked more loosely than the
@@ -177,3 +291,5 @@ specification states:
   last capture, and required only to land within 10 edges).
 * Scan and test mode: test_mode and scan_en are held at 0 and scan_out
   is not read.
+* Threshold saturation at 2^18 - 1, which needs magnitudes near full
+  scale with a threshold above them.

@@ -366,8 +366,8 @@ table-check-case:
 	@echo "ok   table case: altered table refused"
 
 test: table-check table-check-case check-sim-rtl check-reset-x-case check-dividers-case vt-share-case
-	$(SIGNOFF_CMD) run signoff/ddc_top.toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/ddc_top.test
-	$(SIGNOFF_CMD) run signoff/ddc_band.toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/ddc_band.test
+	$(SIGNOFF_CMD) run signoff/ddc_top.toml -j $(THREADS) --only $(TEST_CHECKS) --out $(BUILD)/signoff/ddc_top.test
+	$(SIGNOFF_CMD) run signoff/ddc_band.toml -j $(THREADS) --only $(TEST_CHECKS) --out $(BUILD)/signoff/ddc_band.test
 
 # ---------------------------------------------------------------------------
 # SLVT share per level

@@ -305,7 +305,7 @@ band-floorplan-check: $(STAGE_DIR)/6_place.odb
 # Each kept bad input must make the check fail.
 floorplan-check-cases: $(STAGE_DIR)/6_place.odb
 	@mkdir -p $(BAND_DIR)/cases
-	@for case in tests/cases/*.tcl; do \
+	@for case in tests/cases/ddc_band/*.tcl; do \
 	    name=$$(basename $$case .tcl); \
 	    if CHECK_CASE=$$case $(PNR_CMD) scripts/check_floorplan.tcl > $(BAND_DIR)/cases/$$name.log 2>&1; then \
 	        echo "FAIL $$name: the check passed a bad input"; exit 1; \

@@ -40,6 +40,7 @@ T2    top    b47c779  placement  +22.6 / 0       none            +294.8 / 0     
 B6    band   16aff2e  route      +70.6 / 0       +150.4 / 0      +58.9 / 0       +7.8 / 0        0         2,235.6  0
 B7    band   1454acb  route      +50.9 / 0       +150.5 / 0      +44.4 / 0       +9.8 / 0        0         2,240.6  0
 B8    band   bd7b62e  route      +54.4 / 0       +186.0 / 0      +84.2 / 0       +6.2 / 0        10        2,245.0  0
+T3    top    aaf9c8e  route      +8.9 / 0        none            +24.0 / 0       +13.1 / 0       864       2,223.0  0
 ====  =====  =======  =========  ==============  ==============  ==============  ==============  ========  =======  ===
 
 Setup figures are WNS / TNS per clock, hold is the worst clock's WNS /
@@ -95,3 +96,13 @@ free tracks, and the router ends with no violation. The record is the
 band routing record. The whole sign-off run of B8 ended SIGNOFF FAIL on
 two stale pending rows (power and drop passed, 4.288 mW and 0.29%), with
 gate simulation and mutants open on testbench causes.
+
+Run T3 took the top on the routed views of B8 through the clock tree,
+routing, repair on the routed database, fill and GDS. Every clock meets
+setup and hold at SS and FF in the flow and in the flat timing of both
+levels, which found no unconstrained endpoint. The clock report misses
+the 100 ps skew across the levels on clk_fs (124.3 ps at SS) and clk_q
+(173.2 ps at SS, 100.3 ps at FF), and the ADC window against clk_fs at the
+pin misses hold by 91.3 ps at SS. The overflow is the final global route's
+count of tracks over the adjusted capacity, none of them short of real
+tracks. The record is the top routing record.

@@ -45,9 +45,10 @@ reason = "both resets are asynchronous at the pins and enter through reset_sync"
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_fs_n", "rst_cfg_n"]
-modes  = ["shift"]
-reason = "in shift the resets are held inactive and every flop runs on clk_fs"
+from   = ["scan_in"]
+to     = ["u_band_e6.scan_in", "u_band_l1.scan_in", "u_band_l2.scan_in", "u_band_l5.scan_in"]
+modes  = ["func"]
+reason = "chains 0 to 7 enter the bands straight from the pins; their data is taken only in shift, where it is timed on clk_fs, and in func scan_en is 0"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -215,15 +215,20 @@ set_false_path -hold -from $cfg_to_q -to [get_clocks clk_q]
 
 # Chain 8 steps between clk_cfg and the other clocks (scan inputs). They
 # carry data only in shift, where every flop runs on clk_fs and the shift
-# mode times them. In func scan_en is 0, and in the flow it is left free.
-# Synthesis and the floorplan read this file before the scan swap.
+# mode times them. In func scan_en is 0, and in the flow it is left free,
+# so each step is bounded like the handshake words. Synthesis and the
+# floorplan read this file before the scan swap.
 set cfg_scan [get_pins -quiet -of_objects [all_registers -clock clk_cfg -cells] -filter "name == SI"]
 set sample_scan [get_pins -quiet -of_objects [all_registers -clock {clk_fs clk_q} -cells] -filter "name == SI"]
 if {[llength $cfg_scan] > 0 && [llength $sample_scan] > 0} {
-    # Chain steps into clk_cfg: shift data only
-    set_false_path -from [get_clocks {clk_fs clk_q}] -through $cfg_scan -to [get_clocks clk_cfg]
-    # Chain steps out of clk_cfg: shift data only
-    set_false_path -from [get_clocks clk_cfg] -through $sample_scan -to [get_clocks {clk_fs clk_q}]
+    # Chain steps into clk_cfg: one clk_fs period
+    set_max_delay 888.889 -ignore_clock_latency -from [get_clocks {clk_fs clk_q}] -through $cfg_scan -to [get_clocks clk_cfg]
+    # Chain steps into clk_cfg: shift data only, no hold relation in func
+    set_false_path -hold -from [get_clocks {clk_fs clk_q}] -through $cfg_scan -to [get_clocks clk_cfg]
+    # Chain steps out of clk_cfg: one clk_fs period
+    set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_cfg] -through $sample_scan -to [get_clocks {clk_fs clk_q}]
+    # Chain steps out of clk_cfg: shift data only, no hold relation in func
+    set_false_path -hold -from [get_clocks clk_cfg] -through $sample_scan -to [get_clocks {clk_fs clk_q}]
 }
 
 # Row acknowledge, error and read row into clk_cfg

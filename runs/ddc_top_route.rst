@@ -244,7 +244,13 @@ shift-mode reset entry, which no search reaches, is gone. The chain 8
 steps across clk_cfg are bounded by one clk_fs period with their hold
 relation dropped, in place of the full false paths. A run of ``--only
 crossings,constrained,exceptions,sdc`` into ``build/signoff/ddc_top.fix``
-on the same layout passed crossings (6 of 6). The band's scan outputs have
+on the same layout passed crossings (6 of 6) and sdc, and constrained
+failed only on endpoints/shift. Exceptions then found that the four
+bounds on the chain 8 steps match no path in any mode, as the two false
+paths had before: with scan_en at 0 the timer does not time the scan
+inputs in func, while constrained still asks for a bound on them. The
+steps carry shift data only, and the shift mode times every one of them
+on clk_fs (slack passes in shift at every corner). The band's scan outputs have
 no arc in its timing views, which are written in func, so the top cannot
 constrain them in shift. The drop peaks at the west end, where the AGC,
 the capture registers and the clock root sit between bumps. Every gate-level

@@ -73,6 +73,17 @@ ADC capture registers                213.6 - 216.8    131.6 - 134.9
 Latest insertion, clk_fs / divided   372.6 / 614.3    229.3 / 377.7    595 / 714
 ===================================  ===============  ===============  ======
 
+These lines of the SS report give the figures across the levels:
+
+.. code-block:: text
+
+   domain   levels                     sinks  earliest    latest     skew    limit result
+   clk_fs   e6,l1,l2,l5,top             4476     248.3     372.6    124.3      100 MISS
+   clk_h    e6,l1,l2,l5                 1480     384.6     472.7     88.2      100 ok
+   clk_q    e6,l1,l2,l5,top             3951     441.1     614.3    173.2      100 MISS
+   top and l1      1167 sinks     523.3     614.3     91.0      100 ok
+   top and e6      1167 sinks     441.1     614.3    173.2      100 MISS
+
 Every skew within a level and every insertion delay is met. Skew across
 the levels misses at SS for clk_fs by 24.3 ps and for clk_q by 73.2 ps,
 and for clk_q at FF by 0.3 ps. The stage balanced the band pins on M5 wire

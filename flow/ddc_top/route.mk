@@ -13,7 +13,12 @@ top_route_env = REPORT_DIR=$(TOP_REPORTS) LIBS_FF='$(LIBS_FF)' \
     KIT_RCX=$(KIT_RCX) SHIFT_SDC=constraints/ddc_top/shift.sdc
 
 # Clock tree (ps). The band latencies are the midpoints of the routed
-# band's own clk_fs and clk_q register ranges at SS.
+# band's clk_fs and clk_q register ranges at SS in run B7. FS_LEAD puts
+# the top's clk_fs registers ahead of the bands' so that the divider,
+# held within DIVIDER_LEAD of the latest top clk_fs register, can clock
+# the top clk_q tree late enough for the bands' clk_q. CAPTURE_LEAD sets
+# the ADC capture registers' early tap against the mean register arrival.
+# The repair stages keep ECO_MARGIN on the routed database.
 top_cts_env = \
     CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
     CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_CLUSTER_SIZE=24 CLOCK_MAX_SKEW=30 \

@@ -223,12 +223,12 @@ shows it failing where a clean input would pass that step.
 7 Sign-off
 ==========
 
-``signoff run signoff/ddc_top.toml --out build/signoff/ddc_top -j 4`` was
-started on the T3 layout at commit 3c7e00c. Of the checks finished when
-this record was written, lock, size, structure, design, rtl, equiv,
-placement, grid, parasitics, electrical, slack (36 of 36), corners,
-power, macros, lvs, routing, clocks, sdc and bench passed, and antenna is
-N/A. The failures are given in the following lines of the report.
+``signoff run signoff/ddc_top.toml --out build/signoff/ddc_top -j 4`` ran
+on the T3 layout at commit 3c7e00c in 66 minutes and ended SIGNOFF FAIL,
+with 23 checks passed (slack 36 of 36, clocks, electrical, routing, drc on
+120 of 600 windows, lvs, equiv, power at 36.3 mW, mutants and the rest),
+antenna, frozen, rebuilt and faults N/A, and gatesim, crossings, ir,
+constrained, exceptions, levels and record failed. The failures are given in the following lines of the report.
 
 .. code-block:: text
 
@@ -249,6 +249,28 @@ N/A. The failures are given in the following lines of the report.
    FAIL  gatesim      0 of 18 items passed
      fail synth/test=workload: %Error: requantizer.sv:135: Assertion failed in
           ddc_tb.dut.u_u_band_l5.u_requantizer
+   FAIL  levels       0 of 1 items passed
+     fail ddc_band: build/signoff/ddc_band/report.json says FAIL
+   ERROR record       0 of 1 items passed
+     error run: runs/signoff.csv has no row for ddc_top
+   SIGNOFF FAIL ddc_top (not signed off): 23 passed; failed: gatesim, crossings, ir,
+          constrained, exceptions, levels, record
+
+Sign-off's own slack, one corner a session, is given in the following
+table (worst of all clocks, ps).
+
+==========  ==============  ==============  ==============
+Mode        SS              TT              FF
+==========  ==============  ==============  ==============
+func setup  +1.4            +62.5           +95.2
+func hold   +35.6           +20.2           +12.3
+shift setup +4,159.0        +4,653.3        +4,929.0
+shift hold  +28.3           +15.6           +6.0
+==========  ==============  ==============  ==============
+
+The worst func setup path at SS is the ADC input adc_data1[6] into its
+capture register against the mean register arrival, as the early tap
+leaves it.
 
 The band's scan inputs now have a [[crossing]] entry of their own, and the
 shift-mode reset entry, which no search reaches, is gone. The chain 8
@@ -266,8 +288,9 @@ no arc in its timing views, which are written in func, so the top cannot
 constrain them in shift. The drop peaks at the west end, where the AGC,
 the capture registers and the clock root sit between bumps. Every gate-level
 run stops on a band requantizer assertion in band L5, which the top flow
-does not change. The levels check needs a passing sign-off run of the band
-on the same GDS, which B8 does not have. Each of these stands in the
+does not change. The levels check reads the band's own sign-off run, whose
+report says FAIL. The record check wants a row of a run made with
+``--record``, which waits for the open items. Each of these stands in the
 pending list.
 
 8 Not run or not judged
@@ -275,8 +298,9 @@ pending list.
 
 The following were not run or not judged in T3:
 
-* the whole sign-off run on the constraints after the fixes of section 7,
-  beyond the ``--only`` run,
+* the whole sign-off run on the constraints and configuration after the
+  fixes of section 7, beyond the ``--only`` run, and a run with
+  ``--record``,
 * balancing the band pins and the SRAM taps on routed arrivals, which the
   clock report asks for,
 * the cause of the 7,522 buffers that repair added on the global routes,

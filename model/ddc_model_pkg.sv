@@ -169,6 +169,7 @@ package ddc_model_pkg;
       nco         = new();
       blank       = 0;
       default_set = 0;
+      foreach (rows[set, phase]) rows[set][phase] = '0;
     endfunction
 
     function int set_for(int frame);

@@ -11,10 +11,12 @@ module ddc_tb;
   // Pins and design
   // ==========================================================================
 
-  logic        clk_fs;
-  logic        clk_cfg;
-  logic        rst_fs_n;
-  logic        rst_cfg_n;
+  // Clocks and resets start at their levels in the declaration, because an
+  // initial assignment from a random start would give an edge at time 0.
+  logic        clk_fs    = 1'b0;
+  logic        clk_cfg   = 1'b0;
+  logic        rst_fs_n  = 1'b0;
+  logic        rst_cfg_n = 1'b0;
   logic [7:0]  adc_data0;
   logic [7:0]  adc_data1;
   logic        adc_ovr;
@@ -135,11 +137,10 @@ module ddc_tb;
   // Clocks
   // ==========================================================================
 
-  int fs_high_ps;
-  int fs_low_ps;
+  int fs_high_ps = 0;
+  int fs_low_ps  = 0;
 
   initial begin
-    clk_fs = 1'b0;
     wait (fs_high_ps > 0);
     forever begin
       #(fs_low_ps * 1ps)  clk_fs = 1'b1;
@@ -149,7 +150,6 @@ module ddc_tb;
 
   // clk_cfg starts at a phase that no clk_fs edge shares
   initial begin
-    clk_cfg = 1'b0;
     #3.217ns;
     forever #5ns clk_cfg = ~clk_cfg;
   end
@@ -253,10 +253,10 @@ module ddc_tb;
     cycle++;
     att_log[cycle] = att_word;
 
-    // lane_clk period and sync stretch
+    // lane_clk period, from the first reset-release sync on
     rise = lane_clk && !lane_clk_last;
     if (rise) begin
-      if (last_rise >= 0 && cycle - last_rise < 4)
+      if (locked && last_rise >= 0 && cycle - last_rise < 4)
         fail($sformatf("lane_clk period of %0d clk_fs cycles", cycle - last_rise));
       last_rise = cycle;
     end
@@ -878,7 +878,7 @@ module ddc_tb;
     ambiguous = 1'b0;
     level     = 0;
     budget    = 20000;
-    while (level >= 0 && !done && budget > 0) begin
+    while (level >= 0 && budget > 0) begin
       int lat;
       int limit;
       int need;
@@ -954,10 +954,12 @@ module ddc_tb;
                    observed, 1'b1, best_miss, best_expected));
     checked_runs++;
     if (ambiguous) begin
-      $display("NOTE: band %0d start %0d: %0d outputs from frame %0d match the model under more than one latency or strobe frame; neither is settled by them",
-               band, index, count, first);
+      fail($sformatf("band %0d start %0d: %0d outputs from frame %0d match the model under more than one latency or strobe frame",
+                     band, index, count, first));
       return;
     end
+    if (level >= 0)
+      fail($sformatf("band %0d start %0d: search for a second answer ended unfinished", band, index));
     if (latency < 0) begin
       latency = pick[0];
       $display("INFO: lane latency %0d frames", latency);

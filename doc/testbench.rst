@@ -141,6 +141,37 @@ line that starts with BENCH FAIL and gives the time, and for a lane
 mismatch the lane, the frame, the seen and the model nibble and the
 hypothesis that matched longest.
 
+2.4 Start of judging
+--------------------
+
+The divider counters have no reset and are aligned only by the sync at
+the release of rst_fs_n (specification, section 3.2), and the gate-level
+runs start every flip-flop, memory and bench variable from random values
+or all ones. No output is therefore judged before the first reset has
+acted. The instant from which each check applies is given in the
+following table. After that instant every check keeps its full
+strength, through later resets included.
+
+=============================================  ===================================================
+Check                                          Judged from
+=============================================  ===================================================
+lane_clk period of at least four cycles        The rise that ends the first sync stretch
+lane_clk in step with the top counter          The rise that ends the first sync stretch
+Divider wrap at least 64 cycles after the pin  Every release of rst_fs_n
+Lanes: lane_iq, lane_valid phase, outputs      The rise that ends the first sync stretch
+cfg_ack length and request                     The first divider wrap, while rst_cfg_n is high
+Register reset values and ID                   The first access that the port accepts after the
+                                               wrap (wait_ready)
+att_word bits at 0 and 1                       The edge after the first divider wrap
+=============================================  ===================================================
+
+The clocks and resets of the bench take their start levels in their
+declarations. An assignment in an initial block would give clk_fs a
+falling edge at time 0 from an all-ones start, and the sampling process
+would then run once before the run is set up and drive one pair more.
+The model's coefficient rows start at 0, as do all other bench
+variables that are read before a run writes them.
+
 3 Figure
 ========
 
@@ -148,23 +179,66 @@ The workload run prints ``FIGURE lane_fs_cycles_per_sample``, the mean
 number of clk_fs cycles between valid outputs of a lane over its whole
 run of outputs, the largest over the four lanes. The specification
 requires 16. The results of every run on the RTL, from the sign-off
-bench check of the top at commit 2dbc4e6 (Verilator 5.046, seed 1), are
-given in the following table. Seeds 2, 3 and 7 pass the run_set and agc
-runs in a local build of the same sources.
+bench check of the band's configuration (which runs this bench on the
+RTL of the top) at commit a310e33 (Verilator 5.046, seed 1), are given
+in the following table. The run_set run takes longer than before
+because the latency search now looks for a second answer over all
+candidates.
 
 ==================  ======  ========  ======================================
 Run                 Result  Run time  Settled by matching
 ==================  ======  ========  ======================================
 +test=workload      pass    0.20 s    latency 3 frames, figure 16.000
-+test=reset_fs      pass    0.10 s    latency 3 frames
-+test=reset_cfg     pass    0.09 s    drain 39 clk_cfg cycles
-+test=cut_access    pass    0.07 s    every cut row new
-+test=run_set       pass    0.31 s    latency 3 frames, two SET writes
-+test=resync        pass    0.08 s    latency 3 frames
-+test=strobe        pass    0.12 s    three strobe frames
-+test=agc           pass    0.07 s    window step 8 edges after capture
++test=reset_fs      pass    0.08 s    latency 3 frames
++test=reset_cfg     pass    0.11 s    drain 39 clk_cfg cycles
++test=cut_access    pass    0.05 s    every cut row new
++test=run_set       pass    1.71 s    latency 3 frames, two SET writes
++test=resync        pass    0.11 s    latency 3 frames
++test=strobe        pass    0.14 s    three strobe frames
++test=agc           pass    0.08 s    window step 8 edges after capture
 +test=registers     pass    0.27 s    latency 3 frames
 ==================  ======  ========  ======================================
+
+A local build of the same sources with the RTL assertions left out
+passes all nine runs from the default start, from random starts with
+seeds 1, 2 and 3 and from all ones. With the assertions in, the random
+starts stop at time 0 on the requantizer's assertion on its window
+settings, which is judged while the band's rst_n still holds its random
+start value.
+
+3.1 Gate-level runs
+-------------------
+
+The sign-off gate-level check of the band runs the nine runs on the
+synthesized band netlist and on the routed band, each from three random
+starts and from all ones, with the band placed four times in the RTL
+of the top. The results at commit a310e33 are given in the following
+table.
+
+=========  =====================  =======  ===================  =========
+Level      Netlist                Runs     Result               Run time
+=========  =====================  =======  ===================  =========
+ddc_band   synthesized            36       36 pass              32 s
+ddc_band   routed (final)         36       36 pass              58 s
+ddc_top    synthesized, final     none     not run              none
+=========  =====================  =======  ===================  =========
+
+The run times are the simulators' wall times summed over the runs, and
+the whole check took 181 s. It reports its one open item as the pending
+row of the band's gate-level check, which no failure now matches. The
+top's check could not start because a row of the pending list names a
+check that its configuration does not have.
+
+Before this change every run from the first random start stopped at
+3.556 ns on a lane_clk period of three cycles, seen before the first
+sync. The reset_fs run from the third random start and from all ones
+also failed on band E6 after the latency had been fixed at 0 frames.
+Both starts had clk_fs high at time 0, and its initial assignment gave
+an extra falling edge that shifted the stimulus by one pair. On that
+stimulus the first 29 outputs of band L1 fitted both latency 3 with the
+strobe at frame 187 and latency 0 with the strobe at frame 189, and the
+search stopped at the first answer it found. It now looks for a second
+answer and fails when it finds one.
 
 4 Checks seen to fail
 =====================
@@ -185,6 +259,8 @@ LANE_SEL reset value 0xE5                     +test=registers     BENCH FAIL
 Drain of 45 clk_cfg cycles                    +test=reset_cfg     BENCH FAIL
 Shortest lane_clk period of five cycles       +test=workload      BENCH FAIL
 Run that never ends                           +test=workload      BENCH FAIL (watchdog)
+clk_fs set in an initial block, all ones      +test=reset_fs      BENCH FAIL (two answers)
+Latency search cut after 40 steps             +test=reset_fs      BENCH FAIL (unfinished)
 QWIN = 0 taken as a window of two outputs     +test=run_set       BENCH FAIL
 QTHR after the stop one above the model       +test=run_set       BENCH FAIL
 Flag after the hold-off ignored               +test=agc           BENCH FAIL
@@ -194,7 +270,9 @@ att_word bits taken from the last ten edges   +test=agc           BENCH FAIL
 QTARGET read back without bit 12              +test=registers     BENCH FAIL
 ============================================  ==================  =================
 
-The last seven cases were altered together in one scratch build, each in
+With the period check judged from the first sync, the five-cycle case
+first fails at 113.792 ns, one lane_clk period after the divider wrap,
+from a random start. The last seven cases were altered together in one scratch build, each in
 its own check, and every one failed. The att_word bit case is counted in
 the error total of its run, past the sixty failure lines printed.
 

@@ -132,7 +132,10 @@ module requantizer (
   // and unchanged in the three clk_fs cycles before the step to 4
   assert property (@(posedge clk_fs) disable iff (!rst_n) $fell(count[1]) |->
                    $stable({window_length, target, step, start_threshold}));
-  assert property (@(posedge clk_fs) disable iff (!rst_n) (count inside {4'd2, 4'd3, 4'd4}) |->
+  // Judged only after a plain count step, so that the first sample after a
+  // random start, whose past value means nothing, is never judged.
+  assert property (@(posedge clk_fs) disable iff (!rst_n)
+                   ((count inside {4'd2, 4'd3, 4'd4}) && ($past(count) == count - 4'd1)) |->
                    $stable({window_length, target, step, start_threshold}));
 
 endmodule

@@ -19,7 +19,7 @@ written into the test plan and has not run yet, and "not built" that the
 part it needs does not exist yet. The testbench runs are those of the
 Kandy-DDC testbench document, the reset and divider checks those of the
 Kandy-DDC simulation checks, and runs T1 to B8 those of the Kandy-DDC
-runs. The states hold for commit 2dbc4e6.
+runs. The states hold for the README's commit.
 
 2 First review
 ==============
@@ -53,7 +53,7 @@ The findings of the first review are given in the following table.
      - Top multicycles of 4 and 3 on band clk_q pins point the wrong way in one direction.
      - -end into coef_data, -start out of out_iq and out_valid (specification, section 8).
      - Timer report of 3,556 ps setup and 0 hold on those pins. Flat timing run.
-     - passed at placement (run T1)
+     - passed: run T1 and the flat timing of run T3
    * - R4
      - medium
      - Divider bits give clk_q rises on clk_h falls.
@@ -89,7 +89,7 @@ The findings of the first review are given in the following table.
      - Clock gates with SE on test_mode hide shift paths from hold repair.
      - ICG SE takes scan_en. The flow SDC leaves scan_en free, so hold repair sees the shift paths (specification, section 13).
      - Sign-off slack in shift at FF. Scan shift simulation through every chain.
-     - band passed (run B8), top planned
+     - passed: sign-off shift hold at FF (B8, T3) and the scan shift check
    * - R10
      - medium
      - rst_cfg_n clears a held row command while the clk_q side loads it, so a write lands in the wrong row.
@@ -107,13 +107,13 @@ The findings of the first review are given in the following table.
      - Dividers near the root break the 80 ps clk_fs skew, and at the leaves they break 714 ps in RVT.
      - Divider flip-flops within the level's clk_fs skew, LVT or SLVT clock cells, far-band budget table (specification, section 12).
      - Own clock report per domain and level. Flat timing.
-     - band passed (run B8), across levels planned
+     - band passed (B8), across levels missed (T3 clock report)
    * - R13
      - medium
      - The top cannot join the bands' M6 supply pins from M8.
      - Vertical M7 straps over the bands (specification, section 11).
      - Sign-off grid and ir at both levels.
-     - band passed (run B8), top planned
+     - band passed (B8), top grid passed and drop missed (T3)
    * - R14
      - medium
      - The cells limits are twice the estimates.
@@ -154,7 +154,7 @@ case was read against the plan as it then stood.
      - ADC inputs timed against the mean register clock pass, while capture registers clocked about 480 ps after the pin sample inside the data window.
      - The ADC budget is also checked against clk_fs at its pin with propagated insertion delay. The capture clock tap and the data delay are matched in the clock tree (specification, section 9).
      - Own pin-referenced input timing at SS and FF on the routed top.
-     - not built
+     - missed: flat timing of run T3, -91.3 ps at SS
    * - S2
      - high
      - After a one-cycle rst_cfg_n a stale acknowledge in the synchronizer completes the next access with old data.
@@ -172,7 +172,7 @@ case was read against the plan as it then stood.
      - The top IR-drop run has no load for the four bands.
      - The top run loads each band with the power of its own sign-off run (specification, section 11).
      - Sign-off ir at the top after the band's run.
-     - not built
+     - ran: sign-off drop of run T3 with the band loads, missed
    * - S5
      - medium
      - The sync at reset release can give lane_clk a 2.67 ns period.

@@ -324,8 +324,16 @@ floorplan-check-cases: $(STAGE_DIR)/6_place.odb
 # Entry points
 # ---------------------------------------------------------------------------
 
-.PHONY: all ci clean-band check-tools
-all: band band-floorplan-check band-equiv band-views
+.PHONY: all signoff ci clean-band check-tools
+
+# Every result of both levels from the committed files: the routed band and
+# its views, the routed top with the band merged, and both layout pictures
+all: band band-floorplan-check band-equiv band-final band-views-routed band-picture \
+    ddc_top-gds ddc_top-routed-picture
+
+# Both levels to GDS, the whole sign-off of each level, and the project's
+# own checks of what the sign-off command does not measure
+signoff: all signoff-band signoff-top flat-timing clock-report check-sim vt-share
 
 check-tools:
 	@for tool in $(firstword $(SYNTH_CMD)) $(word 1,$(PNR_CMD)) $(firstword $(EQUIV_CMD)) \

@@ -106,3 +106,7 @@ the 100 ps skew across the levels on clk_fs (124.3 ps at SS) and clk_q
 pin misses hold by 91.3 ps at SS. The overflow is the final global route's
 count of tracks over the adjusted capacity, none of them short of real
 tracks. The record is the top routing record.
+
+The whole sign-off of the band was repeated on the layout of run B8 at
+commit 5f48581, after the testbench and pending-list fixes, and ended
+SIGNOFF PASS. The record is the Kandy-DDC band sign-off record.

@@ -307,7 +307,7 @@ def main():
             for pin, net in outputs.items():
                 copied[pins[pin]] = net
             clock = pins.get("CLK", "")
-            lines.insert(0, f"eco_register {tcl_word(name)} {cell} {tcl_word(clock)} "
+            lines.insert(0, f"eco_register {tcl_word(name)} {tcl_word(clock)} "
                             f"{{{' '.join(f'{p} {tcl_word(n)}' for p, n in sorted(outputs.items()))}}}")
             lines.append(f"eco_connect {tcl_word(name)} D {tcl_word(data)}")
         else:

@@ -58,7 +58,7 @@ proc eco_cell {name master pins} {
 }
 
 # New flip-flops take the scan cell at once, with D as the function's input
-proc eco_register {name master clock pins} {
+proc eco_register {name clock pins} {
     global added registers
     set cell [[ord::get_db] findMaster [env_setting SCAN_CELL]]
     set inst [odb::dbInst_create [ord::get_db_block] $cell $name]

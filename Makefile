@@ -326,6 +326,7 @@ floorplan-check-cases: $(STAGE_DIR)/6_place.odb
 -include tests/sim/rules.mk
 include flow/handoff.mk
 include flow/eco_qinv.mk
+include flow/power.mk
 
 # ---------------------------------------------------------------------------
 # Entry points
@@ -336,12 +337,13 @@ include flow/eco_qinv.mk
 # Every result of both levels from the committed files: the routed band and
 # its views, the routed top with the band merged, and both layout pictures
 all: band band-floorplan-check band-equiv band-final band-views-routed band-picture \
-    ddc_top-gds ddc_top-routed-picture eco-qinv-all
+    ddc_top-gds ddc_top-routed-picture eco-qinv-all power-all
 
 # Both levels to GDS, the whole sign-off of each level, the project's own
 # checks of what the sign-off command does not measure, and the hand-off
 signoff: all signoff-band signoff-top flat-timing clock-report check-sim vt-share ddc_top-route-case handoff \
-    signoff-band-qinv signoff-top-qinv eco-qinv-checks eco-qinv-handoff
+    signoff-band-qinv signoff-top-qinv eco-qinv-checks eco-qinv-handoff \
+    signoff-band-power signoff-top-power power-checks power-handoff
 
 # The checks follow the layouts and the top follows the routed band views,
 # also under make -j, where prerequisites otherwise run side by side.
@@ -352,6 +354,8 @@ ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-band signoff-top flat-timing clock-report check-sim vt-share ddc_top-route-case handoff: | all
 signoff-band-qinv signoff-top-qinv eco-qinv-checks eco-qinv-handoff: | all
 signoff-band-qinv: | signoff-top
+signoff-band-power signoff-top-power power-checks power-handoff: | all
+signoff-band-power: | signoff-top-qinv
 endif
 
 check-tools:
@@ -393,8 +397,11 @@ table-check-case:
 	@echo "ok   table case: altered table refused"
 
 # The four configurations run side by side, each with half the threads,
-# and each one's output is printed when all have ended.
-TEST_CONFIGS := ddc_top ddc_band ddc_top_qinv ddc_band_qinv
+# and each one's output is printed when all have ended. The release 1.2
+# configurations judge the 1.1 RTL, model and testbench, so their bench,
+# coverage and mutants are those of the 1.1 configurations; they run the
+# lock and design checks only.
+TEST_CONFIGS := ddc_top ddc_band ddc_top_qinv ddc_band_qinv ddc_top_power ddc_band_power
 TEST_JOBS    := $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 2 : 1 )))
 
 test: table-check table-check-case check-sim-rtl check-reset-x-case check-dividers-case check-bench-reset-case \
@@ -402,12 +409,13 @@ test: table-check table-check-case check-sim-rtl check-reset-x-case check-divide
 	@mkdir -p $(TEST_DIR)
 	@rm -f $(TEST_CONFIGS:%=$(TEST_DIR)/%.status)
 	@for config in $(TEST_CONFIGS); do \
-	    ( status=0; $(SIGNOFF_CMD) run signoff/$$config.toml -j $(TEST_JOBS) --only $(TEST_CHECKS) \
+	    checks=$(TEST_CHECKS); case $$config in *_power) checks=lock,design;; esac; \
+	    ( status=0; $(SIGNOFF_CMD) run signoff/$$config.toml -j $(TEST_JOBS) --only $$checks \
 	        --out $(BUILD)/signoff/$$config.test > $(TEST_DIR)/$$config.log 2>&1 || status=$$?; \
 	      echo $$status > $(TEST_DIR)/$$config.status ) & \
 	done; wait
 	@failed=0; for config in $(TEST_CONFIGS); do \
-	    echo "signoff run signoff/$$config.toml --only $(TEST_CHECKS)"; cat $(TEST_DIR)/$$config.log; \
+	    echo "signoff run signoff/$$config.toml"; cat $(TEST_DIR)/$$config.log; \
 	    [ "$$(cat $(TEST_DIR)/$$config.status 2>/dev/null)" = 0 ] || failed=1; \
 	done; exit $$failed
 

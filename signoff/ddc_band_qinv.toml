@@ -2,7 +2,7 @@
 # ddc_band_qinv.toml : sign-off of the band with the QINV ECO
 # ===========================================================================
 
-include = "signoff/ddc_band.limits.toml"
+include = ["signoff/ddc_band.limits.toml", "signoff/ddc_band_qinv_shared.toml"]
 name    = "ddc_band-qinv"
 design  = "build/eco/qinv/src/designs/ddc_band.json"
 
@@ -24,54 +24,6 @@ start  = "build/ddc_band/stages/11_final.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
 except = ["_15867_", "_15868_", "_15871_", "_16841_"]
 reason = "gates of the 1.0 cones of bus_rdata[1] and out_iq[1], replaced by the ECO's cones"
-
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["build/eco/qinv/src/constraints/ddc_band/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["build/eco/qinv/src/constraints/ddc_band/shift.sdc"]
-
-# ---------------------------------------------------------------------------
-# Ports, as for the 1.0 band
-# ---------------------------------------------------------------------------
-
-[[timing.port]]
-name      = ["rst_n", "sync", "strobe", "run", "smp_*", "bus_*", "scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.444444]
-output_ns = [0.0, 0.444444]
-
-[[timing.port]]
-name      = ["coef_data*", "out_iq*", "out_valid"]
-modes     = ["func"]
-input_ns  = [0.0, 1.777778]
-output_ns = [0.0, 1.777778]
-
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name    = "*"
-driver  = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[macro]]
-name = "fakeram_256x128"
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the chains are stitched after the first placement"
 
 # ---------------------------------------------------------------------------
 # ECO targets

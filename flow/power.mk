@@ -27,6 +27,12 @@ PWR_HOLD_WINDOW := 3
 PWR_SLEW_CAP    := 100
 PWR_ROUNDS      := 4
 
+# A downsize reroutes its nets, which also couple to their neighbours'
+# wires. Where a refused batch has no change on or beside its missed
+# paths, the downsized cells within this distance (um) of a cell under
+# the hold window go back.
+PWR_COUPLING_RADIUS := 5
+
 # Registers of the clocks that a level's port budgets count from are left
 # out: the budgets follow the mean arrival of those registers, which their
 # clock pin capacitance moves, and the worst hold in func at FF is a port
@@ -37,12 +43,12 @@ PWR_PORT_CLOCKS_ddc_top  := clk_fs clk_cfg
 # $(call pwr_arguments,LEVEL)
 pwr_arguments = --threads $(THREADS) --setup-floor $(PWR_SETUP_FLOOR) --setup-guard $(PWR_SETUP_GUARD) \
     --hold-window $(PWR_HOLD_WINDOW) --slew-cap $(PWR_SLEW_CAP) --rounds $(PWR_ROUNDS) \
-    --port-clocks $(PWR_PORT_CLOCKS_$(1))
+    --port-clocks $(PWR_PORT_CLOCKS_$(1)) --coupling-radius $(PWR_COUPLING_RADIUS)
 pwr_arguments_ddc_band = $(call pwr_arguments,ddc_band)
 pwr_arguments_ddc_top  = $(call pwr_arguments,ddc_top)
 
 PWR_SETTINGS = THREADS=$(THREADS) $(PWR_SETUP_FLOOR) $(PWR_SETUP_GUARD) $(PWR_HOLD_WINDOW) $(PWR_SLEW_CAP) \
-    $(PWR_ROUNDS) $(PWR_PORT_CLOCKS_ddc_band) / $(PWR_PORT_CLOCKS_ddc_top) $(DONT_USE)
+    $(PWR_ROUNDS) $(PWR_COUPLING_RADIUS) $(PWR_PORT_CLOCKS_ddc_band) / $(PWR_PORT_CLOCKS_ddc_top) $(DONT_USE)
 
 PWR_SCRIPTS := scripts/power_cells.py scripts/power_gain.py scripts/power_recover.py scripts/eco_cones.py \
     flow/common/power_common.tcl flow/common/power_select.tcl flow/common/power_apply.tcl \
@@ -300,8 +306,8 @@ power-all: $(PWR_VIEWS)/views.txt $(PWR_TOP_GDS) power-breakdown power-picture $
 
 # Flat timing, the clock report (compared with 1.1's, within 1 ps), scan
 # shift of every chain with the 1.1 chain report (the chains are
-# unchanged) and the share of the fastest threshold voltage, on the
-# recovered netlists. The four-state reset and divider phase runs are the
+# unchanged), the share of the fastest threshold voltage and the wire
+# comparison with 1.1, on the recovered layouts. The four-state reset and divider phase runs are the
 # 1.1 ones: the RTL is 1.1's and sign-off's equivalence ties each layout
 # to it.
 PWR_FLAT_VARIABLES = FLAT_DIR=$(PWR_TOP)/flat BAND_NETLIST=$(PWR_BAND_FINAL).v VIEW_DIR=$(PWR_VIEWS) \
@@ -342,8 +348,25 @@ power-scan: $(SCAN_CELLS)
 power-vt-share:
 	@$(MAKE) -s --no-print-directory vt-share VT_NETLISTS="$(PWR_BAND_FINAL).v $(PWR_TOP_FINAL).v"
 
+# Only the nets that the stage rerouted changed their wires, and no clock
+# net changed at either level. A band DEF with one clock wire moved must
+# be refused.
+.PHONY: power-wires power-wires-case
+power-wires:
+	python3 scripts/def_wires.py --start $(ECO_STAGES)/eco_final.def --final $(PWR_BAND_FINAL).def \
+	    --rerouted $(PWR_BAND)/reports/power_final.rerouted
+	python3 scripts/def_wires.py --start $(ECO_TOP)/6_final.def --final $(PWR_TOP_FINAL).def \
+	    --rerouted $(PWR_TOP)/reports/power_final.rerouted
+
+power-wires-case:
+	@mkdir -p $(PWR_DIR)/cases
+	@python3 tests/cases/def_clock_wire.py $(PWR_BAND_FINAL).def $(PWR_DIR)/cases/clock_wire.def > /dev/null
+	@$(call expect_fail,power_wires_clock,$(PWR_DIR)/cases/wires.log,clock nets changed, \
+	    python3 scripts/def_wires.py --start $(PWR_BAND_FINAL).def --final $(PWR_DIR)/cases/clock_wire.def \
+	        --rerouted $(PWR_BAND)/reports/power_final.rerouted)
+
 power-checks: eco-qinv-sim-rtl power-scan power-flat-timing power-clock-compare power-clock-case power-arcs-case \
-    power-vt-share
+    power-vt-share power-wires power-wires-case
 
 # ---------------------------------------------------------------------------
 # Picture, hand-off and sign-off

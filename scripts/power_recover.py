@@ -108,6 +108,9 @@ def main():
     parser.add_argument("--hold-window", type=float, required=True, help="ps above each worst hold")
     parser.add_argument("--slew-cap", type=float, required=True, help="ps, a downsized cell's output edge")
     parser.add_argument("--rounds", type=int, default=4)
+    parser.add_argument("--coupling-radius", type=float, default=5.0,
+                        help="um: downsized cells this close to a hold-critical cell go back when no change is "
+                        "on or beside the missed paths")
     parser.add_argument("--port-clocks", nargs="*", default=[],
                         help="clocks whose registers are kept, since the port budgets count from their mean arrival")
     parser.add_argument("--start-only", action="store_true",
@@ -196,6 +199,7 @@ def main():
                 sizes[name] = (vt_master, new, "size")
     db, spef = args.db, args.spef
     accepted = []
+    accepted_phases = []
     for phase, chosen in (("swaps", swaps), ("downsizes", sizes)):
         if not chosen:
             note(f"{phase}: none chosen")
@@ -215,10 +219,15 @@ def main():
             continue
         db, spef, lines = result
         accepted.extend(lines)
+        accepted_phases.append(phase)
     # The stage's result: the last accepted database, or the start itself
     for suffix in ("odb", "def", "v", "spef"):
         source = os.path.splitext(db)[0] + "." + suffix if suffix != "spef" else spef
         shutil.copy(source, os.path.join(args.stages, "power_final." + suffix))
+    # Nets that the accepted batches rerouted
+    with open(os.path.join(args.reports, "power_final.rerouted"), "w") as out:
+        for phase in accepted_phases:
+            out.write(open(os.path.join(args.reports, f"power_{phase}.rerouted")).read())
     # Outlines of every accepted change, for the picture
     outlines = {}
     for phase in ("swaps", "downsizes"):
@@ -232,6 +241,27 @@ def main():
     with open(os.path.join(args.reports, "accepted.txt"), "w") as out:
         out.write("".join(accepted))
     note(f"accepted: {len(accepted)} changes in power_final")
+
+
+def def_places(path, names):
+    """Origins in um of the named components of a DEF"""
+    places = {}
+    units = 1000.0
+    wanted = {name.replace("\\", "") for name in names}
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("- ") and ("PLACED" in line or "FIXED" in line):
+                words = line.split()
+                name = words[1].replace("\\", "")
+                if name in wanted:
+                    at = words.index("(")
+                    places[name] = (float(words[at + 1]) / units, float(words[at + 2]) / units)
+            elif line.startswith("END COMPONENTS"):
+                break
+    return places
 
 
 def batches(args, phase, chosen, start_db, base, note):
@@ -288,6 +318,26 @@ def batches(args, phase, chosen, start_db, base, note):
         for name, (setup, hold_in, hold_out, clock, domains) in tables[("func", "SS")].items():
             if clock in clocks and name in chosen:
                 culprits.add(name)
+        if not culprits and phase == "downsizes":
+            # A rerouted net also couples to its neighbours' wires: the
+            # downsized cells that lie within the radius of a cell under
+            # the window in a failing session go back.
+            critical = set()
+            for key in failing:
+                for name, (setup, hold_in, hold_out, clock, domains) in tables[key].items():
+                    if min(hold_in, hold_out) < base[key]["hold"] + args.hold_window:
+                        critical.add(name)
+            places = def_places(os.path.splitext(db)[0] + ".def", critical | set(chosen))
+            radius = args.coupling_radius
+            for name in chosen:
+                if name not in places:
+                    continue
+                x, y = places[name]
+                if any(abs(x - cx) <= radius and abs(y - cy) <= radius
+                       for cx, cy in (places[c] for c in critical if c in places)):
+                    culprits.add(name)
+            if culprits:
+                note(f"{tag}: {len(culprits)} downsized cells lie within {radius} um of a cell near the misses")
         if not culprits:
             note(f"{tag}: refused with no changed cell near the misses")
             return None

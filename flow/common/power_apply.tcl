@@ -62,6 +62,7 @@ puts "power: [llength $swaps] cells take another threshold voltage"
 # ---------------------------------------------------------------------------
 
 set rerouted 0
+set rerouted_nets [open $reports/$name.rerouted w]
 if {[llength $sizes] > 0} {
     foreach item $sizes {
         lassign $item inst master
@@ -70,6 +71,12 @@ if {[llength $sizes] > 0} {
             if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
                 error "power_apply.tcl: [$inst getName] is on clock net [$net getName]"
             }
+        }
+    }
+    foreach item $sizes {
+        foreach iterm [[lindex $item 0] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { puts $rerouted_nets [$net getName] }
         }
     }
     set before [placement_state]
@@ -84,6 +91,7 @@ if {[llength $sizes] > 0} {
     set rerouted [reroute_changed_nets $before $reports/$name.congestion.rpt $reports/$name.drc.rpt "after downsizing"]
     filler_placement -prefix POWER_FILL_ [env_setting FILL_CELLS]
 }
+close $rerouted_nets
 
 global_connect
 check_placement -verbose

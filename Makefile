@@ -356,6 +356,7 @@ signoff-band-qinv signoff-top-qinv eco-qinv-checks eco-qinv-handoff: | all
 signoff-band-qinv: | signoff-top
 signoff-band-power signoff-top-power power-checks power-handoff: | all
 signoff-band-power: | signoff-top-qinv
+power-checks: | eco-qinv-checks
 endif
 
 check-tools:

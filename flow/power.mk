@@ -101,6 +101,10 @@ pwr_top_env = $(top_env) $(top_route_env) LIBS_TT='$(LIBS_TT)' POWER_LEVEL=top P
     MACRO_LIBS_SS='$(SRAM_LIB) $(PWR_VIEWS)/ddc_band_SS.lib' MACRO_LIBS_TT='$(SRAM_LIB) $(PWR_VIEWS)/ddc_band_TT.lib' \
     MACRO_LIBS_FF='$(SRAM_LIB) $(PWR_VIEWS)/ddc_band_FF.lib'
 
+# The start stages' netlists, SPEF and DEF come with their databases.
+$(ECO_STAGES)/eco_final.v $(ECO_STAGES)/eco_final.spef $(ECO_STAGES)/eco_final.def: $(ECO_STAGES)/eco_final.odb ;
+$(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef $(ECO_TOP)/6_final.def: $(ECO_TOP)/6_final.odb ;
+
 # $(call pwr_level,LEVEL,DIR,START,ACTIVITY,ENV,CELL_ARGUMENTS,MACRO_LIBS,BREAKDOWN_ARGUMENTS)
 # START is the 1.1 final stage without its suffix (.v, .odb, .spef).
 define pwr_level

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 # Threshold-voltage swaps keep the footprint and the pins, so they need no
-# routing. Downsized cells keep their origin; their nets lose their wires
+# routing. Downsized cells keep their placement point; their nets lose their wires
 # and the router takes them again (reroute.tcl), the gaps they leave take
 # fill, and no other cell moves. A downsized cell on a clock net stops
 # the stage. The result is saved with its extracted SPEF.
@@ -81,11 +81,15 @@ if {[llength $sizes] > 0} {
     }
     set before [placement_state]
     global_route -start_incremental
+    # The placement point (the lower left corner of the placed outline, as
+    # the DEF gives it) stays; in a mirrored orientation the master's
+    # origin then moves with the width.
     foreach item $sizes {
         lassign $item inst master
-        set origin [$inst getOrigin]
+        set location [$inst getLocation]
         if {![$inst swapMaster $master]} { error "power_apply.tcl: [$inst getName] does not take [$master getName]" }
-        if {[$inst getOrigin] ne $origin} { error "power_apply.tcl: [$inst getName] moved" }
+        $inst setLocation {*}$location
+        if {[$inst getLocation] ne $location} { error "power_apply.tcl: [$inst getName] moved" }
     }
     puts "power: [llength $sizes] cells downsized at their origin"
     set rerouted [reroute_changed_nets $before $reports/$name.congestion.rpt $reports/$name.drc.rpt "after downsizing"]

@@ -143,7 +143,7 @@ $(2)/start/excluded.txt: $(3).odb $(2)/cells.tsv $(PWR_SCRIPTS) $(PWR_DIR)/$(1).
 
 # Power saved by each change alone, and the master list of every change
 # on the cells not left out, for the what-if of what can be recovered
-$(2)/gain.txt $(2)/whatif.allowed: $(2)/tables/SS.json $(2)/tables/SS_vt.json $(2)/tables/SS_size.json \
+$(2)/gain.txt $(2)/whatif.allowed &: $(2)/tables/SS.json $(2)/tables/SS_vt.json $(2)/tables/SS_size.json \
     $(2)/start/excluded.txt scripts/power_gain.py
 	python3 scripts/power_gain.py --base $(2)/tables/SS.json --whatif vt $(2)/whatif.vt $(2)/tables/SS_vt.json \
 	    --whatif size $(2)/whatif.size $(2)/tables/SS_size.json --output $(2)/gain.txt \
@@ -152,7 +152,7 @@ $(2)/gain.txt $(2)/whatif.allowed: $(2)/tables/SS.json $(2)/tables/SS_vt.json $(
 
 $(2)/tables/SS_allowed.json: $(2)/whatif.allowed
 
-$(2)/breakdown.rst $(2)/totals.txt: $(2)/tables/SS.json $(2)/tables/TT.json $(2)/tables/FF.json \
+$(2)/breakdown.rst $(2)/totals.txt &: $(2)/tables/SS.json $(2)/tables/TT.json $(2)/tables/FF.json \
     $(2)/tables/SS_vt.json $(2)/tables/SS_size.json $(2)/tables/SS_allowed.json $(2)/start/excluded.txt \
     scripts/power_breakdown.py
 	python3 scripts/power_breakdown.py --level $(1) --cells $(2)/cells.tsv \

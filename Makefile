@@ -337,13 +337,13 @@ include flow/power.mk
 # Every result of both levels from the committed files: the routed band and
 # its views, the routed top with the band merged, and both layout pictures
 all: band band-floorplan-check band-equiv band-final band-views-routed band-picture \
-    ddc_top-gds ddc_top-routed-picture eco-qinv-all power-all
+    ddc_top-gds ddc_top-routed-picture eco-qinv-all
 
 # Both levels to GDS, the whole sign-off of each level, the project's own
 # checks of what the sign-off command does not measure, and the hand-off
 signoff: all signoff-band signoff-top flat-timing clock-report check-sim vt-share ddc_top-route-case handoff \
     signoff-band-qinv signoff-top-qinv eco-qinv-checks eco-qinv-handoff \
-    signoff-band-power signoff-top-power power-checks power-handoff
+    power-all signoff-band-power signoff-top-power power-checks power-handoff
 
 # The checks follow the layouts and the top follows the routed band views,
 # also under make -j, where prerequisites otherwise run side by side.
@@ -354,7 +354,7 @@ ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-band signoff-top flat-timing clock-report check-sim vt-share ddc_top-route-case handoff: | all
 signoff-band-qinv signoff-top-qinv eco-qinv-checks eco-qinv-handoff: | all
 signoff-band-qinv: | signoff-top
-signoff-band-power signoff-top-power power-checks power-handoff: | all
+power-all signoff-band-power signoff-top-power power-checks power-handoff: | all
 signoff-band-power: | signoff-top-qinv
 power-checks: | eco-qinv-checks
 endif

@@ -86,7 +86,13 @@ endef
 $(PWR_ACTIVITY_BAND)/activity/activity.tcl: $(ECO_BAND_GDS) $(ECO_VIEWS)/views.txt signoff/ddc_band_qinv.toml
 	$(call pwr_activity,signoff/ddc_band_qinv.toml,$(PWR_ACTIVITY_BAND))
 
-$(PWR_ACTIVITY_TOP)/activity/activity.tcl: $(ECO_TOP_GDS) signoff/ddc_top_qinv.toml signoff/ddc_top_shared.toml
+# The top's power check takes each band's power from the band's own 1.1
+# sign-off report, and stops without it; under make signoff the band's
+# run comes first.
+$(PWR_ACTIVITY_TOP)/activity/activity.tcl: $(ECO_TOP_GDS) signoff/ddc_top_qinv.toml signoff/ddc_top_shared.toml \
+    | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-band-qinv)
+	@test -s $(BUILD)/signoff/ddc_band-qinv/report.json \
+	    || { echo "power: no 1.1 band sign-off report, run make signoff-band-qinv first"; exit 1; }
 	$(call pwr_activity,signoff/ddc_top_qinv.toml,$(PWR_ACTIVITY_TOP))
 
 # ---------------------------------------------------------------------------

@@ -7,23 +7,30 @@ whole-design timing.
 
 1. Time the start database in func and shift at SS and FF, one session
    each (power_timing.tcl). These are the figures the result must keep.
-2. Leave out the kept cells (power_cells.py), every cell whose least hold
+2. Leave out the kept cells (power_cells.py); every cell whose least hold
    slack in any mode and corner lies within the hold window of that mode
-   and corner's worst, and every register on the clock net of such a
-   register, whose pin capacitance would move that clock's arrival.
+   and corner's worst, and the cells on those cells' data nets; the
+   registers on the clock nets of registers that launch such paths, whose
+   pin capacitance would move that clock's arrival; and the registers of
+   the clocks that the port budgets count from (--port-clocks). With
+   --start-only the stage ends here, having written excluded.txt.
 3. Choose the changes at SS in func (power_select.tcl).
-4. Apply them to the start database (power_apply.tcl) and time the result
-   in all four sessions. It is accepted if setup at SS in func keeps the
-   setup floor, hold in every mode and corner stays at or above the
-   start's, and no electrical violator appears. Otherwise the changed
-   cells whose hold slack lies under the start's worst in a failing
-   session, and the changed registers on their clock nets, are taken out
-   and the changes are applied again from the start database, for at most
-   four rounds.
+4. Apply the threshold-voltage swaps to the start database
+   (power_apply.tcl) and time the result in all four sessions. A batch is
+   accepted if setup at SS in func keeps the setup floor, hold in every
+   mode and corner stays at or above the start's, and no electrical
+   violator appears. Otherwise the changed cells within the hold window
+   in a failing session, the cells on their data nets and the changed
+   registers on their clock nets are taken out, and the batch is applied
+   again, for at most --rounds rounds; a downsize batch with no such cell
+   near its misses loses the downsized cells within --coupling-radius of
+   the hold-critical cells instead. The downsizes then follow in the same
+   way on the accepted swaps. A batch that is never accepted is dropped.
 
 The router's command comes from the environment (PNR_CMD), as do the
-stage's settings. Writes STAGE_DIR/power_final.* and REPORT_DIR/
-acceptance.log.
+stage's settings. Writes the stage's files as power_final.* in --stages,
+and acceptance.log, accepted.txt, power_final.rerouted and
+power_final.boxes in --reports.
 """
 
 import argparse

@@ -340,10 +340,12 @@ all: band band-floorplan-check band-equiv band-final band-views-routed band-pict
     ddc_top-gds ddc_top-routed-picture eco-qinv-all
 
 # Both levels to GDS, the whole sign-off of each level, the project's own
-# checks of what the sign-off command does not measure, and the hand-off
-signoff: all signoff-band signoff-top flat-timing clock-report check-sim vt-share ddc_top-route-case handoff \
-    signoff-band-qinv signoff-top-qinv eco-qinv-checks eco-qinv-handoff \
-    power-all signoff-band-power signoff-top-power power-checks power-handoff
+# checks of what the sign-off command does not measure, and the hand-off.
+# Make takes these in order: the hand-off of each release comes last,
+# since handoff also packs the views of releases 1.1 and 1.2.
+signoff: all signoff-band signoff-top flat-timing clock-report check-sim vt-share ddc_top-route-case \
+    signoff-band-qinv signoff-top-qinv eco-qinv-checks \
+    power-all signoff-band-power signoff-top-power power-checks handoff eco-qinv-handoff power-handoff
 
 # The checks follow the layouts and the top follows the routed band views,
 # also under make -j, where prerequisites otherwise run side by side.

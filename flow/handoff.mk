@@ -129,7 +129,7 @@ $(foreach pair,$(handoff_top_copies),$(eval $(call handoff_copy,$(pair),$(HANDOF
 HANDOFF_TOP_SPEF := $(HANDOFF_TOP_FINAL).spef
 $(eval $(call handoff_spef,$(HANDOFF_TOP)/ddc_top.spef,$(HANDOFF_TOP_SPEF),,$(HANDOFF_WORK)/top.hash))
 
-handoff_top_env = $(top_env) STAGE_DIR=$(patsubst %/,%,$(dir $(HANDOFF_TOP_FINAL))) VIEW_DIR=$(HANDOFF_TOP) \
+handoff_top_env = $(top_env) STAGE_DIR=$(patsubst %/,%,$(dir $(HANDOFF_TOP_FINAL))) VIEW_STAGE=$(HANDOFF_TOP_FINAL) VIEW_DIR=$(HANDOFF_TOP) \
     VIEW_WORK=$(HANDOFF_WORK)
 
 $(HANDOFF_TOP)/ddc_top.lef: $(HANDOFF_WORK)/top.hash

@@ -5,7 +5,8 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 set views [env_setting VIEW_DIR]
-set stage [env_setting STAGE_DIR]/6_final
+# The final database of the set handed off, without its .odb ending
+set stage [env_setting VIEW_STAGE]
 file mkdir $views
 
 # ---------------------------------------------------------------------------

@@ -332,7 +332,47 @@ which it does first on the CTRL read-back. A copy of the retimed top DEF
 with one cell moved one database unit must be refused by the retime
 stage's comparison with the 1.0 DEF (``eco-qinv-top-case``).
 
-8 Not checked
+8 Release 1.2 checks
+====================
+
+The checks of sections 2 to 4 and of section 7 run again on the power
+recovery of release 1.2 (runs B16 and T12), and three comparisons with
+release 1.1 are added. The targets are given in the following table, and
+``make signoff`` runs them all through ``power-checks``.
+
+===========================  ===================================================================
+Target                       Runs
+===========================  ===================================================================
+``eco-qinv-sim-rtl``         the four-state reset, divider phase and reset_phase runs: the RTL
+                             of release 1.2 is that of 1.1, and sign-off's equivalence ties
+                             each 1.2 layout to it
+``power-scan``               ``scan_shift_tb`` on the recovered band netlist and
+                             ``scan_shift_top_tb`` on it with the recovered top netlist, with
+                             the 1.1 chain report, since the chains are unchanged
+``power-flat-timing``        flat timing of both levels on the recovered netlists and SPEF
+``power-clock-compare``      the clock report at SS, TT and FF on the same, compared row by row
+                             with 1.1's: every domain's earliest and latest arrival and skew,
+                             by level and across the levels, within 1 ps
+``power-vt-share``           the SLVT share of both recovered netlists
+``power-wires``              the nets whose wires or connections changed against the 1.1 DEF,
+                             at each level: only nets that the stage rerouted, and no clock net
+===========================  ===================================================================
+
+The band stage itself compares the recovered views with 1.1's arc by
+arc at SS, TT and FF (``scripts/lib_arcs.py``) and fails if any arc
+between pins moves by more than 1 ps; the clock pin's minimum period and
+minimum pulse width are held to the period less the setup floor and half
+of it instead (specification, section 15).
+
+Three bad inputs belong to release 1.2. The 1.0 band views against 1.1's
+must fail the arc comparison (``power-arcs-case``), since the QINV ECO
+moved their arcs by up to 6 ps. The 1.0 clock report against 1.1's must
+fail the clock comparison (``power-clock-case``), since the ECO moved the
+divided clocks by up to 1.9 ps. A copy of the recovered band DEF with one
+clock wire moved one database unit must fail the wire comparison
+(``power-wires-case``).
+
+9 Not checked
 =============
 
 The following were not run or not judged:
@@ -351,3 +391,12 @@ The following were not run or not judged:
 * The hand-off's timing views against the flat timing of the same
   layout, the band's hand-off constraints read again in a fresh session,
   and the abstract's pins against the GDS.
+* The four-state reset and divider phase simulations on the recovered
+  netlists of release 1.2. They run on the RTL, which release 1.2 leaves
+  as 1.1's, and sign-off's equivalence ties each recovered netlist to it.
+* Power at TT and FF by sign-off, which computes it at SS only. The
+  recovery's TT and FF figures come from its own power tables on the
+  stage's extraction.
+* The clock pin's minimum period and minimum pulse width of the recovered
+  band views against the 1 ps of the other arcs. They are held to their
+  own bounds (section 8).

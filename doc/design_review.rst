@@ -297,3 +297,52 @@ unnamed CTRL bits under release 1.0 turns the inversion on, a CTRL write
 moves blank at the mixer and QINV at the output register up to six
 frames apart, and the lane outputs around a fall of rst_fs_n are given in
 the Kandy-DDC interface, sections 3.3 and 5.
+
+7 Release 1.2 review
+====================
+
+The plan for release 1.2, the power recovery on the signed-off 1.1
+layouts, was reviewed against the requirements, the whole plan and the
+release 1.1 figures. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 32 30 9
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+     - State
+   * - P1
+     - high
+     - Divider flip-flops and other clock-source cells are timed data cells, so a rule of "not on a clock tree" lets them take a slower threshold voltage; their clock-to-output delay enters every divided clock's latency, which no path through them shows. A downsize speeds its driver, which takes hold from the driver's other fan-out, and only whole-design timing sees it.
+     - Every cell that sources, gates or carries a clock, the clock select and enable cones, the divider and its sync, and the synchronizers are kept (specification, section 15). Each batch is accepted only on whole-design setup and hold in func and shift at SS and FF, and the clock report of both levels runs after the stages and is compared with 1.1's within 1 ps.
+     - The stage's acceptance log; the clock report and flat timing on the 1.2 layouts.
+     - passed: the band's acceptance log on run B16 (hold at or above the start's in func and shift at SS and FF, setup at SS +20.4 ps in the stage's timing) and the top's on T12; the clock report of the 1.2 layouts at SS, TT and FF within 0.1 ps of 1.1's in all 54 rows; flat timing met in both modes at SS and FF
+   * - P2
+     - high
+     - Band port paths are timed against budgets of about half a period, so the band sees hundreds of picoseconds of slack on its port registers, while the top closed at +22.2 ps on the band's real arcs; a slower port register adds its delay to all four placements at once.
+     - No cell from a band pin to its first register or from its last register to a pin is touched, the coefficient capture cone included, and the stage fails if any arc of the recovered views moves by more than 1 ps from 1.1's.
+     - The views comparison in the band stage; ddc_top-power timing.
+     - passed: all 463 arcs between the band's pins within 0.06 ps of 1.1's at SS and TT and 0.07 ps at FF (run B16); ddc_top-power setup and hold equal to ddc_top-qinv's in every mode and corner (run T12)
+   * - P3
+     - high
+     - The plan's breakdown does not add up (four bands at 4.318 mW with 15.6 and 3.6 mW make 36.47 mW against the measured 35.60 mW), and a 5% goal cannot be shown reachable without a breakdown of what the allowed measures can reach.
+     - The breakdown comes first and states what the swaps and downsizes can recover on the cells that they may change; each level's power goal is 5% under 1.1 or, where less is recoverable, 80% of that figure, stated before the stage runs. The top's goal is on its own cells.
+     - The power recovery record; the goals of ddc_band-power and ddc_top-power.
+     - passed for the breakdown and the goals (power recovery record, sections 2 and 3); the band meets its goal (4.2422 mW against 4.2442 mW), the top's own cells miss theirs by 0.004 mW (2.6875 mW against 2.6836 mW), which stays listed in the pending sign-off items
+   * - P4
+     - medium
+     - "No worse than 7.4 ps band, 6.7 ps top" lets func hold fall from 9.5 to 7.4 ps in the band and from 13.6 to 6.7 ps at the top, and leaves out SS.
+     - Hold in each mode and corner no lower than 1.1's, as goals of the sign-off configurations at SS and FF in both modes, and in the stage's acceptance.
+     - The slack goals of ddc_band-power and ddc_top-power.
+     - passed: hold goals of both configurations met at SS and FF in func and shift, band at FF +9.493 ps func and +7.406 ps shift, top equal to 1.1's in each mode and corner
+
+The lesser points were taken into the plan: synchronizer and
+reset-synchronizer flip-flops keep their threshold voltage; the downsizes
+keep the swaps' exclusions; a smaller footprint stays at its origin, so
+no resized cell moves; clock nets keep their wires, so the nets rerouted
+are only the downsized cells' nets, which the stage's wire comparison
+checks on both levels.

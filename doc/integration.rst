@@ -496,12 +496,46 @@ The views of release 1.1 are built by ``make handoff`` into
 ``build/handoff-1.1`` beside those of release 1.0, with a manifest that
 names the ECO runs B15 (band) and T11 (top).
 
-10 Open items
+10 Release 1.2
+==============
+
+Release 1.2 lowers power on the routed layouts of release 1.1 (runs B15
+and T11) by threshold-voltage swaps and downsizes of data cells with
+setup slack, with no change of function, pins, placement, clock trees or
+scan (Kandy-DDC specification, section 15). What the integrator sees is
+given in the following table.
+
+===========================  ==========================================================================
+Item                         Release 1.2 against release 1.1
+===========================  ==========================================================================
+Pins, outline, abstract      unchanged: no cell added, removed or moved at either level, and the
+                             band's LEF pins are those of 1.1
+Function, register map       unchanged; the netlists are proved equal to the 1.1 synthesis
+Band timing views            every arc between pins within 0.07 ps of 1.1 at SS, TT and FF; the clock
+                             pin's minimum period follows the band's internal slack (846.4 to 868.5 ps
+                             at SS, against the 888.9 ps period) and its minimum pulse width the
+                             slower registers (up 15.4 ps to 107.6 ps at SS, against 444.4 ps high
+                             and low)
+Clocks                       skew and insertion of every domain within 0.1 ps of 1.1 at SS, TT, FF
+Scan                         chains, lengths and polarities unchanged
+Power at SS on the workload  band 4.318 to 4.242 mW (-1.75%), leakage 0.113 to 0.091 mW; top 35.60 to
+                             35.28 mW (-0.89%), of which the top's own cells 2.702 to 2.688 mW; the
+                             top's drop 0.91% to 0.89% (sign-off runs of ddc_band-power and ddc_top-power)
+GDS                          both levels streamed again into folders of their own
+===========================  ==========================================================================
+
+The views of release 1.2 are built by ``make handoff`` into
+``build/handoff-1.2`` beside those of releases 1.0 and 1.1, with a
+manifest that names the recovery runs B16 (band) and T12 (top).
+
+11 Open items
 =============
 
-Both levels end SIGNOFF PASS in the runs of ``make signoff`` at commit
-87bb774, and the project's own checks pass (Kandy-DDC runs, release
-record). The items that stay open for the integrator are given in the
+Both levels of releases 1.0 and 1.1 and the band of release 1.2 end
+SIGNOFF PASS in one ``make signoff`` from a clean checkout at commit
+139eb1c, the top of release 1.2 ends SIGNOFF OPEN on its own-cell power
+goal alone, and the project's own checks pass (Kandy-DDC runs, release
+records). The items that stay open for the integrator are given in the
 following table.
 
 ============================  =========================================================================
@@ -514,4 +548,6 @@ Sampled DRC                   the sign-off deck ran on a drawn sample of windows
                               break too (64,305 at the top) were not judged
 Electromigration              not judged, the kit gives no current limits
 Dynamic drop                  not analysed, only static drop is signed off
+Top power, release 1.2        the top's own cells at 2.6875 mW against the goal of 2.6836 mW, with
+                              every other figure of the top's sign-off met (section 10)
 ============================  =========================================================================

@@ -693,3 +693,57 @@ with the ECO band's GDS. Each level's ECO has its own sign-off
 configuration (``ddc_band-qinv``, ``ddc_top-qinv``) with the level's
 limits, a frozen table that starts from the 1.0 database, and goals on
 the cells added and nets rerouted.
+
+15 Release 1.2 power recovery
+=============================
+
+Release 1.2 turns setup slack into lower power on the routed layouts of
+release 1.1, with no change of function, RTL, clock trees, placement,
+port timing or scan. A scripted stage on each level's routed 1.1
+database (``flow/power.mk``) writes a database, views and GDS of its own,
+and the 1.0 and 1.1 sources, scripts and layouts stay as they are.
+
+The stage first classifies every cell. Kept as they are: every cell that
+sources, gates or carries a clock (the cells that a clock port reaches
+through combinational cells, the registers and gates of the select and
+enable cones of those cells, and every register that clocks another),
+the band's clock unit (divider counters, their sync and the reset
+distribution) and the top's, every cell from an input port to its first
+register and from the last register to an output port with both
+registers (the coefficient capture cone and the ADC capture delay chains
+included), the scan enable and test mode buffers, and the macros. Then,
+from whole-design timing of the 1.1 database in func and shift at SS and
+FF, it also leaves out every cell whose hold slack lies within 3 ps of
+that mode and corner's worst, the cells on the data nets of those cells,
+the registers on the clock nets of the registers that launch those
+paths, and the registers of the clocks that the port budgets count from
+(clk_fs at the band, clk_fs and clk_cfg at the top): the budgets follow
+the mean arrival of those registers, which a register's clock pin
+capacitance moves.
+
+On the cells that remain, threshold-voltage swaps (SLVT to LVT, LVT to
+RVT, same footprint) and downsizes to the narrowest allowed size of the
+same function are chosen at SS in func, in order of power saved on the
+workload per picosecond of setup slack used, while the least slack through
+the cell stays at or above a guard of 20 ps (or the start's worst path,
+where that lies lower) and a downsize slows its output edge by at most
+half, up to 100 ps. The swaps are applied first; they keep every wire.
+The downsizes follow on the accepted swaps: each cell keeps its origin,
+its nets are rerouted by the common reroute procedure, and the gaps take
+fill. Each batch is accepted only if setup at SS in func stays at 10 ps
+or more, hold in each mode and corner at the 1.1 figure or more, and no
+slew, capacitance or fanout violator appears; otherwise the changed cells
+near the misses are taken out and the batch is applied again from the
+1.1 database, and a batch that is not accepted in four rounds is dropped.
+
+The recovered band's views are compared with 1.1's arc by arc at SS, TT
+and FF, and the stage fails if any arc moves by more than 1 ps. The clock
+pin's minimum period (the period less the band's worst internal setup
+slack) and minimum pulse width (set by the slowest register) are no arcs
+between pins and are held to their own bounds instead. The top is then
+timed on those views, as the 1.1 retime stage does, and recovered in the
+same way. Each level has its own sign-off configuration
+(``ddc_band-power``, ``ddc_top-power``) with a frozen table that starts
+from the 1.1 database and keeps ports, pins, pin order, outline, clock
+tree, logic and placement, and goals on power, slack, cells added,
+removed and moved, and nets rerouted.

@@ -55,6 +55,8 @@ B14   band   87bb774  route      +42.7 / 0       +194.8 / 0      +108.9 / 0     
 T10   top    87bb774  route      +60.9 / 0       none            +16.5 / 0       +14.0 / 0       0         1,202.5  0
 B15   band   78ed1b7  ECO        +42.5 / 0       +195.8 / 0      +110.2 / 0      +8.9 / 0        0         2,250.4  0
 T11   top    78ed1b7  retime     +60.9 / 0       none            +16.5 / 0       +14.0 / 0       0         1,202.5  0
+B16   band   139eb1c  power      n/r             n/r             n/r             n/r             0         2,249.9  0
+T12   top    139eb1c  power      n/r             n/r             n/r             n/r             0         1,202.5  0
 ====  =====  =======  =========  ==============  ==============  ==============  ==============  ========  =======  ===
 
 Setup figures are WNS / TNS per clock, hold is the worst clock's WNS /
@@ -198,3 +200,14 @@ again with the ECO band's. The row of B15 gives the ECO's final stage
 report and the cell area of sign-off. Both are layouts of one ``make
 signoff`` from a clean checkout at 78ed1b7. The record is the QINV ECO
 record.
+
+Run B16 is the power recovery of release 1.2 on the routed database of
+B15, and T12 is the top of T11 timed again on the views of B16, which
+kept its DEF, and then recovered in the same way. Their rows give no
+slack by clock: the recovery stage times the whole design with extracted
+wires in func and shift at SS and FF, and its figures (setup at SS in
+func +20.4 ps at the band and +16.5 ps at the top, hold at FF +9.0 ps
+func and +7.1 ps shift at the band, +14.0 ps and +13.2 ps at the top)
+and sign-off's are given in the power recovery record. The area is
+sign-off's. Both are layouts of one ``make signoff`` from a clean
+checkout at 139eb1c.

@@ -13,6 +13,21 @@ ddc_band,setup_slack_ns,0.0472
 ddc_band,synth_cells,13113
 ddc_band,timed_endpoints,8806
 ddc_band,wire_length_um,77946.5
+ddc_band-power,bench_lane_fs_cycles_per_sample,16
+ddc_band-power,cell_area_um2,2249.87
+ddc_band-power,core_area_um2,3593.24
+ddc_band-power,die_area_um2,3873.76
+ddc_band-power,excepted_endpoints,317
+ddc_band-power,exceptions,11
+ddc_band-power,hold_slack_ns,0.007406
+ddc_band-power,leakage_saved_mw,0.0217461
+ddc_band-power,multicycles,1
+ddc_band-power,period_ns,0.888889
+ddc_band-power,power_mw,4.24222
+ddc_band-power,setup_slack_ns,0.026072
+ddc_band-power,synth_cells,13111
+ddc_band-power,timed_endpoints,8814
+ddc_band-power,wire_length_um,78045
 ddc_band-qinv,bench_lane_fs_cycles_per_sample,16
 ddc_band-qinv,cell_area_um2,2250.38
 ddc_band-qinv,core_area_um2,3593.24
@@ -42,6 +57,22 @@ ddc_top,setup_slack_ns,0.022193
 ddc_top,synth_cells,5669
 ddc_top,timed_endpoints,8532
 ddc_top,wire_length_um,254633
+ddc_top-power,bench_lane_fs_cycles_per_sample,16
+ddc_top-power,cell_area_um2,1202.49
+ddc_top-power,core_area_um2,36335.7
+ddc_top-power,die_area_um2,57678
+ddc_top-power,excepted_endpoints,3390
+ddc_top-power,exceptions,23
+ddc_top-power,hold_slack_ns,0.006705
+ddc_top-power,max_delays_ns,14.4444
+ddc_top-power,multicycles,7
+ddc_top-power,period_ns,0.888889
+ddc_top-power,power_mw,35.2842
+ddc_top-power,setup_slack_ns,0.022193
+ddc_top-power,synth_cells,5669
+ddc_top-power,timed_endpoints,8532
+ddc_top-power,top_cells_power_mw,2.68753
+ddc_top-power,wire_length_um,254633
 ddc_top-qinv,bench_lane_fs_cycles_per_sample,16
 ddc_top-qinv,cell_area_um2,1202.49
 ddc_top-qinv,core_area_um2,36335.7

@@ -98,12 +98,45 @@ record, with the same results.
 4 Release
 =========
 
-Release 1.2 is the commit titled "Release 1.2" (tag v1.2). Its RTL,
+Release 1.2 is the commit titled "Release 1.2", 068f84c (tag v1.2). Its RTL,
 patches, testbench, constraints, flow scripts and sign-off settings are
 those of commit 139eb1c, on which the run above was made, so every figure
 of this record holds for the release. The later commits before it
 changed the documents, the records and the wording of the pending row.
 
-``signoff run signoff/NAME.toml --release`` on both release 1.2
-configurations, at the release commit on the layouts of this run, is
-entered here once run.
+``signoff run signoff/NAME.toml --release`` was run on both release 1.2
+configurations in the same clone, moved to 068f84c, on the layouts of
+this run and each with its own output folder, the two side by side (band
+at four jobs in 23 minutes, top at six in 33). They ended with these
+lines:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 109 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ddc_band-power: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+   PASS  frozen       7 of 7 items passed, 270 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  goals        11 of 12 items passed, 0 s
+           fail top_cells_power_mw: 2.6875 (at most 2.6836) [open: ...]
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL ddc_top-power (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+
+The release bars take no open item, so the pending goal of the top fails
+there: the band of release 1.2 is signed off, and the top is not, with
+every other check and goal passed. The record check compared each level
+with the figures that the run wrote to ``runs/signoff.csv`` and passed
+every item. A clean clone of 068f84c ran ``.ci/run`` with an empty HOME
+and passed in 13 minutes, beside the release runs.
+
+5 Not checked
+=============
+
+The items of releases 1.0 and 1.1 stay open (release records, section 6).
+The four-state reset and divider phase simulations ran on the RTL, not on
+the recovered netlists; sign-off computes power at SS only, so the TT and
+FF figures of the power recovery record are the stage's own; and the
+clock pin's minimum period and minimum pulse width are held to their own
+bounds, not to the 1 ps of the other arcs.

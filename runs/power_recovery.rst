@@ -101,14 +101,14 @@ gives the start's timing, the cells left out and each batch, timed in one
 session for each mode and corner on the stage's own extraction. Its
 figures (ps) are given in the following table.
 
-=====================  ===============  ===============  ===============
-Session                Start (B15)      Swaps            Downsizes
-=====================  ===============  ===============  ===============
-func SS setup / hold   +42.529 / +21.926  +20.377 / +21.970  +20.433 / +21.973
-func FF hold           +8.995           +8.995           +9.030
-shift SS hold          +17.917          +17.917          +17.923
-shift FF hold          +7.106           +7.106           +7.112
-=====================  ===============  ===============  ===============
+=====================  ==================  ==================  ==================
+Session                Start (B15)         Swaps               Downsizes
+=====================  ==================  ==================  ==================
+func SS setup / hold   +42.529 / +21.926   +20.377 / +21.970   +20.433 / +21.973
+func FF hold           +8.995              +8.995              +9.030
+shift SS hold          +17.917             +17.917             +17.923
+shift FF hold          +7.106              +7.106              +7.112
+=====================  ==================  ==================  ==================
 
 The choice at SS in func took 1,469 of the 2,025 changes whose cells had
 slack above the 20 ps guard. The swaps were accepted in the first round:
@@ -189,14 +189,14 @@ met setup and hold at SS and FF in both modes, so its DEF stayed that of
 T11 byte for byte before its own recovery. The acceptance figures (ps)
 are given in the following table.
 
-=====================  ===============  ===============
-Session                Start (T11)      Swaps
-=====================  ===============  ===============
-func SS setup / hold   +16.497 / +30.738  +16.497 / +30.738
-func FF hold           +14.024          +14.024
-shift SS hold          +30.738          +30.738
-shift FF hold          +13.174          +13.174
-=====================  ===============  ===============
+=====================  ==================  ==================
+Session                Start (T11)         Swaps
+=====================  ==================  ==================
+func SS setup / hold   +16.497 / +30.738   +16.497 / +30.738
+func FF hold           +14.024             +14.024
+shift SS hold          +30.738             +30.738
+shift FF hold          +13.174             +13.174
+=====================  ==================  ==================
 
 The top's worst setup path lies under the 20 ps guard, so its slack was
 the guard there and no change took it lower. The choice took 932

@@ -325,8 +325,6 @@ floorplan-check-cases: $(STAGE_DIR)/6_place.odb
 -include flow/ddc_top/rules.mk
 -include tests/sim/rules.mk
 include flow/handoff.mk
-include flow/eco_qinv.mk
-include flow/power.mk
 
 # ---------------------------------------------------------------------------
 # Entry points
@@ -337,15 +335,11 @@ include flow/power.mk
 # Every result of both levels from the committed files: the routed band and
 # its views, the routed top with the band merged, and both layout pictures
 all: band band-floorplan-check band-equiv band-final band-views-routed band-picture \
-    ddc_top-gds ddc_top-routed-picture eco-qinv-all
+    ddc_top-gds ddc_top-routed-picture
 
 # Both levels to GDS, the whole sign-off of each level, the project's own
 # checks of what the sign-off command does not measure, and the hand-off.
-# Make takes these in order: the hand-off of each release comes last,
-# since handoff also packs the views of releases 1.1 and 1.2.
-signoff: all signoff-band signoff-top flat-timing clock-report check-sim vt-share ddc_top-route-case \
-    signoff-band-qinv signoff-top-qinv eco-qinv-checks \
-    power-all signoff-band-power signoff-top-power power-checks handoff eco-qinv-handoff power-handoff
+signoff: all signoff-band signoff-top flat-timing clock-report check-sim vt-share ddc_top-route-case handoff
 
 # The checks follow the layouts and the top follows the routed band views,
 # also under make -j, where prerequisites otherwise run side by side.
@@ -354,11 +348,6 @@ $(TOP_BUILD)/band_views.hash: | band-views-routed
 endif
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-band signoff-top flat-timing clock-report check-sim vt-share ddc_top-route-case handoff: | all
-signoff-band-qinv signoff-top-qinv eco-qinv-checks eco-qinv-handoff: | all
-signoff-band-qinv: | signoff-top
-power-all signoff-band-power signoff-top-power power-checks power-handoff: | all
-signoff-band-power: | signoff-top-qinv
-power-checks: | eco-qinv-checks
 endif
 
 check-tools:
@@ -399,20 +388,17 @@ table-check-case:
 	    echo "FAIL table case: an altered table passed"; exit 1; fi
 	@echo "ok   table case: altered table refused"
 
-# The four configurations run side by side, each with half the threads,
-# and each one's output is printed when all have ended. The release 1.2
-# configurations judge the 1.1 RTL, model and testbench, so their bench,
-# coverage and mutants are those of the 1.1 configurations; they run the
-# lock and design checks only.
-TEST_CONFIGS := ddc_top ddc_band ddc_top_qinv ddc_band_qinv ddc_top_power ddc_band_power
+# The two configurations run side by side, each with half the threads,
+# and each one's output is printed when both have ended.
+TEST_CONFIGS := ddc_top ddc_band
 TEST_JOBS    := $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 2 : 1 )))
 
 test: table-check table-check-case check-sim-rtl check-reset-x-case check-dividers-case check-bench-reset-case \
-    vt-share-case eco-qinv-sources
+    vt-share-case
 	@mkdir -p $(TEST_DIR)
 	@rm -f $(TEST_CONFIGS:%=$(TEST_DIR)/%.status)
 	@for config in $(TEST_CONFIGS); do \
-	    checks=$(TEST_CHECKS); case $$config in *_power) checks=lock,design;; esac; \
+	    checks=$(TEST_CHECKS); \
 	    ( status=0; $(SIGNOFF_CMD) run signoff/$$config.toml -j $(TEST_JOBS) --only $$checks \
 	        --out $(BUILD)/signoff/$$config.test > $(TEST_DIR)/$$config.log 2>&1 || status=$$?; \
 	      echo $$status > $(TEST_DIR)/$$config.status ) & \

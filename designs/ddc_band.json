@@ -62,7 +62,8 @@
       "+test=agc",
       "+test=registers",
       "+test=reset_phase",
-      "+test=nco_carry"
+      "+test=nco_carry",
+      "+test=qinv"
     ],
     "timescale": "1ns/1ps"
   },

@@ -14,6 +14,7 @@ module band_regs (
   input  logic [17:0] threshold,
   input  logic        slip,
   output logic        blank,
+  output logic        qinv,
   output logic [31:0] freq_pending,
   output logic [31:0] phase_pending,
   output logic        phase_write,
@@ -64,6 +65,7 @@ module band_regs (
   always_ff @(posedge clk_fs) begin
     if (!rst_n) begin
       blank         <= 1'b0;
+      qinv          <= 1'b0;
       freq_pending  <= 32'd0;
       phase_pending <= 32'd0;
       qwin          <= 12'h100;
@@ -72,7 +74,10 @@ module band_regs (
       qthr_init     <= 18'h400;
     end else if (we_port) begin
       case (addr_port)
-        ADDR_CTRL:      blank         <= wdata_port[0];
+        ADDR_CTRL: begin
+          blank <= wdata_port[0];
+          qinv  <= wdata_port[1];
+        end
         ADDR_FREQ:      freq_pending  <= wdata_port;
         ADDR_PHASE:     phase_pending <= wdata_port;
         ADDR_QWIN:      qwin          <= wdata_port[11:0];
@@ -103,7 +108,7 @@ module band_regs (
 
   always_comb begin
     case (addr_port)
-      ADDR_CTRL:      read_value = {31'd0, blank};
+      ADDR_CTRL:      read_value = {30'd0, qinv, blank};
       ADDR_FREQ:      read_value = freq_pending;
       ADDR_PHASE:     read_value = phase_pending;
       ADDR_NCO_STAT:  read_value = {31'd0, armed};

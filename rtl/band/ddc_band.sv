@@ -82,6 +82,7 @@ module ddc_band #(
   // ------------------------------------------------------------------------
 
   logic        blank;
+  logic        qinv;
   logic [31:0] freq_pending;
   logic [31:0] phase_pending;
   logic        phase_write;
@@ -104,6 +105,7 @@ module ddc_band #(
     .threshold     (threshold),
     .slip          (slip),
     .blank         (blank),
+    .qinv          (qinv),
     .freq_pending  (freq_pending),
     .phase_pending (phase_pending),
     .phase_write   (phase_write),
@@ -251,6 +253,7 @@ module ddc_band #(
     .qtarget      (qtarget),
     .qstep        (qstep),
     .qthr_init    (qthr_init),
+    .qinv         (qinv),
     .threshold    (threshold),
     .out_iq       (out_iq),
     .out_valid    (out_valid)

@@ -17,6 +17,7 @@ module requantizer (
   input  logic [12:0]        qtarget,
   input  logic [7:0]         qstep,
   input  logic [17:0]        qthr_init,
+  input  logic               qinv,
   output logic [17:0]        threshold,
   output logic [3:0]         out_iq,
   output logic               out_valid
@@ -115,8 +116,22 @@ module requantizer (
   // ------------------------------------------------------------------------
 
   logic deliver;
+  logic qinv_held;
+  logic [3:0] delivered;
 
   assign deliver = frame_valid && (ending_phase == 2'd2);
+
+  // QINV is written at any clk_fs count, so the output register reads a
+  // copy taken at each step to 4p + 1, three clk_fs cycles before the next
+  // clk_q edge. I and Q of one output therefore always see one setting.
+  always_ff @(posedge clk_fs) begin
+    if (count[1:0] == 2'd0) begin
+      qinv_held <= qinv;
+    end
+  end
+
+  // Q sign inverted on valid outputs only
+  assign delivered = {nibble[3:2], nibble[1] ^ qinv_held, nibble[0]};
 
   always_ff @(posedge clk_q) begin
     if (!rst_n) begin
@@ -124,7 +139,7 @@ module requantizer (
       out_iq    <= 4'd0;
     end else begin
       out_valid <= deliver;
-      out_iq    <= deliver ? nibble : 4'd0;
+      out_iq    <= deliver ? delivered : 4'd0;
     end
   end
 
@@ -137,5 +152,12 @@ module requantizer (
   assert property (@(posedge clk_fs) disable iff (!rst_n)
                    ((count inside {4'd2, 4'd3, 4'd4}) && ($past(count) == count - 4'd1)) |->
                    $stable({window_length, target, step, start_threshold}));
+
+  // Held copy of QINV: the same rule, at every clk_q edge and in the three
+  // clk_fs cycles before it
+  assert property (@(posedge clk_fs) disable iff (!rst_n) $fell(count[1]) |-> $stable(qinv_held));
+  assert property (@(posedge clk_fs) disable iff (!rst_n)
+                   ((count[1:0] inside {2'd2, 2'd3, 2'd0}) && ($past(count) == count - 4'd1)) |->
+                   $stable(qinv_held));
 
 endmodule

@@ -9,9 +9,15 @@
 # ---------------------------------------------------------------------------
 
 # Both clock muxes select clk_fs, so clk_h and clk_q carry the test clock,
-# and both clock gates are held open.
+# and every clock gate is held open.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# The timer passes no edge through a clock gate whose SE is held at 1, so
+# the flow reads this file with flow_sdc set and leaves scan_en free, and
+# hold repair sees the gated registers. Sign-off holds it.
+if {![info exists ::flow_sdc]} {
+    set_case_analysis 1 [get_ports scan_en]
+}
 
 # ---------------------------------------------------------------------------
 # clk_fs at the 100 MHz test rate

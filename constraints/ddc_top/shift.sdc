@@ -10,8 +10,13 @@
 
 # Shift mode: every clock_mux selects clk_fs
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: scan flops shift and every clock_gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: scan flops shift and every clock_gate is open. The timer
+# passes no edge through a clock gate whose SE is held at 1, so the flow
+# reads this file with flow_sdc set and leaves scan_en free, and hold
+# repair sees the gated registers. Sign-off holds it.
+if {![info exists ::flow_sdc]} {
+    set_case_analysis 1 [get_ports scan_en]
+}
 
 # ---------------------------------------------------------------------------
 # clk_fs and the forwarded clocks

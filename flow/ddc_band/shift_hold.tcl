@@ -7,11 +7,12 @@ source [file join [file dirname [info script]] .. common corners.tcl]
 # The flow constraints are func, whose phase-held hold multicycles also
 # cover the shift paths that start at those registers. In shift every
 # divided tree hangs on clk_fs through its bypass, and these paths keep
-# their full hold check, so they are repaired here on the sign-off shift
-# constraints before the func repairs go on.
+# their full hold check, so they are repaired here on the shift
+# constraints, with scan_en free, before the func repairs go on.
 read_corner_views
 read_db [env_setting STAGE_DIR]/7_cts.odb
 apply_layer_settings
+set ::flow_sdc 1
 read_constraints_checked [env_setting SHIFT_SDC]
 apply_clock_wires
 estimate_parasitics -placement

@@ -36,6 +36,9 @@ FORCE:
 BAND_SYNTH := $(BUILD)/synth/ddc_band
 BAND_DIR   := $(BUILD)/ddc_band
 STAGE_DIR  := $(BAND_DIR)/stages
+
+# The power recovery stage writes the band's final database.
+BAND_FINAL := $(STAGE_DIR)/12_power
 REPORT_DIR := $(BAND_DIR)/reports
 STAMPS     := $(BAND_DIR)/stamps
 
@@ -127,7 +130,7 @@ band: band-report
 # fill, each from the database of the stage before. These stages are
 # outside CI.
 export LIBS_FF KIT_RCX FILL_CELLS CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_CLUSTER_SIZE CLOCK_MAX_SKEW
-export CLOCK_WIRE_LAYER DIVIDER_MUXES DIVIDER_FLOP DIVIDER_DATA_BUFFER DIVIDER_LEAD TAP_CORNER
+export CLOCK_WIRE_LAYER CLOCK_GATE_CLASSES DIVIDER_MUXES DIVIDER_FLOP DIVIDER_DATA_BUFFER DIVIDER_LEAD TAP_CORNER
 export SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT PORT_BUFFER
 export SHIFT_SDC := $(BAND_SDC_SHIFT)
 
@@ -154,11 +157,11 @@ stage_before_11_final := $(STAGE_DIR)/10_route.odb
 # The thread count is one of the stamped settings, so each database is
 # remade at the count it is stamped with.
 ROUTE_SETTINGS = THREADS=$(THREADS) $(LIBS_FF) $(KIT_RCX) $(FILL_CELLS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) \
-    $(CLOCK_CLUSTER_SIZE) $(CLOCK_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(DIVIDER_MUXES) $(DIVIDER_FLOP) \
+    $(CLOCK_CLUSTER_SIZE) $(CLOCK_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(CLOCK_GATE_CLASSES) $(DIVIDER_MUXES) $(DIVIDER_FLOP) \
     $(DIVIDER_DATA_BUFFER) $(DIVIDER_LEAD) $(TAP_CORNER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT) \
     $(PORT_BUFFER)
 
-$(foreach stage,$(ROUTE_STAGES),$(eval stage_files_$(stage) := flow/common/corners.tcl))
+$(foreach stage,$(ROUTE_STAGES),$(eval stage_files_$(stage) := flow/common/corners.tcl flow/common/clock_gates.tcl))
 stage_files_8_shift += $(BAND_SDC_SHIFT)
 $(foreach stage,$(ROUTE_STAGES),$(eval stage_settings_$(stage) = $$(ROUTE_SETTINGS)))
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call band_stage,$(stage))))
@@ -194,9 +197,9 @@ define stream_band
 	@ls -l $(3)
 endef
 
-$(BAND_GDS): $(STAGE_DIR)/11_final.odb
+$(BAND_GDS): $(BAND_FINAL).odb
 	@echo "gds: ddc_band"
-	$(call stream_band,$(STAGE_DIR)/11_final.def,$(STREAM_DIR),$@)
+	$(call stream_band,$(BAND_FINAL).def,$(STREAM_DIR),$@)
 
 .PHONY: band-gds band-final
 band-gds: $(BAND_GDS)
@@ -254,14 +257,14 @@ band-views: $(BAND_VIEW_FILES)
 # again at the next make band-views.
 ROUTED_VIEWS := $(VIEW_DIR)/routed.txt
 
-$(STAMPS)/views_routed.hash: FORCE $(STAGE_DIR)/11_final.odb
+$(STAMPS)/views_routed.hash: FORCE $(BAND_FINAL).odb
 	$(call stamp,$@,$(VIEW_SCRIPTS) $(FLOW_COMMON) \
-	    $(BAND_SDC_FUNC) $(STAMPS)/11_final.hash,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(KIT_RCX))
+	    $(BAND_SDC_FUNC) $(BAND_FINAL).def,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(KIT_RCX))
 
 $(ROUTED_VIEWS): $(STAMPS)/views_routed.hash $(BAND_GDS)
 	@mkdir -p $(VIEW_DIR)
 	@echo "views: ddc_band, routed"
-	@$(call write_views,11_final,extracted,views_routed)
+	@$(call write_views,$(notdir $(BAND_FINAL)),extracted,views_routed)
 	@cp $(BAND_GDS) $(VIEW_DIR)/ddc_band.gds
 	@ls $(BAND_VIEW_FILES) $(VIEW_DIR)/ddc_band.gds $(VIEW_CORNERS:%=$(VIEW_DIR)/ddc_band_%.spef) | tee $@.new
 	@mv $@.new $@
@@ -325,6 +328,7 @@ floorplan-check-cases: $(STAGE_DIR)/6_place.odb
 -include flow/ddc_top/rules.mk
 -include tests/sim/rules.mk
 include flow/handoff.mk
+include flow/power.mk
 
 # ---------------------------------------------------------------------------
 # Entry points
@@ -414,7 +418,7 @@ test: table-check table-check-case check-sim-rtl check-reset-x-case check-divide
 
 # At most 35% of each level's cells may be SLVT. A netlist with half of its
 # logic cells in SLVT must be refused.
-VT_NETLISTS ?= $(wildcard $(BUILD)/ddc_band/stages/11_final.v $(BUILD)/ddc_top/6_final.v)
+VT_NETLISTS ?= $(wildcard $(BAND_FINAL).v $(TOP_FINAL).v)
 
 .PHONY: vt-share vt-share-case
 vt-share:

@@ -14,9 +14,9 @@ HANDOFF_RUNS_1.0 ?= ddc_band=B14 ddc_top=T10
 HANDOFF_RUNS      = $(foreach set,$(HANDOFF_SETS),$(HANDOFF_RUNS_$(set)))
 
 # Final band stage and band constraints of the set
-HANDOFF_BAND_FINAL   ?= $(STAGE_DIR)/11_final
+HANDOFF_BAND_FINAL   ?= $(BAND_FINAL)
 HANDOFF_BAND_SDC_DIR ?= constraints/ddc_band
-HANDOFF_TOP_FINAL    ?= $(TOP_BUILD)/6_final
+HANDOFF_TOP_FINAL    ?= $(TOP_FINAL)
 HANDOFF_BAND_GDS     ?= $(BAND_GDS)
 HANDOFF_TOP_GDS      ?= $(TOP_GDS)
 HANDOFF_BAND_VIEWS   ?= $(ROUTED_VIEWS)

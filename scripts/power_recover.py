@@ -18,8 +18,9 @@ whole-design timing.
 4. Apply the threshold-voltage swaps to the start database
    (power_apply.tcl) and time the result in all four sessions. A batch is
    accepted if setup at SS in func keeps the setup floor, hold in every
-   mode and corner stays at or above the start's, and no electrical
-   violator appears. Otherwise the changed cells within the hold window
+   mode and corner stays within --hold-slip of the start's and at or
+   above --hold-floor (or at the start's, where that lies below the
+   floor), and no electrical violator appears. Otherwise the changed cells within the hold window
    in a failing session, the cells on their data nets and the changed
    registers on their clock nets are taken out, and the batch is applied
    again, for at most --rounds rounds; a downsize batch with no such cell
@@ -28,9 +29,9 @@ whole-design timing.
    way on the accepted swaps. A batch that is never accepted is dropped.
 
 The router's command comes from the environment (PNR_CMD), as do the
-stage's settings. Writes the stage's files as power_final.* in --stages,
-and acceptance.log, accepted.txt, power_final.rerouted and
-power_final.boxes in --reports.
+stage's settings. Writes the stage's files as FINAL.* in --stages (FINAL
+from --final), and acceptance.log, accepted.txt, FINAL.rerouted and
+FINAL.boxes in --reports.
 """
 
 import argparse
@@ -120,6 +121,11 @@ def main():
                         "on or beside the missed paths")
     parser.add_argument("--port-clocks", nargs="*", default=[],
                         help="clocks whose registers are kept, since the port budgets count from their mean arrival")
+    parser.add_argument("--hold-slip", type=float, default=0.0,
+                        help="ps that hold in a mode and corner may lose against the start")
+    parser.add_argument("--hold-floor", type=float, default=0.0,
+                        help="ps under which hold in a mode and corner may not fall")
+    parser.add_argument("--final", default="power_final", help="name of the stage's result files")
     parser.add_argument("--start-only", action="store_true",
                         help="only time the start and write the cells left out")
     args = parser.parse_args()
@@ -230,9 +236,9 @@ def main():
     # The stage's result: the last accepted database, or the start itself
     for suffix in ("odb", "def", "v", "spef"):
         source = os.path.splitext(db)[0] + "." + suffix if suffix != "spef" else spef
-        shutil.copy(source, os.path.join(args.stages, "power_final." + suffix))
+        shutil.copy(source, os.path.join(args.stages, f"{args.final}.{suffix}"))
     # Nets that the accepted batches rerouted
-    with open(os.path.join(args.reports, "power_final.rerouted"), "w") as out:
+    with open(os.path.join(args.reports, f"{args.final}.rerouted"), "w") as out:
         for phase in accepted_phases:
             out.write(open(os.path.join(args.reports, f"power_{phase}.rerouted")).read())
     # Outlines of every accepted change, for the picture
@@ -242,12 +248,17 @@ def main():
         if os.path.exists(path):
             for line in open(path):
                 outlines[line.split()[0].replace("\\", "")] = " ".join(line.split()[1:])
-    with open(os.path.join(args.reports, "power_final.boxes"), "w") as out:
+    with open(os.path.join(args.reports, f"{args.final}.boxes"), "w") as out:
         for line in accepted:
             out.write(outlines[line.split()[0]] + "\n")
     with open(os.path.join(args.reports, "accepted.txt"), "w") as out:
         out.write("".join(accepted))
-    note(f"accepted: {len(accepted)} changes in power_final")
+    note(f"accepted: {len(accepted)} changes in {args.final}")
+
+
+def hold_limit(args, start):
+    """Least hold (ps) that a batch may leave in a mode and corner"""
+    return max(start - args.hold_slip, min(start, args.hold_floor))
 
 
 def def_places(path, names):
@@ -296,8 +307,9 @@ def batches(args, phase, chosen, start_db, base, note):
             misses = []
             if key == ("func", "SS") and figures["setup"] < args.setup_floor:
                 misses.append(f"setup under {args.setup_floor} ps")
-            if figures["hold"] < base[key]["hold"]:
-                misses.append(f"hold under the start's {base[key]['hold']:.3f} ps")
+            limit = hold_limit(args, base[key]["hold"])
+            if figures["hold"] < limit:
+                misses.append(f"hold under {limit:.3f} ps (start {base[key]['hold']:.3f} ps)")
             if figures["electrical"] > base[key]["electrical"]:
                 misses.append("electrical violators")
             note("%s: %-5s %s setup %9.3f ps hold %7.3f ps electrical %d%s" % (

@@ -5,9 +5,15 @@
 include = "signoff/ddc_band.limits.toml"
 design  = "designs/ddc_band.json"
 
+# The power recovery stage writes the final database. Its workload
+# activity comes from the power check alone on the stage's start
+# (-D band_final=build/ddc_band/stages/11_final).
+[vars]
+band_final = "build/ddc_band/stages/12_power"
+
 [files]
 synth = "build/synth/ddc_band/netlist.v"
-def   = "build/ddc_band/stages/11_final.def"
+def   = "$band_final.def"
 gds   = "build/ddc_band/final.gds"
 
 # Modes: the functional constraints first, then scan shift
@@ -56,3 +62,18 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched after the first placement"
+
+# ---------------------------------------------------------------------------
+# Release 2.0 goals
+# ---------------------------------------------------------------------------
+
+# Power at SS on the workload, 5% under release 1.1's 4.3179 mW: the
+# register clock gates and the power recovery stage
+[[goal]]
+figure = "power_mw"
+max    = 4.10
+
+# The recovery stage's setup floor at SS in func
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.010

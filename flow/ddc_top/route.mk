@@ -23,7 +23,7 @@ top_route_env = REPORT_DIR=$(TOP_REPORTS) LIBS_FF='$(LIBS_FF)' \
 top_cts_env = \
     CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
     CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_CLUSTER_SIZE=24 CLOCK_MAX_SKEW=30 \
-    CLOCK_WIRE_LAYER=M5 TAP_CORNER=SS \
+    CLOCK_WIRE_LAYER=M5 TAP_CORNER=SS CLOCK_GATE_CLASSES='12 ICGx3_ASAP7_75t_L 24 ICGx5_ASAP7_75t_L' \
     BAND_FS_LATENCY=139 BAND_Q_LATENCY=298 \
     DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL DIVIDER_DATA_BUFFER=BUFx2_ASAP7_75t_L DIVIDER_LEAD=76 FS_LEAD=39 \
     SRAM_BUFFER=BUFx4_ASAP7_75t_SL SRAM_LEAD=60 \
@@ -47,6 +47,7 @@ top_grt_env = ROUTE_ADJUSTMENT=0.25
 # A stage follows its script and the shared ones. The settings above are
 # not tracked, so a changed value needs the stage's database removed.
 TOP_ROUTE_SCRIPTS := $(TOP_DIR)/corners.tcl flow/common/corners.tcl flow/common/setup.tcl flow/common/reroute.tcl \
+    flow/common/clock_gates.tcl \
     $(PNR_HOOKS)
 
 # $(call top_stage,STAGE,SCRIPT,BEFORE,SETTINGS)
@@ -79,7 +80,7 @@ $(eval $(call top_stage,6_final,final,5_eco))
 # KLayout streams the final DEF with the cells, the band GDS and the
 # platform's layer map, cells kept as instances. The SRAM has no layout in
 # the kit and stays an empty cell, which the merge is told to allow.
-TOP_GDS    := $(TOP_BUILD)/6_final.gds
+TOP_GDS    := $(TOP_BUILD)/final.gds
 TOP_STREAM := $(TOP_BUILD)/stream
 
 # $(call stream_top,DEF,STREAM_DIR,BAND_LEF,BAND_GDS,GDS)
@@ -100,9 +101,9 @@ define stream_top
 	@ls -l $(5)
 endef
 
-$(TOP_GDS): $(TOP_BUILD)/6_final.odb
+$(TOP_GDS): $(TOP_FINAL).odb
 	@echo "gds: ddc_top"
-	$(call stream_top,$(TOP_BUILD)/6_final.def,$(TOP_STREAM),$(BAND_LEF),$(BAND_GDS_VIEW),$@)
+	$(call stream_top,$(TOP_FINAL).def,$(TOP_STREAM),$(BAND_LEF),$(BAND_GDS_VIEW),$@)
 
 doc/images/ddc_top_routed.png: $(TOP_GDS) flow/ddc_band/picture.py
 	@mkdir -p doc/images
@@ -140,7 +141,7 @@ signoff-top: $(TOP_GDS) | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-band)
 # corner and the top with its own. ASAP7 has one set of extraction rules,
 # so the top's SPEF serves both corners.
 FLAT_DIR       := $(TOP_BUILD)/flat
-FLAT_TOP_FINAL ?= $(TOP_BUILD)/6_final
+FLAT_TOP_FINAL ?= $(TOP_FINAL)
 
 # $(call flat_env,CORNER,MODE,REPORT)
 flat_env = THREADS=$(TOP_THREADS) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORT=$(3) \

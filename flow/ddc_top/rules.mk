@@ -4,6 +4,7 @@
 
 TOP_DIR     := flow/ddc_top
 TOP_BUILD   := build/ddc_top
+TOP_FINAL   := $(TOP_BUILD)/7_power
 TOP_SDC     := constraints/ddc_top/func.sdc
 TOP_THREADS ?= 4
 

@@ -100,7 +100,7 @@ check-bench-reset: $(SIM_SRAM_STORE)
 # ---------------------------------------------------------------------------
 
 SCAN_PLACED   := $(STAGE_DIR)/6_place.v
-SCAN_ROUTED   := $(STAGE_DIR)/11_final.v
+SCAN_ROUTED   := $(BAND_FINAL).v
 SCAN_REPORT   := $(REPORT_DIR)/scan_chains.rpt
 SCAN_ORDER    := $(REPORT_DIR)/scan_order.txt
 SCAN_TOP      := $(BUILD)/ddc_top/3_place.v

@@ -91,6 +91,39 @@ foreach key [lsort [dict keys $sinks]] {
     puts $out [format "%-8s %-6s %7d %9.1f %9.1f %8.1f %8s %s" $domain $level $count $low $high $skew $limit $result]
 }
 
+# Registers behind a register clock gate (u_cg_*) and the free ones,
+# apart, with their mean arrival
+proc gated_pin {name} {
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "output" && [string match *u_cg_*/GCLK [get_full_name $pin]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+puts $out "\ngated and free sinks by domain and level (ps)"
+puts $out [format "%-8s %-6s %-6s %7s %9s %9s %9s %8s" domain level sinks count earliest latest mean skew]
+set gated_total 0
+foreach key [lsort [dict keys $sinks]] {
+    lassign $key domain level
+    set groups [dict create gated {} free {}]
+    foreach entry [dict get $sinks $key] {
+        set kind [expr {[string match */clk [lindex $entry 0]] || ![gated_pin [lindex $entry 0]] ? "free" : "gated"}]
+        dict lappend groups $kind $entry
+    }
+    foreach kind {gated free} {
+        set entries [dict get $groups $kind]
+        if {[llength $entries] == 0} continue
+        lassign [spread $entries] low high skew count
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / $count}]
+        if {$kind eq "gated"} { incr gated_total $count }
+        puts $out [format "%-8s %-6s %-6s %7d %9.1f %9.1f %9.1f %8.1f" $domain $level $kind $count $low $high $mean $skew]
+    }
+}
+puts $out "registers behind a register clock gate: $gated_total"
+
 # Across the levels: clk_fs of the top and every band, clk_h of the bands,
 # clk_q of the top, its SRAMs and every band. clk_cfg is the top's alone.
 puts $out "\nacross the levels (ps)"

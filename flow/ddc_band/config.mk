@@ -72,6 +72,10 @@ CLOCK_CLUSTER_SIZE := 24
 CLOCK_MAX_SKEW     := 30
 CLOCK_WIRE_LAYER   := M5
 
+# Register clock gates by their largest branch of a clock: up to 12 and up
+# to 24 clock pins, each within 40 ps of clock slew at SS
+CLOCK_GATE_CLASSES := 12 ICGx3_ASAP7_75t_L 24 ICGx5_ASAP7_75t_L
+
 # Divider bits drive their clock muxes from an SLVT x4 scan flop tapped
 # about 60 ps ahead of the mean clk_fs register arrival at SS.
 DIVIDER_MUXES       := u_band_clocks.u_clock_mux_h.u_mux u_band_clocks.u_clock_mux_q.u_mux

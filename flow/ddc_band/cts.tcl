@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] .. common corners.tcl]
+source [file join [file dirname [info script]] .. common clock_gates.tcl]
 
 load_stage_corners [env_setting STAGE_DIR]/6_place.odb
 
@@ -100,6 +101,14 @@ foreach bterm [$block getBTerms] {
     set_dont_touch $buffer
     puts "ports: [$bterm getName] buffered"
 }
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Register clock gates
+# ---------------------------------------------------------------------------
+
+place_gates_at_centroids
+size_gates
 detailed_placement
 
 # ---------------------------------------------------------------------------
@@ -228,6 +237,7 @@ check_placement -verbose
 estimate_parasitics -placement
 clock_summary 7_cts
 slack_summary 7_cts
+report_gates [env_setting REPORT_DIR]/7_cts.gates.rpt
 
 check_supplies
 check_constraints

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common clock_gates.tcl]
 
 load_top_stage [env_setting STAGE_DIR]/3_place.odb 0
 
@@ -94,6 +95,14 @@ if {[llength $data_loads] > 0} {
         -buffer_name divider_data -net_name divider_data
 }
 puts "divider: [llength $data_loads] data loads behind a buffer"
+
+# ---------------------------------------------------------------------------
+# Register clock gates
+# ---------------------------------------------------------------------------
+
+place_gates_at_centroids
+size_gates
+detailed_placement
 
 # ---------------------------------------------------------------------------
 # Trees
@@ -395,6 +404,8 @@ clock_summary 4_tree
 slack_summary 4_tree
 report_checks -path_delay min -group_path_count 12 -format end -scenes SS > [env_setting REPORT_DIR]/4_tree.hold.rpt
 report_checks -path_delay max -group_path_count 12 -format end -scenes SS > [env_setting REPORT_DIR]/4_tree.setup.rpt
+
+report_gates [env_setting REPORT_DIR]/4_tree.gates.rpt
 
 global_connect
 check_supplies

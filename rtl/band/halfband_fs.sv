@@ -5,6 +5,7 @@
 module halfband_fs (
   input  logic               clk_fs,
   input  logic               count_bit0,
+  input  logic               scan_en,
   input  logic signed [11:0] mixed0_i,
   input  logic signed [11:0] mixed0_q,
   input  logic signed [11:0] mixed1_i,
@@ -69,16 +70,48 @@ module halfband_fs (
     // Output pair for clk_h. The even result is kept at the step to an even
     // count, and the pair is loaded at the step to an odd count, so that it
     // is stable across every clk_h rising edge.
-    always_ff @(posedge clk_fs) begin
+    // The even result and each half of the pair have a gate of their own.
+    // None of them has a reset.
+    logic clk_result_even_gated;
+    logic clk_pair_even_gated;
+    logic clk_pair_odd_gated;
+
+    clock_gate u_cg_result_even (
+      .clk_in      (clk_fs),
+      .enable      (count_bit0),
+      .test_enable (scan_en),
+      .clk_out     (clk_result_even_gated)
+    );
+
+    clock_gate u_cg_pair_even (
+      .clk_in      (clk_fs),
+      .enable      (!count_bit0),
+      .test_enable (scan_en),
+      .clk_out     (clk_pair_even_gated)
+    );
+
+    clock_gate u_cg_pair_odd (
+      .clk_in      (clk_fs),
+      .enable      (!count_bit0),
+      .test_enable (scan_en),
+      .clk_out     (clk_pair_odd_gated)
+    );
+
+    always_ff @(posedge clk_result_even_gated) begin
       if (count_bit0) begin
         result_even <= result;
       end
     end
 
-    always_ff @(posedge clk_fs) begin
+    always_ff @(posedge clk_pair_even_gated) begin
       if (!count_bit0) begin
         y_even[c] <= result_even;
-        y_odd[c]  <= result;
+      end
+    end
+
+    always_ff @(posedge clk_pair_odd_gated) begin
+      if (!count_bit0) begin
+        y_odd[c] <= result;
       end
     end
   end

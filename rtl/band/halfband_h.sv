@@ -7,6 +7,7 @@ module halfband_h (
   input  logic               clk_h,
   input  logic               count_bit1,
   input  logic               clk_q_edge,
+  input  logic               scan_en,
   input  logic signed [12:0] even_i,
   input  logic signed [12:0] even_q,
   input  logic signed [12:0] odd_i,
@@ -80,12 +81,48 @@ module halfband_h (
     // Output pair for clk_q. The even result is kept at the clk_h edge that
     // is also a clk_q edge, and the pair is loaded at the clk_h edge between
     // two clk_q edges, so that it is stable across every clk_q rising edge.
-    always_ff @(posedge clk_h) begin
+    // The even result and each half of the pair have a gate of their own.
+    // None of them has a reset.
+    logic clk_result_even_gated;
+    logic clk_pair_even_gated;
+    logic clk_pair_odd_gated;
+
+    clock_gate u_cg_result_even (
+      .clk_in      (clk_h),
+      .enable      (clk_q_edge),
+      .test_enable (scan_en),
+      .clk_out     (clk_result_even_gated)
+    );
+
+    clock_gate u_cg_pair_even (
+      .clk_in      (clk_h),
+      .enable      (!clk_q_edge),
+      .test_enable (scan_en),
+      .clk_out     (clk_pair_even_gated)
+    );
+
+    clock_gate u_cg_pair_odd (
+      .clk_in      (clk_h),
+      .enable      (!clk_q_edge),
+      .test_enable (scan_en),
+      .clk_out     (clk_pair_odd_gated)
+    );
+
+    always_ff @(posedge clk_result_even_gated) begin
       if (clk_q_edge) begin
         result_even <= result;
-      end else begin
+      end
+    end
+
+    always_ff @(posedge clk_pair_even_gated) begin
+      if (!clk_q_edge) begin
         z_even[c] <= result_even;
-        z_odd[c]  <= result;
+      end
+    end
+
+    always_ff @(posedge clk_pair_odd_gated) begin
+      if (!clk_q_edge) begin
+        z_odd[c] <= result;
       end
     end
   end

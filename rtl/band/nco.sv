@@ -6,6 +6,7 @@ module nco (
   input  logic        clk_fs,
   input  logic        rst_n,
   input  logic        strobe,
+  input  logic        scan_en,
   input  logic [31:0] freq_pending,
   input  logic [31:0] phase_pending,
   input  logic        phase_write,
@@ -69,7 +70,6 @@ module nco (
   always_ff @(posedge clk_fs) begin
     if (!rst_n) begin
       accumulator <= 32'd0;
-      freq        <= 32'd0;
       armed       <= 1'b0;
     end else begin
       if (strobe_late && armed) begin
@@ -77,14 +77,49 @@ module nco (
       end else begin
         accumulator <= step_sum;
       end
-      if (strobe_late) begin
-        freq <= freq_pending;
-      end
       if (phase_write) begin
         armed <= 1'b1;
       end else if (strobe_late) begin
         armed <= 1'b0;
       end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Frequency word in effect
+  // ------------------------------------------------------------------------
+
+  // The gates open at the strobe and in reset
+  logic clk_freq_low_gated;
+  logic clk_freq_high_gated;
+
+  clock_gate u_cg_freq_low (
+    .clk_in      (clk_fs),
+    .enable      (strobe_late || !rst_n),
+    .test_enable (scan_en),
+    .clk_out     (clk_freq_low_gated)
+  );
+
+  clock_gate u_cg_freq_high (
+    .clk_in      (clk_fs),
+    .enable      (strobe_late || !rst_n),
+    .test_enable (scan_en),
+    .clk_out     (clk_freq_high_gated)
+  );
+
+  always_ff @(posedge clk_freq_low_gated) begin
+    if (!rst_n) begin
+      freq[15:0] <= 16'd0;
+    end else if (strobe_late) begin
+      freq[15:0] <= freq_pending[15:0];
+    end
+  end
+
+  always_ff @(posedge clk_freq_high_gated) begin
+    if (!rst_n) begin
+      freq[31:16] <= 16'd0;
+    end else if (strobe_late) begin
+      freq[31:16] <= freq_pending[31:16];
     end
   end
 

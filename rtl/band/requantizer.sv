@@ -6,6 +6,7 @@ module requantizer (
   input  logic               clk_fs,
   input  logic               clk_q,
   input  logic               clk_req,
+  input  logic               scan_en,
   input  logic               rst_n,
   input  logic [3:0]         count,
   input  logic [1:0]         ending_phase,
@@ -40,11 +41,51 @@ module requantizer (
   // quantizes the first output of a window, and held for the whole window.
   // They never change at a clk_q edge, while the register port may, and the
   // paths from them to the clk_q registers have three clk_fs cycles.
-  always_ff @(posedge clk_fs) begin
-    if (count == 4'd0 && window_first) begin
-      window_length   <= (qwin == 12'd0) ? 12'd1 : qwin;
-      target          <= qtarget;
-      step            <= qstep;
+  // The copies have no reset, so their gates open on the load alone: the
+  // length and step on one gate, the target and the threshold on one each.
+  logic window_load;
+  logic clk_window_length_gated;
+  logic clk_window_target_gated;
+  logic clk_window_threshold_gated;
+
+  assign window_load = (count == 4'd0) && window_first;
+
+  clock_gate u_cg_window_length (
+    .clk_in      (clk_fs),
+    .enable      (window_load),
+    .test_enable (scan_en),
+    .clk_out     (clk_window_length_gated)
+  );
+
+  clock_gate u_cg_window_target (
+    .clk_in      (clk_fs),
+    .enable      (window_load),
+    .test_enable (scan_en),
+    .clk_out     (clk_window_target_gated)
+  );
+
+  clock_gate u_cg_window_threshold (
+    .clk_in      (clk_fs),
+    .enable      (window_load),
+    .test_enable (scan_en),
+    .clk_out     (clk_window_threshold_gated)
+  );
+
+  always_ff @(posedge clk_window_length_gated) begin
+    if (window_load) begin
+      window_length <= (qwin == 12'd0) ? 12'd1 : qwin;
+      step          <= qstep;
+    end
+  end
+
+  always_ff @(posedge clk_window_target_gated) begin
+    if (window_load) begin
+      target <= qtarget;
+    end
+  end
+
+  always_ff @(posedge clk_window_threshold_gated) begin
+    if (window_load) begin
       start_threshold <= qthr_init;
     end
   end

@@ -5,6 +5,7 @@
 module agc_wideband (
   input  logic             clk_fs,
   input  logic             sample_reset,
+  input  logic             scan_en,
   input  logic [7:4]       sample0,
   input  logic [7:4]       sample1,
   input  logic             overrange,
@@ -103,15 +104,30 @@ module agc_wideband (
   always_ff @(posedge clk_fs) begin
     if (sample_reset) begin
       bin_count       <= '0;
-      histogram       <= '0;
       histogram_ready <= 1'b0;
     end else begin
-      for (int bin = 0; bin < 8; bin++) begin
+      for (int bin = 0; bin < 8; bin++)
         bin_count[bin] <= increment_last ? 17'd0 : bin_sum[bin];
-        if (increment_last)
-          histogram[bin] <= bin_sum[bin];
-      end
       histogram_ready <= increment_last;
+    end
+  end
+
+  // One gate per bin, open at the window's last pair and in reset
+  for (genvar bin = 0; bin < 8; bin++) begin : g_histogram
+    logic clk_histogram_gated;
+
+    clock_gate u_cg_histogram (
+      .clk_in      (clk_fs),
+      .enable      (increment_last || sample_reset),
+      .test_enable (scan_en),
+      .clk_out     (clk_histogram_gated)
+    );
+
+    always_ff @(posedge clk_histogram_gated) begin
+      if (sample_reset)
+        histogram[bin] <= '0;
+      else if (increment_last)
+        histogram[bin] <= bin_sum[bin];
     end
   end
 

@@ -5,6 +5,7 @@
 module coef_access (
   input  logic              clk_cfg,
   input  logic              port_reset,
+  input  logic              scan_en,
   input  logic              sample_busy_cfg,
   input  logic [3:0]        staging_write,
   input  logic [31:0]       write_data,
@@ -37,7 +38,16 @@ module coef_access (
   logic [7:0]   held_row;
 
   // Held command has no reset; the row and data stay put for the SRAM port
-  always_ff @(posedge clk_cfg) begin
+  logic clk_held_command_gated;
+
+  clock_gate u_cg_held_command (
+    .clk_in      (clk_cfg),
+    .enable      (command_start),
+    .test_enable (scan_en),
+    .clk_out     (clk_held_command_gated)
+  );
+
+  always_ff @(posedge clk_held_command_gated) begin
     if (command_start) begin
       held_write <= write_data[16];
       held_band  <= write_data[9:8];
@@ -64,20 +74,58 @@ module coef_access (
   assign command_error = sample_busy_cfg || access_error;
   assign command_idle  = !request && !acknowledge_cfg;
 
-  always_ff @(posedge clk_cfg) begin
+  logic clk_command_value_gated;
+
+  clock_gate u_cg_command_value (
+    .clk_in      (clk_cfg),
+    .enable      ((command_done && !command_error) || port_reset),
+    .test_enable (scan_en),
+    .clk_out     (clk_command_value_gated)
+  );
+
+  always_ff @(posedge clk_command_value_gated) begin
     if (port_reset)
       command_value <= '0;
     else if (command_done && !command_error)
       command_value <= {held_write, 6'd0, held_band, held_row};
   end
 
-  // Staging words have no reset
-  always_ff @(posedge clk_cfg) begin
-    for (int word = 0; word < 4; word++) begin
+  // Staging words have no reset. Two gates a word, open at its write and at
+  // a completed row read.
+  logic read_back;
+
+  assign read_back = command_done && !command_error && !held_write;
+
+  for (genvar word = 0; word < 4; word++) begin : g_staging
+    logic clk_staging_low_gated;
+    logic clk_staging_high_gated;
+
+    clock_gate u_cg_staging_low (
+      .clk_in      (clk_cfg),
+      .enable      (staging_write[word] || read_back),
+      .test_enable (scan_en),
+      .clk_out     (clk_staging_low_gated)
+    );
+
+    clock_gate u_cg_staging_high (
+      .clk_in      (clk_cfg),
+      .enable      (staging_write[word] || read_back),
+      .test_enable (scan_en),
+      .clk_out     (clk_staging_high_gated)
+    );
+
+    always_ff @(posedge clk_staging_low_gated) begin
       if (staging_write[word])
-        staging[32*word +: 32] <= write_data;
-      else if (command_done && !command_error && !held_write)
-        staging[32*word +: 32] <= read_hold[32*word +: 32];
+        staging[32*word +: 16] <= write_data[15:0];
+      else if (read_back)
+        staging[32*word +: 16] <= read_hold[32*word +: 16];
+    end
+
+    always_ff @(posedge clk_staging_high_gated) begin
+      if (staging_write[word])
+        staging[32*word + 16 +: 16] <= write_data[31:16];
+      else if (read_back)
+        staging[32*word + 16 +: 16] <= read_hold[32*word + 16 +: 16];
     end
   end
 
@@ -137,10 +185,22 @@ module coef_access (
     end
   end
 
-  // Held stable while the acknowledge is high
-  always_ff @(posedge clk_q) begin
-    if (reading)
-      read_hold <= ram_read_data[held_band];
+  // Held stable while the acknowledge is high. No reset, so the gates open
+  // on the read alone, one for every 16 bits.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_read_hold
+    logic clk_read_hold_gated;
+
+    clock_gate u_cg_read_hold (
+      .clk_in      (clk_q),
+      .enable      (reading),
+      .test_enable (scan_en),
+      .clk_out     (clk_read_hold_gated)
+    );
+
+    always_ff @(posedge clk_read_hold_gated) begin
+      if (reading)
+        read_hold[16*slice +: 16] <= ram_read_data[held_band][16*slice +: 16];
+    end
   end
 
 endmodule

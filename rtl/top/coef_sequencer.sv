@@ -5,6 +5,7 @@
 module coef_sequencer (
   input  logic            clk_q,
   input  logic            divided_reset,
+  input  logic            scan_en,
   input  logic [3:0]      run,
   input  logic [3:0][5:0] set,
   input  logic [1:0]      row_phase,
@@ -28,7 +29,6 @@ module coef_sequencer (
 
   always_ff @(posedge clk_q) begin
     if (divided_reset) begin
-      held_set        <= '0;
       linger          <= '0;
       sequence_enable <= '0;
       sequence_row    <= '0;
@@ -39,9 +39,28 @@ module coef_sequencer (
         else if (linger[band] != 3'd0)
           linger[band] <= linger[band] - 3'd1;
         sequence_enable[band] <= run[band] || (linger[band] != 3'd0);
+        sequence_row[band] <= {take_set ? set[band] : held_set[band], row_phase};
+      end
+    end
+  end
+
+  // Held sets, gated open at the set sample and in reset
+  logic clk_held_set_gated;
+
+  clock_gate u_cg_held_set (
+    .clk_in      (clk_q),
+    .enable      (take_set || divided_reset),
+    .test_enable (scan_en),
+    .clk_out     (clk_held_set_gated)
+  );
+
+  always_ff @(posedge clk_held_set_gated) begin
+    if (divided_reset) begin
+      held_set <= '0;
+    end else begin
+      for (int band = 0; band < 4; band++) begin
         if (take_set)
           held_set[band] <= set[band];
-        sequence_row[band] <= {take_set ? set[band] : held_set[band], row_phase};
       end
     end
   end

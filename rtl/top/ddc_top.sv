@@ -138,6 +138,7 @@ module ddc_top (
   agc_wideband u_agc_wideband (
     .clk_fs        (clk_fs),
     .sample_reset  (agc_reset),
+    .scan_en       (scan_en),
     .sample0       (sample0[7:4]),
     .sample1       (sample1[7:4]),
     .overrange     (overrange),
@@ -214,6 +215,7 @@ module ddc_top (
   reg_bridge u_reg_bridge (
     .clk_cfg             (clk_cfg_core),
     .port_reset          (port_reset),
+    .scan_en             (scan_en),
     .sample_busy_cfg     (sample_busy_cfg),
     .start               (bridge_start),
     .write               (cfg_we),
@@ -263,6 +265,7 @@ module ddc_top (
   coef_access u_coef_access (
     .clk_cfg         (clk_cfg_core),
     .port_reset      (port_reset),
+    .scan_en         (scan_en),
     .sample_busy_cfg (sample_busy_cfg),
     .staging_write   (staging_write),
     .write_data      (cfg_wdata),
@@ -284,6 +287,7 @@ module ddc_top (
   coef_sequencer u_coef_sequencer (
     .clk_q           (clk_q),
     .divided_reset   (divided_reset),
+    .scan_en         (scan_en),
     .run             (divided_run),
     .set             (divided_set),
     .row_phase       (row_phase),

@@ -5,6 +5,7 @@
 module reg_bridge (
   input  logic              clk_cfg,
   input  logic              port_reset,
+  input  logic              scan_en,
   input  logic              sample_busy_cfg,
   input  logic              start,
   input  logic              write,
@@ -52,12 +53,49 @@ module reg_bridge (
   logic [31:0] held_data;
 
   // Held registers have no reset, so a port reset never moves an access
-  // that the sample side is still performing.
-  always_ff @(posedge clk_cfg) begin
+  // that the sample side is still performing. Their gates open on the
+  // start alone.
+  logic clk_held_address_gated;
+  logic clk_held_data_low_gated;
+  logic clk_held_data_high_gated;
+
+  clock_gate u_cg_held_address (
+    .clk_in      (clk_cfg),
+    .enable      (start),
+    .test_enable (scan_en),
+    .clk_out     (clk_held_address_gated)
+  );
+
+  clock_gate u_cg_held_data_low (
+    .clk_in      (clk_cfg),
+    .enable      (start),
+    .test_enable (scan_en),
+    .clk_out     (clk_held_data_low_gated)
+  );
+
+  clock_gate u_cg_held_data_high (
+    .clk_in      (clk_cfg),
+    .enable      (start),
+    .test_enable (scan_en),
+    .clk_out     (clk_held_data_high_gated)
+  );
+
+  always_ff @(posedge clk_held_address_gated) begin
     if (start) begin
       held_write   <= write;
       held_address <= address;
-      held_data    <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk_held_data_low_gated) begin
+    if (start) begin
+      held_data[15:0] <= write_data[15:0];
+    end
+  end
+
+  always_ff @(posedge clk_held_data_high_gated) begin
+    if (start) begin
+      held_data[31:16] <= write_data[31:16];
     end
   end
 
@@ -149,23 +187,61 @@ module reg_bridge (
   // Band register bus launch
   // -------------------------------------------------------------------------
 
+  logic bus_load;
+
+  assign bus_load = take && band_target;
+
   always_ff @(posedge clk_fs) begin
     if (sample_reset) begin
       bus_we    <= '0;
       bus_re    <= '0;
-      bus_addr  <= '0;
-      bus_wdata <= '0;
       band_run  <= '0;
     end else begin
       for (int band = 0; band < 4; band++) begin
         bus_we[band] <= take && band_target && held_write && (band_select == 2'(band));
         bus_re[band] <= take && band_target && !held_write && (band_select == 2'(band));
-        if (take && band_target) begin
-          bus_addr[band]  <= held_address[5:0];
-          bus_wdata[band] <= held_data;
-        end
       end
       band_run <= run;
+    end
+  end
+
+  // Address and data of every band load together. Two gates a band, open
+  // at the launch and in reset: the address with the low half of the
+  // data, and the high half.
+  for (genvar band = 0; band < 4; band++) begin : g_bus
+    logic clk_bus_low_gated;
+    logic clk_bus_high_gated;
+
+    clock_gate u_cg_bus_low (
+      .clk_in      (clk_fs),
+      .enable      (bus_load || sample_reset),
+      .test_enable (scan_en),
+      .clk_out     (clk_bus_low_gated)
+    );
+
+    clock_gate u_cg_bus_high (
+      .clk_in      (clk_fs),
+      .enable      (bus_load || sample_reset),
+      .test_enable (scan_en),
+      .clk_out     (clk_bus_high_gated)
+    );
+
+    always_ff @(posedge clk_bus_low_gated) begin
+      if (sample_reset) begin
+        bus_addr[band]        <= '0;
+        bus_wdata[band][15:0] <= '0;
+      end else if (bus_load) begin
+        bus_addr[band]        <= held_address[5:0];
+        bus_wdata[band][15:0] <= held_data[15:0];
+      end
+    end
+
+    always_ff @(posedge clk_bus_high_gated) begin
+      if (sample_reset) begin
+        bus_wdata[band][31:16] <= '0;
+      end else if (bus_load) begin
+        bus_wdata[band][31:16] <= held_data[31:16];
+      end
     end
   end
 
@@ -173,49 +249,153 @@ module reg_bridge (
   // Top registers
   // -------------------------------------------------------------------------
 
+  // Registers of fewer than 8 bits
   always_ff @(posedge clk_fs) begin
     if (sample_reset) begin
       run         <= '0;
-      set         <= '0;
-      lane_select <= 8'hE4;
       agc_enable  <= 1'b0;
       agc_manual  <= 6'h20;
-      agc_window  <= 16'h0400;
-      agc_target  <= 17'h00100;
       agc_upper   <= 3'd6;
-      agc_step    <= 4'd4;
-      agc_holdoff <= 8'h20;
     end else if (top_write) begin
       case (held_address[4:0])
         5'h01: run <= held_data[3:0];
-        5'h02: set <= {held_data[29:24], held_data[21:16], held_data[13:8], held_data[5:0]};
-        5'h03: lane_select <= held_data[7:0];
         5'h08: begin
           agc_enable <= held_data[0];
           agc_manual <= held_data[13:8];
         end
-        5'h09: agc_window <= held_data[15:0];
-        5'h0A: agc_target <= held_data[16:0];
         5'h0B: agc_upper <= held_data[2:0];
-        5'h0C: begin
-          agc_step    <= held_data[3:0];
-          agc_holdoff <= held_data[15:8];
-        end
         default: ;
       endcase
     end
   end
 
-  // Copies for the clk_q logic, reset too only away from clk_q edges
-  always_ff @(posedge clk_fs) begin
+  // Gated registers, each gate open at its register's write and in reset
+  logic write_set;
+  logic write_lane_select;
+  logic write_agc_window;
+  logic write_agc_target;
+  logic write_agc_fast;
+  logic clk_set_gated;
+  logic clk_lane_select_gated;
+  logic clk_agc_window_gated;
+  logic clk_agc_target_gated;
+  logic clk_agc_fast_gated;
+
+  assign write_set         = top_write && (held_address[4:0] == 5'h02);
+  assign write_lane_select = top_write && (held_address[4:0] == 5'h03);
+  assign write_agc_window  = top_write && (held_address[4:0] == 5'h09);
+  assign write_agc_target  = top_write && (held_address[4:0] == 5'h0A);
+  assign write_agc_fast    = top_write && (held_address[4:0] == 5'h0C);
+
+  clock_gate u_cg_set (
+    .clk_in      (clk_fs),
+    .enable      (write_set || sample_reset),
+    .test_enable (scan_en),
+    .clk_out     (clk_set_gated)
+  );
+
+  clock_gate u_cg_lane_select (
+    .clk_in      (clk_fs),
+    .enable      (write_lane_select || sample_reset),
+    .test_enable (scan_en),
+    .clk_out     (clk_lane_select_gated)
+  );
+
+  clock_gate u_cg_agc_window (
+    .clk_in      (clk_fs),
+    .enable      (write_agc_window || sample_reset),
+    .test_enable (scan_en),
+    .clk_out     (clk_agc_window_gated)
+  );
+
+  clock_gate u_cg_agc_target (
+    .clk_in      (clk_fs),
+    .enable      (write_agc_target || sample_reset),
+    .test_enable (scan_en),
+    .clk_out     (clk_agc_target_gated)
+  );
+
+  clock_gate u_cg_agc_fast (
+    .clk_in      (clk_fs),
+    .enable      (write_agc_fast || sample_reset),
+    .test_enable (scan_en),
+    .clk_out     (clk_agc_fast_gated)
+  );
+
+  always_ff @(posedge clk_set_gated) begin
+    if (sample_reset)
+      set <= '0;
+    else if (write_set)
+      set <= {held_data[29:24], held_data[21:16], held_data[13:8], held_data[5:0]};
+  end
+
+  always_ff @(posedge clk_lane_select_gated) begin
+    if (sample_reset)
+      lane_select <= 8'hE4;
+    else if (write_lane_select)
+      lane_select <= held_data[7:0];
+  end
+
+  always_ff @(posedge clk_agc_window_gated) begin
+    if (sample_reset)
+      agc_window <= 16'h0400;
+    else if (write_agc_window)
+      agc_window <= held_data[15:0];
+  end
+
+  always_ff @(posedge clk_agc_target_gated) begin
+    if (sample_reset)
+      agc_target <= 17'h00100;
+    else if (write_agc_target)
+      agc_target <= held_data[16:0];
+  end
+
+  always_ff @(posedge clk_agc_fast_gated) begin
+    if (sample_reset) begin
+      agc_step    <= 4'd4;
+      agc_holdoff <= 8'h20;
+    end else if (write_agc_fast) begin
+      agc_step    <= held_data[3:0];
+      agc_holdoff <= held_data[15:8];
+    end
+  end
+
+  // Copies for the clk_q logic, reset too only away from clk_q edges. The
+  // reset lies inside the load, so the gates open on the load alone: the
+  // set words on one, the run bits and lane selects on the other.
+  logic clk_divided_set_gated;
+  logic clk_divided_lanes_gated;
+
+  clock_gate u_cg_divided_set (
+    .clk_in      (clk_fs),
+    .enable      (divided_load),
+    .test_enable (scan_en),
+    .clk_out     (clk_divided_set_gated)
+  );
+
+  clock_gate u_cg_divided_lanes (
+    .clk_in      (clk_fs),
+    .enable      (divided_load),
+    .test_enable (scan_en),
+    .clk_out     (clk_divided_lanes_gated)
+  );
+
+  always_ff @(posedge clk_divided_set_gated) begin
+    if (divided_load) begin
+      if (sample_reset)
+        divided_set <= '0;
+      else
+        divided_set <= set;
+    end
+  end
+
+  always_ff @(posedge clk_divided_lanes_gated) begin
     if (divided_load) begin
       if (sample_reset) begin
         divided_run         <= '0;
-        divided_set         <= '0;
         divided_lane_select <= 8'hE4;
       end else begin
         divided_run         <= run;
-        divided_set         <= set;
         divided_lane_select <= lane_select;
       end
     end
@@ -250,14 +430,44 @@ module reg_bridge (
     endcase
   end
 
-  // Held stable while the acknowledge is high
-  always_ff @(posedge clk_fs) begin
+  // Held stable while the acknowledge is high. Two gates, open at either
+  // load and in reset.
+  logic read_load;
+  logic clk_read_data_low_gated;
+  logic clk_read_data_high_gated;
+
+  assign read_load = (take && !band_target) || (band_wait && (wait_count == 2'd3));
+
+  clock_gate u_cg_read_data_low (
+    .clk_in      (clk_fs),
+    .enable      (read_load || sample_reset),
+    .test_enable (scan_en),
+    .clk_out     (clk_read_data_low_gated)
+  );
+
+  clock_gate u_cg_read_data_high (
+    .clk_in      (clk_fs),
+    .enable      (read_load || sample_reset),
+    .test_enable (scan_en),
+    .clk_out     (clk_read_data_high_gated)
+  );
+
+  always_ff @(posedge clk_read_data_low_gated) begin
     if (sample_reset)
-      read_data <= '0;
+      read_data[15:0] <= '0;
     else if (take && !band_target)
-      read_data <= top_value;
+      read_data[15:0] <= top_value[15:0];
     else if (band_wait && (wait_count == 2'd3))
-      read_data <= bus_rdata[band_select];
+      read_data[15:0] <= bus_rdata[band_select][15:0];
+  end
+
+  always_ff @(posedge clk_read_data_high_gated) begin
+    if (sample_reset)
+      read_data[31:16] <= '0;
+    else if (take && !band_target)
+      read_data[31:16] <= top_value[31:16];
+    else if (band_wait && (wait_count == 2'd3))
+      read_data[31:16] <= bus_rdata[band_select][31:16];
   end
 
 endmodule

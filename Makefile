@@ -324,6 +324,7 @@ floorplan-check-cases: $(STAGE_DIR)/6_place.odb
 
 -include flow/ddc_top/rules.mk
 -include tests/sim/rules.mk
+-include tests/sim/gates.mk
 include flow/handoff.mk
 
 # ---------------------------------------------------------------------------

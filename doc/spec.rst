@@ -747,3 +747,142 @@ same way. Each level has its own sign-off configuration
 from the 1.1 database and keeps ports, pins, pin order, outline, clock
 tree, logic and placement, and goals on power, slack, cells added,
 removed and moved, and nets rerouted.
+
+16 Register clock gates
+=======================
+
+Release 2.0 is a respin of both levels that stops the clock of every
+register group that holds its value through an enable. Ports, pins,
+function and QINV are those of release 1.x, and every output of the top
+and of each band is the same at every clk_fs edge. Each group is clocked
+through a ``clock_gate`` instance (``ICGx1_ASAP7_75t_R``) written beside
+it in the RTL and named ``u_cg_<group>``, and its gated clock net is named
+``clk_<group>_gated``. No other instance carries the prefix ``u_cg_``,
+because the layout flow finds the gates by it. Synthesis keeps the
+instantiated gates and infers none. The registers keep their own load
+condition, so a gate only stops a clock whose edge would load nothing.
+
+16.1 Gates and enables
+----------------------
+
+A gate's enable is the load condition of its registers OR their
+synchronous reset term (for example ``write_freq || !rst_n``), so a
+gated register still takes its reset. Registers without a reset have a
+gate that opens on the load alone. The test enable of every gate is
+scan_en, so every gate is open in ``shift``. A gate drives at most 24
+clock pins. A larger group gets one gate for every 16 to 24 bits on the
+same enable, so a 32-bit word has two gates of 16 (``u_cg_freq_low``,
+``u_cg_freq_high``). The divider gates ``u_clock_gate_mac`` and
+``u_clock_gate_req`` of ``band_clocks`` are those of release 1.x.
+
+A band holds 25 gates: the register file (8), the NCO's frequency word in
+effect (2), the requantizer's window copies (3) and the halfband pairs and
+even results on clk_fs and clk_h (6 each). The top holds 47: the AGC
+histogram (8), the register bridge's band bus launch (8), read data (2),
+top registers (5) and clk_q copies (2) on clk_fs, the coefficient read
+hold (8) and held sets (1) on clk_q, and the held access, row command,
+command value and staging words (15) on clk_cfg.
+
+The following registers are gated and have no reset. Each keeps whatever
+it last loaded, as in release 1.x.
+
+==================  ===============================================  ========
+Unit                Registers                                        Clock
+==================  ===============================================  ========
+``halfband_fs``     Even result and output pair, I and Q             clk_fs
+``halfband_h``      Even result and output pair, I and Q             clk_h
+``requantizer``     Window length, target, step, start threshold     clk_fs
+``reg_bridge``      Held write, address and data of an access        clk_cfg
+``coef_access``     Held row command and the four staging words      clk_cfg
+``coef_access``     Coefficient read hold                            clk_q
+==================  ===============================================  ========
+
+16.2 Ungated registers
+----------------------
+
+The following registers stay on their free clock:
+
+* Registers on a port budget, the first from a pin and the last to a pin,
+  the band's read-back register bus_rdata among them. The budgets count
+  from the mean clock arrival of these registers, which a gate upstream
+  would move.
+* Synchronizer and reset-synchronizer flip-flops, which must sample at
+  every edge.
+* The divider counters and the sync and reset logic of ``band_clocks``
+  and ``top_clocks``, which make the divided clocks and the resets.
+* The ADC capture, attenuator and lane registers. They share a buffer
+  with clk_att or lane_clk, or meet the ADC window of section 9.1.
+* Groups of fewer than 8 bits. A gate's clock pin draws as much as two
+  registers', so a smaller group saves little and adds an enable.
+* Groups whose enable is high at more than half of the workload's clock
+  edges, and registers that load at every edge. The AGC's holdoff counter
+  is one: its enable is high at 9,964 of the workload's 9,967 clk_fs edges,
+  because the loop runs on the manual word there.
+
+16.3 Enable timing
+------------------
+
+A gate sits upstream of its registers in the clock tree, so the gated
+clock arrives 60 to 120 ps early at SS and the enable has that much less
+than a clk_fs period. No enable is registered one cycle earlier. Each is
+a register output or a decode of registers a few gates deep, and timing
+of the first synthesis at SS with ideal clocks (gate setup included)
+leaves the slack at the gates' enable pins given in the following table.
+
+========================================  ======================================  ==========
+Gate enable                               Worst start                             Slack (ps)
+========================================  ======================================  ==========
+Band register file, ``write_freq``        reset tree register ``rst_regs_n``      348.8
+Requantizer window load                   counter ``count``                       431.4
+Requantizer window load                   window position (clk_req)               441.9
+Halfband 1 pair and even result           counter ``count``                       444.9
+Top AGC histogram                         ``increment_last``                      418.8
+Top clk_q copies                          ``divided_load``                        479.7
+========================================  ======================================  ==========
+
+The requantizer window load (``count == 0`` and the first output of a
+window, from frame_start or a zero window position) is the deepest, four
+gates with a fan-out of 54. Its position and frame_start launch on clk_q,
+whose tree arrives about 226 ps after clk_fs (run T10, 576.9 against
+350.9 ps), so with the gate 120 ps early about 95 ps remain for wires and
+derates. It is the first enable to register one cycle earlier if the
+placed band misses there.
+
+16.4 Gate table
+---------------
+
+Each gate's enable activity is the fraction of its input clock's rising
+edges at which the enable is high during the testbench's workload run
+(``make gate-activity``), and its bits are the clock pins on its gated net
+in the synthesized netlist. The clock pin power saved by a gate is
+bits x 1.1 uW x (1 - activity) x f / f(clk_fs) - 2.2 uW x f / f(clk_fs),
+with f the frequency of its clock. Band figures use the activity of the
+L1 band, which the band's sign-off power reads. The gates are given in
+the following tables.
+
+.. include:: gate_table.rst
+
+16.5 Cells and power
+--------------------
+
+The cells of the first synthesis of each level (SS libraries, the same
+script) against the RTL of release 1.1 are given in the following table.
+
+=========  ========================  ========================  =============
+Level      Release 1.1               Release 2.0               Change
+=========  ========================  ========================  =============
+ddc_band   13,111 (10,926 logic,     13,147 (10,937 logic,     +36 cells,
+           2,183 flip-flops,         2,183 flip-flops,         +8.7 um2
+           2 gates), 1,926.9 um2     27 gates), 1,935.6 um2
+ddc_top    5,664 (4,221 logic,       5,762 (4,272 logic,       +98 cells,
+           1,443 flip-flops,         1,443 flip-flops,         +9.5 um2
+           0 gates), 817.4 um2       47 gates), 826.9 um2
+=========  ========================  ========================  =============
+
+Release 1.2 drew 4.2422 mW a band and 2.6875 mW in the top's own cells at
+SS on the workload. Less the saving of the gate table, release 2.0 is
+predicted at 4.0119 mW a band (target 4.10 mW) and 2.2300 mW for the top's
+own cells (target 2.45 mW), so both targets are met by the prediction.
+The prediction counts register and gate clock pins only. The enable logic,
+the gated clock nets and the rebuilt clock trees are not in it, and the
+1.2 figures come from recovered layouts that the respin does not keep.

@@ -221,10 +221,34 @@ module divider_phase_tb;
   // Register port
   // -------------------------------------------------------------------------
 
+  // Every access must pass the register clock gates on its path: a band
+  // access the band bus gates, a read the read data gates, so no result
+  // can come from a register that kept an old value.
+  int gated_accesses;
+
+  function automatic void check_gated_path(logic [11:0] addr, bit write, int edges_before[string]);
+    string gates[$];
+    if (addr[11:8] == 4'h1)
+      gates.push_back($sformatf("dut.u_reg_bridge.g_bus[%0d].u_cg_bus_low", addr[7:6]));
+    if (!write) begin
+      gates.push_back("dut.u_reg_bridge.u_cg_read_data_low");
+      gates.push_back("dut.u_reg_bridge.u_cg_read_data_high");
+    end
+    foreach (gates[index]) begin
+      if (!gate_probe_pkg::edges.exists(gates[index]))
+        fail($sformatf("no gate %s", gates[index]));
+      else if (gate_probe_pkg::edges[gates[index]] == edges_before[gates[index]])
+        fail($sformatf("%s passed no clock edge in the access to 0x%03h", gates[index], addr));
+    end
+    gated_accesses++;
+  endfunction
+
   task automatic cfg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
     int waited;
+    int edges_before[string];
     @(negedge clk_cfg);
+    edges_before = gate_probe_pkg::edges;
     cfg_we    = write;
     cfg_addr  = addr;
     cfg_wdata = wdata;
@@ -239,6 +263,8 @@ module divider_phase_tb;
       fail($sformatf("no cfg_ack for address 0x%03h", addr));
     else if (cfg_err !== 1'b0)
       fail($sformatf("cfg_err = %b for address 0x%03h", cfg_err, addr));
+    else
+      check_gated_path(addr, write, edges_before);
     @(negedge clk_cfg);
     cfg_req = 1'b0;
   endtask
@@ -312,6 +338,10 @@ module divider_phase_tb;
         fail($sformatf("band %s clk_q rose only %0d times", band_names[band], q_rises[band]));
     $display("DIVIDER clk_q rises checked per band: %0d %0d %0d %0d; top clk_q periods %0d, lane_clk periods %0d",
              q_rises[0], q_rises[1], q_rises[2], q_rises[3], top_periods, lane_periods);
+    $display("DIVIDER accesses through their register clock gates: %0d; u_cg_* gates bound: %0d",
+             gated_accesses, gate_probe_pkg::paths.size());
+    if (gate_probe_pkg::paths.size() == 0)
+      fail("no u_cg_* gate found");
 
     if (failures == 0) begin
       $display("DIVIDER PASS");

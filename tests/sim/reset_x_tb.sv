@@ -19,6 +19,13 @@ module reset_x_tb;
   localparam int FS_RUN       = 2000;
   localparam int MIN_PERIOD   = 4;
 
+  // Resets of one side alone, and the register writes before them
+  localparam int          CFG_HOLD    = 20;
+  localparam int          SIDE_RUN    = 500;
+  localparam int          REGISTER_CHECK = 64;
+  localparam logic [11:0] ADDR_QWIN_L1 = 12'h104;
+  localparam logic [11:0] ADDR_STAGING = 12'h020;
+
   // -------------------------------------------------------------------------
   // Design
   // -------------------------------------------------------------------------
@@ -54,6 +61,9 @@ module reset_x_tb;
   logic [9:0]  scan_out;
 
   ddc_top dut (.*);
+
+  // Gates and gated registers of the RTL, written by the generator
+  gated_registers u_gated ();
 
   // -------------------------------------------------------------------------
   // Clocks and stimulus
@@ -260,6 +270,201 @@ module reset_x_tb;
   endfunction
 
   // -------------------------------------------------------------------------
+  // Register clock gates
+  // -------------------------------------------------------------------------
+
+  localparam int FS  = 0;
+  localparam int CFG = 1;
+
+  string domain_names[2] = '{"rst_fs_n", "rst_cfg_n"};
+  string snapshot[];
+  int    edges_before[];
+
+  // The bound probes and the generated list must name the same gates
+  function automatic void match_gates();
+    bit listed[string];
+    for (int index = 0; index < u_gated.GATES; index++) begin
+      listed[u_gated.gate_path(index)] = 1'b1;
+      gate_probe_pkg::domains[u_gated.gate_path(index)] = u_gated.gate_domain(index);
+    end
+    foreach (gate_probe_pkg::paths[index]) begin
+      if (!listed.exists(gate_probe_pkg::paths[index]))
+        fail($sformatf("gate %s is bound but not in the generated list", gate_probe_pkg::paths[index]));
+      else
+        listed.delete(gate_probe_pkg::paths[index]);
+    end
+    foreach (listed[path])
+      fail($sformatf("gate %s is in the generated list but has no probe", path));
+    $display("RESET-X gates: %0d bound as u_cg_*, %0d in the generated list, %0d registers",
+             gate_probe_pkg::paths.size(), u_gated.GATES, u_gated.REGISTERS);
+  endfunction
+
+  function automatic void report_gated();
+    string levels[$] = '{"ddc_top", "ddc_band"};
+    foreach (levels[level]) begin
+      int gates, registers, with_reset;
+      for (int index = 0; index < u_gated.REGISTERS; index++) begin
+        if (u_gated.gate_level(u_gated.register_gate(index)) == levels[level]) begin
+          registers++;
+          with_reset += u_gated.register_reset(index);
+        end
+      end
+      for (int index = 0; index < u_gated.GATES; index++)
+        gates += (u_gated.gate_level(index) == levels[level]);
+      $display("RESET-X gated %s  %3d gates  %3d registers  %3d with reset  %3d without",
+               padded(levels[level]), gates, registers, with_reset, registers - with_reset);
+    end
+    for (int index = 0; index < u_gated.REGISTERS; index++)
+      if (!u_gated.register_reset(index))
+        $display("RESET-X no reset: %s (gate %s)", u_gated.register_path(index),
+                 u_gated.gate_path(u_gated.register_gate(index)));
+  endfunction
+
+  function automatic int register_domain(int index);
+    return u_gated.gate_domain(u_gated.register_gate(index));
+  endfunction
+
+  function automatic bit has_unknown(string bits);
+    for (int index = 0; index < bits.len(); index++)
+      if (bits[index] inside {"x", "X", "z", "Z"})
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Every gated register with a reset on the given sides must be known
+  function automatic int check_registers(bit fs_side, bit cfg_side, string when);
+    int checked;
+    for (int index = 0; index < u_gated.REGISTERS; index++) begin
+      int domain = register_domain(index);
+      if (u_gated.register_reset(index) && ((domain == FS && fs_side) || (domain == CFG && cfg_side))) begin
+        checked++;
+        if (has_unknown(u_gated.register_bits(index)))
+          fail($sformatf("%s = %s %s", u_gated.register_path(index), u_gated.register_bits(index), when));
+      end
+    end
+    return checked;
+  endfunction
+
+  function automatic void take_snapshot();
+    snapshot     = new[u_gated.REGISTERS];
+    edges_before = new[u_gated.GATES];
+    for (int index = 0; index < u_gated.REGISTERS; index++)
+      snapshot[index] = u_gated.register_bits(index);
+    for (int index = 0; index < u_gated.GATES; index++)
+      edges_before[index] = gate_probe_pkg::edges[u_gated.gate_path(index)];
+  endfunction
+
+  // The other side's gated registers keep their values through a reset of
+  // one side: a change needs an edge of the register's gated clock, and a
+  // known value never turns unknown.
+  function automatic void check_kept(int domain, string when);
+    int kept, reloaded, unknown;
+    for (int index = 0; index < u_gated.REGISTERS; index++) begin
+      if (register_domain(index) == domain) begin
+        int    gate  = u_gated.register_gate(index);
+        string after = u_gated.register_bits(index);
+        if (has_unknown(after) && !has_unknown(snapshot[index])) begin
+          fail($sformatf("%s went from %s to %s %s", u_gated.register_path(index), snapshot[index], after, when));
+        end else if (after != snapshot[index] &&
+                     gate_probe_pkg::edges[u_gated.gate_path(gate)] == edges_before[gate]) begin
+          fail($sformatf("%s changed from %s to %s without a gated clock edge %s",
+                         u_gated.register_path(index), snapshot[index], after, when));
+        end else if (after != snapshot[index]) begin
+          reloaded++;
+        end else if (has_unknown(after)) begin
+          unknown++;
+        end else begin
+          kept++;
+        end
+      end
+    end
+    $display("RESET-X %s: other side's gated registers %0d kept, %0d reloaded by their gate, %0d unknown before and after",
+             when, kept, reloaded, unknown);
+  endfunction
+
+  bit fs_registers_checked;
+  bit cfg_registers_checked;
+
+  // Known at the end of every reset sequence and every REGISTER_CHECK
+  // clk_fs cycles while the side is out of reset
+  always @(posedge clk_fs) begin
+    if (fs_cycle % REGISTER_CHECK == 0 && (fs_registers_checked || cfg_registers_checked)) begin
+      #1ps;
+      void'(check_registers(fs_registers_checked, cfg_registers_checked, "while out of reset"));
+    end
+  end
+
+  task automatic gate_checks(bit fs_side, bit cfg_side, string when);
+    gate_probe_pkg::checking[FS]  = fs_side || gate_probe_pkg::checking[FS];
+    gate_probe_pkg::checking[CFG] = cfg_side || gate_probe_pkg::checking[CFG];
+    gate_probe_pkg::sweeps++;
+    #1ps;
+    $display("RESET-X %s: %0d gated registers with reset checked known", when,
+             check_registers(fs_side, cfg_side, when));
+    fs_registers_checked  = fs_registers_checked || fs_side;
+    cfg_registers_checked = cfg_registers_checked || cfg_side;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Register port
+  // -------------------------------------------------------------------------
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    int waited;
+    @(negedge clk_cfg);
+    cfg_we    = 1'b1;
+    cfg_addr  = addr;
+    cfg_wdata = data;
+    cfg_req   = 1'b1;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < 400);
+    if (cfg_ack !== 1'b1 || cfg_err !== 1'b0)
+      fail($sformatf("write to 0x%03h: cfg_ack = %b, cfg_err = %b", addr, cfg_ack, cfg_err));
+    @(negedge clk_cfg);
+    cfg_req = 1'b0;
+    cfg_we  = 1'b0;
+    repeat (4) @(negedge clk_cfg);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Resets of one side
+  // -------------------------------------------------------------------------
+
+  task automatic reset_alone(int domain);
+    string when = {domain_names[domain], " alone"};
+    int    other = 1 - domain;
+
+    take_snapshot();
+    if (domain == FS) begin
+      @(negedge clk_fs);
+      gate_probe_pkg::checking[FS] = 1'b0;
+      fs_registers_checked = 1'b0;
+      rst_fs_n = 1'b0;
+      repeat (FS_HOLD) @(posedge clk_fs);
+      @(negedge clk_fs);
+      rst_fs_n = 1'b1;
+      repeat (FS_SEQUENCE) @(posedge clk_fs);
+    end else begin
+      @(negedge clk_cfg);
+      gate_probe_pkg::checking[CFG] = 1'b0;
+      cfg_registers_checked = 1'b0;
+      rst_cfg_n = 1'b0;
+      repeat (CFG_HOLD) @(posedge clk_cfg);
+      @(negedge clk_cfg);
+      rst_cfg_n = 1'b1;
+      repeat (CFG_SEQUENCE) @(posedge clk_cfg);
+    end
+    @(negedge clk_fs);
+    gate_checks(domain == FS, domain == CFG, {"after ", when});
+    check_kept(other, {"through ", when});
+    checking = 1'b1;
+    repeat (SIDE_RUN) @(posedge clk_fs);
+    checking = 1'b0;
+  endtask
+
+  // -------------------------------------------------------------------------
   // Sequence
   // -------------------------------------------------------------------------
 
@@ -288,6 +493,9 @@ module reset_x_tb;
     checking     = 1'b1;
     $display("RESET-X release at %0.3f ns, checks from %0.3f ns (%0d clk_fs cycles after release)",
              release_time / 1ns, sequence_end / 1ns, fs_cycle - fs_release_cycle);
+    gate_probe_pkg::mark = "RESET-X";
+    match_gates();
+    gate_checks(1'b1, 1'b1, "after both resets");
 
     repeat (FS_RUN) @(posedge clk_fs);
     checking = 1'b0;
@@ -304,6 +512,18 @@ module reset_x_tb;
     end
     report_divided_resets();
     $display("RESET-X lane_clk rises %0d, shortest period %0d clk_fs cycles", rises, shortest);
+
+    // Each side reset alone, after writes that give gated registers of the
+    // other side values other than their reset values
+    report_gated();
+    reg_write(ADDR_QWIN_L1, 32'h0000_0abc);
+    reg_write(ADDR_STAGING, 32'h1234_5678);
+    reset_alone(FS);
+    reg_write(ADDR_QWIN_L1, 32'h0000_0def);
+    reset_alone(CFG);
+    if (dut.u_band_l1.u_band_regs.qwin !== 12'hdef)
+      fail($sformatf("band L1 QWIN = 0x%h after rst_cfg_n alone, written 0xdef", dut.u_band_l1.u_band_regs.qwin));
+    failures += gate_probe_pkg::failures;
 
     if (failures == 0) begin
       $display("RESET-X PASS");

@@ -32,17 +32,20 @@ define sim_pass
 	fi
 endef
 
-# $(call sim_refused,NAME,TOP,FILES,LIBRARIES,MARK[,GATE][,PLUSARGS])
+# A PATTERN, when given, must be among the bench's failure lines, so the
+# case fails for the cause it was written for.
+# $(call sim_refused,NAME,TOP,FILES,LIBRARIES,MARK[,GATE][,PLUSARGS][,PATTERN])
 define sim_refused
 	@status=0; \
 	$(call simulate,$(2),$(3) $(7),$(4),$(SIM_DIR)/$(1).log,$(6)) || status=$$?; \
-	grep "^$(5) FAIL" $(SIM_DIR)/$(1).log | head -3 || true; \
+	grep "^$(5) FAIL" $(SIM_DIR)/$(1).log | $(if $(8),grep -m 3 '$(strip $(8))',head -3) || true; \
 	if [ $$status -ne 0 ] && grep -q "^$(5) FAIL" $(SIM_DIR)/$(1).log \
-	    && ! grep -q "^$(5) PASS$$" $(SIM_DIR)/$(1).log; then \
+	    && ! grep -q "^$(5) PASS$$" $(SIM_DIR)/$(1).log \
+	    $(if $(8),&& grep "^$(5) FAIL" $(SIM_DIR)/$(1).log | grep -q '$(strip $(8))'); then \
 	    echo "ok   $(1): bad input refused"; \
 	else \
 	    tail -5 $(SIM_DIR)/$(1).log; \
-	    echo "FAIL $(1): exit $$status without the bench's own failure, log $(SIM_DIR)/$(1).log"; exit 1; \
+	    echo "FAIL $(1): exit $$status without the bench's own failure$(if $(8), on $(strip $(8))), log $(SIM_DIR)/$(1).log"; exit 1; \
 	fi
 endef
 
@@ -59,6 +62,19 @@ endef
 
 SIM_RTL_LIBS = $(SIM_RTL_CELLS) $(SIM_SRAM)
 
+# Gates and gated registers of one RTL copy, as a module for reset_x_tb
+# $(call gated_registers,NAME,FILES)
+GATED_DIR := $(SIM_DIR)/gated
+
+define gated_registers
+	@mkdir -p $(GATED_DIR)
+	@rm -f $(GATED_DIR)/$(1).sv
+	python3 scripts/gated_registers.py --top ddc_top --level ddc_band \
+	    --output $(GATED_DIR)/$(1).sv --list $(GATED_DIR)/$(1).txt $(2)
+endef
+
+RESET_X_BENCH = tests/sim/gate_probe.sv $(GATED_DIR)/$(1).sv tests/sim/reset_x_tb.sv
+
 # ---------------------------------------------------------------------------
 # RTL checks
 # ---------------------------------------------------------------------------
@@ -66,10 +82,12 @@ SIM_RTL_LIBS = $(SIM_RTL_CELLS) $(SIM_SRAM)
 .PHONY: check-reset-x check-dividers check-sim-rtl
 
 check-reset-x:
-	$(call sim_pass,reset_x,reset_x_tb,$(SIM_RTL) tests/sim/reset_x_tb.sv,$(SIM_RTL_LIBS),RESET-X)
+	$(call gated_registers,reset_x,$(SIM_RTL))
+	$(call sim_pass,reset_x,reset_x_tb,$(SIM_RTL) $(call RESET_X_BENCH,reset_x),$(SIM_RTL_LIBS),RESET-X)
 
 check-dividers:
-	$(call sim_pass,divider_phase,divider_phase_tb,$(SIM_RTL) tests/sim/divider_phase_tb.sv,$(SIM_RTL_LIBS),DIVIDER)
+	$(call sim_pass,divider_phase,divider_phase_tb,$(SIM_RTL) tests/sim/gate_probe.sv tests/sim/divider_phase_tb.sv, \
+	    $(SIM_RTL_LIBS),DIVIDER)
 
 check-sim-rtl: check-reset-x check-dividers check-bench-reset
 
@@ -151,15 +169,52 @@ check-scan: check-scan-placed check-scan-routed check-scan-top
 .PHONY: check-sim-cases check-reset-x-case check-dividers-case check-bench-reset-case check-scan-case \
     check-scan-top-case
 
+# $(call reset_x_case,NAME,PATCH,PATTERN)
+define reset_x_case
+	$(call sim_rtl_copy,$(1),$(2))
+	$(call gated_registers,$(1),$(addprefix $(SIM_DIR)/cases/$(1)/,$(SIM_RTL)))
+	$(call sim_refused,$(1),reset_x_tb,$(addprefix $(SIM_DIR)/cases/$(1)/,$(SIM_RTL)) $(call RESET_X_BENCH,$(1)), \
+	    $(SIM_RTL_LIBS),RESET-X,,,$(3))
+endef
+
 check-reset-x-case:
-	$(call sim_rtl_copy,release_no_reset,tests/cases/sim_release_no_reset.patch)
-	$(call sim_refused,release_no_reset,reset_x_tb, \
-	    $(addprefix $(SIM_DIR)/cases/release_no_reset/,$(SIM_RTL)) tests/sim/reset_x_tb.sv,$(SIM_RTL_LIBS),RESET-X)
+	$(call reset_x_case,release_no_reset,tests/cases/sim_release_no_reset.patch)
+	$(call reset_x_case,window_position_no_reset,tests/cases/sim_window_position_no_reset.patch, \
+	    u_cg_window_length enable = x)
+	$(call reset_x_case,qwin_gate_no_reset,tests/cases/sim_qwin_gate_no_reset.patch, \
+	    u_band_regs.qwin = x)
 
 check-dividers-case:
 	$(call sim_rtl_copy,band_load_14,tests/cases/sim_band_load_14.patch)
 	$(call sim_refused,band_load_14,divider_phase_tb, \
-	    $(addprefix $(SIM_DIR)/cases/band_load_14/,$(SIM_RTL)) tests/sim/divider_phase_tb.sv,$(SIM_RTL_LIBS),DIVIDER)
+	    $(addprefix $(SIM_DIR)/cases/band_load_14/,$(SIM_RTL)) tests/sim/gate_probe.sv tests/sim/divider_phase_tb.sv, \
+	    $(SIM_RTL_LIBS),DIVIDER)
+	$(call sim_rtl_copy,read_gate_shut,tests/cases/sim_read_gate_shut.patch)
+	$(call sim_refused,read_gate_shut,divider_phase_tb, \
+	    $(addprefix $(SIM_DIR)/cases/read_gate_shut/,$(SIM_RTL)) tests/sim/gate_probe.sv tests/sim/divider_phase_tb.sv, \
+	    $(SIM_RTL_LIBS),DIVIDER,,,u_cg_read_data_low passed no clock edge)
+
+# The generator must stop with its own message on RTL that it cannot follow
+# $(call gated_refused,NAME,PATCH,MESSAGE)
+define gated_refused
+	$(call sim_rtl_copy,$(1),$(2))
+	@mkdir -p $(GATED_DIR)
+	@status=0; \
+	python3 scripts/gated_registers.py --top ddc_top --level ddc_band --output $(GATED_DIR)/$(1).sv \
+	    $(addprefix $(SIM_DIR)/cases/$(1)/,$(SIM_RTL)) > $(GATED_DIR)/$(1).log 2>&1 || status=$$?; \
+	cat $(GATED_DIR)/$(1).log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL gated registers: .*$(3)' $(GATED_DIR)/$(1).log \
+	    && [ ! -e $(GATED_DIR)/$(1).sv ]; then \
+	    echo "ok   $(1): bad input refused"; \
+	else \
+	    echo "FAIL $(1): exit $$status without the generator's message on $(3)"; exit 1; \
+	fi
+endef
+
+.PHONY: check-gated-registers-case
+check-gated-registers-case:
+	$(call gated_refused,gate_no_register,tests/cases/sim_gate_no_register.patch,has no load)
+	$(call gated_refused,gate_unread_process,tests/cases/sim_gate_unread_process.patch,unknown module item)
 
 # The bench goes on after a failed assertion and may still print its PASS
 # line, so the case is judged on the band assertion that no clk_q input
@@ -196,8 +251,8 @@ check-scan-top-case: $(SCAN_CELLS)
 	$(call sim_refused,top_chain_cut,scan_shift_top_tb,$(SCAN_ROUTED) $(SIM_DIR)/cases/top_chain_cut.v tests/sim/scan_shift_tb.sv, \
 	    $(SCAN_CELLS) $(SIM_SRAM),SCAN,gate,$(foreach band,0 2 4 6,$(call band_chain_args,$(band))) $(top_chain_args))
 
-check-sim-cases: check-reset-x-case check-dividers-case check-bench-reset-case check-scan-case \
-    check-scan-top-case
+check-sim-cases: check-reset-x-case check-dividers-case check-gated-registers-case check-bench-reset-case \
+    check-scan-case check-scan-top-case
 
 # ---------------------------------------------------------------------------
 # All simulation checks

@@ -19,9 +19,11 @@ module reset_x_tb;
   localparam int FS_RUN       = 2000;
   localparam int MIN_PERIOD   = 4;
 
-  // Resets of one side alone, and the register writes before them
+  // Resets of one side alone, and the register writes before them. QUIET
+  // is longer than the AGC window at its reset length of 1024 pairs.
   localparam int          CFG_HOLD    = 20;
   localparam int          SIDE_RUN    = 500;
+  localparam int          QUIET       = 1200;
   localparam int          REGISTER_CHECK = 64;
   localparam logic [11:0] ADDR_QWIN_L1 = 12'h104;
   localparam logic [11:0] ADDR_STAGING = 12'h020;
@@ -278,6 +280,7 @@ module reset_x_tb;
 
   string domain_names[2] = '{"rst_fs_n", "rst_cfg_n"};
   string snapshot[];
+  int    edges_quiet[];
   int    edges_before[];
 
   // The bound probes and the generated list must name the same gates
@@ -345,41 +348,46 @@ module reset_x_tb;
     return checked;
   endfunction
 
-  function automatic void take_snapshot();
-    snapshot     = new[u_gated.REGISTERS];
-    edges_before = new[u_gated.GATES];
-    for (int index = 0; index < u_gated.REGISTERS; index++)
-      snapshot[index] = u_gated.register_bits(index);
+  function automatic void take_edges(ref int edges[]);
+    edges = new[u_gated.GATES];
     for (int index = 0; index < u_gated.GATES; index++)
-      edges_before[index] = gate_probe_pkg::edges[u_gated.gate_path(index)];
+      edges[index] = gate_probe_pkg::edges[u_gated.gate_path(index)];
   endfunction
 
-  // The other side's gated registers keep their values through a reset of
-  // one side: a change needs an edge of the register's gated clock, and a
-  // known value never turns unknown.
+  function automatic void take_snapshot();
+    snapshot = new[u_gated.REGISTERS];
+    for (int index = 0; index < u_gated.REGISTERS; index++)
+      snapshot[index] = u_gated.register_bits(index);
+    take_edges(edges_before);
+  endfunction
+
+  // Through a reset of one side, a gated register of the other side whose
+  // gate was quiet for QUIET clk_fs cycles before it must see no gated
+  // clock edge and keep its value. A register whose gate was already
+  // clocking may load, but a known value never turns unknown.
   function automatic void check_kept(int domain, string when);
-    int kept, reloaded, unknown;
+    int kept, loading, unknown;
     for (int index = 0; index < u_gated.REGISTERS; index++) begin
       if (register_domain(index) == domain) begin
         int    gate  = u_gated.register_gate(index);
+        bit    quiet = edges_before[gate] == edges_quiet[gate];
+        int    edges = gate_probe_pkg::edges[u_gated.gate_path(gate)] - edges_before[gate];
         string after = u_gated.register_bits(index);
-        if (has_unknown(after) && !has_unknown(snapshot[index])) begin
+        if (has_unknown(after) && !has_unknown(snapshot[index]))
           fail($sformatf("%s went from %s to %s %s", u_gated.register_path(index), snapshot[index], after, when));
-        end else if (after != snapshot[index] &&
-                     gate_probe_pkg::edges[u_gated.gate_path(gate)] == edges_before[gate]) begin
-          fail($sformatf("%s changed from %s to %s without a gated clock edge %s",
-                         u_gated.register_path(index), snapshot[index], after, when));
-        end else if (after != snapshot[index]) begin
-          reloaded++;
-        end else if (has_unknown(after)) begin
+        else if (quiet && (edges > 0 || after != snapshot[index]))
+          fail($sformatf("%s went from %s to %s with %0d edges of its quiet gate %s",
+                         u_gated.register_path(index), snapshot[index], after, edges, when));
+        else if (!quiet)
+          loading++;
+        else if (has_unknown(after))
           unknown++;
-        end else begin
+        else
           kept++;
-        end
       end
     end
-    $display("RESET-X %s: other side's gated registers %0d kept, %0d reloaded by their gate, %0d unknown before and after",
-             when, kept, reloaded, unknown);
+    $display("RESET-X %s: other side's gated registers %0d kept, %0d unknown before and after, %0d loading all along",
+             when, kept, unknown, loading);
   endfunction
 
   bit fs_registers_checked;
@@ -436,6 +444,8 @@ module reset_x_tb;
     string when = {domain_names[domain], " alone"};
     int    other = 1 - domain;
 
+    take_edges(edges_quiet);
+    repeat (QUIET) @(posedge clk_fs);
     take_snapshot();
     if (domain == FS) begin
       @(negedge clk_fs);

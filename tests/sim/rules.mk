@@ -177,12 +177,15 @@ define reset_x_case
 	    $(SIM_RTL_LIBS),RESET-X,,,$(3))
 endef
 
-check-reset-x-case:
+# The generator's own bad inputs come with the bench's
+check-reset-x-case: check-gated-registers-case
 	$(call reset_x_case,release_no_reset,tests/cases/sim_release_no_reset.patch)
 	$(call reset_x_case,window_position_no_reset,tests/cases/sim_window_position_no_reset.patch, \
 	    u_cg_window_length enable = x)
 	$(call reset_x_case,qwin_gate_no_reset,tests/cases/sim_qwin_gate_no_reset.patch, \
 	    u_band_regs.qwin = x)
+	$(call reset_x_case,held_data_cleared,tests/cases/sim_held_data_cleared.patch, \
+	    held_data.15:0. went from .* quiet gate through rst_fs_n alone)
 
 check-dividers-case:
 	$(call sim_rtl_copy,band_load_14,tests/cases/sim_band_load_14.patch)

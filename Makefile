@@ -60,6 +60,8 @@ export THREADS TECH_LEF CELL_LEFS LIBS_SS KIT_RC KIT_TRACKS DONT_USE SCAN_CELL T
 export CORE_UTILIZATION ASPECT CORE_MARGIN PLACE_SITE TAP_DISTANCE PIN_LAYER PIN_ORDER COEF_ORDER
 export SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_ENABLE SCAN_IN SCAN_OUT
 export SCAN_OUT_CELL SCAN_BUF_CELL SCAN_BUF_FANOUT PLACE_DENSITY PLACE_SEED
+export SPARE_PREFIX SPARE_GATES SPARE_FLOP SPARE_TIE SPARE_GRID SPARE_TOLERANCE
+export SPARE_REPORT := $(REPORT_DIR)/spares.rpt
 export STAGE_DIR REPORT_DIR SRAM_LEF SRAM_NAME
 export TOP     := $(BAND_TOP)
 export NETLIST := $(BAND_SYNTH)/netlist.v
@@ -87,6 +89,9 @@ stage_before_3_pdn           := $(STAGE_DIR)/2_scan_swap.odb
 stage_before_4_place_initial := $(STAGE_DIR)/3_pdn.odb
 stage_before_5_scan_stitch   := $(STAGE_DIR)/4_place_initial.odb
 stage_before_6_place         := $(STAGE_DIR)/5_scan_stitch.odb
+
+stage_files_5_scan_stitch    := flow/common/spares.tcl
+stage_settings_5_scan_stitch  = $(SPARE_PREFIX) $(SPARE_GATES) $(SPARE_FLOP) $(SPARE_TIE) $(SPARE_GRID)
 
 STAGE_SETTINGS = $(TECH_LEF) $(CELL_LEFS) $(LIBS_SS) $(DONT_USE) $(CORE_UTILIZATION) $(ASPECT) \
     $(CORE_MARGIN) $(TAP_DISTANCE) $(PIN_LAYER) $(PIN_ORDER) $(COEF_ORDER) $(SIGNAL_LAYERS) \
@@ -319,6 +324,43 @@ floorplan-check-cases: $(STAGE_DIR)/6_place.odb
 	done
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# The spares of the placed band and of the final database and DEF, each
+# against the placement record of the stage that inserted them
+.PHONY: band-spares-check band-spares-check-final spares-check-cases
+
+# $(call check_spares,DATABASE,LOG[,ENV])
+check_spares = env SPARE_REFERENCE=$(SPARE_REPORT) CHECK_DB=$(1) $(3) \
+    $(PNR_CMD) scripts/check_spares.tcl > $(2) 2>&1 || { grep "^check_spares" $(2) || tail -5 $(2); exit 1; }; \
+    grep "^check_spares: PASS" $(2)
+
+band-spares-check: $(STAGE_DIR)/6_place.odb
+	@$(call check_spares,$(STAGE_DIR)/6_place.odb,$(BAND_DIR)/check_spares.log)
+
+band-spares-check-final: $(STAGE_DIR)/11_final.odb
+	@$(call check_spares,$(STAGE_DIR)/11_final.odb,$(BAND_DIR)/check_spares_final.log)
+	@$(call check_spares,$(STAGE_DIR)/11_final.def,$(BAND_DIR)/check_spares_final_def.log)
+
+# Each kept bad input must make the check fail with a FAIL line.
+# $(call spare_cases,DATABASE,LOG_DIR[,ENV])
+spare_cases = mkdir -p $(2); \
+    for case in tests/cases/spares/*.tcl; do \
+        name=$$(basename $$case .tcl); \
+        if env SPARE_REFERENCE=$(SPARE_REPORT) CHECK_DB=$(1) CHECK_CASE=$$case $(3) \
+                $(PNR_CMD) scripts/check_spares.tcl > $(2)/$$name.log 2>&1; then \
+            echo "FAIL $$name: the check passed a bad input"; exit 1; \
+        fi; \
+        grep -q "^check_spares: FAIL [0-9]* misses" $(2)/$$name.log \
+            || { tail -5 $(2)/$$name.log; echo "FAIL $$name: the check stopped without a verdict"; exit 1; }; \
+        echo "ok   $$name: $$(grep -m1 '^check_spares: FAIL' $(2)/$$name.log)"; \
+    done
+
+spares-check-cases: $(STAGE_DIR)/6_place.odb
+	@$(call spare_cases,$(STAGE_DIR)/6_place.odb,$(BAND_DIR)/cases/spares)
+
+# ---------------------------------------------------------------------------
 # Top level
 # ---------------------------------------------------------------------------
 
@@ -358,7 +400,8 @@ check-tools:
 
 # Band flow and its checks, band views, the top on them, then the early
 # sign-off runs of both levels on their placed DEFs
-ci: band band-floorplan-check floorplan-check-cases band-equiv band-equiv-case band-views \
+ci: band band-floorplan-check floorplan-check-cases band-spares-check spares-check-cases \
+    band-equiv band-equiv-case band-views \
     ddc_top-place ddc_top-check-floorplan ddc_top-check-cases ddc_top-bumps-case band-early ddc_top-early \
     check-scan-placed check-scan-case vt-share-placed
 

@@ -182,11 +182,16 @@ foreach name {VDD VSS} {
 # Scan chains
 # ---------------------------------------------------------------------------
 
+# Spare flops, and they alone, stay out of the chains and the count.
 set scan_cell [env_setting SCAN_CELL]
+set spare_prefix [env_setting SPARE_PREFIX]
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master eq $scan_cell} { incr flops }
+    if {$master eq $scan_cell} {
+        if {[string match "${spare_prefix}*" [$inst getName]]} { incr spare_flops } else { incr flops }
+    }
     if {[string match "DFF*" $master]} { fail "[$inst getName] is not a scan flop" }
 }
 
@@ -252,6 +257,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             flop {
                 incr length
                 set last [$object getName]
+                if {[string match "${spare_prefix}*" $last]} { fail "spare $last is on chain $chain" }
                 set net [[$object findITerm QN] getNet]
                 set flips [expr {$flips ^ 1}]
                 if {$net eq "NULL"} { set ended "an open QN" }
@@ -274,14 +280,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         pass "chain $chain: $length flops, [expr {$flips ? {inverted} : {true}}], ends on $last"
     }
 }
-if {$seen != $flops} { fail "chains hold $seen of $flops scan flops" } else { pass "every scan flop is on a chain" }
+if {$seen != $flops} {
+    fail "chains hold $seen of $flops scan flops, $spare_flops spare flops apart"
+} else {
+    pass "every scan flop is on a chain ($flops flops, $spare_flops spare flops apart)"
+}
 if {[llength $lengths] == $chain_count && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     fail "chains differ in length: $lengths"
 }
 
 set open_enable 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $scan_cell} continue
+    if {[[$inst getMaster] getName] ne $scan_cell || [string match "${spare_prefix}*" [$inst getName]]} continue
     if {[[$inst findITerm SE] getNet] eq "NULL"} { incr open_enable }
 }
 if {$open_enable} { fail "$open_enable scan enables open" }

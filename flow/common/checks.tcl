@@ -2,10 +2,37 @@
 # checks.tcl : constraint, macro and supply checks that stop a stage
 # ===========================================================================
 
+# Spare flops have their clock pin tied low, so the timer lists them as
+# unclocked. Those pins alone are taken off its output, and the heading
+# with them when no other pin is left under it.
+proc drop_spare_clock_pins {text} {
+    if {![info exists ::env(SPARE_PREFIX)] || ![info exists ::env(SPARE_FLOP)]} { return $text }
+    set block [ord::get_db_block]
+    set kept {}
+    set dropped 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*([^ /]+)/CLK$} $line -> name] && [string match "$::env(SPARE_PREFIX)*" $name]} {
+            set inst [$block findInst $name]
+            if {$inst ne "NULL" && [[$inst getMaster] getName] eq $::env(SPARE_FLOP)} {
+                incr dropped
+                continue
+            }
+        }
+        lappend kept $line
+    }
+    set text [join $kept \n]
+    if {[regexp {Warning: There (?:are|is) ([0-9]+) unclocked register/latch pins?\.} $text heading count]
+            && $count == $dropped} {
+        set text [string map [list $heading ""] $text]
+    }
+    return $text
+}
+
 # Any line that the timer prints here is a missing delay, an unclocked or
 # unconstrained endpoint, a loop or a generated clock without a source.
 proc check_constraints {} {
     with_output_to_variable text { check_setup -verbose }
+    set text [drop_spare_clock_pins $text]
     if {[string trim $text] ne ""} {
         puts $text
         error "checks.tcl: the constraints leave paths open"

@@ -61,3 +61,17 @@ KEEP_CELLS := ICG* AO22x2_ASAP7_75t_R INVx1_ASAP7_75t_R
 SCAN_CELL := SDFHx1_ASAP7_75t_$(call vt_tag,$(VT_FIRST))
 TAP_CELL  := TAPCELL_ASAP7_75t_$(call vt_tag,$(VT_FIRST))
 FILL_CELLS := $(foreach vt,$(VT_LIST),FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)) FILLER_ASAP7_75t_$(call vt_tag,$(vt)))
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Each group is made in the first flavour, the flavour of the scan cell and
+# the tie cells, at the x1 sizes that synthesis also maps to (the smallest
+# buffer is x2), so that a metal-only change can use them like any
+# synthesized cell. The dont_use list does not bind cells made by script.
+spare_cell    = $(1)_ASAP7_75t_$(call vt_tag,$(VT_FIRST))
+SPARE_PREFIX := spare_
+SPARE_GATES  := $(foreach cell,NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 BUFx2 AOI22x1 XOR2x1,$(call spare_cell,$(cell)))
+SPARE_FLOP   := $(SCAN_CELL)
+SPARE_TIE    := $(call spare_cell,TIELOx1)

@@ -61,6 +61,11 @@ SCAN_BUF_FANOUT := 24
 PLACE_DENSITY := 0.66
 PLACE_SEED    := 1
 
+# Spare groups 4 by 4 over the core, each cell centre within
+# SPARE_TOLERANCE (um) of its grid point
+SPARE_GRID      := array 4 4
+SPARE_TOLERANCE := 3.0
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 
 load_stage [env_setting STAGE_DIR]/4_place_initial.odb
 
@@ -45,6 +46,7 @@ set stripe [expr {10 * 270 * $dbu / 1000}]
 set flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne [env_setting SCAN_CELL]} continue
+    if {[string match "[env_setting SPARE_PREFIX]*" [$inst getName]]} continue
     lassign [center $inst] x y
     set row [expr {$y / $stripe}]
     set key [expr {$row % 2 == 0 ? $x : -$x}]
@@ -189,6 +191,11 @@ if {[llength $sinks] == 0} { error "scan_stitch.tcl: scan_en drives nothing" }
 build_tree $sinks $enable_net 0
 puts "scan_stitch: $chains chains of up to $per_chain flops, scan_en tree of $buffer_count buffers for [llength $sinks] pins"
 
-global_connect
+# ---------------------------------------------------------------------------
+# Spare groups
+# ---------------------------------------------------------------------------
+
+insert_spares
 detailed_placement
+write_spare_report [env_setting SPARE_REPORT] 5_scan_stitch
 save_stage 5_scan_stitch

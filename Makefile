@@ -331,24 +331,24 @@ floorplan-check-cases: $(STAGE_DIR)/6_place.odb
 # against the placement record of the stage that inserted them
 .PHONY: band-spares-check band-spares-check-final spares-check-cases
 
-# $(call check_spares,DATABASE,LOG[,ENV])
-check_spares = env SPARE_REFERENCE=$(SPARE_REPORT) CHECK_DB=$(1) $(3) \
+# $(call check_spares,DATABASE,LOG,RECORD[,ENV])
+check_spares = env $(4) SPARE_REFERENCE=$(3) CHECK_DB=$(1) \
     $(PNR_CMD) scripts/check_spares.tcl > $(2) 2>&1 || { grep "^check_spares" $(2) || tail -5 $(2); exit 1; }; \
     grep "^check_spares: PASS" $(2)
 
 band-spares-check: $(STAGE_DIR)/6_place.odb
-	@$(call check_spares,$(STAGE_DIR)/6_place.odb,$(BAND_DIR)/check_spares.log)
+	@$(call check_spares,$(STAGE_DIR)/6_place.odb,$(BAND_DIR)/check_spares.log,$(SPARE_REPORT))
 
 band-spares-check-final: $(STAGE_DIR)/11_final.odb
-	@$(call check_spares,$(STAGE_DIR)/11_final.odb,$(BAND_DIR)/check_spares_final.log)
-	@$(call check_spares,$(STAGE_DIR)/11_final.def,$(BAND_DIR)/check_spares_final_def.log)
+	@$(call check_spares,$(STAGE_DIR)/11_final.odb,$(BAND_DIR)/check_spares_final.log,$(SPARE_REPORT))
+	@$(call check_spares,$(STAGE_DIR)/11_final.def,$(BAND_DIR)/check_spares_final_def.log,$(SPARE_REPORT))
 
 # Each kept bad input must make the check fail with a FAIL line.
-# $(call spare_cases,DATABASE,LOG_DIR[,ENV])
+# $(call spare_cases,DATABASE,LOG_DIR,RECORD[,ENV])
 spare_cases = mkdir -p $(2); \
     for case in tests/cases/spares/*.tcl; do \
         name=$$(basename $$case .tcl); \
-        if env SPARE_REFERENCE=$(SPARE_REPORT) CHECK_DB=$(1) CHECK_CASE=$$case $(3) \
+        if env $(4) SPARE_REFERENCE=$(3) CHECK_DB=$(1) CHECK_CASE=$$case \
                 $(PNR_CMD) scripts/check_spares.tcl > $(2)/$$name.log 2>&1; then \
             echo "FAIL $$name: the check passed a bad input"; exit 1; \
         fi; \
@@ -358,7 +358,7 @@ spare_cases = mkdir -p $(2); \
     done
 
 spares-check-cases: $(STAGE_DIR)/6_place.odb
-	@$(call spare_cases,$(STAGE_DIR)/6_place.odb,$(BAND_DIR)/cases/spares)
+	@$(call spare_cases,$(STAGE_DIR)/6_place.odb,$(BAND_DIR)/cases/spares,$(SPARE_REPORT))
 
 # ---------------------------------------------------------------------------
 # Top level
@@ -402,7 +402,8 @@ check-tools:
 # sign-off runs of both levels on their placed DEFs
 ci: band band-floorplan-check floorplan-check-cases band-spares-check spares-check-cases \
     band-equiv band-equiv-case band-views \
-    ddc_top-place ddc_top-check-floorplan ddc_top-check-cases ddc_top-bumps-case band-early ddc_top-early \
+    ddc_top-place ddc_top-check-floorplan ddc_top-check-cases ddc_top-bumps-case ddc_top-spares-check \
+    ddc_top-spares-check-cases band-early ddc_top-early \
     check-scan-placed check-scan-case vt-share-placed
 
 clean-band:

@@ -49,6 +49,7 @@ proc read_top_constraints {{sdc_file ""} {built 1}} {
 # nowhere else. Any other line of the check stops the stage.
 proc check_top_constraints {} {
     with_output_to_variable text { check_setup -verbose }
+    set text [drop_spare_clock_pins $text]
     set open {}
     foreach line [split $text "\n"] {
         set line [string trim $line]

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 source [env_setting PNR_HOOKS]
 
 load_stage [env_setting STAGE_DIR]/1_floorplan.odb
@@ -26,6 +27,12 @@ global_placement -skip_io -density $density
 
 source [file join [file dirname [info script]] pins.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ---------------------------------------------------------------------------
+# Spare groups
+# ---------------------------------------------------------------------------
+
+insert_spares
 
 # ---------------------------------------------------------------------------
 # Timing-driven placement
@@ -52,5 +59,6 @@ check_placement -verbose
 
 estimate_parasitics -placement
 source [file join [file dirname [info script]] reports.tcl]
+write_spare_report [env_setting SPARE_REPORT] 3_place
 
 save_stage 3_place

@@ -73,6 +73,11 @@ top_grid_env = \
 top_place_env = \
     PLACE_DENSITY=0.35 SCAN_SAMPLE_CHAIN=8 SCAN_CFG_CHAIN=9
 
+# Spare groups about every 40 um along the strip, in the corridor above the
+# SRAMs, each cell centre within SPARE_TOLERANCE of its grid point (um)
+top_spare_env = \
+    SPARE_GRID='line 40' SPARE_TOLERANCE=3.0 SPARE_REPORT=$(TOP_BUILD)/reports/spares.rpt
+
 # ---------------------------------------------------------------------------
 # Floorplan and placement
 # ---------------------------------------------------------------------------
@@ -86,9 +91,9 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/netlist.v $(TOP_SDC) $(TOP_BUIL
 	    $(call run_pnr,$(TOP_DIR)/floorplan.tcl,$(TOP_BUILD)/1_floorplan.log)
 	@grep -h "^outline\|^sram\|^pins\|^grid" $(TOP_BUILD)/1_floorplan.log
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/1_floorplan.odb
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/1_floorplan.odb flow/common/spares.tcl
 	@echo "stage: ddc_top 3_place"
-	@env $(top_env) $(top_floorplan_env) $(top_place_env) \
+	@env $(top_env) $(top_floorplan_env) $(top_place_env) $(top_spare_env) \
 	    $(call run_pnr,$(TOP_DIR)/place.tcl,$(TOP_BUILD)/3_place.log)
 	@sed -n '/^Slack at SS/,$$p' $(TOP_BUILD)/3_place_summary.rpt
 
@@ -153,6 +158,31 @@ ddc_top-bumps-case:
 	@grep -q "has no strap pair" $(TOP_BUILD)/cases/bumps_off_row.log \
 	    || { cat $(TOP_BUILD)/cases/bumps_off_row.log; echo "FAIL bumps_off_row: stopped without the fault"; exit 1; }
 	@echo "ok   bumps_off_row: $$(cat $(TOP_BUILD)/cases/bumps_off_row.log)"
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# The same check as for the band, on the placed top and on the final
+# database and DEF, against the placement record of 3_place
+TOP_SPARE_RECORD := $(TOP_BUILD)/reports/spares.rpt
+
+.PHONY: ddc_top-spares-check ddc_top-spares-check-final ddc_top-spares-check-cases
+ddc_top-spares-check ddc_top-spares-check-final ddc_top-spares-check-cases: THREADS = $(TOP_THREADS)
+
+ddc_top-spares-check: $(TOP_BUILD)/3_place.odb
+	@$(call check_spares,$(TOP_BUILD)/3_place.odb,$(TOP_BUILD)/check_spares.log,$(TOP_SPARE_RECORD), \
+	    $(top_env) $(top_spare_env))
+
+ddc_top-spares-check-final: $(TOP_BUILD)/6_final.odb
+	@$(call check_spares,$(TOP_BUILD)/6_final.odb,$(TOP_BUILD)/check_spares_final.log,$(TOP_SPARE_RECORD), \
+	    $(top_env) $(top_spare_env))
+	@$(call check_spares,$(TOP_BUILD)/6_final.def,$(TOP_BUILD)/check_spares_final_def.log,$(TOP_SPARE_RECORD), \
+	    $(top_env) $(top_spare_env))
+
+ddc_top-spares-check-cases: $(TOP_BUILD)/3_place.odb
+	@$(call spare_cases,$(TOP_BUILD)/3_place.odb,$(TOP_BUILD)/cases/spares,$(TOP_SPARE_RECORD), \
+	    $(top_env) $(top_spare_env))
 
 # Clock tree, routing, final views, GDS and the timing reports
 include $(TOP_DIR)/route.mk

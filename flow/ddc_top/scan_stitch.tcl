@@ -70,6 +70,7 @@ set lane [expr {round(10 * 0.27 * $dbu)}]
 set members {fs {} q {} cfg {}}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $scan_cell} continue
+    if {[string match "[env_setting SPARE_PREFIX]*" [$inst getName]]} continue
     set name [$inst getName]
     set plain [string map {\\ {}} $name]
     if {![dict exists $domain_of $plain]} { error "scan_stitch.tcl: $plain has no clk_fs, clk_q or clk_cfg clock" }

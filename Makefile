@@ -402,8 +402,8 @@ check-tools:
 # sign-off runs of both levels on their placed DEFs
 ci: band band-floorplan-check floorplan-check-cases band-spares-check spares-check-cases \
     band-equiv band-equiv-case band-views \
-    ddc_top-place ddc_top-check-floorplan ddc_top-check-cases ddc_top-bumps-case ddc_top-spares-check \
-    ddc_top-spares-check-cases band-early ddc_top-early \
+    ddc_top-place ddc_top-check-floorplan ddc_top-check-cases ddc_top-bumps-case ddc_top-check-scan \
+    ddc_top-check-scan-case ddc_top-spares-check ddc_top-spares-check-cases band-early ddc_top-early \
     check-scan-placed check-scan-case vt-share-placed
 
 clean-band:

@@ -142,6 +142,25 @@ ddc_top-check-cases: $(TOP_BUILD)/1_floorplan.odb
 	    echo "ok   $$name: $$(grep '^check_floorplan: ' $$log | grep -v -m1 ': case ')"; \
 	done
 
+# The placed top holds the stitched chains 8 and 9 and the spare flops, and
+# a spare flop without its prefix must count as an unchained flop.
+.PHONY: ddc_top-check-scan ddc_top-check-scan-case
+ddc_top-check-scan ddc_top-check-scan-case: THREADS = $(TOP_THREADS)
+ddc_top-check-scan: $(TOP_BUILD)/3_place.odb
+	@env $(top_env) CHECK_DEF=$(TOP_BUILD)/3_place.def CHECK_SCAN=1 \
+	    $(call run_pnr,$(TOP_DIR)/check_floorplan.tcl,$(TOP_BUILD)/check_scan.log)
+	@grep "^check_floorplan" $(TOP_BUILD)/check_scan.log
+
+ddc_top-check-scan-case: $(TOP_BUILD)/3_place.odb
+	@mkdir -p $(TOP_BUILD)/cases
+	@if env $(top_env) CHECK_DEF=$(TOP_BUILD)/3_place.def CHECK_SCAN=1 CHECK_CASE=tests/cases/ddc_top/scan/spare_unnamed.tcl \
+	        $(PNR_CMD) $(TOP_DIR)/check_floorplan.tcl > $(TOP_BUILD)/cases/spare_unnamed.log 2>&1; then \
+	    echo "FAIL spare_unnamed: the check passed a bad input"; exit 1; \
+	fi
+	@grep -q "check_floorplan: [0-9]* faults in" $(TOP_BUILD)/cases/spare_unnamed.log \
+	    || { tail -20 $(TOP_BUILD)/cases/spare_unnamed.log; echo "FAIL spare_unnamed: the check stopped without a fault"; exit 1; }
+	@echo "ok   spare_unnamed: $$(grep '^check_floorplan: ' $(TOP_BUILD)/cases/spare_unnamed.log | grep -v -m1 ': case ')"
+
 # Supply feed points for the sign-off settings
 .PHONY: ddc_top-bumps
 ddc_top-bumps: $(TOP_BUILD)/1_floorplan.odb

@@ -269,3 +269,98 @@ Under the bands the top grid gives 5.2 to 5.7 mV (VDD) and 2.6 to 4.1 mV
 (VSS) at the bands' M6 pins in run T7. The band's own drop (0.29% in
 band run B8) adds to it, which gives at most 1.2% from bump to a band
 cell.
+
+8 Spare cells
+=============
+
+Each level carries groups of spare cells for a later metal-only change.
+They are made by script after the first global placement (in the band
+after scan stitching, at the top after chains 8 and 9 are stitched), and
+are fixed on their grid points before the timing-driven placement, so
+that every later stage places around them. Every spare name starts with
+``spare_``, followed by the grid column and row, the kind and an index
+(``spare_3_1_nand2_0``), and the tie net of a group is named
+``spare_COLUMN_ROW_tie``. One group contains the cells in the following
+table.
+
+============  ======================  =====  ==========================================
+Kind          Cell                    Count  Connections
+============  ======================  =====  ==========================================
+nand2         NAND2x1_ASAP7_75t_L     2      inputs tied, output open, dont_touch
+nor2          NOR2x1_ASAP7_75t_L      2      inputs tied, output open, dont_touch
+inv           INVx1_ASAP7_75t_L       2      input tied, output open, dont_touch
+buf           BUFx2_ASAP7_75t_L       1      input tied, output open, dont_touch
+aoi22         AOI22x1_ASAP7_75t_L     1      inputs tied, output open, dont_touch
+xor2          XOR2x1_ASAP7_75t_L      1      inputs tied, output open, dont_touch
+sdfh          SDFHx1_ASAP7_75t_L      1      CLK, D, SI and SE tied, QN open, on no chain
+tielo         TIELOx1_ASAP7_75t_L     1      drives the 21 inputs of its group
+============  ======================  =====  ==========================================
+
+The cells are the x1 sizes (x2 for the buffer, the smallest there is),
+which synthesis also maps to, so that a change can use a spare as it
+would use a synthesized cell. They are of the first threshold flavour,
+the flavour of the scan cell, because the scan cell is the only
+flip-flop the flow places and its spare must match it, and because a
+change that uses spares is most often a timing one. The flavour costs
+about 59 nW of leakage a group at SS (mean over input states), against
+9 nW in RVT, or about 4.3 uW for the whole die. One group is 4.59 um of
+cells (1.24 um2), set out over two rows and centred on its grid point.
+
+The spare flip-flop is not dont_touch, because a dont_touch flip-flop
+stops the clock tree builder (ODB-0370). Its clock is tied low, so it is
+on no clock net and no tree reaches it, and the timer lists its clock pin
+as unclocked. The constraint checks of both levels take exactly those
+pins off their findings. Repair leaves the tie nets alone, as they are
+dont_touch, and says so once a stage (RSZ-9918).
+
+The grid of each level is given in the following table.
+
+=====  =======================================  ==========================  ======  =====
+Level  Grid                                     Grid points (um)            Groups  Cells
+=====  =======================================  ==========================  ======  =====
+Band   4 by 4 over the core, at the             x 11.813, 33.278, 54.743,   16      176
+       centre of each sixteenth                 76.208; y 6.311, 16.774,
+                                                27.236, 37.699
+Top    one line along the strip, 382.320        x 24.300 + 38.232 k         10      110
+       split into 10 steps of 38.232, at        (k = 0 to 9); y 93.312
+       the middle of the corridor between
+       the SRAM keep-outs and the strip top
+=====  =======================================  ==========================  ======  =====
+
+The four bands hold 64 groups, so the die holds 74 groups and 814 spare
+cells. The top's groups 4 and 5 lie in the middle placement region and
+group 9 in the east region, where they are fixed cells inside the region
+and belong to none. In the band the spares take 19.8 um2, or 0.55 points
+of the placed utilization of 60.7%. The floorplan outline and the 58%
+starting utilization are sized without them.
+
+The spare check holds each level to the grid: every group and member
+present, every cell centre within 3.0 um of its grid point, every input
+on a net driven by the group's tie cell alone, every spare output open,
+the spare flip-flop's SI and clock tied and its QN open, dont_touch on
+every spare but the flip-flop, and every spare fixed. It also compares
+each spare's cell, corner and orientation with the placement record of
+the stage that made it (``reports/spares.rpt`` of each level), which
+lists every spare by name, cell and position for the change. A DEF holds
+no dont_touch flag, so on a DEF that item is left to the database of the
+same stage. The make targets are given in the following table.
+
+==============================  ===================================================
+Target                          Runs
+==============================  ===================================================
+``band-spares-check``           the check on the placed band (CI)
+``spares-check-cases``          the three bad inputs on the placed band (CI)
+``band-spares-check-final``     the check on the band's final database and DEF
+``ddc_top-spares-check``        the check on the placed top (CI)
+``ddc_top-spares-check-cases``  the three bad inputs on the placed top (CI)
+``ddc_top-spares-check-final``  the check on the top's final database and DEF
+``ddc_top-check-scan``          chains 8 and 9 and the top scan flop count (CI)
+``ddc_top-check-scan-case``     a spare flip-flop without its prefix (CI)
+==============================  ===================================================
+
+The bad inputs are a spare moved 10 um off its grid point, an AOI22
+input of a spare left open, and a spare flip-flop stitched between two
+neighbours of a chain. The band's floorplan check and the top's chain
+check leave exactly the spare flip-flops out of their chain and scan
+flop counts and give their number apart, so that a spare flip-flop
+without its prefix fails as an unchained flop.

@@ -359,6 +359,11 @@ spare_cases = mkdir -p $(2); \
 
 spares-check-cases: $(STAGE_DIR)/6_place.odb
 	@$(call spare_cases,$(STAGE_DIR)/6_place.odb,$(BAND_DIR)/cases/spares,$(SPARE_REPORT))
+	@if env CHECK_DB=$(BAND_DIR)/missing.odb $(PNR_CMD) scripts/check_spares.tcl > $(BAND_DIR)/cases/spares/missing.log 2>&1; then \
+	    echo "FAIL missing: the check passed without a database"; exit 1; fi
+	@grep -q "^check_spares: FAIL 1 misses" $(BAND_DIR)/cases/spares/missing.log \
+	    || { tail -5 $(BAND_DIR)/cases/spares/missing.log; echo "FAIL missing: the check stopped without a verdict"; exit 1; }
+	@echo "ok   missing: $$(grep -m1 '^check_spares: FAIL' $(BAND_DIR)/cases/spares/missing.log)"
 
 # ---------------------------------------------------------------------------
 # Top level

@@ -27,8 +27,8 @@ proc verdict {summary} {
 # ---------------------------------------------------------------------------
 
 # A DEF holds no dont_touch flag, so that item is judged on databases only.
-set source [env_setting CHECK_DB]
-if {![file readable $source]} {
+set source [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : ""}]
+if {$source eq "" || ![file readable $source]} {
     fail "no database $source"
     verdict "nothing checked"
 }
@@ -57,7 +57,10 @@ set tolerance   [env_setting SPARE_TOLERANCE]
 # A kept bad input changes the design here.
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     puts "check_spares: case $::env(CHECK_CASE)"
-    source $::env(CHECK_CASE)
+    if {[catch {source $::env(CHECK_CASE)} message]} {
+        fail "case $::env(CHECK_CASE) not applied: $message"
+        verdict "nothing checked"
+    }
 }
 
 if {[catch {
@@ -90,7 +93,6 @@ foreach inst [$block getInsts] {
     lappend spares $inst
 }
 
-set misplaced 0
 dict for {group members} $groups {
     if {![dict exists $points $group]} {
         fail "group $group is not on the grid [env_setting SPARE_GRID]"
@@ -114,7 +116,6 @@ dict for {group members} $groups {
         if {hypot($dx, $dy) > $tolerance} {
             fail [format "%s lies %.2f um from its grid point (%.3f, %.3f)" [$inst getName] \
                 [expr {hypot($dx, $dy)}] [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]]
-            incr misplaced
         }
         if {![$inst isFixed]} { fail "[$inst getName] is [$inst getPlacementStatus], not fixed" }
     }
@@ -144,20 +145,22 @@ proc tie_driver {net} {
     return $driver
 }
 
-set untied 0
-set open_outputs 0
-set touched 0
 set flops 0
 foreach inst $spares {
     set name   [$inst getName]
     set master [[$inst getMaster] getName]
+    if {$master eq $flop_master} {
+        incr flops
+        if {[tie_driver [[$inst findITerm SI] getNet]] eq ""} { fail "$name is in a scan chain (SI not tied)" }
+        if {[[$inst findITerm QN] getNet] ne "NULL"} { fail "$name is in a scan chain or drives logic (QN connected)" }
+        if {[tie_driver [[$inst findITerm CLK] getNet]] eq ""} { fail "$name/CLK is not tied low" }
+    }
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
         if {[$iterm isInputSignal]} {
             if {[tie_driver $net] eq ""} {
                 fail "$name/$pin is not tied by a spare tie cell"
-                incr untied
             }
         } elseif {[$iterm isOutputSignal]} {
             if {$master eq $tie_master} {
@@ -169,27 +172,16 @@ foreach inst $spares {
                 }
             } elseif {$net ne "NULL"} {
                 fail "$name/$pin drives [$net getName], not left open"
-                incr open_outputs
             }
         }
-    }
-
-    if {$master eq $flop_master} {
-        incr flops
-        set clock [tie_driver [[$inst findITerm CLK] getNet]]
-        if {$clock eq ""} { fail "$name/CLK is not tied low" }
-        if {[tie_driver [[$inst findITerm SI] getNet]] eq ""} { fail "$name is in a scan chain (SI not tied)" }
-        if {[[$inst findITerm QN] getNet] ne "NULL"} { fail "$name is in a scan chain or drives logic (QN connected)" }
     }
 
     if {$with_flags} {
         set flag [$inst isDoNotTouch]
         if {$master eq $flop_master && $flag} {
             fail "$name is dont_touch, which stops the clock tree builder"
-            incr touched
         } elseif {$master ne $flop_master && !$flag} {
             fail "$name is not dont_touch"
-            incr touched
         }
     }
 }
@@ -214,7 +206,6 @@ if {[info exists ::env(SPARE_REFERENCE)] && $::env(SPARE_REFERENCE) ne ""} {
             dict set recorded [lindex $line 0] [lrange $line 1 end]
         }
         close $channel
-        set moved 0
         foreach inst $spares {
             set name [$inst getName]
             set box  [$inst getBBox]
@@ -224,7 +215,6 @@ if {[info exists ::env(SPARE_REFERENCE)] && $::env(SPARE_REFERENCE) ne ""} {
                 fail "$name is not in the placement record"
             } elseif {[dict get $recorded $name] ne $now} {
                 fail "$name is $now, recorded as [dict get $recorded $name]"
-                incr moved
             }
             dict unset recorded $name
         }

@@ -196,6 +196,6 @@ puts "scan_stitch: $chains chains of up to $per_chain flops, scan_en tree of $bu
 # ---------------------------------------------------------------------------
 
 insert_spares
-detailed_placement
 write_spare_report [env_setting SPARE_REPORT] 5_scan_stitch
+detailed_placement
 save_stage 5_scan_stitch

@@ -33,6 +33,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # ---------------------------------------------------------------------------
 
 insert_spares
+write_spare_report [env_setting SPARE_REPORT] 3_place
 
 # ---------------------------------------------------------------------------
 # Timing-driven placement
@@ -59,6 +60,5 @@ check_placement -verbose
 
 estimate_parasitics -placement
 source [file join [file dirname [info script]] reports.tcl]
-write_spare_report [env_setting SPARE_REPORT] 3_place
 
 save_stage 3_place

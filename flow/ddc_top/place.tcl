@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 source [env_setting PNR_HOOKS]
 
 load_stage [env_setting STAGE_DIR]/1_floorplan.odb
@@ -26,6 +27,13 @@ global_placement -skip_io -density $density
 
 source [file join [file dirname [info script]] pins.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ---------------------------------------------------------------------------
+# Spare groups
+# ---------------------------------------------------------------------------
+
+insert_spares
+write_spare_report [env_setting SPARE_REPORT] 3_place
 
 # ---------------------------------------------------------------------------
 # Timing-driven placement

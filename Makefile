@@ -135,7 +135,7 @@ band: band-report
 # fill, each from the database of the stage before. These stages are
 # outside CI.
 export LIBS_FF KIT_RCX FILL_CELLS CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_CLUSTER_SIZE CLOCK_MAX_SKEW
-export CLOCK_WIRE_LAYER CLOCK_GATE_CLASSES DIVIDER_MUXES DIVIDER_FLOP DIVIDER_DATA_BUFFER DIVIDER_LEAD TAP_CORNER
+export CLOCK_WIRE_LAYER CLOCK_GATE_CLASSES CLOCK_GATE_TOLERANCE DIVIDER_MUXES DIVIDER_FLOP DIVIDER_DATA_BUFFER DIVIDER_LEAD TAP_CORNER
 export SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT PORT_BUFFER
 export SHIFT_SDC := $(BAND_SDC_SHIFT)
 
@@ -162,7 +162,7 @@ stage_before_11_final := $(STAGE_DIR)/10_route.odb
 # The thread count is one of the stamped settings, so each database is
 # remade at the count it is stamped with.
 ROUTE_SETTINGS = THREADS=$(THREADS) $(LIBS_FF) $(KIT_RCX) $(FILL_CELLS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) \
-    $(CLOCK_CLUSTER_SIZE) $(CLOCK_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(CLOCK_GATE_CLASSES) $(DIVIDER_MUXES) $(DIVIDER_FLOP) \
+    $(CLOCK_CLUSTER_SIZE) $(CLOCK_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(CLOCK_GATE_CLASSES) $(CLOCK_GATE_TOLERANCE) $(DIVIDER_MUXES) $(DIVIDER_FLOP) \
     $(DIVIDER_DATA_BUFFER) $(DIVIDER_LEAD) $(TAP_CORNER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT) \
     $(PORT_BUFFER)
 
@@ -342,9 +342,9 @@ check_spares = env $(4) SPARE_REFERENCE=$(3) CHECK_DB=$(1) \
 band-spares-check: $(STAGE_DIR)/6_place.odb
 	@$(call check_spares,$(STAGE_DIR)/6_place.odb,$(BAND_DIR)/check_spares.log,$(SPARE_REPORT))
 
-band-spares-check-final: $(STAGE_DIR)/11_final.odb
-	@$(call check_spares,$(STAGE_DIR)/11_final.odb,$(BAND_DIR)/check_spares_final.log,$(SPARE_REPORT))
-	@$(call check_spares,$(STAGE_DIR)/11_final.def,$(BAND_DIR)/check_spares_final_def.log,$(SPARE_REPORT))
+band-spares-check-final: $(BAND_FINAL).odb
+	@$(call check_spares,$(BAND_FINAL).odb,$(BAND_DIR)/check_spares_final.log,$(SPARE_REPORT))
+	@$(call check_spares,$(BAND_FINAL).def,$(BAND_DIR)/check_spares_final_def.log,$(SPARE_REPORT))
 
 # Each kept bad input must make the check fail with a FAIL line.
 # $(call spare_cases,DATABASE,LOG_DIR,RECORD[,ENV])
@@ -390,8 +390,10 @@ all: band band-floorplan-check band-equiv band-final band-views-routed band-pict
     ddc_top-gds ddc_top-routed-picture
 
 # Both levels to GDS, the whole sign-off of each level, the project's own
-# checks of what the sign-off command does not measure, and the hand-off.
-signoff: all signoff-band signoff-top flat-timing clock-report check-sim vt-share ddc_top-route-case handoff
+# checks of what the sign-off command does not measure (spare cells on the
+# final databases among them), and the hand-off.
+signoff: all signoff-band signoff-top flat-timing clock-report check-sim vt-share band-spares-check-final \
+    ddc_top-spares-check-final ddc_top-route-case handoff
 
 # The checks follow the layouts and the top follows the routed band views,
 # also under make -j, where prerequisites otherwise run side by side.
@@ -399,7 +401,8 @@ ifneq ($(filter all signoff,$(MAKECMDGOALS)),)
 $(TOP_BUILD)/band_views.hash: | band-views-routed
 endif
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-signoff-band signoff-top flat-timing clock-report check-sim vt-share ddc_top-route-case handoff: | all
+signoff-band signoff-top flat-timing clock-report check-sim vt-share band-spares-check-final ddc_top-spares-check-final \
+    ddc_top-route-case handoff: | all
 endif
 
 check-tools:

@@ -128,3 +128,177 @@ proc report_gates {path} {
     }
     close $out
 }
+
+# ---------------------------------------------------------------------------
+# Gates as leaves
+# ---------------------------------------------------------------------------
+
+# Late arrival of a clock's rising edge at a pin (ps)
+proc gate_arrival {pin_name clock corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $pin_name] }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "clock_gates.tcl: no $clock arrival at $pin_name"
+    }
+    return $late
+}
+
+proc gate_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_clock_buffer {inst} {
+    return [expr {[[$inst getMaster] getName] in [env_setting CLOCK_BUFFERS]}]
+}
+
+proc buffer_ports {inst} {
+    set in ""
+    set out ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} { set out $iterm } elseif {[$iterm isInputSignal]} { set in $iterm }
+    }
+    return [list $in $out]
+}
+
+# The tree builder may hang a buffer under a gate. Each such buffer's loads
+# move onto the gate's own net and the buffer and its net go, so that every
+# gate drives its registers directly. Returns the gates that changed.
+proc gates_as_leaves {} {
+    set changed {}
+    set block [ord::get_db_block]
+    foreach gate [register_gates] {
+        set removed 0
+        while 1 {
+            set net [gate_output $gate]
+            set buffers {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                if {[is_clock_buffer [$iterm getInst]]} { lappend buffers [$iterm getInst] }
+            }
+            if {[llength $buffers] == 0} break
+            foreach buffer $buffers {
+                lassign [buffer_ports $buffer] in out
+                set below [$out getNet]
+                set loads {}
+                foreach iterm [$below getITerms] {
+                    if {$iterm ne $out} { lappend loads $iterm }
+                }
+                foreach iterm $loads {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                $in disconnect
+                $out disconnect
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $below
+                incr removed
+            }
+        }
+        if {$removed > 0} {
+            lappend changed $gate
+            puts [format "gates: %s drives its %d registers directly, %d tree buffers taken out" \
+                [$gate getName] [llength [gate_sinks $gate]] $removed]
+        }
+    }
+    return $changed
+}
+
+# The net of the gate's clock input, followed up through clock buffers to
+# the root of its tree, and every net of that tree with the arrival at its
+# driver
+proc gate_tree_taps {gate clock corner} {
+    set net [[$gate findITerm CLK] getNet]
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
+        set net [[lindex [buffer_ports [$driver getInst]] 0] getNet]
+    }
+    set taps {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        set driver [$net getFirstOutput]
+        set arrival [expr {$driver eq "NULL" ? 0.0 : [gate_arrival [gate_pin_name $driver] $clock $corner]}]
+        set box [expr {$driver eq "NULL" ? "" : [[$driver getInst] getBBox]}]
+        lappend taps [list $net $arrival $box]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {![is_clock_buffer [$iterm getInst]]} continue
+            lappend queue [[lindex [buffer_ports [$iterm getInst]] 1] getNet]
+        }
+    }
+    return $taps
+}
+
+# Mean arrival of the registers of a clock that no register gate drives
+proc free_mean_arrival {clock corner} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        set driver [[[ord::get_db_block] findITerm $name] getNet]
+        set source [$driver getFirstOutput]
+        if {$source ne "NULL" && [string match *u_cg_* [[$source getInst] getName]] \
+                && [string match ICG* [[[$source getInst] getMaster] getName]]} continue
+        set total [expr {$total + [gate_arrival $name $clock $corner]}]
+        incr count
+    }
+    if {$count == 0} { error "clock_gates.tcl: $clock has no free registers" }
+    return [expr {$total / $count}]
+}
+
+proc gated_mean_arrival {gate clock corner} {
+    set total 0.0
+    set sinks [gate_sinks $gate]
+    foreach iterm $sinks {
+        set total [expr {$total + [gate_arrival [gate_pin_name $iterm] $clock $corner]}]
+    }
+    return [expr {$total / [llength $sinks]}]
+}
+
+# A gate whose registers' mean arrival lies more than TOLERANCE ps from the
+# free registers' mean of its clock moves its clock input to the tree net
+# whose driver's arrival is nearest the arrival that closes the gap; of the
+# nets within 3 ps of the nearest, the one whose driver stands closest to
+# the gate. Nets kept out of repair are not taps. The timer must hold the
+# placement's parasitics.
+proc retap_gates {gates corner tolerance} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach gate $gates {
+        set clock [gate_clock $gate]
+        set free [free_mean_arrival $clock $corner]
+        set gated [gated_mean_arrival $gate $clock $corner]
+        set name [$gate getName]
+        if {abs($gated - $free) <= $tolerance} {
+            puts [format "gates: %s registers at %.1f ps, free %s registers at %.1f ps, kept on its tap" \
+                $name $gated $clock $free]
+            continue
+        }
+        set input [gate_arrival $name/CLK $clock $corner]
+        set target [expr {$input + $free - $gated}]
+        set taps [gate_tree_taps $gate $clock $corner]
+        set gap 1e30
+        foreach tap $taps {
+            if {[[lindex $tap 0] isDoNotTouch] || [lindex $tap 2] eq ""} continue
+            set gap [expr {min($gap, abs([lindex $tap 1] - $target))}]
+        }
+        set box [$gate getBBox]
+        set best ""
+        set distance 1e30
+        foreach tap $taps {
+            lassign $tap net arrival driver_box
+            if {abs($arrival - $target) > $gap + 3.0 || $driver_box eq "" || [$net isDoNotTouch]} continue
+            set d [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
+            if {$d < $distance} {
+                set distance $d
+                set best $tap
+            }
+        }
+        if {$best eq ""} { error "clock_gates.tcl: no tap for $name" }
+        set iterm [$gate findITerm CLK]
+        $iterm disconnect
+        $iterm connect [lindex $best 0]
+        puts [format "gates: %s registers at %.1f ps against %.1f ps free; clock input from %.1f to %.1f ps on %s, %.1f um away" \
+            $name $gated $free $input [lindex $best 1] [[lindex $best 0] getName] [expr {$distance / double($dbu)}]]
+    }
+}

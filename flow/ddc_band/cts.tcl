@@ -219,6 +219,17 @@ foreach mux_name [env_setting DIVIDER_MUXES] {
 }
 detailed_placement
 
+# ---------------------------------------------------------------------------
+# Gates as leaves
+# ---------------------------------------------------------------------------
+
+# A buffer that the tree builder hung under a gate goes, and a gate whose
+# registers then stray from the free registers of its clock is tapped anew.
+gates_as_leaves
+estimate_parasitics -placement
+retap_gates [register_gates] $corner [env_setting CLOCK_GATE_TOLERANCE]
+estimate_parasitics -placement
+
 read_constraints_built
 estimate_parasitics -placement
 clock_summary 7_cts_tree

@@ -395,6 +395,17 @@ foreach inst [$block getInsts] {
 puts "clock: $clock_nets clock nets, $kept hand-placed buffers kept out of repair"
 
 # ---------------------------------------------------------------------------
+# Gates as leaves
+# ---------------------------------------------------------------------------
+
+# A buffer that the tree builder hung under a gate goes, and a gate whose
+# registers then stray from the free registers of its clock is tapped anew.
+gates_as_leaves
+estimate_parasitics -placement
+retap_gates [register_gates] $corner [env_setting CLOCK_GATE_TOLERANCE]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
 # Constraints on the tree
 # ---------------------------------------------------------------------------
 

@@ -184,7 +184,7 @@ ddc_top-bumps-case:
 # ---------------------------------------------------------------------------
 
 # The same check as for the band, on the placed top and on the final
-# database and DEF, against the placement record of 3_place
+# database and DEF (after power recovery), against the placement record of 3_place
 TOP_SPARE_RECORD := $(TOP_BUILD)/reports/spares.rpt
 
 .PHONY: ddc_top-spares-check ddc_top-spares-check-final ddc_top-spares-check-cases
@@ -194,10 +194,10 @@ ddc_top-spares-check: $(TOP_BUILD)/3_place.odb
 	@$(call check_spares,$(TOP_BUILD)/3_place.odb,$(TOP_BUILD)/check_spares.log,$(TOP_SPARE_RECORD), \
 	    $(top_env) $(top_spare_env))
 
-ddc_top-spares-check-final: $(TOP_BUILD)/6_final.odb
-	@$(call check_spares,$(TOP_BUILD)/6_final.odb,$(TOP_BUILD)/check_spares_final.log,$(TOP_SPARE_RECORD), \
+ddc_top-spares-check-final: $(TOP_FINAL).odb
+	@$(call check_spares,$(TOP_FINAL).odb,$(TOP_BUILD)/check_spares_final.log,$(TOP_SPARE_RECORD), \
 	    $(top_env) $(top_spare_env))
-	@$(call check_spares,$(TOP_BUILD)/6_final.def,$(TOP_BUILD)/check_spares_final_def.log,$(TOP_SPARE_RECORD), \
+	@$(call check_spares,$(TOP_FINAL).def,$(TOP_BUILD)/check_spares_final_def.log,$(TOP_SPARE_RECORD), \
 	    $(top_env) $(top_spare_env))
 
 ddc_top-spares-check-cases: $(TOP_BUILD)/3_place.odb

@@ -217,8 +217,18 @@ doc/images/ddc_band_routed.png: $(BAND_GDS) flow/ddc_band/picture.py
 	    klayout -zz -r flow/ddc_band/picture.py
 	@ls -l $@
 
+# The same with the spare cells and register clock gates outlined
+doc/images/ddc_band_marked.png: $(BAND_GDS) $(BAND_FINAL).odb flow/ddc_band/marked_picture.py flow/ddc_band/marked_cells.tcl
+	@mkdir -p doc/images
+	@MARKED_DB=$(BAND_FINAL).odb MARKED_OUT=$(BAND_DIR)/marked_cells.txt \
+	    $(PNR_CMD) flow/ddc_band/marked_cells.tcl > $(BAND_DIR)/marked_cells.log 2>&1 \
+	    || { tail -5 $(BAND_DIR)/marked_cells.log; exit 1; }
+	@PICTURE_GDS=$(BAND_GDS) PICTURE_CELLS=$(BAND_DIR)/marked_cells.txt PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
+	    klayout -zz -r flow/ddc_band/marked_picture.py
+	@ls -l $@
+
 .PHONY: band-picture
-band-picture: doc/images/ddc_band_routed.png
+band-picture: doc/images/ddc_band_routed.png doc/images/ddc_band_marked.png
 
 # ---------------------------------------------------------------------------
 # Band views
@@ -368,6 +378,24 @@ spares-check-cases: $(STAGE_DIR)/6_place.odb
 	    || { tail -5 $(BAND_DIR)/cases/spares/missing.log; echo "FAIL missing: the check stopped without a verdict"; exit 1; }
 	@echo "ok   missing: $$(grep -m1 '^check_spares: FAIL' $(BAND_DIR)/cases/spares/missing.log)"
 
+# The spare list of the integration notes, from both levels' placement
+# records; the final databases are held to those records by the spare
+# checks. Each kept bad record must be refused.
+SPARE_LIST := doc/spare_list.rst
+
+.PHONY: spare-list spare-list-cases
+spare-list: $(STAGE_DIR)/6_place.odb $(TOP_BUILD)/3_place.odb
+	python3 scripts/spare_table.py --level ddc_band $(SPARE_REPORT) --level ddc_top $(TOP_BUILD)/reports/spares.rpt \
+	    --output $(SPARE_LIST)
+
+spare-list-cases:
+	@mkdir -p $(TEST_DIR)
+	@for record in tests/cases/spares_record/*.rpt; do \
+	    if python3 scripts/spare_table.py --level case $$record --output $(TEST_DIR)/spare_case.rst \
+	        > $(TEST_DIR)/spare_case.log 2>&1; then echo "FAIL $$record: a bad record passed"; exit 1; fi; \
+	    echo "ok   $$(basename $$record .rpt): $$(tail -1 $(TEST_DIR)/spare_case.log)"; \
+	done
+
 # ---------------------------------------------------------------------------
 # Top level
 # ---------------------------------------------------------------------------
@@ -393,7 +421,7 @@ all: band band-floorplan-check band-equiv band-final band-views-routed band-pict
 # checks of what the sign-off command does not measure (spare cells on the
 # final databases among them), and the hand-off.
 signoff: all signoff-band signoff-top flat-timing clock-report check-sim vt-share band-spares-check-final \
-    ddc_top-spares-check-final ddc_top-route-case handoff
+    ddc_top-spares-check-final spare-list ddc_top-route-case handoff
 
 # The checks follow the layouts and the top follows the routed band views,
 # also under make -j, where prerequisites otherwise run side by side.
@@ -401,7 +429,7 @@ ifneq ($(filter all signoff,$(MAKECMDGOALS)),)
 $(TOP_BUILD)/band_views.hash: | band-views-routed
 endif
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-signoff-band signoff-top flat-timing clock-report check-sim vt-share band-spares-check-final ddc_top-spares-check-final \
+signoff-band signoff-top flat-timing clock-report check-sim vt-share band-spares-check-final ddc_top-spares-check-final spare-list \
     ddc_top-route-case handoff: | all
 endif
 
@@ -451,7 +479,7 @@ TEST_CONFIGS := ddc_top ddc_band
 TEST_JOBS    := $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 2 : 1 )))
 
 test: table-check table-check-case check-sim-rtl check-reset-x-case check-dividers-case check-bench-reset-case \
-    vt-share-case
+    vt-share-case spare-list-cases gate-checks
 	@mkdir -p $(TEST_DIR)
 	@rm -f $(TEST_CONFIGS:%=$(TEST_DIR)/%.status)
 	@for config in $(TEST_CONFIGS); do \

@@ -52,7 +52,7 @@ pwr_arguments_ddc_top  = $(call pwr_arguments,ddc_top) --final 7_power
 
 PWR_SETTINGS = THREADS=$(THREADS) $(PWR_SETUP_FLOOR) $(PWR_SETUP_GUARD) $(PWR_HOLD_SLIP) $(PWR_HOLD_FLOOR) \
     $(PWR_HOLD_WINDOW) $(PWR_SLEW_CAP) $(PWR_ROUNDS) $(PWR_COUPLING_RADIUS) $(PWR_PORT_CLOCKS_ddc_band) / \
-    $(PWR_PORT_CLOCKS_ddc_top) $(DONT_USE)
+    $(PWR_PORT_CLOCKS_ddc_top) $(DONT_USE) / $(PWR_BAND_CELLS) / $(PWR_TOP_CELLS)
 
 PWR_SCRIPTS := scripts/power_cells.py scripts/power_gain.py scripts/power_recover.py scripts/eco_cones.py \
     flow/common/power_common.tcl flow/common/power_select.tcl flow/common/power_apply.tcl \
@@ -113,7 +113,7 @@ pwr_top_env = $(top_env) $(top_route_env) LIBS_TT='$(LIBS_TT)' POWER_LEVEL=top P
 define pwr_level
 
 # Cell classes and the what-if master lists
-$(2)/cells.tsv: $(3).odb scripts/power_cells.py scripts/eco_cones.py
+$(2)/cells.tsv: $(3).odb scripts/power_cells.py scripts/eco_cones.py $(PWR_DIR)/$(1).settings
 	@mkdir -p $(2)
 	python3 scripts/power_cells.py --netlist $(3).v --libs $(LIBS_SS) $(if $(7),--macro-libs $(7)) \
 	    $(6) --lefs $(CELL_LEFS) --dont-use $(foreach pattern,$(PWR_DONT_USE),'$(pattern)') --whatif $(2)/whatif --output $$@
@@ -206,8 +206,9 @@ $(PWR_DIR)/%.settings: FORCE
 # Band
 # ---------------------------------------------------------------------------
 
+# Spare cells are dont_touch and keep their masters.
 PWR_BAND_CELLS = --clock-ports clk_fs --quiet-ports $(SCAN_ENABLE) test_mode --keep-units u_band_clocks \
-    --clock-unit u_band_clocks
+    --clock-unit u_band_clocks --keep-names '^$(SPARE_PREFIX)'
 
 $(STAGE_DIR)/11_final.v $(STAGE_DIR)/11_final.spef: $(STAGE_DIR)/11_final.odb ;
 
@@ -218,7 +219,7 @@ $(eval $(call pwr_level,ddc_band,$(PWR_DIR)/ddc_band,$(STAGE_DIR)/11_final,$(PWR
 # ---------------------------------------------------------------------------
 
 PWR_TOP_CELLS = --clock-ports clk_fs clk_cfg --quiet-ports $(SCAN_ENABLE) test_mode --keep-units u_top_clocks \
-    --clock-unit u_top_clocks
+    --clock-unit u_top_clocks --keep-names '^$(SPARE_PREFIX)'
 PWR_TOP_MACROS = $(SRAM_LIB) $(BAND_LIB_SS)
 PWR_TOP_BREAKDOWN = --macro-extra $(SRAM_NAME) $(SRAM_EXTRA_MW) --block-totals ddc_band $(PWR_DIR)/ddc_band/totals.txt
 

@@ -135,10 +135,15 @@ proc report_gates {path} {
 
 # Late arrival of a clock's rising edge at a pin (ps)
 proc gate_arrival {pin_name clock corner} {
+    set late [gate_arrival_if $pin_name $clock $corner]
+    if {$late eq ""} { error "clock_gates.tcl: no $clock arrival at $pin_name" }
+    return $late
+}
+
+# The same, empty where the clock's rising edge does not reach the pin
+proc gate_arrival_if {pin_name clock corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $pin_name] }
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "clock_gates.tcl: no $clock arrival at $pin_name"
-    }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return "" }
     return $late
 }
 
@@ -230,7 +235,10 @@ proc gate_tree_taps {gate clock corner} {
     return $taps
 }
 
-# Mean arrival of the registers of a clock that no register gate drives
+# Mean arrival of the registers of a clock that no register gate drives.
+# A register that the timer lists under the clock but that the clock's
+# rising edge does not reach in this mode (one behind a test clock mux)
+# is not counted.
 proc free_mean_arrival {clock corner} {
     set total 0.0
     set count 0
@@ -240,7 +248,9 @@ proc free_mean_arrival {clock corner} {
         set source [$driver getFirstOutput]
         if {$source ne "NULL" && [string match *u_cg_* [[$source getInst] getName]] \
                 && [string match ICG* [[[$source getInst] getMaster] getName]]} continue
-        set total [expr {$total + [gate_arrival $name $clock $corner]}]
+        set arrival [gate_arrival_if $name $clock $corner]
+        if {$arrival eq ""} continue
+        set total [expr {$total + $arrival}]
         incr count
     }
     if {$count == 0} { error "clock_gates.tcl: $clock has no free registers" }

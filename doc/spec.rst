@@ -659,67 +659,52 @@ is written with test_mode at 0 and scan_en free, so that it carries the
 D and SI checks and the scan_out arcs. The band's scan outputs leave
 through a buffer, and the top gates them with test_mode.
 
-14 Release 1.1 ECO
-==================
+14 Q inversion
+==============
 
-Release 1.1 adds QINV (section 5.8) to the signed-off layouts of release
-1.0 by a functional ECO, and the 1.0 sources and scripts stay as they are,
-so that make still rebuilds the 1.0 databases. The RTL, model, testbench
-and band constraint changes are patches in ``eco/qinv/``, which make
-applies to a copy in the build folder.
+Release 1.1 added QINV (section 5.8) to the signed-off layouts of release
+1.0 by a functional ECO. Release 2.0 carries it in the sources: the RTL,
+the model, the testbench and the band constraints hold the change, and
+both levels are built with it from synthesis on.
 
 QINV is a clk_fs register written at any count, so the output register
 never reads it directly. The requantizer takes a copy at every step of
 the counter to 4p + 1, three clk_fs cycles before the next clk_q edge, as
 the window settings are taken, and an RTL assertion holds the copy stable
-at every clk_q edge and in the three clk_fs cycles before it. The ECO's
-copy of the band constraints gives the path from the copy to the clk_q
-registers a hold multicycle for that reason. The XOR of the Q sign stands
-ahead of the output port register, so the band's port timing and the arcs
-of its views keep their form.
+at every clk_q edge and in the three clk_fs cycles before it. The band
+constraints give the path from the copy to the clk_q registers a hold
+multicycle for that reason. The XOR of the Q sign stands ahead of the
+output port register, so the band's port timing and the arcs of its views
+keep their form.
 
-A scripted stage on the routed 1.0 band synthesizes the patched RTL and
-finds the registers whose next state changed (bus_rdata[1] and
-out_iq[1]) or that are new (QINV and its copy). It copies their new input
-cones into the routed band, cut wherever the band already carries a net
-of the same function, removes the 1.0 gates that no longer drive
-anything, places the new cells in free sites beside their fan-in with
-every 1.0 cell locked, joins the new flip-flops to the nearest clk_fs leaf
-and to scan chain 0, routes the changed nets, repairs hold in shift and in
-func, and fills. The top's RTL is unchanged, because CTRL is reached over
-the band register bus. The 1.0 top is timed again on the ECO band's views
-and changed only where that timing misses, and its GDS is streamed again
-with the ECO band's GDS. Each level's ECO has its own sign-off
-configuration (``ddc_band-qinv``, ``ddc_top-qinv``) with the level's
-limits, a frozen table that starts from the 1.0 database, and goals on
-the cells added and nets rerouted.
+15 Power recovery
+=================
 
-15 Release 1.2 power recovery
-=============================
-
-Release 1.2 turns setup slack into lower power on the routed layouts of
-release 1.1, with no change of function, RTL, clock trees, placement,
-port timing or scan. A scripted stage on each level's routed 1.1
-database (``flow/power.mk``) writes a database, views and GDS of its own,
-and the 1.0 and 1.1 sources, scripts and layouts stay as they are.
+Each level's flow ends with a power recovery stage on its routed and
+filled database (``11_final`` in the band, ``6_final`` at the top), which
+turns setup slack into lower power with no change of function, clock
+tree, placement, port timing or scan, and writes the level's final
+database (``12_power``, ``7_power``) that the GDS, the views and the
+hand-off read (``flow/power.mk``). Release 1.2 ran the same stage on the
+1.1 layouts.
 
 The stage first classifies every cell. Kept as they are: every cell that
 sources, gates or carries a clock (the cells that a clock port reaches
-through combinational cells, the registers and gates of the select and
-enable cones of those cells, and every register that clocks another),
-the band's clock unit (divider counters, their sync and the reset
-distribution) and the top's, every cell from an input port to its first
-register and from the last register to an output port with both
-registers (the coefficient capture cone and the ADC capture delay chains
-included), the scan enable and test mode buffers, and the macros. Then,
-from whole-design timing of the 1.1 database in func and shift at SS and
-FF, it also leaves out every cell whose hold slack lies within 3 ps of
-that mode and corner's worst, the cells on the data nets of those cells,
-the registers on the clock nets of the registers that launch those
-paths, and the registers of the clocks that the port budgets count from
-(clk_fs at the band, clk_fs and clk_cfg at the top): the budgets follow
-the mean arrival of those registers, which a register's clock pin
-capacitance moves.
+through combinational cells, the register clock gates among them, the
+registers and gates of the select and enable cones of those cells, and
+every register that clocks another), the band's clock unit (divider
+counters, their sync and the reset distribution) and the top's, every
+cell from an input port to its first register and from the last register
+to an output port with both registers (the coefficient capture cone and
+the ADC capture delay chains included), the scan enable and test mode
+buffers, the spare cells, and the macros. Then, from whole-design timing
+of the start in func and shift at SS and FF, it also leaves out every
+cell whose hold slack lies within 3 ps of that mode and corner's worst,
+the cells on the data nets of those cells, the registers on the clock
+nets of the registers that launch those paths, and the registers of the
+clocks that the port budgets count from (clk_fs at the band, clk_fs and
+clk_cfg at the top): the budgets follow the mean arrival of those
+registers, which a register's clock pin capacitance moves.
 
 On the cells that remain, threshold-voltage swaps (SLVT to LVT, LVT to
 RVT, same footprint) and downsizes to the narrowest allowed size of the
@@ -730,23 +715,20 @@ where that lies lower) and a downsize slows its output edge by at most
 half, up to 100 ps. The swaps are applied first; they keep every wire.
 The downsizes follow on the accepted swaps: each cell keeps its origin,
 its nets are rerouted by the common reroute procedure, and the gaps take
-fill. Each batch is accepted only if setup at SS in func stays at 10 ps
-or more, hold in each mode and corner at the 1.1 figure or more, and no
-slew, capacitance or fanout violator appears; otherwise the changed cells
-near the misses are taken out and the batch is applied again from the
-1.1 database, and a batch that is not accepted in four rounds is dropped.
+fill. A batch is accepted only if setup at SS in func stays at +10 ps or
+more and hold in each mode and corner lies no more than 0.5 ps below the
+start's and never below +3 ps, with no new slew, capacitance or fanout
+violator; otherwise the changed cells near the misses are taken out and
+the batch is applied again from the start, and a batch that is not
+accepted in four rounds is dropped.
 
-The recovered band's views are compared with 1.1's arc by arc at SS, TT
-and FF, and the stage fails if any arc moves by more than 1 ps. The clock
-pin's minimum period (the period less the band's worst internal setup
-slack) and minimum pulse width (set by the slowest register) are no arcs
-between pins and are held to their own bounds instead. The top is then
-timed on those views, as the 1.1 retime stage does, and recovered in the
-same way. Each level has its own sign-off configuration
-(``ddc_band-power``, ``ddc_top-power``) with a frozen table that starts
-from the 1.1 database and keeps ports, pins, pin order, outline, clock
-tree, logic and placement, and goals on power, slack, cells added,
-removed and moved, and nets rerouted.
+The hold guard is relative because the flow meets its 10 ps hold margin
+on its own estimate, so the start lies a few picoseconds under it in some
+mode and corner on the stage's whole-design timing: a guard at the flow's
+margin would refuse every batch, even the swaps, which move hold by
+tenths of a picosecond. The 0.5 ps allows for that movement, and the
++3 ps floor keeps a margin above sign-off's zero for the difference
+between the stage's timing and sign-off's.
 
 16 Register clock gates
 =======================
@@ -862,7 +844,31 @@ the following tables.
 
 .. include:: gate_table.rst
 
-16.5 Cells and power
+16.5 Gates in the layout
+------------------------
+
+The flow finds the gates by their prefix (``u_cg_`` on an ICG cell) just
+before the clock tree, moves each to the centroid of the clock pins that
+it drives and legalizes it, and gives every gate of one clock the cell of
+that clock's largest branch: ``ICGx3_ASAP7_75t_SL`` up to 12 clock pins
+and ``ICGx5_ASAP7_75t_SL`` up to 24 (``CLOCK_GATE_CLASSES``). The gates
+are SLVT like the tree's buffers, so that gated and free branches keep
+their relation from SS to FF. Repair never resizes a gate, as ICG cells
+are not in its cell list.
+
+The tree builder takes each gate as a sink of its clock's tree and builds
+a small tree under it; it taps the gate earlier by the delay of that
+tree, and it may hang a buffer under the gate. After the tree, each
+buffer under a gate is taken out and its registers hang on the gate's
+own net, so every gate drives its registers directly as a leaf. A gate
+whose registers then arrive more than ``CLOCK_GATE_TOLERANCE`` (8 ps) from
+the mean arrival of the free registers of its clock at SS moves its clock
+input to the tree net whose driver's arrival is nearest the arrival that
+closes the gap, and of the nets within 3 ps of that, to the one whose
+driver stands closest. The clock report gives the gated and free sinks
+of each clock and level apart.
+
+16.6 Cells and power
 --------------------
 
 The cells of the first synthesis of each level (SS libraries, the same

@@ -279,9 +279,8 @@ one before, so that the outputs show the frame of every strobe.
 2.9 QINV (release 1.1)
 ----------------------
 
-The qinv run belongs to release 1.1. It is added to the testbench by
-``eco/qinv/tb.patch`` and the model takes QINV through
-``eco/qinv/model.patch``. The model requantizes ~z for Q while QINV is 1,
+The qinv run belongs to release 1.1 and on. The testbench and the model
+carry it in their sources. The model requantizes ~z for Q while QINV is 1,
 so its threshold loop is the same at both settings. The checks are
 taken from the Kandy-DDC interface, sections 3.3 and 5, as follows:
 

@@ -93,14 +93,19 @@ foreach key [lsort [dict keys $sinks]] {
 
 # Registers behind a register clock gate (u_cg_*) and the free ones,
 # apart, with their mean arrival
-proc gated_pin {name} {
+# The gate that drives a clock pin's net, or nothing
+proc gate_of_pin {name} {
     set net [get_nets -of_objects [get_pins $name]]
     foreach pin [get_pins -quiet -of_objects $net] {
         if {[get_property $pin direction] eq "output" && [string match *u_cg_*/GCLK [get_full_name $pin]]} {
-            return 1
+            return [get_full_name [get_property $pin instance]]
         }
     }
-    return 0
+    return ""
+}
+
+proc gated_pin {name} {
+    return [expr {[gate_of_pin $name] ne ""}]
 }
 
 puts $out "\ngated and free sinks by domain and level (ps)"
@@ -123,6 +128,29 @@ foreach key [lsort [dict keys $sinks]] {
     }
 }
 puts $out "registers behind a register clock gate: $gated_total"
+
+# Each gate's registers against the free registers of its clock and level
+puts $out "\nregisters of each gate against the free mean of its domain and level (ps)"
+puts $out [format "%-8s %-6s %-56s %5s %9s %9s %9s %8s" domain level gate sinks earliest latest mean "to free"]
+foreach key [lsort [dict keys $sinks]] {
+    lassign $key domain level
+    set by_gate [dict create]
+    set free {}
+    foreach entry [dict get $sinks $key] {
+        set gate [expr {[string match */clk [lindex $entry 0]] ? "" : [gate_of_pin [lindex $entry 0]]}]
+        if {$gate eq ""} { lappend free [lindex $entry 1] } else { dict lappend by_gate $gate $entry }
+    }
+    if {[dict size $by_gate] == 0} continue
+    set free_mean [expr {[llength $free] ? [tcl::mathop::+ {*}$free] / [llength $free] : 0.0}]
+    foreach gate [lsort [dict keys $by_gate]] {
+        set entries [dict get $by_gate $gate]
+        lassign [spread $entries] low high skew count
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / $count}]
+        regsub {^u_band_[a-z0-9]+/} $gate "" short
+        puts $out [format "%-8s %-6s %-56s %5d %9.1f %9.1f %9.1f %+8.1f" $domain $level $short $count $low $high \
+            $mean [expr {$mean - $free_mean}]]
+    }
+}
 
 # Across the levels: clk_fs of the top and every band, clk_h of the bands,
 # clk_q of the top, its SRAMs and every band. clk_cfg is the top's alone.

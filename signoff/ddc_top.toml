@@ -49,3 +49,7 @@ max    = 2.45
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min    = 0.010
+
+# The spare cell groups (16 in the band on a 4 by 4 grid, 10 along the
+# top's strip) have no figure in sign-off's report, so no goal here holds
+# them: the project's spare check does, on the placed and final databases.

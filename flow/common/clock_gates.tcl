@@ -266,14 +266,32 @@ proc gated_mean_arrival {gate clock corner} {
     return [expr {$total / [llength $sinks]}]
 }
 
+# Distance (database units) from a gate to the nearest other cell on a net
+proc net_distance {gate net} {
+    set box [$gate getBBox]
+    set best 1e30
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        set other [[$iterm getInst] getBBox]
+        set d [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+        if {$d < $best} { set best $d }
+    }
+    return $best
+}
+
 # A gate whose registers' mean arrival lies more than TOLERANCE ps from the
-# free registers' mean of its clock moves its clock input to the tree net
-# whose driver's arrival is nearest the arrival that closes the gap; of the
-# nets within 3 ps of the nearest, the one whose driver stands closest to
-# the gate. Nets kept out of repair are not taps. The timer must hold the
-# placement's parasitics.
+# free registers' mean of its clock tries other taps: the tree nets within
+# CLOCK_GATE_REACH um of it (nearest cell on the net), not kept out of
+# repair, whose driver's arrival lies nearest the arrival that would close
+# the gap, up to CLOCK_GATE_TRIES of them. Each is tried in turn with the
+# placement's parasitics estimated again, since the wire to a tap adds
+# delay that the driver's arrival does not show, and the gate keeps the
+# tap that brings its registers' mean nearest the free mean, its own
+# among them.
 proc retap_gates {gates corner tolerance} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {[env_setting CLOCK_GATE_REACH] * $dbu}]
+    set tries [env_setting CLOCK_GATE_TRIES]
     foreach gate $gates {
         set clock [gate_clock $gate]
         set free [free_mean_arrival $clock $corner]
@@ -284,31 +302,44 @@ proc retap_gates {gates corner tolerance} {
                 $name $gated $clock $free]
             continue
         }
+        set iterm [$gate findITerm CLK]
+        set own [$iterm getNet]
         set input [gate_arrival $name/CLK $clock $corner]
         set target [expr {$input + $free - $gated}]
-        set taps [gate_tree_taps $gate $clock $corner]
-        set gap 1e30
-        foreach tap $taps {
-            if {[[lindex $tap 0] isDoNotTouch] || [lindex $tap 2] eq ""} continue
-            set gap [expr {min($gap, abs([lindex $tap 1] - $target))}]
-        }
-        set box [$gate getBBox]
-        set best ""
-        set distance 1e30
-        foreach tap $taps {
+        set candidates {}
+        foreach tap [gate_tree_taps $gate $clock $corner] {
             lassign $tap net arrival driver_box
-            if {abs($arrival - $target) > $gap + 3.0 || $driver_box eq "" || [$net isDoNotTouch]} continue
-            set d [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
-            if {$d < $distance} {
-                set distance $d
-                set best $tap
+            if {$driver_box eq "" || [$net isDoNotTouch] || $net eq $own} continue
+            if {[net_distance $gate $net] > $reach} continue
+            lappend candidates [list $net [expr {abs($arrival - $target)}]]
+        }
+        set candidates [lrange [lsort -real -index 1 $candidates] 0 [expr {$tries - 1}]]
+        set best $own
+        set best_gap [expr {abs($gated - $free)}]
+        set best_mean $gated
+        foreach candidate $candidates {
+            set net [lindex $candidate 0]
+            $iterm disconnect
+            $iterm connect $net
+            estimate_parasitics -placement
+            set mean [gated_mean_arrival $gate $clock $corner]
+            if {abs($mean - $free) < $best_gap} {
+                set best $net
+                set best_gap [expr {abs($mean - $free)}]
+                set best_mean $mean
             }
         }
-        if {$best eq ""} { error "clock_gates.tcl: no tap for $name" }
-        set iterm [$gate findITerm CLK]
-        $iterm disconnect
-        $iterm connect [lindex $best 0]
-        puts [format "gates: %s registers at %.1f ps against %.1f ps free; clock input from %.1f to %.1f ps on %s, %.1f um away" \
-            $name $gated $free $input [lindex $best 1] [[lindex $best 0] getName] [expr {$distance / double($dbu)}]]
+        if {[$iterm getNet] ne $best} {
+            $iterm disconnect
+            $iterm connect $best
+            estimate_parasitics -placement
+        }
+        if {$best eq $own} {
+            puts [format "gates: %s registers at %.1f ps against %.1f ps free; none of %d taps comes nearer, kept on its tap" \
+                $name $gated $free [llength $candidates]]
+        } else {
+            puts [format "gates: %s registers at %.1f ps against %.1f ps free; now at %.1f ps on %s, %.1f um away" \
+                $name $gated $free $best_mean [$best getName] [expr {[net_distance $gate $best] / double($dbu)}]]
+        }
     }
 }

@@ -81,9 +81,12 @@ CLOCK_WIRE_LAYER   := M5
 # to 24 clock pins, each within 40 ps of clock slew at SS, in SLVT like the
 # tree's buffers, so that gated and free branches keep their relation from
 # SS to FF. A gate whose registers' mean arrival lies more than
-# CLOCK_GATE_TOLERANCE ps from the free registers' of its clock is tapped anew.
+# CLOCK_GATE_TOLERANCE ps from the free registers' of its clock tries up to
+# CLOCK_GATE_TRIES other taps within CLOCK_GATE_REACH um.
 CLOCK_GATE_CLASSES   := 12 ICGx3_ASAP7_75t_SL 24 ICGx5_ASAP7_75t_SL
 CLOCK_GATE_TOLERANCE := 8
+CLOCK_GATE_REACH     := 30
+CLOCK_GATE_TRIES     := 6
 
 # Divider bits drive their clock muxes from an SLVT x4 scan flop tapped
 # about 60 ps ahead of the mean clk_fs register arrival at SS.

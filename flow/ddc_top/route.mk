@@ -13,7 +13,8 @@ top_route_env = REPORT_DIR=$(TOP_REPORTS) LIBS_FF='$(LIBS_FF)' \
     KIT_RCX=$(KIT_RCX) SHIFT_SDC=constraints/ddc_top/shift.sdc
 
 # Clock tree (ps). The band latencies are the midpoints of the routed
-# band's clk_fs and clk_q register ranges at SS in run B7. FS_LEAD puts
+# band's clk_fs and clk_q register ranges behind its pin at SS in run B17
+# (the first 2.0 band, 109.6 to 175.0 and 297.8 to 311.9 ps). FS_LEAD puts
 # the top's clk_fs registers ahead of the bands' so that the divider,
 # held within DIVIDER_LEAD of the latest top clk_fs register, can clock
 # the top clk_q tree late enough for the bands' clk_q. SRAM taps are
@@ -24,8 +25,8 @@ top_cts_env = \
     CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
     CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_CLUSTER_SIZE=24 CLOCK_MAX_SKEW=30 \
     CLOCK_WIRE_LAYER=M5 TAP_CORNER=SS CLOCK_GATE_CLASSES='12 ICGx3_ASAP7_75t_SL 24 ICGx5_ASAP7_75t_SL' \
-    CLOCK_GATE_TOLERANCE=8 \
-    BAND_FS_LATENCY=139 BAND_Q_LATENCY=298 \
+    CLOCK_GATE_TOLERANCE=8 CLOCK_GATE_REACH=30 CLOCK_GATE_TRIES=6 \
+    BAND_FS_LATENCY=142 BAND_Q_LATENCY=305 \
     DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL DIVIDER_DATA_BUFFER=BUFx2_ASAP7_75t_L DIVIDER_LEAD=76 FS_LEAD=39 \
     SRAM_BUFFER=BUFx4_ASAP7_75t_SL SRAM_LEAD=60 \
     TRUNK_BUFFER=BUFx12f_ASAP7_75t_SL DELAY_BUFFER=BUFx4_ASAP7_75t_SL DELAY_STEP=20 ROOT_PITCH=8 \
@@ -35,11 +36,12 @@ top_cts_env = \
 top_adc_env = ADC_DELAY_CELL=BUFx2_ASAP7_75t_L ADC_DELAY_CELLS=32
 
 # Skew across the levels on the routed database (ps). The band's own
-# clk_fs and clk_q register spreads are those of its routed run B13, and
+# clk_fs and clk_q register spreads are those of its routed run B17 in the
+# clock report at SS (1.x bands spread 40.4 and 7.4 ps), and
 # LATE_DERATE is the constraints' late derate. SKEW_ROUNDS bounds the
 # measure, adjust and reroute rounds.
 top_skew_env = \
-    BAND_FS_SKEW=40.4 BAND_Q_SKEW=7.4 LATE_DERATE=1.05 CROSS_SKEW_TARGET=100 SKEW_ROUNDS=4 SKEW_TOLERANCE=5 \
+    BAND_FS_SKEW=65.4 BAND_Q_SKEW=14.1 LATE_DERATE=1.05 CROSS_SKEW_TARGET=100 SKEW_ROUNDS=4 SKEW_TOLERANCE=5 \
     DELAY_SIZES='BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L'
 
 # Routing

@@ -421,7 +421,7 @@ all: band band-floorplan-check band-equiv band-final band-views-routed band-pict
 # checks of what the sign-off command does not measure (spare cells on the
 # final databases among them), and the hand-off.
 signoff: all signoff-band signoff-top flat-timing clock-report check-sim vt-share band-spares-check-final \
-    ddc_top-spares-check-final spare-list ddc_top-route-case handoff
+    ddc_top-spares-check-final spare-list gate-measured gate-measured-case ddc_top-route-case handoff
 
 # The checks follow the layouts and the top follows the routed band views,
 # also under make -j, where prerequisites otherwise run side by side.
@@ -430,7 +430,7 @@ $(TOP_BUILD)/band_views.hash: | band-views-routed
 endif
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-band signoff-top flat-timing clock-report check-sim vt-share band-spares-check-final ddc_top-spares-check-final spare-list \
-    ddc_top-route-case handoff: | all
+    gate-measured gate-measured-case ddc_top-route-case handoff: | all
 endif
 
 check-tools:

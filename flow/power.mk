@@ -254,3 +254,30 @@ runs/breakdown_2_0_%.rst: $(PWR_DIR)/%/breakdown.rst
 
 .PHONY: power-record
 power-record: runs/breakdown_2_0_ddc_band.rst runs/breakdown_2_0_ddc_top.rst
+
+# ---------------------------------------------------------------------------
+# Register clock gates measured
+# ---------------------------------------------------------------------------
+
+# Each gate's saving measured on the routed start of each level's
+# recovery (its power tables and sign-off's workload activity) beside
+# the gate table's prediction. A copy of the band's activity without one
+# gate's GCLK line must be refused.
+GATE_MEASURED := doc/gate_measured.rst
+gate_measured_levels = --level ddc_band $(STAGE_DIR)/11_final.v $(PWR_DIR)/ddc_band/tables/SS.json \
+        $(PWR_DIR)/ddc_band/tables/SS_clock.json $(PWR_ACTIVITY_BAND)/activity/activity.tcl \
+    --level ddc_top $(TOP_BUILD)/6_final.v $(PWR_DIR)/ddc_top/tables/SS.json \
+        $(PWR_DIR)/ddc_top/tables/SS_clock.json $(PWR_ACTIVITY_TOP)/activity/activity.tcl
+
+.PHONY: gate-measured gate-measured-case
+gate-measured: $(PWR_DIR)/ddc_band/tables/SS.json $(PWR_DIR)/ddc_top/tables/SS.json
+	python3 scripts/gate_measured.py $(gate_measured_levels) --predicted $(GATE_TABLE) \
+	    --source "Layouts of commit $$(git rev-parse --short HEAD)." --output $(GATE_MEASURED)
+
+gate-measured-case: $(PWR_DIR)/ddc_band/tables/SS.json
+	@grep -v 'u_band_regs.u_cg_qwin.u_icg.GCLK' $(PWR_ACTIVITY_BAND)/activity/activity.tcl > $(PWR_DIR)/activity_less_one.tcl
+	@if python3 scripts/gate_measured.py --level ddc_band $(STAGE_DIR)/11_final.v $(PWR_DIR)/ddc_band/tables/SS.json \
+	        $(PWR_DIR)/ddc_band/tables/SS_clock.json $(PWR_DIR)/activity_less_one.tcl --predicted $(GATE_TABLE) \
+	        --source case --output $(PWR_DIR)/gate_measured_case.rst > $(PWR_DIR)/gate_measured_case.log 2>&1; then \
+	    echo "FAIL gate-measured-case: an activity without one gate's GCLK passed"; exit 1; fi
+	@echo "ok   gate-measured-case: $$(tail -1 $(PWR_DIR)/gate_measured_case.log)"

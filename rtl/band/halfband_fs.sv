@@ -42,6 +42,13 @@ module halfband_fs (
     logic signed [17:0] total;
     logic signed [12:0] result;
     logic signed [12:0] result_even;
+    // The held pair of each channel is a register of its own, on its own
+    // gated clock, and the module's arrays are wires
+    logic signed [12:0] pair_even;
+    logic signed [12:0] pair_odd;
+
+    assign y_even[c] = pair_even;
+    assign y_odd[c] = pair_odd;
 
     // Delay line
     always_ff @(posedge clk_fs) begin
@@ -105,13 +112,13 @@ module halfband_fs (
 
     always_ff @(posedge clk_pair_even_gated) begin
       if (!count_bit0) begin
-        y_even[c] <= result_even;
+        pair_even <= result_even;
       end
     end
 
     always_ff @(posedge clk_pair_odd_gated) begin
       if (!count_bit0) begin
-        y_odd[c] <= result;
+        pair_odd <= result;
       end
     end
   end

@@ -48,6 +48,13 @@ module halfband_h (
     logic signed [23:0] total;
     logic signed [12:0] result;
     logic signed [12:0] result_even;
+    // The held pair of each channel is a register of its own, on its own
+    // gated clock, and the module's arrays are wires
+    logic signed [12:0] pair_even;
+    logic signed [12:0] pair_odd;
+
+    assign z_even[c] = pair_even;
+    assign z_odd[c] = pair_odd;
 
     // Delay line. The newest pair is read straight from the clk_fs pair
     // register, which is stable for one clk_fs cycle before this edge.
@@ -116,13 +123,13 @@ module halfband_h (
 
     always_ff @(posedge clk_pair_even_gated) begin
       if (!clk_q_edge) begin
-        z_even[c] <= result_even;
+        pair_even <= result_even;
       end
     end
 
     always_ff @(posedge clk_pair_odd_gated) begin
       if (!clk_q_edge) begin
-        z_odd[c] <= result;
+        pair_odd <= result;
       end
     end
   end

@@ -123,7 +123,7 @@ set_output_delay {*}$q_mean -min 0 $q_outputs
 # Halfband 1 output pair, loaded at steps to an odd count (halfband_fs
 # assertion: stable whenever count[0] falls, which is every clk_h edge)
 set_multicycle_path -hold 1 -start -to [get_clocks clk_h] \
-    -from [get_cells {u_halfband_fs.y_even* u_halfband_fs.y_odd*}]
+    -from [get_cells {u_halfband_fs.g_channel*.pair_even* u_halfband_fs.g_channel*.pair_odd*}]
 
 # Slot of the slow clocks, loaded at steps to an odd count (band_clocks
 # assertions: stable whenever count[0] falls, and every clk_q edge is a
@@ -148,7 +148,7 @@ set_multicycle_path -hold 1 -start -to [get_clocks clk_q] \
 # Halfband 2 output pair, loaded at the clk_h edge between two clk_q edges
 # (halfband_h assertion: stable whenever count[1] falls)
 set_multicycle_path -hold 1 -start -to [get_clocks clk_q] \
-    -from [get_cells {u_halfband_h.z_even* u_halfband_h.z_odd*}]
+    -from [get_cells {u_halfband_h.g_channel*.pair_even* u_halfband_h.g_channel*.pair_odd*}]
 
 # Held copy of QINV, loaded at every step to 4p + 1 (requantizer assertion:
 # stable whenever count[1] falls, which is every clk_q edge). Setup keeps

@@ -45,9 +45,18 @@ proc gate_clock {gate} {
 # ---------------------------------------------------------------------------
 
 # Each gate drives its registers as one leaf, so it stands at their
-# centroid. Legalisation follows.
+# centroid, and it leaves any placement region that holds it: the top's
+# register bridge gates belong to the middle region by name while their
+# registers stay free under the bands, and legalisation pulled the gates
+# back into the region up to 105 um from their registers (run T15).
+# Legalisation follows.
 proc place_gates_at_centroids {} {
     foreach gate [register_gates] {
+        set group [$gate getGroup]
+        if {$group ne "NULL"} {
+            $group removeInst $gate
+            puts "gates: [$gate getName] leaves placement region [$group getName]"
+        }
         set x 0
         set y 0
         set sinks [gate_sinks $gate]

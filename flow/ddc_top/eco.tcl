@@ -47,7 +47,7 @@ report_checks -path_delay min -group_path_count 10 -format end -scenes FF > $rep
 set before [placement_state]
 
 global_route -start_incremental
-if {$mode ne "shift"} { repair_timing -setup -setup_margin [env_setting ECO_MARGIN] }
+if {$mode ne "shift"} { repair_timing -setup -setup_margin [env_setting ECO_SETUP_MARGIN] }
 repair_timing -hold -hold_margin [env_setting ECO_MARGIN]
 
 # Hold buffers on long nets broke the slew limit at SS (run T8: 130 pins

@@ -20,7 +20,11 @@ top_route_env = REPORT_DIR=$(TOP_REPORTS) LIBS_FF='$(LIBS_FF)' \
 # the top clk_q tree late enough for the bands' clk_q. SRAM taps are
 # tried from SRAM_LEAD ahead of the mean clk_q register arrival, and the
 # root delay cells stand ROOT_PITCH (um) apart.
-# The repair stages keep ECO_MARGIN on the routed database.
+# The repair stages keep ECO_MARGIN of hold and ECO_SETUP_MARGIN of setup
+# on the routed database. The setup margin lies above the power recovery's
+# floor of 10 ps at SS in func, which a routed top at +9.7 ps (run T16 of
+# 4549ac9, a clk_fs to clk_q path behind hold buffers with 70.9 ps of hold
+# slack at FF) left the stage no room to keep.
 top_cts_env = \
     CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
     CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_CLUSTER_SIZE=24 CLOCK_MAX_SKEW=30 \
@@ -30,7 +34,8 @@ top_cts_env = \
     DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL DIVIDER_DATA_BUFFER=BUFx2_ASAP7_75t_L DIVIDER_LEAD=76 FS_LEAD=39 \
     SRAM_BUFFER=BUFx4_ASAP7_75t_SL SRAM_LEAD=60 \
     TRUNK_BUFFER=BUFx12f_ASAP7_75t_SL DELAY_BUFFER=BUFx4_ASAP7_75t_SL DELAY_STEP=20 ROOT_PITCH=8 \
-    SETUP_MARGIN=10 HOLD_MARGIN=15 PORT_BUFFER=BUFx4_ASAP7_75t_L ECO_MARGIN=5
+    SETUP_MARGIN=10 HOLD_MARGIN=15 PORT_BUFFER=BUFx4_ASAP7_75t_L ECO_MARGIN=5 \
+    ECO_SETUP_MARGIN=15
 
 # ADC input delay chains, at most ADC_DELAY_CELLS cells an input
 top_adc_env = ADC_DELAY_CELL=BUFx2_ASAP7_75t_L ADC_DELAY_CELLS=32

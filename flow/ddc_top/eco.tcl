@@ -52,8 +52,14 @@ repair_timing -hold -hold_margin [env_setting ECO_MARGIN]
 
 # Hold buffers on long nets broke the slew limit at SS (run T8: 130 pins
 # in shift, up to 559 ps against 320), so the slew and load limits are
-# repaired behind them.
+# repaired behind them. test_mode is a constant in both modes'
+# constraints, so the timer gives its net no slew and repair passes it by,
+# while sign-off measures it (run T17: 357 ps at u_band_l2/test_mode
+# against 294 ps, behind one BUFx2 on 47.5 fF). Repair sees that net with
+# the case analysis lifted, and the mode's value is set again after it.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports test_mode]
 detailed_placement
 
 reroute_changed_nets $before $reports/$to.congestion.rpt $reports/$to.drc.rpt "after repair"

@@ -384,8 +384,8 @@ spares-check-cases: $(STAGE_DIR)/6_place.odb
 SPARE_LIST := doc/spare_list.rst
 
 .PHONY: spare-list spare-list-cases
-spare-list: $(STAGE_DIR)/6_place.odb $(TOP_BUILD)/3_place.odb
-	python3 scripts/spare_table.py --level ddc_band $(SPARE_REPORT) --level ddc_top $(TOP_BUILD)/reports/spares.rpt \
+spare-list: $(STAGE_DIR)/6_place.odb $(BUILD)/ddc_top/3_place.odb
+	python3 scripts/spare_table.py --level ddc_band $(SPARE_REPORT) --level ddc_top $(BUILD)/ddc_top/reports/spares.rpt \
 	    --output $(SPARE_LIST)
 
 spare-list-cases:

@@ -39,6 +39,7 @@ def read_netlist(path):
     """Gates with their GCLK net, and registers by clock net."""
     gates = {}
     loads = {}
+    masters = {}
     text = open(path).read()
     for statement in text.split(";"):
         lines = statement.strip().splitlines()
@@ -55,9 +56,10 @@ def read_netlist(path):
             gates[name[: -len(".u_icg")]] = pins["GCLK"].strip().lstrip("\\").strip()
         elif "CLK" in pins and not master.startswith("ICG"):
             loads.setdefault(pins["CLK"].strip().lstrip("\\").strip(), []).append(name)
+            masters[name] = master
     if not gates:
         fail(f"{path}: no register clock gate")
-    return gates, loads
+    return gates, loads, masters
 
 
 def read_table(path):
@@ -105,7 +107,7 @@ def read_predicted(path):
 
 def measure(level, args_level, predicted):
     name, netlist, table_path, clock_path, activity_path = args_level
-    gates, loads = read_netlist(netlist)
+    gates, loads, masters = read_netlist(netlist)
     table = read_table(table_path)
     clock_table = read_table(clock_path)
     rates = read_activity(activity_path)
@@ -115,6 +117,16 @@ def measure(level, args_level, predicted):
     if set(expected) != set(gates):
         fail(f"{name}: gates of the netlist and the prediction differ: "
              f"{sorted(set(expected) ^ set(gates))[:3]}")
+    # Clock pin energy per toggle of the free registers, by cell
+    gated_registers = {r for g in gates for r in loads.get(gates[g], [])}
+    sums = {}
+    for register, master in masters.items():
+        rate = rates.get(f"{register}.CLK", 0.0)
+        if register in gated_registers or rate <= 0 or register not in clock_table:
+            continue
+        total, count = sums.get(master, (0.0, 0))
+        sums[master] = (total + clock_table[register]["internal"] / rate, count + 1)
+    energy = {master: total / count for master, (total, count) in sums.items()}
     rows = []
     for gate in sorted(gates):
         registers = loads.get(gates[gate], [])
@@ -138,7 +150,15 @@ def measure(level, args_level, predicted):
         if gated > 0:
             at_full = pin_power * full / gated
         else:
-            fail(f"{name}: {icg}.GCLK never toggles on the workload, so its registers' full-rate power is unknown")
+            # A gate that never opens on the workload: its registers'
+            # full-rate power is their count times the clock pin energy of
+            # the free registers of the same cells, at the gate's CLK rate.
+            at_full = 0.0
+            for register in registers:
+                master = masters.get(register)
+                if master not in energy:
+                    fail(f"{name}: {icg}.GCLK never toggles and no free {master} register gives its pin energy")
+                at_full += energy[master] * full
         saved = (at_full - pin_power - gate_power) * 1e6
         clock, bits, predicted_uw = expected[gate]
         rows.append((gate, clock, len(registers), bits, gated / full, predicted_uw, saved))

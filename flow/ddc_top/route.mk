@@ -41,12 +41,13 @@ top_cts_env = \
 top_adc_env = ADC_DELAY_CELL=BUFx2_ASAP7_75t_L ADC_DELAY_CELLS=32
 
 # Skew across the levels on the routed database (ps). The band's own
-# clk_fs and clk_q register spreads are those of its routed run B17 in the
-# clock report at SS (1.x bands spread 40.4 and 7.4 ps), and
+# clk_fs and clk_q register spreads are those of band L1 in the clock
+# report at SS of run T18, on the routed band of runs B20 and B22 (run
+# B17's band spread 65.4 and 14.1 ps, the 1.x bands 40.4 and 7.4 ps), and
 # LATE_DERATE is the constraints' late derate. SKEW_ROUNDS bounds the
 # measure, adjust and reroute rounds.
 top_skew_env = \
-    BAND_FS_SKEW=65.4 BAND_Q_SKEW=14.1 LATE_DERATE=1.05 CROSS_SKEW_TARGET=100 SKEW_ROUNDS=4 SKEW_TOLERANCE=5 \
+    BAND_FS_SKEW=68.3 BAND_Q_SKEW=15.4 LATE_DERATE=1.05 CROSS_SKEW_TARGET=100 SKEW_ROUNDS=4 SKEW_TOLERANCE=5 \
     DELAY_SIZES='BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L'
 
 # Routing

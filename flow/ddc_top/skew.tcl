@@ -184,24 +184,94 @@ proc remove_delay {band} {
     return 1
 }
 
-# The chain cell next to the pin takes the size that brings the pin
-# nearest its arrival. Its wires stay as extracted until the reroute, so
-# the timer's figure for each size holds to within the pin's capacitance.
-proc tune_delay {band arrival} {
-    set inst [[[[inst_of $band] findITerm clk_fs] getNet] getFirstOutput]
-    set inst [$inst getInst]
-    if {![string match ${band}_delay* [$inst getName]]} { return 0 }
-    set original [[$inst getMaster] getName]
-    $inst setDoNotTouch 0
-    set best ""
-    foreach name [env_setting DELAY_SIZES] {
-        $inst swapMaster [$::db findMaster $name]
-        set gap [expr {abs([clock_arrival_of $band/clk_fs clk_fs SS] - $arrival)}]
-        if {$best eq "" || $gap < [lindex $best 1]} { set best [list $name $gap] }
+# The chain cells of a band, from the pin back to the trunk
+proc band_chain {band} {
+    set chain {}
+    set net [[[inst_of $band] findITerm clk_fs] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match ${band}_delay* [$inst getName]]} break
+        lappend chain $inst
+        set net [[$inst findITerm A] getNet]
     }
-    $inst swapMaster [$::db findMaster [lindex $best 0]]
-    $inst setDoNotTouch 1
-    return [expr {[lindex $best 0] ne $original}]
+    return $chain
+}
+
+# Signed distance of a band pin from its arrival at SS (late above zero)
+proc pin_gap {band arrival} {
+    return [expr {[clock_arrival_of $band/clk_fs clk_fs SS] - $arrival}]
+}
+
+# The chain cells of a band take, one cell at a time and over the whole
+# chain until no cell changes, the size that brings the pin nearest its
+# arrival. Their wires stay as extracted until the reroute, so the
+# timer's figure for each size holds to within the pin capacitance of the
+# sizes. Gives the number of cells whose size changed and the signed gap
+# that is left.
+proc tune_chain {band arrival} {
+    set chain [band_chain $band]
+    set gap [pin_gap $band $arrival]
+    if {[llength $chain] == 0} { return [list 0 $gap] }
+    set originals [lmap inst $chain { [$inst getMaster] getName }]
+    foreach inst $chain { $inst setDoNotTouch 0 }
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set changed 0
+        foreach inst $chain {
+            set current [[$inst getMaster] getName]
+            set best [list $current $gap]
+            foreach name [env_setting DELAY_SIZES] {
+                if {$name eq $current} continue
+                $inst swapMaster [$::db findMaster $name]
+                set trial [pin_gap $band $arrival]
+                if {abs($trial) < abs([lindex $best 1]) - 0.05} { set best [list $name $trial] }
+            }
+            $inst swapMaster [$::db findMaster [lindex $best 0]]
+            if {[lindex $best 0] ne $current} { set changed 1 }
+            set gap [lindex $best 1]
+        }
+        if {!$changed} break
+    }
+    foreach inst $chain { $inst setDoNotTouch 1 }
+    set count 0
+    foreach inst $chain original $originals {
+        if {[[$inst getMaster] getName] ne $original} { incr count }
+    }
+    return [list $count $gap]
+}
+
+# Where no size brings a pin within the tolerance, the chain is one cell
+# shorter (a late pin) or longer (an early pin) and sized again, and the
+# change is kept only if the timer puts the pin at least a picosecond
+# nearer; otherwise the chain is put back as it was. The new or removed
+# cell's wires are those of the old nets until the reroute, and the next
+# round measures the pin again on extracted wires. Gives the number of
+# cells changed.
+proc tune_delay {band arrival} {
+    lassign [tune_chain $band $arrival] count gap
+    if {abs($gap) <= [env_setting SKEW_TOLERANCE]} { return $count }
+    set sizes [lmap inst [band_chain $band] { [$inst getMaster] getName }]
+    if {$gap > 0} {
+        if {[llength $sizes] == 0 || ![remove_delay $band]} { return $count }
+        set undo { add_delay $band }
+    } else {
+        add_delay $band
+        set undo { remove_delay $band }
+    }
+    lassign [tune_chain $band $arrival] moved trial
+    if {abs($trial) < abs($gap) - 1.0} {
+        puts [format "skew: %s chain %s one cell, pin %.1f ps from its arrival against %.1f ps" \
+            $band [expr {$gap > 0 ? "shortened by" : "lengthened by"}] $trial $gap]
+        return [expr {$count + $moved + 1}]
+    }
+    eval $undo
+    foreach inst [band_chain $band] size $sizes {
+        $inst setDoNotTouch 0
+        $inst swapMaster [$::db findMaster $size]
+        $inst setDoNotTouch 1
+    }
+    return $count
 }
 
 # Delay at SS of the pin-side cell of the first chain
@@ -253,8 +323,9 @@ proc adc_moves {round} {
 # Each round measures the extracted arrivals at SS and FF, picks the
 # common band pin arrival at SS that gives the least skew across the
 # levels at both corners, and adds or removes chain cells to reach it.
-# Once every pin lies within half a chain cell, the last cell of each
-# chain is resized. The rounds stop once every pin lies within
+# Once every pin lies within half a chain cell, the cells of each chain
+# are resized, and a chain whose sizes cannot bring its pin within
+# SKEW_TOLERANCE is made one cell shorter or longer. The rounds stop once every pin lies within
 # SKEW_TOLERANCE of that arrival, when no size brings a pin nearer, or
 # after SKEW_ROUNDS rounds of rerouting.
 set target [env_setting CROSS_SKEW_TARGET]
@@ -322,7 +393,7 @@ for {set round 0} {1} {incr round} {
     }
     if {!$coarse && !$trimmed && $tuned == 0} {
         global_route -end_incremental
-        puts "skew: no size of the last chain cells brings the band pins nearer after $round rounds"
+        puts "skew: no size or length of the chains brings the band pins nearer after $round rounds"
         break
     }
     if {!$coarse} { puts "skew: round $round resizes $tuned chain cells" }

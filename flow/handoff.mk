@@ -9,8 +9,9 @@ HANDOFF_MODES   := func shift
 
 # Sets of views handed off, each with the runs of its layouts by folder
 # under $(HANDOFF). A later set takes folders of its own.
-HANDOFF_SETS     ?= 1.0
+HANDOFF_SETS     ?= 2.0
 HANDOFF_RUNS_1.0 ?= ddc_band=B14 ddc_top=T10
+HANDOFF_RUNS_2.0 ?= ddc_band=B23 ddc_top=T19
 HANDOFF_RUNS      = $(foreach set,$(HANDOFF_SETS),$(HANDOFF_RUNS_$(set)))
 
 # Final band stage and band constraints of the set

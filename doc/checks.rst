@@ -303,74 +303,74 @@ constraints of the T3 hand-off were read once by hand in a fresh session,
 on the final database and SPEF at SS, without any message, and gave a
 worst slack of +8.9 ps for setup and +36.1 ps for hold.
 
-7 Release 1.1 checks
+7 Release 2.0 checks
 ====================
 
-The checks of sections 2 to 4 run again on the QINV ECO of release 1.1,
-with the patched copy of the sources in ``build/eco/qinv/src`` and the
-ECO's layouts (runs B15 and T11). The targets are given in the following
-table, and ``make signoff`` runs them all through ``eco-qinv-checks``.
+Release 2.0 gates the clocks of register groups in the RTL and adds spare
+cells (specification, section 16; floorplan derivation, section 8). The
+checks of sections 2 to 6 run on the 2.0 RTL and layouts, and the
+following ones are added.
 
-===========================  ===================================================================
-Target                       Runs
-===========================  ===================================================================
-``eco-qinv-sim-rtl``         ``reset_x_tb``, ``divider_phase_tb`` and the testbench's reset_phase
-                             run on the patched RTL
-``eco-qinv-scan``            ``scan_shift_tb`` on the ECO band netlist and ``scan_shift_top_tb``
-                             on it with the ECO top netlist, lengths and polarities from the ECO
-                             stage's chain report
-``eco-qinv-flat-timing``     flat timing of both levels on the ECO netlists and SPEF
-``eco-qinv-clock-report``    the clock report at SS, TT and FF on the same
-``eco-qinv-vt-share``        the SLVT share of both ECO netlists
-===========================  ===================================================================
+===============================  ================================================================
+Target                           Runs
+===============================  ================================================================
+``check-reset-x``                also every register clock gate: the generator
+                                 (``scripts/gated_registers.py``) lists the gates and the
+                                 registers on each gated clock from the RTL, and the bench holds
+                                 every gate's enable and output and every gated register with a
+                                 reset known after each reset, and prints the gated registers
+                                 without one
+``gate-activity``                the testbench's workload with a probe on every gate, which
+                                 prints each gate's clock edges and enabled edges
+``gate-identity``                every testbench run on the RTL of commit 8f99232 (release 1.1
+                                 sources, no register clock gate) and on the current RTL, with
+                                 the outputs of the top and of each band printed at every
+                                 clk_fs edge; the traces and verdicts must be equal line by line
+``gate-table``                   the gate table of the specification (section 16.4)
+``gate-measured``                each gate's saving measured on the layouts beside the table's
+                                 prediction (``doc/gate_measured.rst``)
+``band-spares-check``,           the spare check on the placed databases (floorplan derivation,
+``ddc_top-spares-check``         section 8)
+``*-spares-check-final``         the same on each level's final database and DEF
+``spare-list``                   the spare list of the integration notes from both placement
+                                 records
+``clock-report``                 also the gated and free sinks of every domain and level apart,
+                                 and each gate's registers against the free mean
+===============================  ================================================================
 
-Three bad inputs belong to the ECO. The 1.0 chain report read with the
-ECO band netlist must fail the scan shift (``eco-qinv-scan-case``),
-because its chain 0 is two flip-flops short. The 1.0 RTL under the ECO's
-testbench and model must fail the qinv run (``eco-qinv-bench-case``),
-which it does first on the CTRL read-back. A copy of the retimed top DEF
-with one cell moved one database unit must be refused by the retime
-stage's comparison with the 1.0 DEF (``eco-qinv-top-case``).
+``make test`` runs the RTL checks, the gate activity and identity checks
+and their bad inputs, ``make ci`` the spare checks on the placed
+databases with theirs, and ``make signoff`` all of them on the final
+layouts.
 
-8 Release 1.2 checks
-====================
+The kept bad inputs of release 2.0 are these. The four-state reset check
+must fail on RTL with the reset term taken out of the release, window
+position and register file gates (three patches) and on RTL whose held
+data is cleared by a reset; the generator must stop on a gate whose
+clock drives nothing and on a process that it cannot read. The divider
+check must fail on RTL whose read data gate never opens. The activity
+check must refuse a garbled log and a log without a gate's closing line,
+the gate table a log without one gate, and the identity check a copy of
+the RTL whose lane select gate loses its reset term. The spare check must
+fail on a spare moved off its grid, an untied spare input, a spare
+flip-flop in a chain and a missing database, at both levels, and the top
+chain check on a spare flip-flop without the prefix. The spare list must
+refuse a garbled record and a record without a cell kind, and the
+measured table an activity without one gate's GCLK rate.
 
-The checks of sections 2 to 4 and of section 7 run again on the power
-recovery of release 1.2 (runs B16 and T12), and three comparisons with
-release 1.1 are added. The targets are given in the following table, and
-``make signoff`` runs them all through ``power-checks``.
+The identity check compares port traces of the four-state simulator,
+whose nco_carry run fails on both RTLs (five errors, the same on each);
+sign-off runs the testbench in its own simulator, where that run passes.
+The check therefore compares the verdict and does not require a pass.
 
-===========================  ===================================================================
-Target                       Runs
-===========================  ===================================================================
-``eco-qinv-sim-rtl``         the four-state reset, divider phase and reset_phase runs: the RTL
-                             of release 1.2 is that of 1.1, and sign-off's equivalence ties
-                             each 1.2 layout to it
-``power-scan``               ``scan_shift_tb`` on the recovered band netlist and
-                             ``scan_shift_top_tb`` on it with the recovered top netlist, with
-                             the 1.1 chain report, since the chains are unchanged
-``power-flat-timing``        flat timing of both levels on the recovered netlists and SPEF
-``power-clock-compare``      the clock report at SS, TT and FF on the same, compared row by row
-                             with 1.1's: every domain's earliest and latest arrival and skew,
-                             by level and across the levels, within 1 ps
-``power-vt-share``           the SLVT share of both recovered netlists
-``power-wires``              the nets whose wires or connections changed against the 1.1 DEF,
-                             at each level: only nets that the stage rerouted, and no clock net
-===========================  ===================================================================
+8 Releases 1.1 and 1.2
+======================
 
-The band stage itself compares the recovered views with 1.1's arc by
-arc at SS, TT and FF (``scripts/lib_arcs.py``) and fails if any arc
-between pins moves by more than 1 ps; the clock pin's minimum period and
-minimum pulse width are held to the period less the setup floor and half
-of it instead (specification, section 15).
-
-Three bad inputs belong to release 1.2. The 1.0 band views against 1.1's
-must fail the arc comparison (``power-arcs-case``), since the QINV ECO
-moved their arcs by up to 6 ps. The 1.0 clock report against 1.1's must
-fail the clock comparison (``power-clock-case``), since the ECO moved the
-divided clocks by up to 1.9 ps. A copy of the recovered band DEF with one
-clock wire moved one database unit must fail the wire comparison
-(``power-wires-case``).
+The release 1.1 and 1.2 checks (ECO and recovery layouts, arc, wire and
+clock comparisons with the release before) ran at their release commits
+and are described there; they are no longer part of the project's make
+files. Release 2.0 builds QINV from the sources and runs the recovery as
+each level's last flow stage.
 
 9 Not checked
 =============
@@ -391,12 +391,16 @@ The following were not run or not judged:
 * The hand-off's timing views against the flat timing of the same
   layout, the band's hand-off constraints read again in a fresh session,
   and the abstract's pins against the GDS.
-* The four-state reset and divider phase simulations on the recovered
-  netlists of release 1.2. They run on the RTL, which release 1.2 leaves
-  as 1.1's, and sign-off's equivalence ties each recovered netlist to it.
-* Power at TT and FF by sign-off, which computes it at SS only. The
-  recovery's TT and FF figures come from its own power tables on the
+* The four-state reset and divider phase simulations on the netlists.
+  They run on the RTL, and sign-off's equivalence ties each layout's
+  netlist to its synthesis.
+* Power at TT and FF by sign-off, which computes it at SS only. The TT
+  and FF figures come from the recovery stage's own power tables on the
   stage's extraction.
-* The clock pin's minimum period and minimum pulse width of the recovered
-  band views against the 1 ps of the other arcs. They are held to their
-  own bounds (section 8).
+* The gate identity check on netlists, and with other stimuli than the
+  testbench's twelve runs. The gated registers without a reset are listed
+  by the four-state run, not judged.
+* Each gate's enable at its setup in the simulation: the enables are
+  timed by sign-off and the flat timing, not simulated with delays.
+* The measured saving of a gate that never opens on the workload: the
+  table would have no rate to scale by, and every 2.0 gate opens on it.

@@ -18,7 +18,7 @@ cover has run and names the run that passed, "planned" means that it is
 written into the test plan and has not run yet, and "not built" that the
 part it needs does not exist yet. The testbench runs are those of the
 Kandy-DDC testbench document, the reset and divider checks those of the
-Kandy-DDC simulation checks, and runs T1 to T11 and B1 to B15 those of
+Kandy-DDC simulation checks, and runs T1 to T17 and B1 to B21 those of
 the Kandy-DDC runs. The states hold for the README's commit.
 
 2 First review
@@ -346,3 +346,56 @@ keep the swaps' exclusions; a smaller footprint stays at its origin, so
 no resized cell moves; clock nets keep their wires, so the nets rerouted
 are only the downsized cells' nets, which the stage's wire comparison
 checks on both levels.
+
+8 Release 2.0 review
+====================
+
+The plan for release 2.0, the respin of both levels with register clock
+gates and spare cells, was reviewed against the requirements, the whole
+plan, the 1.2 power breakdown, the RTL, constraints and clock scripts.
+The ordinary cases held: with each gate's enable equal to its load
+condition or its reset term, writes, read-back, a reset of one domain, a
+reset in mid-traffic, the change to shift and back and the DIVTEST skip
+with resync behave cycle for cycle as in release 1.1. The findings are
+given in the following table; their numbers are this review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 32 30 9
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+     - State
+   * - R1
+     - high
+     - One ICGx1 in RVT driving a whole register group fails slew, capacitance and skew: a 32-bit word is 14.4 fF of clock pins, on which ICGx1_R rises in about 130 ps at TT against 60 ps allowed; the AGC histogram and the coefficient read hold exceed the gate's 46 fF; gated branches of 8 and 32 bits differ by about 90 ps at SS, against 18.9 ps left of the 100 ps across the levels.
+     - No gate drives more than 24 clock pins (larger groups split in the RTL on one enable); the flow gives every gate of a clock one SLVT cell by the clock's largest branch (ICGx3 up to 12 pins, ICGx5 up to 24), places it at its registers' centroid, takes out any tree buffer under it, and taps it anew where its registers stray from the free mean (specification, sections 16.1 and 16.5).
+     - The clocks and electrical checks of ddc_band and ddc_top; the clock report with gated and free sinks apart.
+     - passed: the clocks and electrical checks of ddc_band and ddc_top pass on runs B23 and T19 (clock pin slew at most 26.1 ps band and 54.5 ps top at TT against 60 ps); gates of 8 to 24 pins as ICGx5 SLVT, every gate driving its registers directly; in the clock report at SS the gated and free means lie within 1 to 5 ps of each other in every domain and level, every skew within a level is met (at most 68.3 ps), and across the levels clk_fs spreads 94.9 ps and clk_q 91.8 ps at SS against 100 ps (release 2.0 record); the release candidate T18 had missed clk_fs across the levels at 104.1 ps, from band L1's pin, which the top's balance now sizes over whole delay chains
+   * - R2
+     - medium-high
+     - A recovery hold guard at the flow's 10 ps margin refuses every batch, since the flow meets its margin on its own estimate and the stage's start lies below it in some mode and corner.
+     - Hold per mode and corner no more than 0.5 ps below the stage's start and never below +3 ps, setup at SS in func at least +10 ps, with the reason in the specification (section 15).
+     - The recovery stage's acceptance log; sign-off slack of both levels.
+     - passed: the band's acceptance log of run B23 (setup at SS in func +45.8 to +20.2 ps in the stage's timing, hold in every mode and corner within 0.37 ps of its start) and the top's of T19 (+17.7 to +17.8 ps, hold at FF 0.215 ps under its start, +10.2 ps); sign-off of B23 setup +24.4 ps at SS, hold +9.1 ps func and +8.2 ps shift at FF, and of T19 +21.9 ps, +12.2 ps and +12.2 ps
+   * - R3
+     - medium
+     - The gated groups of the first plan do not reach a 4.05 mW band goal (4.077 mW after gating the register file, NCO words and clk_h pairs).
+     - The requantizer window copies and the clk_fs halfband pairs are gated as well; the goals are 4.10 mW a band and 2.45 mW for the top's own cells; the specification gives the per-gate table and its prediction before the layout runs (section 16.4).
+     - The per-gate table; the power goals of ddc_band and ddc_top.
+     - passed: the per-gate table of the specification (section 16.4) predicted 4.0119 mW a band and 2.2300 mW for the top's own cells before the layouts; sign-off measured 4.005 mW (goal 4.10 mW) and 2.110 mW (goal 2.45 mW) on B23 and T19, and the gates' saving measured on the layouts is 0.2163 mW a band and 0.4844 mW at the top against 0.2303 and 0.4575 mW predicted
+   * - R4
+     - medium
+     - The releases cannot be rebuilt from tags: the repository has none, and each 1.x tree holds the 1.0 testbench with QINV in a patch while the lock holds the patched testbench, so a 1.x rebuild inside the project tree fails the lock check.
+     - Releases are named by their commits (eec1f0d, f25469b, 068f84c) and rebuilt in a clone of their own, where the lock check is not applicable, and judged by their final DEFs byte for byte against the release records.
+     - The README's release history.
+     - passed: the README's release history names the releases by commit and gives the rebuild; a make all in a clean clone at 068f84c gave the recorded sums of the DEFs of B14, B15 and T10 and T11 byte for byte; the recovered layouts of 1.2 were not rebuilt, and their record gives no sum
+   * - R5
+     - medium
+     - The floorplan check counted every SDFHx1 against the chains, so 16 spare flip-flops outside the chains fail CI; the coefficient read hold has no reset, so "every gated register known after reset" fails the four-state run without any fault.
+     - One name prefix for every spare, left out of the chain and scan-flop counts and held by a check of its own (grid, tie cells, tied clocks, dont_touch on gates, flip-flops free); the four-state run holds every gate's enable and output and every gated register with a reset known after each reset, and lists the gated registers without one.
+     - The floorplan and spare checks in CI with their bad inputs; the four-state reset run.
+     - passed: the floorplan check counts the 16 spare flip-flops apart (2,183 flops on the band's chains) and the spare checks pass on the placed band and top in CI with their bad inputs refused at both levels (off grid, untied input, spare flop in a chain, missing database, and a spare flop without the prefix at the top), in a clean-clone CI run, and on the final databases of B23 and T19; the four-state run binds all 147 gates and holds the 73 gated registers with a reset known after both resets, and lists the 87 without one

@@ -61,8 +61,11 @@ The hand-off reads the final layouts of the build folder as they stand and
 never rebuilds them. It stops when a layout is missing, when the band
 views are placement views, and when the top was not built on the band
 views being handed off. The run names in the manifest are set for each
-set of views by a variable of its own, ``HANDOFF_RUNS_1.0`` for these
-views (``ddc_band=B14 ddc_top=T10``). The commit
+set of views by a variable of its own, ``HANDOFF_RUNS_1.0`` for the
+views of release 1.0 that this section describes (``ddc_band=B14
+ddc_top=T10``) and ``HANDOFF_RUNS_2.0`` for those of release 2.0
+(``ddc_band=B23 ddc_top=T19``, section 11), the set that ``make handoff``
+writes. The commit
 is that of the checkout that wrote the hand-off, marked ``-dirty`` when it
 had uncommitted changes.
 
@@ -492,9 +495,9 @@ Timing and power             as release 1.0 within a few picoseconds and 0.1% (K
 GDS                          the top's GDS is streamed again with the ECO band's GDS
 ===========================  ==========================================================================
 
-The views of release 1.1 are built by ``make handoff`` into
-``build/handoff-1.1`` beside those of release 1.0, with a manifest that
-names the ECO runs B15 (band) and T11 (top).
+The views of release 1.1 were built by ``make handoff`` at its commit
+into ``build/handoff-1.1`` beside those of release 1.0, with a manifest
+that names the ECO runs B15 (band) and T11 (top).
 
 10 Release 1.2
 ==============
@@ -524,19 +527,79 @@ Power at SS on the workload  band 4.318 to 4.242 mW (-1.75%), leakage 0.113 to 0
 GDS                          both levels streamed again into folders of their own
 ===========================  ==========================================================================
 
-The views of release 1.2 are built by ``make handoff`` into
-``build/handoff-1.2`` beside those of releases 1.0 and 1.1, with a
-manifest that names the recovery runs B16 (band) and T12 (top).
+The views of release 1.2 were built by ``make handoff`` at its commit
+into ``build/handoff-1.2``, with a manifest that names the recovery runs
+B16 (band) and T12 (top).
 
-11 Open items
+11 Release 2.0
+==============
+
+Release 2.0 is a respin of both levels from the RTL: the clocks of
+register groups that hold their value through an enable are gated in the
+RTL (Kandy-DDC specification, section 16), spare cells are placed for a
+later metal-only change (section 12), QINV is built from the sources, and
+the power recovery runs as each level's last flow stage. Pins, pin order,
+port budgets, band outline, floorplan, macro placement and function are
+those of release 1.x. What the integrator sees is given in the following
+table, from the release run (runs B23 and T19).
+
+===========================  ==========================================================================
+Item                         Release 2.0 against release 1.2
+===========================  ==========================================================================
+Pins, outline, abstract      same ports, pins, pin order, band outline, floorplan, macro placement and
+                             port budgets; the band's LEF has the 1.x outline and pins
+Function, register map       unchanged, QINV included; every output of the top and of each band equal
+                             at every clk_fs edge in all twelve testbench runs (gate identity check)
+Views                        all new: GDS of both levels, the band's abstract, netlist, SPEF and
+                             timing views at SS, TT and FF, the top's netlist and SPEF
+Clocks                       skew and insertion within their limits at each level; across the levels
+                             clk_fs 94.9 ps and clk_q 91.8 ps at SS against 100 ps; gated and free
+                             registers of a clock within 5 ps of each other in mean
+Scan                         band chain 0 (top chains 0, 2, 4, 6) 1,092 flip-flops, true; band chain
+                             1 (1, 3, 5, 7) 1,091, inverted; chains 8 and 9 unchanged (1,192 true,
+                             251 inverted); every gate is open in shift (SE on scan_en)
+Power at SS on the workload  band 4.242 to 4.005 mW, top's own cells 2.688 to 2.110 mW, top
+                             35.28 to 33.76 mW (sign-off runs of ddc_band and ddc_top)
+Spare cells                  16 groups a band, 10 at the top, 814 cells in the die (section 12)
+===========================  ==========================================================================
+
+The views of release 2.0 are built by ``make handoff`` into
+``build/handoff``, with a manifest that names runs B23 (band) and T19
+(top), set by ``HANDOFF_RUNS_2.0``. Every view is new: the GDS, the band's abstract, netlist, SPEF and
+timing views, and the top's. The band's LEF keeps the 1.x outline, pins
+and pin order.
+
+12 Spare cells
+==============
+
+Each band holds 16 spare groups on a 4 by 4 grid and the top 10 groups
+along its strip above the SRAMs, 74 groups and 814 cells in the die. A
+group is two NAND2, two NOR2, two inverters, a buffer, an AOI22, an XOR2
+and a scan flip-flop, all of the LVT flavour at the smallest size, with a
+TIELO cell holding every input. The outputs are open, the gates are
+dont_touch, and the flip-flop has its clock, D, SI and SE tied low and is
+on no chain (floorplan derivation, section 8). A metal-only change
+reconnects a spare's inputs from its tie net to the logic it needs and
+takes its output; the tie cell of the group stays for the inputs left
+tied. Every band placement is unrotated (R0), so a band spare at (x, y)
+lies at its placement's origin plus (x, y) in the top: L1 at (5.184,
+99.360), L2 at (103.248, 99.360), L5 at (201.312, 99.360) and E6 at
+(299.376, 99.360) um.
+
+The spares of both levels by name, cell and lower-left corner in the
+level's own coordinates (um) are given in the following tables, generated
+by ``make spare-list`` from the placement records that the spare check
+holds the final databases to.
+
+.. include:: spare_list.rst
+
+13 Open items
 =============
 
-Both levels of releases 1.0 and 1.1 and the band of release 1.2 end
-SIGNOFF PASS in one ``make signoff`` from a clean checkout at commit
-139eb1c, the top of release 1.2 ends SIGNOFF OPEN on its own-cell power
-goal alone, and the project's own checks pass (Kandy-DDC runs, release
-records). The items that stay open for the integrator are given in the
-following table.
+Both levels of release 2.0 end SIGNOFF PASS in one ``make signoff`` from
+a clean checkout at commit eb660eb (release 2.0 record), and every own
+check of the project passes on its layouts. The items that stay open for
+the integrator are given in the following table.
 
 ============================  =========================================================================
 Item                          State
@@ -548,6 +611,4 @@ Sampled DRC                   the sign-off deck ran on a drawn sample of windows
                               break too (64,305 at the top) were not judged
 Electromigration              not judged, the kit gives no current limits
 Dynamic drop                  not analysed, only static drop is signed off
-Top power, release 1.2        the top's own cells at 2.6875 mW against the goal of 2.6836 mW, with
-                              every other figure of the top's sign-off met (section 10)
 ============================  =========================================================================

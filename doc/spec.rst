@@ -602,10 +602,14 @@ estimate gives, so the band pins are balanced again on the routed layout
 with extracted wires. Each band's earliest and latest register follow
 from its pin arrival and the clock tree paths of its timing view, with
 the late derate applied. The common pin arrival is chosen that gives the
-least skew across the levels at SS and FF together, and each band's delay
-chain gains or loses cells and then has its last cell resized until every
-pin lies within 5 ps of that arrival, or no size comes nearer, or four
-rounds have been routed.
+least skew across the levels at SS and FF together, with the band's own
+register spreads of its routed run (68.3 ps on clk_fs, 15.4 ps on
+clk_q). Each band's delay chain gains or loses a cell for every chain
+cell's delay that its pin lies off that arrival; once all lie within
+half a cell, every cell of each chain is resized in turn, and a chain
+whose sizes fall short is tried one cell shorter or longer. The rounds
+end when every pin lies within 5 ps of that arrival, or no size or
+length comes nearer, or four rounds have been routed.
 
 13 Scan
 =======
@@ -621,24 +625,27 @@ the clk_fs flip-flops and then the clk_q ones, and chain 9 the clk_cfg
 ones, so that the only step between two functional clocks is the
 synchronous one from clk_fs into clk_q. In shift every flip-flop runs on
 clk_fs, the clk_cfg ones through their clock mux. The chains of release
-1.0, as stitched in run T5, and of release 1.1 are given in the following
-table.
+1.0, as stitched in run T5, of release 1.1 and of release 2.0, as the
+scan shift simulation found them on the 2.0 layouts, are given in the
+following table. The spare flip-flops (floorplan derivation, section 8)
+are on no chain.
 
-===========  ==========================  ====================  ===============  ===============
-Chain        Ports                       Flip-flops            Release 1.0      Release 1.1
-===========  ==========================  ====================  ===============  ===============
-0, 2, 4, 6   scan_in[k] to scan_out[k]   band chain 0          1,091 inverted   1,093 inverted
-1, 3, 5, 7   scan_in[k] to scan_out[k]   band chain 1          1,090 true       1,090 true
-8            scan_in[8] to scan_out[8]   top clk_fs and clk_q  1,192 true       1,192 true
-9            scan_in[9] to scan_out[9]   top clk_cfg           251 inverted     251 inverted
-===========  ==========================  ====================  ===============  ===============
+===========  ==========================  ====================  ===============  ===============  ===============
+Chain        Ports                       Flip-flops            Release 1.0      Release 1.1      Release 2.0
+===========  ==========================  ====================  ===============  ===============  ===============
+0, 2, 4, 6   scan_in[k] to scan_out[k]   band chain 0          1,091 inverted   1,093 inverted   1,092 true
+1, 3, 5, 7   scan_in[k] to scan_out[k]   band chain 1          1,090 true       1,090 true       1,091 inverted
+8            scan_in[8] to scan_out[8]   top clk_fs and clk_q  1,192 true       1,192 true       1,192 true
+9            scan_in[9] to scan_out[9]   top clk_cfg           251 inverted     251 inverted     251 inverted
+===========  ==========================  ====================  ===============  ===============  ===============
 
-The QINV ECO of release 1.1 adds two flip-flops to each band, QINV and
-its held copy, both on clk_fs. Each joins band chain 0 after the nearest
-chain member, so the chain grows by two and, since each SDFHx1 inverts,
-keeps its polarity. The ECO stage writes the new order and the lengths
-and polarities, and the scan shift simulation of both levels reads the
-ECO netlists with that report.
+Release 2.0 is stitched afresh from its own placement, with QINV and its
+copy in the band from synthesis on, so the band's two chains split its
+2,183 flip-flops differently from 1.1.
+
+The QINV ECO of release 1.1 added two flip-flops to each band, QINV and
+its held copy, both on clk_fs, to band chain 0 after the nearest chain
+member, so that chain grew by two and kept its polarity.
 
 Chains 0 to 8 must differ in length by no more than 10% of the longest,
 because the longest sets the shift time. Chain 9 is shorter by design,
@@ -848,8 +855,11 @@ the following tables.
 ------------------------
 
 The flow finds the gates by their prefix (``u_cg_`` on an ICG cell) just
-before the clock tree, moves each to the centroid of the clock pins that
-it drives and legalizes it, and gives every gate of one clock the cell of
+before the clock tree, takes each out of any placement region that holds
+it (the top's regions take cells by name, and the register bridge's
+registers stay free under the bands while its gates would belong to the
+middle region), moves it to the centroid of the clock pins that it drives
+and legalizes it, and gives every gate of one clock the cell of
 that clock's largest branch: ``ICGx3_ASAP7_75t_SL`` up to 12 clock pins
 and ``ICGx5_ASAP7_75t_SL`` up to 24 (``CLOCK_GATE_CLASSES``). The gates
 are SLVT like the tree's buffers, so that gated and free branches keep
@@ -862,11 +872,15 @@ tree, and it may hang a buffer under the gate. After the tree, each
 buffer under a gate is taken out and its registers hang on the gate's
 own net, so every gate drives its registers directly as a leaf. A gate
 whose registers then arrive more than ``CLOCK_GATE_TOLERANCE`` (8 ps) from
-the mean arrival of the free registers of its clock at SS moves its clock
-input to the tree net whose driver's arrival is nearest the arrival that
-closes the gap, and of the nets within 3 ps of that, to the one whose
-driver stands closest. The clock report gives the gated and free sinks
-of each clock and level apart.
+the mean arrival of the free registers of its clock at SS tries the
+``CLOCK_GATE_TRIES`` (6) tree nets within ``CLOCK_GATE_REACH`` (30 um)
+whose driver's arrival lies nearest the arrival that would close the gap,
+each with the placement's wires estimated again, and keeps the one that
+brings its registers' mean nearest the free mean, its own tap among them.
+The driver's arrival alone leaves out the wire to the gate, which on taps
+up to 110 um away made gated groups 35 ps early or late. The clock report
+gives the gated and free sinks of each clock and level apart and each
+gate's registers against the free mean.
 
 16.6 Cells and power
 --------------------

@@ -57,6 +57,20 @@ B15   band   78ed1b7  ECO        +42.5 / 0       +195.8 / 0      +110.2 / 0     
 T11   top    78ed1b7  retime     +60.9 / 0       none            +16.5 / 0       +14.0 / 0       0         1,202.5  0
 B16   band   139eb1c  power      n/r             n/r             n/r             n/r             0         2,249.9  0
 T12   top    139eb1c  power      n/r             n/r             n/r             n/r             0         1,202.5  0
+B17   band   fede008  route      +49.6 / 0       +190.5 / 0      +39.8 / 0       +5.2 / 0        0         n/r      0
+T13   top    fede008  route      +78.4 / 0       none            +15.6 / 0       +13.8 / 0       0         n/r      0
+B18   band   71def60  route      +91.0 / 0       +177.9 / 0      +92.1 / 0       +9.4 / 0        0         n/r      0
+T14   top    71def60  route      +77.6 / 0       none            +81.9 / 0       +12.1 / 0       0         n/r      0
+B19   band   71def60  route      +91.0 / 0       +177.9 / 0      +92.1 / 0       +9.4 / 0        0         2,284.6  0
+T15   top    71def60  route      +77.6 / 0       none            +81.9 / 0       +12.1 / 0       0         n/r      0
+B20   band   4549ac9  route      +45.8 / 0       +172.5 / 0      +64.3 / 0       +8.9 / 0        0         2,281.4  0
+T16   top    4549ac9  route      +77.6 / 0       none            +9.7 / 0        +10.4 / 0       0         1,254.3  0
+B21   band   be61d96  route      +45.8 / 0       +172.5 / 0      +64.3 / 0       +8.9 / 0        0         2,281.4  0
+T17   top    be61d96  route      +77.6 / 0       none            +17.7 / 0       +10.4 / 0       0         n/r      0
+B22   band   08b6a3a  route      +45.8 / 0       +172.5 / 0      +64.3 / 0       +8.9 / 0        0         2,281.4  0
+T18   top    08b6a3a  route      +77.6 / 0       none            +17.7 / 0       +10.4 / 0       0         1,254.1  0
+B23   band   eb660eb  route      +45.8 / 0       +172.5 / 0      +64.3 / 0       +8.9 / 0        0         2,281.4  0
+T19   top    eb660eb  route      +77.6 / 0       none            +17.7 / 0       +10.4 / 0       0         1,254.7  0
 ====  =====  =======  =========  ==============  ==============  ==============  ==============  ========  =======  ===
 
 Setup figures are WNS / TNS per clock, hold is the worst clock's WNS /
@@ -211,3 +225,15 @@ func and +7.1 ps shift at the band, +14.0 ps and +13.2 ps at the top)
 and sign-off's are given in the power recovery record. The area is
 sign-off's. Both are layouts of one ``make signoff`` from a clean
 checkout at 139eb1c.
+
+Runs B17 to B23 and T13 to T19 are the release 2.0 respin, with register
+clock gates and spare cells, from the RTL of release 2.0. Their rows give
+the flow's timing of the routed and filled database (``11_final``,
+``6_final``), before the power recovery stage, which times the whole
+design and writes the final databases (``12_power``, ``7_power``); the
+area is sign-off's where sign-off ran. B19 and T15 are B18 and T14 made
+again from a clean checkout, B20 carries the halfband pairs as registers
+of their own, and B21 to B23 are B20 made again, since the band's files
+did not change after it. T19 differs from T18 in the top's clock balance
+alone. The record is the release 2.0 respin record,
+and the release run's sign-off is in the release 2.0 record.

@@ -1,18 +1,18 @@
 name,figure,value
 ddc_band,bench_lane_fs_cycles_per_sample,16
-ddc_band,cell_area_um2,2248.86
+ddc_band,cell_area_um2,2281.42
 ddc_band,core_area_um2,3593.24
 ddc_band,die_area_um2,3873.76
-ddc_band,excepted_endpoints,316
-ddc_band,exceptions,10
-ddc_band,hold_slack_ns,0.007358
+ddc_band,excepted_endpoints,322
+ddc_band,exceptions,11
+ddc_band,hold_slack_ns,0.008174
 ddc_band,multicycles,1
 ddc_band,period_ns,0.888889
-ddc_band,power_mw,4.3138
-ddc_band,setup_slack_ns,0.0472
-ddc_band,synth_cells,13113
-ddc_band,timed_endpoints,8806
-ddc_band,wire_length_um,77946.5
+ddc_band,power_mw,4.00501
+ddc_band,setup_slack_ns,0.024356
+ddc_band,synth_cells,13147
+ddc_band,timed_endpoints,8864
+ddc_band,wire_length_um,77433.6
 ddc_band-power,bench_lane_fs_cycles_per_sample,16
 ddc_band-power,cell_area_um2,2249.87
 ddc_band-power,core_area_um2,3593.24
@@ -43,20 +43,21 @@ ddc_band-qinv,synth_cells,13111
 ddc_band-qinv,timed_endpoints,8814
 ddc_band-qinv,wire_length_um,78043
 ddc_top,bench_lane_fs_cycles_per_sample,16
-ddc_top,cell_area_um2,1202.49
+ddc_top,cell_area_um2,1254.7
 ddc_top,core_area_um2,36335.7
 ddc_top,die_area_um2,57678
-ddc_top,excepted_endpoints,3390
+ddc_top,excepted_endpoints,3438
 ddc_top,exceptions,23
-ddc_top,hold_slack_ns,0.006705
+ddc_top,hold_slack_ns,0.012248
 ddc_top,max_delays_ns,14.4444
 ddc_top,multicycles,7
 ddc_top,period_ns,0.888889
-ddc_top,power_mw,35.5853
-ddc_top,setup_slack_ns,0.022193
-ddc_top,synth_cells,5669
-ddc_top,timed_endpoints,8532
-ddc_top,wire_length_um,254633
+ddc_top,power_mw,33.7644
+ddc_top,setup_slack_ns,0.021893
+ddc_top,synth_cells,5759
+ddc_top,timed_endpoints,8626
+ddc_top,top_cells_power_mw,2.1101
+ddc_top,wire_length_um,269345
 ddc_top-power,bench_lane_fs_cycles_per_sample,16
 ddc_top-power,cell_area_um2,1202.49
 ddc_top-power,core_area_um2,36335.7

@@ -44,9 +44,22 @@ The runs ended with these lines:
    SIGNOFF PASS ddc_band: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ddc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-``signoff run --release`` runs at the release commit on these layouts,
-each level in an output folder of its own; its verdicts are entered here
-after it.
+``signoff run --release`` then ran at the release commit, 5b0af64 (the
+build's clone brought to it, which changed only documents and the
+hand-off's run names), on these layouts, each level in an output folder
+of its own with seven jobs. It ended with these lines, the record check
+applying:
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc_band: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ddc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of the recorded runs (band 4.005 mW, setup
++24.4 ps, hold +8.2 ps; top 33.764 mW, own cells 2.1101 mW, setup
++21.9 ps, hold +12.2 ps). ``make handoff`` in the same clone then wrote
+the hand-off again from checkout 5b0af64, 21 files with runs B23 and T19
+in the manifest.
 
 3 Own checks
 ============

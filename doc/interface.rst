@@ -254,13 +254,46 @@ Offset  Name         Acc   Reset      Bits
 0x06    QSTEP        RW    0x10       [7:0] threshold step
 0x07    QTHR_INIT    RW    0x400      [17:0] threshold at reset and at each start
 0x08    QTHR         RO    0x400      [17:0] threshold in use
-0x09    STATUS       RW1C  0x0        [0] slip: realigned by a resync; write 1 to clear
+0x09    STATUS       RW1C  0x0        [0] slip: realigned by a resync; write 1 to clear,
+                                      [1] QRAIL: a threshold step was clamped; write 1
+                                      to clear
 0x0A    DIVTEST      WO    \-         [0] write 1: the divider skips one count
 ======  ===========  ====  =========  =======================================================
 
 DIVTEST is the only register at 0x0A. Reads of FREQ and PHASE return the
 pending values. Bits of CTRL above bit 1 read as 0 and are ignored on
 write.
+
+STATUS bits above bit 1 read as 0. A write of 1 to bit 0 clears only
+slip, and a write of 1 to bit 1 clears only QRAIL.
+
+QRAIL was added in release 2.1. It is set at the end of a window whose
+threshold step is clamped at a bound of T's range (specification, section
+5.8):
+
+* the count is above QTARGET and T + QSTEP > 2^18 - 1, or
+* the count is below QTARGET and T - QSTEP < 0.
+
+A step that lands exactly on 0 or on 2^18 - 1 does not set it, nor does
+any window while QSTEP is 0. The bit stays set until software writes 1 to
+bit 1 or rst_fs_n resets the band's registers. A clamp reported in the
+cycle of a clearing write keeps it set. QINV has no effect on it. A
+stopped band never sets it, since its requantizer takes no step, and
+neither does a band whose threshold loop is held in reset by a resync.
+
+With z[s] the last output of a window (section 3.3 counts frames, and
+the band's counter is taken as aligned with the top's), the band steps T at the step of its counter to 4 of frame s + 2, and QRAIL is
+set at the next clk_fs edge, the step to 5 of frame s + 2. The lanes
+carry z[s] in frame s + 3. A read of STATUS samples the band's register
+at the clk_fs edge R that would be edge W for a write of the same access,
+27.75 to 28.75 clk_fs periods before the clk_cfg edge that raises
+cfg_ack, and returns the value that the register held after edge R - 1.
+With A and c_a the frame and count of that clk_cfg edge, the read
+returns QRAIL = 1 for A = s + 4 and c_a >= 2, and for every later frame.
+A read with A = s + 4 and c_a = 0, or in an earlier frame, returns the
+value from before the clamp, and a read with c_a = 1 either. A clearing
+write whose edge W comes after the step to 5 of frame s + 2 clears the
+bit. One whose edge W is that step, or an earlier one, leaves it set.
 
 QINV was added in release 1.1. While it is 1 the band delivers
 {I sign, I bit, not Q sign, Q bit}. Only valid outputs are inverted, so a
@@ -316,6 +349,7 @@ SET write while the band runs                      takes effect at a frame bound
 RUN set while a row command is outstanding         cannot happen: the port serves one access at a time
 Row command and sequencer on one SRAM              refused while RUN is set; a stopped band's SRAM is idle
 STATUS.slip cleared as a new slip is reported      the slip bit stays set
+STATUS.QRAIL cleared as a new clamp is reported    the QRAIL bit stays set
 Fast attack and window step in one cycle           fast attack taken, window step dropped
 Resync and strobe written together                 resync first, strobe in a later frame
 Reset during a row write                           row is old or new, never another row or a mix

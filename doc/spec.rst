@@ -350,6 +350,24 @@ whatever QINV holds. The band reads QINV through a copy taken at every
 step of its counter to 4p + 1, so one output never sees two values.
 QINV is 0 after rst_fs_n.
 
+STATUS.QRAIL, added in release 2.1, tells software that the loop has run
+into a bound of T's range. This happens when the band's input has gone
+away, so T falls to 0, or is swamped by a jammer, so T rises to
+2^18 - 1. Before, software could see this only by polling QTHR at the
+window rate. QRAIL is set at the end of a window whose step is clamped:
+count > QTARGET with T + QSTEP > 2^18 - 1, or count < QTARGET with
+T - QSTEP < 0. It is set from the clamp and not from T's value, because
+T can equal a bound after a step that was not clamped (T = QSTEP and a
+step down, say), and because a T held at a bound by a count equal to
+QTARGET is a working loop. With QSTEP = 0 no step is ever clamped. The
+bit is sticky, cleared by a write of 1 to STATUS bit 1 or by rst_fs_n,
+and a clamp in the cycle of the clearing write keeps it set. The clamp
+is registered on clk_req with the step, together with the loop's reset
+term, and the STATUS register takes it at the clk_fs edge after a
+clk_req edge that stepped T, so a stopped band and a band whose loop is
+held in reset by a resync never set it. The interface gives the timing
+of the bit at the register port (Kandy-DDC interface, section 4.3).
+
 5.9 Frame alignment and output timing
 -------------------------------------
 

@@ -405,6 +405,7 @@ spare-list-cases:
 -include tests/sim/gates.mk
 include flow/handoff.mk
 include flow/power.mk
+include flow/eco_qrail.mk
 
 # ---------------------------------------------------------------------------
 # Entry points

@@ -1,0 +1,212 @@
+# ===========================================================================
+# eco_qrail.mk : release 2.1 QRAIL metal-only ECO on the 2.0 band
+# ===========================================================================
+
+# The 2.0 sources stay as they are. The ECO's RTL, model, testbench and run
+# lists are patches in eco/qrail/, applied here to a copy, and the design
+# descriptions of both levels are rewritten to name the copy.
+ECO_NAME    := qrail
+ECO_DIR     := $(BUILD)/eco/$(ECO_NAME)
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_COPIED  := rtl model tb constraints designs
+
+# ---------------------------------------------------------------------------
+# Patched copy
+# ---------------------------------------------------------------------------
+
+ECO_SOURCES := $(shell git ls-files $(ECO_COPIED) 2>/dev/null)
+
+$(ECO_DIR)/sources.hash: FORCE
+	$(call stamp,$@,$(ECO_PATCHES) $(ECO_SOURCES),$(ECO_COPIED))
+
+$(ECO_SRC)/applied.txt: $(ECO_DIR)/sources.hash
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch \
+	        || { echo "FAIL eco: $$patch does not apply"; exit 1; }; \
+	    echo "applied: $$patch"; \
+	done
+	@find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep . && { echo "FAIL eco: rejects left"; exit 1; } || true
+	@for json in $(ECO_SRC)/designs/*.json; do \
+	    sed -i -E 's#"((rtl|model|tb|constraints)/[^"]*)"#"$(ECO_SRC)/\1"#' $$json; \
+	done
+	@cd $(ECO_SRC) && find . -type f | sort > applied.txt
+
+.PHONY: eco-qrail-sources
+eco-qrail-sources: $(ECO_SRC)/applied.txt
+
+# ---------------------------------------------------------------------------
+# Synthesis of the patched band
+# ---------------------------------------------------------------------------
+
+# The reference of the equivalence check. The layout takes none of its
+# cells: the ECO stage builds the new logic from the 2.0 spares.
+ECO_BAND_RTL  := $(addprefix $(ECO_SRC)/,$(BAND_RTL))
+ECO_BAND_SDC  := $(ECO_SRC)/$(BAND_SDC_FUNC)
+ECO_SYNTH     := $(ECO_DIR)/synth
+
+$(ECO_SYNTH)/inputs.hash: FORCE $(ECO_SRC)/applied.txt
+	$(call stamp,$@,$(ECO_BAND_RTL) $(ECO_BAND_SDC) tools/synth.tcl $(SIGNOFF_SDC_DIR)/sdc.tcl,$(SYNTH_SETTINGS))
+
+$(ECO_SYNTH)/netlist.v: $(ECO_SYNTH)/inputs.hash
+	@echo "synthesis: $(BAND_TOP), ECO $(ECO_NAME)"
+	@$(call synthesize,$(BAND_TOP),$(ECO_BAND_RTL),$(ECO_BAND_SDC),,$(LIBS_SS),$(ECO_SYNTH),TAPS=$(BAND_TAPS))
+	cat $(ECO_SYNTH)/cells.rpt
+
+.PHONY: eco-qrail-synth
+eco-qrail-synth: $(ECO_SYNTH)/netlist.v
+
+# ---------------------------------------------------------------------------
+# Metal-only stages on the 2.0 band
+# ---------------------------------------------------------------------------
+
+# The terms of the new logic are found among the 2.0 netlist's nets, the
+# new logic is wired from the 2.0 spares and routed with every other net
+# held, and the routed nets are spliced into the 2.0 DEF. No cell is added,
+# removed, moved or resized, and the power recovery does not run again.
+ECO_BAND    := $(ECO_DIR)/ddc_band
+ECO_STAGES  := $(ECO_BAND)/stages
+ECO_REPORTS := $(ECO_BAND)/reports
+ECO_STAMPS  := $(ECO_BAND)/stamps
+ECO_START   := $(BAND_FINAL)
+
+# Spare groups: beside the loop's last gates (flag), and the two nearest
+# the register file's decode (status register and read-back)
+ECO_LOOP_GROUP   := 1_0
+ECO_STATUS_GROUP := 0_1
+ECO_READ_GROUP   := 0_0
+
+# The changed nets stay on M2 to M4, so that V4 and every layer from M5 up
+# keep their 2.0 shapes. The global router does not see the held wires:
+# the adjustments stand for the share of M2 and M3 that they take.
+ECO_LAYERS         := M2-M4
+ECO_ADJUSTMENTS    := M2 0.95 M3 0.7 M4 0.2
+ECO_RELEASE        := -
+ECO_RELEASE_RADIUS := 0
+ECO_CHAIN_REACH    := 5
+
+# The router's result depends on its thread count, so it is pinned.
+ECO_THREADS := 8
+
+ECO_SETTINGS = $(ECO_LOOP_GROUP) $(ECO_STATUS_GROUP) $(ECO_READ_GROUP) $(ECO_LAYERS) $(ECO_ADJUSTMENTS) \
+    $(ECO_RELEASE) $(ECO_RELEASE_RADIUS) $(ECO_CHAIN_REACH) $(ECO_THREADS) $(LIBS_SS) $(LIBS_FF) $(KIT_RCX)
+
+eco_env = STAGE_DIR=$(ECO_STAGES) REPORT_DIR=$(ECO_REPORTS) ECO_REPORT_DIR=$(ECO_REPORTS) \
+    FLOW_SDC=$(ECO_BAND_SDC) ECO_START_DEF=$(ECO_START).def ECO_TERMS=$(ECO_BAND)/terms.txt \
+    ECO_SCAN_ORDER=$(REPORT_DIR)/scan_order.txt ECO_SCAN_REPORT=$(REPORT_DIR)/scan_chains.rpt ECO_LOOP_GROUP=$(ECO_LOOP_GROUP) \
+    ECO_STATUS_GROUP=$(ECO_STATUS_GROUP) ECO_READ_GROUP=$(ECO_READ_GROUP) ECO_LAYERS=$(ECO_LAYERS) \
+    ECO_ADJUSTMENTS='$(ECO_ADJUSTMENTS)' ECO_RELEASE='$(ECO_RELEASE)' ECO_RELEASE_RADIUS=$(ECO_RELEASE_RADIUS) \
+    ECO_CHAIN_REACH=$(ECO_CHAIN_REACH) ECO_FINAL_DEF=$(ECO_STAGES)/eco_spliced.def THREADS=$(ECO_THREADS)
+
+# Terms of the 2.0 netlist
+$(ECO_STAMPS)/terms.hash: FORCE $(ECO_START).odb
+	$(call stamp,$@,scripts/eco_nets.py $(ECO_START).v,$(LIBS_SS))
+
+$(ECO_BAND)/terms.txt: $(ECO_STAMPS)/terms.hash
+	@mkdir -p $(ECO_BAND)
+	python3 scripts/eco_nets.py --netlist $(ECO_START).v --libs $(LIBS_SS) --output $@
+
+# Wiring and route of the new logic
+$(ECO_STAMPS)/route.hash: FORCE $(ECO_BAND)/terms.txt
+	$(call stamp,$@,flow/ddc_band/eco_qrail.tcl flow/common/setup.tcl flow/common/checks.tcl $(ECO_BAND)/terms.txt \
+	    $(ECO_START).def $(REPORT_DIR)/scan_order.txt $(REPORT_DIR)/scan_chains.rpt,$(ECO_SETTINGS))
+
+$(ECO_REPORTS)/eco_routed.def: THREADS := $(ECO_THREADS)
+$(ECO_REPORTS)/eco_routed.def: $(ECO_STAMPS)/route.hash
+	@mkdir -p $(ECO_STAGES) $(ECO_REPORTS)
+	@echo "stage: ECO $(ECO_NAME) route"
+	@$(eco_env) $(call run_pnr,flow/ddc_band/eco_qrail.tcl,$(ECO_BAND)/eco_route.log)
+	@grep -h "^eco:\|^route:" $(ECO_BAND)/eco_route.log
+
+# The routed nets into the 2.0 DEF, with the record of the changed masks
+$(ECO_STAGES)/eco_spliced.def: $(ECO_REPORTS)/eco_routed.def scripts/eco_splice.py
+	python3 scripts/eco_splice.py --start $(ECO_START).def --routed $(ECO_REPORTS)/eco_routed.def \
+	    --nets $(ECO_REPORTS)/touched_nets.txt --released $(ECO_REPORTS)/released_nets.txt \
+	    --output $@ --record $(ECO_REPORTS)/masks.rpt
+
+# Final database, netlist and timing on extracted wires
+$(ECO_STAMPS)/final.hash: FORCE $(ECO_STAGES)/eco_spliced.def
+	$(call stamp,$@,flow/ddc_band/eco_final.tcl $(FLOW_COMMON) flow/common/corners.tcl $(ECO_BAND_SDC) \
+	    $(ECO_STAGES)/eco_spliced.def,$(ECO_SETTINGS))
+
+$(ECO_STAGES)/eco_final.odb: THREADS := $(ECO_THREADS)
+$(ECO_STAGES)/eco_final.odb: $(ECO_STAMPS)/final.hash
+	@echo "stage: ECO $(ECO_NAME) final"
+	@$(eco_env) $(call run_pnr,flow/ddc_band/eco_final.tcl,$(ECO_BAND)/eco_final.log)
+	@grep -h "^eco:\|^slack:" $(ECO_BAND)/eco_final.log
+
+.PHONY: eco-qrail-band
+eco-qrail-band: $(ECO_STAGES)/eco_final.odb
+
+# ---------------------------------------------------------------------------
+# ECO band GDS and views
+# ---------------------------------------------------------------------------
+
+ECO_BAND_GDS := $(ECO_BAND)/final.gds
+ECO_VIEWS    := $(ECO_BAND)/views
+
+$(ECO_BAND_GDS): $(ECO_STAGES)/eco_final.odb
+	@echo "gds: ddc_band, ECO $(ECO_NAME)"
+	$(call stream_band,$(ECO_STAGES)/eco_final.def,$(ECO_BAND)/stream,$@)
+
+# The LEF abstract, then one session for each corner's Liberty and SPEF,
+# as for the 2.0 views
+$(ECO_STAMPS)/views.hash: FORCE $(ECO_STAGES)/eco_final.odb
+	$(call stamp,$@,$(VIEW_SCRIPTS) $(FLOW_COMMON) $(ECO_BAND_SDC) $(ECO_STAMPS)/final.hash,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(KIT_RCX))
+
+$(ECO_VIEWS)/views.txt: $(ECO_STAMPS)/views.hash $(ECO_BAND_GDS)
+	@mkdir -p $(ECO_VIEWS)
+	@echo "views: ddc_band, ECO $(ECO_NAME)"
+	@STAGE_DIR=$(ECO_STAGES) VIEW_DIR=$(ECO_VIEWS) FLOW_SDC=$(ECO_BAND_SDC) VIEW_STAGE=eco_final \
+	    $(call run_pnr,flow/ddc_band/abstract.tcl,$(ECO_BAND)/views_abstract.log)
+	@$(foreach corner,$(VIEW_CORNERS),STAGE_DIR=$(ECO_STAGES) VIEW_DIR=$(ECO_VIEWS) FLOW_SDC=$(ECO_BAND_SDC) \
+	    VIEW_STAGE=eco_final VIEW_PARASITICS=extracted VIEW_CORNER=$(corner) VIEW_LIBS='$(LIBS_$(corner))' \
+	    $(call run_pnr,flow/ddc_band/timing_view.tcl,$(ECO_BAND)/views_$(corner).log) &&) true
+	@cp $(ECO_BAND_GDS) $(ECO_VIEWS)/ddc_band.gds
+	@ls $(addprefix $(ECO_VIEWS)/ddc_band,.lef .v .def .gds $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef)) | tee $@.new
+	@mv $@.new $@
+
+.PHONY: eco-qrail-views
+eco-qrail-views: $(ECO_VIEWS)/views.txt
+
+# Changed area of the ECO band, the used spares outlined
+doc/images/ddc_band_qrail_eco.png: $(ECO_BAND_GDS) flow/ddc_band/eco_picture.py flow/ddc_band/eco_cells.tcl $(ECO_STAGES)/eco_final.odb
+	@mkdir -p doc/images
+	@awk 'NR > 2 { print $$1 }' $(ECO_REPORTS)/spares_used.rpt | sort -u > $(ECO_BAND)/used_names.txt
+	@MARKED_DB=$(ECO_STAGES)/eco_final.odb MARKED_OUT=$(ECO_BAND)/used_cells.txt MARKED_NAMES=$(ECO_BAND)/used_names.txt \
+	    $(PNR_CMD) flow/ddc_band/eco_cells.tcl > $(ECO_BAND)/used_cells.log 2>&1 \
+	    || { tail -5 $(ECO_BAND)/used_cells.log; exit 1; }
+	@PICTURE_GDS=$(ECO_BAND_GDS) PICTURE_CELLS=$(ECO_BAND)/used_cells.txt PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
+	    PICTURE_WINDOW='$(ECO_PICTURE_WINDOW)' klayout -zz -r flow/ddc_band/eco_picture.py
+	@ls -l $@
+
+# The lower left quarter, which holds the three groups that the ECO uses
+ECO_PICTURE_WINDOW := 0 0 44 22
+
+.PHONY: eco-qrail-picture
+eco-qrail-picture: doc/images/ddc_band_qrail_eco.png
+
+# ---------------------------------------------------------------------------
+# Top on the ECO band
+# ---------------------------------------------------------------------------
+
+# The top's RTL and layout do not change: its final DEF is T19's, copied
+# and compared byte for byte, and its GDS is streamed again with the ECO
+# band's GDS. Flat timing and the clock report judge it on the new views.
+ECO_TOP     := $(ECO_DIR)/ddc_top
+ECO_TOP_GDS := $(ECO_TOP)/final.gds
+
+$(ECO_TOP)/7_power.def: $(TOP_FINAL).odb
+	@mkdir -p $(ECO_TOP)
+	@for suffix in def v spef; do cp $(TOP_FINAL).$$suffix $(ECO_TOP)/7_power.$$suffix; done
+	@cmp $(TOP_FINAL).def $@ && echo "top: DEF of the 2.0 top unchanged"
+
+$(ECO_TOP_GDS): $(ECO_TOP)/7_power.def $(ECO_VIEWS)/views.txt
+	@echo "gds: ddc_top, ECO $(ECO_NAME)"
+	$(call stream_top,$(ECO_TOP)/7_power.def,$(ECO_TOP)/stream,$(ECO_VIEWS)/ddc_band.lef,$(ECO_VIEWS)/ddc_band.gds,$@)
+
+.PHONY: eco-qrail-top
+eco-qrail-top: $(ECO_TOP_GDS)

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] .. flow common setup.tcl]
+source [file join [file dirname [info script]] used_spares.tcl]
 
 # ---------------------------------------------------------------------------
 # Targets
@@ -30,7 +31,15 @@ proc layer_number {name} {
     return $number
 }
 
-load_stage [env_setting STAGE_DIR]/6_place.odb
+# The placed database by default. Chains and spares can also be checked on
+# a later one, with the floorplan record of the placed band.
+if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
+    set source $::env(CHECK_DB)
+} else {
+    set source [env_setting STAGE_DIR]/6_place.odb
+}
+load_stage $source
+puts "check_floorplan: $source"
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -182,33 +191,61 @@ foreach name {VDD VSS} {
 # Scan chains
 # ---------------------------------------------------------------------------
 
-# Spare flops, and they alone, stay out of the chains and the count.
+# Power recovery can swap a scan flop to another size or threshold
+# flavour, so every variant of the scan cell counts.
 set scan_cell [env_setting SCAN_CELL]
+regexp {^([A-Z0-9]+)x} $scan_cell -> scan_function
+proc scan_flop {master} {
+    return [regexp "^${::scan_function}x\[0-9p\]+_" $master]
+}
+
+# Spare flops stay out of the chains and the count, except the spares
+# that an ECO lists as used, which count as chain flops.
 set spare_prefix [env_setting SPARE_PREFIX]
+set used_flops {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    foreach name [dict keys [read_used_spares $::env(SPARE_USED)]] {
+        set inst [$block findInst $name]
+        if {![string match "${spare_prefix}*" $name]} {
+            fail "$name of the used-spare list is no spare"
+        } elseif {$inst eq "NULL"} {
+            fail "$name of the used-spare list is not in the database"
+        } elseif {[scan_flop [[$inst getMaster] getName]]} {
+            lappend used_flops $name
+        }
+    }
+}
+
 set flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
+    set name   [$inst getName]
     set master [[$inst getMaster] getName]
-    if {$master eq $scan_cell} {
-        if {[string match "${spare_prefix}*" [$inst getName]]} { incr spare_flops } else { incr flops }
+    if {[scan_flop $master]} {
+        if {[string match "${spare_prefix}*" $name] && $name ni $used_flops} { incr spare_flops } else { incr flops }
     }
-    if {[string match "DFF*" $master]} { fail "[$inst getName] is not a scan flop" }
+    if {[string match "DFF*" $master]} { fail "$name is not a scan flop" }
 }
 
 # Buffers and inverters, clock inverters among them, are followed only
-# where the net itself reaches no scan input.
+# where the net itself reaches no scan input. Only a scan output port ends
+# a chain, because on a routed band a hold buffer can part QN from the
+# next SI, and the trace then also passes the inverters behind QN that
+# drive output ports.
 proc chain_successors {net {descend 1}} {
     set found {}
     set through {}
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port $bterm 0] }
+        if {[$bterm getIoType] eq "OUTPUT" && [string first "[env_setting SCAN_OUT]\[" [$bterm getName]] == 0} {
+            lappend found [list port $bterm 0]
+        }
     }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst   [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin    [[$iterm getMTerm] getName]
-        if {$master eq [env_setting SCAN_CELL] && $pin eq "SI"} {
+        if {[scan_flop $master] && $pin eq "SI"} {
             lappend found [list flop $inst 0]
         } elseif {[string match "scan_out_gate_*" [$inst getName]]} {
             lappend found [list gate $inst 0]
@@ -240,6 +277,8 @@ proc gate_output {inst} {
 if {[env_setting SCAN_CHAINS] != $chain_count} { fail "SCAN_CHAINS is [env_setting SCAN_CHAINS], not $chain_count" }
 set seen 0
 set lengths {}
+set balanced {}
+set chained {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set bterm [$block findBTerm "[env_setting SCAN_IN]\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fail "scan_in\[$chain\] drives nothing"; continue }
@@ -248,6 +287,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set flips  0
     set last   ""
     set ended  ""
+    set joined {}
     while {$ended eq ""} {
         set next [chain_successors $net]
         if {[llength $next] != 1} { set ended "a net with [llength $next] chain loads"; break }
@@ -257,7 +297,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             flop {
                 incr length
                 set last [$object getName]
-                if {[string match "${spare_prefix}*" $last]} { fail "spare $last is on chain $chain" }
+                if {$last in $used_flops} {
+                    lappend joined $last
+                } elseif {[string match "${spare_prefix}*" $last]} {
+                    fail "spare $last is on chain $chain"
+                }
                 set net [[$object findITerm QN] getNet]
                 set flips [expr {$flips ^ 1}]
                 if {$net eq "NULL"} { set ended "an open QN" }
@@ -271,27 +315,39 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {$length > 1000000} { set ended "a loop" }
     }
     lappend lengths $length
+    lappend balanced [expr {$length - [llength $joined]}]
+    lappend chained {*}$joined
     incr seen $length
+    set with [expr {[llength $joined] ? ", used spares $joined" : ""}]
     if {$ended ne "[env_setting SCAN_OUT]\[$chain\]"} {
-        fail "chain $chain ends at $ended after $length flops"
+        fail "chain $chain ends at $ended after $length flops$with"
     } elseif {[string match "*stage1*" $last]} {
         fail "chain $chain ends on the synchronizer stage $last"
     } else {
-        pass "chain $chain: $length flops, [expr {$flips ? {inverted} : {true}}], ends on $last"
+        pass "chain $chain: $length flops$with, [expr {$flips ? {inverted} : {true}}], ends on $last"
     }
 }
-if {$seen != $flops} {
-    fail "chains hold $seen of $flops scan flops, $spare_flops spare flops apart"
-} else {
-    pass "every scan flop is on a chain ($flops flops, $spare_flops spare flops apart)"
+foreach name $used_flops {
+    if {$name ni $chained} { fail "used spare $name is on no chain" }
 }
-if {[llength $lengths] == $chain_count && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-    fail "chains differ in length: $lengths"
+set with [expr {[llength $used_flops] ? " with [llength $used_flops] used spares ([join $used_flops {, }])" : ""}]
+if {$seen != $flops} {
+    fail "chains hold $seen of $flops scan flops$with, $spare_flops spare flops apart"
+} else {
+    pass "every scan flop is on a chain ($flops flops$with, $spare_flops spare flops apart)"
+}
+
+# The chains were balanced before the ECO, and the used spares are added
+# to the nearest chain, so the balance leaves them out.
+if {[llength $balanced] == $chain_count && [tcl::mathfunc::max {*}$balanced] - [tcl::mathfunc::min {*}$balanced] > 1} {
+    fail "chains differ in length: $balanced[expr {[llength $used_flops] ? { without the used spares} : {}}]"
 }
 
 set open_enable 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $scan_cell || [string match "${spare_prefix}*" [$inst getName]]} continue
+    set name [$inst getName]
+    if {![scan_flop [[$inst getMaster] getName]]} continue
+    if {[string match "${spare_prefix}*" $name] && $name ni $used_flops} continue
     if {[[$inst findITerm SE] getNet] eq "NULL"} { incr open_enable }
 }
 if {$open_enable} { fail "$open_enable scan enables open" }

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. flow common setup.tcl]
 source [file join [file dirname [info script]] .. flow common spares.tcl]
+source [file join [file dirname [info script]] used_spares.tcl]
 
 set failures {}
 proc fail {text} {
@@ -63,6 +64,16 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     }
 }
 
+# Spares that an ECO has wired into logic are judged on their listed
+# connections instead of the tie rules.
+set used [dict create]
+set used_note ""
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set used [read_used_spares $::env(SPARE_USED)]
+    if {[llength $failures]} { verdict "nothing checked" }
+    set used_note ", [dict size $used] used as listed in [file tail $::env(SPARE_USED)]"
+}
+
 if {[catch {
 
 # ---------------------------------------------------------------------------
@@ -91,6 +102,14 @@ foreach inst [$block getInsts] {
     }
     dict lappend groups "${column}_$row" [list $member $inst]
     lappend spares $inst
+}
+
+foreach name [dict keys $used] {
+    if {![string match "${prefix}*" $name]} {
+        fail "$name of the used-spare list is no spare"
+    } elseif {[$block findInst $name] eq "NULL"} {
+        fail "$name of the used-spare list is not in the database"
+    }
 }
 
 dict for {group members} $groups {
@@ -128,7 +147,7 @@ foreach group [dict keys $points] {
 }
 
 # ---------------------------------------------------------------------------
-# Ties, open outputs, scan and dont_touch
+# Ties, open outputs, used spares, scan and dont_touch
 # ---------------------------------------------------------------------------
 
 # Every input is on a net driven by exactly one spare tie cell and by no
@@ -149,29 +168,52 @@ set flops 0
 foreach inst $spares {
     set name   [$inst getName]
     set master [[$inst getMaster] getName]
-    if {$master eq $flop_master} {
-        incr flops
-        if {[tie_driver [[$inst findITerm SI] getNet]] eq ""} { fail "$name is in a scan chain (SI not tied)" }
-        if {[[$inst findITerm QN] getNet] ne "NULL"} { fail "$name is in a scan chain or drives logic (QN connected)" }
-        if {[tie_driver [[$inst findITerm CLK] getNet]] eq ""} { fail "$name/CLK is not tied low" }
-    }
-    foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set net [$iterm getNet]
-        if {[$iterm isInputSignal]} {
-            if {[tie_driver $net] eq ""} {
-                fail "$name/$pin is not tied by a spare tie cell"
+    if {$master eq $flop_master} { incr flops }
+
+    # Used spare against the list
+    if {[dict exists $used $name]} {
+        if {[dict get $used $name cell] ne $master} {
+            fail "$name is $master, listed as [dict get $used $name cell]"
+        }
+        set listed [dict get $used $name pins]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set pin [[$iterm getMTerm] getName]
+            set net [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+            if {![dict exists $listed $pin]} {
+                fail "$name/$pin is on $net and not in the used-spare list"
+                continue
             }
-        } elseif {[$iterm isOutputSignal]} {
-            if {$master eq $tie_master} {
-                if {$net eq "NULL"} { fail "$name/$pin ties nothing"; continue }
-                foreach load [$net getITerms] {
-                    if {![string match "${prefix}*" [[$load getInst] getName]]} {
-                        fail "$name/$pin reaches [[$load getInst] getName], which is no spare"
-                    }
+            if {[dict get $listed $pin] ne $net} {
+                fail "$name/$pin is on $net, listed on [dict get $listed $pin]"
+            }
+            dict unset listed $pin
+        }
+        foreach pin [dict keys $listed] { fail "$name has no pin $pin of the used-spare list" }
+    } else {
+        if {$master eq $flop_master} {
+            if {[tie_driver [[$inst findITerm SI] getNet]] eq ""} { fail "$name is in a scan chain (SI not tied)" }
+            if {[[$inst findITerm QN] getNet] ne "NULL"} { fail "$name is in a scan chain or drives logic (QN connected)" }
+            if {[tie_driver [[$inst findITerm CLK] getNet]] eq ""} { fail "$name/CLK is not tied low" }
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                if {[tie_driver $net] eq ""} {
+                    fail "$name/$pin is not tied by a spare tie cell"
                 }
-            } elseif {$net ne "NULL"} {
-                fail "$name/$pin drives [$net getName], not left open"
+            } elseif {[$iterm isOutputSignal]} {
+                if {$master eq $tie_master} {
+                    if {$net eq "NULL"} { fail "$name/$pin ties nothing"; continue }
+                    foreach load [$net getITerms] {
+                        if {![string match "${prefix}*" [[$load getInst] getName]]} {
+                            fail "$name/$pin reaches [[$load getInst] getName], which is no spare"
+                        }
+                    }
+                } elseif {$net ne "NULL"} {
+                    fail "$name/$pin drives [$net getName], not left open"
+                }
             }
         }
     }
@@ -232,7 +274,7 @@ if {[info exists ::env(SPARE_REFERENCE)] && $::env(SPARE_REFERENCE) ne ""} {
 # ---------------------------------------------------------------------------
 
 set group_count [dict size $groups]
-set summary [format "%d of %d groups, %d cells (%d flops), grid tolerance %.1f um, %s, placement %s" \
-    $group_count [dict size $points] [llength $spares] $flops $tolerance \
+set summary [format "%d of %d groups, %d cells (%d flops)%s, grid tolerance %.1f um, %s, placement %s" \
+    $group_count [dict size $points] [llength $spares] $flops $used_note $tolerance \
     [expr {$with_flags ? "dont_touch checked" : "dont_touch not held in DEF"}] $compared]
 verdict $summary

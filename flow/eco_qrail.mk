@@ -193,20 +193,174 @@ eco-qrail-picture: doc/images/ddc_band_qrail_eco.png
 # Top on the ECO band
 # ---------------------------------------------------------------------------
 
-# The top's RTL and layout do not change: its final DEF is T19's, copied
-# and compared byte for byte, and its GDS is streamed again with the ECO
-# band's GDS. Flat timing and the clock report judge it on the new views.
+# The top's RTL and layout do not change: its final files are T19's, and
+# its DEF must carry the sum that the release 2.0 record gives for T19.
+# Its GDS is streamed again with the ECO band's GDS, and flat timing and
+# the clock report judge it on the new views.
 ECO_TOP     := $(ECO_DIR)/ddc_top
 ECO_TOP_GDS := $(ECO_TOP)/final.gds
+RELEASE_2_0_TOP_DEF := bac24c86238459f43377b02849016060248826ba85ff570dcf8db9eac0ba8413
+
+# $(call def_sum_check,NAME,DEF)
+def_sum_check = sum=$$(sha256sum < $(2) | cut -d' ' -f1); \
+    if [ "$$sum" != "$(RELEASE_2_0_TOP_DEF)" ]; then echo "$(1): $(2) is not T19's DEF (sha256 $$sum)"; exit 1; fi; \
+    echo "$(1): $(2) is T19's DEF"
 
 $(ECO_TOP)/7_power.def: $(TOP_FINAL).odb
 	@mkdir -p $(ECO_TOP)
-	@for suffix in def v spef; do cp $(TOP_FINAL).$$suffix $(ECO_TOP)/7_power.$$suffix; done
-	@cmp $(TOP_FINAL).def $@ && echo "top: DEF of the 2.0 top unchanged"
+	@for suffix in def v spef; do cp $(TOP_FINAL).$$suffix $(ECO_TOP)/7_power.$$suffix.new; done
+	@$(call def_sum_check,top,$(ECO_TOP)/7_power.def.new)
+	@for suffix in def v spef; do mv $(ECO_TOP)/7_power.$$suffix.new $(ECO_TOP)/7_power.$$suffix; done
 
 $(ECO_TOP_GDS): $(ECO_TOP)/7_power.def $(ECO_VIEWS)/views.txt
 	@echo "gds: ddc_top, ECO $(ECO_NAME)"
 	$(call stream_top,$(ECO_TOP)/7_power.def,$(ECO_TOP)/stream,$(ECO_VIEWS)/ddc_band.lef,$(ECO_VIEWS)/ddc_band.gds,$@)
 
-.PHONY: eco-qrail-top
+# A DEF with one cell moved must be refused.
+.PHONY: eco-qrail-top eco-qrail-top-case
 eco-qrail-top: $(ECO_TOP_GDS)
+
+eco-qrail-top-case: $(ECO_TOP)/7_power.def
+	@mkdir -p $(ECO_TOP)/cases
+	@python3 tests/cases/def_move_cell.py $(ECO_TOP)/7_power.def $(ECO_TOP)/cases/moved.def > /dev/null
+	@if ( $(call def_sum_check,top case,$(ECO_TOP)/cases/moved.def) ) > $(ECO_TOP)/cases/moved.log 2>&1; then \
+	    echo "FAIL eco_top_moved: a DEF with a moved cell was taken as T19's"; exit 1; fi
+	@echo "ok   eco_top_moved: $$(cat $(ECO_TOP)/cases/moved.log)"
+
+# ---------------------------------------------------------------------------
+# Own checks on the ECO layouts
+# ---------------------------------------------------------------------------
+
+# The 2.0 checks run again with the patched sources, the ECO band's
+# netlist, views and chain report, and the top's T19 netlist.
+ECO_SIM_RTL      := $(addprefix $(ECO_SRC)/,$(SIM_RTL))
+ECO_BENCH_FILES  := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_BAND_NETLIST := $(ECO_STAGES)/eco_final.v
+ECO_SCAN_REPORT  := $(ECO_REPORTS)/scan_chains.rpt
+
+.PHONY: eco-qrail-sim-rtl eco-qrail-scan eco-qrail-scan-case eco-qrail-flat-timing eco-qrail-clock-report \
+    eco-qrail-vt-share eco-qrail-checks
+
+eco-qrail-sim-rtl: $(ECO_SRC)/applied.txt $(SIM_SRAM_STORE)
+	$(call gated_registers,eco_reset_x,$(ECO_SIM_RTL))
+	$(call sim_pass,eco_reset_x,reset_x_tb,$(ECO_SIM_RTL) $(call RESET_X_BENCH,eco_reset_x),$(SIM_RTL_LIBS),RESET-X)
+	$(call sim_pass,eco_divider_phase,divider_phase_tb,$(ECO_SIM_RTL) tests/sim/gate_probe.sv tests/sim/divider_phase_tb.sv, \
+	    $(SIM_RTL_LIBS),DIVIDER)
+	$(call sim_pass,eco_reset_phase,ddc_tb,$(ECO_SIM_RTL) $(ECO_BENCH_FILES),$(SIM_RTL_CELLS) $(SIM_SRAM_STORE),BENCH,, \
+	    +test=reset_phase)
+
+# Chain lengths and polarities from the ECO stage's report. The top's own
+# chains 8 and 9 are those of T19.
+eco-qrail-scan: SCAN_REPORT = $(ECO_SCAN_REPORT)
+eco-qrail-scan: $(SCAN_CELLS)
+	$(call scan_inputs,$(ECO_BAND_NETLIST) $(ECO_SCAN_REPORT) $(ECO_TOP)/7_power.v $(SCAN_TOP_LOG))
+	$(call sim_pass,eco_scan_band,scan_shift_tb,$(ECO_BAND_NETLIST) tests/sim/scan_shift_tb.sv,$(SCAN_CELLS),SCAN,gate, \
+	    $(call band_chain_args,0))
+	$(call sim_pass,eco_scan_top,scan_shift_top_tb,$(ECO_BAND_NETLIST) $(ECO_TOP)/7_power.v tests/sim/scan_shift_tb.sv, \
+	    $(SCAN_CELLS) $(SIM_SRAM),SCAN,gate,$(foreach band,0 2 4 6,$(call band_chain_args,$(band))) $(top_chain_args))
+
+# The 2.0 chain report does not describe the ECO netlist: its chain 0 is
+# two flip-flops short, so the shift must fail.
+eco-qrail-scan-case: $(SCAN_CELLS)
+	$(call scan_inputs,$(ECO_BAND_NETLIST) $(SCAN_REPORT))
+	$(call sim_refused,eco_scan_old_report,scan_shift_tb,$(ECO_BAND_NETLIST) tests/sim/scan_shift_tb.sv, \
+	    $(SCAN_CELLS),SCAN,gate,$(call band_chain_args,0))
+
+# Flat timing and the clock report read the ECO band's netlist and SPEF
+# and the top's T19 files.
+ECO_FLAT_VARIABLES = FLAT_DIR=$(ECO_TOP)/flat BAND_NETLIST=$(ECO_VIEWS)/ddc_band.v VIEW_DIR=$(ECO_VIEWS) \
+    FLAT_TOP_FINAL=$(ECO_TOP)/7_power BAND_SDC_FUNC=$(ECO_BAND_SDC)
+
+eco-qrail-flat-timing: $(ECO_TOP_GDS)
+	@$(MAKE) -s --no-print-directory flat-timing $(ECO_FLAT_VARIABLES)
+
+eco-qrail-clock-report: $(ECO_TOP_GDS)
+	@$(MAKE) -s --no-print-directory clock-report $(ECO_FLAT_VARIABLES)
+
+eco-qrail-vt-share: $(ECO_TOP_GDS)
+	@$(MAKE) -s --no-print-directory vt-share VT_NETLISTS="$(ECO_BAND_NETLIST) $(ECO_TOP)/7_power.v"
+
+eco-qrail-checks: eco-qrail-sim-rtl eco-qrail-scan eco-qrail-scan-case eco-qrail-flat-timing eco-qrail-clock-report \
+    eco-qrail-vt-share
+
+# ---------------------------------------------------------------------------
+# Sign-off of both ECO levels
+# ---------------------------------------------------------------------------
+
+# The band's ECO run comes first: the top's ECO configuration takes the
+# band's power and figures from its report.
+.PHONY: signoff-band-qrail signoff-top-qrail
+signoff-band-qrail: $(ECO_BAND_GDS) $(ECO_VIEWS)/views.txt $(ECO_SYNTH)/netlist.v
+	$(SIGNOFF_CMD) run signoff/ddc_band_qrail.toml --out $(BUILD)/signoff/ddc_band-qrail -j $(SIGNOFF_JOBS) --record
+
+signoff-top-qrail: $(ECO_TOP_GDS) | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-band-qrail)
+	@test -s $(BUILD)/signoff/ddc_band-qrail/report.json \
+	    || { echo "signoff-top-qrail: no ECO band sign-off report, run make signoff-band-qrail first"; exit 1; }
+	$(SIGNOFF_CMD) run signoff/ddc_top_qrail.toml --out $(BUILD)/signoff/ddc_top-qrail -j $(SIGNOFF_JOBS) --record
+
+# ---------------------------------------------------------------------------
+# Spare and floorplan checks of the ECO band
+# ---------------------------------------------------------------------------
+
+# The spares that the ECO wired are held to their listed connections, and
+# every other spare to the 2.0 rules. The placement record of the spares
+# and the floorplan record stay those of the 2.0 band. Include this after
+# the ECO rules, which define ECO_STAGES, ECO_REPORTS and ECO_BAND_SDC.
+ECO_SPARES_USED = $(ECO_REPORTS)/spares_used.rpt
+ECO_CHECKS      = $(ECO_REPORTS)/checks
+eco_check_env   = SPARE_USED=$(ECO_SPARES_USED) FLOW_SDC=$(ECO_BAND_SDC)
+
+.PHONY: eco-qrail-spares-check eco-qrail-spares-cases eco-qrail-floorplan-check eco-qrail-floorplan-cases
+
+eco-qrail-spares-check: $(ECO_STAGES)/eco_final.odb
+	@mkdir -p $(ECO_CHECKS)
+	@$(call check_spares,$(ECO_STAGES)/eco_final.odb,$(ECO_CHECKS)/check_spares.log,$(SPARE_REPORT),$(eco_check_env))
+	@$(call check_spares,$(ECO_STAGES)/eco_final.def,$(ECO_CHECKS)/check_spares_def.log,$(SPARE_REPORT),$(eco_check_env))
+
+# Each kept bad input must make the check fail with a FAIL line, and so
+# must a missing list.
+eco-qrail-spares-cases: $(ECO_STAGES)/eco_final.odb
+	@mkdir -p $(ECO_CHECKS)/cases/spares
+	@for case in tests/cases/spares_eco/*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    log=$(ECO_CHECKS)/cases/spares/$$name.log; \
+	    if env $(eco_check_env) SPARE_REFERENCE=$(SPARE_REPORT) CHECK_DB=$(ECO_STAGES)/eco_final.odb CHECK_CASE=$$case \
+	            $(PNR_CMD) scripts/check_spares.tcl > $$log 2>&1; then \
+	        echo "FAIL $$name: the check passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q "^check_spares: FAIL [0-9]* misses" $$log \
+	        || { tail -5 $$log; echo "FAIL $$name: the check stopped without a verdict"; exit 1; }; \
+	    echo "ok   $$name: $$(grep -m1 '^check_spares: FAIL' $$log)"; \
+	done
+	@if env $(eco_check_env) SPARE_USED=$(ECO_CHECKS)/missing.rpt CHECK_DB=$(ECO_STAGES)/eco_final.odb \
+	        $(PNR_CMD) scripts/check_spares.tcl > $(ECO_CHECKS)/cases/spares/missing.log 2>&1; then \
+	    echo "FAIL missing: the check passed without a used-spare list"; exit 1; fi
+	@grep -q "^check_spares: FAIL 1 misses" $(ECO_CHECKS)/cases/spares/missing.log \
+	    || { tail -5 $(ECO_CHECKS)/cases/spares/missing.log; echo "FAIL missing: the check stopped without a verdict"; exit 1; }
+	@echo "ok   missing: $$(grep -m1 '^check_spares: FAIL' $(ECO_CHECKS)/cases/spares/missing.log)"
+
+eco-qrail-floorplan-check: $(ECO_STAGES)/eco_final.odb
+	@mkdir -p $(ECO_CHECKS)
+	@env $(eco_check_env) CHECK_DB=$(ECO_STAGES)/eco_final.odb \
+	    $(call run_pnr,scripts/check_floorplan.tcl,$(ECO_CHECKS)/check_floorplan.log)
+	grep "^check_floorplan" $(ECO_CHECKS)/check_floorplan.log
+
+eco-qrail-floorplan-cases: $(ECO_STAGES)/eco_final.odb
+	@mkdir -p $(ECO_CHECKS)/cases/floorplan
+	@for case in tests/cases/ddc_band_eco/*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    log=$(ECO_CHECKS)/cases/floorplan/$$name.log; \
+	    if env $(eco_check_env) CHECK_DB=$(ECO_STAGES)/eco_final.odb CHECK_CASE=$$case \
+	            $(PNR_CMD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "FAIL $$name: the check passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q "^check_floorplan: [0-9]* failures" $$log \
+	        || { tail -5 $$log; echo "FAIL $$name: the check stopped without a verdict"; exit 1; }; \
+	    echo "ok   $$name: $$(grep -m1 '^check_floorplan: FAIL' $$log)"; \
+	done
+	@if env $(eco_check_env) SPARE_USED=$(ECO_CHECKS)/missing.rpt CHECK_DB=$(ECO_STAGES)/eco_final.odb \
+	        $(PNR_CMD) scripts/check_floorplan.tcl > $(ECO_CHECKS)/cases/floorplan/missing.log 2>&1; then \
+	    echo "FAIL missing: the check passed without a used-spare list"; exit 1; fi
+	@grep -q "^check_floorplan: [0-9]* failures" $(ECO_CHECKS)/cases/floorplan/missing.log \
+	    || { tail -5 $(ECO_CHECKS)/cases/floorplan/missing.log; echo "FAIL missing: the check stopped without a verdict"; exit 1; }
+	@echo "ok   missing: $$(grep -m1 '^check_floorplan: FAIL' $(ECO_CHECKS)/cases/floorplan/missing.log)"

@@ -206,15 +206,15 @@ puts "eco: clk_req leaf [$req_leaf getName], clk_fs leaf [$fs_leaf getName]"
 set chains [dict create]
 set handle [open [env_setting ECO_SCAN_ORDER]]
 while {[gets $handle line] >= 0} {
-    lassign $line chain name
+    if {![regexp {^(\S+)\s+(\S+)$} $line -> chain name]} { error "eco_qrail.tcl: unread chain line: $line" }
     dict lappend chains $chain $name
 }
 close $handle
 
 # Each flop joins the chain that passes nearest, the shorter one where
-# two pass within ECO_CHAIN_REACH um. It goes in after the nearest chain
-# flop on the same clock tree, so that the shift path into it has little
-# skew, and takes that flop's scan enable net.
+# two pass within ECO_CHAIN_REACH um. It goes in between the nearest two
+# chain flops that are both on its own clock tree, so that the shift paths
+# into and out of it have little skew, and takes their scan enable net.
 proc chain_place {flop leaf_pattern} {
     global block chains dbu top_level
     set here  [inst_center $flop]
@@ -247,6 +247,7 @@ proc chain_place {flop leaf_pattern} {
         if {[llength $levels] && [lindex $levels end] > $top_level} continue
         set levels [wire_levels [[$previous findITerm SE] getNet]]
         if {[llength $levels] && [lindex $levels end] > $top_level} continue
+        if {![string match $leaf_pattern [[[$next findITerm CLK] getNet] getName]]} continue
         set d [distance $here [inst_center $previous]]
         if {$d < $best_distance} {
             set best_distance $d

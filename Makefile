@@ -420,9 +420,11 @@ all: band band-floorplan-check band-equiv band-final band-views-routed band-pict
 
 # Both levels to GDS, the whole sign-off of each level, the project's own
 # checks of what the sign-off command does not measure (spare cells on the
-# final databases among them), and the hand-off.
+# final databases among them), then the same for the QRAIL ECO of release
+# 2.1 on the 2.0 layouts, and the hand-off of both releases.
 signoff: all signoff-band signoff-top flat-timing clock-report check-sim vt-share band-spares-check-final \
-    ddc_top-spares-check-final spare-list gate-measured gate-measured-case ddc_top-route-case handoff
+    ddc_top-spares-check-final spare-list gate-measured gate-measured-case ddc_top-route-case \
+    $(ECO_SIGNOFF_TARGETS) handoff
 
 # The checks follow the layouts and the top follows the routed band views,
 # also under make -j, where prerequisites otherwise run side by side.
@@ -431,7 +433,7 @@ $(TOP_BUILD)/band_views.hash: | band-views-routed
 endif
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-band signoff-top flat-timing clock-report check-sim vt-share band-spares-check-final ddc_top-spares-check-final spare-list \
-    gate-measured gate-measured-case ddc_top-route-case handoff: | all
+    gate-measured gate-measured-case ddc_top-route-case $(ECO_SIGNOFF_TARGETS) handoff: | all
 endif
 
 check-tools:

@@ -212,9 +212,14 @@ $(ECO_TOP)/7_power.def: $(TOP_FINAL).odb
 	@$(call def_sum_check,top,$(ECO_TOP)/7_power.def.new)
 	@for suffix in def v spef; do mv $(ECO_TOP)/7_power.$$suffix.new $(ECO_TOP)/7_power.$$suffix; done
 
+# The stamp of the band views that the top is judged on, which the
+# hand-off compares with the views it hands off
+ECO_BAND_FILES := $(addprefix $(ECO_VIEWS)/ddc_band,.lef .v _SS.lib _TT.lib _FF.lib)
+
 $(ECO_TOP_GDS): $(ECO_TOP)/7_power.def $(ECO_VIEWS)/views.txt
 	@echo "gds: ddc_top, ECO $(ECO_NAME)"
 	$(call stream_top,$(ECO_TOP)/7_power.def,$(ECO_TOP)/stream,$(ECO_VIEWS)/ddc_band.lef,$(ECO_VIEWS)/ddc_band.gds,$@)
+	@{ sha256sum $(sort $(ECO_BAND_FILES)); echo ''; } | sha256sum > $(ECO_TOP)/band_views.hash
 
 # A DEF with one cell moved must be refused.
 .PHONY: eco-qrail-top eco-qrail-top-case
@@ -364,3 +369,36 @@ eco-qrail-floorplan-cases: $(ECO_STAGES)/eco_final.odb
 	@grep -q "^check_floorplan: [0-9]* failures" $(ECO_CHECKS)/cases/floorplan/missing.log \
 	    || { tail -5 $(ECO_CHECKS)/cases/floorplan/missing.log; echo "FAIL missing: the check stopped without a verdict"; exit 1; }
 	@echo "ok   missing: $$(grep -m1 '^check_floorplan: FAIL' $(ECO_CHECKS)/cases/floorplan/missing.log)"
+
+# ---------------------------------------------------------------------------
+# Hand-off of the ECO views
+# ---------------------------------------------------------------------------
+
+# The 2.0 hand-off rules run again on the ECO's layouts and views, into a
+# folder beside the 2.0 views, with a manifest that names the ECO runs.
+HANDOFF_RUNS_2.1 ?= ddc_band=B24 ddc_top=T20
+ECO_HANDOFF      := $(BUILD)/handoff-2.1
+
+ECO_HANDOFF_VARIABLES = HANDOFF=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO_HANDOFF).work HANDOFF_SETS=2.1 \
+    HANDOFF_BAND_FINAL=$(ECO_STAGES)/eco_final HANDOFF_BAND_SDC_DIR=$(ECO_SRC)/constraints/ddc_band \
+    HANDOFF_BAND_GDS=$(ECO_BAND_GDS) HANDOFF_BAND_VIEWS=$(ECO_VIEWS)/views.txt VIEW_DIR=$(ECO_VIEWS) \
+    BAND_LEF=$(ECO_VIEWS)/ddc_band.lef BAND_NETLIST=$(ECO_VIEWS)/ddc_band.v BAND_GDS_VIEW=$(ECO_VIEWS)/ddc_band.gds \
+    BAND_LIB_SS=$(ECO_VIEWS)/ddc_band_SS.lib BAND_LIB_TT=$(ECO_VIEWS)/ddc_band_TT.lib \
+    BAND_LIB_FF=$(ECO_VIEWS)/ddc_band_FF.lib BAND_SDC_FUNC=$(ECO_BAND_SDC) \
+    HANDOFF_TOP_GDS=$(ECO_TOP_GDS) HANDOFF_TOP_FINAL=$(ECO_TOP)/7_power FLAT_TOP_FINAL=$(ECO_TOP)/7_power \
+    HANDOFF_TOP_BAND_HASH=$(ECO_TOP)/band_views.hash
+
+.PHONY: eco-qrail-handoff
+eco-qrail-handoff:
+	@$(MAKE) -s --no-print-directory $(ECO_HANDOFF)/MANIFEST.txt $(ECO_HANDOFF_VARIABLES)
+	@cat $(ECO_HANDOFF)/MANIFEST.txt
+
+# make handoff builds both sets; the run for the 2.1 set itself does not
+# start another.
+ifeq ($(filter 2.1,$(HANDOFF_SETS)),)
+handoff: eco-qrail-handoff
+endif
+
+# Targets of make signoff after the 2.0 ones, band before top
+ECO_SIGNOFF_TARGETS := eco-qrail-picture eco-qrail-top-case eco-qrail-spares-check eco-qrail-spares-cases \
+    eco-qrail-floorplan-check eco-qrail-floorplan-cases signoff-band-qrail signoff-top-qrail eco-qrail-checks

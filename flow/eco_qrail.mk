@@ -125,7 +125,7 @@ $(ECO_REPORTS)/eco_routed.def: $(ECO_STAMPS)/route.hash
 $(ECO_STAGES)/eco_spliced.def: $(ECO_REPORTS)/eco_routed.def scripts/eco_splice.py
 	python3 scripts/eco_splice.py --start $(ECO_START).def --routed $(ECO_REPORTS)/eco_routed.def \
 	    --nets $(ECO_REPORTS)/touched_nets.txt --released $(ECO_REPORTS)/released_nets.txt \
-	    --output $@ --record $(ECO_REPORTS)/masks.rpt
+	    --output $@ --record $(ECO_REPORTS)/masks.rpt --drawn $(ECO_REPORTS)/added_wires.txt
 
 # Final database, netlist and timing on extracted wires
 $(ECO_STAMPS)/final.hash: FORCE $(ECO_STAGES)/eco_spliced.def
@@ -179,7 +179,8 @@ doc/images/ddc_band_qrail_eco.png: $(ECO_BAND_GDS) flow/ddc_band/eco_picture.py 
 	@MARKED_DB=$(ECO_STAGES)/eco_final.odb MARKED_OUT=$(ECO_BAND)/used_cells.txt MARKED_NAMES=$(ECO_BAND)/used_names.txt \
 	    $(PNR_CMD) flow/ddc_band/eco_cells.tcl > $(ECO_BAND)/used_cells.log 2>&1 \
 	    || { tail -5 $(ECO_BAND)/used_cells.log; exit 1; }
-	@PICTURE_GDS=$(ECO_BAND_GDS) PICTURE_CELLS=$(ECO_BAND)/used_cells.txt PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
+	@PICTURE_GDS=$(ECO_BAND_GDS) PICTURE_CELLS=$(ECO_BAND)/used_cells.txt PICTURE_WIRES=$(ECO_REPORTS)/added_wires.txt \
+	    PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
 	    PICTURE_WINDOW='$(ECO_PICTURE_WINDOW)' klayout -zz -r flow/ddc_band/eco_picture.py
 	@ls -l $@
 

@@ -386,7 +386,7 @@ SPARE_LIST := doc/spare_list.rst
 .PHONY: spare-list spare-list-cases
 spare-list: $(STAGE_DIR)/6_place.odb $(BUILD)/ddc_top/3_place.odb
 	python3 scripts/spare_table.py --level ddc_band $(SPARE_REPORT) --level ddc_top $(BUILD)/ddc_top/reports/spares.rpt \
-	    --output $(SPARE_LIST)
+	    $(SPARE_USED_ARGS) --output $(SPARE_LIST)
 
 spare-list-cases:
 	@mkdir -p $(TEST_DIR)
@@ -394,6 +394,12 @@ spare-list-cases:
 	    if python3 scripts/spare_table.py --level case $$record --output $(TEST_DIR)/spare_case.rst \
 	        > $(TEST_DIR)/spare_case.log 2>&1; then echo "FAIL $$record: a bad record passed"; exit 1; fi; \
 	    echo "ok   $$(basename $$record .rpt): $$(tail -1 $(TEST_DIR)/spare_case.log)"; \
+	done
+	@for list in tests/cases/spares_used/*.rpt; do \
+	    if python3 scripts/spare_table.py --level ddc_band tests/cases/spares_used/record.txt \
+	        --used ddc_band 2.1 $$list --output $(TEST_DIR)/spare_case.rst > $(TEST_DIR)/spare_case.log 2>&1; then \
+	        echo "FAIL $$list: a bad used-spare list passed"; exit 1; fi; \
+	    echo "ok   $$(basename $$list .rpt): $$(tail -1 $(TEST_DIR)/spare_case.log)"; \
 	done
 
 # ---------------------------------------------------------------------------
@@ -476,13 +482,14 @@ table-check-case:
 	    echo "FAIL table case: an altered table passed"; exit 1; fi
 	@echo "ok   table case: altered table refused"
 
-# The two configurations run side by side, each with half the threads,
-# and each one's output is printed when both have ended.
-TEST_CONFIGS := ddc_top ddc_band
+# The configurations run side by side, each with half the threads,
+# and each one's output is printed when all have ended. The QRAIL ECO's
+# band configuration judges the patched copy of the sources.
+TEST_CONFIGS := ddc_top ddc_band ddc_band_qrail
 TEST_JOBS    := $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 2 : 1 )))
 
 test: table-check table-check-case check-sim-rtl check-reset-x-case check-dividers-case check-bench-reset-case \
-    vt-share-case spare-list-cases gate-checks
+    vt-share-case spare-list-cases gate-checks $(ECO_SRC)/applied.txt
 	@mkdir -p $(TEST_DIR)
 	@rm -f $(TEST_CONFIGS:%=$(TEST_DIR)/%.status)
 	@for config in $(TEST_CONFIGS); do \

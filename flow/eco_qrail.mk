@@ -403,3 +403,8 @@ endif
 # Targets of make signoff after the 2.0 ones, band before top
 ECO_SIGNOFF_TARGETS := eco-qrail-picture eco-qrail-top-case eco-qrail-spares-check eco-qrail-spares-cases \
     eco-qrail-floorplan-check eco-qrail-floorplan-cases signoff-band-qrail signoff-top-qrail eco-qrail-checks
+
+# The spare list of the integration notes marks the spares that the ECO
+# wired.
+SPARE_USED_ARGS = --used ddc_band 2.1 $(ECO_REPORTS)/spares_used.rpt
+spare-list: $(ECO_REPORTS)/eco_routed.def

@@ -106,6 +106,14 @@ Run                 Checks
                     rst_fs_n at top counts 11 and 10 with an access in the first clk_cfg
                     cycle after the release; every lane against the model at the frames of
                     the interface (section 2.9)
++test=qrail         Release 2.1 on, alone or within qinv_qrail. The requantizer loop on both
+                    bounds of every band, STATUS.QRAIL set by clamped steps only, read and
+                    cleared at the edges of the interface, slip and QRAIL cleared apart, a
+                    DIVTEST skip and resync on the bound, rst_fs_n in traffic; every lane
+                    against the model (section 2.10)
++test=qinv_qrail    Release 2.1 on, in place of qinv in the run list. The qinv run and then
+                    the qrail run in one simulation, each from its own power-on with the
+                    bench state of the first cleared (section 2.11)
 ==================  ==========================================================================
 
 2.1 Requantizer near its threshold
@@ -317,6 +325,211 @@ ddc_top   12     99.9%     99.5%        28 of 30 (93%)    20 of 20 (100%)
 One drawn band mutant lies in the new logic, in the logic of
 u_requantizer.qinv_held, and it is caught. At the top the qinv run
 catches the divided_reset survivor of section 5.
+
+2.10 QRAIL (release 2.1)
+------------------------
+
+The qrail run belongs to release 2.1 and on. The model's requantizer
+marks every window whose step is clamped at a bound of T's range, and
+the bench keeps the output frame s that ends each such window for every
+run of outputs that it compares. The Kandy-DDC interface, section 4.3,
+then gives the edge at which QRAIL is set, 16 (s + 2) + 5 in the bench's
+edge numbering (16 times the frame plus the top count), with z[s] in lane
+frame s + 3. A STATUS read returns the register after edge R - 1, and a
+clearing write acts at edge W. R and W are 28 or 27 edges before the edge
+at which cfg_ack rises, and a clamp at edge W keeps the bit set. Every
+STATUS read of the run is judged against these edges, and a read that
+either choice of R or W can explain is accepted with either value. Every
+read must also have bits 31 to 2 at 0, and slip is compared wherever its
+value is known.
+
+For the lower bound QTARGET is 0x1FFF, above any count of a window, so
+every window steps T down whatever the outputs are. T starts at
+k * QSTEP + r with r below QSTEP, so that k windows take it down without
+a clamp and the next one clamps. The bench chooses QWIN and the clk_cfg
+cycle of the RUN write so that one access is acknowledged at count 0 of
+frame s + 4, 0.76 to 0.95 of a clk_fs period after the edge, or at count
+2, 0.05 to 0.74 of a period after it. By the 27.75 to 28.75 periods of
+the interface, R - 1 or W is then the edge before the clamp's or the
+clamp's own edge. Each placed access must come out as planned: a read
+placed for QRAIL = 0 or 1 fails when the model's clamps make it another
+case.
+
+The parts of the run are given in the following table. QINV is 1 on
+bands L2 and E6 from the lower-bound part on.
+
+==========================  ============================================================================
+Part                        Checks
+==========================  ============================================================================
+Skip and resync, band L5    QWIN 1, QSTEP 0x21, T on 0 from the second window. A QRAIL cleared after a
+                            DIVTEST skip is set again, because the skip does not stop the loop. After the
+                            resync slip reads 1 and QRAIL 1. A write of 2 clears QRAIL alone, and the loop,
+                            restarted from QTHR_INIT = 24 * QSTEP with the output of frame X - 1, sets it
+                            again. The band is then stopped. Writes of 0 and of 0xFFFFFFFC clear nothing,
+                            1 clears slip alone, and 2 clears QRAIL, which stays 0 for eight frames.
+Bounds held, every band     Two rounds of twelve windows with QWIN 1, each band once at 2^18 - 1 with
+                            QTARGET 0 and once at 0 or stepping down. Cases: T held at 2^18 - 1 by a count
+                            equal to QTARGET, T stepping down from 2^18 - 1, T held at 0 by a count of 2
+                            equal to QTARGET, and QSTEP = 0 at 0. QRAIL must stay 0.
+Lower bound, every band     Two starts per band. The first lands T exactly on 0 and places a read at count
+                            0 of frame s + 4 (QRAIL = 0). The second places one at count 2 (QRAIL = 1).
+                            After each, the band is stopped and QRAIL cleared and read as 0, and after the
+                            first again four frames later. Band L5 adds a read at count 1 (either).
+Clearing writes, L1 and E6  QWIN of 5 or more, so the next clamp comes after the read that follows. A
+                            write at count 0 of frame s + 4, late in the period, leaves QRAIL set, and one
+                            at count 2, early, clears it. Band L2 adds a write at count 1 (either).
+rst_fs_n                    All bands on the bound with QRAIL = 1, rst_fs_n for 300 ns in traffic, a
+                            STATUS read in the first clk_cfg cycle after the release refused with
+                            cfg_err = 1, STATUS of every band 0 after the reset, and QRAIL set again by a
+                            start of band L1.
+==========================  ============================================================================
+
+The slipped band's lane is judged as in section 2.7. From the skip to the
+wrap any window of band L5 may clamp, and one in every frame from K + 1
+to X - 4 must. After the wrap the bench steps the loop from QTHR_INIT
+itself, because the counts of the first windows are not defined. They
+stay below QTARGET, so every window still steps T down.
+
+The upper bound cannot be reached from the ports, so the upper clamp and
+a step landing exactly on 2^18 - 1 are not checked. The largest z that
+the widths allow is derived as follows.
+
+* The halfband outputs that feed the polyphase filter are 13-bit signed
+  (-4096 to 4095) and the taps are 16-bit signed (-32768 to 32767). A
+  product therefore lies between -4096 * 32767 = -134,213,632 and
+  (-4096) * (-32768) = 2^27.
+* One output sums 32 products, from 8 multipliers in each of the four
+  clk_q cycles of a frame, in a 34-bit accumulator. The sum lies between
+  -4,294,836,224 and 2^32, so it never wraps.
+* z is bits 33 to 15 of the sum, the sum divided by 2^15 and rounded
+  down, so z lies between -131,068 and 2^17 = 131,072.
+* The requantizer takes the magnitude of a negative z as its ones'
+  complement (-z - 1), so no magnitude exceeds 2^17.
+
+An upper clamp needs a count above QTARGET, so at least one magnitude of
+the window must reach T, and it needs T + QSTEP > 2^18 - 1. QSTEP is at
+most 255, so T must be at least 2^18 - 255 = 261,889, nearly twice the
+largest magnitude. The count of any window with T above 2^17 is 0, so
+T can only hold or step down there. In a four-state run of the
+polyphase filter alone, with every sample at -4096 and every tap at
+-32768, z reached 131,072, and with every tap at 32767 it reached
+-131,068.
+
+2.11 Combined qinv and qrail run
+--------------------------------
+
+The bench of a configuration holds at most twelve runs. From release
+2.1 the qinv and qrail runs therefore share one simulation as
++test=qinv_qrail, which takes the place of +test=qinv in the run list.
++test=qinv and +test=qrail are still accepted alone, and the release 2.0
+configurations keep +test=qinv.
+
+The combined run is the whole qinv run followed by the whole qrail run,
+and each starts from its own power-on, with rst_fs_n and rst_cfg_n low
+together for 40 ns. Between the two the bench returns its run state to
+its values at time 0, so that nothing the qinv part leaves can reach the
+qrail part. The cleared state is listed in the following table.
+
+==================================  ====================================================
+State                               Cleared to
+==================================  ====================================================
+Register shadows and epoch events   reset values, every event list empty, STATUS
+                                    accesses and clamp windows included
+Predictions and clamp frames        empty, with the threshold after the last output
+                                    unknown
+Lane latency, skip and wrap frames  unknown, so the qrail part settles its own latency
+Divider tracking                    unlocked, checks off until the first wrap after the
+                                    release, reset window open with no release seen
+Lane records                        every recorded lane output and lane cycle removed
+Stimulus                            quiet input, no tones, no overrange flags (the qinv
+                                    part leaves 4%), sample index 0
+Run counters                        matched runs and unchecked outputs at 0
+Reference model                     new band models and pair store on the shared
+                                    sine table
+==================================  ====================================================
+
+The error count and the clock-edge counters are kept. The end-of-run
+check that some run of outputs settled the latency is made for each part.
+The watchdog is not raised. It stays at 60 us of simulated time, and the
+combined run ends at about 39.7 us (the qinv part at 11.24 us).
+
+2.12 Results of the qrail runs
+------------------------------
+
+On the RTL of release 2.1, +test=qinv_qrail passed in the four-state
+simulator (seed 1) in 6.1 s of wall time with compilation. Its qinv part
+printed the same lines as the qinv run alone. Its qrail part compared
+1,551 lane outputs before the reset and 71 after it, and judged 60
+STATUS reads (40 to read QRAIL = 0, 18 to read 1 and 2 either). The qinv
+and qrail runs alone also passed, with logs unchanged from before the
+combined run was added.
+
+In a local Verilator 5.046 build with the compile options of the
+sign-off bench check (-O1, the long initial process compiled without
+optimization), all twelve runs of the release 2.1 list passed. Their
+processor times are given in the following table.
+
+==================  ======  ========  ==============
+Run                 Result  CPU time  Simulated time
+==================  ======  ========  ==============
++test=workload      pass    0.47 s    9 us
++test=reset_fs      pass    0.30 s    6 us
++test=reset_cfg     pass    0.24 s    4 us
++test=cut_access    pass    0.22 s    5 us
++test=run_set       pass    1.97 s    15 us
++test=resync        pass    0.19 s    5 us
++test=strobe        pass    0.31 s    6 us
++test=agc           pass    0.19 s    4 us
++test=registers     pass    0.81 s    16 us
++test=reset_phase   pass    0.13 s    4 us
++test=nco_carry     pass    0.26 s    6 us
++test=qinv_qrail    pass    1.50 s    40 us
+==================  ======  ========  ==============
+
+The twelve runs took 6.6 s of processor time together (6.8 s of wall
+time, one after another), against the 40 s that sign-off allows. The
+qinv and qrail runs alone took 0.77 s and 1.41 s in the same build. The
+combined run also passed with bench seeds 2 to 6 and from a random
+start and an all-ones start of the simulator, each time ending at about
+40 us.
+
+On the RTL of release 2.0 the combined run failed with 18 errors in
+both simulators, all in the qrail part, the first being
+``qrail: band 0 STATUS read acknowledged at count 2 of frame 808 returns
+QRAIL = 0, model clamps give QRAIL = 1``. The hand mutants in the
+following table were each applied to a copy of the 2.1 RTL and run as
++test=qinv_qrail in the four-state simulator.
+
+========================================================  ======  ========
+Mutant                                                    Errors  Outcome
+========================================================  ======  ========
+Set without the clk_req step qualifier                    4       caught
+Clamp taken at every output, not at window ends           6       caught
+Clear on bit 0 in place of bit 1                          23      caught
+Bit 1 read back as 0                                      18      caught
+Clamp also on a step landing exactly on 0 or 2^18 - 1     7       caught
+Clearing write wins over a clamp at the same edge         2       caught
+Clamp in either direction, without the count's sign       11      caught
+STATUS bit 2 read back as QRAIL                           18      caught
+Q sign never inverted by QINV                             33      caught
+Clamp also on a step landing exactly on 2^18 - 1 only     none    survives
+========================================================  ======  ========
+
+Each QRAIL mutant gave the same number of errors as in the qrail run
+alone. The QINV mutant failed 13 checks in the qinv part and 20 in the
+qrail part, where QINV is 1 on bands L2 and E6. The survivor lies in the
+upper clamp, which no input reaches (section 2.10). A scratch build that
+left out the clearing between the parts also passed, but its qrail part
+took the qinv part's latency in place of settling its own and ran with
+the 4% overrange flags of the qinv part.
+
+The new QRAIL checks were seen to fail in three scratch builds of the
+bench, with expectations altered together, each in its own check: the
+latency of three frames, slip after the resync, the refused access after
+rst_fs_n, the clamp edge one frame late, the placement of the accesses,
+and the guards on QTARGET, on the rest of T and on the skip and wrap
+frames. These builds were made on the qrail run alone and were not
+repeated on the combined run.
 
 3 Figure
 ========

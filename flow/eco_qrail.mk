@@ -101,8 +101,15 @@ eco_env = STAGE_DIR=$(ECO_STAGES) REPORT_DIR=$(ECO_REPORTS) ECO_REPORT_DIR=$(ECO
     ECO_ADJUSTMENTS='$(ECO_ADJUSTMENTS)' ECO_RELEASE='$(ECO_RELEASE)' ECO_RELEASE_RADIUS=$(ECO_RELEASE_RADIUS) \
     ECO_CHAIN_REACH=$(ECO_CHAIN_REACH) ECO_FINAL_DEF=$(ECO_STAGES)/eco_spliced.def THREADS=$(ECO_THREADS)
 
+# The start must be B23's layout: its DEF carries the sum of the release
+# 2.0 record.
+RELEASE_2_0_BAND_DEF := 635e9db18fe0362b000006d9f071bfb26b8458d2bd379773c19105bedb64efa7
+
 # Terms of the 2.0 netlist
 $(ECO_STAMPS)/terms.hash: FORCE $(ECO_START).odb
+	@sum=$$(sha256sum < $(ECO_START).def | cut -d' ' -f1); \
+	if [ "$$sum" != "$(RELEASE_2_0_BAND_DEF)" ]; then \
+	    echo "eco: $(ECO_START).def is not B23's DEF (sha256 $$sum)"; exit 1; fi
 	$(call stamp,$@,scripts/eco_nets.py $(ECO_START).v,$(LIBS_SS))
 
 $(ECO_BAND)/terms.txt: $(ECO_STAMPS)/terms.hash
@@ -244,7 +251,7 @@ ECO_BENCH_FILES  := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_BAND_NETLIST := $(ECO_STAGES)/eco_final.v
 ECO_SCAN_REPORT  := $(ECO_REPORTS)/scan_chains.rpt
 
-.PHONY: eco-qrail-sim-rtl eco-qrail-scan eco-qrail-scan-case eco-qrail-flat-timing eco-qrail-clock-report \
+.PHONY: eco-qrail-sim-rtl eco-qrail-sim-bench eco-qrail-scan eco-qrail-scan-case eco-qrail-flat-timing eco-qrail-clock-report \
     eco-qrail-vt-share eco-qrail-checks
 
 eco-qrail-sim-rtl: $(ECO_SRC)/applied.txt $(SIM_SRAM_STORE)
@@ -254,6 +261,24 @@ eco-qrail-sim-rtl: $(ECO_SRC)/applied.txt $(SIM_SRAM_STORE)
 	    $(SIM_RTL_LIBS),DIVIDER)
 	$(call sim_pass,eco_reset_phase,ddc_tb,$(ECO_SIM_RTL) $(ECO_BENCH_FILES),$(SIM_RTL_CELLS) $(SIM_SRAM_STORE),BENCH,, \
 	    +test=reset_phase)
+
+# The 2.0 RTL under the ECO's testbench and model must fail the qrail run.
+# The testbench ends a failed run with its own count of errors.
+ECO_BENCH_CASE_LOG := $(SIM_DIR)/eco_qrail_bench_old_rtl.log
+
+.PHONY: eco-qrail-bench-case
+eco-qrail-bench-case: $(ECO_SRC)/applied.txt $(SIM_SRAM_STORE)
+	@mkdir -p $(SIM_DIR)
+	@$(call simulate,ddc_tb,$(SIM_RTL) $(ECO_BENCH_FILES) +test=qrail,$(SIM_RTL_CELLS) $(SIM_SRAM_STORE), \
+	    $(ECO_BENCH_CASE_LOG)) || true
+	@if grep -q "^BENCH PASS" $(ECO_BENCH_CASE_LOG) || ! grep -q "^BENCH FAIL: [0-9]* errors" $(ECO_BENCH_CASE_LOG); then \
+	    tail -5 $(ECO_BENCH_CASE_LOG); echo "FAIL eco_qrail_bench_old_rtl: the 2.0 RTL was not refused"; exit 1; fi
+	@echo "ok   eco_qrail_bench_old_rtl: $$(grep -m1 '^BENCH FAIL' $(ECO_BENCH_CASE_LOG))"
+
+# The qrail run on the patched RTL in the four-state simulator
+eco-qrail-sim-bench: $(ECO_SRC)/applied.txt $(SIM_SRAM_STORE)
+	$(call sim_pass,eco_qinv_qrail,ddc_tb,$(ECO_SIM_RTL) $(ECO_BENCH_FILES),$(SIM_RTL_CELLS) $(SIM_SRAM_STORE),BENCH,, \
+	    +test=qinv_qrail)
 
 # Chain lengths and polarities from the ECO stage's report. The top's own
 # chains 8 and 9 are those of T19.
@@ -286,8 +311,8 @@ eco-qrail-clock-report: $(ECO_TOP_GDS)
 eco-qrail-vt-share: $(ECO_TOP_GDS)
 	@$(MAKE) -s --no-print-directory vt-share VT_NETLISTS="$(ECO_BAND_NETLIST) $(ECO_TOP)/7_power.v"
 
-eco-qrail-checks: eco-qrail-sim-rtl eco-qrail-scan eco-qrail-scan-case eco-qrail-flat-timing eco-qrail-clock-report \
-    eco-qrail-vt-share
+eco-qrail-checks: eco-qrail-sim-rtl eco-qrail-sim-bench eco-qrail-bench-case eco-qrail-scan eco-qrail-scan-case \
+    eco-qrail-flat-timing eco-qrail-clock-report eco-qrail-vt-share
 
 # ---------------------------------------------------------------------------
 # Sign-off of both ECO levels

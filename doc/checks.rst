@@ -363,7 +363,131 @@ whose nco_carry run fails on both RTLs (five errors, the same on each);
 sign-off runs the testbench in its own simulator, where that run passes.
 The check therefore compares the verdict and does not require a pass.
 
-8 Releases 1.1 and 1.2
+8 Release 2.1 checks
+====================
+
+Release 2.1 adds STATUS.QRAIL by a metal-only ECO on the 2.0 band
+(specification, section 17). The checks of release 2.0 run again on the
+ECO's layouts, netlists and patched sources, and those of the following
+sections are added or changed.
+
+8.1 ECO layouts
+---------------
+
+The checks that run on the ECO's layouts and sources are given in the
+following table. They are part of ``make signoff``.
+
+=============================  ================================================================
+Target                         Runs
+=============================  ================================================================
+``eco-qrail-sim-rtl``          the four-state reset, divider phase and reset_phase runs on the
+                               patched RTL
+``eco-qrail-sim-bench``        the testbench's qinv_qrail run on the patched RTL in the
+                               four-state simulator (also in ``make test``)
+``eco-qrail-bench-case``       the 2.0 RTL under the patched bench and model, which must fail
+                               the qrail run with the bench's own count of errors (also in
+                               ``make test``)
+``eco-qrail-scan``             the scan shift through the ECO band's netlist with the chain
+                               report that the ECO stage writes, alone and in the top's T19
+                               netlist through all ten chains
+``eco-qrail-scan-case``        the ECO band's netlist with the 2.0 chain report, whose chain 0
+                               is two flip-flops short, which must fail
+``eco-qrail-flat-timing``,     flat timing and the clock report at SS, TT and FF on the ECO
+``eco-qrail-clock-report``     band's netlist and SPEF and the top's T19 files
+``eco-qrail-vt-share``         the SLVT share of the ECO band and the top
+``eco-qrail-top-case``         the top's DEF must carry the sum that the release 2.0 record
+                               gives for T19, and a copy with one cell moved must be refused
+=============================  ================================================================
+
+The ECO stage itself stops when its start is not B23's DEF by the same
+sum, when a term's net is not listed by the net finder, when a touched
+net has wires above M4, and when the router leaves a violation. The net
+finder's own check, the next state of the threshold registers against
+their D nets, runs with every search.
+
+8.2 Used spares
+---------------
+
+A metal-only ECO wires spare cells into new logic, so the spare rules no
+longer hold for those cells. The ECO stage lists every spare it uses with
+each signal pin and its net (``reports/spares_used.rpt`` of the ECO band,
+``-`` for an open pin). When that list is given in ``SPARE_USED``, the
+spare check and the band's floorplan check exempt exactly the listed
+instances. The spare check holds each listed spare to the list instead.
+Every listed pin must be on its listed net, and every pin other than the
+supplies must be listed. The grid, the placement record and the dont_touch
+rule (every spare gate flagged, the flip-flops free) still apply to the
+listed spares, and every unlisted spare is held to all the release 2.0
+rules. The floorplan check counts the listed flip-flops as chain flops,
+names them in its chain and count lines, and leaves them out of the
+balance of the chain lengths. A listed flip-flop on no chain fails, as
+does an unlisted spare flip-flop on any chain. Both checks fail on a list
+that is missing or cannot be read, that names no instance, or that names
+an instance without the spare prefix. Without ``SPARE_USED`` both checks
+behave as in release 2.0.
+
+The floorplan check reads the placed database unless ``CHECK_DB`` names
+another, and it always compares with the floorplan record of the placed
+band. It takes every size and threshold flavour of the scan cell as a scan
+flop, because power recovery swaps some of them. A chain ends only at a
+scan output port, because on a routed band a hold buffer can separate QN
+from the next scan input, and the trace then also reaches the output
+ports behind QN. On the 2.0 placed band the chain trace and its counts
+are unchanged.
+
+The make targets are given in the following table.
+
+==============================  ====================================================
+Target                          Runs
+==============================  ====================================================
+``eco-qrail-spares-check``      the spare check on the ECO's final database and DEF
+``eco-qrail-spares-cases``      the five bad inputs of the spare check and a missing
+                                list
+``eco-qrail-floorplan-check``   the floorplan check on the ECO's final database
+``eco-qrail-floorplan-cases``   the three bad inputs of the floorplan check and a
+                                missing list
+==============================  ====================================================
+
+Each bad input of the following table was seen to make its check end
+with a FAIL line, in one run of each case target on the final database of
+the QRAIL ECO. The spare cases are in ``tests/cases/spares_eco`` and the
+floorplan cases in ``tests/cases/ddc_band_eco``. A case that changes the
+list writes a changed copy to the temporary folder.
+
+=========  ==================================  ==========================================
+Check      Bad input                           First FAIL line
+=========  ==================================  ==========================================
+Spare      ``used_pin_moved``, the first       spare_0_0_aoi22_0/A1 is on qrail_read_n,
+           listed input of a used gate moved   listed on qrail_address_n
+           onto another used gate's output
+           net
+Spare      ``unlisted_gate_untied``, input A   spare_0_2_nand2_0/A is not tied by a spare
+           of an unlisted spare NAND2 taken    tie cell
+           off its tie onto a used gate's
+           output net
+Spare      ``unlisted_flop_chained``, an       spare_0_0_sdfh_0 is in a scan chain (SI
+           unlisted spare flip-flop between    not tied)
+           two chain neighbours
+Spare      ``list_pin_dropped``, the list      spare_0_1_sdfh_0/SI is on _01961_ and not
+           without its first SI line           in the used-spare list
+Spare      ``list_names_logic``, the list      u_band_clocks.await_sync$_DFFE_PP_ of the
+           with a chain flop and its           used-spare list is no spare
+           connections added
+Floorplan  ``spare_chained``, as               spare spare_0_0_sdfh_0 is on chain 0
+           ``unlisted_flop_chained``
+Floorplan  ``used_flop_bypassed``, the chain   used spare spare_0_1_sdfh_0 is on no chain
+           led past a used spare flip-flop,
+           whose SI is left open
+Floorplan  ``list_names_logic``, as for the    u_band_clocks.await_sync$_DFFE_PP_ of the
+           spare check                         used-spare list is no spare
+=========  ==================================  ==========================================
+
+The spare list of the integration notes marks the spares that the ECO
+used, from the same list; it must refuse a list that names a spare the
+band does not hold and a list with a garbled line
+(``tests/cases/spares_used``).
+
+9 Releases 1.1 and 1.2
 ======================
 
 The release 1.1 and 1.2 checks (ECO and recovery layouts, arc, wire and
@@ -372,8 +496,8 @@ and are described there; they are no longer part of the project's make
 files. Release 2.0 builds QINV from the sources and runs the recovery as
 each level's last flow stage.
 
-9 Not checked
-=============
+10 Not checked
+==============
 
 The following were not run or not judged:
 
@@ -404,3 +528,15 @@ The following were not run or not judged:
   timed by sign-off and the flat timing, not simulated with delays.
 * The measured saving of a gate that never opens on the workload: the
   table would have no rate to scale by, and every 2.0 gate opens on it.
+* The layout part of the top's frozen table in release 2.1. Sign-off
+  refuses a start DEF equal to the final one ("frozen.start is the final
+  layout itself") and cannot read the layout tool's database, so its
+  frozen check compares ports, netlist and clock tree with T19's
+  netlist, and the placement, base layers, pins, outline and every layer
+  rest on the DEF sum of ``eco-qrail-top-case``.
+* The ECO's upper clamp in a run: no port stimulus reaches it
+  (specification, section 5.8), so the mutant that sets QRAIL on an
+  exact landing at 2^18 - 1 survives the bench, and the term rests on
+  the equivalence checks.
+* The new ECO paths with cell delays in simulation: they are timed by
+  sign-off and the flat timing.

@@ -351,10 +351,9 @@ step of its counter to 4p + 1, so one output never sees two values.
 QINV is 0 after rst_fs_n.
 
 STATUS.QRAIL, added in release 2.1, tells software that the loop has run
-into a bound of T's range. This happens when the band's input has gone
-away, so T falls to 0, or is swamped by a jammer, so T rises to
-2^18 - 1. Before, software could see this only by polling QTHR at the
-window rate. QRAIL is set at the end of a window whose step is clamped:
+into a bound of T's range. Before, software could see this only by
+polling QTHR at the window rate. QRAIL is set at the end of a window whose
+step is clamped:
 count > QTARGET with T + QSTEP > 2^18 - 1, or count < QTARGET with
 T - QSTEP < 0. It is set from the clamp and not from T's value, because
 T can equal a bound after a step that was not clamped (T = QSTEP and a
@@ -367,6 +366,17 @@ term, and the STATUS register takes it at the clk_fs edge after a
 clk_req edge that stepped T, so a stopped band and a band whose loop is
 held in reset by a resync never set it. The interface gives the timing
 of the bit at the register port (Kandy-DDC interface, section 4.3).
+
+In this datapath only the lower bound can be reached. A band whose input
+has gone away counts fewer bits than QTARGET, and T falls to 0 and sets
+QRAIL. A count above QTARGET needs at least one magnitude bit, so T lies
+at or below the largest magnitude, and no magnitude exceeds 2^17: the
+polyphase sum stays within 2^32, so z = full[33:15] stays within 2^17.
+T + QSTEP therefore stays below 2^17 + 2^8, far under 2^18 - 1, and the
+upper clamp cannot occur from the ports. A band swamped by a jammer shows
+as a QTHR that rises with the input's magnitudes, not as QRAIL. The upper
+clamp is kept in the logic as specified, and the testbench covers it only
+as far as the ports allow (Kandy-DDC testbench, section 2).
 
 5.9 Frame alignment and output timing
 -------------------------------------
@@ -645,17 +655,19 @@ synchronous one from clk_fs into clk_q. In shift every flip-flop runs on
 clk_fs, the clk_cfg ones through their clock mux. The chains of release
 1.0, as stitched in run T5, of release 1.1 and of release 2.0, as the
 scan shift simulation found them on the 2.0 layouts, are given in the
-following table. The spare flip-flops (floorplan derivation, section 8)
-are on no chain.
+following table, with the chains of release 2.1 as its ECO stage reports
+them. The spare flip-flops (floorplan derivation, section 8) are on no
+chain, apart from the two that release 2.1 wired into band chain 0
+(section 17.5).
 
-===========  ==========================  ====================  ===============  ===============  ===============
-Chain        Ports                       Flip-flops            Release 1.0      Release 1.1      Release 2.0
-===========  ==========================  ====================  ===============  ===============  ===============
-0, 2, 4, 6   scan_in[k] to scan_out[k]   band chain 0          1,091 inverted   1,093 inverted   1,092 true
-1, 3, 5, 7   scan_in[k] to scan_out[k]   band chain 1          1,090 true       1,090 true       1,091 inverted
-8            scan_in[8] to scan_out[8]   top clk_fs and clk_q  1,192 true       1,192 true       1,192 true
-9            scan_in[9] to scan_out[9]   top clk_cfg           251 inverted     251 inverted     251 inverted
-===========  ==========================  ====================  ===============  ===============  ===============
+===========  ==========================  ====================  ===============  ===============  ===============  ===============
+Chain        Ports                       Flip-flops            Release 1.0      Release 1.1      Release 2.0      Release 2.1
+===========  ==========================  ====================  ===============  ===============  ===============  ===============
+0, 2, 4, 6   scan_in[k] to scan_out[k]   band chain 0          1,091 inverted   1,093 inverted   1,092 true       1,094 true
+1, 3, 5, 7   scan_in[k] to scan_out[k]   band chain 1          1,090 true       1,090 true       1,091 inverted   1,091 inverted
+8            scan_in[8] to scan_out[8]   top clk_fs and clk_q  1,192 true       1,192 true       1,192 true       1,192 true
+9            scan_in[9] to scan_out[9]   top clk_cfg           251 inverted     251 inverted     251 inverted     251 inverted
+===========  ==========================  ====================  ===============  ===============  ===============  ===============
 
 Release 2.0 is stitched afresh from its own placement, with QINV and its
 copy in the band from synthesis on, so the band's two chains split its
@@ -924,3 +936,148 @@ own cells (target 2.45 mW), so both targets are met by the prediction.
 The prediction counts register and gate clock pins only. The enable logic,
 the gated clock nets and the rebuilt clock trees are not in it, and the
 1.2 figures come from recovered layouts that the respin does not keep.
+
+17 Release 2.1: threshold rail flag by a metal-only ECO
+=======================================================
+
+Release 2.1 adds STATUS.QRAIL to each band (section 5.8 and the Kandy-DDC
+interface, section 4.3) as a change in metal only on the release 2.0
+layouts. The cells of 2.0, their places and fill stay as they are, and
+the new logic is wired from the spare cells that 2.0 placed for this
+purpose (section 16, spare groups). The 2.0 RTL, model, testbench and
+scripts are kept, so that make rebuilds the 2.0 databases, and the
+function is added by patches in ``eco/qrail/`` that make applies to a
+copy of the sources.
+
+17.1 Logic
+----------
+
+The patched RTL adds two registers. The rail flag in ``requantizer`` is
+taken on clk_req with the step:
+
+    rail = loop reset released and window end and clamp
+    clamp = (count > QTARGET and T + QSTEP > 2^18 - 1)
+            or (count < QTARGET and T - QSTEP < 0)
+
+The clamp ends the loop's longest cone, so a clk_fs register sampling it
+directly would have about 160 ps less than the clk_req capture and fail
+setup. The sticky register in ``band_regs`` runs on clk_fs:
+
+    set   = rail and req_enable and count[2]
+    clear = write of STATUS with data bit 1
+    QRAIL = 0 in the band's register reset, else 1 on set, else 0 on
+            clear, else held
+
+req_enable is high only at counts 1 to 4, and count 4 follows the clk_req
+edge that stepped T, so the sticky register takes each step's flag once,
+at the next clk_fs edge. A stopped band has req_enable low and never sets
+QRAIL. A band whose loop is held in reset by a resync registers rail = 0.
+The read-back adds QRAIL to bit 1 of the STATUS read. The band
+constraints need no change: the new paths are single cycle on the
+existing clocks, clk_req being clk_q behind its gate.
+
+17.2 Terms and gates
+--------------------
+
+The ECO takes each term from a net of the 2.0 netlist that carries it.
+The nets are found by simulating the 2.0 netlist's logic from 2,048
+random register states, a quarter of them biased to rare ones and a
+quarter to common ones, and half of them ending a window, and comparing
+every net with each term of the patched RTL computed from the same
+states. The net finder also checks itself: the next state of each of the
+18 threshold bits that it computes matches the D net of its register.
+Where no single net gives a term, the term is built from spares out of
+nets that give its factors. The equivalence check of sign-off proves the
+result against the resynthesized patched RTL. The 17 gates and two
+flip-flops, all spares, are given in the following table.
+
+=====  ==================  =============================================  ================
+Group  Spare               Function                                       Output net
+=====  ==================  =============================================  ================
+1,0    aoi22_0             not ((window end and count > QTARGET and       qrail_clamp_n
+                           carry of T + QSTEP) or (window end and count
+                           < QTARGET and borrow of T - QSTEP))
+1,0    inv_0               loop reset (from the loop's reset released)    qrail_loop_reset
+1,0    nor2_0              rail flag D                                    qrail_flag_d
+1,0    sdfh_0              rail flag, clk_req                             qrail_flag_n
+1,0    nor2_1              req_enable and count[2]                        qrail_step
+1,0    inv_1               rail flag                                      qrail_flag
+1,0    nand2_0             not set                                        qrail_set_n
+0,0    nor2_0              address = 0x09                                 qrail_address
+0,0    inv_0               address /= 0x09                                qrail_address_n
+0,0    nor2_1              read port and register reset released          qrail_read
+0,0    aoi22_0             address = 0x09 and QRAIL                       qrail_read_bit
+0,0    nand2_0             not (read of QRAIL)                            qrail_read_n
+0,0    nand2_1             bus_rdata[1] D: 2.0 value or read of QRAIL     qrail_read_data
+0,1    nor2_0              write port and address = 0x09                  qrail_write
+0,1    nand2_0             not clear (with reset released and data bit 1) qrail_clear_n
+0,1    inv_0               QRAIL                                          qrail_status
+0,1    nand2_1             not (QRAIL and not clear)                      qrail_hold_n
+0,1    aoi22_0             QRAIL D: reset released and (set or hold)      qrail_status_d
+0,1    sdfh_0              QRAIL, clk_fs                                  qrail_status_n
+=====  ==================  =============================================  ================
+
+Four terms had no single net and were built: the STATUS address (from
+the two partial address decodes of the register file), the STATUS write
+and the read with reset released (from the port registers), and the
+clamp of a window end (from the loop's window-end-and-above and
+window-end-and-below selects, its raised select and its borrow). The
+register of bus_rdata[1] takes its D from the last read-back gate, and
+the 2.0 inverter that drove it keeps its input and drives nothing. The
+loop's reset is taken from the net that carries it released, through a
+spare inverter, because the only net that carries it directly has wires
+on M5, which the ECO does not touch.
+
+17.3 Layout
+-----------
+
+The ECO stage starts from the 2.0 band's final DEF. It connects the
+spares as in the table, joins the flag's clock pin to the clk_req leaf
+with the nearest sink and the QRAIL register's to the nearest free
+clk_fs leaf, and reroutes only the nets whose pins change. Every other
+net is held as a special net with its 2.0 shapes, so that the router
+moves no neighbour and no clock trunk. A net that only gains a pin keeps
+its 2.0 wires and gets a stub where the router leaves them, and a net
+that loses a pin (a tie net of a used spare, the SI net of a chain step,
+the 2.0 driver of bus_rdata[1]) is routed again. The changed nets are
+routed on M2 to M4 only, and a net whose 2.0 wires reach above M4 may
+not be touched, so V4 and every layer from M5 up keep their 2.0 shapes.
+The global router does not count the held wires, so layer adjustments
+of 0.95, 0.7 and 0.2 on M2, M3 and M4 stand for their share of the
+tracks and keep the guides where tracks are free.
+
+The choice of the three groups decides the route. With the status
+register and its read-back in one group (0,0), the pins of eight used
+cells in a group about 2 um wide and the nets from the register file
+along one row left 3 to 44 router violations in every layer setting
+tried (M2 to M4 or M2 to M5, adjustments from none to 0.95 on M2); only
+letting the router move six neighbouring nets closed one of them. With
+the read-back in group 0,0 beside the register file's decode and the
+status register in group 0,1 above it, the route closes with no
+violation and every neighbour held. The masks that change, the nets
+behind them and the figures of the run are in the ECO's run record.
+
+17.4 Timing
+-----------
+
+The new paths are clk_req to clk_req into the flag (the loop's cone and
+two gates), clk_req to clk_fs from the flag into the QRAIL register, and
+clk_fs to clk_fs for the clear, hold and read-back, all single cycle
+with no exception. They are held to the configurations' +10 ps setup
+goal at SS in func and met in hold at FF in both modes by the routing
+alone: no spare buffer was needed. The loop's own paths lose a few
+picoseconds to the taps and their rerouted wires.
+
+17.5 Scan
+---------
+
+Both flip-flops join band chain 0, the chain that passes within 1.1 um
+of their groups, where chain 1 passes no nearer than 19 um. Each goes in
+between the two nearest chain flops on its own clock tree, the flag
+between two clk_req registers of the threshold and the QRAIL register
+between two clk_fs registers of the sine table, so the shift paths into
+and out of them have little skew. Chain 0 grows from 1,092 to 1,094
+flip-flops against 1,091 in chain 1. Each spare flip-flop gives QN only,
+so the two together leave the chain's polarity as it was. The ECO stage
+rewrites the chain report that the scan shift simulation reads, and no
+scan coverage is lost.

@@ -216,9 +216,9 @@ def_sum_check = sum=$$(sha256sum < $(2) | cut -d' ' -f1); \
 
 $(ECO_TOP)/7_power.def: $(TOP_FINAL).odb
 	@mkdir -p $(ECO_TOP)
-	@for suffix in def v spef; do cp $(TOP_FINAL).$$suffix $(ECO_TOP)/7_power.$$suffix.new; done
+	@for suffix in odb def v spef; do cp $(TOP_FINAL).$$suffix $(ECO_TOP)/7_power.$$suffix.new; done
 	@$(call def_sum_check,top,$(ECO_TOP)/7_power.def.new)
-	@for suffix in def v spef; do mv $(ECO_TOP)/7_power.$$suffix.new $(ECO_TOP)/7_power.$$suffix; done
+	@for suffix in odb def v spef; do mv $(ECO_TOP)/7_power.$$suffix.new $(ECO_TOP)/7_power.$$suffix; done
 
 # The stamp of the band views that the top is judged on, which the
 # hand-off compares with the views it hands off

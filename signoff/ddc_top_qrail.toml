@@ -65,7 +65,9 @@ max    = 2.45
 figure = "setup_slack_func_SS_ns"
 min    = 0.010
 
-# The top takes the ECO only through the band's views.
+# The top takes the ECO only through the band's views. Moved cells need a
+# layout start, which this frozen table cannot have, so they rest on the
+# DEF sum with the placement.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -78,6 +80,3 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-[[goal]]
-figure = "cells_moved"
-max    = 0

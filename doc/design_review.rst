@@ -399,3 +399,54 @@ given in the following table; their numbers are this review's own.
      - One name prefix for every spare, left out of the chain and scan-flop counts and held by a check of its own (grid, tie cells, tied clocks, dont_touch on gates, flip-flops free); the four-state run holds every gate's enable and output and every gated register with a reset known after each reset, and lists the gated registers without one.
      - The floorplan and spare checks in CI with their bad inputs; the four-state reset run.
      - passed: the floorplan check counts the 16 spare flip-flops apart (2,183 flops on the band's chains) and the spare checks pass on the placed band and top in CI with their bad inputs refused at both levels (off grid, untied input, spare flop in a chain, missing database, and a spare flop without the prefix at the top), in a clean-clone CI run, and on the final databases of B23 and T19; the four-state run binds all 147 gates and holds the 73 gated registers with a reset known after both resets, and lists the 87 without one
+
+9 Release 2.1 review
+====================
+
+The plan for release 2.1, STATUS.QRAIL in each band by a metal-only
+change on the 2.0 spare cells, was reviewed against the requirements,
+the whole plan, the 2.0 RTL of the requantizer, the band clocks and the
+register file, the band constraints and flow settings, the floorplan and
+spare documents and the 2.0 run records. The timing figures of Q1 are
+estimates from recorded slacks and latencies. The findings are given in
+the following table; their numbers are this review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 32 30 9
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+     - State
+   * - Q1
+     - high
+     - A clk_fs register sampling the clamp directly fails setup by about 200 ps: the clamp ends the loop's longest cone, which meets its clk_req capture at +24.4 ps in 2.0, and clk_q arrives about 160 ps after clk_fs in the band, with no cell to resize in a metal-only change.
+     - The clamp of a window end is registered on clk_req by a spare flip-flop on a clk_req leaf (D = loop reset released, window end and clamp), whose cone is the loop's own; every new path is single cycle with no exception and held to the +10 ps setup goal (specification, sections 17.1 and 17.4).
+     - The slack check of ddc_band-qrail; flat timing and the clock report on the ECO band.
+     - passed: sign-off of B24 gives setup +18.3 ps at SS in func (goal +10 ps; B23 +24.4 ps), the loss on the loop's own paths whose nets the flag taps, while the flag's D path has about 76 ps in the stage's timing; hold is met at FF in both modes (+9.1 ps func, +8.2 ps shift, as in B23); flat timing is met on B24 and T20, and the clock report across the levels gives clk_fs 95.0, 70.8 and 58.5 ps and clk_q 91.6, 71.9 and 64.6 ps at SS, TT and FF against 100 ps (release 2.1 record)
+   * - Q2
+     - high
+     - The bit sets on a stopped band, or cannot be cleared there: with QWIN = 1 and the loop on its rail, a stopped band's clk_req is off with the clamp term held at 1, so a count-only qualifier sets QRAIL again every 16 clk_fs cycles after each clear; the same holds in a resync, when clk_req runs with the loop in its reset branch.
+     - The flag's D includes the loop's reset term, and the sticky register sets only at the clk_fs edge after a clk_req edge that stepped T (req_enable and count[2]); the interface states that a stopped band never sets QRAIL.
+     - The testbench's qrail run: the rail at both bounds on each band, QWIN = 1 on a stopped band with a clear, a resync and a DIVTEST skip on the rail.
+     - passed: the qinv_qrail run passes in sign-off's bench at both ECO levels and in the four-state simulator; it reads QRAIL 0 before and 1 after the interface's window on every band, keeps it clear on a band stopped with QWIN = 1 and on the bounds held without a clamp, and through a DIVTEST skip and a resync; the 2.0 RTL fails it with 18 errors (Kandy-DDC testbench, section 2.12)
+   * - Q3
+     - high
+     - The new clock pins sit on nets routed on the held layers: the band's clock leaves run on M4 to M6 and carry V4 and M5 shapes, so a reroute of a touched clock leaf, of the scan_en branch or of a tapped loop net changes them and fails a [frozen] table that holds V4, M5, V5 and M6, while a touched net held as a special net leaves its new pin open.
+     - Touched nets keep their 2.0 wires and gain a stub where the router leaves them, else they are rerouted and their layers count as changed; the stage takes no net whose 2.0 wires reach above M4, routes on M2 to M4 only, and holds every other net as a special net; [frozen] holds V4 and every layer from M5 up, and the run record gives the changed masks with the nets behind each.
+     - The frozen check of ddc_band-qrail; the ECO stage's record of changed masks.
+     - passed: the frozen check of ddc_band-qrail finds ports, pins, pin order, outline, placement, base layers and every layer from V4 up unchanged against B23; the ECO's record gives M1, V1, M2, V2, M3, V3 and M4 as the changed masks with the nets behind each; the router kept the 2.0 wires of 2 of the 18 nets that only gain a pin and moved parts of the other 16 within M1 to M4 (ECO record, section 3)
+   * - Q4
+     - medium
+     - The project's own scan and spare checks reject a used spare flip-flop by construction: the floorplan check fails any spare flip-flop on a chain and counts chain flops against non-spare ones, the spare check requires every spare input tied, and renaming the used instance would fail [frozen] placement.
+     - The ECO stage writes its list of used spares with their connections and rewrites the chain report; the floorplan, chain and spare checks exempt exactly the listed instances, check their connections instead, and keep refusing any other spare on a chain or untied; the flip-flops join chain 0, which passes nearest.
+     - The spare and floorplan checks on the ECO band with their bad inputs; the scan shift simulation on the ECO netlists.
+     - passed: on B24 the spare check holds the 19 listed spares to their connections and every other spare to the 2.0 rules, and the floorplan check counts the two used flip-flops on chain 0 (1,094 flip-flops); their five and three kept bad inputs and a missing list are refused; the scan shift passes through the ECO band's netlist with the stage's chain report and fails with the 2.0 report
+
+Left out, not shown to fail: across the levels clk_fs spreads 94.9 ps
+against 100 ps in 2.0, and with the top frozen a miss from a new clock
+sink would have no fix; it was measured on the new band views before the
+layout was called closed (Q1's cover).

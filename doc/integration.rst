@@ -593,7 +593,48 @@ holds the final databases to.
 
 .. include:: spare_list.rst
 
-13 Open items
+13 Release 2.1
+==============
+
+Release 2.1 adds STATUS.QRAIL to each band (Kandy-DDC interface, section
+4.3) by a metal-only change on the release 2.0 band layout: 19 spare
+cells of three groups are rewired, and no cell is added, removed, moved
+or resized (Kandy-DDC specification, section 17). The top is release
+2.0's, netlist, placement and every layer; STATUS is reached over the
+existing band register bus. What the integrator sees is given in the
+following table, from the release run (runs B24 and T20).
+
+===========================  ==========================================================================
+Item                         Release 2.1 against release 2.0
+===========================  ==========================================================================
+Function, register map       STATUS bit 1 (QRAIL, write 1 to clear) in each band; every other bit and
+                             register unchanged
+Pins, outline, abstract      same ports, pins, pin order, band outline and port budgets; the band's
+                             LEF differs only in the obstructions that its new wires add on M1 to M4
+Base layers                  unchanged in the band and at the top: the same cells in the same places,
+                             fill included
+Masks changed                band only: M1, V1, M2, V2, M3, V3 and M4; V4 and every layer from M5 up
+                             keep the 2.0 shapes; at the top no layer changes
+Views                        new band GDS, abstract, netlist, SPEF and timing views at SS, TT and FF;
+                             the top's netlist, DEF and SPEF are T19's, and its GDS takes the new band
+Scan                         band chain 0 (top chains 0, 2, 4, 6) 1,094 flip-flops, true; chain 1
+                             and the top's chains 8 and 9 unchanged
+Clocks                       band skew 68.2 ps on clk_fs at SS (68.3 in 2.0); across the levels clk_fs
+                             95.0 ps and clk_q 91.6 ps at SS against 100 ps
+Timing                       band setup at SS in func +18.3 ps (+24.4 in 2.0), hold at FF unchanged;
+                             the top's sign-off figures unchanged
+Power at SS on the workload  band 4.005 to 4.007 mW, top's own cells 2.110 mW, top 33.764 to
+                             33.774 mW (sign-off runs of ddc_band-qrail and ddc_top-qrail)
+Spare cells                  19 of the 176 spares of each band used, marked in the spare list
+===========================  ==========================================================================
+
+The views of release 2.1 are built by ``make handoff`` into
+``build/handoff-2.1``, beside those of release 2.0 in ``build/handoff``,
+with a manifest that names runs B24 (band) and T20 (top), set by
+``HANDOFF_RUNS_2.1``. The spares that release 2.1 took are marked in
+the spare list of section 12.
+
+14 Open items
 =============
 
 Both levels of release 2.0 end SIGNOFF PASS in one ``make signoff`` from

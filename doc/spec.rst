@@ -953,7 +953,7 @@ copy of the sources.
 ----------
 
 The patched RTL adds two registers. The rail flag in ``requantizer`` is
-taken on clk_req with the step:
+taken on clk_req with the step::
 
     rail = loop reset released and window end and clamp
     clamp = (count > QTARGET and T + QSTEP > 2^18 - 1)
@@ -961,7 +961,7 @@ taken on clk_req with the step:
 
 The clamp ends the loop's longest cone, so a clk_fs register sampling it
 directly would have about 160 ps less than the clk_req capture and fail
-setup. The sticky register in ``band_regs`` runs on clk_fs:
+setup. The sticky register in ``band_regs`` runs on clk_fs::
 
     set   = rail and req_enable and count[2]
     clear = write of STATUS with data bit 1
@@ -1010,7 +1010,7 @@ Group  Spare               Function                                       Output
 0,0    nand2_0             not (read of QRAIL)                            qrail_read_n
 0,0    nand2_1             bus_rdata[1] D: 2.0 value or read of QRAIL     qrail_read_data
 0,1    nor2_0              write port and address = 0x09                  qrail_write
-0,1    nand2_0             not clear (with reset released and data bit 1) qrail_clear_n
+0,1    nand2_0             not clear (reset released and data bit 1)      qrail_clear_n
 0,1    inv_0               QRAIL                                          qrail_status
 0,1    nand2_1             not (QRAIL and not clear)                      qrail_hold_n
 0,1    aoi22_0             QRAIL D: reset released and (set or hold)      qrail_status_d

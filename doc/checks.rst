@@ -359,9 +359,10 @@ refuse a garbled record and a record without a cell kind, and the
 measured table an activity without one gate's GCLK rate.
 
 The identity check compares port traces of the four-state simulator,
-whose nco_carry run fails on both RTLs (five errors, the same on each);
-sign-off runs the testbench in its own simulator, where that run passes.
-The check therefore compares the verdict and does not require a pass.
+whose nco_carry run failed on both RTLs until release 2.1 (five errors,
+the same on each), because of the run's stimulus (Kandy-DDC testbench,
+section 2.8). The check compares the verdicts and does not require a
+pass; since the stimulus was mended every run passes on both RTLs.
 
 8 Release 2.1 checks
 ====================

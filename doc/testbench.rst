@@ -284,6 +284,27 @@ changes to the carry words at the first of six strobes, and arms the
 next phase while each window runs. Each phase lies half a turn from the
 one before, so that the outputs show the frame of every strobe.
 
+The carry words mix at 0 and at half the sample rate, where no tone of
+the stimulus lies, so the tones are stopped once the bands run and the
+outputs carry the stimulus noise alone, on which a wrong carry shows
+best. On noise alone, though, the filtered outputs (|z| about 10 to 120)
+stay below the threshold (180 to 400), the magnitude bits are 0, and a
+strobe frame and the next often give the same nibbles, so the search for
+the strobe frame found two that explain every output and failed the run.
+Whether that happens depends on the random draw: the four-state simulator
+and sign-off's simulator draw other numbers from one seed, and the run
+failed in the first (five errors, 12 of 24 seeds) and passed in the
+second at seed 1 (2 of 12 seeds pass there with registers started at
+zero). The cause lay in the stimulus, not in the RTL. Since release 2.1
+a DC level and a half-rate level of 8 each are added from just before
+each strobe's CMD write until four frames later, every frame that the
+strobe can reach, and the outputs between these bursts are noise again.
+The run then passed at 48 of 48 seeds in both simulators, and no check,
+tolerance or hypothesis range changed. Faults put into copies of the NCO
+(a carry stopped after 16 bits, a carry into bit 22, 29 or 31 dropped)
+were caught in every seed with the new stimulus, against 21 of 24 with
+the old. ``make test`` runs nco_carry in the four-state simulator.
+
 2.9 QINV (release 1.1)
 ----------------------
 

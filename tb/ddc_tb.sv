@@ -166,6 +166,8 @@ module ddc_tb;
   int  ovr_per_mille;
   real tone_freq [4];
   real tone_amp  [4];
+  real offset_level;
+  real nyquist_level;
   longint sample_index;
   bit  ovr_at_edge [int];
 
@@ -186,6 +188,7 @@ module ddc_tb;
       default: begin
         for (int k = 0; k < 4; k++)
           value += tone_amp[k] * $sin(2.0 * PI * tone_freq[k] * real'(sample_index));
+        value += offset_level + ((sample_index % 2 == 0) ? nyquist_level : -nyquist_level);
         value += real'(int'($urandom_range(24)) - 12);
       end
     endcase
@@ -1914,6 +1917,12 @@ module ddc_tb;
   // bit 4 into bit 29 over its last 16 pairs. Each new phase lies half a turn
   // from the last, so that the strobe frame shows in the outputs, and is
   // armed while the window before it runs.
+  //
+  // These words mix at DC and at half the sample rate, away from every tone,
+  // so the tones stop and the outputs carry noise alone, where a wrong carry
+  // shows best. On noise alone a strobe frame and the next can give the same
+  // nibbles, so a DC and a half-rate level are added from before each CMD
+  // write until the last frame that its strobe can reach.
   task automatic run_nco_carry();
     logic [31:0] words [4];
     words = '{32'h7FFF_FFFF, 32'hFFFF_FFFF, 32'h7FFF_FFFF, 32'hFFFF_FFFF};
@@ -1923,12 +1932,18 @@ module ddc_tb;
     setup_bands(4'hF, 1'b1);
     write_run(32'hF);
 
+    foreach (tone_amp[k]) tone_amp[k] = 0.0;
     for (int window = 0; window < 6; window++) begin
       for (int b = 0; b < 4; b++) begin
         if (window == 0) write_freq(b, words[b]);
         write_phase(b, (32'(b + 4 * (window % 2)) << 29) | 32'(32'h1FF - 2 * b - 32 * window));
       end
+      offset_level  = 8.0;
+      nyquist_level = 8.0;
       write_cmd(32'h2);
+      wait_frames(4);
+      offset_level  = 0.0;
+      nyquist_level = 0.0;
     end
     wait_frames(24);
     write_run(32'h0);
@@ -2462,6 +2477,8 @@ module ddc_tb;
       tone_freq[k] = 0.0;
       tone_amp[k]  = 0.0;
     end
+    offset_level     = 0.0;
+    nyquist_level    = 0.0;
     reset_shadows();
     store      = new();
     table_main = new();

@@ -1,8 +1,7 @@
 diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
-index 43ac285..40f764f 100644
 --- a/tb/ddc_tb.sv
 +++ b/tb/ddc_tb.sv
-@@ -358,6 +358,7 @@ module ddc_tb;
+@@ -361,6 +361,7 @@
    int access_hi;
    int ack_frame;
    int ack_count;
@@ -10,7 +9,7 @@ index 43ac285..40f764f 100644
    int ack_cycle_cfg;
    int cfg_cycle;
    bit port_busy;
-@@ -387,8 +388,9 @@ module ddc_tb;
+@@ -390,8 +391,9 @@
        int index;
        index = (fs_rise_index + 16 - k) % 16;
        if (fs_rise_time[index] < cfg_rise_time) begin
@@ -22,7 +21,7 @@ index 43ac285..40f764f 100644
          return;
        end
      end
-@@ -507,6 +509,22 @@ module ddc_tb;
+@@ -510,6 +512,22 @@
      bit value;
    } blank_event_t;
  
@@ -45,7 +44,7 @@ index 43ac285..40f764f 100644
    logic [31:0]   run_reg;
    logic [31:0]   set_reg;
    logic [31:0]   lane_sel_reg;
-@@ -526,6 +544,8 @@ module ddc_tb;
+@@ -529,6 +547,8 @@
    int            ignore_hi [4][$];
    qinv_event_t   qinv_events [4][$];
    blank_event_t  blank_events [4][$];
@@ -54,7 +53,7 @@ index 43ac285..40f764f 100644
    bit            epoch_blank [4];
    bit            epoch_qinv [4];
    int            epoch_set;
-@@ -569,6 +589,8 @@ module ddc_tb;
+@@ -572,6 +592,8 @@
      end
      epoch_set      = set_reg;
      epoch_lane_sel = lane_sel_reg;
@@ -63,7 +62,7 @@ index 43ac285..40f764f 100644
    endfunction
  
    task automatic write_run(input logic [31:0] value);
-@@ -837,6 +859,9 @@ module ddc_tb;
+@@ -840,6 +862,9 @@
  
    int pred [4][int];
  
@@ -73,7 +72,7 @@ index 43ac285..40f764f 100644
    // Band that drives a lane in a frame, or -1 while a LANE_SEL write lands
    function automatic int lane_band(int lane, int at_frame, output int old_band, output int new_band);
      logic [31:0] value;
-@@ -939,6 +964,7 @@ module ddc_tb;
+@@ -942,6 +967,7 @@
          nibble     = quant.quantize(z_i[k], z_q[k], model.qinv_for(lane_frame));
          if (keep) pred[band][lane_frame] = nibble;
          if (keep && lane_frame == last) threshold_after[band] = quant.threshold;
@@ -81,7 +80,7 @@ index 43ac285..40f764f 100644
          if (observed.exists(lane_frame)) begin
            if (observed[lane_frame] != nibble && !(qinv_open(band, lane_frame) && observed[lane_frame] == (nibble ^ 4'b0010))) begin
              miss_frame    = lane_frame;
-@@ -1199,6 +1225,7 @@ module ddc_tb;
+@@ -1202,6 +1228,7 @@
      outputs = lane_outs.size();
      last_frame = frame;
      foreach (pred[b]) pred[b].delete();
@@ -89,7 +88,7 @@ index 43ac285..40f764f 100644
      foreach (lane_outs[k]) begin
        int band;
        int old_band;
-@@ -1716,6 +1743,10 @@ module ddc_tb;
+@@ -1719,6 +1746,10 @@
      return -1;
    endfunction
  
@@ -100,7 +99,7 @@ index 43ac285..40f764f 100644
    // Lane of a band after a DIVTEST skip and the resync that realigns it.
    // The outputs the skip leaves undefined are passed over, and only sign
    // bits are compared while the threshold has taken undefined counts.
-@@ -1740,7 +1771,9 @@ module ddc_tb;
+@@ -1743,7 +1774,9 @@
      foreach (slip_outs[k]) if (slip_outs[k].lane == band) phase3[slip_outs[k].frame] = slip_outs[k].nibble;
  
      // Cadence under each landing edge and each resync frame the figures allow
@@ -111,7 +110,7 @@ index 43ac285..40f764f 100644
      for (int late = 0; late < 2 && !found; late++) begin
        int edge_k;
        edge_k = skip_edges(skip_frame, skip_count, late);
-@@ -1770,6 +1803,8 @@ module ddc_tb;
+@@ -1773,6 +1806,8 @@
                       band, skip_count, skip_frame, resync_count, resync_frame));
        return;
      end
@@ -120,7 +119,7 @@ index 43ac285..40f764f 100644
      $display("INFO: band %0d skips at count %0d of frame %0d and wraps in frame %0d", band, 4 * skip_p + 2,
               skip_k, wrap_x);
  
-@@ -2028,6 +2063,490 @@ module ddc_tb;
+@@ -2043,6 +2078,490 @@
      check_epoch("after rst_fs_n");
    endtask
  
@@ -611,7 +610,7 @@ index 43ac285..40f764f 100644
    // Requantizer near its threshold, windows of one and two outputs.
    // Taps of -2 to 2 keep each polyphase sum within a few hundred of 0, so the
    // sign bit turns on the low bits of every product. Taps up to 1000 keep z
-@@ -2410,63 +2929,88 @@ module ddc_tb;
+@@ -2425,65 +2944,90 @@
    // Main
    // ==========================================================================
  
@@ -693,6 +692,10 @@ index 43ac285..40f764f 100644
        tone_freq[k] = 0.0;
        tone_amp[k]  = 0.0;
      end
+-    offset_level     = 0.0;
+-    nyquist_level    = 0.0;
++    offset_level        = 0.0;
++    nyquist_level       = 0.0;
 +    lane_outs.delete();
 +    slip_outs.delete();
 +    foreach (lane_seen_cycles[k]) lane_seen_cycles[k].delete();
@@ -749,7 +752,7 @@ index 43ac285..40f764f 100644
  
      fs_low_ps  = int'(period_ns * 1000.0) / 2;
      fs_high_ps = int'(period_ns * 1000.0) - fs_low_ps;
-@@ -2485,13 +3029,12 @@ module ddc_tb;
+@@ -2502,13 +3046,12 @@
        "reset_phase": run_reset_phase();
        "nco_carry":   run_nco_carry();
        "qinv":        run_qinv();

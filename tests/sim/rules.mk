@@ -113,6 +113,14 @@ check-bench-reset: $(SIM_SRAM_STORE)
 	$(call sim_pass,reset_phase,ddc_tb,$(SIM_RTL) $(BENCH_FILES),$(SIM_RTL_CELLS) $(SIM_SRAM_STORE),BENCH,, \
 	    +test=reset_phase)
 
+# The nco_carry run in the four-state simulator, which drew other random
+# numbers than sign-off's simulator and failed there until its stimulus
+# made the strobe frame show in the outputs
+.PHONY: check-bench-nco
+check-bench-nco: $(SIM_SRAM_STORE)
+	$(call sim_pass,nco_carry,ddc_tb,$(SIM_RTL) $(BENCH_FILES),$(SIM_RTL_CELLS) $(SIM_SRAM_STORE),BENCH,, \
+	    +test=nco_carry)
+
 # ---------------------------------------------------------------------------
 # Scan shift on the netlists
 # ---------------------------------------------------------------------------

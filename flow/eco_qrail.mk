@@ -135,7 +135,7 @@ $(ECO_STAGES)/eco_spliced.def: $(ECO_REPORTS)/eco_routed.def scripts/eco_splice.
 	    --output $@ --record $(ECO_REPORTS)/masks.rpt --drawn $(ECO_REPORTS)/added_wires.txt
 
 # Final database, netlist and timing on extracted wires
-$(ECO_STAMPS)/final.hash: FORCE $(ECO_STAGES)/eco_spliced.def
+$(ECO_STAMPS)/final.hash: FORCE $(ECO_STAGES)/eco_spliced.def $(ECO_SRC)/applied.txt
 	$(call stamp,$@,flow/ddc_band/eco_final.tcl $(FLOW_COMMON) flow/common/corners.tcl $(ECO_BAND_SDC) \
 	    $(ECO_STAGES)/eco_spliced.def,$(ECO_SETTINGS))
 
@@ -161,7 +161,7 @@ $(ECO_BAND_GDS): $(ECO_STAGES)/eco_final.odb
 
 # The LEF abstract, then one session for each corner's Liberty and SPEF,
 # as for the 2.0 views
-$(ECO_STAMPS)/views.hash: FORCE $(ECO_STAGES)/eco_final.odb
+$(ECO_STAMPS)/views.hash: FORCE $(ECO_STAGES)/eco_final.odb $(ECO_SRC)/applied.txt
 	$(call stamp,$@,$(VIEW_SCRIPTS) $(FLOW_COMMON) $(ECO_BAND_SDC) $(ECO_STAMPS)/final.hash,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(KIT_RCX))
 
 $(ECO_VIEWS)/views.txt: $(ECO_STAMPS)/views.hash $(ECO_BAND_GDS)

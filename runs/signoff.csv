@@ -42,6 +42,21 @@ ddc_band-qinv,setup_slack_ns,0.047024
 ddc_band-qinv,synth_cells,13111
 ddc_band-qinv,timed_endpoints,8814
 ddc_band-qinv,wire_length_um,78043
+ddc_band-qrail,bench_lane_fs_cycles_per_sample,16
+ddc_band-qrail,cell_area_um2,2281.42
+ddc_band-qrail,core_area_um2,3593.24
+ddc_band-qrail,die_area_um2,3873.76
+ddc_band-qrail,excepted_endpoints,323
+ddc_band-qrail,exceptions,11
+ddc_band-qrail,hold_slack_ns,0.008175
+ddc_band-qrail,multicycles,1
+ddc_band-qrail,nets_rerouted_count,43
+ddc_band-qrail,period_ns,0.888889
+ddc_band-qrail,power_mw,4.00729
+ddc_band-qrail,setup_slack_ns,0.018329
+ddc_band-qrail,synth_cells,13197
+ddc_band-qrail,timed_endpoints,8872
+ddc_band-qrail,wire_length_um,77685.8
 ddc_top,bench_lane_fs_cycles_per_sample,16
 ddc_top,cell_area_um2,1254.7
 ddc_top,core_area_um2,36335.7
@@ -89,3 +104,19 @@ ddc_top-qinv,setup_slack_ns,0.022193
 ddc_top-qinv,synth_cells,5669
 ddc_top-qinv,timed_endpoints,8532
 ddc_top-qinv,wire_length_um,254633
+ddc_top-qrail,bench_lane_fs_cycles_per_sample,16
+ddc_top-qrail,cell_area_um2,1254.7
+ddc_top-qrail,core_area_um2,36335.7
+ddc_top-qrail,die_area_um2,57678
+ddc_top-qrail,excepted_endpoints,3438
+ddc_top-qrail,exceptions,23
+ddc_top-qrail,hold_slack_ns,0.012248
+ddc_top-qrail,max_delays_ns,14.4444
+ddc_top-qrail,multicycles,7
+ddc_top-qrail,period_ns,0.888889
+ddc_top-qrail,power_mw,33.7736
+ddc_top-qrail,setup_slack_ns,0.021893
+ddc_top-qrail,synth_cells,5759
+ddc_top-qrail,timed_endpoints,8626
+ddc_top-qrail,top_cells_power_mw,2.11014
+ddc_top-qrail,wire_length_um,269345

@@ -388,6 +388,10 @@ Target                         Runs
 ``eco-qrail-bench-case``       the 2.0 RTL under the patched bench and model, which must fail
                                the qrail run with the bench's own count of errors (also in
                                ``make test``)
+``eco-qrail-bench-mutant``     the patched RTL with rail_step stuck at 1 in band L2 alone,
+                               which must fail the qrail run with the bench's own count of
+                               errors (also in ``make test``; Kandy-DDC testbench, section
+                               2.13)
 ``eco-qrail-scan``             the scan shift through the ECO band's netlist with the chain
                                report that the ECO stage writes, alone and in the top's T19
                                netlist through all ten chains

@@ -396,7 +396,7 @@ Lower bound, every band     Two starts per band. The first lands T exactly on 0 
                             0 of frame s + 4 (QRAIL = 0). The second places one at count 2 (QRAIL = 1).
                             After each, the band is stopped and QRAIL cleared and read as 0, and after the
                             first again four frames later. Band L5 adds a read at count 1 (either).
-Clearing writes, L1 and E6  QWIN of 5 or more, so the next clamp comes after the read that follows. A
+Clearing writes, every band QWIN of 5 or more, so the next clamp comes after the read that follows. A
                             write at count 0 of frame s + 4, late in the period, leaves QRAIL set, and one
                             at count 2, early, clears it. Band L2 adds a write at count 1 (either).
 rst_fs_n                    All bands on the bound with QRAIL = 1, rst_fs_n for 300 ns in traffic, a
@@ -483,7 +483,9 @@ printed the same lines as the qinv run alone. Its qrail part compared
 1,551 lane outputs before the reset and 71 after it, and judged 60
 STATUS reads (40 to read QRAIL = 0, 18 to read 1 and 2 either). The qinv
 and qrail runs alone also passed, with logs unchanged from before the
-combined run was added.
+combined run was added. The figures of this paragraph and of the tables
+below are those of the bench before the clearing writes covered every
+band (section 2.13).
 
 In a local Verilator 5.046 build with the compile options of the
 sign-off bench check (-O1, the long initial process compiled without
@@ -551,6 +553,32 @@ rst_fs_n, the clamp edge one frame late, the placement of the accesses,
 and the guards on QTARGET, on the rest of T and on the skip and wrap
 frames. These builds were made on the qrail run alone and were not
 repeated on the combined run.
+
+2.13 Clearing writes on every band
+----------------------------------
+
+The bench first placed the two clearing writes of section 2.10 on bands
+L1 and E6 only. The mutation run of sign-off's ``ddc_top-qrail``
+configuration, in the ``make signoff`` run at d0b0fb6, drew rail_step
+stuck at 1 in band L2 alone, and it survived: QRAIL then sets at every
+clk_fs edge of the clk_req period after a clamped window's step, so the
+write one edge after the step loses, which only that write shows. The
+bench now places both writes on every band. The own case
+``eco_qrail_bench_rail_step`` makes that mutant in a copy of the patched
+RTL (band L2's instance alone) and must see the qrail run fail. With
+the earlier bench the mutant passed the run, and with the present one
+the run failed, its first error being ``qrail: band 1 STATUS read
+acknowledged at count 5 of frame 1755 returns QRAIL = 1, model clamps
+give QRAIL = 0``.
+
+On the present bench, +test=qinv_qrail passed on the RTL of release 2.1
+in the four-state simulator (seed 1, 2.3 s of wall time with
+compilation) and in sign-off's bench check on ``ddc_band-qrail`` (its
+Verilator run ended at 43 us after 0.60 s of processor time). Its qrail
+part compared 1,687 lane outputs before the reset and 71 after it, and
+judged 62 STATUS reads before the reset (41 to read QRAIL = 0, 19 to
+read 1 and 2 either) and 6 after it (5 and 1). The hand mutants of
+section 2.12 were not run again on it.
 
 3 Figure
 ========

@@ -275,6 +275,34 @@ eco-qrail-bench-case: $(ECO_SRC)/applied.txt $(SIM_SRAM_STORE)
 	    tail -5 $(ECO_BENCH_CASE_LOG); echo "FAIL eco_qrail_bench_old_rtl: the 2.0 RTL was not refused"; exit 1; fi
 	@echo "ok   eco_qrail_bench_old_rtl: $$(grep -m1 '^BENCH FAIL' $(ECO_BENCH_CASE_LOG))"
 
+# The patched RTL with rail_step stuck at 1 in band L2 alone must fail the
+# qrail run: QRAIL then sets at every clk_fs edge of a clamped window's
+# clk_req period, so a clearing write one edge after the step loses. The
+# mutation run of ddc_top-qrail drew this mutant in one instance, and the
+# bench placed that write on bands L1 and E6 only.
+ECO_MUTANT_DIR := $(SIM_DIR)/eco_rail_step
+ECO_MUTANT_LOG := $(SIM_DIR)/eco_qrail_bench_rail_step.log
+ECO_MUTANT_RTL := $(filter-out $(ECO_SRC)/rtl/top/ddc_top.sv,$(ECO_SIM_RTL)) \
+    $(ECO_MUTANT_DIR)/ddc_top.sv $(ECO_MUTANT_DIR)/ddc_band_rail_step.sv
+
+.PHONY: eco-qrail-bench-mutant
+eco-qrail-bench-mutant: $(ECO_SRC)/applied.txt $(SIM_SRAM_STORE)
+	@rm -rf $(ECO_MUTANT_DIR) && mkdir -p $(ECO_MUTANT_DIR)
+	@sed -e 's/^module ddc_band #(/module ddc_band_rail_step #(/' \
+	    -e 's/^  assign rail_step = req_enable && count\[2\];/  assign rail_step = 1'"'"'b1;/' \
+	    $(ECO_SRC)/rtl/band/ddc_band.sv > $(ECO_MUTANT_DIR)/ddc_band_rail_step.sv
+	@sed -e 's/^  ddc_band u_band_l2 (/  ddc_band_rail_step u_band_l2 (/' \
+	    $(ECO_SRC)/rtl/top/ddc_top.sv > $(ECO_MUTANT_DIR)/ddc_top.sv
+	@grep -q "^module ddc_band_rail_step" $(ECO_MUTANT_DIR)/ddc_band_rail_step.sv \
+	    && grep -q "^  assign rail_step = 1'b1;" $(ECO_MUTANT_DIR)/ddc_band_rail_step.sv \
+	    && grep -q "^  ddc_band_rail_step u_band_l2 (" $(ECO_MUTANT_DIR)/ddc_top.sv \
+	    || { echo "FAIL eco_qrail_bench_rail_step: the mutant was not made"; exit 1; }
+	@$(call simulate,ddc_tb,$(ECO_MUTANT_RTL) $(ECO_BENCH_FILES) +test=qrail,$(SIM_RTL_CELLS) $(SIM_SRAM_STORE), \
+	    $(ECO_MUTANT_LOG)) || true
+	@if grep -q "^BENCH PASS" $(ECO_MUTANT_LOG) || ! grep -q "^BENCH FAIL: [0-9]* errors" $(ECO_MUTANT_LOG); then \
+	    tail -5 $(ECO_MUTANT_LOG); echo "FAIL eco_qrail_bench_rail_step: the mutant was not refused"; exit 1; fi
+	@echo "ok   eco_qrail_bench_rail_step: $$(grep -m1 '^BENCH FAIL' $(ECO_MUTANT_LOG))"
+
 # The qrail run on the patched RTL in the four-state simulator
 eco-qrail-sim-bench: $(ECO_SRC)/applied.txt $(SIM_SRAM_STORE)
 	$(call sim_pass,eco_qinv_qrail,ddc_tb,$(ECO_SIM_RTL) $(ECO_BENCH_FILES),$(SIM_RTL_CELLS) $(SIM_SRAM_STORE),BENCH,, \
@@ -311,7 +339,7 @@ eco-qrail-clock-report: $(ECO_TOP_GDS)
 eco-qrail-vt-share: $(ECO_TOP_GDS)
 	@$(MAKE) -s --no-print-directory vt-share VT_NETLISTS="$(ECO_BAND_NETLIST) $(ECO_TOP)/7_power.v"
 
-eco-qrail-checks: eco-qrail-sim-rtl eco-qrail-sim-bench eco-qrail-bench-case eco-qrail-scan eco-qrail-scan-case \
+eco-qrail-checks: eco-qrail-sim-rtl eco-qrail-sim-bench eco-qrail-bench-case eco-qrail-bench-mutant eco-qrail-scan eco-qrail-scan-case \
     eco-qrail-flat-timing eco-qrail-clock-report eco-qrail-vt-share
 
 # ---------------------------------------------------------------------------

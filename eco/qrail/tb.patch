@@ -548,9 +548,9 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
 +    aimed_clamp(2, 0, rests[2], 1, 1, 0.05, 0.95, 1'b0, AIM_EITHER);
 +    stop_and_clear(2, 1'b0);
 +
-+    // Clearing writes placed the same way, so that W is the clamp's own
-+    // edge and leaves QRAIL set, or one edge later and clears it
-+    for (int b = 0; b < 4; b += 3) begin
++    // Clearing writes placed the same way on every band, so that W is the
++    // clamp's own edge and leaves QRAIL set, or one edge later and clears it
++    for (int b = 0; b < 4; b++) begin
 +      aimed_clamp(b, 1, 0, 5, 0, 0.76, 0.95, 1'b1, AIM_SET);
 +      stop_and_clear(b, 1'b0);
 +      aimed_clamp(b, 0, rests[b], 5, 2, 0.05, 0.74, 1'b1, AIM_CLEAR);

@@ -396,7 +396,7 @@ Lower bound, every band     Two starts per band. The first lands T exactly on 0 
                             0 of frame s + 4 (QRAIL = 0). The second places one at count 2 (QRAIL = 1).
                             After each, the band is stopped and QRAIL cleared and read as 0, and after the
                             first again four frames later. Band L5 adds a read at count 1 (either).
-Clearing writes, every band QWIN of 5 or more, so the next clamp comes after the read that follows. A
+Clearing writes, all bands  QWIN of 5 or more, so the next clamp comes after the read that follows. A
                             write at count 0 of frame s + 4, late in the period, leaves QRAIL set, and one
                             at count 2, early, clears it. Band L2 adds a write at count 1 (either).
 rst_fs_n                    All bands on the bound with QRAIL = 1, rst_fs_n for 300 ns in traffic, a

@@ -9,29 +9,20 @@ Release record, runs B24 and T20
 1 Run
 =====
 
-``make -k signoff SIGNOFF_JOBS=12`` was run from a clean clone of commit
-87a38ad, with ``build/`` a new link to an empty folder and the default
-thread counts (eight for the band and the ECO stages, four for the top).
-It rebuilt release 2.0 from the RTL as in the release 2.0 record (runs
-B23 and T19) and signed off both 2.0 levels with ``--record``: SIGNOFF
-PASS on ddc_band with 27 checks passed and on ddc_top with 29, as in the
-release 2.0 record. It then applied
-the QRAIL patches to a copy of the sources, synthesized the patched band
-as the equivalence reference and ran the ECO stages on B23's final
-database, but the ECO's final stage started before the patched copy of
-the band constraints existed and stopped, and make ended with exit 2
-after 75 minutes. The rule lacked that prerequisite; 7e34e0e adds it to
-the final stage and the views.
-
-In the same build, brought to 7e34e0e, the ECO targets and the hand-off
-ran with ``make -k`` and ended with exit 0 after 54 minutes: the ECO
-stages (run B24), the ECO band's views, the top of T19 streamed again
-with the ECO band (run T20), the sign-off of ``ddc_band-qrail`` and then
-``ddc_top-qrail`` with ``--record``, the own checks on the ECO layouts
-and the hand-off of both sets. Sign-off ended SIGNOFF PASS on
-ddc_band-qrail with 28 checks passed (not applicable: macros, antenna,
-rebuilt, levels, faults, record) and on ddc_top-qrail with 30 passed
-(not applicable: antenna, rebuilt, faults, record).
+``make -k signoff SIGNOFF_JOBS=12`` was run once from a clean clone of
+commit d0b0fb6, with ``build/`` a new link to an empty folder and the
+default thread counts (eight for the band and the ECO stages, four for
+the top). It rebuilt release 2.0 from the RTL as in the release 2.0
+record (runs B23 and T19) and signed off both 2.0 levels with
+``--record``, then applied the QRAIL patches to a copy of the sources,
+synthesized the patched band as the equivalence reference, ran the ECO
+stages on B23's final database (run B24), wrote the ECO band's views,
+streamed the top of T19 again with the ECO band (run T20), signed off
+``ddc_band-qrail`` and then ``ddc_top-qrail`` with ``--record``, and ran
+the own checks of both releases and the hand-off of both sets. It took
+58.5 minutes and ended with exit 0. Sign-off's recorded figures came out
+equal to those already in ``runs/signoff.csv``, and only the commit line
+of the measured gate table changed.
 
 The rebuilt 2.0 layouts are those of the release 2.0 record byte for
 byte: ``12_power.def`` has sha256
@@ -41,15 +32,42 @@ The ECO stage checks the first of these sums before it starts, and the
 ECO top's DEF is held to the second. The ECO band's final DEF
 (``eco_final.def``) has sha256
 20f04f1cf25213402606cdf85960cd360fda5cae4fd0e2218d0e7cbb6ec7a4da, that
-of the trial build of the ECO record; two runs of the route stage at the
-same thread count gave the same routed DEF.
+of the trial build of the ECO record and of the earlier build below.
 
-2 Release
-=========
+An earlier ``make -k signoff SIGNOFF_JOBS=12`` from a clean clone of
+87a38ad rebuilt release 2.0 with the same sums and signed off both 2.0
+levels, but the ECO's final stage started before the patched copy of
+the band constraints existed and stopped, and make ended with exit 2
+after 75 minutes. 7e34e0e adds that prerequisite to the final stage and
+the views. In that build, brought to 7e34e0e, the ECO targets and the
+hand-off then ran to exit 0 in 54 minutes with the same ECO DEF and
+sign-off verdicts; the run at d0b0fb6 replaces it as the release run.
 
-No single ``make signoff`` from a clean checkout has yet run to its end
-with the ECO, and ``signoff run --release`` has not run on the ECO
-levels: release 2.1 has no release commit yet.
+2 Verdicts
+==========
+
+The runs ended with these lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc_band: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ddc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ddc_band-qrail: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ddc_top-qrail: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The mutation run of ``ddc_top-qrail`` passed its bars (27 of 30 caught,
+90%; control 20 of 20) but left alive rail_step stuck at 1 in band L2,
+which lies in the new logic. The bench was mended at b031468 to catch it
+(Kandy-DDC testbench, section 2.13); that change touches no layout
+input. The band's mutation run caught 28 of 30 (93%), its survivors the
+clock mux input of section 5 of the testbench and the upper clamp's
+count term stuck at 0, which no input reaches.
+
+``signoff run --release`` then runs on both ECO levels at the release
+commit, titled "Release 2.1" (the build's clone brought to it, which
+changed the bench, the own case of b031468 and documents), on these
+layouts, each level in an output folder of its own with the mended
+bench; its verdicts follow in the next section's place once run.
 
 3 Figures
 =========

@@ -71,8 +71,8 @@ B22   band   08b6a3a  route      +45.8 / 0       +172.5 / 0      +64.3 / 0      
 T18   top    08b6a3a  route      +77.6 / 0       none            +17.7 / 0       +10.4 / 0       0         1,254.1  0
 B23   band   eb660eb  route      +45.8 / 0       +172.5 / 0      +64.3 / 0       +8.9 / 0        0         2,281.4  0
 T19   top    eb660eb  route      +77.6 / 0       none            +17.7 / 0       +10.4 / 0       0         1,254.7  0
-B24   band   7e34e0e  ECO        +20.5 / 0       +66.7 / 0       +8.0 / 0        +8.9 / 0        0         2,281.4  0
-T20   top    7e34e0e  none       +77.6 / 0       none            +17.7 / 0       +10.4 / 0       0         1,254.7  0
+B24   band   d0b0fb6  ECO        +20.5 / 0       +66.7 / 0       +8.0 / 0        +8.9 / 0        0         2,281.4  0
+T20   top    d0b0fb6  none       +77.6 / 0       none            +17.7 / 0       +10.4 / 0       0         1,254.7  0
 ====  =====  =======  =========  ==============  ==============  ==============  ==============  ========  =======  ===
 
 Setup figures are WNS / TNS per clock, hold is the worst clock's WNS /
@@ -244,7 +244,7 @@ Run B24 is the QRAIL ECO of release 2.1, in metal only on the final
 database of B23, and T20 is the top of T19, unchanged, signed off again
 on the views of B24. The row of B24 gives the ECO's final stage, timed
 on its own extraction with the flow constraints, and that of T20 repeats
-T19's, since its database is T19's. Both were made in the build of a
-clean checkout at 87a38ad, whose ECO part ran at 7e34e0e after a missing
-prerequisite was mended; the record is the QRAIL ECO record, and the
-sign-off runs are in the release 2.1 record.
+T19's, since its database is T19's. Both are layouts of the ``make
+signoff`` from a clean checkout at d0b0fb6 (an earlier build at 87a38ad
+and 7e34e0e gave the same DEFs); the record is the QRAIL ECO record, and
+the sign-off runs are in the release 2.1 record.

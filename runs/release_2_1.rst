@@ -63,11 +63,25 @@ input. The band's mutation run caught 28 of 30 (93%), its survivors the
 clock mux input of section 5 of the testbench and the upper clamp's
 count term stuck at 0, which no input reaches.
 
-``signoff run --release`` then runs on both ECO levels at the release
-commit, titled "Release 2.1" (the build's clone brought to it, which
-changed the bench, the own case of b031468 and documents), on these
-layouts, each level in an output folder of its own with the mended
-bench; its verdicts follow in the next section's place once run.
+``signoff run --release`` then ran on both ECO levels at the release
+commit, 32923f1, titled "Release 2.1" (the build's clone brought to it,
+which changed the bench, the own case of b031468 and documents), on
+these layouts, each level in an output folder of its own with seven
+jobs, side by side, so the top read the band's report of the recorded
+run. It ended with these lines, the record check applying:
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc_band-qrail: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ddc_top-qrail: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures equal those of the recorded runs (band 4.0073 mW, setup
++18.3 ps, hold +8.2 ps; top 33.774 mW, own cells 2.1101 mW, setup
++21.9 ps, hold +12.2 ps). On the mended bench the top's mutation run
+left two survivors outside the QRAIL logic (a reset value in band E6's
+clock control and a bit of the coefficient sequencer's linger count),
+and rail_step stuck at 1 was not among them; the band's survivors were
+the two of the recorded run.
 
 3 Figures
 =========

@@ -5,19 +5,44 @@
 package ddc_model_pkg;
 
   // ==========================================================================
+  // Part
+  // ==========================================================================
+
+  // The bench define DDC16 selects the 16-tap derivative
+`ifdef DDC16
+  localparam int          TAPS    = 16;
+  localparam logic [31:0] PART_ID = 32'h4B44_3136;
+`else
+  localparam int          TAPS    = 32;
+  localparam logic [31:0] PART_ID = 32'h4B44_4443;
+`endif
+
+  // ==========================================================================
   // Sizes
   // ==========================================================================
 
-  localparam int  TAPS        = 32;
-  localparam int  LANES_USED  = TAPS / 4;
-  localparam int  FRAME_PAIRS = 16;
+  localparam int  LANES_USED   = TAPS / 4;
+  localparam int  ROW_BITS     = 16 * LANES_USED;
+  localparam int  ROW_WORDS    = ROW_BITS / 32;
+  localparam int  FRAME_PAIRS  = 16;
   localparam int  Y2_PER_FRAME = 8;
-  localparam real PI          = 3.14159265358979323846;
+  localparam real PI           = 3.14159265358979323846;
 
   // Pairs before a frame's first pair that its polyphase output still uses
-  localparam int  HISTORY_PAIRS = 60;
+  localparam int  HISTORY_PAIRS = 2 * TAPS - 4;
 
-  typedef logic [127:0] row_t;
+  // Halfband 2 outputs before a frame's first that the delay line still holds
+  localparam int  LINE_HISTORY = TAPS - 8;
+
+  // Whole frames of history: after the framing of the pairs changes, the
+  // output of the frame this many frames on is the first whose pairs all
+  // follow the new framing
+  localparam int  HISTORY_FRAMES = (HISTORY_PAIRS + FRAME_PAIRS - 1) / FRAME_PAIRS;
+
+  // Polyphase sum: TAPS products of at most 2^15 * 2^12, signed
+  localparam int  SUM_BITS = $clog2(TAPS) + 29;
+
+  typedef logic [ROW_BITS-1:0] row_t;
 
   const int H1 [7]  = '{-1, 0, 9, 16, 9, 0, -1};
   const int H2 [11] = '{3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3};
@@ -43,6 +68,17 @@ package ddc_model_pkg;
       for (int lane = 0; lane < LANES_USED; lane++)
         rows[phase][16*lane +: 16] = 16'(taps[line_position(lane) + 6 - 2*phase]);
     end
+  endfunction
+
+  // One polyphase sum of a set's four rows, by rows and line positions
+  // as the band computes it, with y2[base] holding y2[8s] of the output
+  function automatic longint polyphase_sum(row_t rows [4], int y2 [], int base);
+    longint acc;
+    acc = 0;
+    for (int phase = 0; phase < 4; phase++)
+      for (int lane = 0; lane < LANES_USED; lane++)
+        acc += longint'($signed(rows[phase][16*lane +: 16])) * y2[base + 2 * phase + 1 - line_position(lane)];
+    return acc;
   endfunction
 
   // ==========================================================================
@@ -174,6 +210,9 @@ package ddc_model_pkg;
     int          default_set;
     set_change_t set_changes [$];
 
+    // Largest polyphase sum in magnitude that the model has formed
+    longint      largest_sum;
+
     function new(sincos_table table_in, pair_store store_in);
       table_ref   = table_in;
       store       = store_in;
@@ -181,6 +220,7 @@ package ddc_model_pkg;
       blank       = 0;
       qinv        = 0;
       default_set = 0;
+      largest_sum = 0;
       foreach (rows[set, phase]) rows[set][phase] = '0;
     endfunction
 
@@ -274,7 +314,7 @@ package ddc_model_pkg;
       end
 
       // Halfband 2, one output per two pairs
-      y2_lo = FRAME_PAIRS / 2 * first - 24;
+      y2_lo = FRAME_PAIRS / 2 * first - LINE_HISTORY;
       y2_hi = FRAME_PAIRS / 2 * last + 7;
       y2_i = new[y2_hi - y2_lo + 1];
       y2_q = new[y2_hi - y2_lo + 1];
@@ -293,27 +333,22 @@ package ddc_model_pkg;
           $display("BENCH FAIL: model halfband 2 output %0d exceeds 13 bits", r);
       end
 
-      // Polyphase, by rows and line positions as the band computes it
+      // Polyphase
       z_i = new[last - first + 1];
       z_q = new[last - first + 1];
       for (int s = first; s <= last; s++) begin
         longint acc_i;
         longint acc_q;
         int     set;
-        acc_i = 0;
-        acc_q = 0;
-        set   = set_for(s);
-        for (int phase = 0; phase < 4; phase++)
-          for (int lane = 0; lane < LANES_USED; lane++) begin
-            longint tap;
-            int     index;
-            tap   = longint'($signed(rows[set][phase][16*lane +: 16]));
-            index = Y2_PER_FRAME * s + 2 * phase + 1 - line_position(lane) - y2_lo;
-            acc_i += tap * y2_i[index];
-            acc_q += tap * y2_q[index];
-          end
-        if (!fits_signed(acc_i, 34) || !fits_signed(acc_q, 34))
-          $display("BENCH FAIL: model polyphase sum of frame %0d exceeds 34 bits", s);
+        row_t   set_rows [4];
+        set = set_for(s);
+        foreach (set_rows[phase]) set_rows[phase] = rows[set][phase];
+        acc_i = polyphase_sum(set_rows, y2_i, Y2_PER_FRAME * s - y2_lo);
+        acc_q = polyphase_sum(set_rows, y2_q, Y2_PER_FRAME * s - y2_lo);
+        if (!fits_signed(acc_i, SUM_BITS) || !fits_signed(acc_q, SUM_BITS))
+          $display("BENCH FAIL: model polyphase sum of frame %0d exceeds %0d bits", s, SUM_BITS);
+        if (acc_i > largest_sum || -acc_i > largest_sum) largest_sum = (acc_i < 0) ? -acc_i : acc_i;
+        if (acc_q > largest_sum || -acc_q > largest_sum) largest_sum = (acc_q < 0) ? -acc_q : acc_q;
         z_i[s - first] = acc_i >>> 15;
         z_q[s - first] = acc_q >>> 15;
       end

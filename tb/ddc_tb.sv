@@ -43,7 +43,11 @@ module ddc_tb;
   logic [9:0]  scan_in;
   logic [9:0]  scan_out;
 
+`ifdef DDC16
+  ddc16_top dut (
+`else
   ddc_top dut (
+`endif
     .clk_fs      (clk_fs),
     .rst_fs_n    (rst_fs_n),
     .adc_data0   (adc_data0),
@@ -107,7 +111,7 @@ module ddc_tb;
   localparam int B_STATUS    = 'h09;
   localparam int B_DIVTEST   = 'h0A;
 
-  localparam logic [31:0] ID_VALUE = 32'h4B44_4443;
+  localparam logic [31:0] ID_VALUE = PART_ID;
 
   function automatic logic [11:0] band_addr(int band, int offset);
     return 12'(12'h100 + 12'h040 * band + offset);
@@ -692,7 +696,7 @@ module ddc_tb;
   // ==========================================================================
 
   task automatic write_row(input int band, input int row, input row_t data, input bit expect_err = 1'b0);
-    for (int word = 0; word < 4; word++)
+    for (int word = 0; word < ROW_WORDS; word++)
       reg_write(12'(A_COEF_DATA0 + word), data[32*word +: 32]);
     reg_write(A_COEF_CMD, 32'(row) | (32'(band) << 8) | (32'd1 << 16), expect_err);
   endtask
@@ -700,21 +704,25 @@ module ddc_tb;
   task automatic read_row(input int band, input int row, output row_t data);
     logic [31:0] word_value;
     reg_write(A_COEF_CMD, 32'(row) | (32'(band) << 8));
-    for (int word = 0; word < 4; word++) begin
+    for (int word = 0; word < ROW_WORDS; word++) begin
       reg_read(12'(A_COEF_DATA0 + word), word_value);
       data[32*word +: 32] = word_value;
     end
+
+    // Staging words above a 64-bit row read 0 after the read
+    for (int word = ROW_WORDS; word < 4; word++)
+      reg_expect(12'(A_COEF_DATA0 + word), 32'h0, $sformatf("COEF_DATA%0d after a read of row %0d of band %0d", word, row, band));
   endtask
 
   function automatic void random_taps(output int taps [TAPS], input bit extremes);
     for (int j = 0; j < TAPS; j++) begin
       real shape;
-      shape   = 9000.0 * $cos(PI * (real'(j) - 15.5) / 34.0);
+      shape   = 9000.0 * $cos(PI * (real'(j) - real'(TAPS - 1) / 2.0) / real'(TAPS + 2));
       taps[j] = int'(shape) + int'($urandom_range(4000)) - 2000;
     end
     if (extremes) begin
-      taps[3]  = -32768;
-      taps[17] = 32767;
+      taps[3]            = -32768;
+      taps[TAPS / 2 + 1] = 32767;
     end
   endfunction
 
@@ -741,6 +749,70 @@ module ddc_tb;
     end
   endtask
 
+  // Largest polyphase sum of the part, TAPS * 2^15 * 2^12
+  localparam longint SUM_LIMIT = (TAPS == 16) ? (longint'(1) << 31) : (longint'(1) << 32);
+
+  // Every tap at -32768, so that y2 at -4096 throughout would give a sum of
+  // exactly SUM_LIMIT, the bench's own bound of the set checked first
+  task automatic load_extreme_set(input int band, input int set);
+    int     taps [TAPS];
+    row_t   rows [4];
+    longint bound;
+    foreach (taps[j]) taps[j] = -32768;
+    pack_rows(taps, rows);
+    bound = 0;
+    for (int phase = 0; phase < 4; phase++)
+      for (int lane = 0; lane < LANES_USED; lane++) begin
+        longint tap;
+        tap    = longint'($signed(rows[phase][16*lane +: 16]));
+        bound += ((tap < 0) ? -tap : tap) * 4096;
+      end
+    if (bound != SUM_LIMIT)
+      fail($sformatf("extreme set of band %0d bounds the sum at %0d, expected %0d", band, bound, SUM_LIMIT));
+    for (int phase = 0; phase < 4; phase++) begin
+      write_row(band, 4 * set + phase, rows[phase]);
+      bands[band].rows[set][phase] = rows[phase];
+    end
+  endtask
+
+  // The model's polyphase and requantizer arithmetic at both extremes of
+  // the sum: every tap at -32768 on y2 at -4096 gives SUM_LIMIT, which
+  // needs SUM_BITS bits and no fewer, and every tap at 32767 gives
+  // -(SUM_LIMIT - TAPS * 2^12). The magnitudes of z, 2^16 and 2^16 - 3 at
+  // 16 taps, must come out of the requantizer exactly.
+  task automatic check_sum_bounds();
+    int               taps [TAPS];
+    row_t             low_rows [4];
+    row_t             high_rows [4];
+    int               line [];
+    longint           top;
+    longint           bottom;
+    requantizer_model quant;
+    logic [3:0]       nibble;
+    line = new[LINE_HISTORY + Y2_PER_FRAME];
+    foreach (line[k]) line[k] = -4096;
+    foreach (taps[j]) taps[j] = -32768;
+    pack_rows(taps, low_rows);
+    foreach (taps[j]) taps[j] = 32767;
+    pack_rows(taps, high_rows);
+    top    = polyphase_sum(low_rows, line, LINE_HISTORY);
+    bottom = polyphase_sum(high_rows, line, LINE_HISTORY);
+    if (top != SUM_LIMIT || bottom != -(SUM_LIMIT - (longint'(TAPS) << 12)))
+      fail($sformatf("model sums at the extremes are %0d and %0d, expected %0d and %0d", top, bottom, SUM_LIMIT,
+                     -(SUM_LIMIT - (longint'(TAPS) << 12))));
+    if (!fits_signed(top, SUM_BITS) || fits_signed(top, SUM_BITS - 1) || !fits_signed(bottom, SUM_BITS))
+      fail($sformatf("model sums %0d and %0d against a %0d-bit accumulator", top, bottom, SUM_BITS));
+
+    quant = new();
+    quant.start('{qwin: 1, qtarget: 1, qstep: 0, qthr_init: int'(SUM_LIMIT >>> 15)});
+    nibble = quant.quantize(top >>> 15, bottom >>> 15);
+    if (nibble != 4'b0110)
+      fail($sformatf("model requantizes z = %0d and %0d to %04b at T = %0d, expected 0110", top >>> 15, bottom >>> 15,
+                     nibble, SUM_LIMIT >>> 15));
+    $display("INFO: model sums at the extremes %0d and %0d in %0d bits, z = %0d and %0d", top, bottom, SUM_BITS,
+             top >>> 15, bottom >>> 15);
+  endtask
+
   // The staging words stay after a row command, so each row is staged once
   // and written to all four bands
   task automatic load_shared_set(input int set);
@@ -749,7 +821,7 @@ module ddc_tb;
     random_taps(taps, 1'b0);
     pack_rows(taps, rows);
     for (int phase = 0; phase < 4; phase++) begin
-      for (int word = 0; word < 4; word++)
+      for (int word = 0; word < ROW_WORDS; word++)
         reg_write(12'(A_COEF_DATA0 + word), rows[phase][32*word +: 32]);
       for (int band = 0; band < 4; band++) begin
         reg_write(A_COEF_CMD, 32'(4 * set + phase) | (32'(band) << 8) | (32'd1 << 16));
@@ -1338,13 +1410,22 @@ module ddc_tb;
     power_on();
     setup_tones();
     ovr_per_mille = 20;
-    for (int b = 0; b < 4; b++) load_set(b, 3 + 7 * b, b == 1);
+    check_sum_bounds();
+
+    // Band L2 takes two extreme taps, and on the 16-tap part every tap at
+    // the extreme
+    for (int b = 0; b < 4; b++) begin
+      if (b == 1 && TAPS < 32) load_extreme_set(b, 3 + 7 * b);
+      else load_set(b, 3 + 7 * b, b == 1);
+    end
     write_set(32'h1811_0A03);
     write_blank(2, 1'b1);
     setup_bands(4'hF, 1'b1);
     write_run(32'hF);
     wait_frames(260);
     check_epoch("workload");
+    if (TAPS < 32)
+      $display("INFO: band 1, every tap at -32768: largest sum %0d of %0d", bands[1].largest_sum, SUM_LIMIT);
 
     worst = 0.0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -1490,7 +1571,7 @@ module ddc_tb;
 
   // Start a row write and cut it after some clk_cfg cycles
   task automatic start_row_write(input int band, input int row, input row_t data, input int cycles);
-    for (int word = 0; word < 4; word++)
+    for (int word = 0; word < ROW_WORDS; word++)
       reg_write(12'(A_COEF_DATA0 + word), data[32*word +: 32]);
     @(negedge clk_cfg);
     cfg_we    = 1'b1;
@@ -1519,7 +1600,7 @@ module ddc_tb;
 
   function automatic row_t random_row();
     row_t row;
-    for (int word = 0; word < 4; word++) row[32*word +: 32] = $urandom;
+    for (int word = 0; word < ROW_WORDS; word++) row[32*word +: 32] = $urandom;
     return row;
   endfunction
 
@@ -1816,8 +1897,9 @@ module ddc_tb;
         checked++;
       end
 
-      // Frames one pair earlier, sign bits
-      if (s >= skip_k + 4) begin
+      // Frames one pair earlier, sign bits, once the line holds no output
+      // of halfband 2 from before the skip
+      if (s >= skip_k + HISTORY_FRAMES) begin
         logic [3:0] signs;
         lane_frame = s + 2;
         signs = {shifted_i[s - s0] < 0, 1'b0, shifted_q[s - s0] < 0, 1'b0};
@@ -1828,8 +1910,9 @@ module ddc_tb;
       end
     end
 
-    // After the wrap: sign bits as the model from lane frame X + 7
-    for (int f = wrap_x + 7; f <= stop_frame; f++) begin
+    // After the wrap: sign bits as the model from the output of frame
+    // X + HISTORY_FRAMES, in lane frame X + 3 + HISTORY_FRAMES
+    for (int f = wrap_x + 3 + HISTORY_FRAMES; f <= stop_frame; f++) begin
       logic [3:0] signs;
       if (!phase0.exists(f) || f - latency > stop_frame) continue;
       signs = {z_i[f - latency - s0] < 0, 1'b0, z_q[f - latency - s0] < 0, 1'b0};
@@ -2409,6 +2492,12 @@ module ddc_tb;
     write_lane_sel(32'h9C);
     wait_frames(8);
 
+    // Staging words above a 64-bit row: held through the row writes of the
+    // four sets, whose outputs match the model's 64-bit rows
+    for (int word = ROW_WORDS; word < 4; word++)
+      reg_expect(12'(A_COEF_DATA0 + word), 32'h1111_1111 * (word + 3),
+                 $sformatf("COEF_DATA%0d held through row writes", word));
+
     // COEF_CMD to a running band is refused and leaves the row
     write_row(1, 21 * 4, random_row(), 1'b1);
     write_run(32'hD);
@@ -2417,6 +2506,12 @@ module ddc_tb;
     if (after !== bands[1].rows[21][0])
       fail("row of a running band changed by a refused COEF_CMD");
     reg_expect(A_COEF_CMD, 32'h0000_0154, "COEF_CMD reads the last read command");
+
+    // Above the row again: 0 after the read, then held as written
+    for (int word = ROW_WORDS; word < 4; word++) begin
+      reg_write(12'(A_COEF_DATA0 + word), 32'hA5C3_0000 | 32'(word));
+      reg_expect(12'(A_COEF_DATA0 + word), 32'hA5C3_0000 | 32'(word), $sformatf("COEF_DATA%0d written after a row read", word));
+    end
     wait_frames(4);
     check_epoch("registers");
   endtask

@@ -1,8 +1,8 @@
 diff --git a/model/ddc_model_pkg.sv b/model/ddc_model_pkg.sv
-index 2b3b627..50bcdab 100644
+index 171eaaa..11cca58 100644
 --- a/model/ddc_model_pkg.sv
 +++ b/model/ddc_model_pkg.sv
-@@ -339,6 +339,7 @@ package ddc_model_pkg;
+@@ -374,6 +374,7 @@ package ddc_model_pkg;
      int         window;
      int         target;
      int         step;
@@ -10,7 +10,7 @@ index 2b3b627..50bcdab 100644
  
      function void start(quant_cfg_t cfg_in);
        cfg       = cfg_in;
-@@ -368,9 +369,17 @@ package ddc_model_pkg;
+@@ -403,9 +404,17 @@ package ddc_model_pkg;
        bit_q = int'(mag_q) >= threshold;
        count += bit_i + bit_q;
        done++;

@@ -1,7 +1,7 @@
 diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
 --- a/tb/ddc_tb.sv
 +++ b/tb/ddc_tb.sv
-@@ -361,6 +361,7 @@
+@@ -365,6 +365,7 @@
    int access_hi;
    int ack_frame;
    int ack_count;
@@ -9,7 +9,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
    int ack_cycle_cfg;
    int cfg_cycle;
    bit port_busy;
-@@ -390,8 +391,9 @@
+@@ -394,8 +395,9 @@
        int index;
        index = (fs_rise_index + 16 - k) % 16;
        if (fs_rise_time[index] < cfg_rise_time) begin
@@ -21,7 +21,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
          return;
        end
      end
-@@ -510,6 +512,22 @@
+@@ -514,6 +516,22 @@
      bit value;
    } blank_event_t;
  
@@ -44,7 +44,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
    logic [31:0]   run_reg;
    logic [31:0]   set_reg;
    logic [31:0]   lane_sel_reg;
-@@ -529,6 +547,8 @@
+@@ -533,6 +551,8 @@
    int            ignore_hi [4][$];
    qinv_event_t   qinv_events [4][$];
    blank_event_t  blank_events [4][$];
@@ -53,7 +53,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
    bit            epoch_blank [4];
    bit            epoch_qinv [4];
    int            epoch_set;
-@@ -572,6 +592,8 @@
+@@ -576,6 +596,8 @@
      end
      epoch_set      = set_reg;
      epoch_lane_sel = lane_sel_reg;
@@ -62,7 +62,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
    endfunction
  
    task automatic write_run(input logic [31:0] value);
-@@ -840,6 +862,9 @@
+@@ -912,6 +934,9 @@
  
    int pred [4][int];
  
@@ -72,7 +72,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
    // Band that drives a lane in a frame, or -1 while a LANE_SEL write lands
    function automatic int lane_band(int lane, int at_frame, output int old_band, output int new_band);
      logic [31:0] value;
-@@ -942,6 +967,7 @@
+@@ -1014,6 +1039,7 @@
          nibble     = quant.quantize(z_i[k], z_q[k], model.qinv_for(lane_frame));
          if (keep) pred[band][lane_frame] = nibble;
          if (keep && lane_frame == last) threshold_after[band] = quant.threshold;
@@ -80,7 +80,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
          if (observed.exists(lane_frame)) begin
            if (observed[lane_frame] != nibble && !(qinv_open(band, lane_frame) && observed[lane_frame] == (nibble ^ 4'b0010))) begin
              miss_frame    = lane_frame;
-@@ -1202,6 +1228,7 @@
+@@ -1274,6 +1300,7 @@
      outputs = lane_outs.size();
      last_frame = frame;
      foreach (pred[b]) pred[b].delete();
@@ -88,7 +88,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
      foreach (lane_outs[k]) begin
        int band;
        int old_band;
-@@ -1719,6 +1746,10 @@
+@@ -1800,6 +1827,10 @@
      return -1;
    endfunction
  
@@ -99,7 +99,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
    // Lane of a band after a DIVTEST skip and the resync that realigns it.
    // The outputs the skip leaves undefined are passed over, and only sign
    // bits are compared while the threshold has taken undefined counts.
-@@ -1743,7 +1774,9 @@
+@@ -1824,7 +1855,9 @@
      foreach (slip_outs[k]) if (slip_outs[k].lane == band) phase3[slip_outs[k].frame] = slip_outs[k].nibble;
  
      // Cadence under each landing edge and each resync frame the figures allow
@@ -110,7 +110,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
      for (int late = 0; late < 2 && !found; late++) begin
        int edge_k;
        edge_k = skip_edges(skip_frame, skip_count, late);
-@@ -1773,6 +1806,8 @@
+@@ -1854,6 +1887,8 @@
                       band, skip_count, skip_frame, resync_count, resync_frame));
        return;
      end
@@ -119,7 +119,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
      $display("INFO: band %0d skips at count %0d of frame %0d and wraps in frame %0d", band, 4 * skip_p + 2,
               skip_k, wrap_x);
  
-@@ -2043,6 +2078,490 @@
+@@ -2126,6 +2161,490 @@
      check_epoch("after rst_fs_n");
    endtask
  
@@ -610,7 +610,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
    // Requantizer near its threshold, windows of one and two outputs.
    // Taps of -2 to 2 keep each polyphase sum within a few hundred of 0, so the
    // sign bit turns on the low bits of every product. Taps up to 1000 keep z
-@@ -2425,65 +2944,90 @@
+@@ -2520,65 +3039,90 @@
    // Main
    // ==========================================================================
  
@@ -752,7 +752,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
  
      fs_low_ps  = int'(period_ns * 1000.0) / 2;
      fs_high_ps = int'(period_ns * 1000.0) - fs_low_ps;
-@@ -2502,13 +3046,12 @@
+@@ -2597,13 +3141,12 @@
        "reset_phase": run_reset_phase();
        "nco_carry":   run_nco_carry();
        "qinv":        run_qinv();

@@ -33,8 +33,8 @@ FORCE:
 # Band synthesis
 # ---------------------------------------------------------------------------
 
-BAND_SYNTH := $(BUILD)/synth/ddc_band
-BAND_DIR   := $(BUILD)/ddc_band
+BAND_SYNTH := $(BUILD)/synth/$(BAND_TOP)
+BAND_DIR   := $(BUILD)/$(BAND_TOP)
 STAGE_DIR  := $(BAND_DIR)/stages
 
 # The power recovery stage writes the band's final database.
@@ -192,18 +192,18 @@ define stream_band
 	    --output $(2)/asap7.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) \
 	    --reference-dir $(patsubst %/,%,$(dir $(1))) > $(2)/tech.log 2>&1
 	@klayout -zz -rd design_name=$(BAND_TOP) -rd in_def=$(1) \
-	    -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(2)/ddc_band.gds \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(2)/$(BAND_TOP).gds \
 	    -rd tech_file=$(2)/asap7.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(2)/stream.log 2>&1 \
 	    || { tail -20 $(2)/stream.log; exit 1; }
 	@if grep -i "error\|warn" $(2)/stream.log | grep -v "DEF UNITS does not match reader DBU"; then \
 	    echo "gds: the stream log has the messages above"; exit 1; fi
-	@mv $(2)/ddc_band.gds $(3)
+	@mv $(2)/$(BAND_TOP).gds $(3)
 	@ls -l $(3)
 endef
 
 $(BAND_GDS): $(BAND_FINAL).odb
-	@echo "gds: ddc_band"
+	@echo "gds: $(BAND_TOP)"
 	$(call stream_band,$(BAND_FINAL).def,$(STREAM_DIR),$@)
 
 .PHONY: band-gds band-final
@@ -211,14 +211,14 @@ band-gds: $(BAND_GDS)
 band-final: $(BAND_GDS)
 
 # Routing layers of the final GDS, drawn by KLayout
-doc/images/ddc_band_routed.png: $(BAND_GDS) flow/ddc_band/picture.py
+doc/images/$(BAND_TOP)_routed.png: $(BAND_GDS) flow/ddc_band/picture.py
 	@mkdir -p doc/images
 	@PICTURE_GDS=$(BAND_GDS) PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
 	    klayout -zz -r flow/ddc_band/picture.py
 	@ls -l $@
 
 # The same with the spare cells and register clock gates outlined
-doc/images/ddc_band_marked.png: $(BAND_GDS) $(BAND_FINAL).odb flow/ddc_band/marked_picture.py flow/ddc_band/marked_cells.tcl
+doc/images/$(BAND_TOP)_marked.png: $(BAND_GDS) $(BAND_FINAL).odb flow/ddc_band/marked_picture.py flow/ddc_band/marked_cells.tcl
 	@mkdir -p doc/images
 	@MARKED_DB=$(BAND_FINAL).odb MARKED_OUT=$(BAND_DIR)/marked_cells.txt \
 	    $(PNR_CMD) flow/ddc_band/marked_cells.tcl > $(BAND_DIR)/marked_cells.log 2>&1 \
@@ -228,7 +228,7 @@ doc/images/ddc_band_marked.png: $(BAND_GDS) $(BAND_FINAL).odb flow/ddc_band/mark
 	@ls -l $@
 
 .PHONY: band-picture
-band-picture: doc/images/ddc_band_routed.png doc/images/ddc_band_marked.png
+band-picture: doc/images/$(BAND_TOP)_routed.png doc/images/$(BAND_TOP)_marked.png
 
 # ---------------------------------------------------------------------------
 # Band views
@@ -238,7 +238,7 @@ band-picture: doc/images/ddc_band_routed.png doc/images/ddc_band_marked.png
 # placement parasitics. Each corner's Liberty comes from a session of its own.
 export VIEW_DIR := $(BAND_DIR)/views
 VIEW_CORNERS := SS TT FF
-BAND_VIEW_FILES := $(addprefix $(VIEW_DIR)/ddc_band,.lef .v .def $(VIEW_CORNERS:%=_%.lib))
+BAND_VIEW_FILES := $(addprefix $(VIEW_DIR)/$(BAND_TOP),.lef .v .def $(VIEW_CORNERS:%=_%.lib))
 
 VIEW_SCRIPTS := flow/ddc_band/abstract.tcl flow/ddc_band/timing_view.tcl flow/common/corners.tcl
 
@@ -256,9 +256,9 @@ write_views = \
 $(BAND_VIEW_FILES) &: $(STAMPS)/views.hash
 	@mkdir -p $(VIEW_DIR)
 	@if [ $(VIEW_DIR)/routed.txt -nt $(STAGE_DIR)/6_place.odb ]; then \
-	    echo "views: ddc_band, routed views kept"; touch $(BAND_VIEW_FILES); \
+	    echo "views: $(BAND_TOP), routed views kept"; touch $(BAND_VIEW_FILES); \
 	else \
-	    echo "views: ddc_band"; rm -f $(VIEW_DIR)/routed.txt; \
+	    echo "views: $(BAND_TOP)"; rm -f $(VIEW_DIR)/routed.txt; \
 	    $(call write_views,6_place,placement,views); \
 	fi
 	@ls $(BAND_VIEW_FILES)
@@ -278,10 +278,10 @@ $(STAMPS)/views_routed.hash: FORCE $(BAND_FINAL).odb
 
 $(ROUTED_VIEWS): $(STAMPS)/views_routed.hash $(BAND_GDS)
 	@mkdir -p $(VIEW_DIR)
-	@echo "views: ddc_band, routed"
+	@echo "views: $(BAND_TOP), routed"
 	@$(call write_views,$(notdir $(BAND_FINAL)),extracted,views_routed)
-	@cp $(BAND_GDS) $(VIEW_DIR)/ddc_band.gds
-	@ls $(BAND_VIEW_FILES) $(VIEW_DIR)/ddc_band.gds $(VIEW_CORNERS:%=$(VIEW_DIR)/ddc_band_%.spef) | tee $@.new
+	@cp $(BAND_GDS) $(VIEW_DIR)/$(BAND_TOP).gds
+	@ls $(BAND_VIEW_FILES) $(VIEW_DIR)/$(BAND_TOP).gds $(VIEW_CORNERS:%=$(VIEW_DIR)/$(BAND_TOP)_%.spef) | tee $@.new
 	@mv $@.new $@
 
 .PHONY: band-views-routed
@@ -307,7 +307,7 @@ band-equiv-case: $(STAGE_DIR)/6_place.odb
 	fi; echo "ok   equiv_swap: rejected"
 
 band-early: $(STAGE_DIR)/6_place.odb
-	$(SIGNOFF_CMD) run signoff/ddc_band.toml --early $(STAGE_DIR)/6_place.def
+	$(SIGNOFF_CMD) run signoff/$(BAND_TOP).toml --early $(STAGE_DIR)/6_place.def
 
 # The whole sign-off of the routed band, and its timing and electrical
 # checks alone between layout changes, each in a folder of its own
@@ -315,10 +315,10 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff-band signoff-band-timing
 signoff-band: $(BAND_GDS)
-	$(SIGNOFF_CMD) run signoff/ddc_band.toml --out $(BUILD)/signoff/ddc_band -j $(SIGNOFF_JOBS) --record
+	$(SIGNOFF_CMD) run signoff/$(BAND_TOP).toml --out $(BUILD)/signoff/$(BAND_TOP) -j $(SIGNOFF_JOBS) --record
 
 signoff-band-timing: $(BAND_GDS)
-	$(SIGNOFF_CMD) run signoff/ddc_band.toml --only slack,electrical --out $(BUILD)/signoff/band_timing \
+	$(SIGNOFF_CMD) run signoff/$(BAND_TOP).toml --only slack,electrical --out $(BUILD)/signoff/$(BAND_TOP)_timing \
 	    -j $(SIGNOFF_JOBS)
 
 band-floorplan-check: $(STAGE_DIR)/6_place.odb
@@ -412,6 +412,7 @@ spare-list-cases:
 include flow/handoff.mk
 include flow/power.mk
 include flow/eco_qrail.mk
+include flow/ddc16.mk
 
 # ---------------------------------------------------------------------------
 # Entry points

@@ -20,20 +20,25 @@ ECO_SOURCES := $(shell git ls-files $(ECO_COPIED) 2>/dev/null)
 $(ECO_DIR)/sources.hash: FORCE
 	$(call stamp,$@,$(ECO_PATCHES) $(ECO_SOURCES),$(ECO_COPIED))
 
-$(ECO_SRC)/applied.txt: $(ECO_DIR)/sources.hash
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	    patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch \
+# $(call patched_copy,SOURCE_DIR,PATCHES)
+define patched_copy
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp -r --parents $(ECO_SOURCES) $(1)/
+	@for patch in $(2); do \
+	    patch -s -d $(1) -p1 --no-backup-if-mismatch < $$patch \
 	        || { echo "FAIL eco: $$patch does not apply"; exit 1; }; \
 	    echo "applied: $$patch"; \
 	done
-	@find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep . && { echo "FAIL eco: rejects left"; exit 1; } || true
-	@for json in $(ECO_SRC)/designs/*.json; do \
-	    sed -i -E 's#"((rtl|model|tb|constraints)/[^"]*)"#"$(ECO_SRC)/\1"#' $$json; \
+	@find $(1) -name '*.rej' -o -name '*.orig' | grep . && { echo "FAIL eco: rejects left"; exit 1; } || true
+	@for json in $(1)/designs/*.json; do \
+	    sed -i -E 's#"((rtl|model|tb|constraints)/[^"]*)"#"$(1)/\1"#' $$json; \
 	done
-	@cd $(ECO_SRC) && find . -type f | sort > applied.txt
+	@cd $(1) && find . -type f | sort > applied.txt
+endef
+
+$(ECO_SRC)/applied.txt: $(ECO_DIR)/sources.hash
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 .PHONY: eco-qrail-sources
 eco-qrail-sources: $(ECO_SRC)/applied.txt

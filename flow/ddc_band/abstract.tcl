@@ -11,6 +11,6 @@ file mkdir $views
 
 # Every layer from M1 to M6 is blocked over the whole outline, so the top
 # routes over the band on M7 and above only, whatever the band routes later.
-write_abstract_lef -bloat_occupied_layers $views/ddc_band.lef
-write_verilog $views/ddc_band.v
-write_def $views/ddc_band.def
+write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
+write_verilog $views/$::env(TOP).v
+write_def $views/$::env(TOP).def

@@ -2,18 +2,34 @@
 # config.mk : band partition settings by stage
 # ===========================================================================
 
-BAND_TOP     := ddc_band
-BAND_TAPS    ?= 32
+# The 2.x part (PART=ddc) builds from the sources as committed. The 16-tap
+# derivative (PART=ddc16) builds from the release 2.1 copy with its own
+# patch set applied (make ddc16-sources), and differs only in the values
+# set under its name here.
+PART ?= ddc
 
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
 
-BAND_RTL := rtl/common/clock_gate.sv rtl/common/clock_mux.sv \
-            rtl/common/reset_sync.sv rtl/common/sync_cell.sv \
-            $(sort $(wildcard rtl/band/*.sv))
-BAND_SDC_FUNC  := constraints/ddc_band/func.sdc
-BAND_SDC_SHIFT := constraints/ddc_band/shift.sdc
+BAND_COMMON := rtl/common/clock_gate.sv rtl/common/clock_mux.sv \
+               rtl/common/reset_sync.sv rtl/common/sync_cell.sv
+BAND_UNITS  := $(addprefix rtl/band/,band_clocks.sv band_regs.sv halfband_fs.sv halfband_h.sv \
+                   mixer.sv nco.sv polyphase.sv requantizer.sv sincos_table.sv)
+
+ifeq ($(PART),ddc16)
+BAND_TOP    := ddc16_band
+BAND_TAPS   := 16
+BAND_SOURCE := $(BUILD)/ddc16/src/
+else
+BAND_TOP    := ddc_band
+BAND_TAPS   ?= 32
+BAND_SOURCE :=
+endif
+
+BAND_RTL       := $(addprefix $(BAND_SOURCE),$(BAND_COMMON) $(sort $(BAND_UNITS) rtl/band/$(BAND_TOP).sv))
+BAND_SDC_FUNC  := $(BAND_SOURCE)constraints/ddc_band/func.sdc
+BAND_SDC_SHIFT := $(BAND_SOURCE)constraints/ddc_band/shift.sdc
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -61,9 +77,14 @@ SCAN_BUF_FANOUT := 24
 PLACE_DENSITY := 0.66
 PLACE_SEED    := 1
 
-# Spare groups 4 by 4 over the core, each cell centre within
-# SPARE_TOLERANCE (um) of its grid point
+# Spare groups about 22 x 11 um apart over the core (4 by 4 in the 32-tap
+# band, 4 by 3 in the 16-tap one), each cell centre within SPARE_TOLERANCE
+# (um) of its grid point
+ifeq ($(PART),ddc16)
+SPARE_GRID      := array 4 3
+else
 SPARE_GRID      := array 4 4
+endif
 SPARE_TOLERANCE := 3.0
 
 # ---------------------------------------------------------------------------

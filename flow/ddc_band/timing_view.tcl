@@ -21,8 +21,8 @@ apply_layer_settings
 set ::timing_view 1
 if {[env_setting VIEW_PARASITICS] eq "extracted"} {
     extract_parasitics -ext_model_file [env_setting KIT_RCX]
-    write_spef $views/ddc_band_$corner.spef
-    read_spef $views/ddc_band_$corner.spef
+    write_spef $views/$::env(TOP)_$corner.spef
+    read_spef $views/$::env(TOP)_$corner.spef
     read_constraints_checked
     set source "the routed band, propagated clocks and extracted wires"
 } else {
@@ -35,5 +35,5 @@ if {[env_setting VIEW_PARASITICS] eq "extracted"} {
     set source "the placed band, ideal clocks"
 }
 
-write_timing_model -library_name ddc_band_$corner $views/ddc_band_$corner.lib
-puts "views: ddc_band_$corner.lib from $source"
+write_timing_model -library_name $::env(TOP)_$corner $views/$::env(TOP)_$corner.lib
+puts "views: $::env(TOP)_$corner.lib from $source"

@@ -1,7 +1,7 @@
 diff --git a/designs/ddc_band.json b/designs/ddc16_band.json
 similarity index 92%
-copy from designs/ddc_band.json
-copy to designs/ddc16_band.json
+rename from designs/ddc_band.json
+rename to designs/ddc16_band.json
 index 9e87cf1..7a5c831 100644
 --- a/designs/ddc_band.json
 +++ b/designs/ddc16_band.json
@@ -43,8 +43,8 @@ index 9e87cf1..7a5c831 100644
      "instance": "dut.u_band_l1",
 diff --git a/designs/ddc_top.json b/designs/ddc16_top.json
 similarity index 91%
-copy from designs/ddc_top.json
-copy to designs/ddc16_top.json
+rename from designs/ddc_top.json
+rename to designs/ddc16_top.json
 index 5e809cd..65f5723 100644
 --- a/designs/ddc_top.json
 +++ b/designs/ddc16_top.json

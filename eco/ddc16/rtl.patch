@@ -1,7 +1,7 @@
 diff --git a/rtl/band/ddc_band.sv b/rtl/band/ddc16_band.sv
 similarity index 98%
-copy from rtl/band/ddc_band.sv
-copy to rtl/band/ddc16_band.sv
+rename from rtl/band/ddc_band.sv
+rename to rtl/band/ddc16_band.sv
 index f31adb9..8f1608e 100644
 --- a/rtl/band/ddc_band.sv
 +++ b/rtl/band/ddc16_band.sv
@@ -82,8 +82,8 @@ index e2fe758..c6ff2d3 100644
      clock_gate u_cg_read_hold (
 diff --git a/rtl/top/coef_ram.sv b/rtl/top/ddc16_coef_ram.sv
 similarity index 81%
-copy from rtl/top/coef_ram.sv
-copy to rtl/top/ddc16_coef_ram.sv
+rename from rtl/top/coef_ram.sv
+rename to rtl/top/ddc16_coef_ram.sv
 index 60397cb..7e2f741 100644
 --- a/rtl/top/coef_ram.sv
 +++ b/rtl/top/ddc16_coef_ram.sv
@@ -119,8 +119,8 @@ index 60397cb..7e2f741 100644
      .we_in   (write_enable),
 diff --git a/rtl/top/ddc_top.sv b/rtl/top/ddc16_top.sv
 similarity index 96%
-copy from rtl/top/ddc_top.sv
-copy to rtl/top/ddc16_top.sv
+rename from rtl/top/ddc_top.sv
+rename to rtl/top/ddc16_top.sv
 index db2de0b..999b478 100644
 --- a/rtl/top/ddc_top.sv
 +++ b/rtl/top/ddc16_top.sv

@@ -2,13 +2,21 @@
 # rules.mk : ddc_top synthesis, floorplan and placement
 # ===========================================================================
 
-TOP_DIR     := flow/ddc_top
-TOP_BUILD   := build/ddc_top
-TOP_FINAL   := $(TOP_BUILD)/7_power
-TOP_SDC     := constraints/ddc_top/func.sdc
-TOP_THREADS ?= 4
+ifeq ($(PART),ddc16)
+TOP_NAME := ddc16_top
+TOP_RTL   = $(addprefix $(BAND_SOURCE),$(wildcard rtl/common/*.sv) \
+                $(filter-out rtl/top/ddc_top.sv rtl/top/coef_ram.sv,$(wildcard rtl/top/*.sv)) \
+                rtl/top/ddc16_coef_ram.sv rtl/top/ddc16_top.sv)
+else
+TOP_NAME := ddc_top
+TOP_RTL   = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
+endif
 
-TOP_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
+TOP_DIR     := flow/ddc_top
+TOP_BUILD   := $(BUILD)/$(TOP_NAME)
+TOP_FINAL   := $(TOP_BUILD)/7_power
+TOP_SDC     := $(BAND_SOURCE)constraints/ddc_top/func.sdc
+TOP_THREADS ?= 4
 
 # ---------------------------------------------------------------------------
 # Band views

@@ -8,6 +8,7 @@ SHELL       := /bin/bash
 
 THREADS ?= 8
 BUILD   := build
+PART    ?= ddc
 
 include tools/tools.mk
 include flow/common/kit.mk

@@ -31,7 +31,13 @@ LIBS_SS  := $(call corner_libs,SS)
 LIBS_TT  := $(call corner_libs,TT)
 LIBS_FF  := $(call corner_libs,FF)
 
+# One coefficient SRAM a band: 256 rows of 128 bits at 32 taps, of 64 bits
+# at 16
+ifeq ($(PART),ddc16)
+SRAM_NAME    := fakeram_256x64
+else
 SRAM_NAME    := fakeram_256x128
+endif
 SRAM_LIB     := $(KIT_LIB)/$(SRAM_NAME).lib
 SRAM_LEF     := $(KIT_LEF)/$(SRAM_NAME).lef
 

@@ -6,8 +6,6 @@
 # derivative (PART=ddc16) builds from the release 2.1 copy with its own
 # patch set applied (make ddc16-sources), and differs only in the values
 # set under its name here.
-PART ?= ddc
-
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------

@@ -82,6 +82,8 @@ if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN) ne ""} {
             set master [[$inst getMaster] getName]
             if {$master eq [env_setting SCAN_CELL] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
+            } elseif {[[$inst getMaster] isBlock] && [string match "scan_in*" [[$iterm getMTerm] getName]]} {
+                lappend found [list band $iterm]
             } elseif {[string match "scan_out_gate_*" [$inst getName]]} {
                 lappend found [list gate $inst]
             } elseif {[regexp {^(BUF|INV|HB)} $master]} {
@@ -99,8 +101,11 @@ if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN) ne ""} {
         return $found
     }
 
+    # Chains 0 to 7 run from scan_in through SCAN_BAND_HEAD top flops into
+    # their band's scan_in pin, which the chain's own number names.
+    set head_flops [env_setting SCAN_BAND_HEAD]
     set seen 0
-    foreach chain {8 9} {
+    foreach chain {0 1 2 3 4 5 6 7 8 9} {
         set bterm [$block findBTerm "scan_in\[$chain\]"]
         if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fault "scan_in\[$chain\] drives nothing"; continue }
         set net [$bterm getNet]
@@ -126,16 +131,24 @@ if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN) ne ""} {
                     }
                 }
                 port { set ended [$object getName] }
+                band { set ended "[[$object getInst] getName]/[[$object getMTerm] getName]" }
             }
             if {$ended eq "" && $net eq "NULL"} { set ended "an open output" }
             if {$length > 100000} { set ended "a loop" }
         }
-        if {$ended ne "scan_out\[$chain\]"} { fault "chain $chain ends at $ended after $length flops" }
+        if {$chain < 8} {
+            set band [lindex {l1 l1 l2 l2 l5 l5 e6 e6} $chain]
+            set expected "u_band_$band/scan_in\[[expr {$chain % 2}]\]"
+            if {$ended ne $expected} { fault "chain $chain ends at $ended after $length flops, not at $expected" }
+            if {$length != $head_flops} { fault "chain $chain has $length top flops ahead of its band, not $head_flops" }
+        } elseif {$ended ne "scan_out\[$chain\]"} {
+            fault "chain $chain ends at $ended after $length flops"
+        }
         incr seen $length
-        append chain_note ", chain $chain of $length flops"
+        if {$chain >= 8 || $length > 0} { append chain_note ", chain $chain of $length flops" }
     }
     if {$seen != $flops} {
-        fault "chains 8 and 9 hold $seen of $flops top scan flops, $spare_flops spare flops apart"
+        fault "chains 0 to 9 hold $seen of $flops top scan flops, $spare_flops spare flops apart"
     }
     append chain_note ", $flops top scan flops on them, $spare_flops spare flops apart"
 }

@@ -26,8 +26,9 @@ proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
 # Outline
 # ---------------------------------------------------------------------------
 
-set band_master [$db findMaster ddc_band]
-set sram_master [$db findMaster fakeram_256x128]
+set band_name   [env_setting BAND_MASTER]
+set band_master [$db findMaster $band_name]
+set sram_master [$db findMaster [env_setting SRAM_NAME]]
 set band_width  [microns [$band_master getWidth]]
 set band_height [microns [$band_master getHeight]]
 set sram_width  [microns [$sram_master getWidth]]
@@ -77,8 +78,8 @@ set band_x {}
 
 foreach name $band_names index {0 1 2 3} {
     set inst [$block findInst u_band_$name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "ddc_band"} {
-        error "floorplan.tcl: no ddc_band instance u_band_$name"
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $band_name} {
+        error "floorplan.tcl: no $band_name instance u_band_$name"
     }
     set x [expr {$core_x0 + $index * $band_step}]
     lappend band_x $x
@@ -101,7 +102,7 @@ foreach mterm [$band_master getMTerms] {
     set coef_low  [expr {min($coef_low, [microns [$box xMin]])}]
     set coef_high [expr {max($coef_high, [microns [$box xMax]])}]
 }
-if {$coef_high < $coef_low} { error "floorplan.tcl: ddc_band has no coef_data pins" }
+if {$coef_high < $coef_low} { error "floorplan.tcl: $band_name has no coef_data pins" }
 
 set sram_gap [env_setting SRAM_GAP]
 if {($coef_low + $coef_high) / 2.0 < $band_width / 2.0} {

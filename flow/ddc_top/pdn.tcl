@@ -75,11 +75,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [env_setting CUT_PITCH_M8_
 # ---------------------------------------------------------------------------
 
 # The bands' M6 supply pins meet the vertical M7 straps that cross them.
-define_pdn_grid -macro -cells ddc_band -name band -voltage_domains CORE -halo {0 0 0 0}
+define_pdn_grid -macro -cells [env_setting BAND_MASTER] -name band -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid band -layers {M6 M7} -cut_pitch [env_setting CUT_PITCH_M6_M7]
 
 # The SRAMs' horizontal M4 straps meet the strip's M5 straps.
-define_pdn_grid -macro -cells fakeram_256x128 -name sram -voltage_domains CORE -halo {0 0 0 0}
+define_pdn_grid -macro -cells [env_setting SRAM_NAME] -name sram -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

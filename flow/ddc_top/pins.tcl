@@ -29,7 +29,7 @@ foreach row [$pin_block getRows] {
 }
 set sram_top 0.0
 foreach inst [$pin_block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    if {[[$inst getMaster] getName] eq [env_setting SRAM_NAME]} {
         set sram_top [expr {max($sram_top, [to_microns [[$inst getBBox] yMax]])}]
     }
 }

@@ -88,7 +88,7 @@ foreach row [$report_block getRows] { set strip_top [expr {max($strip_top, [[$ro
 set band_bottom [[instance_box u_band_l1] yMin]
 set sram_top 0
 foreach inst [$report_block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} { set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}] }
+    if {[[$inst getMaster] getName] eq [env_setting SRAM_NAME]} { set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}] }
 }
 puts $out [format "  %-28s %8.3f" "strip top to bands" [expr {($band_bottom - $strip_top) / double($report_dbu)}]]
 puts $out [format "  %-28s %8.3f" "SRAM tops to strip top" [expr {($strip_top - $sram_top) / double($report_dbu)}]]

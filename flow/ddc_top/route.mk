@@ -10,7 +10,7 @@ TOP_REPORTS := $(TOP_BUILD)/reports
 
 top_route_env = REPORT_DIR=$(TOP_REPORTS) LIBS_FF='$(LIBS_FF)' \
     MACRO_LIBS_SS='$(SRAM_LIB) $(BAND_LIB_SS)' MACRO_LIBS_FF='$(SRAM_LIB) $(BAND_LIB_FF)' \
-    KIT_RCX=$(KIT_RCX) SHIFT_SDC=constraints/ddc_top/shift.sdc
+    KIT_RCX=$(KIT_RCX) SHIFT_SDC=$(BAND_SOURCE)constraints/ddc_top/shift.sdc
 
 # Clock tree (ps). The band latencies are the midpoints of the routed
 # band's clk_fs and clk_q register ranges behind its pin at SS in run B17
@@ -63,7 +63,7 @@ TOP_ROUTE_SCRIPTS := $(TOP_DIR)/corners.tcl flow/common/corners.tcl flow/common/
 define top_stage
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(3).odb $(TOP_DIR)/$(2).tcl $(TOP_ROUTE_SCRIPTS)
 	@mkdir -p $(TOP_REPORTS)
-	@echo "stage: ddc_top $(1)"
+	@echo "stage: $(TOP_NAME) $(1)"
 	@env $$(top_env) $$(top_route_env) $$(top_cts_env) $$(top_adc_env) $$(top_skew_env) $$(top_grt_env) $(4) \
 	    $$(call run_pnr,$(TOP_DIR)/$(2).tcl,$(TOP_BUILD)/$(1).log)
 	@grep -h "^trunk:\|^band:\|^root:\|^divider:\|^adc:\|^skew:\|^sram:\|^forward:\|^bypass:\|^slack:\|^route:\|^taps:" \
@@ -98,23 +98,23 @@ define stream_top
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) \
 	    --output $(2)/asap7.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(3) \
 	    --reference-dir $(patsubst %/,%,$(dir $(1))) > $(2)/tech.log 2>&1
-	@GDS_ALLOW_EMPTY=$(SRAM_NAME) klayout -zz -rd design_name=ddc_top -rd in_def=$(1) \
-	    -rd in_files="$(KIT_GDS) $(4)" -rd seal_file="" -rd out_file=$(2)/ddc_top.gds \
+	@GDS_ALLOW_EMPTY=$(SRAM_NAME) klayout -zz -rd design_name=$(TOP_NAME) -rd in_def=$(1) \
+	    -rd in_files="$(KIT_GDS) $(4)" -rd seal_file="" -rd out_file=$(2)/$(TOP_NAME).gds \
 	    -rd tech_file=$(2)/asap7.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(2)/stream.log 2>&1 \
 	    || { tail -20 $(2)/stream.log; exit 1; }
 	@if grep -i "error\|warn" $(2)/stream.log | grep -v "DEF UNITS does not match reader DBU" \
 	        | grep -v "LEF Cell '$(SRAM_NAME)' ignored. Matches GDS_ALLOW_EMPTY"; then \
 	    echo "gds: the stream log has the messages above"; exit 1; fi
-	@mv $(2)/ddc_top.gds $(5)
+	@mv $(2)/$(TOP_NAME).gds $(5)
 	@ls -l $(5)
 endef
 
 $(TOP_GDS): $(TOP_FINAL).odb
-	@echo "gds: ddc_top"
+	@echo "gds: $(TOP_NAME)"
 	$(call stream_top,$(TOP_FINAL).def,$(TOP_STREAM),$(BAND_LEF),$(BAND_GDS_VIEW),$@)
 
-doc/images/ddc_top_routed.png: $(TOP_GDS) flow/ddc_band/picture.py
+doc/images/$(TOP_NAME)_routed.png: $(TOP_GDS) flow/ddc_band/picture.py
 	@mkdir -p doc/images
 	@PICTURE_GDS=$(TOP_GDS) PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
 	    klayout -zz -r flow/ddc_band/picture.py
@@ -132,15 +132,15 @@ ddc_top-route: $(TOP_BUILD)/5_route.odb
 ddc_top-eco: $(TOP_BUILD)/5_eco.odb
 ddc_top-final: $(TOP_BUILD)/6_final.odb
 ddc_top-gds: $(TOP_GDS)
-ddc_top-routed-picture: doc/images/ddc_top_routed.png
+ddc_top-routed-picture: doc/images/$(TOP_NAME)_routed.png
 
 # The top's drop analysis takes each band's power from the band's own
 # sign-off report, and loads the bands with nothing when it is missing.
 # Under make signoff the band's run therefore comes first, also with -j.
 signoff-top: $(TOP_GDS) | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-band)
-	@test -s $(BUILD)/signoff/ddc_band/report.json \
+	@test -s $(BUILD)/signoff/$(BAND_TOP)/report.json \
 	    || { echo "signoff-top: no band sign-off report, run make signoff-band first"; exit 1; }
-	$(SIGNOFF_CMD) run signoff/ddc_top.toml --out $(BUILD)/signoff/ddc_top -j $(SIGNOFF_JOBS) --record
+	$(SIGNOFF_CMD) run signoff/$(TOP_NAME).toml --out $(BUILD)/signoff/$(TOP_NAME) -j $(SIGNOFF_JOBS) --record
 
 # ---------------------------------------------------------------------------
 # Flat timing and clock report
@@ -153,11 +153,11 @@ FLAT_DIR       := $(TOP_BUILD)/flat
 FLAT_TOP_FINAL ?= $(TOP_FINAL)
 
 # $(call flat_env,CORNER,MODE,REPORT)
-flat_env = THREADS=$(TOP_THREADS) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORT=$(3) \
+flat_env = THREADS=$(TOP_THREADS) FLAT_TOP_NAME=$(TOP_NAME) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORT=$(3) \
     FLAT_LIBS='$(LIBS_$(1)) $(SRAM_LIB)' \
-    FLAT_BAND_NETLIST=$(BAND_NETLIST) FLAT_BAND_SPEF=$(VIEW_DIR)/ddc_band_$(1).spef \
+    FLAT_BAND_NETLIST=$(BAND_NETLIST) FLAT_BAND_SPEF=$(VIEW_DIR)/$(BAND_TOP)_$(1).spef \
     FLAT_TOP_NETLIST=$(FLAT_TOP_FINAL).v FLAT_TOP_SPEF=$(FLAT_TOP_FINAL).spef \
-    FLAT_TOP_SDC=constraints/ddc_top/$(2).sdc FLAT_BAND_SDC=$(BAND_SDC_FUNC)
+    FLAT_TOP_SDC=$(BAND_SOURCE)constraints/ddc_top/$(2).sdc FLAT_BAND_SDC=$(BAND_SDC_FUNC)
 
 .PHONY: flat-timing clock-report flat-timing-cases clock-report-cases
 

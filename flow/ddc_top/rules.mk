@@ -25,12 +25,12 @@ TOP_THREADS ?= 4
 # The top reads the band views as they stand and never remakes them, so
 # that a top run cannot start the band flow. Routed views carry their own
 # list in routed.txt, and the top falls back to placement views without it.
-BAND_LEF     := $(VIEW_DIR)/ddc_band.lef
-BAND_NETLIST := $(VIEW_DIR)/ddc_band.v
-BAND_LIB_SS  := $(VIEW_DIR)/ddc_band_SS.lib
-BAND_LIB_TT  := $(VIEW_DIR)/ddc_band_TT.lib
-BAND_LIB_FF  := $(VIEW_DIR)/ddc_band_FF.lib
-BAND_GDS_VIEW := $(VIEW_DIR)/ddc_band.gds
+BAND_LEF     := $(VIEW_DIR)/$(BAND_TOP).lef
+BAND_NETLIST := $(VIEW_DIR)/$(BAND_TOP).v
+BAND_LIB_SS  := $(VIEW_DIR)/$(BAND_TOP)_SS.lib
+BAND_LIB_TT  := $(VIEW_DIR)/$(BAND_TOP)_TT.lib
+BAND_LIB_FF  := $(VIEW_DIR)/$(BAND_TOP)_FF.lib
+BAND_GDS_VIEW := $(VIEW_DIR)/$(BAND_TOP).gds
 BAND_FILES   := $(BAND_LEF) $(BAND_NETLIST) $(BAND_LIB_SS) $(BAND_LIB_TT) $(BAND_LIB_FF)
 
 $(TOP_BUILD)/band_views.hash: FORCE
@@ -44,15 +44,16 @@ $(TOP_BUILD)/band_views.hash: FORCE
 
 $(TOP_BUILD)/synth/netlist.v: THREADS = $(TOP_THREADS)
 $(TOP_BUILD)/synth/netlist.v: $(TOP_RTL) $(TOP_SDC) $(TOP_BUILD)/band_views.hash $(TOP_DIR)/rules.mk
-	@echo "synthesis: ddc_top"
-	@$(call synthesize,ddc_top,$(TOP_RTL),$(TOP_SDC),ddc_band $(SRAM_NAME), \
+	@echo "synthesis: $(TOP_NAME)"
+	@$(call synthesize,$(TOP_NAME),$(TOP_RTL),$(TOP_SDC),$(BAND_TOP) $(SRAM_NAME), \
 	    $(LIBS_SS) $(SRAM_LIB) $(BAND_LIB_SS),$(TOP_BUILD)/synth)
 
 # ---------------------------------------------------------------------------
 # Settings by stage
 # ---------------------------------------------------------------------------
 
-top_env = THREADS=$(TOP_THREADS) TOP=ddc_top STAGE_DIR=$(TOP_BUILD) \
+top_env = THREADS=$(TOP_THREADS) TOP=$(TOP_NAME) STAGE_DIR=$(TOP_BUILD) \
+    BAND_MASTER=$(BAND_TOP) SRAM_NAME=$(SRAM_NAME) SCAN_BAND_HEAD=$(SCAN_BAND_HEAD) \
     TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
     MACRO_LEFS='$(SRAM_LEF) $(BAND_LEF)' \
     LIBS_SS='$(LIBS_SS)' MACRO_LIBS='$(SRAM_LIB) $(BAND_LIB_SS)' \
@@ -63,9 +64,16 @@ top_env = THREADS=$(TOP_THREADS) TOP=ddc_top STAGE_DIR=$(TOP_BUILD) \
     FILL_CELLS='$(FILL_CELLS)'
 
 # Floorplan (um): the derivation is in the floorplan document
+ifeq ($(PART),ddc16)
+STRIP_ROWS := 200
+SCAN_BAND_HEAD := 30
+else
+STRIP_ROWS := 352
+SCAN_BAND_HEAD := 0
+endif
 top_floorplan_env = \
     CHANNEL=10.0 EDGE_MARGIN_X=5.184 EDGE_MARGIN_Y=2.16 \
-    STRIP_ROWS=352 BAND_GAP=2.16 SRAM_BOTTOM=2.16 SRAM_GAP=2.592 \
+    STRIP_ROWS=$(STRIP_ROWS) BAND_GAP=2.16 SRAM_BOTTOM=2.16 SRAM_GAP=2.592 \
     SRAM_HALO=1.08 SRAM_PIN_HALO=4.32 TAP_DISTANCE=25
 
 # Power grid (um): the derivation is in the floorplan document
@@ -95,19 +103,19 @@ $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/3_place.odb: THREADS = $(TOP_THREADS)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/netlist.v $(TOP_SDC) $(TOP_BUILD)/band_views.hash \
         $(wildcard $(TOP_DIR)/*.tcl) $(TOP_DIR)/rules.mk flow/common/setup.tcl $(PNR_HOOKS)
-	@echo "stage: ddc_top 1_floorplan"
+	@echo "stage: $(TOP_NAME) 1_floorplan"
 	@env $(top_env) $(top_floorplan_env) $(top_grid_env) \
 	    $(call run_pnr,$(TOP_DIR)/floorplan.tcl,$(TOP_BUILD)/1_floorplan.log)
 	@grep -h "^outline\|^sram\|^pins\|^grid" $(TOP_BUILD)/1_floorplan.log
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/1_floorplan.odb flow/common/spares.tcl
-	@echo "stage: ddc_top 3_place"
+	@echo "stage: $(TOP_NAME) 3_place"
 	@env $(top_env) $(top_floorplan_env) $(top_place_env) $(top_spare_env) \
 	    $(call run_pnr,$(TOP_DIR)/place.tcl,$(TOP_BUILD)/3_place.log)
 	@sed -n '/^Slack at SS/,$$p' $(TOP_BUILD)/3_place_summary.rpt
 
 # The picture is drawn by KLayout from the placed DEF, cells filled.
-doc/images/ddc_top_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_DIR)/picture.py
+doc/images/$(TOP_NAME)_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_DIR)/picture.py
 	@mkdir -p doc/images
 	@PICTURE_DEF=$(TOP_BUILD)/3_place.def PICTURE_PNG=$@ \
 	    PICTURE_LEFS='$(CELL_LEFS) $(SRAM_LEF) $(BAND_LEF)' QT_QPA_PLATFORM=offscreen \
@@ -125,10 +133,10 @@ doc/images/ddc_top_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_DIR)/picture.py
 ddc_top-synth: $(TOP_BUILD)/synth/netlist.v
 ddc_top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 ddc_top-place: $(TOP_BUILD)/3_place.odb
-ddc_top-picture: doc/images/ddc_top_placed.png
+ddc_top-picture: doc/images/$(TOP_NAME)_placed.png
 
 ddc_top-early: $(TOP_BUILD)/3_place.odb
-	$(SIGNOFF_CMD) run signoff/ddc_top.toml --early $(TOP_BUILD)/3_place.def
+	$(SIGNOFF_CMD) run signoff/$(TOP_NAME).toml --early $(TOP_BUILD)/3_place.def
 
 ddc_top-check-floorplan: THREADS = $(TOP_THREADS)
 ddc_top-check-floorplan: $(TOP_BUILD)/1_floorplan.odb

@@ -1,8 +1,9 @@
 # ===========================================================================
-# scan_stitch.tcl : chains 8 and 9 through the top's flops by location
+# scan_stitch.tcl : top flops into chains 0 to 9 by location
 # ===========================================================================
 
 set sample_chain [env_setting SCAN_SAMPLE_CHAIN]
+set head_flops   [env_setting SCAN_BAND_HEAD]
 set cfg_chain    [env_setting SCAN_CFG_CHAIN]
 set scan_cell    [env_setting SCAN_CELL]
 
@@ -94,6 +95,40 @@ if {[llength $sample_flops] && [llength $q_flops]} {
     lassign [lrange [lindex $q_flops end] 4 5] x2 y2
     if {abs($x2 - $x0) + abs($y2 - $y0) < abs($x1 - $x0) + abs($y1 - $y0)} { set q_flops [lreverse $q_flops] }
 }
+
+# Band heads: where SCAN_BAND_HEAD is above 0, each band chain k (0 to 7)
+# starts with that many top clk_fs flops, the ones nearest the band's
+# scan_in pin, walked from the farthest to the pin. They are taken out of
+# chain 8 so that the band chains and chain 8 stay within 10% of each
+# other. The count is even, so each chain keeps its polarity.
+set heads [dict create]
+if {$head_flops > 0} {
+    if {$head_flops % 2} { error "scan_stitch.tcl: SCAN_BAND_HEAD must be even" }
+    foreach band {l1 l2 l5 e6} index {0 1 2 3} {
+        set band_inst [$block findInst u_band_$band]
+        if {$band_inst eq "NULL"} { error "scan_stitch.tcl: no band u_band_$band" }
+        foreach bit {0 1} {
+            set chain [expr {2 * $index + $bit}]
+            set pin [$band_inst findITerm "scan_in\[$bit\]"]
+            if {$pin eq "NULL"} { error "scan_stitch.tcl: u_band_$band has no scan_in\[$bit\]" }
+            set pin_box [$pin getBBox]
+            set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set ranked [lsort -integer -index 0 [lmap flop $sample_flops {
+                list [expr {abs([lindex $flop 4] - $pin_x) + abs([lindex $flop 5] - $pin_y)}] $flop
+            }]]
+            if {[llength $ranked] < $head_flops} { error "scan_stitch.tcl: too few clk_fs flops for the band heads" }
+            set taken [lmap entry [lrange $ranked 0 [expr {$head_flops - 1}]] { lindex $entry 1 }]
+            set taken_names [lmap flop $taken { lindex $flop 2 }]
+            set sample_flops [lmap flop $sample_flops {
+                if {[lindex $flop 2] in $taken_names} continue
+                set flop
+            }]
+            dict set heads $chain [list $pin [lreverse $taken]]
+        }
+    }
+}
+
 set chains [dict create $sample_chain [concat $sample_flops $q_flops] $cfg_chain [dict get $members cfg]]
 
 # ---------------------------------------------------------------------------
@@ -153,5 +188,23 @@ dict for {chain flops} $chains {
     set length [llength $flops]
     puts [format "scan: chain %d of %d flops, %s at scan_out, from %s to %s" $chain $length \
         [expr {$length % 2 ? "inverted" : "true"}] [lindex $flops 0 2] [lindex $flops end 2]]
+}
+
+# Each band head runs from scan_in[k] to the band's scan_in pin, which the
+# RTL joins straight to the port.
+dict for {chain head} $heads {
+    lassign $head pin flops
+    set source_net [port_net "scan_in\[$chain\]"]
+    if {[$pin getNet] ne $source_net} { error "scan_stitch.tcl: scan_in\[$chain\] does not reach its band" }
+    $pin disconnect
+    foreach flop $flops {
+        set inst [lindex $flop 3]
+        [$inst findITerm SI] connect $source_net
+        set source_net [[$inst findITerm QN] getNet]
+        puts $order "$chain [$inst getName]"
+    }
+    $pin connect $source_net
+    puts [format "scan: chain %d begins with %d top clk_fs flops, from %s to %s" $chain [llength $flops] \
+        [lindex $flops 0 2] [lindex $flops end 2]]
 }
 close $order

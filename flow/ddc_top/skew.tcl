@@ -27,7 +27,7 @@ set corners {SS FF}
 proc band_tree_tables {corner} {
     set file ""
     foreach lib [env_setting MACRO_LIBS_$corner] {
-        if {[string match *ddc_band_* [file tail $lib]]} { set file $lib }
+        if {[string match [env_setting BAND_MASTER]_* [file tail $lib]]} { set file $lib }
     }
     if {$file eq ""} { error "skew.tcl: no band view among MACRO_LIBS_$corner" }
     set channel [open $file]

@@ -17,8 +17,8 @@ file mkdir $views
 # the chip routes no signal across the block and meets its supplies on M9.
 if {![info exists ::env(VIEW_CORNER)]} {
     read_db $stage.odb
-    write_abstract_lef -bloat_occupied_layers $views/ddc_top.lef
-    puts "views: ddc_top.lef from [file tail $stage].odb"
+    write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
+    puts "views: $::env(TOP).lef from [file tail $stage].odb"
     exit
 }
 
@@ -31,7 +31,7 @@ if {![info exists ::env(VIEW_CORNER)]} {
 # out. A driver set any other way stops the session.
 set corner [env_setting VIEW_CORNER]
 set sdc_file [env_setting FLOW_SDC]
-set copy [env_setting VIEW_WORK]/ddc_top_$corner.view.sdc
+set copy [env_setting VIEW_WORK]/$::env(TOP)_$corner.view.sdc
 file mkdir [file dirname $copy]
 
 set kept {}
@@ -79,5 +79,5 @@ foreach port {clk_att lane_clk} {
     puts [format "views: %s %s at %.1f to %.1f ps after clk_fs at its pin" $corner $port $early $late]
 }
 
-write_timing_model -library_name ddc_top_$corner $views/ddc_top_$corner.lib
-puts "views: ddc_top_$corner.lib from [file tail $stage] with extracted wires and propagated clocks"
+write_timing_model -library_name $::env(TOP)_$corner $views/$::env(TOP)_$corner.lib
+puts "views: $::env(TOP)_$corner.lib from [file tail $stage] with extracted wires and propagated clocks"

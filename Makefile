@@ -18,12 +18,17 @@ include flow/ddc_band/config.mk
 # Content stamps
 # ---------------------------------------------------------------------------
 
+# The words are quoted for the shell, so settings with quotes stamp as
+# they read.
+shell_quote = '$(subst ','\'',$(1))'
+
 # A stage runs again only when the hash of its inputs changes, so a fresh
 # checkout or a touched file with the same content rebuilds nothing.
 # $(call stamp,TARGET,FILES,WORDS)
+
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(sort $(2)); echo '$(strip $(3))'; } | sha256sum > $(1).new
+	@{ sha256sum $(sort $(2)); echo $(call shell_quote,$(strip $(3))); } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
 endef
 

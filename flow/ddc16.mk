@@ -21,4 +21,5 @@ ddc16-sources: $(DDC16_SRC)/applied.txt
 
 ifeq ($(PART),ddc16)
 $(BAND_SYNTH)/inputs.hash: $(DDC16_SRC)/applied.txt
+$(TOP_STAMPS)/synth.hash: $(DDC16_SRC)/applied.txt
 endif

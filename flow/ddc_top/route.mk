@@ -53,15 +53,21 @@ top_skew_env = \
 # Routing
 top_grt_env = ROUTE_ADJUSTMENT=0.25
 
-# A stage follows its script and the shared ones. The settings above are
-# not tracked, so a changed value needs the stage's database removed.
+# A stage follows its script, the shared ones, the stage before and the
+# settings above, by content.
 TOP_ROUTE_SCRIPTS := $(TOP_DIR)/corners.tcl flow/common/corners.tcl flow/common/setup.tcl flow/common/reroute.tcl \
     flow/common/clock_gates.tcl \
     $(PNR_HOOKS)
 
 # $(call top_stage,STAGE,SCRIPT,BEFORE,SETTINGS)
 define top_stage
-$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(3).odb $(TOP_DIR)/$(2).tcl $(TOP_ROUTE_SCRIPTS)
+$(TOP_STAMPS)/$(1).hash: FORCE $(TOP_BUILD)/$(3).odb
+	$$(call stamp,$$@,$(TOP_STAMPS)/$(3).hash $(TOP_DIR)/$(2).tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) \
+	    $(BAND_SOURCE)constraints/ddc_top/shift.sdc, \
+	    THREADS=$(TOP_THREADS) $$(top_env) $$(top_route_env) $$(top_cts_env) $$(top_adc_env) $$(top_skew_env) \
+	    $$(top_grt_env) $(4))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).hash
 	@mkdir -p $(TOP_REPORTS)
 	@echo "stage: $(TOP_NAME) $(1)"
 	@env $$(top_env) $$(top_route_env) $$(top_cts_env) $$(top_adc_env) $$(top_skew_env) $$(top_grt_env) $(4) \

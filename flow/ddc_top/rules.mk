@@ -42,8 +42,14 @@ $(TOP_BUILD)/band_views.hash: FORCE
 # Synthesis
 # ---------------------------------------------------------------------------
 
+TOP_STAMPS := $(TOP_BUILD)/stamps
+
+$(TOP_STAMPS)/synth.hash: FORCE $(TOP_BUILD)/band_views.hash
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) $(TOP_BUILD)/band_views.hash tools/synth.tcl $(SIGNOFF_SDC_DIR)/sdc.tcl, \
+	    $(TOP_NAME) $(BAND_TOP) $(SRAM_NAME) $(LIBS_SS) $(SRAM_LIB) $(DONT_USE) $(KEEP_CELLS))
+
 $(TOP_BUILD)/synth/netlist.v: THREADS = $(TOP_THREADS)
-$(TOP_BUILD)/synth/netlist.v: $(TOP_RTL) $(TOP_SDC) $(TOP_BUILD)/band_views.hash $(TOP_DIR)/rules.mk
+$(TOP_BUILD)/synth/netlist.v: $(TOP_STAMPS)/synth.hash
 	@echo "synthesis: $(TOP_NAME)"
 	@$(call synthesize,$(TOP_NAME),$(TOP_RTL),$(TOP_SDC),$(BAND_TOP) $(SRAM_NAME), \
 	    $(LIBS_SS) $(SRAM_LIB) $(BAND_LIB_SS),$(TOP_BUILD)/synth)
@@ -101,14 +107,27 @@ top_spare_env = \
 
 $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/3_place.odb: THREADS = $(TOP_THREADS)
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/netlist.v $(TOP_SDC) $(TOP_BUILD)/band_views.hash \
-        $(wildcard $(TOP_DIR)/*.tcl) $(TOP_DIR)/rules.mk flow/common/setup.tcl $(PNR_HOOKS)
+# Floorplan and placement follow their scripts, the netlist, the band
+# views and their settings by content.
+TOP_PLACE_SCRIPTS := $(addprefix $(TOP_DIR)/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl place.tcl scan_stitch.tcl \
+    guide.tcl corners.tcl reports.tcl) flow/common/setup.tcl flow/common/checks.tcl flow/common/spares.tcl \
+    $(PNR_HOOKS)
+
+$(TOP_STAMPS)/1_floorplan.hash: FORCE $(TOP_BUILD)/synth/netlist.v
+	$(call stamp,$@,$(TOP_BUILD)/synth/netlist.v $(TOP_SDC) $(TOP_BUILD)/band_views.hash $(TOP_PLACE_SCRIPTS), \
+	    THREADS=$(TOP_THREADS) $(top_env) $(top_floorplan_env) $(top_grid_env))
+
+$(TOP_STAMPS)/3_place.hash: FORCE $(TOP_BUILD)/1_floorplan.odb
+	$(call stamp,$@,$(TOP_STAMPS)/1_floorplan.hash $(TOP_PLACE_SCRIPTS), \
+	    THREADS=$(TOP_THREADS) $(top_env) $(top_floorplan_env) $(top_place_env) $(top_spare_env))
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_STAMPS)/1_floorplan.hash
 	@echo "stage: $(TOP_NAME) 1_floorplan"
 	@env $(top_env) $(top_floorplan_env) $(top_grid_env) \
 	    $(call run_pnr,$(TOP_DIR)/floorplan.tcl,$(TOP_BUILD)/1_floorplan.log)
 	@grep -h "^outline\|^sram\|^pins\|^grid" $(TOP_BUILD)/1_floorplan.log
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/1_floorplan.odb flow/common/spares.tcl
+$(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/3_place.hash
 	@echo "stage: $(TOP_NAME) 3_place"
 	@env $(top_env) $(top_floorplan_env) $(top_place_env) $(top_spare_env) \
 	    $(call run_pnr,$(TOP_DIR)/place.tcl,$(TOP_BUILD)/3_place.log)

@@ -25,12 +25,22 @@ top_route_env = REPORT_DIR=$(TOP_REPORTS) LIBS_FF='$(LIBS_FF)' \
 # floor of 10 ps at SS in func, which a routed top at +9.7 ps (run T16 of
 # 4549ac9, a clk_fs to clk_q path behind hold buffers with 70.9 ps of hold
 # slack at FF) left the stage no room to keep.
+# The 16-tap band (run B25) spans 113.8 to 174.3 ps on clk_fs and 289.8
+# to 301.8 ps on clk_q behind its pin at SS, by the same measure.
+ifeq ($(PART),ddc16)
+BAND_FS_LATENCY := 144
+BAND_Q_LATENCY  := 296
+else
+BAND_FS_LATENCY := 142
+BAND_Q_LATENCY  := 305
+endif
+
 top_cts_env = \
     CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
     CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_CLUSTER_SIZE=24 CLOCK_MAX_SKEW=30 \
     CLOCK_WIRE_LAYER=M5 TAP_CORNER=SS CLOCK_GATE_CLASSES='12 ICGx3_ASAP7_75t_SL 24 ICGx5_ASAP7_75t_SL' \
     CLOCK_GATE_TOLERANCE=8 CLOCK_GATE_REACH=30 CLOCK_GATE_TRIES=6 \
-    BAND_FS_LATENCY=142 BAND_Q_LATENCY=305 \
+    BAND_FS_LATENCY=$(BAND_FS_LATENCY) BAND_Q_LATENCY=$(BAND_Q_LATENCY) \
     DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL DIVIDER_DATA_BUFFER=BUFx2_ASAP7_75t_L DIVIDER_LEAD=76 FS_LEAD=39 \
     SRAM_BUFFER=BUFx4_ASAP7_75t_SL SRAM_LEAD=60 \
     TRUNK_BUFFER=BUFx12f_ASAP7_75t_SL DELAY_BUFFER=BUFx4_ASAP7_75t_SL DELAY_STEP=20 ROOT_PITCH=8 \
@@ -46,8 +56,18 @@ top_adc_env = ADC_DELAY_CELL=BUFx2_ASAP7_75t_L ADC_DELAY_CELLS=32
 # B17's band spread 65.4 and 14.1 ps, the 1.x bands 40.4 and 7.4 ps), and
 # LATE_DERATE is the constraints' late derate. SKEW_ROUNDS bounds the
 # measure, adjust and reroute rounds.
+# The 16-tap band's spreads (run B25) come from its own routed database at
+# SS, measured as its latencies above.
+ifeq ($(PART),ddc16)
+BAND_FS_SKEW := 60.5
+BAND_Q_SKEW  := 12.0
+else
+BAND_FS_SKEW := 68.3
+BAND_Q_SKEW  := 15.4
+endif
+
 top_skew_env = \
-    BAND_FS_SKEW=68.3 BAND_Q_SKEW=15.4 LATE_DERATE=1.05 CROSS_SKEW_TARGET=100 SKEW_ROUNDS=4 SKEW_TOLERANCE=5 \
+    BAND_FS_SKEW=$(BAND_FS_SKEW) BAND_Q_SKEW=$(BAND_Q_SKEW) LATE_DERATE=1.05 CROSS_SKEW_TARGET=100 SKEW_ROUNDS=4 SKEW_TOLERANCE=5 \
     DELAY_SIZES='BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L'
 
 # Routing

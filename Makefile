@@ -516,10 +516,11 @@ test: table-check table-check-case check-sim-rtl check-bench-nco check-reset-x-c
 
 # At most 35% of each level's cells may be SLVT. A netlist with half of its
 # logic cells in SLVT must be refused.
-VT_NETLISTS ?= $(wildcard $(BAND_FINAL).v $(TOP_FINAL).v)
+VT_NETLISTS ?= $(BAND_FINAL).v $(TOP_FINAL).v
+VT_READS    ?= $(BAND_FINAL).odb $(TOP_FINAL).odb
 
 .PHONY: vt-share vt-share-case
-vt-share:
+vt-share: $(VT_READS)
 	@test -n "$(VT_NETLISTS)" || { echo "vt_share FAIL: no final netlist built"; exit 1; }
 	python3 scripts/vt_share.py --max-slvt 35 $(VT_NETLISTS)
 
@@ -530,4 +531,5 @@ vt-share-case:
 
 .PHONY: vt-share-placed
 vt-share-placed:
-	$(MAKE) -s vt-share VT_NETLISTS="$(BUILD)/ddc_band/stages/6_place.v $(BUILD)/ddc_top/3_place.v"
+	$(MAKE) -s vt-share VT_NETLISTS="$(STAGE_DIR)/6_place.v $(TOP_BUILD)/3_place.v" \
+	    VT_READS="$(STAGE_DIR)/6_place.odb $(TOP_BUILD)/3_place.odb"

@@ -316,7 +316,7 @@ eco-qrail-sim-bench: $(ECO_SRC)/applied.txt $(SIM_SRAM_STORE)
 # Chain lengths and polarities from the ECO stage's report. The top's own
 # chains 8 and 9 are those of T19.
 eco-qrail-scan: SCAN_REPORT = $(ECO_SCAN_REPORT)
-eco-qrail-scan: $(SCAN_CELLS)
+eco-qrail-scan: $(SCAN_CELLS) $(ECO_STAGES)/eco_final.odb $(ECO_TOP)/7_power.def $(TOP_BUILD)/3_place.odb
 	$(call scan_inputs,$(ECO_BAND_NETLIST) $(ECO_SCAN_REPORT) $(ECO_TOP)/7_power.v $(SCAN_TOP_LOG))
 	$(call sim_pass,eco_scan_band,scan_shift_tb,$(ECO_BAND_NETLIST) tests/sim/scan_shift_tb.sv,$(SCAN_CELLS),SCAN,gate, \
 	    $(call band_chain_args,0))
@@ -325,7 +325,7 @@ eco-qrail-scan: $(SCAN_CELLS)
 
 # The 2.0 chain report does not describe the ECO netlist: its chain 0 is
 # two flip-flops short, so the shift must fail.
-eco-qrail-scan-case: $(SCAN_CELLS)
+eco-qrail-scan-case: $(SCAN_CELLS) $(ECO_STAGES)/eco_final.odb $(STAGE_DIR)/6_place.odb
 	$(call scan_inputs,$(ECO_BAND_NETLIST) $(SCAN_REPORT))
 	$(call sim_refused,eco_scan_old_report,scan_shift_tb,$(ECO_BAND_NETLIST) tests/sim/scan_shift_tb.sv, \
 	    $(SCAN_CELLS),SCAN,gate,$(call band_chain_args,0))
@@ -333,7 +333,7 @@ eco-qrail-scan-case: $(SCAN_CELLS)
 # Flat timing and the clock report read the ECO band's netlist and SPEF
 # and the top's T19 files.
 ECO_FLAT_VARIABLES = FLAT_DIR=$(ECO_TOP)/flat BAND_NETLIST=$(ECO_VIEWS)/ddc_band.v VIEW_DIR=$(ECO_VIEWS) \
-    FLAT_TOP_FINAL=$(ECO_TOP)/7_power BAND_SDC_FUNC=$(ECO_BAND_SDC)
+    FLAT_TOP_FINAL=$(ECO_TOP)/7_power BAND_SDC_FUNC=$(ECO_BAND_SDC) FLAT_READS=$(ECO_TOP_GDS)
 
 eco-qrail-flat-timing: $(ECO_TOP_GDS)
 	@$(MAKE) -s --no-print-directory flat-timing $(ECO_FLAT_VARIABLES)
@@ -342,7 +342,7 @@ eco-qrail-clock-report: $(ECO_TOP_GDS)
 	@$(MAKE) -s --no-print-directory clock-report $(ECO_FLAT_VARIABLES)
 
 eco-qrail-vt-share: $(ECO_TOP_GDS)
-	@$(MAKE) -s --no-print-directory vt-share VT_NETLISTS="$(ECO_BAND_NETLIST) $(ECO_TOP)/7_power.v"
+	@$(MAKE) -s --no-print-directory vt-share VT_NETLISTS="$(ECO_BAND_NETLIST) $(ECO_TOP)/7_power.v" VT_READS=$(ECO_TOP_GDS)
 
 eco-qrail-checks: eco-qrail-sim-rtl eco-qrail-sim-bench eco-qrail-bench-case eco-qrail-bench-mutant eco-qrail-scan eco-qrail-scan-case \
     eco-qrail-flat-timing eco-qrail-clock-report eco-qrail-vt-share
@@ -448,7 +448,7 @@ ECO_HANDOFF_VARIABLES = HANDOFF=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO_HANDOFF).work 
     HANDOFF_TOP_BAND_HASH=$(ECO_TOP)/band_views.hash
 
 .PHONY: eco-qrail-handoff
-eco-qrail-handoff:
+eco-qrail-handoff: $(ECO_BAND_GDS) $(ECO_STAGES)/eco_final.odb $(ECO_VIEWS)/views.txt $(ECO_TOP_GDS)
 	@$(MAKE) -s --no-print-directory $(ECO_HANDOFF)/MANIFEST.txt $(ECO_HANDOFF_VARIABLES)
 	@cat $(ECO_HANDOFF)/MANIFEST.txt
 
@@ -458,8 +458,23 @@ ifeq ($(filter 2.1,$(HANDOFF_SETS)),)
 handoff: eco-qrail-handoff
 endif
 
+# The released layouts rebuilt byte for byte: the 2.0 band and top (B23,
+# T19) and the 2.1 band (B24), against the DEF sums of their records
+RELEASE_2_1_BAND_DEF := 20f04f1cf25213402606cdf85960cd360fda5cae4fd0e2218d0e7cbb6ec7a4da
+
+# $(call release_sum,NAME,DEF,SUM)
+release_sum = sum=$$(sha256sum < $(2) | cut -d' ' -f1); \
+    if [ "$$sum" != "$(3)" ]; then echo "FAIL release sums: $(1) $(2) has sha256 $$sum"; exit 1; fi; \
+    echo "ok   release sums: $(1) $(2)"
+
+.PHONY: release-sums
+release-sums: $(BAND_FINAL).odb $(TOP_FINAL).odb $(ECO_STAGES)/eco_final.odb
+	@$(call release_sum,2.0 band B23,$(BAND_FINAL).def,$(RELEASE_2_0_BAND_DEF))
+	@$(call release_sum,2.0 top T19,$(TOP_FINAL).def,$(RELEASE_2_0_TOP_DEF))
+	@$(call release_sum,2.1 band B24,$(ECO_STAGES)/eco_final.def,$(RELEASE_2_1_BAND_DEF))
+
 # Targets of make signoff after the 2.0 ones, band before top
-ECO_SIGNOFF_TARGETS := eco-qrail-picture eco-qrail-top-case eco-qrail-spares-check eco-qrail-spares-cases \
+ECO_SIGNOFF_TARGETS := release-sums eco-qrail-picture eco-qrail-top-case eco-qrail-spares-check eco-qrail-spares-cases \
     eco-qrail-floorplan-check eco-qrail-floorplan-cases signoff-band-qrail signoff-top-qrail eco-qrail-checks
 
 # The spare list of the integration notes marks the spares that the ECO

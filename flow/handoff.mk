@@ -26,9 +26,8 @@ HANDOFF_BAND_VIEWS   ?= $(ROUTED_VIEWS)
 # Layouts handed off
 # ---------------------------------------------------------------------------
 
-# The hand-off reads the final layouts as they stand and never remakes
-# them, because the top's stages follow file times and would start the
-# whole top flow again in a fresh checkout. A missing source stops it.
+# The hand-off names the final layouts, GDS and views that it reads, so
+# that make builds them first, also under -j. A missing source stops it.
 HANDOFF_BAND_SOURCES := $(HANDOFF_BAND_GDS) $(HANDOFF_BAND_FINAL).odb $(HANDOFF_BAND_FINAL).spef $(HANDOFF_BAND_VIEWS) \
     $(BAND_LEF) $(BAND_NETLIST) $(HANDOFF_CORNERS:%=$(VIEW_DIR)/ddc_band_%.lib) \
     $(HANDOFF_CORNERS:%=$(VIEW_DIR)/ddc_band_%.spef)
@@ -48,14 +47,14 @@ handoff_band_match = now=$$({ sha256sum $(sort $(BAND_FILES)); echo ''; } | sha2
     grep -q "^$$now " $(1) \
     || { echo "handoff: the top $(HANDOFF_TOP_FINAL) was not built on the band views in $(VIEW_DIR)"; exit 1; }
 
-$(HANDOFF_WORK)/band.hash: FORCE
+$(HANDOFF_WORK)/band.hash: FORCE $(HANDOFF_BAND_GDS) $(HANDOFF_BAND_FINAL).odb $(HANDOFF_BAND_VIEWS)
 	@$(call handoff_present,$(HANDOFF_BAND_SOURCES))
 	@grep -q "ddc_band_SS.spef" $(HANDOFF_BAND_VIEWS) \
 	    || { echo "handoff: $(HANDOFF_BAND_VIEWS) lists no routed views"; exit 1; }
 	$(call stamp,$@,$(HANDOFF_BAND_SOURCES) scripts/handoff_sdc.tcl scripts/spef_same.py \
 	    $(HANDOFF_BAND_SDC_DIR)/func.sdc $(HANDOFF_BAND_SDC_DIR)/shift.sdc,$(HANDOFF_RUNS))
 
-$(HANDOFF_WORK)/top.hash: FORCE $(HANDOFF_WORK)/band.hash
+$(HANDOFF_WORK)/top.hash: FORCE $(HANDOFF_WORK)/band.hash $(HANDOFF_TOP_GDS)
 	@$(call handoff_present,$(HANDOFF_TOP_SOURCES))
 	@$(call handoff_band_match,$(HANDOFF_TOP_BAND_HASH))
 	$(call stamp,$@,$(HANDOFF_TOP_SOURCES) $(HANDOFF_WORK)/band.hash flow/ddc_top/views.tcl \

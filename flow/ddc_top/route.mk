@@ -199,11 +199,15 @@ clock_run = env $(call flat_env,$(1),func,$(FLAT_DIR)/clocks_$(1).rpt) \
         $(PNR_CMD) scripts/clock_report.tcl > $(FLAT_DIR)/clocks_$(1).log 2>&1 || status=1; \
     cat $(FLAT_DIR)/clocks_$(1).rpt 2>/dev/null || tail -5 $(FLAT_DIR)/clocks_$(1).log;
 
-flat-timing:
+# The netlists and extractions that both checks read: the final top and
+# the routed band views, or those that a caller names
+FLAT_READS ?= $(TOP_FINAL).odb $(ROUTED_VIEWS)
+
+flat-timing: $(FLAT_READS)
 	@mkdir -p $(FLAT_DIR)
 	@$(foreach corner,SS FF,$(foreach mode,func shift,$(call flat_run,$(corner),$(mode))))
 
-clock-report:
+clock-report: $(FLAT_READS)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; $(foreach corner,SS TT FF,$(call clock_run,$(corner))) exit $$status
 

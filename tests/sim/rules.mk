@@ -151,19 +151,19 @@ scan_inputs = @for file in $(1); do \
 
 .PHONY: check-scan check-scan-placed check-scan-routed check-scan-top
 
-check-scan-placed: $(SCAN_CELLS)
+check-scan-placed: $(SCAN_CELLS) $(STAGE_DIR)/6_place.odb
 	$(call scan_inputs,$(SCAN_PLACED) $(SCAN_REPORT))
 	$(call sim_pass,scan_placed,scan_shift_tb,$(SCAN_PLACED) tests/sim/scan_shift_tb.sv,$(SCAN_CELLS),SCAN,gate, \
 	    $(call band_chain_args,0))
 
-check-scan-routed: $(SCAN_CELLS)
+check-scan-routed: $(SCAN_CELLS) $(BAND_FINAL).odb
 	$(call scan_inputs,$(SCAN_ROUTED) $(SCAN_REPORT))
 	$(call sim_pass,scan_routed,scan_shift_tb,$(SCAN_ROUTED) tests/sim/scan_shift_tb.sv,$(SCAN_CELLS),SCAN,gate, \
 	    $(call band_chain_args,0))
 
 # The top netlist holds the bands as instances, so the routed band netlist
 # is read with it and the top flushes chains 0 to 7 as well as 8 and 9.
-check-scan-top: $(SCAN_CELLS)
+check-scan-top: $(SCAN_CELLS) $(BAND_FINAL).odb $(TOP_BUILD)/3_place.odb
 	$(call scan_inputs,$(SCAN_TOP) $(SCAN_TOP_LOG) $(SCAN_ROUTED) $(SCAN_REPORT))
 	$(call sim_pass,scan_top,scan_shift_top_tb,$(SCAN_ROUTED) $(SCAN_TOP) tests/sim/scan_shift_tb.sv, \
 	    $(SCAN_CELLS) $(SIM_SRAM),SCAN,gate,$(foreach band,0 2 4 6,$(call band_chain_args,$(band))) $(top_chain_args))
@@ -247,7 +247,7 @@ check-bench-reset-case: $(SIM_SRAM_STORE)
 	    echo "FAIL frame_ok_reset: exit $$status without the assertion at band_clocks.sv:$$line, log $$log"; exit 1; \
 	fi
 
-check-scan-case: $(SCAN_CELLS)
+check-scan-case: $(SCAN_CELLS) $(STAGE_DIR)/6_place.odb
 	$(call scan_inputs,$(SCAN_PLACED) $(SCAN_REPORT) $(SCAN_ORDER))
 	@mkdir -p $(SIM_DIR)/cases
 	python3 tests/cases/sim_chain_cut.py $(SCAN_PLACED) $(SCAN_ORDER) $(SIM_DIR)/cases/chain_cut.v
@@ -255,7 +255,7 @@ check-scan-case: $(SCAN_CELLS)
 	    $(SCAN_CELLS),SCAN,gate,$(call band_chain_args,0))
 
 # Top placement with chain 9 cut
-check-scan-top-case: $(SCAN_CELLS)
+check-scan-top-case: $(SCAN_CELLS) $(BAND_FINAL).odb $(TOP_BUILD)/3_place.odb
 	$(call scan_inputs,$(SCAN_TOP) $(SCAN_TOP_LOG) $(SCAN_TOP_ORDER) $(SCAN_ROUTED) $(SCAN_REPORT))
 	@mkdir -p $(SIM_DIR)/cases
 	python3 tests/cases/sim_chain_cut.py --chain 9 $(SCAN_TOP) $(SCAN_TOP_ORDER) $(SIM_DIR)/cases/top_chain_cut.v

@@ -313,6 +313,11 @@ proc retap_gates {gates corner tolerance} {
         }
         set iterm [$gate findITerm CLK]
         set own [$iterm getNet]
+        if {[$own isDoNotTouch]} {
+            puts [format "gates: %s registers at %.1f ps against %.1f ps free; its tap %s is held, kept on it" \
+                $name $gated $free [$own getName]]
+            continue
+        }
         set input [gate_arrival $name/CLK $clock $corner]
         set target [expr {$input + $free - $gated}]
         set candidates {}

@@ -71,7 +71,7 @@ top_env = THREADS=$(TOP_THREADS) TOP=$(TOP_NAME) STAGE_DIR=$(TOP_BUILD) \
 
 # Floorplan (um): the derivation is in the floorplan document
 ifeq ($(PART),ddc16)
-STRIP_ROWS := 200
+STRIP_ROWS := 240
 SCAN_BAND_HEAD := 30
 else
 STRIP_ROWS := 352

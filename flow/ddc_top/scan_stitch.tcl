@@ -101,6 +101,24 @@ if {[llength $sample_flops] && [llength $q_flops]} {
 # scan_in pin, walked from the farthest to the pin. They are taken out of
 # chain 8 so that the band chains and chain 8 stay within 10% of each
 # other. The count is even, so each chain keeps its polarity.
+#
+# The flop that ends a head must not also drive a band input, because the
+# band's timing model cannot know that two of its pins switch as one.
+proc reaches_block {net {depth 0}} {
+    if {$net eq "NULL" || $depth > 4} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} { return 1 }
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [reaches_block [$output getNet] [expr {$depth + 1}]]} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
 set heads [dict create]
 if {$head_flops > 0} {
     if {$head_flops % 2} { error "scan_stitch.tcl: SCAN_BAND_HEAD must be even" }
@@ -118,7 +136,20 @@ if {$head_flops > 0} {
                 list [expr {abs([lindex $flop 4] - $pin_x) + abs([lindex $flop 5] - $pin_y)}] $flop
             }]]
             if {[llength $ranked] < $head_flops} { error "scan_stitch.tcl: too few clk_fs flops for the band heads" }
-            set taken [lmap entry [lrange $ranked 0 [expr {$head_flops - 1}]] { lindex $entry 1 }]
+            set last ""
+            foreach entry $ranked {
+                set flop [lindex $entry 1]
+                if {![reaches_block [[[lindex $flop 3] findITerm QN] getNet]]} {
+                    set last $flop
+                    break
+                }
+            }
+            if {$last eq ""} { error "scan_stitch.tcl: no clk_fs flop can end the head of chain $chain" }
+            set taken [list $last]
+            foreach entry $ranked {
+                if {[llength $taken] == $head_flops} break
+                if {[lindex $entry 1 2] ne [lindex $last 2]} { lappend taken [lindex $entry 1] }
+            }
             set taken_names [lmap flop $taken { lindex $flop 2 }]
             set sample_flops [lmap flop $sample_flops {
                 if {[lindex $flop 2] in $taken_names} continue

@@ -434,10 +434,20 @@ all: band band-floorplan-check band-equiv band-final band-views-routed band-pict
 # Both levels to GDS, the whole sign-off of each level, the project's own
 # checks of what the sign-off command does not measure (spare cells on the
 # final databases among them), then the same for the QRAIL ECO of release
-# 2.1 on the 2.0 layouts, and the hand-off of both releases.
-signoff: all signoff-band signoff-top flat-timing clock-report check-sim vt-share band-spares-check-final \
-    ddc_top-spares-check-final spare-list gate-measured gate-measured-case ddc_top-route-case \
-    $(ECO_SIGNOFF_TARGETS) handoff
+# 2.1 on the 2.0 layouts, the hand-off of both releases, and all of this
+# for the 16-tap derivative.
+SIGNOFF_CHECKS := signoff-band signoff-top flat-timing clock-report check-sim vt-share band-spares-check-final \
+    ddc_top-spares-check-final ddc_top-route-case
+ifeq ($(PART),ddc16)
+SIGNOFF_PART :=
+else
+SIGNOFF_PART := spare-list gate-measured gate-measured-case $(ECO_SIGNOFF_TARGETS) handoff
+SIGNOFF_DERIVATIVE := ddc16-signoff
+endif
+
+# The 16-tap derivative builds and signs off in a make of its own, beside
+# the 2.x part under -j.
+signoff: all $(SIGNOFF_CHECKS) $(SIGNOFF_PART) $(SIGNOFF_DERIVATIVE)
 
 # The checks follow the layouts and the top follows the routed band views,
 # also under make -j, where prerequisites otherwise run side by side.
@@ -445,8 +455,7 @@ ifneq ($(filter all signoff,$(MAKECMDGOALS)),)
 $(TOP_BUILD)/band_views.hash: | band-views-routed
 endif
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-signoff-band signoff-top flat-timing clock-report check-sim vt-share band-spares-check-final ddc_top-spares-check-final spare-list \
-    gate-measured gate-measured-case ddc_top-route-case $(ECO_SIGNOFF_TARGETS) handoff: | all
+$(SIGNOFF_CHECKS) $(SIGNOFF_PART): | all
 endif
 
 check-tools:
@@ -456,8 +465,8 @@ check-tools:
 	done
 
 # Band flow and its checks, band views, the top on them, then the early
-# sign-off runs of both levels on their placed DEFs
-ci: band band-floorplan-check floorplan-check-cases band-spares-check spares-check-cases \
+# sign-off runs of both levels on their placed DEFs, for both parts
+ci: ddc16-ci band band-floorplan-check floorplan-check-cases band-spares-check spares-check-cases \
     band-equiv band-equiv-case band-views \
     ddc_top-place ddc_top-check-floorplan ddc_top-check-cases ddc_top-bumps-case ddc_top-check-scan \
     ddc_top-check-scan-case ddc_top-spares-check ddc_top-spares-check-cases band-early ddc_top-early \
@@ -492,10 +501,10 @@ table-check-case:
 # The configurations run side by side, each with half the threads,
 # and each one's output is printed when all have ended. The QRAIL ECO's
 # band configuration judges the patched copy of the sources.
-TEST_CONFIGS := ddc_top ddc_band ddc_band_qrail
+TEST_CONFIGS := ddc_top ddc_band ddc_band_qrail ddc16_band ddc16_top
 TEST_JOBS    := $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 2 : 1 )))
 
-test: table-check table-check-case check-sim-rtl check-bench-nco check-reset-x-case check-dividers-case check-bench-reset-case \
+test: ddc16-sources table-check table-check-case check-sim-rtl check-bench-nco check-reset-x-case check-dividers-case check-bench-reset-case \
     vt-share-case spare-list-cases gate-checks eco-qrail-sim-bench eco-qrail-bench-case eco-qrail-bench-mutant
 	@mkdir -p $(TEST_DIR)
 	@rm -f $(TEST_CONFIGS:%=$(TEST_DIR)/%.status)

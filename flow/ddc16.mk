@@ -19,6 +19,30 @@ $(DDC16_SRC)/applied.txt: $(DDC16_DIR)/sources.hash
 .PHONY: ddc16-sources
 ddc16-sources: $(DDC16_SRC)/applied.txt
 
+# ---------------------------------------------------------------------------
+# The derivative's flows and checks
+# ---------------------------------------------------------------------------
+
+# The same rules run with PART=ddc16 in a make of their own.
+DDC16_MAKE = $(MAKE) --no-print-directory PART=ddc16
+
+.PHONY: ddc16-ci ddc16-all ddc16-signoff
+
+# Band flow through placement with its floorplan and spare checks, the top
+# placed on the band's placement views with its floorplan, scan and spare
+# checks, and the early sign-off of both levels
+ddc16-ci: ddc16-sources
+	+$(DDC16_MAKE) band band-floorplan-check floorplan-check-cases band-spares-check spares-check-cases band-early
+	+$(DDC16_MAKE) band-views
+	+$(DDC16_MAKE) ddc_top-place ddc_top-check-floorplan ddc_top-check-scan ddc_top-check-scan-case \
+	    ddc_top-spares-check ddc_top-early
+
+ddc16-all: ddc16-sources
+	+$(DDC16_MAKE) all
+
+ddc16-signoff: ddc16-sources
+	+$(DDC16_MAKE) signoff
+
 ifeq ($(PART),ddc16)
 $(BAND_SYNTH)/inputs.hash: $(DDC16_SRC)/applied.txt
 $(TOP_STAMPS)/synth.hash: $(DDC16_SRC)/applied.txt

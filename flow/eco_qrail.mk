@@ -331,9 +331,11 @@ eco-qrail-scan-case: $(SCAN_CELLS) $(ECO_STAGES)/eco_final.odb $(STAGE_DIR)/6_pl
 	    $(SCAN_CELLS),SCAN,gate,$(call band_chain_args,0))
 
 # Flat timing and the clock report read the ECO band's netlist and SPEF
-# and the top's T19 files.
+# and the top's T19 files. The make of each check is given the ECO's files
+# in place of the 2.0 ones and names no prerequisite: this make has built
+# them, and a stamp read with the replaced names would run 2.0 stages again.
 ECO_FLAT_VARIABLES = FLAT_DIR=$(ECO_TOP)/flat BAND_NETLIST=$(ECO_VIEWS)/ddc_band.v VIEW_DIR=$(ECO_VIEWS) \
-    FLAT_TOP_FINAL=$(ECO_TOP)/7_power BAND_SDC_FUNC=$(ECO_BAND_SDC) FLAT_READS=$(ECO_TOP_GDS)
+    FLAT_TOP_FINAL=$(ECO_TOP)/7_power BAND_SDC_FUNC=$(ECO_BAND_SDC) FLAT_READS=
 
 eco-qrail-flat-timing: $(ECO_TOP_GDS)
 	@$(MAKE) -s --no-print-directory flat-timing $(ECO_FLAT_VARIABLES)
@@ -342,7 +344,7 @@ eco-qrail-clock-report: $(ECO_TOP_GDS)
 	@$(MAKE) -s --no-print-directory clock-report $(ECO_FLAT_VARIABLES)
 
 eco-qrail-vt-share: $(ECO_TOP_GDS)
-	@$(MAKE) -s --no-print-directory vt-share VT_NETLISTS="$(ECO_BAND_NETLIST) $(ECO_TOP)/7_power.v" VT_READS=$(ECO_TOP_GDS)
+	@$(MAKE) -s --no-print-directory vt-share VT_NETLISTS="$(ECO_BAND_NETLIST) $(ECO_TOP)/7_power.v" VT_READS=
 
 eco-qrail-checks: eco-qrail-sim-rtl eco-qrail-sim-bench eco-qrail-bench-case eco-qrail-bench-mutant eco-qrail-scan eco-qrail-scan-case \
     eco-qrail-flat-timing eco-qrail-clock-report eco-qrail-vt-share
@@ -445,7 +447,7 @@ ECO_HANDOFF_VARIABLES = HANDOFF=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO_HANDOFF).work 
     BAND_LIB_SS=$(ECO_VIEWS)/ddc_band_SS.lib BAND_LIB_TT=$(ECO_VIEWS)/ddc_band_TT.lib \
     BAND_LIB_FF=$(ECO_VIEWS)/ddc_band_FF.lib BAND_SDC_FUNC=$(ECO_BAND_SDC) \
     HANDOFF_TOP_GDS=$(ECO_TOP_GDS) HANDOFF_TOP_FINAL=$(ECO_TOP)/7_power FLAT_TOP_FINAL=$(ECO_TOP)/7_power \
-    HANDOFF_TOP_BAND_HASH=$(ECO_TOP)/band_views.hash
+    HANDOFF_TOP_BAND_HASH=$(ECO_TOP)/band_views.hash HANDOFF_BAND_READS= HANDOFF_TOP_READS=
 
 .PHONY: eco-qrail-handoff
 eco-qrail-handoff: $(ECO_BAND_GDS) $(ECO_STAGES)/eco_final.odb $(ECO_VIEWS)/views.txt $(ECO_TOP_GDS)

@@ -47,14 +47,18 @@ handoff_band_match = now=$$({ sha256sum $(sort $(BAND_FILES)); echo ''; } | sha2
     grep -q "^$$now " $(1) \
     || { echo "handoff: the top $(HANDOFF_TOP_FINAL) was not built on the band views in $(VIEW_DIR)"; exit 1; }
 
-$(HANDOFF_WORK)/band.hash: FORCE $(HANDOFF_BAND_GDS) $(HANDOFF_BAND_FINAL).odb $(HANDOFF_BAND_VIEWS)
+# A make given another set's files names none: its caller builds them.
+HANDOFF_BAND_READS ?= $(HANDOFF_BAND_GDS) $(HANDOFF_BAND_FINAL).odb $(HANDOFF_BAND_VIEWS)
+HANDOFF_TOP_READS  ?= $(HANDOFF_TOP_GDS)
+
+$(HANDOFF_WORK)/band.hash: FORCE $(HANDOFF_BAND_READS)
 	@$(call handoff_present,$(HANDOFF_BAND_SOURCES))
 	@grep -q "ddc_band_SS.spef" $(HANDOFF_BAND_VIEWS) \
 	    || { echo "handoff: $(HANDOFF_BAND_VIEWS) lists no routed views"; exit 1; }
 	$(call stamp,$@,$(HANDOFF_BAND_SOURCES) scripts/handoff_sdc.tcl scripts/spef_same.py \
 	    $(HANDOFF_BAND_SDC_DIR)/func.sdc $(HANDOFF_BAND_SDC_DIR)/shift.sdc,$(HANDOFF_RUNS))
 
-$(HANDOFF_WORK)/top.hash: FORCE $(HANDOFF_WORK)/band.hash $(HANDOFF_TOP_GDS)
+$(HANDOFF_WORK)/top.hash: FORCE $(HANDOFF_WORK)/band.hash $(HANDOFF_TOP_READS)
 	@$(call handoff_present,$(HANDOFF_TOP_SOURCES))
 	@$(call handoff_band_match,$(HANDOFF_TOP_BAND_HASH))
 	$(call stamp,$@,$(HANDOFF_TOP_SOURCES) $(HANDOFF_WORK)/band.hash flow/ddc_top/views.tcl \

@@ -25,7 +25,7 @@ set_thread_count [setting THREADS]
 foreach lib [setting FLAT_LIBS] { read_liberty [readable $lib] }
 read_verilog [readable [setting FLAT_BAND_NETLIST]]
 read_verilog [readable [setting FLAT_TOP_NETLIST]]
-link_design ddc_top
+link_design [setting FLAT_TOP_NAME]
 
 foreach band $bands {
     if {[get_cells -quiet u_band_$band] eq ""} { error "flat_timing: no instance u_band_$band" }

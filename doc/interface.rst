@@ -418,3 +418,31 @@ later give the model's state exactly. With A and c_a of the CMD write
 that issues the resync (section 3.3), X is A - 1 for c_a <= 8, A for
 c_a >= 10, and either for c_a = 9.
 
+
+8 The 16-tap part ddc16
+=======================
+
+The 16-tap part has the ports, clocks, register map and behaviour of the
+32-tap part given above, with the differences in the following table.
+Software tells the parts apart by the ID register alone.
+
+==========  ===========  ==============================================  ===============================================
+Address     Name         32-tap part (ddc_top)                            16-tap part (ddc16_top)
+==========  ===========  ==============================================  ===============================================
+0x000       ID           reads 0x4B444443                                 reads 0x4B443136
+0x020       COEF_DATA0   row bits [31:0]                                  row bits [31:0]
+0x021       COEF_DATA1   row bits [63:32]                                 row bits [63:32]
+0x022       COEF_DATA2   row bits [95:64]                                 written and read back, not stored; reads 0
+                                                                          after a completed row read
+0x023       COEF_DATA3   row bits [127:96]                                as COEF_DATA2
+0x024       COEF_CMD     a write stores COEF_DATA3 to COEF_DATA0, a      a write stores COEF_DATA1 and COEF_DATA0, a
+                         read loads them                                  read loads them and clears COEF_DATA3 and
+                                                                          COEF_DATA2
+==========  ===========  ==============================================  ===============================================
+
+A row of the 16-tap part holds four taps for I and the same four for Q in
+its 64 bits, lane m in bits [16m+15:16m] for m = 0 to 3, and each band
+reads set s from rows 4s to 4s + 3 as in the 32-tap part. The band port
+coef_data is 64 bits wide. Every output depends on 2 x TAPS - 4 input
+pairs, so the windows of sections 3 and 7 that count input history are
+shorter on the 16-tap part by 32 pairs (two lane frames).

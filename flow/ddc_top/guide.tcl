@@ -52,8 +52,15 @@ set sram_e6 [[$guide_block findInst u_coef_ram_e6.u_sram] getBBox]
 # West end: ADC capture, AGC and attenuator
 # ---------------------------------------------------------------------------
 
+# The region rises to the strip's top, or with WEST_REGION_TOP = sram to
+# the L1 SRAM's top edge. Beside an SRAM as short as the 256 x 64, the
+# region's cells packed against its north-east corner, where the nets
+# that leave it eastward meet the clk_fs trunk in the corridor, and global
+# routing ran 1 to 4 tracks over there (runs T21c and T21e).
 set west_x1 [expr {[$sram_l1 xMin] - 2 * $um}]
-guide_region west [list [$band_l1 xMin] $strip_low $west_x1 $strip_high] \
+set west_y1 $strip_high
+if {[env_setting WEST_REGION_TOP] eq "sram"} { set west_y1 [$sram_l1 yMax] }
+guide_region west [list [$band_l1 xMin] $strip_low $west_x1 $west_y1] \
     {u_adc_capture. u_agc_wideband. u_att_output.}
 
 # ---------------------------------------------------------------------------

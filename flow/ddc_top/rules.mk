@@ -73,9 +73,11 @@ top_env = THREADS=$(TOP_THREADS) TOP=$(TOP_NAME) STAGE_DIR=$(TOP_BUILD) \
 ifeq ($(PART),ddc16)
 STRIP_ROWS := 240
 SCAN_BAND_HEAD := 30
+WEST_REGION_TOP := sram
 else
 STRIP_ROWS := 352
 SCAN_BAND_HEAD := 0
+WEST_REGION_TOP := strip
 endif
 top_floorplan_env = \
     CHANNEL=10.0 EDGE_MARGIN_X=5.184 EDGE_MARGIN_Y=2.16 \
@@ -94,7 +96,7 @@ top_grid_env = \
 # port and bridge packed against their region's west edge, where every
 # global route ran a few tracks over the adjusted capacity.
 top_place_env = \
-    PLACE_DENSITY=0.35 SCAN_SAMPLE_CHAIN=8 SCAN_CFG_CHAIN=9
+    PLACE_DENSITY=0.35 SCAN_SAMPLE_CHAIN=8 SCAN_CFG_CHAIN=9 WEST_REGION_TOP=$(WEST_REGION_TOP)
 
 # Spare groups about every 40 um along the strip, in the corridor above the
 # SRAMs, each cell centre within SPARE_TOLERANCE of its grid point (um)

@@ -454,9 +454,9 @@ eco-qrail-handoff: $(ECO_BAND_GDS) $(ECO_STAGES)/eco_final.odb $(ECO_VIEWS)/view
 	@$(MAKE) -s --no-print-directory $(ECO_HANDOFF)/MANIFEST.txt $(ECO_HANDOFF_VARIABLES)
 	@cat $(ECO_HANDOFF)/MANIFEST.txt
 
-# make handoff builds both sets; the run for the 2.1 set itself does not
-# start another.
-ifeq ($(filter 2.1,$(HANDOFF_SETS)),)
+# make handoff of the 2.x part builds both sets; the run for the 2.1 set
+# itself does not start another.
+ifeq ($(PART)$(filter 2.1,$(HANDOFF_SETS)),ddc)
 handoff: eco-qrail-handoff
 endif
 

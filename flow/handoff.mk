@@ -2,21 +2,30 @@
 # handoff.mk : integration views, constraints and manifest of both levels
 # ===========================================================================
 
+ifeq ($(PART),ddc16)
+HANDOFF         := $(BUILD)/handoff-ddc16
+else
 HANDOFF         := $(BUILD)/handoff
-HANDOFF_WORK    := $(BUILD)/handoff.work
+endif
+HANDOFF_WORK    := $(HANDOFF).work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 
 # Sets of views handed off, each with the runs of its layouts by folder
 # under $(HANDOFF). A later set takes folders of its own.
+ifeq ($(PART),ddc16)
+HANDOFF_SETS     ?= 3.0
+else
 HANDOFF_SETS     ?= 2.0
+endif
 HANDOFF_RUNS_1.0 ?= ddc_band=B14 ddc_top=T10
 HANDOFF_RUNS_2.0 ?= ddc_band=B23 ddc_top=T19
+HANDOFF_RUNS_3.0 ?= ddc16_band=B25 ddc16_top=T21
 HANDOFF_RUNS      = $(foreach set,$(HANDOFF_SETS),$(HANDOFF_RUNS_$(set)))
 
 # Final band stage and band constraints of the set
 HANDOFF_BAND_FINAL   ?= $(BAND_FINAL)
-HANDOFF_BAND_SDC_DIR ?= constraints/ddc_band
+HANDOFF_BAND_SDC_DIR ?= $(BAND_SOURCE)constraints/ddc_band
 HANDOFF_TOP_FINAL    ?= $(TOP_FINAL)
 HANDOFF_BAND_GDS     ?= $(BAND_GDS)
 HANDOFF_TOP_GDS      ?= $(TOP_GDS)
@@ -29,8 +38,8 @@ HANDOFF_BAND_VIEWS   ?= $(ROUTED_VIEWS)
 # The hand-off names the final layouts, GDS and views that it reads, so
 # that make builds them first, also under -j. A missing source stops it.
 HANDOFF_BAND_SOURCES := $(HANDOFF_BAND_GDS) $(HANDOFF_BAND_FINAL).odb $(HANDOFF_BAND_FINAL).spef $(HANDOFF_BAND_VIEWS) \
-    $(BAND_LEF) $(BAND_NETLIST) $(HANDOFF_CORNERS:%=$(VIEW_DIR)/ddc_band_%.lib) \
-    $(HANDOFF_CORNERS:%=$(VIEW_DIR)/ddc_band_%.spef)
+    $(BAND_LEF) $(BAND_NETLIST) $(HANDOFF_CORNERS:%=$(VIEW_DIR)/$(BAND_TOP)_%.lib) \
+    $(HANDOFF_CORNERS:%=$(VIEW_DIR)/$(BAND_TOP)_%.spef)
 HANDOFF_TOP_SOURCES := $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_FINAL).odb $(HANDOFF_TOP_FINAL).v $(HANDOFF_TOP_FINAL).spef
 
 # The top must stand on the band views handed off, which the stamp that
@@ -53,7 +62,7 @@ HANDOFF_TOP_READS  ?= $(HANDOFF_TOP_GDS)
 
 $(HANDOFF_WORK)/band.hash: FORCE $(HANDOFF_BAND_READS)
 	@$(call handoff_present,$(HANDOFF_BAND_SOURCES))
-	@grep -q "ddc_band_SS.spef" $(HANDOFF_BAND_VIEWS) \
+	@grep -q "$(BAND_TOP)_SS.spef" $(HANDOFF_BAND_VIEWS) \
 	    || { echo "handoff: $(HANDOFF_BAND_VIEWS) lists no routed views"; exit 1; }
 	$(call stamp,$@,$(HANDOFF_BAND_SOURCES) scripts/handoff_sdc.tcl scripts/spef_same.py \
 	    $(HANDOFF_BAND_SDC_DIR)/func.sdc $(HANDOFF_BAND_SDC_DIR)/shift.sdc,$(HANDOFF_RUNS))
@@ -63,7 +72,7 @@ $(HANDOFF_WORK)/top.hash: FORCE $(HANDOFF_WORK)/band.hash $(HANDOFF_TOP_READS)
 	@$(call handoff_band_match,$(HANDOFF_TOP_BAND_HASH))
 	$(call stamp,$@,$(HANDOFF_TOP_SOURCES) $(HANDOFF_WORK)/band.hash flow/ddc_top/views.tcl \
 	    $(TOP_ROUTE_SCRIPTS) scripts/handoff_sdc.tcl scripts/clock_report.tcl scripts/flat_design.tcl \
-	    constraints/ddc_top/func.sdc constraints/ddc_top/shift.sdc,$(HANDOFF_RUNS))
+	    $(BAND_SOURCE)constraints/ddc_top/func.sdc $(BAND_SOURCE)constraints/ddc_top/shift.sdc,$(HANDOFF_RUNS))
 
 # ---------------------------------------------------------------------------
 # Parasitics
@@ -87,10 +96,10 @@ endef
 
 # The band's own views are written by its flow, one corner a session and
 # without the port driver, and are taken over unchanged.
-HANDOFF_BAND := $(HANDOFF)/ddc_band
+HANDOFF_BAND := $(HANDOFF)/$(BAND_TOP)
 
-handoff_band_copies := ddc_band.gds:$(HANDOFF_BAND_GDS) ddc_band.lef:$(BAND_LEF) ddc_band.v:$(BAND_NETLIST) \
-    $(foreach corner,$(HANDOFF_CORNERS),ddc_band_$(corner).lib:$(VIEW_DIR)/ddc_band_$(corner).lib)
+handoff_band_copies := $(BAND_TOP).gds:$(HANDOFF_BAND_GDS) $(BAND_TOP).lef:$(BAND_LEF) $(BAND_TOP).v:$(BAND_NETLIST) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(BAND_TOP)_$(corner).lib:$(VIEW_DIR)/$(BAND_TOP)_$(corner).lib)
 
 define handoff_copy
 $(2)/$(firstword $(subst :, ,$(1))): $(3)
@@ -103,60 +112,60 @@ $(foreach pair,$(handoff_band_copies),$(eval $(call handoff_copy,$(pair),$(HANDO
 # with its own corner's Liberty loaded, which moves a few values in the
 # sixth digit, so those files are compared and not handed off.
 HANDOFF_BAND_SPEF := $(HANDOFF_BAND_FINAL).spef
-$(eval $(call handoff_spef,$(HANDOFF_BAND)/ddc_band.spef,$(HANDOFF_BAND_SPEF), \
-    $(HANDOFF_CORNERS:%=$(VIEW_DIR)/ddc_band_%.spef),$(HANDOFF_WORK)/band.hash))
+$(eval $(call handoff_spef,$(HANDOFF_BAND)/$(BAND_TOP).spef,$(HANDOFF_BAND_SPEF), \
+    $(HANDOFF_CORNERS:%=$(VIEW_DIR)/$(BAND_TOP)_%.spef),$(HANDOFF_WORK)/band.hash))
 
 # Constraints of each mode as the timer applies them to the final layout,
 # with the port budgets' reference registers written out
-$(HANDOFF_BAND)/ddc_band_%.sdc: $(HANDOFF_WORK)/band.hash
+$(HANDOFF_BAND)/$(BAND_TOP)_%.sdc: $(HANDOFF_WORK)/band.hash
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)
-	@echo "handoff: ddc_band $* constraints"
+	@echo "handoff: $(BAND_TOP) $* constraints"
 	@env THREADS=$(THREADS) HANDOFF_DB=$(HANDOFF_BAND_FINAL).odb HANDOFF_SDC=$(HANDOFF_BAND_SDC_DIR)/$*.sdc \
 	    HANDOFF_OUT=$@ $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)='$(LIBS_$(corner))' \
 	    HANDOFF_SPEF_$(corner)=$(HANDOFF_BAND_SPEF)) \
-	    $(call run_pnr,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/ddc_band_$*_sdc.log)
+	    $(call run_pnr,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/$(BAND_TOP)_$*_sdc.log)
 
 HANDOFF_BAND_FILES := $(foreach pair,$(handoff_band_copies),$(HANDOFF_BAND)/$(firstword $(subst :, ,$(pair)))) \
-    $(HANDOFF_BAND)/ddc_band.spef $(HANDOFF_MODES:%=$(HANDOFF_BAND)/ddc_band_%.sdc)
+    $(HANDOFF_BAND)/$(BAND_TOP).spef $(HANDOFF_MODES:%=$(HANDOFF_BAND)/$(BAND_TOP)_%.sdc)
 
 # ---------------------------------------------------------------------------
 # Top
 # ---------------------------------------------------------------------------
 
-HANDOFF_TOP := $(HANDOFF)/ddc_top
+HANDOFF_TOP := $(HANDOFF)/$(TOP_NAME)
 
-handoff_top_copies := ddc_top.gds:$(HANDOFF_TOP_GDS) ddc_top.v:$(HANDOFF_TOP_FINAL).v
+handoff_top_copies := $(TOP_NAME).gds:$(HANDOFF_TOP_GDS) $(TOP_NAME).v:$(HANDOFF_TOP_FINAL).v
 
 $(foreach pair,$(handoff_top_copies),$(eval $(call handoff_copy,$(pair),$(HANDOFF_TOP),$(HANDOFF_WORK)/top.hash)))
 
 # The top is extracted once, in its final stage.
 HANDOFF_TOP_SPEF := $(HANDOFF_TOP_FINAL).spef
-$(eval $(call handoff_spef,$(HANDOFF_TOP)/ddc_top.spef,$(HANDOFF_TOP_SPEF),,$(HANDOFF_WORK)/top.hash))
+$(eval $(call handoff_spef,$(HANDOFF_TOP)/$(TOP_NAME).spef,$(HANDOFF_TOP_SPEF),,$(HANDOFF_WORK)/top.hash))
 
 handoff_top_env = $(top_env) STAGE_DIR=$(patsubst %/,%,$(dir $(HANDOFF_TOP_FINAL))) VIEW_STAGE=$(HANDOFF_TOP_FINAL) VIEW_DIR=$(HANDOFF_TOP) \
     VIEW_WORK=$(HANDOFF_WORK)
 
-$(HANDOFF_TOP)/ddc_top.lef: $(HANDOFF_WORK)/top.hash
+$(HANDOFF_TOP)/$(TOP_NAME).lef: $(HANDOFF_WORK)/top.hash
 	@mkdir -p $(dir $@)
-	@echo "handoff: ddc_top abstract"
-	@env $(handoff_top_env) $(call run_pnr,flow/ddc_top/views.tcl,$(HANDOFF_WORK)/ddc_top_abstract.log)
+	@echo "handoff: $(TOP_NAME) abstract"
+	@env $(handoff_top_env) $(call run_pnr,flow/ddc_top/views.tcl,$(HANDOFF_WORK)/$(TOP_NAME)_abstract.log)
 
 # One corner a session, from the final database and its extracted wires
-$(HANDOFF_TOP)/ddc_top_%.lib: $(HANDOFF_WORK)/top.hash
+$(HANDOFF_TOP)/$(TOP_NAME)_%.lib: $(HANDOFF_WORK)/top.hash
 	@mkdir -p $(dir $@)
-	@echo "handoff: ddc_top $* timing view"
+	@echo "handoff: $(TOP_NAME) $* timing view"
 	@env $(handoff_top_env) VIEW_CORNER=$* VIEW_LIBS='$(LIBS_$*)' VIEW_MACRO_LIBS='$(SRAM_LIB) $(BAND_LIB_$*)' \
 	    VIEW_SPEF=$(HANDOFF_TOP_SPEF) \
-	    $(call run_pnr,flow/ddc_top/views.tcl,$(HANDOFF_WORK)/ddc_top_$*_view.log)
-	@grep "^views:" $(HANDOFF_WORK)/ddc_top_$*_view.log
+	    $(call run_pnr,flow/ddc_top/views.tcl,$(HANDOFF_WORK)/$(TOP_NAME)_$*_view.log)
+	@grep "^views:" $(HANDOFF_WORK)/$(TOP_NAME)_$*_view.log
 
-$(HANDOFF_TOP)/ddc_top_%.sdc: $(HANDOFF_WORK)/top.hash
+$(HANDOFF_TOP)/$(TOP_NAME)_%.sdc: $(HANDOFF_WORK)/top.hash
 	@mkdir -p $(dir $@)
-	@echo "handoff: ddc_top $* constraints"
-	@env THREADS=$(TOP_THREADS) HANDOFF_DB=$(HANDOFF_TOP_FINAL).odb HANDOFF_SDC=constraints/ddc_top/$*.sdc \
+	@echo "handoff: $(TOP_NAME) $* constraints"
+	@env THREADS=$(TOP_THREADS) HANDOFF_DB=$(HANDOFF_TOP_FINAL).odb HANDOFF_SDC=$(BAND_SOURCE)constraints/ddc_top/$*.sdc \
 	    HANDOFF_OUT=$@ $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)='$(LIBS_$(corner)) $(SRAM_LIB) $(BAND_LIB_$(corner))' \
 	    HANDOFF_SPEF_$(corner)=$(HANDOFF_TOP_SPEF)) \
-	    $(call run_pnr,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/ddc_top_$*_sdc.log)
+	    $(call run_pnr,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/$(TOP_NAME)_$*_sdc.log)
 
 # Skew and insertion by domain and level. A report that misses its limits
 # is still the one handed off, so only a run that ends for another cause,
@@ -172,8 +181,8 @@ $(HANDOFF_TOP)/clocks_%.rpt: $(HANDOFF_WORK)/top.hash
 	@sed -n '/^misses/,$$p' $@
 
 HANDOFF_TOP_FILES := $(foreach pair,$(handoff_top_copies),$(HANDOFF_TOP)/$(firstword $(subst :, ,$(pair)))) \
-    $(HANDOFF_TOP)/ddc_top.spef $(HANDOFF_TOP)/ddc_top.lef $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/ddc_top_%.lib) \
-    $(HANDOFF_MODES:%=$(HANDOFF_TOP)/ddc_top_%.sdc) $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/clocks_%.rpt)
+    $(HANDOFF_TOP)/$(TOP_NAME).spef $(HANDOFF_TOP)/$(TOP_NAME).lef $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/$(TOP_NAME)_%.lib) \
+    $(HANDOFF_MODES:%=$(HANDOFF_TOP)/$(TOP_NAME)_%.sdc) $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/clocks_%.rpt)
 
 # ---------------------------------------------------------------------------
 # Manifest

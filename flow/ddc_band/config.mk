@@ -83,6 +83,14 @@ SPARE_GRID      := array 4 3
 else
 SPARE_GRID      := array 4 4
 endif
+
+# The 16-tap outline counts the spare groups with the synthesized cells
+# and scan flops. The 2.x outline, fixed at its release, counts none.
+ifeq ($(PART),ddc16)
+OUTLINE_SPARES := 1
+else
+OUTLINE_SPARES := 0
+endif
 SPARE_TOLERANCE := 3.0
 
 # ---------------------------------------------------------------------------

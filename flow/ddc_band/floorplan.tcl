@@ -33,6 +33,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# With OUTLINE_SPARES at 1 the spare groups that the placement adds count
+# too, one group of SPARE_GATES, SPARE_FLOP and SPARE_TIE at each point of
+# the SPARE_GRID array.
+set spare_area 0.0
+if {[env_setting OUTLINE_SPARES]} {
+    lassign [env_setting SPARE_GRID] kind columns rows_of_groups
+    if {$kind ne "array"} { error "floorplan.tcl: OUTLINE_SPARES needs an array SPARE_GRID" }
+    foreach name [concat [env_setting SPARE_GATES] [env_setting SPARE_FLOP] [env_setting SPARE_TIE]] {
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} { error "floorplan.tcl: no spare master $name" }
+        set spare_area [expr {$spare_area + $columns * $rows_of_groups * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    set cell_area [expr {$cell_area + $spare_area}]
+}
+
 set utilization [env_setting CORE_UTILIZATION]
 set aspect      [env_setting ASPECT]
 set margin      [env_setting CORE_MARGIN]
@@ -71,6 +86,7 @@ file mkdir [env_setting REPORT_DIR]
 set record [open [env_setting REPORT_DIR]/floorplan.txt w]
 puts $record [format "%-18s %.3f" cell_area_um2 $cell_area]
 puts $record [format "%-18s %d" scan_flops $flop_count]
+if {$spare_area > 0} { puts $record [format "%-18s %.3f" spare_area_um2 $spare_area] }
 puts $record [format "%-18s %.3f" die_width_um $die_width]
 puts $record [format "%-18s %.3f" die_height_um $die_height]
 puts $record [format "%-18s %.3f" core_width_um $core_width]

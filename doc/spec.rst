@@ -1081,3 +1081,224 @@ flip-flops against 1,091 in chain 1. Each spare flip-flop gives QN only,
 so the two together leave the chain's polarity as it was. The ECO stage
 rewrites the chain report that the scan shift simulation reads, and no
 scan coverage is lost.
+
+18 Release 3.0: the 16-tap derivative ddc16
+===========================================
+
+Release 3.0 adds ddc16, the channelizer at TAPS = 16, as a part of its
+own beside the release 2.1 part, which is kept as it is. The requirements
+allow a band of 16 taps at the same output rate, and a receiver that
+tracks only strong open signals needs no more selectivity than that.
+ddc16 has the function of release 2.1, QINV and QRAIL included, with the
+same clocks, modes, resets, port budgets, floorplan rules and targets. It
+is a new implementation from RTL with its own memories, outlines,
+layouts, sign-off and hand-off.
+
+18.1 Part
+---------
+
+The levels are the modules ``ddc16_band`` and ``ddc16_top``, whose
+parameter defaults are the 16-tap values. Sign-off overrides no
+parameter, the top instantiates a hardened band without an override and
+the testbench sets none, so the part must be chosen by module. Both
+levels are built from the release 2.1 copy of the sources (``eco/qrail/``
+applied) with the patch set of ``eco/ddc16/`` applied after it. The patch
+set renames the band, the top and the SRAM wrapper (``ddc16_coef_ram``),
+gives ``polyphase`` and ``coef_access`` the 64-bit row, and sets the ID
+value and the SRAM derate of the top constraints. The base sources still
+build releases 2.0 and 2.1 exactly, and make signoff compares the final
+DEFs of runs B23, T19 and B24 with the release records
+(``release-sums``).
+
+The differences from release 2.1 are given in the following table. Every
+port, register and function not listed is that of release 2.1, the scan
+ports included.
+
+============================  =================================  =================================
+Item                          Release 2.1                        ddc16
+============================  =================================  =================================
+Band and top modules          ``ddc_band``, ``ddc_top``          ``ddc16_band``, ``ddc16_top``
+TAPS                          32                                 16
+Multipliers                   16, 8 for I and 8 for Q            8, 4 for I and 4 for Q
+Delay line                    26 complex samples                 10 complex samples
+Accumulator                   34 bits                            33 bits
+History of an output          60 pairs                           28 pairs
+SRAM of a band                fakeram_256x128, 16.72 x 84.0 um   fakeram_256x64, 16.72 x 42.0 um
+Coefficient row               128 bits, COEF_DATA0 to 3          64 bits, COEF_DATA0 and 1
+Band port coef_data           [127:0]                            [63:0]
+ID register                   0x4B444443 ("KDDC")                0x4B443136 ("KD16")
+============================  =================================  =================================
+
+18.2 Polyphase and coefficient rows
+-----------------------------------
+
+The polyphase formula of section 5.7 holds at TAPS = 16. Each clk_q cycle
+uses four taps of one row for I and four for Q, so the band has eight
+multipliers, at line positions d(m) = 0, 1, 8 and 9 for m = 0 to 3, and
+its delay line holds 10 complex samples. The scaling is the same
+``>>> 15``, so a given set of taps gives about half the amplitude that a
+32-tap set of the same values gives.
+
+The largest sum is 16 x 2^15 x 2^12 = 2^31, which needs 33 bits as a
+signed value, so the accumulator is 33 bits wide (the RTL derives the
+width from TAPS). z keeps its 19-bit port and lies within 2^16 in
+magnitude. As in section 5.8 only the lower clamp of the requantizer can
+be reached from the ports, since T + QSTEP stays below 2^16 + 2^8.
+
+Each band's SRAM is one fakeram_256x64 of the ASAP7 platform. Like the
+256 x 128 macro it has a typical view only, so its path figures carry the
+10% derate. It holds 64 sets of four 64-bit rows. Row 4 * set + p holds
+in its lane m (bits 16m + 15 to 16m, m = 0 to 3) the tap
+g[d(m) + 6 - 2p], and every lane is used. The read latency is L = 2 clk_q
+cycles as in section 7, so the sequencer addresses row
+4 * set + ((p + 2) mod 4), and rd_out drives the band's coef_data[63:0]
+directly.
+
+An output uses the 2 * TAPS - 4 pairs before its frame's first pair, 28
+on ddc16 against 60 at 32 taps. The register-to-effect windows that count
+this history are therefore shorter on ddc16: the first output with only a
+new blank setting, and the outputs left undefined after a DIVTEST skip or
+a resync. The model derives them from TAPS, and the Kandy-DDC interface
+gives them for each part (sections 3.3 and 7). Frame and lane timing at
+the pins are those of release 2.1.
+
+18.3 Registers
+--------------
+
+The registers that differ from release 2.1 are given in the following
+table.
+
+============  ======================  ===========================================================
+Address       Register                ddc16
+============  ======================  ===========================================================
+0x000         ID                      0x4B443136 ("KD16"), against 0x4B444443 on release 2.x
+0x020, 0x021  COEF_DATA0, COEF_DATA1  row bits [31:0] and [63:32]
+0x022, 0x023  COEF_DATA2, COEF_DATA3  written and read back, never stored in a row, 0 after a
+                                      completed row read
+============  ======================  ===========================================================
+
+A row write stores COEF_DATA0 and COEF_DATA1 and leaves all four staging
+words as they were. A completed row read loads the row into COEF_DATA0
+and COEF_DATA1 and clears COEF_DATA2 and COEF_DATA3. Software can tell
+the parts apart by ID alone.
+
+18.4 Size and power estimates
+-----------------------------
+
+The estimates were made before the first layout from the release 2.0
+layouts (runs B23 and T19) and their power breakdown by unit, which was
+taken on the routed layouts ahead of power recovery. In the 2.0 band the
+polyphase holds 8,452 of the 15,132 cells, 873 of the 2,183 flip-flops
+and 0.92 mW of the band's power at SS on the workload, the clk_q pins of
+its registers included. At 16 taps it keeps half of its multipliers and
+10 of its 26 line entries, so about half of its cells and power go and
+about 391 of its flip-flops stay. The top loses the upper half of the
+coefficient read hold (64 flip-flops, four gates and their read-back
+select, about 200 cells) and is otherwise the 2.1 top. The estimates are
+given in the following table.
+
+==========================  ===========  ===============  =============================================
+Quantity                    Release 2.0  ddc16 estimate   Derivation
+==========================  ===========  ===============  =============================================
+Band cells, laid out        15,132       about 11,000     15,132 - 8,452 / 2
+Band cells, synthesized     13,147       about 9,500      at 2.0's 1.15 cells laid out for each
+                                                          synthesized cell
+Band flip-flops             2,183        about 1,701      2,183 - 873 + 391, about 852 a chain
+Band power at SS            4.005 mW     about 3.55 mW    4.005 - 0.92 / 2
+Top cells, laid out         9,596        about 9,400      9,596 less about 200, plus four SRAMs
+Top own cells' power at SS  2.110 mW     about 2.1 mW     2.110 less the read hold's upper half, which
+                                                          is gated and idle on the workload
+==========================  ===========  ===============  =============================================
+
+18.5 First synthesis
+--------------------
+
+The first synthesis of each level (SS libraries, the script of release
+2.0) is given in the following table against that of release 2.0.
+
+=============  ========================  ========================  =============
+Level          Release 2.0               ddc16                     Change
+=============  ========================  ========================  =============
+band, run B25  13,147 (10,937 logic,     9,461 (7,731 logic,       -3,686 cells,
+               2,183 flip-flops,         1,703 flip-flops,         -554.0 um2
+               27 gates), 1,935.6 um2    27 gates), 1,381.6 um2
+top, run T21   5,762 (4,272 logic,       5,357 (3,935 logic,       -405 cells,
+               1,443 flip-flops,         1,379 flip-flops,         -54.9 um2
+               47 gates), 826.9 um2      43 gates), 772.0 um2
+=============  ========================  ========================  =============
+
+The band lies within 0.4% of its estimate in cells and within two
+flip-flops of it. In the estimate's terms it has lost 3,686 synthesized
+cells, or about 4,240 laid out at 2.0's ratio, which is 50% of the 2.0
+polyphase. The corrected estimate is therefore about 10,900 cells laid
+out and 4.005 - 0.50 x 0.92 = 3.54 mW, both within the rounding of the
+first. The cells of the placed band of run B25 are given in the following
+table. The clock tree, hold repair and routing add to them.
+
+============  ======
+Kind          Cells
+============  ======
+Flip-flops    1,715
+Clock gates   27
+Buffers       3,024
+Logic         5,416
+Taps          395
+Total         10,577
+============  ======
+
+The flip-flops include the 12 spare flip-flops, and the other 1,703 form
+the band's two chains. The top has lost 405 synthesized cells (64
+flip-flops, four gates and 337 logic cells), about twice the estimate's
+200. At 2.0's ratio of 1.67 cells laid out for each synthesized cell, the top
+is now estimated at about 8,900 cells plus four SRAMs. The power goals
+stand as set.
+
+18.6 Goals
+----------
+
+Every target of the requirements applies to ddc16 at the mission's
+utilization and layers. The configurations add the goals in the
+following table.
+
+=======================================  =====  ===============  ==============================================
+Goal                                     Level  Value            Reason
+=======================================  =====  ===============  ==============================================
+Power at SS on the workload              band   at most 3.70 mW  about 3.55 mW expected (section 18.4), with
+                                                                 room for the estimate
+Power of the top's own cells at SS on    top    at most 2.45 mW  the goal of release 2.0, since the top's logic
+the workload                                                     is that of 2.1 less half the read hold
+Setup at SS in func                      both   at least +10 ps  the floor of the power recovery stage
+                                                                 (section 15)
+Die area                                 band   at most 2,817.1  the outline of run B25, 75.060 x 37.530 um
+                                                um2              (2,817.0 um2)
+=======================================  =====  ===============  ==============================================
+
+The band's die area is a goal of its configuration until the
+derivative's RTL freeze, when it joins the locked limits. The outline is
+derived in the Kandy-DDC floorplan, section 9. Every power figure of the
+top that includes the SRAMs rests on their typical-only model and is an
+estimate. The goal on the top's own cells leaves them out.
+
+18.7 Clock trees and scan
+-------------------------
+
+The clock tree rules of sections 12 and 16.5 hold for both levels. The
+top's trunk, delay chains and balance across the levels are sized from
+the latencies and spreads of the ddc16 band, never from those of 2.0.
+The band figures, measured behind the band's clock pin on the routed
+database of run B25 at SS, are given in the following table.
+
+======  =============  ===========  ========  ===========
+Clock   Earliest (ps)  Latest (ps)  Mid (ps)  Spread (ps)
+======  =============  ===========  ========  ===========
+clk_fs  113.8          174.3        144       60.5
+clk_q   289.8          301.8        296       12.0
+======  =============  ===========  ========  ===========
+
+The band keeps two chains, and the top keeps the ten scan ports. A band
+chain of ddc16 is about 850 flip-flops long, so the top's clk_fs chain of
+release 2.x would be about 24% longer than the band chains. Each band
+chain therefore begins at the top with an even number of top clk_fs
+flip-flops taken out of chain 8, so that chains 0 to 8 stay within 10% of
+each other. The chains are derived in the Kandy-DDC floorplan, section
+9.7.

@@ -364,3 +364,226 @@ neighbours of a chain. The band's floorplan check and the top's chain
 check leave exactly the spare flip-flops out of their chain and scan
 flop counts and give their number apart, so that a spare flip-flop
 without its prefix fails as an unchained flop.
+
+9 ddc16
+=======
+
+The 16-tap derivative keeps the rules of sections 2 to 8, and its sizes
+follow from them afresh. Its band synthesizes to about 71% of the 2.0 band's
+cell area, and its SRAM, the fakeram_256x64 (16.72 x 42.0 um), is half as tall
+as the 256 x 128 macro, so the band, the strip and the die all shrink.
+
+9.1 Band outline
+----------------
+
+The band is sized from its synthesized cell area with every flip-flop
+counted as SDFHx1, at 58% starting utilization, 2:1 and with four rows
+(1.08 um) of margin. The cell area at 58% asks for 2,596.1 um2 of core,
+the die height that gives it rounds to 131 rows, and the core therefore
+starts at 58.4%. The outline of run B25 is derived in the following
+table.
+
+=============================  =============  ====================================
+Quantity                       Value          Derivation
+=============================  =============  ====================================
+Synthesized cells              9,461          7,731 logic, 1,703 flip-flops, 27 gates
+Synthesized area               1,381.6 um2    as mapped
+Cell area with scan flops      1,505.7 um2    every flip-flop as SDFHx1
+Core area                      2,578.5 um2    72.900 x 35.370, 131 rows
+Starting utilization           58.4%          1,505.7 / 2,578.5
+Outline                        75.060 x       core plus 1.08 on each side,
+                               37.530         width 2 x height
+=============================  =============  ====================================
+
+The outline's area, 2,817.0 um2, is held as a goal of the band's
+sign-off until it joins the locked limits. The band's 169 signal pins lie
+on M3 along the south edge at a 0.396 um pitch, in the order of section
+2, with coef_data[0] to coef_data[63] from 39.312 to 64.278 um from the
+band's west edge. The band views are those of section 2 under the name
+``ddc16_band``.
+
+9.2 Strip and die
+-----------------
+
+The strip holds the four SRAMs and every top cell, as in section 3. With
+the 42.0 um SRAM the corridor above it sets the strip's height. Only M6
+runs horizontally over an SRAM, so the nets that leave the west region
+eastward pass either on M6 over the L1 SRAM or through the corridor. The SRAM
+is half as tall as in release 2.0, so it has half as many M6 tracks over
+it. The strip was chosen by global routing of the ddc16
+top at four heights (trial runs T21a to T21d, on the band's views ahead
+of power recovery), given in the following table.
+
+==========  ==============  ================================================
+Strip rows  Corridor (um)   Global route
+==========  ==============  ================================================
+200         9.84            295 tracks over the adjusted capacity
+216         14.16           25 tracks over
+232         18.48           1 track over
+240         20.64           no overflow, detailed route without violations
+==========  ==============  ================================================
+
+Every overflow lay at the west end, where the west region's eastbound
+nets meet the L1 SRAM. The strip of 240 rows is given in the following
+table.
+
+==============================  ==========  =================================
+Item                            Height      Use
+==============================  ==========  =================================
+Rows under the SRAMs            2.16        taps, halo and the SRAM pin keep-out
+SRAM                            42.00       coefficient rows
+Corridor above the SRAMs        20.64       sample pipeline, register bus,
+                                            band launch registers, clk_fs
+                                            trunk, eastbound nets of the
+                                            west end
+Strip                           64.80       240 rows
+Gap to the bands                2.16        keeps the top row's rail off the
+                                            band obstruction
+==============================  ==========  =================================
+
+The die follows from the band row and the strip, as given in the
+following table.
+
+============================  ==========  ====================================
+Quantity                      Value       Derivation
+============================  ==========  ====================================
+Band step                     85.104      first multiple of 0.432 at or above
+                                          75.060 + 10 (197 steps)
+Channel between bands         10.044      85.104 - 75.060
+Band width on the grid        75.168      75.060 rounded up to 174 steps
+Core width                    330.480     3 x 85.104 + 75.168
+Band height on the grid       38.88       37.530 rounded up to 18 steps of 2.16
+Core height                   105.84      64.80 + 2.16 + 38.88
+Edge margin, east and west    5.184       12 steps
+Edge margin, north and south  2.16        8 rows
+Die                           340.848 x   core plus the edge margins
+                              110.160
+============================  ==========  ====================================
+
+The die is 37,548 um2, 35% less than the 57,678 um2 of release 2.x.
+
+9.3 SRAMs and placement regions
+-------------------------------
+
+The coef_data pins lie in the east half of the band, so the SRAMs stand
+at R180 with their pin edge east, as in section 3. Each SRAM starts at
+the last grid step that leaves 2.592 um between its pin edge and the
+lowest coef_data pin, 19.872 um into its band, and its pin edge lies
+2.72 um west of that pin. The SRAMs stand 2.16 um above the bottom of the
+core, with the keep-outs of section 3.
+
+The placement regions follow from the rules of section 3 and are given
+in the following table.
+
+======  ==================================  =====================================
+Region  Span (x by y)                       Units
+======  ==================================  =====================================
+West    5.2 to 23.1 by 2.2 to 67.0          ADC capture, AGC, attenuator registers
+Middle  135.3 to 205.4 by 27.0 to 67.0      register port, bridge, top divider
+East    303.1 to 335.6 by 2.2 to 67.0       output mux, lane registers
+======  ==================================  =====================================
+
+The west region ends 2 um short of the L1 SRAM, which now stands 19.872
+um into its band, so the region is 17.9 um wide against 10.9 um in
+release 2.x. The middle region extends 30 um on each side of the middle
+channel over the upper 40 um of the strip. The east region would be the
+last 40 um of the E6 band's span, but it starts no nearer than 6 um to
+the E6 SRAM's pin edge, which sets it on ddc16 and leaves it 32.5 um
+wide.
+
+9.4 Pins
+--------
+
+The pins are placed by the rules of section 5, as given in the following
+table.
+
+=======  ============================================  ===================  ============
+Edge     Pins                                          Span                 Layers
+=======  ============================================  ===================  ============
+West     clk_fs, clk_att                               y = 56.652, 55.116   M4
+West     rst_fs_n, adc_data0, adc_data1, adc_ovr,      strip, 3.2 to 66.0   M4, M6
+         att_word (24 pins)
+East     lane_clk                                      y = 56.652           M4
+East     lane0 to lane3, iq and valid (20 pins)        strip, 3.2 to 66.0   M4, M6
+North    clk_cfg, rst_cfg_n, cfg_*, test_mode,         middle channel,      M5, M7
+         scan_en, scan_in, scan_out (104 pins)         165.348 to 175.392
+=======  ============================================  ===================  ============
+
+The clock pins sit in the middle of the corridor, where the clk_fs trunk
+runs. The middle channel is 10.044 um wide as in release 2.x.
+
+9.5 Power grid
+--------------
+
+The grid of section 6 is kept with its pitches, widths and strap pairs.
+The bumps follow the rule of section 6, a 25 um square grid centred on
+the die with no bump nearer than 10 um to an edge. On the 340.848 x
+110.160 um die this gives 13 columns from x = 20.424 and 4 rows from
+y = 17.580, which is 26 bumps a rail in the checkerboard, and the top's
+floorplan stage places them so. The expected drop on this grid comes from
+the floorplan run's analysis and the measured drop from sign-off on the
+routed top. Each is held to the shares of section 7.
+
+9.6 Spare cells
+---------------
+
+The spare groups are those of section 8, at about the pitch of release
+2.0. In the band they stand 18.2 by 11.8 um apart, against 21.5 by 10.5
+um, and along the strip one stands about every 40 um. The grid of each
+level is given in the following table.
+
+=====  =======================================  ==========================  ======  =====
+Level  Grid                                     Grid points (um)            Groups  Cells
+=====  =======================================  ==========================  ======  =====
+Band   4 by 3 over the core, at the             x 10.193, 28.418, 46.643,   12      132
+       centre of each twelfth                   64.868; y 6.975, 18.765,
+                                                30.555
+Top    one line along the strip, 330.480        x 25.839 + 41.310 k         8       88
+       split into 8 steps of 41.310, at         (k = 0 to 7); y 57.192
+       the middle of the corridor between
+       the SRAM keep-outs and the strip top
+=====  =======================================  ==========================  ======  =====
+
+The four bands hold 48 groups, so the die holds 56 groups and 616 spare
+cells. The top's groups 3 and 4 lie in the middle placement region and
+group 7 in the east region, where they are fixed cells that belong to
+none. In the band the spares take 14.9 um2, or 0.58 points of the placed
+utilization of 60.9% in run B25, and the outline is sized without them.
+
+9.7 Scan chains
+---------------
+
+Each band keeps two chains, stitched by location as in release 2.0. In
+run B25 they hold 852 and 851 flip-flops. The top has 1,379 flip-flops
+(run T21), 1,128 of them on clk_fs and clk_q and 251 on clk_cfg. Stitched
+as in release 2.x, chain 8 would hold all 1,128, 24% more than the band
+chains, against the 10% allowed between chains 0 to 8 (specification,
+section 13).
+
+Each band chain k (0 to 7) therefore begins at the top with the 30 top
+clk_fs flip-flops nearest the band's scan_in pin, walked from the
+farthest to the pin, and those flip-flops leave chain 8. With h flip-flops
+in each of the eight heads, chain 8 holds 1,128 - 8h and the longer band
+chain 852 + h, which meet at h = 30.7. The count must be even, because
+each scan flip-flop gives QN only and an even head keeps the band chain's
+polarity, so h = 30. The flip-flop that ends a head must not also drive a
+band input, because the band's timing view cannot know that two of its
+pins switch as one. The stitch therefore ends each head on the nearest
+flip-flop whose output reaches no band input. The scan ports and chain 9
+are as in release 2.x.
+
+The chains of ddc16 are given in the following table. Chains 0 to 8 lie
+within 0.8% of each other (888 against 881).
+
+===========  ==========================  ======================================  ===============
+Chain        Ports                       Flip-flops                              ddc16
+===========  ==========================  ======================================  ===============
+0, 2, 4, 6   scan_in[k] to scan_out[k]   30 top clk_fs, then band chain 0 (852)  882 true
+1, 3, 5, 7   scan_in[k] to scan_out[k]   30 top clk_fs, then band chain 1 (851)  881 inverted
+8            scan_in[8] to scan_out[8]   top clk_fs and then clk_q               888 true
+9            scan_in[9] to scan_out[9]   top clk_cfg                             251 inverted
+===========  ==========================  ======================================  ===============
+
+The top's chain check (``ddc_top-check-scan`` with PART=ddc16) walks
+chains 0 to 9 and their heads on the placed top and counts the 1,379 top
+scan flip-flops on them, with the 8 spare flip-flops apart.

@@ -450,3 +450,63 @@ Left out, not shown to fail: across the levels clk_fs spreads 94.9 ps
 against 100 ps in 2.0, and with the top frozen a miss from a new clock
 sink would have no fix; it was measured on the new band views before the
 layout was called closed (Q1's cover).
+
+10 Release 3.0 review
+=====================
+
+The plan for release 3.0, the 16-tap derivative ddc16, was reviewed
+against the requirements, the whole plan, the sign-off command's help on
+its function, levels and projects, the 2.0 specification, interface,
+floorplan and testbench documents, the top and polyphase RTL, the model
+and both SRAM views. The flip-flop, latency and CI figures of the cases
+are estimates from the RTL and the run records, not runs. A second
+reading of the same plan found D1 and D4 again and added D6. The
+findings are given in the following table; their numbers are this
+review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 32 30 9
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+     - State
+   * - D1
+     - high
+     - The 16-tap values cannot be set by parameter: a design file has defines but no parameters, a hardened band is instantiated without a parameter override, and a bench overrides none. With the 2.0 defaults in the shared sources, the bench, gate simulation, coverage and mutants of ddc16 would run 32-tap bands on a 128-bit bus with fakeram_256x128, and the rtl check would compare a coef_data[63:0] netlist with 128-bit RTL. Choosing the SRAM in a generate block adds a level to 2.0's instance names and changes the 2.0 top DEF, and running every bench at both sizes needs 24 runs against twelve.
+     - ddc16_band and ddc16_top are modules of their own with the 16-tap values as defaults, built from the 2.1 copy of the sources with the patch set of eco/ddc16 applied after eco/qrail. A shared unit takes a width from TAPS only where its 32-tap default elaborates to exactly the 2.0 netlist. Each configuration's bench runs its own size, chosen by the bench define DDC16 (specification, section 18.1).
+     - make signoff's check of the final DEFs of B23, T19 and B24 against the release records (release-sums); the design, bench and rtl checks of ddc16_band and ddc16_top.
+     - passed: the lock and design checks of both ddc16 configurations (commit 63f8bba), and the twelve runs of sign-off's bench of ddc16_top; planned: release-sums and the rtl checks in make signoff
+   * - D2
+     - high
+     - Keeping the 2.0 chain plan breaks the 10% chain-length rule. The polyphase holds 873 flip-flops at 32 taps and about 391 at 16, so a ddc16 band has about 1,703 (852 a chain), while the top's clk_fs chain loses only the 64 bits of the read hold and keeps about 1,128, 24% longer, with the scan ports fixed.
+     - Each band chain k begins at the top with the 30 top clk_fs flip-flops nearest the band's scan_in pin, taken out of chain 8. The count is even, so the band chain keeps its polarity, and the last of them drives no band input. Chains 0 to 8 hold 881 to 888 flip-flops, and the chain table is rewritten (floorplan document, section 9.7).
+     - The top's chain check (ddc_top-check-scan with PART=ddc16), which walks chains 0 to 9 and their heads; the scan shift simulation of every chain.
+     - passed: the chain check on the placed top of run T21 (heads of 30 on chains 0 to 7, chain 8 of 888 and chain 9 of 251 flip-flops, 1,379 top scan flip-flops on the chains, 8 spare flip-flops apart); planned: the scan shift simulation in make signoff
+   * - D3
+     - medium
+     - The register-to-effect windows are not those of 2.1. An output uses 2 * TAPS - 4 pairs of history, 60 at 32 taps and 28 at 16, so the first output with only a new blank setting comes at frame A + 4 instead of A + 6, and the undefined windows after a DIVTEST skip or a resync would cover outputs that are exact, which quietly loosens the check. The model's history constant was tied to 32 taps.
+     - The model derives the history and the windows from TAPS, and the interface gives the windows for each part (specification, section 18.2).
+     - The blank window of the qinv_qrail run and the skip and resync windows of the resync run, in the ddc16 bench.
+     - passed: the qinv_qrail and resync runs of sign-off's bench of ddc16_top
+   * - D4
+     - medium
+     - CI time is not budgeted. Release 1.1's CI took 18 minutes with four sign-off configurations. ddc16 adds two configurations with bench and mutants, a second band flow through placement, a second top placement, two early sign-offs and an equivalence run, and running every bench at both sizes would double the 2.x mutant runs as well, which comes to more than 25 minutes.
+     - Each configuration's bench runs its own size only. CI's contents and time are stated in the README and timed on the first landing, aiming at 20 minutes and never past 25, with what CI leaves to make signoff listed.
+     - The CI run on the first landing.
+     - CI's contents, its time on the first landing and what it leaves to make signoff are stated in the README
+   * - D5
+     - medium-low
+     - The size basis named an accumulator four bits narrower, which overflows. The worst-case sum at 16 taps is 16 x 2^15 x 2^12 = 2^31, which needs 33 bits signed, and a 30-bit accumulator wraps on the plan's own test of extreme taps in every lane.
+     - The accumulator is 33 bits, as the RTL derives it from TAPS, and the extreme set is checked against 2^31 (specification, section 18.2).
+     - The extreme-tap run of the ddc16 bench: band L2 of the workload run takes every tap at -32768, and the bench's bound of that set and the model's sums at both extremes are checked against 2^31.
+     - passed: the workload run of sign-off's bench of ddc16_top, whose model sums at the extremes are 2^31 and -(2^31 - 2^16) in 33 bits (z = 65,536 and -65,534)
+   * - D6
+     - medium
+     - A size switch in the base testbench and model can stop the eco/qrail patches from applying, and a 16-tap run cannot pass on the 2.0 netlists. The testbench patch has hunks from line 361 to 2502 and the model patch touches lines 339 to 377, and the ECO make rules stop when a patch does not apply. The ddc_band and ddc_top configurations also run their bench on the 2.0 netlists, which have a 128-bit coef_data and 32 taps.
+     - The 2.0 and 2.1 configurations run 32 taps only and ddc16 16 only. The eco/qrail testbench and model patches are re-based on the changed base files with their hunks unchanged, and a change that only ddc16 needs goes into its own patch set.
+     - make's eco/qrail patch step; the bench checks of all six configurations.
+     - passed: the re-based patches apply in the ddc16 copy of the sources, which starts from the 2.1 copy; planned: the bench checks of the six configurations in make signoff

@@ -369,18 +369,19 @@ without its prefix fails as an unchained flop.
 =======
 
 The 16-tap derivative keeps the rules of sections 2 to 8, and its sizes
-follow from them afresh. Its band synthesizes to about 71% of the 2.0 band's
-cell area, and its SRAM, the fakeram_256x64 (16.72 x 42.0 um), is half as tall
-as the 256 x 128 macro, so the band, the strip and the die all shrink.
+follow from them afresh. Its band synthesizes to about 71% of the 2.0
+band's cell area, and its SRAM, the fakeram_256x64 (16.72 x 42.0 um), is
+half as tall as the 256 x 128 macro, so the band, the strip and the die
+all shrink.
 
 9.1 Band outline
 ----------------
 
 The band is sized from its synthesized cell area with every flip-flop
 counted as SDFHx1, at 58% starting utilization, 2:1 and with four rows
-(1.08 um) of margin. The cell area at 58% asks for 2,596.1 um2 of core,
-the die height that gives it rounds to 131 rows, and the core therefore
-starts at 58.4%. The outline of run B25 is derived in the following
+(1.08 um) of margin. At 58% the cell area asks for 2,596.1 um2 of core.
+Inside the margins of a 2:1 die that holds it, the core is 131.45 rows
+high, which rounds to 131, so the core starts at 58.4%. The outline of run B25 is derived in the following
 table.
 
 =============================  =============  ====================================
@@ -395,12 +396,10 @@ Outline                        75.060 x       core plus 1.08 on each side,
                                37.530         width 2 x height
 =============================  =============  ====================================
 
-The outline's area, 2,817.0 um2, is held as a goal of the band's
-sign-off until it joins the locked limits. The band's 169 signal pins lie
-on M3 along the south edge at a 0.396 um pitch, in the order of section
-2, with coef_data[0] to coef_data[63] from 39.312 to 64.278 um from the
-band's west edge. The band views are those of section 2 under the name
-``ddc16_band``.
+The band's 169 signal pins lie on M3 along the south edge at a 0.396 um
+pitch, in the order of section 2, with coef_data[0] to coef_data[63]
+from 39.312 to 64.278 um from the band's west edge. The band views are
+those of section 2 under the name ``ddc16_band``.
 
 9.2 Strip and die
 -----------------

@@ -1124,9 +1124,8 @@ Delay line                    26 complex samples                 10 complex samp
 Accumulator                   34 bits                            33 bits
 History of an output          60 pairs                           28 pairs
 SRAM of a band                fakeram_256x128, 16.72 x 84.0 um   fakeram_256x64, 16.72 x 42.0 um
-Coefficient row               128 bits, COEF_DATA0 to 3          64 bits, COEF_DATA0 and 1
+Coefficient row               128 bits                           64 bits
 Band port coef_data           [127:0]                            [63:0]
-ID register                   0x4B444443 ("KDDC")                0x4B443136 ("KD16")
 ============================  =================================  =================================
 
 18.2 Polyphase and coefficient rows
@@ -1134,16 +1133,15 @@ ID register                   0x4B444443 ("KDDC")                0x4B443136 ("KD
 
 The polyphase formula of section 5.7 holds at TAPS = 16. Each clk_q cycle
 uses four taps of one row for I and four for Q, so the band has eight
-multipliers, at line positions d(m) = 0, 1, 8 and 9 for m = 0 to 3, and
-its delay line holds 10 complex samples. The scaling is the same
-``>>> 15``, so a given set of taps gives about half the amplitude that a
-32-tap set of the same values gives.
+multipliers, at line positions d(m) = 0, 1, 8 and 9 for m = 0 to 3. The
+scaling is the same ``>>> 15``, so a given set of taps gives about half
+the amplitude that a 32-tap set of the same values gives.
 
-The largest sum is 16 x 2^15 x 2^12 = 2^31, which needs 33 bits as a
-signed value, so the accumulator is 33 bits wide (the RTL derives the
-width from TAPS). z keeps its 19-bit port and lies within 2^16 in
-magnitude. As in section 5.8 only the lower clamp of the requantizer can
-be reached from the ports, since T + QSTEP stays below 2^16 + 2^8.
+The largest sum is 16 x 2^15 x 2^12 = 2^31, which needs the 33 bits of
+the accumulator as a signed value (the RTL derives the width from TAPS).
+z keeps its 19-bit port and lies within 2^16 in magnitude. As in section
+5.8 only the lower clamp of the requantizer can be reached from the
+ports, since T + QSTEP stays below 2^16 + 2^8.
 
 Each band's SRAM is one fakeram_256x64 of the ASAP7 platform. Like the
 256 x 128 macro it has a typical view only, so its path figures carry the
@@ -1154,13 +1152,12 @@ cycles as in section 7, so the sequencer addresses row
 4 * set + ((p + 2) mod 4), and rd_out drives the band's coef_data[63:0]
 directly.
 
-An output uses the 2 * TAPS - 4 pairs before its frame's first pair, 28
-on ddc16 against 60 at 32 taps. The register-to-effect windows that count
-this history are therefore shorter on ddc16: the first output with only a
-new blank setting, and the outputs left undefined after a DIVTEST skip or
-a resync. The model derives them from TAPS, and the Kandy-DDC interface
-gives them for each part (sections 3.3 and 7). Frame and lane timing at
-the pins are those of release 2.1.
+An output uses the 2 * TAPS - 4 pairs before its frame's first pair, so
+the register-to-effect windows that count this history are shorter on
+ddc16: the first output with only a new blank setting, and the outputs
+left undefined after a DIVTEST skip or a resync. The model derives them
+from TAPS, and the Kandy-DDC interface gives them for each part (sections
+3.3 and 7). Frame and lane timing at the pins are those of release 2.1.
 
 18.3 Registers
 --------------
@@ -1249,16 +1246,16 @@ Total         10,577
 The flip-flops include the 12 spare flip-flops, and the other 1,703 form
 the band's two chains. The top has lost 405 synthesized cells (64
 flip-flops, four gates and 337 logic cells), about twice the estimate's
-200. At 2.0's ratio of 1.67 cells laid out for each synthesized cell, the top
-is now estimated at about 8,900 cells plus four SRAMs. The power goals
-stand as set.
+200. At 2.0's ratio of 1.67 cells laid out for each synthesized cell, the
+top is now estimated at about 8,900 cells plus four SRAMs. The power
+goals stand as set.
 
 18.6 Goals
 ----------
 
 Every target of the requirements applies to ddc16 at the mission's
-utilization and layers. The configurations add the goals in the
-following table.
+utilization and layers. The configurations add the goals in the following
+table.
 
 =======================================  =====  ===============  ==============================================
 Goal                                     Level  Value            Reason
@@ -1273,20 +1270,20 @@ Die area                                 band   at most 2,817.1  the outline of 
                                                 um2              (2,817.0 um2)
 =======================================  =====  ===============  ==============================================
 
-The band's die area is a goal of its configuration until the
-derivative's RTL freeze, when it joins the locked limits. The outline is
-derived in the Kandy-DDC floorplan, section 9. Every power figure of the
-top that includes the SRAMs rests on their typical-only model and is an
-estimate. The goal on the top's own cells leaves them out.
+The band's die area is a goal of its configuration until the derivative's
+RTL freeze, when it joins the locked limits. The outline is derived in
+the Kandy-DDC floorplan, section 9. Every power figure of the top that
+includes the SRAMs rests on their typical-only model and is an estimate.
+The goal on the top's own cells leaves them out.
 
 18.7 Clock trees and scan
 -------------------------
 
 The clock tree rules of sections 12 and 16.5 hold for both levels. The
 top's trunk, delay chains and balance across the levels are sized from
-the latencies and spreads of the ddc16 band, never from those of 2.0.
-The band figures, measured behind the band's clock pin on the routed
-database of run B25 at SS, are given in the following table.
+the latencies and spreads of the ddc16 band, never from those of 2.0. The
+band figures, measured behind the band's clock pin on the routed database
+of run B25 at SS, are given in the following table.
 
 ======  =============  ===========  ========  ===========
 Clock   Earliest (ps)  Latest (ps)  Mid (ps)  Spread (ps)
@@ -1295,10 +1292,8 @@ clk_fs  113.8          174.3        144       60.5
 clk_q   289.8          301.8        296       12.0
 ======  =============  ===========  ========  ===========
 
-The band keeps two chains, and the top keeps the ten scan ports. A band
-chain of ddc16 is about 850 flip-flops long, so the top's clk_fs chain of
-release 2.x would be about 24% longer than the band chains. Each band
-chain therefore begins at the top with an even number of top clk_fs
-flip-flops taken out of chain 8, so that chains 0 to 8 stay within 10% of
-each other. The chains are derived in the Kandy-DDC floorplan, section
-9.7.
+The band keeps two chains, and the top keeps the ten scan ports. The band
+chains of ddc16 are much shorter than those of release 2.x, so each band
+chain begins at the top with an even number of top clk_fs flip-flops
+taken out of chain 8, which keeps chains 0 to 8 within 10% of each other.
+The chains are derived in the Kandy-DDC floorplan, section 9.7.

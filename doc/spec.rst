@@ -1184,12 +1184,13 @@ the parts apart by ID alone.
 
 The estimates were made before the first layout from the release 2.0
 layouts (runs B23 and T19) and their power breakdown by unit, which was
-taken on the routed layouts ahead of power recovery. In the 2.0 band the
-polyphase holds 8,452 of the 15,132 cells, 873 of the 2,183 flip-flops
-and 0.92 mW of the band's power at SS on the workload, the clk_q pins of
-its registers included. At 16 taps it keeps half of its multipliers and
-10 of its 26 line entries, so about half of its cells and power go and
-about 391 of its flip-flops stay. The top loses the upper half of the
+taken on the routed layouts ahead of power recovery. The power figures of
+release 2.0 in the table are those of sign-off at SS on the workload. In
+the 2.0 band the polyphase holds 8,452 of the 15,132 cells, 873 of the
+2,183 flip-flops and 0.92 mW of the band's power, the clk_q pins of its
+registers included. At 16 taps it keeps half of its multipliers and 10
+of its 26 line entries, so about half of its cells and power go and about
+391 of its flip-flops stay. The top loses the upper half of the
 coefficient read hold (64 flip-flops, four gates and their read-back
 select, about 200 cells) and is otherwise the 2.1 top. The estimates are
 given in the following table.
@@ -1224,7 +1225,7 @@ top, run T21   5,762 (4,272 logic,       5,357 (3,935 logic,       -405 cells,
                47 gates), 826.9 um2      43 gates), 772.0 um2
 =============  ========================  ========================  =============
 
-The band lies within 0.4% of its estimate in cells and within two
+The band lies within 0.5% of its estimate in cells and within two
 flip-flops of it. In the estimate's terms it has lost 3,686 synthesized
 cells, or about 4,240 laid out at 2.0's ratio, which is 50% of the 2.0
 polyphase. The corrected estimate is therefore about 10,900 cells laid
@@ -1266,15 +1267,14 @@ Power of the top's own cells at SS on    top    at most 2.45 mW  the goal of rel
 the workload                                                     is that of 2.1 less half the read hold
 Setup at SS in func                      both   at least +10 ps  the floor of the power recovery stage
                                                                  (section 15)
-Die area                                 band   at most 2,817.1  the outline of run B25, 75.060 x 37.530 um
-                                                um2              (2,817.0 um2)
+Die area                                 band   at most 2,817.1  the outline of run B25, 2,817.0 um2
+                                                um2              (Kandy-DDC floorplan, section 9.1)
 =======================================  =====  ===============  ==============================================
 
 The band's die area is a goal of its configuration until the derivative's
-RTL freeze, when it joins the locked limits. The outline is derived in
-the Kandy-DDC floorplan, section 9. Every power figure of the top that
-includes the SRAMs rests on their typical-only model and is an estimate.
-The goal on the top's own cells leaves them out.
+RTL freeze, when it joins the locked limits. Every power figure of the
+top that includes the SRAMs rests on their typical-only model and is an
+estimate. The goal on the top's own cells leaves them out.
 
 18.7 Clock trees and scan
 -------------------------

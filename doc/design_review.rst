@@ -476,7 +476,7 @@ review's own.
      - State
    * - D1
      - high
-     - The 16-tap values cannot be set by parameter: a design file has defines but no parameters, a hardened band is instantiated without a parameter override, and a bench overrides none. With the 2.0 defaults in the shared sources, the bench, gate simulation, coverage and mutants of ddc16 would run 32-tap bands on a 128-bit bus with fakeram_256x128, and the rtl check would compare a coef_data[63:0] netlist with 128-bit RTL. Choosing the SRAM in a generate block adds a level to 2.0's instance names and changes the 2.0 top DEF, and running every bench at both sizes needs 24 runs against twelve.
+     - The 16-tap values cannot be set by parameter, because a design file has defines but no parameters, a hardened band is instantiated without a parameter override, and a bench overrides none. With the 2.0 defaults in the shared sources, the bench, gate simulation, coverage and mutants of ddc16 would run 32-tap bands on a 128-bit bus with fakeram_256x128, and the rtl check would compare a coef_data[63:0] netlist with 128-bit RTL. Choosing the SRAM in a generate block adds a level to 2.0's instance names and changes the 2.0 top DEF, and running every bench at both sizes needs 24 runs against twelve.
      - ddc16_band and ddc16_top are modules of their own with the 16-tap values as defaults, built from the 2.1 copy of the sources with the patch set of eco/ddc16 applied after eco/qrail. A shared unit takes a width from TAPS only where its 32-tap default elaborates to exactly the 2.0 netlist. Each configuration's bench runs its own size, chosen by the bench define DDC16 (specification, section 18.1).
      - make signoff's check of the final DEFs of B23, T19 and B24 against the release records (release-sums); the design, bench and rtl checks of ddc16_band and ddc16_top.
      - passed: the lock and design checks of both ddc16 configurations (commit 63f8bba), and the twelve runs of sign-off's bench of ddc16_top; planned: release-sums and the rtl checks in make signoff

@@ -466,8 +466,8 @@ The die is 37,548 um2, 35% less than the 57,678 um2 of release 2.x.
 
 The coef_data pins lie in the east half of the band, so the SRAMs stand
 at R180 with their pin edge east, as in section 3. Each SRAM starts at
-the last grid step that leaves 2.592 um between its pin edge and the
-lowest coef_data pin, 19.872 um into its band, and its pin edge lies
+the last grid step that leaves at least 2.592 um between its pin edge and
+the lowest coef_data pin, 19.872 um into its band, and its pin edge lies
 2.72 um west of that pin. The SRAMs stand 2.16 um above the bottom of the
 core, with the keep-outs of section 3.
 

@@ -82,11 +82,12 @@ figure = "setup_slack_func_SS_ns"
 min    = 0.010
 
 # Outline at 58% starting utilization from the synthesized cell area with
-# scan flops and spares, 2:1: 75.060 x 37.530 um (floorplan document,
-# section 9). It joins the locked limits at the derivative's RTL freeze.
+# scan flops and the twelve spare groups, 2:1: 75.600 x 37.800 um
+# (floorplan document, section 9). It joins the locked limits at the
+# derivative's RTL freeze.
 [[goal]]
 figure = "die_area_um2"
-max    = 2817.1
+max    = 2857.7
 
 # The twelve spare cell groups (4 by 3) have no figure in sign-off's
 # report: the project's spare check holds them on the placed and final

@@ -60,12 +60,14 @@ EQUIV_WALL_S ?= 1800
 SIM_THREADS ?= 1
 SIM_SEED    ?= 1
 
-# $(call simulate,TOP,FILES,LIBRARIES,LOG[,GATE]): four-state run of TOP,
-# every register starting unknown. Modules in LIBRARIES are never tops. A
-# non-empty GATE turns the cell models' path delays and timing checks off.
-# The run exits 1 on $error or a failed assertion.
+# $(call simulate,TOP,FILES,LIBRARIES,LOG[,GATE][,DEFINES]): four-state run
+# of TOP, every register starting unknown. Modules in LIBRARIES are never
+# tops. A non-empty GATE turns the cell models' path delays and timing
+# checks off. Each word of DEFINES is a macro defined for every file. The
+# run exits 1 on $error or a failed assertion.
 simulate = $(SIM_CMD) --top $(strip $(1)) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
-    --timescale 1ns/1ps $(if $(strip $(5)),-nospecify) $(addprefix -v ,$(3)) $(2) > $(4) 2>&1
+    --timescale 1ns/1ps $(if $(strip $(5)),-nospecify)$(foreach define,$(6), -D $(define)) \
+    $(addprefix -v ,$(3)) $(2) > $(4) 2>&1
 
 # $(call sim_assertion_failed,LOG,FILE,LINE): prints the log lines of failed
 # assertions at that line of an RTL file, and fails when there are none

@@ -120,6 +120,15 @@ class Generate:
 
 
 @dataclass
+class Conditional:
+    condition: list
+    label: str
+    items: list
+    other: list
+    line: int
+
+
+@dataclass
 class Module:
     name: str
     path: str
@@ -343,6 +352,8 @@ class Parser:
                 self.take(";")
             elif text == "for":
                 items.append(self.generate_for())
+            elif text == "if":
+                items.append(self.generate_if())
             elif token.kind == "name" and self.peek(1).text == ":" and self.peek(2).text in (
                     "assert", "assume", "cover"):
                 self.until(";")
@@ -434,6 +445,28 @@ class Parser:
         items = self.items("end")
         self.take("end")
         return Generate(variable, start, condition, label, items, line)
+
+    # "if (C) begin : a ... end else begin : b ... end", the else optional
+    def generate_if(self):
+        line = self.peek().line
+        self.take("if")
+        condition = self.group("(", ")")
+        label, items = self.generate_block()
+        other = None
+        if self.at("else"):
+            self.take("else")
+            other = [self.generate_if()] if self.at("if") else [self.generate_block()]
+        return Conditional(condition, label, items, other or [], line)
+
+    def generate_block(self):
+        self.take("begin")
+        if not self.at(":"):
+            self.fail("generate block without a label")
+        self.take(":")
+        label = self.take_name()
+        items = self.items("end")
+        self.take("end")
+        return label, items
 
     # -----------------------------------------------------------------------
     # Processes
@@ -619,6 +652,8 @@ class Design:
                     index += 1
                     if index > 4096:
                         raise ParseError(f"{where}: generate loop does not end")
+            elif isinstance(item, Conditional):
+                self.fill_conditional(scope, item)
             elif isinstance(item, Instance):
                 scope.items.append(item)
                 if item.module in self.modules and item.module not in (GATE_MODULE, MUX_MODULE):
@@ -631,6 +666,22 @@ class Design:
                     self.elaborate(child, f"{scope.path}.{item.name}", (scope, item), overrides)
             elif not (isinstance(item, tuple) or isinstance(item, Declaration)):
                 scope.items.append(item)
+
+    # The branch that the constant condition selects becomes a scope named
+    # by its label, as the simulator names it.
+    def fill_conditional(self, scope, item):
+        where = f"{scope.module.path}:{item.line}"
+        if evaluate(item.condition, self.all_values(scope), where):
+            label, items = item.label, item.items
+        elif item.other and isinstance(item.other[0], Conditional):
+            self.fill_conditional(scope, item.other[0])
+            return
+        elif item.other:
+            label, items = item.other[0]
+        else:
+            return
+        child = Scope(f"{scope.path}.{label}", scope.module, scope.instance_path, scope, {})
+        self.fill(child, items)
 
     def all_values(self, scope):
         values = {}

@@ -53,7 +53,11 @@ module divider_phase_tb;
   logic [9:0]  scan_in;
   logic [9:0]  scan_out;
 
+`ifdef DDC16
+  ddc16_top dut (.*);
+`else
   ddc_top dut (.*);
+`endif
 
   // -------------------------------------------------------------------------
   // Clocks and stimulus

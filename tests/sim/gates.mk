@@ -2,12 +2,18 @@
 # gates.mk : register clock gate activity, table and identity checks
 # ===========================================================================
 
+# The 16-tap part was made from gated sources, so no ungated RTL of it
+# exists. Its identity reference is its own RTL as first committed.
+ifeq ($(PART),ddc16)
+GATE_DIR       := $(BUILD)/gates/$(TOP_NAME)
+GATE_REFERENCE ?= 63f8bba
+else
 GATE_DIR       := $(BUILD)/gates
+GATE_REFERENCE ?= 8f99232
+endif
 GATE_ACTIVITY  := $(GATE_DIR)/activity.log
 GATE_TABLE     := doc/gate_table.rst
-GATE_REFERENCE ?= 8f99232
-GATE_RUNS      := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "") \
-    for a in json.load(open("designs/ddc_top.json"))["bench"]["plusargs"]))')
+GATE_RUNS       = $(patsubst +test=%,%,$(SIM_RUNS))
 
 # Sign-off's band and top own-cell power of release 1.2 at SS (mW)
 GATE_BAND_MW := 4.2422
@@ -21,11 +27,11 @@ GATE_TOP_MW  := 2.6875
 
 # The testbench's workload run with a probe bound to every clock gate. The
 # run must pass and every register gate must report.
-gate-activity: $(SIM_SRAM_STORE)
+gate-activity: $(SIM_SRAM_STORE) $(SIM_SOURCES)
 	@mkdir -p $(GATE_DIR)
 	@status=0; \
 	$(call simulate,ddc_tb,$(SIM_RTL) $(BENCH_FILES) tests/sim/gate_activity.sv +test=workload, \
-	    $(SIM_RTL_CELLS) $(SIM_SRAM_STORE),$(GATE_ACTIVITY)) || status=$$?; \
+	    $(SIM_RTL_CELLS) $(SIM_SRAM_STORE),$(GATE_ACTIVITY),,$(SIM_DEFINES)) || status=$$?; \
 	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS$$" $(GATE_ACTIVITY); then \
 	    tail -5 $(GATE_ACTIVITY); echo "FAIL gate-activity: exit $$status, log $(GATE_ACTIVITY)"; exit 1; fi
 	python3 scripts/gate_table.py check --activity $(GATE_ACTIVITY)
@@ -48,6 +54,12 @@ gate_table = python3 scripts/gate_table.py table --activity $(1) \
     --band-netlist $(BAND_SYNTH)/netlist.v --top-netlist $(TOP_BUILD)/synth/netlist.v \
     --band-mw $(GATE_BAND_MW) --top-mw $(GATE_TOP_MW) --rtl $(SIM_RTL) --output $(2)
 
+# The table rests on release 1.2's power of the 32-tap part, so the 16-tap
+# part must not write it.
+ifeq ($(PART),ddc16)
+gate-table gate-table-case:
+	@echo "FAIL $@: the gate table holds figures of the 32-tap part only"; exit 1
+else
 gate-table: gate-activity
 	@for file in $(GATE_NETLISTS); do test -s $$file || { echo "FAIL gate-table: $$file is missing"; exit 1; }; done
 	$(call gate_table,$(GATE_ACTIVITY),$(GATE_TABLE))
@@ -61,6 +73,7 @@ gate-table-case: gate-activity
 	@if $(call gate_table,$(GATE_DIR)/activity_less_one.log,$(GATE_DIR)/case.rst) > $(GATE_DIR)/case.log 2>&1; then \
 	    echo "FAIL gate-table-case: a log without u_cg_set passed"; exit 1; fi
 	@echo "ok   gate-table-case: $$(tail -1 $(GATE_DIR)/case.log)"
+endif
 
 # ---------------------------------------------------------------------------
 # Cycle identity with the ungated RTL
@@ -74,14 +87,29 @@ gate-table-case: gate-activity
 # testbench in Verilator, where it passes).
 GATE_REFERENCE_DIR := $(GATE_DIR)/reference
 
+ifeq ($(PART),ddc16)
+# The 16-tap reference is the patched copy that the reference commit's own
+# sources and patch sets give.
+$(GATE_REFERENCE_DIR)/rtl.stamp:
+	@rm -rf $(GATE_REFERENCE_DIR) && mkdir -p $(GATE_REFERENCE_DIR)
+	git archive $(GATE_REFERENCE) $(ECO_COPIED) eco | tar -x -C $(GATE_REFERENCE_DIR)
+	@for patch in $(DDC16_PATCHES); do \
+	    patch -s -d $(GATE_REFERENCE_DIR) -p1 --no-backup-if-mismatch < $(GATE_REFERENCE_DIR)/$$patch \
+	        || { echo "FAIL gate reference: $$patch of $(GATE_REFERENCE) does not apply"; exit 1; }; \
+	done
+	@for file in $(SIM_RTL_NAMES); do test -s $(GATE_REFERENCE_DIR)/$$file \
+	    || { echo "FAIL gate reference: no $$file at $(GATE_REFERENCE)"; exit 1; }; done
+	@touch $@
+else
 $(GATE_REFERENCE_DIR)/rtl.stamp:
 	@rm -rf $(GATE_REFERENCE_DIR) && mkdir -p $(GATE_REFERENCE_DIR)
 	git archive $(GATE_REFERENCE) rtl | tar -x -C $(GATE_REFERENCE_DIR)
 	@touch $@
+endif
 
 # $(call gate_trace,RTL_ROOT,RUN,LOG)
-gate_trace = $(call simulate,ddc_tb,$(addprefix $(1),$(SIM_RTL)) $(BENCH_FILES) tests/sim/port_trace.sv \
-    +test=$(2),$(SIM_RTL_CELLS) $(SIM_SRAM_STORE),$(3))
+gate_trace = $(call simulate,ddc_tb,$(addprefix $(1),$(SIM_RTL_NAMES)) $(BENCH_FILES) tests/sim/port_trace.sv \
+    +test=$(2),$(SIM_RTL_CELLS) $(SIM_SRAM_STORE),$(3),,$(SIM_DEFINES))
 
 # $(call gate_compare,REFERENCE_ROOT,CURRENT_ROOT,NAME)
 define gate_compare
@@ -106,16 +134,16 @@ define gate_compare
 	done; exit $$failed
 endef
 
-gate-identity: $(SIM_SRAM_STORE) $(GATE_REFERENCE_DIR)/rtl.stamp
-	$(call gate_compare,$(GATE_REFERENCE_DIR)/,,identity)
+gate-identity: $(SIM_SRAM_STORE) $(GATE_REFERENCE_DIR)/rtl.stamp $(SIM_SOURCES)
+	$(call gate_compare,$(GATE_REFERENCE_DIR)/,$(BAND_SOURCE),identity)
 
 # A copy of the RTL whose lane select gate loses its reset term must differ
 # from the reference in some run.
 GATE_CASE_DIR := $(GATE_DIR)/cases/reset_term
 
-gate-identity-case: $(SIM_SRAM_STORE) $(GATE_REFERENCE_DIR)/rtl.stamp
+gate-identity-case: $(SIM_SRAM_STORE) $(GATE_REFERENCE_DIR)/rtl.stamp $(SIM_SOURCES)
 	@rm -rf $(GATE_CASE_DIR) && mkdir -p $(GATE_CASE_DIR)
-	@cp -r rtl $(GATE_CASE_DIR)/rtl
+	@cp -r $(BAND_SOURCE)rtl $(GATE_CASE_DIR)/rtl
 	@patch -s -d $(GATE_CASE_DIR) -p1 < tests/cases/gate_reset_term.patch
 	@if $(MAKE) -s --no-print-directory gate-identity-run GATE_CASE_ROOT=$(GATE_CASE_DIR)/ \
 	    > $(GATE_DIR)/identity_case.log 2>&1; then \

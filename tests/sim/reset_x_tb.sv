@@ -62,7 +62,17 @@ module reset_x_tb;
   logic [9:0]  scan_in;
   logic [9:0]  scan_out;
 
+`ifdef DDC16
+  ddc16_top dut (.*);
+
+  localparam string TOP_LEVEL  = "ddc16_top";
+  localparam string BAND_LEVEL = "ddc16_band";
+`else
   ddc_top dut (.*);
+
+  localparam string TOP_LEVEL  = "ddc_top";
+  localparam string BAND_LEVEL = "ddc_band";
+`endif
 
   // Gates and gated registers of the RTL, written by the generator
   gated_registers u_gated ();
@@ -303,7 +313,7 @@ module reset_x_tb;
   endfunction
 
   function automatic void report_gated();
-    string levels[$] = '{"ddc_top", "ddc_band"};
+    string levels[$] = '{TOP_LEVEL, BAND_LEVEL};
     foreach (levels[level]) begin
       int gates, registers, with_reset;
       for (int index = 0; index < u_gated.REGISTERS; index++) begin

@@ -2,11 +2,45 @@
 # rules.mk : reset, divider and scan simulation checks
 # ===========================================================================
 
-SIM_DIR       := $(BUILD)/sim
 SIM_CELL_DIR  := $(KIT_DIR)/verilog/stdcell
 SIM_RTL_CELLS := $(wildcard $(SIM_CELL_DIR)/*.v)
 SIM_SRAM      := $(KIT_DIR)/verilog/$(SRAM_NAME).v
-SIM_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ddc_top.json"))["files"]))')
+
+# ---------------------------------------------------------------------------
+# Part
+# ---------------------------------------------------------------------------
+
+# The 16-tap part runs from the patched copy of the sources, with its own
+# design description, bench define and output folder.
+ifeq ($(PART),ddc16)
+SIM_DIR := $(BUILD)/sim/$(TOP_NAME)
+else
+SIM_DIR := $(BUILD)/sim
+endif
+SIM_DESIGN  := $(BAND_SOURCE)designs/$(TOP_NAME).json
+SIM_SOURCES := $(if $(BAND_SOURCE),$(BAND_SOURCE)applied.txt)
+
+# $(call design_field,KEY...): one list of the design description, empty
+# where a key is missing, with the source folder taken off every path
+design_field = $(patsubst $(BAND_SOURCE)%,%,$(shell [ ! -f $(SIM_DESIGN) ] || python3 -c \
+    'import functools, json, sys; print(" ".join(functools.reduce(lambda value, key: value.get(key, []), \
+    sys.argv[2:], json.load(open(sys.argv[1])))))' $(SIM_DESIGN) $(1)))
+
+# The derivative's description exists only after make ddc16-sources, which
+# every check of that part waits for, so there it is read when a recipe
+# needs it.
+ifneq ($(wildcard $(SIM_DESIGN)),)
+SIM_RTL_NAMES   := $(call design_field,files)
+SIM_BENCH_NAMES := $(call design_field,bench files)
+SIM_DEFINES     := $(call design_field,bench defines)
+SIM_RUNS        := $(call design_field,bench plusargs)
+else
+SIM_RTL_NAMES    = $(call design_field,files)
+SIM_BENCH_NAMES  = $(call design_field,bench files)
+SIM_DEFINES      = $(call design_field,bench defines)
+SIM_RUNS         = $(call design_field,bench plusargs)
+endif
+SIM_RTL = $(addprefix $(BAND_SOURCE),$(SIM_RTL_NAMES))
 
 # ---------------------------------------------------------------------------
 # Pass and expected failure
@@ -20,7 +54,7 @@ define sim_pass
 	@mkdir -p $(SIM_DIR)
 	@test -n "$(SIM_RTL_CELLS)" || { echo "FAIL $(1): no cell models in $(SIM_CELL_DIR)"; exit 1; }
 	@start=$$(date +%s.%N); status=0; \
-	$(call simulate,$(2),$(3) $(7),$(4),$(SIM_DIR)/$(1).log,$(6)) || status=$$?; \
+	$(call simulate,$(2),$(3) $(7),$(4),$(SIM_DIR)/$(1).log,$(6),$(SIM_DEFINES)) || status=$$?; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	grep "^$(5) " $(SIM_DIR)/$(1).log | grep -v " PASS$$" || true; \
 	if [ $$status -eq 0 ] && grep -q "^$(5) PASS$$" $(SIM_DIR)/$(1).log \
@@ -37,7 +71,7 @@ endef
 # $(call sim_refused,NAME,TOP,FILES,LIBRARIES,MARK[,GATE][,PLUSARGS][,PATTERN])
 define sim_refused
 	@status=0; \
-	$(call simulate,$(2),$(3) $(7),$(4),$(SIM_DIR)/$(1).log,$(6)) || status=$$?; \
+	$(call simulate,$(2),$(3) $(7),$(4),$(SIM_DIR)/$(1).log,$(6),$(SIM_DEFINES)) || status=$$?; \
 	grep "^$(5) FAIL" $(SIM_DIR)/$(1).log | $(if $(8),grep -m 3 '$(strip $(8))',head -3) || true; \
 	if [ $$status -ne 0 ] && grep -q "^$(5) FAIL" $(SIM_DIR)/$(1).log \
 	    && ! grep -q "^$(5) PASS$$" $(SIM_DIR)/$(1).log \
@@ -49,14 +83,14 @@ define sim_refused
 	fi
 endef
 
-# Copy of the RTL with one patch from tests/cases applied
+# Copy of the part's RTL with one patch from tests/cases applied
 # $(call sim_rtl_copy,NAME,PATCH)
 define sim_rtl_copy
 	@rm -rf $(SIM_DIR)/cases/$(1)
 	@mkdir -p $(SIM_DIR)/cases/$(1)
-	@cp -r rtl $(SIM_DIR)/cases/$(1)/rtl
+	@cp -r $(BAND_SOURCE)rtl $(SIM_DIR)/cases/$(1)/rtl
 	@patch -s -d $(SIM_DIR)/cases/$(1) -p1 < $(2)
-	@if diff -rq rtl $(SIM_DIR)/cases/$(1)/rtl > /dev/null; then \
+	@if diff -rq $(BAND_SOURCE)rtl $(SIM_DIR)/cases/$(1)/rtl > /dev/null; then \
 	    echo "FAIL $(1): the patch changed nothing"; exit 1; fi
 endef
 
@@ -69,7 +103,7 @@ GATED_DIR := $(SIM_DIR)/gated
 define gated_registers
 	@mkdir -p $(GATED_DIR)
 	@rm -f $(GATED_DIR)/$(1).sv
-	python3 scripts/gated_registers.py --top ddc_top --level ddc_band \
+	python3 scripts/gated_registers.py --top $(TOP_NAME) --level $(BAND_TOP) \
 	    --output $(GATED_DIR)/$(1).sv --list $(GATED_DIR)/$(1).txt $(2)
 endef
 
@@ -81,11 +115,11 @@ RESET_X_BENCH = tests/sim/gate_probe.sv $(GATED_DIR)/$(1).sv tests/sim/reset_x_t
 
 .PHONY: check-reset-x check-dividers check-sim-rtl
 
-check-reset-x:
+check-reset-x: $(SIM_SOURCES)
 	$(call gated_registers,reset_x,$(SIM_RTL))
 	$(call sim_pass,reset_x,reset_x_tb,$(SIM_RTL) $(call RESET_X_BENCH,reset_x),$(SIM_RTL_LIBS),RESET-X)
 
-check-dividers:
+check-dividers: $(SIM_SOURCES)
 	$(call sim_pass,divider_phase,divider_phase_tb,$(SIM_RTL) tests/sim/gate_probe.sv tests/sim/divider_phase_tb.sv, \
 	    $(SIM_RTL_LIBS),DIVIDER)
 
@@ -99,7 +133,7 @@ check-sim-rtl: check-reset-x check-dividers check-bench-reset
 # unknown stays unknown, and every lane output with it. The testbench reads a
 # copy that stores the written word.
 SIM_SRAM_STORE := $(SIM_DIR)/$(SRAM_NAME).v
-BENCH_FILES    := model/ddc_model_pkg.sv tb/ddc_tb.sv
+BENCH_FILES     = $(addprefix $(BAND_SOURCE),$(SIM_BENCH_NAMES))
 
 $(SIM_SRAM_STORE): $(SIM_SRAM)
 	@mkdir -p $(SIM_DIR)
@@ -109,7 +143,7 @@ $(SIM_SRAM_STORE): $(SIM_SRAM)
 
 .PHONY: check-bench-reset
 
-check-bench-reset: $(SIM_SRAM_STORE)
+check-bench-reset: $(SIM_SRAM_STORE) $(SIM_SOURCES)
 	$(call sim_pass,reset_phase,ddc_tb,$(SIM_RTL) $(BENCH_FILES),$(SIM_RTL_CELLS) $(SIM_SRAM_STORE),BENCH,, \
 	    +test=reset_phase)
 
@@ -117,7 +151,7 @@ check-bench-reset: $(SIM_SRAM_STORE)
 # numbers than sign-off's simulator and failed there until its stimulus
 # made the strobe frame show in the outputs
 .PHONY: check-bench-nco
-check-bench-nco: $(SIM_SRAM_STORE)
+check-bench-nco: $(SIM_SRAM_STORE) $(SIM_SOURCES)
 	$(call sim_pass,nco_carry,ddc_tb,$(SIM_RTL) $(BENCH_FILES),$(SIM_RTL_CELLS) $(SIM_SRAM_STORE),BENCH,, \
 	    +test=nco_carry)
 
@@ -129,9 +163,9 @@ SCAN_PLACED   := $(STAGE_DIR)/6_place.v
 SCAN_ROUTED   := $(BAND_FINAL).v
 SCAN_REPORT   := $(REPORT_DIR)/scan_chains.rpt
 SCAN_ORDER    := $(REPORT_DIR)/scan_order.txt
-SCAN_TOP      := $(BUILD)/ddc_top/3_place.v
-SCAN_TOP_LOG  := $(BUILD)/ddc_top/3_place.log
-SCAN_TOP_ORDER := $(BUILD)/ddc_top/scan_order.txt
+SCAN_TOP      := $(TOP_BUILD)/3_place.v
+SCAN_TOP_LOG  := $(TOP_BUILD)/3_place.log
+SCAN_TOP_ORDER := $(TOP_BUILD)/scan_order.txt
 SCAN_CELLS    := $(SIM_DIR)/cells.v
 
 $(SCAN_CELLS): tests/sim/cell_models.py $(SIM_RTL_CELLS)
@@ -145,6 +179,14 @@ band_chain_args = $(shell awk '$$1 ~ /^[0-9]+$$/ { print "+length" $$1+$(1) "=" 
     "+inverted" $$1+$(1) "=" ($$3 == "inverted") }' $(SCAN_REPORT) 2>/dev/null)
 top_chain_args  = $(shell sed -n 's/^scan: chain \([0-9]*\) of \([0-9]*\) flops, \([a-z]*\) at scan_out.*/+length\1=\2 +inverted\1=\3/p' \
     $(SCAN_TOP_LOG) 2>/dev/null | sed 's/=inverted/=1/; s/=true/=0/')
+
+# Band chains of the top, each behind the head of top flops that the
+# placement log gives for it (none where SCAN_BAND_HEAD is 0). Every head
+# flop passes QN on, so an odd head turns the chain's polarity.
+top_band_chain_args = $(shell cat $(SCAN_TOP_LOG) 2>/dev/null | awk -v offset=$(1) \
+    'FILENAME == "-" { if ($$0 ~ /^scan: chain [0-9]+ begins with [0-9]+ top/) head[$$3] = $$6; next } \
+    $$1 ~ /^[0-9]+$$/ { chain = $$1 + offset; print "+length" chain "=" $$2 + head[chain], \
+    "+inverted" chain "=" (($$3 == "inverted") + head[chain]) % 2 }' - $(SCAN_REPORT) 2>/dev/null)
 
 scan_inputs = @for file in $(1); do \
     test -s $$file || { echo "FAIL scan: $$file is missing, run the flow first"; exit 1; }; done
@@ -166,7 +208,7 @@ check-scan-routed: $(SCAN_CELLS)
 check-scan-top: $(SCAN_CELLS)
 	$(call scan_inputs,$(SCAN_TOP) $(SCAN_TOP_LOG) $(SCAN_ROUTED) $(SCAN_REPORT))
 	$(call sim_pass,scan_top,scan_shift_top_tb,$(SCAN_ROUTED) $(SCAN_TOP) tests/sim/scan_shift_tb.sv, \
-	    $(SCAN_CELLS) $(SIM_SRAM),SCAN,gate,$(foreach band,0 2 4 6,$(call band_chain_args,$(band))) $(top_chain_args))
+	    $(SCAN_CELLS) $(SIM_SRAM),SCAN,gate,$(foreach band,0 2 4 6,$(call top_band_chain_args,$(band))) $(top_chain_args))
 
 check-scan: check-scan-placed check-scan-routed check-scan-top
 
@@ -180,13 +222,13 @@ check-scan: check-scan-placed check-scan-routed check-scan-top
 # $(call reset_x_case,NAME,PATCH,PATTERN)
 define reset_x_case
 	$(call sim_rtl_copy,$(1),$(2))
-	$(call gated_registers,$(1),$(addprefix $(SIM_DIR)/cases/$(1)/,$(SIM_RTL)))
-	$(call sim_refused,$(1),reset_x_tb,$(addprefix $(SIM_DIR)/cases/$(1)/,$(SIM_RTL)) $(call RESET_X_BENCH,$(1)), \
+	$(call gated_registers,$(1),$(addprefix $(SIM_DIR)/cases/$(1)/,$(SIM_RTL_NAMES)))
+	$(call sim_refused,$(1),reset_x_tb,$(addprefix $(SIM_DIR)/cases/$(1)/,$(SIM_RTL_NAMES)) $(call RESET_X_BENCH,$(1)), \
 	    $(SIM_RTL_LIBS),RESET-X,,,$(3))
 endef
 
 # The generator's own bad inputs come with the bench's
-check-reset-x-case: check-gated-registers-case
+check-reset-x-case: check-gated-registers-case $(SIM_SOURCES)
 	$(call reset_x_case,release_no_reset,tests/cases/sim_release_no_reset.patch)
 	$(call reset_x_case,window_position_no_reset,tests/cases/sim_window_position_no_reset.patch, \
 	    u_cg_window_length enable = x)
@@ -195,14 +237,14 @@ check-reset-x-case: check-gated-registers-case
 	$(call reset_x_case,held_data_cleared,tests/cases/sim_held_data_cleared.patch, \
 	    held_data.15:0. went from .* quiet gate through rst_fs_n alone)
 
-check-dividers-case:
+check-dividers-case: $(SIM_SOURCES)
 	$(call sim_rtl_copy,band_load_14,tests/cases/sim_band_load_14.patch)
 	$(call sim_refused,band_load_14,divider_phase_tb, \
-	    $(addprefix $(SIM_DIR)/cases/band_load_14/,$(SIM_RTL)) tests/sim/gate_probe.sv tests/sim/divider_phase_tb.sv, \
+	    $(addprefix $(SIM_DIR)/cases/band_load_14/,$(SIM_RTL_NAMES)) tests/sim/gate_probe.sv tests/sim/divider_phase_tb.sv, \
 	    $(SIM_RTL_LIBS),DIVIDER)
 	$(call sim_rtl_copy,read_gate_shut,tests/cases/sim_read_gate_shut.patch)
 	$(call sim_refused,read_gate_shut,divider_phase_tb, \
-	    $(addprefix $(SIM_DIR)/cases/read_gate_shut/,$(SIM_RTL)) tests/sim/gate_probe.sv tests/sim/divider_phase_tb.sv, \
+	    $(addprefix $(SIM_DIR)/cases/read_gate_shut/,$(SIM_RTL_NAMES)) tests/sim/gate_probe.sv tests/sim/divider_phase_tb.sv, \
 	    $(SIM_RTL_LIBS),DIVIDER,,,u_cg_read_data_low passed no clock edge)
 
 # The generator must stop with its own message on RTL that it cannot follow
@@ -211,8 +253,8 @@ define gated_refused
 	$(call sim_rtl_copy,$(1),$(2))
 	@mkdir -p $(GATED_DIR)
 	@status=0; \
-	python3 scripts/gated_registers.py --top ddc_top --level ddc_band --output $(GATED_DIR)/$(1).sv \
-	    $(addprefix $(SIM_DIR)/cases/$(1)/,$(SIM_RTL)) > $(GATED_DIR)/$(1).log 2>&1 || status=$$?; \
+	python3 scripts/gated_registers.py --top $(TOP_NAME) --level $(BAND_TOP) --output $(GATED_DIR)/$(1).sv \
+	    $(addprefix $(SIM_DIR)/cases/$(1)/,$(SIM_RTL_NAMES)) > $(GATED_DIR)/$(1).log 2>&1 || status=$$?; \
 	cat $(GATED_DIR)/$(1).log; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL gated registers: .*$(3)' $(GATED_DIR)/$(1).log \
 	    && [ ! -e $(GATED_DIR)/$(1).sv ]; then \
@@ -223,22 +265,22 @@ define gated_refused
 endef
 
 .PHONY: check-gated-registers-case
-check-gated-registers-case:
+check-gated-registers-case: $(SIM_SOURCES)
 	$(call gated_refused,gate_no_register,tests/cases/sim_gate_no_register.patch,has no load)
 	$(call gated_refused,gate_unread_process,tests/cases/sim_gate_unread_process.patch,unknown module item)
 
 # The bench goes on after a failed assertion and may still print its PASS
 # line, so the case is judged on the band assertion that no clk_q input
 # changes at a clk_q edge.
-check-bench-reset-case: $(SIM_SRAM_STORE)
+check-bench-reset-case: $(SIM_SRAM_STORE) $(SIM_SOURCES)
 	$(call sim_rtl_copy,frame_ok_reset,tests/cases/sim_frame_ok_reset.patch)
 	@log=$(SIM_DIR)/frame_ok_reset.log; \
 	line=$$(grep -n 'assert property (@(posedge clk_fs) $$fell(count\[1\]) |->$$' \
 	    $(SIM_DIR)/cases/frame_ok_reset/rtl/band/band_clocks.sv | cut -d: -f1); \
 	test -n "$$line" || { echo "FAIL frame_ok_reset: no clk_q input assertion in band_clocks.sv"; exit 1; }; \
 	status=0; \
-	$(call simulate,ddc_tb,$(addprefix $(SIM_DIR)/cases/frame_ok_reset/,$(SIM_RTL)) $(BENCH_FILES) \
-	    +test=reset_phase,$(SIM_RTL_CELLS) $(SIM_SRAM_STORE),$$log) || status=$$?; \
+	$(call simulate,ddc_tb,$(addprefix $(SIM_DIR)/cases/frame_ok_reset/,$(SIM_RTL_NAMES)) $(BENCH_FILES) \
+	    +test=reset_phase,$(SIM_RTL_CELLS) $(SIM_SRAM_STORE),$$log,,$(SIM_DEFINES)) || status=$$?; \
 	if [ $$status -ne 0 ] && $(call sim_assertion_failed,$$log,band_clocks.sv,$$line) > $$log.assertions; then \
 	    head -3 $$log.assertions; \
 	    echo "ok   frame_ok_reset: bad input refused, $$(wc -l < $$log.assertions) failures at band_clocks.sv:$$line"; \
@@ -260,10 +302,21 @@ check-scan-top-case: $(SCAN_CELLS)
 	@mkdir -p $(SIM_DIR)/cases
 	python3 tests/cases/sim_chain_cut.py --chain 9 $(SCAN_TOP) $(SCAN_TOP_ORDER) $(SIM_DIR)/cases/top_chain_cut.v
 	$(call sim_refused,top_chain_cut,scan_shift_top_tb,$(SCAN_ROUTED) $(SIM_DIR)/cases/top_chain_cut.v tests/sim/scan_shift_tb.sv, \
-	    $(SCAN_CELLS) $(SIM_SRAM),SCAN,gate,$(foreach band,0 2 4 6,$(call band_chain_args,$(band))) $(top_chain_args))
+	    $(SCAN_CELLS) $(SIM_SRAM),SCAN,gate,$(foreach band,0 2 4 6,$(call top_band_chain_args,$(band))) $(top_chain_args))
+
+# Top placement with the middle flop of band head 0 cut, for a part whose
+# band chains start with top flops
+.PHONY: check-scan-head-case
+check-scan-head-case: $(SCAN_CELLS)
+	$(call scan_inputs,$(SCAN_TOP) $(SCAN_TOP_LOG) $(SCAN_TOP_ORDER) $(SCAN_ROUTED) $(SCAN_REPORT))
+	@mkdir -p $(SIM_DIR)/cases
+	python3 tests/cases/sim_chain_cut.py --chain 0 $(SCAN_TOP) $(SCAN_TOP_ORDER) $(SIM_DIR)/cases/head_cut.v
+	$(call sim_refused,head_cut,scan_shift_top_tb,$(SCAN_ROUTED) $(SIM_DIR)/cases/head_cut.v tests/sim/scan_shift_tb.sv, \
+	    $(SCAN_CELLS) $(SIM_SRAM),SCAN,gate,$(foreach band,0 2 4 6,$(call top_band_chain_args,$(band))) $(top_chain_args), \
+	    chain 0: )
 
 check-sim-cases: check-reset-x-case check-dividers-case check-gated-registers-case check-bench-reset-case \
-    check-scan-case check-scan-top-case
+    check-scan-case check-scan-top-case $(if $(filter-out 0,$(SCAN_BAND_HEAD)),check-scan-head-case)
 
 # ---------------------------------------------------------------------------
 # All simulation checks

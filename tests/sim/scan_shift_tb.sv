@@ -170,7 +170,11 @@ module scan_shift_tb;
     forever #5ns clk_fs = ~clk_fs;
   end
 
+`ifdef DDC16
+  ddc16_band dut (
+`else
   ddc_band dut (
+`endif
     .clk_fs    (clk_fs),
     .rst_n     (1'b1),
     .sync      (1'b0),
@@ -184,7 +188,7 @@ module scan_shift_tb;
     .bus_addr  (6'd0),
     .bus_wdata (32'd0),
     .bus_rdata (bus_rdata),
-    .coef_data (128'd0),
+    .coef_data ('0),
     .out_iq    (out_iq),
     .out_valid (out_valid),
     .test_mode (1'b1),
@@ -228,7 +232,11 @@ module scan_shift_top_tb;
   // In shift the clk_cfg registers run on clk_fs through their clock mux
   assign clk_cfg = 1'b0;
 
+`ifdef DDC16
+  ddc16_top dut (
+`else
   ddc_top dut (
+`endif
     .clk_fs      (clk_fs),
     .rst_fs_n    (1'b1),
     .adc_data0   (8'd0),

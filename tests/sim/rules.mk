@@ -268,6 +268,9 @@ endef
 check-gated-registers-case: $(SIM_SOURCES)
 	$(call gated_refused,gate_no_register,tests/cases/sim_gate_no_register.patch,has no load)
 	$(call gated_refused,gate_unread_process,tests/cases/sim_gate_unread_process.patch,unknown module item)
+ifeq ($(PART),ddc16)
+	$(call gated_refused,gate_if_signal,tests/cases/sim_gate_if_signal.patch,reading is not a constant)
+endif
 
 # The bench goes on after a failed assertion and may still print its PASS
 # line, so the case is judged on the band assertion that no clk_q input
@@ -307,7 +310,7 @@ check-scan-top-case: $(SCAN_CELLS) $(BAND_FINAL).odb $(TOP_BUILD)/3_place.odb
 # Top placement with the middle flop of band head 0 cut, for a part whose
 # band chains start with top flops
 .PHONY: check-scan-head-case
-check-scan-head-case: $(SCAN_CELLS)
+check-scan-head-case: $(SCAN_CELLS) $(BAND_FINAL).odb $(TOP_BUILD)/3_place.odb
 	$(call scan_inputs,$(SCAN_TOP) $(SCAN_TOP_LOG) $(SCAN_TOP_ORDER) $(SCAN_ROUTED) $(SCAN_REPORT))
 	@mkdir -p $(SIM_DIR)/cases
 	python3 tests/cases/sim_chain_cut.py --chain 0 $(SCAN_TOP) $(SCAN_TOP_ORDER) $(SIM_DIR)/cases/head_cut.v

@@ -39,7 +39,8 @@ Target                 Runs
 =====================  =======================================================
 
 The RTL checks need no flow output. The scan checks read the netlists and
-chain reports under ``build/`` and fail when one is missing. The
+chain reports under ``build/``, which make builds first, and fail when one
+is missing. Section 10 gives what each check reads for each part. The
 testbench run and its bad input are described in the Kandy-DDC testbench
 document, section 4.
 
@@ -501,7 +502,182 @@ and are described there; they are no longer part of the project's make
 files. Release 2.0 builds QINV from the sources and runs the recovery as
 each level's last flow stage.
 
-10 Not checked
+10 Release 3.0 checks
+=====================
+
+The checks of sections 2 to 5 and 7 serve both parts. ``PART=ddc``, the
+default, runs them on the committed sources and the 2.x layouts exactly as
+before. ``PART=ddc16`` runs them on the 16-tap derivative: the patched copy
+that ``make ddc16-sources`` writes to ``build/ddc16/src`` (eco/qrail and
+then eco/ddc16 applied) and the ddc16 layouts. Every ddc16 check waits for
+that copy.
+
+10.1 Inputs by part
+-------------------
+
+Each check takes its names and files from the part's settings, as given in
+the following table. The RTL list, the bench files, the bench define and
+the run list come from the part's design description.
+
+=====================  ======================================  ==============================================
+Input                  ``PART=ddc``                            ``PART=ddc16``
+=====================  ======================================  ==============================================
+Design description     ``designs/ddc_top.json``                ``build/ddc16/src/designs/ddc16_top.json``
+Bench define           none                                    ``DDC16``, on every run of the part
+Top and band modules   ddc_top, ddc_band                       ddc16_top, ddc16_band
+SRAM model             fakeram_256x128                         fakeram_256x64
+Band netlists          ``build/ddc_band/stages``,              ``build/ddc16_band/stages``, the same stages
+                       ``6_place.v`` and ``12_power.v``
+Top netlist and log    ``build/ddc_top/3_place.v``, ``.log``   ``build/ddc16_top/3_place.v``, ``.log``
+Band heads             none                                    30 top clk_fs flops ahead of each band chain
+Run list               twelve runs, qinv last                  twelve runs, qinv_qrail last
+Identity reference     8f99232 (release 1.1, no clock gate)    63f8bba (first commit with the ddc16 sources)
+Output folders         ``build/sim``, ``build/gates``          ``build/sim/ddc16_top``, ``build/gates/ddc16_top``
+=====================  ======================================  ==============================================
+
+The benches select ddc16_top or ddc16_band with the bench define, as the
+testbench does. The scan bench ties coef_data to zero at either width. The
+gated-register generator takes the part's top and band module names and
+reads generate-if blocks with a constant condition, which the 16-tap
+coefficient access uses to zero the staging words past a 64-bit row.
+
+The top's band chains are derived from two reports. Top chain k is the
+band head of chain k, as the placement log lists it (``scan: chain k
+begins with N top clk_fs flops``), followed by band chain k mod 2 of the
+band's chain report. Its length is N plus the band chain's length, and an
+odd N would turn its polarity. Chains 8 and 9 come from the log's chain
+lines, as before. Without head lines (``SCAN_BAND_HEAD`` of 0) the
+lengths and polarities are those of release 2.x.
+
+10.2 Targets
+------------
+
+The targets and their parts are given in the following table.
+
+=========================================  ========================================  =========================================
+Target                                     ``PART=ddc``                              ``PART=ddc16``
+=========================================  ========================================  =========================================
+``check-sim-rtl``, ``check-bench-nco``     as in sections 2 to 4                     the same on the 16-tap RTL and bench
+``check-scan``                             placed and routed band, placed top        the same, band heads included
+``check-sim-cases``                        eleven bad inputs                         the same eleven, ``gate_if_signal`` and
+                                                                                     ``head_cut``
+``gate-activity``, ``gate-identity``       as in section 7                           the same, reference 63f8bba
+and their cases
+``gate-table``, ``gate-table-case``        as in section 7                           refused: the table rests on release
+                                                                                     1.2's power of the 32-tap part
+=========================================  ========================================  =========================================
+
+The two bad inputs of the 16-tap part are a generate-if on a signal in its
+coefficient access (``sim_gate_if_signal.patch``), on which the generator
+must stop with its own message, and the placed top with the scan input of
+the middle flop of the band head of chain 0 tied low (``sim_chain_cut.py
+--chain 0``). The second runs wherever ``SCAN_BAND_HEAD`` is above 0.
+
+10.3 Identity reference of the 16-tap part
+------------------------------------------
+
+The gate identity check of release 2.0 compares the gated RTL with the
+ungated RTL of release 1.1. It cannot apply to the 16-tap part as such,
+because that part was made from the gated 2.1 sources and no ungated
+16-tap RTL exists. Its gates are those of 2.x, except the coefficient read
+hold, which has one gate per 16 bits of the 64-bit row (four, against
+eight), so the 2.x check covers the gating that the parts share.
+
+For ``PART=ddc16`` the check therefore compares against the ddc16 copy of
+commit 63f8bba, the first commit with the 16-tap sources, built from that
+commit's own sources and patch sets in the order of the flow. In the run
+of section 10.4 every RTL file that the runs read was byte for byte the
+same as in that reference (the reference copy also still held the 32-tap
+modules). The check passes for that reason and guards the part's
+cycle behaviour against later changes of the shared sources and patch
+sets. It is no proof of the gating. The bad input of section 7 (the lane
+select gate without its reset term) was refused on the 16-tap RTL as well.
+
+10.4 Results of the 16-tap part
+-------------------------------
+
+The results below come from ``make PART=ddc16 check-sim gate-checks
+THREADS=4 TOP_THREADS=4`` at commit b34fb76, on the ddc16 band built at
+that commit through power recovery (``12_power``) and the ddc16 top
+through placement, in one build folder. Every check and every bad input
+passed. The run times of each target, with every layout up to date, are
+given in the following table.
+
+=====================  =======  ========================================================
+Target                 Time     Runs
+=====================  =======  ========================================================
+``check-sim-rtl``      3.8 s    reset_x 1.6 s, divider_phase 0.6 s, reset_phase 0.5 s
+``check-scan``         3.2 s    placed band 0.5 s, routed band 0.7 s, placed top 1.0 s
+``check-sim-cases``    15.1 s   thirteen bad inputs
+``gate-checks``        32.1 s   workload activity, two kept logs, 24 identity runs and
+                                the 24 of the identity case
+=====================  =======  ========================================================
+
+The four-state reset bench bound 143 register clock gates, the same 143
+as the generator listed, with 156 gated registers (ddc16_top 43 gates and
+52 registers, 33 of them with a reset; ddc16_band 100 gates and 104
+registers, 40 with a reset). Every output became known at the same
+instant as on the 32-tap part, and through rst_cfg_n alone 60 gated
+registers of the other side were kept, 4 stayed unknown and 76 loaded
+(8 unknown on the 32-tap part, which has four more read hold
+registers). The divider table was the same as in section 3.3, event for
+event, with 580 clk_q rises checked in each band and 14 accesses through
+their gates. The reset_phase and nco_carry runs passed.
+
+The scan results are given in the following table.
+
+==============  ==========  ======  ========  =====  ========  ========
+Netlist         Chain       Report  Polarity  Found  Polarity  Compared
+==============  ==========  ======  ========  =====  ========  ========
+Band, placed    0           852     true      852    true      1365
+Band, placed    1           851     inverted  851    inverted  1366
+Band, routed    0           852     true      852    true      1365
+Band, routed    1           851     inverted  851    inverted  1366
+Top, placed     0, 2, 4, 6  882     true      882    true      1407
+Top, placed     1, 3, 5, 7  881     inverted  881    inverted  1408
+Top, placed     8           888     true      888    true      1401
+Top, placed     9           251     inverted  251    inverted  2038
+==============  ==========  ======  ========  =====  ========  ========
+
+The routed band is ``stages/12_power.v``. The top was read with it, and
+each of chains 0 to 7 holds 30 head flops and a band chain.
+
+The activity run reported every one of the 143 gates. The identity check
+gave equal traces and verdicts in all twelve runs, from 22,595 trace lines
+(reset_cfg) to 228,520 (qinv_qrail), every verdict a pass. The bad inputs
+were refused as in the following table.
+
+=============================  ==========================================================
+Bad input                      Outcome
+=============================  ==========================================================
+four reset patches             the same first failures as on the 32-tap part
+generator cases                no load on u_cg_spare, unknown module item, and
+                               ``reading is not a constant`` for ``gate_if_signal``
+``band_load_14``,              band counts 9 against the top's 10, and no clock edge
+``read_gate_shut``             through u_cg_read_data_low
+``frame_ok_reset``             4 failures of the band_clocks.sv assertion at line 253
+``chain_cut``                  chain 1 with 698 of 1366 bits wrong
+``top_chain_cut``              chain 9 with 1368 of 2038 bits wrong
+``head_cut``                   chain 0 with 742 of 1407 bits wrong
+gate identity case             traces differ in cut_access
+=============================  ==========================================================
+
+10.5 The 32-tap part unchanged
+------------------------------
+
+The output of ``make -n`` for every 2.x simulation, gate and scan target,
+for the ECO's simulation targets and for ``make test``, ``ci`` and
+``signoff`` was compared with that of commit 8c00b89, on an empty build
+folder with a chain report and a placement log put in. Every 2.x command
+was the same. The only difference was inside the ddc16 part of ``make
+signoff``, whose simulation checks now read the 16-tap sources instead of
+the 32-tap ones. ``make check-sim-rtl check-bench-nco``, the RTL bad inputs
+and ``make gate-checks`` were run at b34fb76 and at 8c00b89, and printed the
+same lines and wrote the same generated lists and traces, apart from line
+numbers of the benches in the logs. The 2.x scan checks were not run,
+because no 2.x layout was built in this build folder.
+
+11 Not checked
 ==============
 
 The following were not run or not judged:
@@ -545,3 +721,10 @@ The following were not run or not judged:
   the equivalence checks.
 * The new ECO paths with cell delays in simulation: they are timed by
   sign-off and the flat timing.
+* The gating of the 16-tap part against an ungated RTL, which does not
+  exist (section 10.3), and its gate table and measured savings.
+* The scan shift of the 16-tap part on the routed top. As for the 32-tap
+  part, ``check-scan-top`` reads the placed top. A run of the ddc16 top's
+  routing in this build folder stopped at its ADC delay stage
+  (``adc_data0[0] needs more than 32 delay cells``), so no routed ddc16 top
+  netlist was at hand.

@@ -66,7 +66,7 @@ synth-band: $(BAND_SYNTH)/netlist.v
 # ---------------------------------------------------------------------------
 
 export THREADS TECH_LEF CELL_LEFS LIBS_SS KIT_RC KIT_TRACKS DONT_USE SCAN_CELL TAP_CELL
-export CORE_UTILIZATION ASPECT CORE_MARGIN PLACE_SITE TAP_DISTANCE PIN_LAYER PIN_ORDER COEF_ORDER
+export OUTLINE_SPARES CORE_UTILIZATION ASPECT CORE_MARGIN PLACE_SITE TAP_DISTANCE PIN_LAYER PIN_ORDER COEF_ORDER
 export SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_ENABLE SCAN_IN SCAN_OUT
 export SCAN_OUT_CELL SCAN_BUF_CELL SCAN_BUF_FANOUT PLACE_DENSITY PLACE_SEED
 export SPARE_PREFIX SPARE_GATES SPARE_FLOP SPARE_TIE SPARE_GRID SPARE_TOLERANCE
@@ -102,7 +102,7 @@ stage_before_6_place         := $(STAGE_DIR)/5_scan_stitch.odb
 stage_files_5_scan_stitch    := flow/common/spares.tcl
 stage_settings_5_scan_stitch  = $(SPARE_PREFIX) $(SPARE_GATES) $(SPARE_FLOP) $(SPARE_TIE) $(SPARE_GRID)
 
-STAGE_SETTINGS = $(TECH_LEF) $(CELL_LEFS) $(LIBS_SS) $(DONT_USE) $(CORE_UTILIZATION) $(ASPECT) \
+STAGE_SETTINGS = $(TECH_LEF) $(CELL_LEFS) $(LIBS_SS) $(DONT_USE) $(CORE_UTILIZATION) $(ASPECT) OUTLINE_SPARES=$(OUTLINE_SPARES) \
     $(CORE_MARGIN) $(TAP_DISTANCE) $(PIN_LAYER) $(PIN_ORDER) $(COEF_ORDER) $(SIGNAL_LAYERS) \
     $(CLOCK_LAYERS) $(SCAN_CHAINS) $(SCAN_OUT_CELL) $(SCAN_BUF_FANOUT) $(PLACE_DENSITY) $(PLACE_SEED)
 
@@ -439,7 +439,7 @@ all: band band-floorplan-check band-equiv band-final band-views-routed band-pict
 SIGNOFF_CHECKS := signoff-band signoff-top flat-timing clock-report check-sim vt-share band-spares-check-final \
     ddc_top-spares-check-final ddc_top-route-case
 ifeq ($(PART),ddc16)
-SIGNOFF_PART :=
+SIGNOFF_PART := handoff
 else
 SIGNOFF_PART := spare-list gate-measured gate-measured-case $(ECO_SIGNOFF_TARGETS) handoff
 SIGNOFF_DERIVATIVE := ddc16-signoff

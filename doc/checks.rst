@@ -642,6 +642,15 @@ Top, placed     9           251     inverted  251    inverted  2038
 The routed band is ``stages/12_power.v``. The top was read with it, and
 each of chains 0 to 7 holds 30 head flops and a band chain.
 
+The same targets were run again after the merge at commit 3fc5b49, whose
+band outline counts the spare groups (die 75.600 x 37.800 um), with the
+band and top built afresh. Every check and bad input gave the same figures,
+chain for chain and run for run. The ddc16 top was then placed on the
+routed band views and routed to ``6_final``, and ``make PART=ddc16
+check-scan-top check-scan-top-case check-scan-head-case
+SCAN_TOP=build/ddc16_top/6_final.v`` passed all ten chains with the
+lengths above (1.4 s) and refused both cuts of the routed top.
+
 The activity run reported every one of the 143 gates. The identity check
 gave equal traces and verdicts in all twelve runs, from 22,595 trace lines
 (reset_cfg) to 228,520 (qinv_qrail), every verdict a pass. The bad inputs
@@ -667,7 +676,7 @@ gate identity case             traces differ in cut_access
 
 The output of ``make -n`` for every 2.x simulation, gate and scan target,
 for the ECO's simulation targets and for ``make test``, ``ci`` and
-``signoff`` was compared with that of commit 8c00b89, on an empty build
+``signoff`` was compared with that of commits 8c00b89 and 95549f2, on an empty build
 folder with a chain report and a placement log put in. Every 2.x command
 was the same. The only difference was inside the ddc16 part of ``make
 signoff``, whose simulation checks now read the 16-tap sources instead of
@@ -723,8 +732,7 @@ The following were not run or not judged:
   sign-off and the flat timing.
 * The gating of the 16-tap part against an ungated RTL, which does not
   exist (section 10.3), and its gate table and measured savings.
-* The scan shift of the 16-tap part on the routed top. As for the 32-tap
-  part, ``check-scan-top`` reads the placed top. A run of the ddc16 top's
-  routing in this build folder stopped at its ADC delay stage
-  (``adc_data0[0] needs more than 32 delay cells``), so no routed ddc16 top
-  netlist was at hand.
+* The scan shift on the top after its power recovery (``7_power``) in
+  the 16-tap part. As for the 32-tap part, ``check-scan-top`` reads the
+  placed top, and the routed ``6_final`` was read once by hand
+  (section 10.4).

@@ -26,7 +26,12 @@ ddc16-sources: $(DDC16_SRC)/applied.txt
 # The same rules run with PART=ddc16 in a make of their own.
 DDC16_MAKE = $(MAKE) --no-print-directory PART=ddc16
 
-.PHONY: ddc16-ci ddc16-all ddc16-signoff
+.PHONY: ddc16-ci ddc16-all ddc16-signoff ddc16-test
+
+# The simulation checks that need no layout, with their bad inputs
+ddc16-test: ddc16-sources
+	+$(DDC16_MAKE) check-sim-rtl check-reset-x-case check-dividers-case check-gated-registers-case \
+	    check-bench-reset-case gate-checks
 
 # Band flow through placement with its floorplan and spare checks, the top
 # placed on the band's placement views with its floorplan, scan and spare

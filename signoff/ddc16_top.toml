@@ -85,6 +85,16 @@ from   = ["u_reg_bridge.held_*", "u_reg_bridge.read_data*",
 reason = "held command, address, data and read-back words, stable while the synchronized request or acknowledge is high"
 
 # ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's flip-flops become scan flip-flops after the floorplan and, after global placement, form chains 8 (clk_fs and clk_q) and 9 (clk_cfg) and the 30-flop tails of chains 0 to 7 between the bands' scan_out pins and their scan_out gates"
+
+# ---------------------------------------------------------------------------
 # Goals of the derivative
 # ---------------------------------------------------------------------------
 

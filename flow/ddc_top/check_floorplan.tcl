@@ -60,6 +60,7 @@ set chain_note ""
 if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN) ne ""} {
     set scan_cell    [env_setting SCAN_CELL]
     set spare_prefix [env_setting SPARE_PREFIX]
+    set ::spare_prefix $spare_prefix
     set flops 0
     set spare_flops 0
     foreach inst [$block getInsts] {
@@ -101,14 +102,9 @@ if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN) ne ""} {
         return $found
     }
 
-    # Chains 0 to 7 run from scan_in through SCAN_BAND_HEAD top flops into
-    # their band's scan_in pin, which the chain's own number names.
-    set head_flops [env_setting SCAN_BAND_HEAD]
-    set seen 0
-    foreach chain {0 1 2 3 4 5 6 7 8 9} {
-        set bterm [$block findBTerm "scan_in\[$chain\]"]
-        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fault "scan_in\[$chain\] drives nothing"; continue }
-        set net [$bterm getNet]
+    # Walks from a net along the chain until a port, a band's scan_in pin,
+    # a fork or an open output, and gives the end and the flops passed.
+    proc walk_chain {net chain} {
         set length 0
         set ended ""
         while {$ended eq ""} {
@@ -121,7 +117,7 @@ if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN) ne ""} {
             switch $kind {
                 flop {
                     incr length
-                    if {[string match "${spare_prefix}*" [$object getName]]} { fault "spare [$object getName] is on chain $chain" }
+                    if {[string match "$::spare_prefix*" [$object getName]]} { fault "spare [$object getName] is on chain $chain" }
                     set net [[$object findITerm QN] getNet]
                 }
                 gate {
@@ -136,11 +132,29 @@ if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN) ne ""} {
             if {$ended eq "" && $net eq "NULL"} { set ended "an open output" }
             if {$length > 100000} { set ended "a loop" }
         }
+        list $ended $length
+    }
+
+    # Chains 0 to 7 run from scan_in straight into their band's scan_in
+    # pin, and from the band's scan_out pin through SCAN_BAND_TAIL top
+    # flops and the scan_out gate to scan_out. Chains 8 and 9 are the
+    # top's own.
+    set tail_flops [env_setting SCAN_BAND_TAIL]
+    set seen 0
+    foreach chain {0 1 2 3 4 5 6 7 8 9} {
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fault "scan_in\[$chain\] drives nothing"; continue }
+        lassign [walk_chain [$bterm getNet] $chain] ended length
         if {$chain < 8} {
             set band [lindex {l1 l1 l2 l2 l5 l5 e6 e6} $chain]
-            set expected "u_band_$band/scan_in\[[expr {$chain % 2}]\]"
-            if {$ended ne $expected} { fault "chain $chain ends at $ended after $length flops, not at $expected" }
-            if {$length != $head_flops} { fault "chain $chain has $length top flops ahead of its band, not $head_flops" }
+            set bit [expr {$chain % 2}]
+            set expected "u_band_$band/scan_in\[$bit\]"
+            if {$ended ne $expected || $length != 0} { fault "chain $chain reaches $ended after $length flops, not $expected straight" }
+            set pin [[$block findInst u_band_$band] findITerm "scan_out\[$bit\]"]
+            if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { fault "u_band_$band scan_out\[$bit\] drives nothing"; continue }
+            lassign [walk_chain [$pin getNet] $chain] ended length
+            if {$ended ne "scan_out\[$chain\]"} { fault "chain $chain ends at $ended after the band and $length flops" }
+            if {$length != $tail_flops} { fault "chain $chain has $length top flops after its band, not $tail_flops" }
         } elseif {$ended ne "scan_out\[$chain\]"} {
             fault "chain $chain ends at $ended after $length flops"
         }

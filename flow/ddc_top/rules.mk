@@ -59,7 +59,7 @@ $(TOP_BUILD)/synth/netlist.v: $(TOP_STAMPS)/synth.hash
 # ---------------------------------------------------------------------------
 
 top_env = THREADS=$(TOP_THREADS) TOP=$(TOP_NAME) STAGE_DIR=$(TOP_BUILD) \
-    BAND_MASTER=$(BAND_TOP) SRAM_NAME=$(SRAM_NAME) SCAN_BAND_HEAD=$(SCAN_BAND_HEAD) \
+    BAND_MASTER=$(BAND_TOP) SRAM_NAME=$(SRAM_NAME) SCAN_BAND_TAIL=$(SCAN_BAND_TAIL) \
     TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
     MACRO_LEFS='$(SRAM_LEF) $(BAND_LEF)' \
     LIBS_SS='$(LIBS_SS)' MACRO_LIBS='$(SRAM_LIB) $(BAND_LIB_SS)' \
@@ -72,11 +72,11 @@ top_env = THREADS=$(TOP_THREADS) TOP=$(TOP_NAME) STAGE_DIR=$(TOP_BUILD) \
 # Floorplan (um): the derivation is in the floorplan document
 ifeq ($(PART),ddc16)
 STRIP_ROWS := 240
-SCAN_BAND_HEAD := 30
+SCAN_BAND_TAIL := 30
 WEST_REGION_TOP := sram
 else
 STRIP_ROWS := 352
-SCAN_BAND_HEAD := 0
+SCAN_BAND_TAIL := 0
 WEST_REGION_TOP := strip
 endif
 top_floorplan_env = \

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 set sample_chain [env_setting SCAN_SAMPLE_CHAIN]
-set head_flops   [env_setting SCAN_BAND_HEAD]
+set tail_flops   [env_setting SCAN_BAND_TAIL]
 set cfg_chain    [env_setting SCAN_CFG_CHAIN]
 set scan_cell    [env_setting SCAN_CELL]
 
@@ -96,66 +96,37 @@ if {[llength $sample_flops] && [llength $q_flops]} {
     if {abs($x2 - $x0) + abs($y2 - $y0) < abs($x1 - $x0) + abs($y1 - $y0)} { set q_flops [lreverse $q_flops] }
 }
 
-# Band heads: where SCAN_BAND_HEAD is above 0, each band chain k (0 to 7)
-# starts with that many top clk_fs flops, the ones nearest the band's
-# scan_in pin, walked from the farthest to the pin. They are taken out of
-# chain 8 so that the band chains and chain 8 stay within 10% of each
-# other. The count is even, so each chain keeps its polarity.
-#
-# The flop that ends a head must not also drive a band input, because the
-# band's timing model cannot know that two of its pins switch as one.
-proc reaches_block {net {depth 0}} {
-    if {$net eq "NULL" || $depth > 4} { return 0 }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} { return 1 }
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [reaches_block [$output getNet] [expr {$depth + 1}]]} { return 1 }
-            }
-        }
-    }
-    return 0
-}
-
-set heads [dict create]
-if {$head_flops > 0} {
-    if {$head_flops % 2} { error "scan_stitch.tcl: SCAN_BAND_HEAD must be even" }
+# Band tails: where SCAN_BAND_TAIL is above 0, each band chain k (0 to 7)
+# ends with that many top clk_fs flops, the ones nearest the band's
+# scan_out pin, between that pin and the test_mode gate of scan_out[k].
+# They are taken out of chain 8 so that the band chains and chain 8 stay
+# within 10% of each other. The count is even, so each chain keeps its
+# polarity. A tail leaves every band input as the RTL drives it, which
+# the equivalence check compares with scan_en held at 0.
+set tails [dict create]
+if {$tail_flops > 0} {
+    if {$tail_flops % 2} { error "scan_stitch.tcl: SCAN_BAND_TAIL must be even" }
     foreach band {l1 l2 l5 e6} index {0 1 2 3} {
         set band_inst [$block findInst u_band_$band]
         if {$band_inst eq "NULL"} { error "scan_stitch.tcl: no band u_band_$band" }
         foreach bit {0 1} {
             set chain [expr {2 * $index + $bit}]
-            set pin [$band_inst findITerm "scan_in\[$bit\]"]
-            if {$pin eq "NULL"} { error "scan_stitch.tcl: u_band_$band has no scan_in\[$bit\]" }
+            set pin [$band_inst findITerm "scan_out\[$bit\]"]
+            if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "scan_stitch.tcl: u_band_$band scan_out\[$bit\] drives nothing" }
             set pin_box [$pin getBBox]
             set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
             set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
             set ranked [lsort -integer -index 0 [lmap flop $sample_flops {
                 list [expr {abs([lindex $flop 4] - $pin_x) + abs([lindex $flop 5] - $pin_y)}] $flop
             }]]
-            if {[llength $ranked] < $head_flops} { error "scan_stitch.tcl: too few clk_fs flops for the band heads" }
-            set last ""
-            foreach entry $ranked {
-                set flop [lindex $entry 1]
-                if {![reaches_block [[[lindex $flop 3] findITerm QN] getNet]]} {
-                    set last $flop
-                    break
-                }
-            }
-            if {$last eq ""} { error "scan_stitch.tcl: no clk_fs flop can end the head of chain $chain" }
-            set taken [list $last]
-            foreach entry $ranked {
-                if {[llength $taken] == $head_flops} break
-                if {[lindex $entry 1 2] ne [lindex $last 2]} { lappend taken [lindex $entry 1] }
-            }
+            if {[llength $ranked] < $tail_flops} { error "scan_stitch.tcl: too few clk_fs flops for the band tails" }
+            set taken [lmap entry [lrange $ranked 0 [expr {$tail_flops - 1}]] { lindex $entry 1 }]
             set taken_names [lmap flop $taken { lindex $flop 2 }]
             set sample_flops [lmap flop $sample_flops {
                 if {[lindex $flop 2] in $taken_names} continue
                 set flop
             }]
-            dict set heads $chain [list $pin [lreverse $taken]]
+            dict set tails $chain [list $pin $taken]
         }
     }
 }
@@ -221,21 +192,28 @@ dict for {chain flops} $chains {
         [expr {$length % 2 ? "inverted" : "true"}] [lindex $flops 0 2] [lindex $flops end 2]]
 }
 
-# Each band head runs from scan_in[k] to the band's scan_in pin, which the
-# RTL joins straight to the port.
-dict for {chain head} $heads {
-    lassign $head pin flops
-    set source_net [port_net "scan_in\[$chain\]"]
-    if {[$pin getNet] ne $source_net} { error "scan_stitch.tcl: scan_in\[$chain\] does not reach its band" }
-    $pin disconnect
+# Each band tail runs from the band's scan_out pin to the loads that the
+# RTL gives that pin, the test_mode gate of scan_out[k].
+dict for {chain tail} $tails {
+    lassign $tail pin flops
+    set band_net [$pin getNet]
+    set loads [lmap iterm [$band_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+    if {![llength $loads]} { error "scan_stitch.tcl: the band scan_out of chain $chain has no load" }
+    set source_net $band_net
     foreach flop $flops {
         set inst [lindex $flop 3]
         [$inst findITerm SI] connect $source_net
         set source_net [[$inst findITerm QN] getNet]
         puts $order "$chain [$inst getName]"
     }
-    $pin connect $source_net
-    puts [format "scan: chain %d begins with %d top clk_fs flops, from %s to %s" $chain [llength $flops] \
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $source_net
+    }
+    puts [format "scan: chain %d ends with %d top clk_fs flops, from %s to %s" $chain [llength $flops] \
         [lindex $flops 0 2] [lindex $flops end 2]]
 }
 close $order

@@ -180,13 +180,13 @@ band_chain_args = $(shell awk '$$1 ~ /^[0-9]+$$/ { print "+length" $$1+$(1) "=" 
 top_chain_args  = $(shell sed -n 's/^scan: chain \([0-9]*\) of \([0-9]*\) flops, \([a-z]*\) at scan_out.*/+length\1=\2 +inverted\1=\3/p' \
     $(SCAN_TOP_LOG) 2>/dev/null | sed 's/=inverted/=1/; s/=true/=0/')
 
-# Band chains of the top, each behind the head of top flops that the
-# placement log gives for it (none where SCAN_BAND_HEAD is 0). Every head
-# flop passes QN on, so an odd head turns the chain's polarity.
+# Band chains of the top, each with the tail of top flops that the
+# placement log gives for it (none where SCAN_BAND_TAIL is 0). Every tail
+# flop passes QN on, so an odd tail turns the chain's polarity.
 top_band_chain_args = $(shell cat $(SCAN_TOP_LOG) 2>/dev/null | awk -v offset=$(1) \
-    'FILENAME == "-" { if ($$0 ~ /^scan: chain [0-9]+ begins with [0-9]+ top/) head[$$3] = $$6; next } \
-    $$1 ~ /^[0-9]+$$/ { chain = $$1 + offset; print "+length" chain "=" $$2 + head[chain], \
-    "+inverted" chain "=" (($$3 == "inverted") + head[chain]) % 2 }' - $(SCAN_REPORT) 2>/dev/null)
+    'FILENAME == "-" { if ($$0 ~ /^scan: chain [0-9]+ ends with [0-9]+ top/) tail[$$3] = $$6; next } \
+    $$1 ~ /^[0-9]+$$/ { chain = $$1 + offset; print "+length" chain "=" $$2 + tail[chain], \
+    "+inverted" chain "=" (($$3 == "inverted") + tail[chain]) % 2 }' - $(SCAN_REPORT) 2>/dev/null)
 
 scan_inputs = @for file in $(1); do \
     test -s $$file || { echo "FAIL scan: $$file is missing, run the flow first"; exit 1; }; done
@@ -307,19 +307,19 @@ check-scan-top-case: $(SCAN_CELLS) $(BAND_FINAL).odb $(TOP_BUILD)/3_place.odb
 	$(call sim_refused,top_chain_cut,scan_shift_top_tb,$(SCAN_ROUTED) $(SIM_DIR)/cases/top_chain_cut.v tests/sim/scan_shift_tb.sv, \
 	    $(SCAN_CELLS) $(SIM_SRAM),SCAN,gate,$(foreach band,0 2 4 6,$(call top_band_chain_args,$(band))) $(top_chain_args))
 
-# Top placement with the middle flop of band head 0 cut, for a part whose
-# band chains start with top flops
-.PHONY: check-scan-head-case
-check-scan-head-case: $(SCAN_CELLS) $(BAND_FINAL).odb $(TOP_BUILD)/3_place.odb
+# Top placement with the middle flop of band tail 0 cut, for a part whose
+# band chains end with top flops
+.PHONY: check-scan-tail-case
+check-scan-tail-case: $(SCAN_CELLS) $(BAND_FINAL).odb $(TOP_BUILD)/3_place.odb
 	$(call scan_inputs,$(SCAN_TOP) $(SCAN_TOP_LOG) $(SCAN_TOP_ORDER) $(SCAN_ROUTED) $(SCAN_REPORT))
 	@mkdir -p $(SIM_DIR)/cases
-	python3 tests/cases/sim_chain_cut.py --chain 0 $(SCAN_TOP) $(SCAN_TOP_ORDER) $(SIM_DIR)/cases/head_cut.v
-	$(call sim_refused,head_cut,scan_shift_top_tb,$(SCAN_ROUTED) $(SIM_DIR)/cases/head_cut.v tests/sim/scan_shift_tb.sv, \
+	python3 tests/cases/sim_chain_cut.py --chain 0 $(SCAN_TOP) $(SCAN_TOP_ORDER) $(SIM_DIR)/cases/tail_cut.v
+	$(call sim_refused,tail_cut,scan_shift_top_tb,$(SCAN_ROUTED) $(SIM_DIR)/cases/tail_cut.v tests/sim/scan_shift_tb.sv, \
 	    $(SCAN_CELLS) $(SIM_SRAM),SCAN,gate,$(foreach band,0 2 4 6,$(call top_band_chain_args,$(band))) $(top_chain_args), \
 	    chain 0: )
 
 check-sim-cases: check-reset-x-case check-dividers-case check-gated-registers-case check-bench-reset-case \
-    check-scan-case check-scan-top-case $(if $(filter-out 0,$(SCAN_BAND_HEAD)),check-scan-head-case)
+    check-scan-case check-scan-top-case $(if $(filter-out 0,$(SCAN_BAND_TAIL)),check-scan-tail-case)
 
 # ---------------------------------------------------------------------------
 # All simulation checks

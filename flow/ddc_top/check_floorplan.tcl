@@ -68,6 +68,19 @@ if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN) ne ""} {
         if {[string match "${spare_prefix}*" [$inst getName]]} { incr spare_flops } else { incr flops }
     }
 
+    # The RTL's test_mode gate of a band chain, an AND whose output is a
+    # scan_out port, ends the chain as the layout's own gates do.
+    proc drives_scan_out {inst} {
+        if {![string match "AND2*" [[$inst getMaster] getName]]} { return 0 }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach bterm [[$iterm getNet] getBTerms] {
+                if {[string match "scan_out*" [$bterm getName]]} { return 1 }
+            }
+        }
+        return 0
+    }
+
     # A QN also feeds logic and ports, so only scan outputs end a chain, and
     # buffers and inverters are followed only where the net itself reaches
     # no scan input.
@@ -85,7 +98,7 @@ if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN) ne ""} {
                 lappend found [list flop $inst]
             } elseif {[[$inst getMaster] isBlock] && [string match "scan_in*" [[$iterm getMTerm] getName]]} {
                 lappend found [list band $iterm]
-            } elseif {[string match "scan_out_gate_*" [$inst getName]]} {
+            } elseif {[string match "scan_out_gate_*" [$inst getName]] || [drives_scan_out $inst]} {
                 lappend found [list gate $inst]
             } elseif {[regexp {^(BUF|INV|HB)} $master]} {
                 lappend through $inst

@@ -189,15 +189,21 @@ ddc_top-check-scan: $(TOP_BUILD)/3_place.odb
 	    $(call run_pnr,$(TOP_DIR)/check_floorplan.tcl,$(TOP_BUILD)/check_scan.log)
 	@grep "^check_floorplan" $(TOP_BUILD)/check_scan.log
 
+# A part with band tails also must refuse band chain 0 with its tail left out.
+SCAN_CASES := spare_unnamed $(if $(filter-out 0,$(SCAN_BAND_TAIL)),tail_bypassed)
+
 ddc_top-check-scan-case: $(TOP_BUILD)/3_place.odb
 	@mkdir -p $(TOP_BUILD)/cases
-	@if env $(top_env) CHECK_DEF=$(TOP_BUILD)/3_place.def CHECK_SCAN=1 CHECK_CASE=tests/cases/ddc_top/scan/spare_unnamed.tcl \
-	        $(PNR_CMD) $(TOP_DIR)/check_floorplan.tcl > $(TOP_BUILD)/cases/spare_unnamed.log 2>&1; then \
-	    echo "FAIL spare_unnamed: the check passed a bad input"; exit 1; \
-	fi
-	@grep -q "check_floorplan: [0-9]* faults in" $(TOP_BUILD)/cases/spare_unnamed.log \
-	    || { tail -20 $(TOP_BUILD)/cases/spare_unnamed.log; echo "FAIL spare_unnamed: the check stopped without a fault"; exit 1; }
-	@echo "ok   spare_unnamed: $$(grep '^check_floorplan: ' $(TOP_BUILD)/cases/spare_unnamed.log | grep -v -m1 ': case ')"
+	@for name in $(SCAN_CASES); do \
+	    log=$(TOP_BUILD)/cases/$$name.log; \
+	    if env $(top_env) CHECK_DEF=$(TOP_BUILD)/3_place.def CHECK_SCAN=1 CHECK_CASE=tests/cases/ddc_top/scan/$$name.tcl \
+	            $(PNR_CMD) $(TOP_DIR)/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "FAIL $$name: the check passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q "check_floorplan: [0-9]* faults in" $$log \
+	        || { tail -20 $$log; echo "FAIL $$name: the check stopped without a fault"; exit 1; }; \
+	    echo "ok   $$name: $$(grep '^check_floorplan: ' $$log | grep -v -m1 ': case ')"; \
+	done
 
 # Supply feed points for the sign-off settings
 .PHONY: ddc_top-bumps

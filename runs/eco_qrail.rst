@@ -117,6 +117,25 @@ The top of T19 is not changed: its DEF carries the sum of the release 2.0
 record, which the flow checks before sign-off. It was signed off again on
 the views of B24. Its figures are given in the release 2.1 record.
 
+The top's [frozen] table starts from T19's final netlist and keeps ports,
+netlist and clock tree. Two other starts were run on the layouts of a
+clean build at ce63de1, each with placement and base layers kept as well,
+and sign-off refused both:
+
+=============================  ===============================================================
+Start                          Sign-off's message
+=============================  ===============================================================
+T19's DEF (7_power.def)        ``frozen.start is the final layout itself``
+T19's layout database          ``openroad exited with 1: Error: incompatible database schema
+(7_power.odb)                  revision 0.139 > 0.129``
+=============================  ===============================================================
+
+The DEF is the final layout of the ECO top byte for byte, since the ECO
+leaves the top as it is, and the layout tool writes its database in a
+newer schema than the timer inside sign-off reads. Placement, base layers
+and every routing layer of the top therefore rest on the make rule that
+holds the top's DEF to the release 2.0 sum.
+
 6 Not checked
 =============
 

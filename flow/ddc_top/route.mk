@@ -70,8 +70,16 @@ top_skew_env = \
     BAND_FS_SKEW=$(BAND_FS_SKEW) BAND_Q_SKEW=$(BAND_Q_SKEW) LATE_DERATE=1.05 CROSS_SKEW_TARGET=100 SKEW_ROUNDS=4 SKEW_TOLERANCE=5 \
     DELAY_SIZES='BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L'
 
-# Routing
-top_grt_env = ROUTE_ADJUSTMENT=0.25
+# Routing. The 16-tap strip is 64.8 um high against 95.0 um, and its west
+# end takes the 24 west pins, the ADC delay chains and the clk_fs trunk's
+# start beside an SRAM half as tall: at 0.25 the global route after the
+# port buffers ran one track over on one gcell edge there (run T21g).
+ifeq ($(PART),ddc16)
+TOP_ROUTE_ADJUSTMENT := 0.20
+else
+TOP_ROUTE_ADJUSTMENT := 0.25
+endif
+top_grt_env = ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT)
 
 # A stage follows its script, the shared ones, the stage before and the
 # settings above, by content.

@@ -135,15 +135,15 @@ of the specification, which the lanes carry in frame s + 3. The frame of
 each figure is given in the following table. It holds for every c_a
 except those named in the last column.
 
-=========================================  =========  =========================================
-Figure                                     Frame      Other counts
-=========================================  =========  =========================================
-First lane output with the new QINV        A          A - 1 for c_a <= 3, either for c_a = 4
-Last lane output with the old blank only   A          A + 1 for c_a = 15, either for c_a = 14
-First lane output with the new blank only  A + 6      A + 5 for c_a <= 2, either for c_a = 3
-First output after a RUN start             A          A + 1 for c_a >= 14, either for c_a = 13
-Last output before a RUN stop              A - 3      A - 2 for c_a >= 13, either for c_a = 12
-=========================================  =========  =========================================
+=========================================  ===========  =========================================
+Figure                                     Frame        Other counts
+=========================================  ===========  =========================================
+First lane output with the new QINV        A            A - 1 for c_a <= 3, either for c_a = 4
+Last lane output with the old blank only   A            A + 1 for c_a = 15, either for c_a = 14
+First lane output with the new blank only  section 3.4
+First output after a RUN start             A            A + 1 for c_a >= 14, either for c_a = 13
+Last output before a RUN stop              A - 3        A - 2 for c_a >= 13, either for c_a = 12
+=========================================  ===========  =========================================
 
 QINV acts on whole outputs. The band copies it at every step of its
 counter to 4p + 1, and the lane output in frame F carries the copy taken
@@ -152,10 +152,12 @@ earlier one carry the old value.
 
 Blank acts on pairs. The pair captured at edge W - 3 is the first that is
 blanked under the new value, and every later pair is blanked under it.
-The output of frame s is formed from the pairs 16s - 60 to 16s + 15, so
-the lane outputs between the two blank rows of the table can hold pairs
-blanked under both values. The new blank therefore reaches the lanes up
-to six frames later than a QINV written at the same time.
+The output of frame s is formed from its own pairs and those of its
+history (section 3.4), so the lane outputs between the last with the old
+blank only and the first with the new blank only can hold pairs blanked
+under both values. The new blank therefore reaches the lanes up to six
+frames later than a QINV written at the same time at TAPS = 32, and up to
+four at TAPS = 16.
 
 RUN acts at frame boundaries. A band gives the output of frame s when its
 run control is 1 at the step to 2 of frame s - 1 and still 1 at the step
@@ -166,6 +168,37 @@ the request was taken, and a testbench must accept both frames at that
 count. The frame and count are taken at the clk_cfg edge that raises
 cfg_ack. A master that samples cfg_ack later in its cycle can see the
 next frame.
+
+3.4 Windows that count input history
+------------------------------------
+
+The output of frame s is formed from the pairs 16s - h to 16s + 15, where
+h = 2 TAPS - 4 is the band's history in pairs: 60 on the 32-tap part and
+28 on the 16-tap part, ddc16. The delay line of the polyphase filter
+holds TAPS - 6 outputs of halfband 2. After a change in the framing of
+the pairs, such as a DIVTEST skip or a resync, the outputs of the next
+n = (h + 4) / 16 frames therefore still take outputs of halfband 2 from
+before it, 4 frames at TAPS = 32 and 2 at TAPS = 16. Each figure that
+counts this history is given for both parts in the following table,
+with A and c_a as in section 3.3 and K, p and X as in section 7.
+
+==========================================  ===========================  ===========================
+Figure                                      TAPS = 32                    TAPS = 16
+==========================================  ===========================  ===========================
+Pairs of the output of frame s              16s - 60 to 16s + 15         16s - 28 to 16s + 15
+First lane output with the new blank only   A + 6, A + 5 for c_a <= 2,   A + 4, A + 3 for c_a <= 2,
+                                            either for c_a = 3           either for c_a = 3
+Outputs not defined after a DIVTEST skip    K - 1 to K + 3, K to K + 3   K - 1 to K + 1, K to K + 1
+                                            at p = 3                     at p = 3
+First output one pair earlier after a skip  K + 4                        K + 2
+Lane frames not defined after a resync      X + 2 to X + 6               X + 2 to X + 4
+First lane frame as the model after it      X + 7, output of frame       X + 5, output of frame
+                                            X + 4                        X + 2
+==========================================  ===========================  ===========================
+
+The figures that the newest pairs of an output set, such as the last
+lane output with the old blank only and the last output as the model
+before a skip, are the same on both parts.
 
 4 Register map
 ==============
@@ -378,16 +411,19 @@ the resync are given in the following table.
 Outputs of                                 Value
 =========================================  ==========================================
 Frames up to K - 2 (K - 1 at p = 3)        as the model
-Frames K - 1 (K at p = 3) to K + 3         not defined
-Frames K + 4 up to the resync              as the model with frames one pair earlier
+Frames K - 1 (K at p = 3) to K + n - 1     not defined
+Frames K + n up to the resync              as the model with frames one pair earlier
 =========================================  ==========================================
+
+Here n is the history in whole frames of section 3.4, 4 at TAPS = 32 and
+2 at TAPS = 16.
 
 With frames one pair earlier, frame s holds the pairs 16s - 1 to
 16s + 14. Halfband 2 pairs y1[2r - 1] with y1[2r], so y2[r] is formed
 from y1[2r - j] in place of y1[2r + 1 - j], while the NCO, the mixer and
 halfband 1 are unchanged. The skip does not reset the requantizer, and
 the outputs that are not defined enter its window counts. The sign bits
-therefore follow this model from frame K + 4 on, and the magnitude bits
+therefore follow this model from frame K + n on, and the magnitude bits
 only with the threshold that QTHR reads.
 
 The resync loads the counters at the step from 14 to 15 of frame X - 1,
@@ -395,25 +431,25 @@ at which the band's counter holds 15 for a second edge. The band reports
 the slip and holds its divided-clock logic in reset for two clk_q cycles
 of frame X. The lanes then show the outputs in the following table.
 
-=================  =====  ==============================================================
-Lane frame         Phase  Lane output
-=================  =====  ==============================================================
-X - 1              3      the last output with frames one pair earlier
-X                  0      the same nibble again
-X + 1              \-     none
-X + 2              0      output of frame X - 1, not defined, first of a new window
-X + 3 to X + 6     0      outputs of frames X to X + 3, not defined
-X + 7 and later    0      outputs of frame X + 4 on, z as the model
-=================  =====  ==============================================================
+=====================  =====  ==============================================================
+Lane frame             Phase  Lane output
+=====================  =====  ==============================================================
+X - 1                  3      the last output with frames one pair earlier
+X                      0      the same nibble again
+X + 1                  \-     none
+X + 2                  0      output of frame X - 1, not defined, first of a new window
+X + 3 to X + n + 2     0      outputs of frames X to X + n - 1, not defined
+X + n + 3 and later    0      outputs of frame X + n on, z as the model
+=====================  =====  ==============================================================
 
 The output in lane frame X + 2 begins a new requantizer window with
 T = QTHR_INIT and the QWIN, QTARGET and QSTEP then in force, as the first
 output after a start does (specification, section 5.8). Each window that
-holds one of the lane outputs of frames X + 2 to X + 6 ends on a count
+holds one of the lane outputs of frames X + 2 to X + n + 2 ends on a count
 that is not defined and moves T by at most QSTEP. From the first window
-that begins in lane frame X + 7 or later, the outputs follow the model
+that begins in lane frame X + n + 3 or later, the outputs follow the model
 from the T that the window starts with, which QTHR reads throughout that
-window. A stop and a start whose first output is that of frame X + 4 or
+window. A stop and a start whose first output is that of frame X + n or
 later give the model's state exactly. With A and c_a of the CMD write
 that issues the resync (section 3.3), X is A - 1 for c_a <= 8, A for
 c_a >= 10, and either for c_a = 9.

@@ -9,13 +9,14 @@ Kandy-DDC testbench
 1 Design
 ========
 
-The testbench ``ddc_tb`` drives the ports of ``ddc_top`` only. It holds no
-reference into the design, uses no DPI and writes no file. Every lane
-output is compared bit for bit with the reference model
-``ddc_model_pkg``, which computes each band from the captured pairs with
-the formulas of the specification, sections 5.1 to 5.8, and forms each
-polyphase output from the four rows of its coefficient set in the tap
-layout of section 7.
+The testbench ``ddc_tb`` drives the ports of ``ddc_top``, or of
+``ddc16_top`` on the 16-tap part, only. It holds no reference into the
+design, uses no DPI and writes no file. Every lane output is compared bit
+for bit with the reference model ``ddc_model_pkg``, which computes each
+band from the captured pairs with the formulas of the specification,
+sections 5.1 to 5.8, and forms each polyphase output from the four rows
+of its coefficient set in the tap layout of the specification, section 7.
+The sizes of the part come from the model package (section 7).
 
 The bench follows the top divider through lane_clk alone. After every
 release of rst_fs_n the four-cycle sync holds lane_clk low for at least
@@ -263,8 +264,10 @@ of the Kandy-DDC interface, section 7, for one of these answers:
 The phase-0 outputs up to frame K are compared with the model as usual.
 The output of frame K - 2 (K - 1 at p = 3) in phase 3 is compared with the
 model in all four bits. The sign bits of the phase-3 outputs of frames
-K + 4 on are compared with the model of frames one pair earlier, and the
-sign bits of the lane outputs from X + 7 up to the stop with the model.
+K + n on are compared with the model of frames one pair earlier, and the
+sign bits of the lane outputs from X + n + 3 up to the stop with the
+model, n being the history in whole frames (4 at TAPS = 32, 2 at
+TAPS = 16, section 7.3).
 The band is then stopped and restarted and compared in full. In the
 bench check on top of commit 9a1cf91 the skip fell at p = 3 and the
 resync was acknowledged at count 9, and 57 outputs were checked this way.
@@ -844,7 +847,7 @@ shows them in a run.
 The following are not checked, or are checked more loosely than the
 specification states:
 
-* The magnitude bits of a slipped band's outputs from frame K + 4 up to
+* The magnitude bits of a slipped band's outputs from frame K + n up to
   its stop. The interface ties them to the threshold that QTHR reads, and
   the resync run does not read QTHR while the band is slipped or in the
   windows after the wrap, so only the sign bits are compared there. The
@@ -873,3 +876,261 @@ specification states:
   is not read.
 * Threshold saturation at 2^18 - 1, which needs magnitudes near full
   scale with a threshold above them.
+
+7 The 16-tap part
+=================
+
+7.1 Part selection
+------------------
+
+The testbench and the model serve both parts of release 3.0. The model
+package holds every size that depends on the part, chosen by the bench
+define DDC16, which the design descriptions of ``ddc16_band`` and
+``ddc16_top`` set and those of the 32-tap levels do not. Under the same
+define the testbench instantiates ``ddc16_top`` in place of ``ddc_top``
+as ``dut``, and it takes every other size from the package. No parameter
+is overridden. The 2.0 and 2.1 configurations therefore run 32 taps only
+and the ddc16 configurations 16 only. The package's values are given in
+the following table.
+
+==============  ===========  ===========  ==================================================
+Constant        32 taps      16 taps      Use
+==============  ===========  ===========  ==================================================
+TAPS            32           16           taps of a set, 2 TAPS - 4 pairs of history
+PART_ID         0x4B444443   0x4B443136   ID at every power-on and in the registers run
+ROW_BITS        128          64           row width, ROW_WORDS = 4 or 2 staging words a row
+HISTORY_PAIRS   60           28           pairs before a frame's first that its output uses
+LINE_HISTORY    24           8            halfband 2 outputs before a frame's first in the
+                                          polyphase delay line
+HISTORY_FRAMES  4            2            n of the interface, section 3.4
+SUM_BITS        34           33           accumulator width of the model's range check
+==============  ===========  ===========  ==================================================
+
+7.2 Runs
+--------
+
+The ddc16 configurations run the twelve runs of the release 2.1 list, with
++test=qinv_qrail in place of +test=qinv. Every check of section 2 applies
+to both parts. What the 16-tap part adds or changes is given in the
+following table.
+
+==================  ==========================================================================
+Run                 On the 16-tap part
+==================  ==========================================================================
+every run           ID 0x4B443136 at every power-on; a row is written as COEF_DATA0 and
+                    COEF_DATA1 and the row command, and every row read also reads COEF_DATA2
+                    and COEF_DATA3, which must be 0
++test=workload      Band L2 takes a set with every tap at -32768 in place of the random set
+                    with two extreme taps (section 7.4); the bench's bound of that set and the
+                    model's sums at both extremes are checked against 2^31; the largest sum
+                    that the model formed for band L2 is printed
++test=registers     COEF_DATA2 and COEF_DATA3, written as 0x55555555 and 0x66666666 before the
+                    row writes of the four sets, read back as written after them (held), and
+                    the lanes of all four bands match the model's 64-bit rows (not stored);
+                    after the row read of the refused COEF_CMD both read 0, and a new write
+                    to each reads back as written
++test=resync        Skip and resync windows of section 7.3
++test=qinv_qrail    The same windows for the skip and resync of the qrail part
+==================  ==========================================================================
+
+The random sets follow TAPS: the shape 9000 cos(pi (j - (TAPS - 1) / 2) /
+(TAPS + 2)) is centred on the set, and a set with two extreme taps has
+-32768 at tap 3 and 32767 at tap TAPS/2 + 1 (tap 17 at 32 taps, 9 at 16).
+At 32 taps both give the values of before.
+
+7.3 Windows that count history
+------------------------------
+
+Every window of the bench that counts input history derives from
+HISTORY_PAIRS, as the Kandy-DDC interface, section 3.4, gives them for
+both parts. The uses are given in the following table.
+
+=================================  ======================  ======================  ==================
+Window                             32 taps                 16 taps                 Used in
+=================================  ======================  ======================  ==================
+Pairs modelled for output s        16s - 64 on             16s - 32 on             every comparison
+Halfband 2 outputs for output s    8s - 24 on              8s - 8 on               every comparison
+Blank switches searched in a run   pairs from              pairs from              blank pair search
+                                   16 (f - 10) - 77        16 (f - 10) - 45
+Skip: sign bits one pair earlier   from output K + 4       from output K + 2       resync, qinv_qrail
+Resync: sign bits as the model     from lane frame X + 7   from lane frame X + 5   resync, qinv_qrail
+=================================  ======================  ======================  ==================
+
+Here f is the first lane frame of a run of outputs. The first lane output
+with the new blank only is not judged on its own: the bench settles the
+blank pair by matching, and the model's history then places every
+output that holds pairs blanked under both values.
+
+7.4 Extreme taps and 2^31
+-------------------------
+
+On the 16-tap part the polyphase sum is bounded as follows, in the same
+way as in section 2.10 for 32 taps.
+
+* A product of a 13-bit signed halfband output and a 16-bit signed tap
+  lies between -4096 * 32767 = -134,213,632 and (-4096) * (-32768) = 2^27.
+* One output sums 16 products, 4 multipliers for I and 4 for Q in each of
+  the four clk_q cycles of a frame, in a 33-bit accumulator. The sum lies
+  between -2,147,418,112 and 2^31 = 2,147,483,648, and 2^31 needs all 33
+  bits.
+* z is bits 32 to 15 of the sum, so z lies between -65,534 and 2^16 =
+  65,536, and no magnitude exceeds 2^16.
+
+The workload run checks both ends in the model's own arithmetic before
+it starts the bands. It packs a set with every tap at -32768 and one
+with every tap at 32767 into rows, forms the polyphase sum of each over a
+delay line held at -4096 with the same function that forms every
+compared output, and requires exactly 2^31 and -2,147,418,112, a fit in
+SUM_BITS bits and no fit in one bit fewer for 2^31. The requantizer must
+then give the nibble 0110 for z = 65,536 and -65,534 at T = 65,536. The
+set that band L2 takes has every tap at -32768, and the bench requires
+its own bound, 4096 times the sum of the taps' magnitudes, to equal 2^31
+before it writes the rows. At 32 taps the same check requires 2^32 and
+-4,294,836,224 in 34 bits, with z = 131,072 and -131,068.
+
+No port stimulus brings the sum near 2^31. The mixer output stays
+within 128 * 255 / 16 = 2,040, and halfbands 1 and 2, whose absolute tap
+sums are 36/32 and 612/512 of their gains, keep y2 within 2,743 of 0, so
+the sum stays within 16 * 32,768 * 2,743 = 1,438,121,984, 67% of 2^31.
+The lanes of band L2 are compared with the model through the workload
+like every other band.
+
+In a four-state run of the 16-tap polyphase filter alone, outside the
+bench, with every halfband input at -4096 and every lane of coef_data at
+-32768, z reached 65,536, and with every lane at 32767 it reached
+-65,534, the bounds above. The same run of the 32-tap filter gave 131,072
+and -131,068.
+
+7.5 Results
+-----------
+
+All runs below were made on top of commit 4413006, which holds the
+testbench and model of this section and the ddc16 sources. The sign-off
+function checks of ``ddc16_top`` (``signoff run signoff/ddc16_top.toml
+--only design,bench,coverage,mutants``) passed, and ``make test`` passed
+on the 32-tap configurations, with the results in the following table.
+The run times are the simulator's wall times summed over the twelve runs.
+
+==============  ========  ==========  ========  ===========  ================  ================
+Configuration   Taps      Run time    Lines     Branches     Mutants, all      Mutants, control
+==============  ========  ==========  ========  ===========  ================  ================
+ddc16_top       16        1.81 s      99.9%     93.3%        28 of 30 (93%)    20 of 20 (100%)
+ddc_top         32        1.65 s      99.9%     93.3%        28 of 30 (93%)    20 of 20 (100%)
+ddc_band        32        1.66 s      100%      95.1%        29 of 30 (97%)    19 of 20 (95%)
+ddc_band_qrail  32        2.04 s      100%      95.1%        28 of 30 (93%)    20 of 20 (100%)
+==============  ========  ==========  ========  ===========  ================  ================
+
+The two survivors of ``ddc16_top`` are those of the 32-tap top in
+section 5: band E6's run_first reset term inverted, and bit 0 of the
+coefficient sequencer's linger count stuck at 1. The twelve runs of
+``ddc16_top`` are given in the following table.
+
+==================  ======  ========  ==============  ===============================================
+Run                 Result  Run time  Simulated time  Settled or seen
+==================  ======  ========  ==============  ===============================================
++test=workload      pass    0.09 s    8 us            latency 3 frames, figure 16.000, largest sum
+                                                      of band L2 101,089,280
++test=reset_fs      pass    0.06 s    6 us            latency 3 frames
++test=reset_cfg     pass    0.04 s    4 us
++test=cut_access    pass    0.04 s    5 us            rows of 64 bits, COEF_DATA2 and 3 at 0 after
+                                                      every row read
++test=run_set       pass    0.65 s    12 us
++test=resync        pass    0.04 s    4 us            skip at count 2 (p = 0) of frame 176, wrap in
+                                                      frame 191, 60 outputs against the figures
++test=strobe        pass    0.06 s    5 us
++test=agc           pass    0.04 s    4 us
++test=registers     pass    0.14 s    15 us           ID 0x4B443136, COEF_DATA2 and 3 held, not
+                                                      stored, 0 after the row read
++test=reset_phase   pass    0.04 s    4 us
++test=nco_carry     pass    0.10 s    6 us
++test=qinv_qrail    pass    0.52 s    41 us           skip at count 6 (p = 1) of frame 257, wrap in
+                                                      frame 282, 57 outputs against the figures
+==================  ======  ========  ==============  ===============================================
+
+The same commit passed ``make eco-qrail-sim-bench eco-qrail-bench-case
+eco-qrail-bench-mutant`` within ``make test``: qinv_qrail on the patched
+RTL in the four-state simulator in 2.0 s, the 2.0 RTL refused with
+``qrail: band 0 STATUS read acknowledged at count 2 of frame 894 returns
+QRAIL = 0, model clamps give QRAIL = 1``, and band L2's rail_step stuck
+at 1 refused with the line given in section 2.13. The ``ddc16_band``
+configuration was not run.
+
+7.6 Checks seen to fail
+-----------------------
+
+Each new check was seen to fail once, in scratch copies of the testbench
+and model or of the ddc16 RTL, run in the four-state simulator (seed 1)
+on top of commit 4413006. The cases are given in the following table.
+
+=====================================================  ========================  ============================================
+Altered expectation or RTL                             Runs                      Outcome
+=====================================================  ========================  ============================================
+Sum bound of the part 2^31 + 1                         workload                  BENCH FAIL, sums and bound of the set
+SUM_BITS one fewer (32)                                workload                  BENCH FAIL, 2^31 against a 32-bit
+                                                                                 accumulator
+ID expected 0x4B444443 on ddc16                        workload, registers       BENCH FAIL at the first power-on
+COEF_DATA2 and 3 expected 0 after row writes, and      registers, cut_access     BENCH FAIL on both expectations
+as written after a row read
+RTL: COEF_DATA2 and 3 read all ones after a row read   registers, cut_access     BENCH FAIL after the first row read
+RTL: row read leaves COEF_DATA2 and 3 as they were     registers, cut_access     BENCH FAIL after the first row read
+RTL: writes to COEF_DATA2 and 3 ignored                registers                 BENCH FAIL on the read-back (cut_access
+                                                                                 passes)
+RTL: ID of the 32-tap part on ddc16_top                workload, registers       BENCH FAIL at the first power-on
+=====================================================  ========================  ============================================
+
+The windows of section 7.3 were run with n altered in the same way. With
+the 32-tap value n = 4 on the 16-tap part, the resync and qinv_qrail runs
+passed and compared 56 and 53 outputs of the slipped band against the
+figures, against 60 and 57 with n = 2: the 32-tap window would leave two
+outputs after the skip and two after the resync unjudged. With n = 1
+both runs also passed, comparing 62 and 59 outputs. The sign bits of the
+output of frame K + 1 and of lane frame X + 4, which the interface leaves
+undefined, happened to agree with the model in both runs, so these runs
+do not show that no smaller window holds.
+
+7.7 Changes to the 32-tap runs
+------------------------------
+
+No check of the 32-tap runs was dropped or loosened, and their stimulus
+and accesses are those of before. The runs were compared line by line
+before and after the change: the twelve runs of the release 2.0 list on
+the 2.0 RTL in a local Verilator 5.046 build with the options of the
+sign-off bench check, and the twelve runs of the release 2.1 list on the
+patched copy in the four-state simulator (seed 1), the earlier testbench
+and model with the earlier patches against the changed ones with the
+re-based patches. The logs differ only in the items of the following
+table.
+
+===============================================  ===========  ===============================================
+Change                                           Runs         Reason
+===============================================  ===========  ===============================================
+One line: model sums at the extremes             workload     the check of section 7.4 runs on both parts,
+4,294,967,296 and -4,294,836,224 in 34 bits,                  holding the model's arithmetic to the bound of
+z = 131,072 and -131,068                                      the specification at 32 taps as well
+Line numbers of the testbench in the             every run    the testbench is longer
+simulators' own lines
+===============================================  ===========  ===============================================
+
+The code that both parts share is the same at 32 taps as before: row
+loops run over ROW_WORDS = 4 words, the shape of the random sets and the
+index of their positive extreme tap give the values of before, the
+model's polyphase sum has moved into a function of the package with the
+same order of operations, and its range check names SUM_BITS = 34.
+
+The testbench and model patches of the QRAIL ECO were taken onto the
+changed files with their hunks unchanged; only their line numbers moved.
+Taking the sizing change back out of the patched copy (``patch -R``) gave
+the earlier patched testbench and model byte for byte.
+
+7.8 Not checked on the 16-tap part
+----------------------------------
+
+The items of section 6 hold for the 16-tap part as well. In addition:
+
+* The top bits of the 33-bit accumulator from the ports. The sums stay
+  within 67% of 2^31 (section 7.4), and the bounds are checked in the
+  model and in the four-state run of the filter alone.
+* DIVTEST skips at p = 2 and 3. The runs of section 7.5 skipped at p = 0
+  and 1.
+* The ``ddc16_band`` configuration's bench, coverage and mutant checks,
+  which run the same twelve runs with their mutants drawn in band L1.

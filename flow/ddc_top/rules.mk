@@ -59,7 +59,7 @@ $(TOP_BUILD)/synth/netlist.v: $(TOP_STAMPS)/synth.hash
 # ---------------------------------------------------------------------------
 
 top_env = THREADS=$(TOP_THREADS) TOP=$(TOP_NAME) STAGE_DIR=$(TOP_BUILD) \
-    BAND_MASTER=$(BAND_TOP) SRAM_NAME=$(SRAM_NAME) SCAN_BAND_HEAD=$(SCAN_BAND_HEAD) \
+    BAND_MASTER=$(BAND_TOP) SRAM_NAME=$(SRAM_NAME) SCAN_BAND_TAIL=$(SCAN_BAND_TAIL) \
     TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
     MACRO_LEFS='$(SRAM_LEF) $(BAND_LEF)' \
     LIBS_SS='$(LIBS_SS)' MACRO_LIBS='$(SRAM_LIB) $(BAND_LIB_SS)' \
@@ -71,11 +71,13 @@ top_env = THREADS=$(TOP_THREADS) TOP=$(TOP_NAME) STAGE_DIR=$(TOP_BUILD) \
 
 # Floorplan (um): the derivation is in the floorplan document
 ifeq ($(PART),ddc16)
-STRIP_ROWS := 200
-SCAN_BAND_HEAD := 30
+STRIP_ROWS := 240
+SCAN_BAND_TAIL := 30
+WEST_REGION_TOP := sram
 else
 STRIP_ROWS := 352
-SCAN_BAND_HEAD := 0
+SCAN_BAND_TAIL := 0
+WEST_REGION_TOP := strip
 endif
 top_floorplan_env = \
     CHANNEL=10.0 EDGE_MARGIN_X=5.184 EDGE_MARGIN_Y=2.16 \
@@ -94,7 +96,7 @@ top_grid_env = \
 # port and bridge packed against their region's west edge, where every
 # global route ran a few tracks over the adjusted capacity.
 top_place_env = \
-    PLACE_DENSITY=0.35 SCAN_SAMPLE_CHAIN=8 SCAN_CFG_CHAIN=9
+    PLACE_DENSITY=0.35 SCAN_SAMPLE_CHAIN=8 SCAN_CFG_CHAIN=9 WEST_REGION_TOP=$(WEST_REGION_TOP)
 
 # Spare groups about every 40 um along the strip, in the corridor above the
 # SRAMs, each cell centre within SPARE_TOLERANCE of its grid point (um)
@@ -187,15 +189,21 @@ ddc_top-check-scan: $(TOP_BUILD)/3_place.odb
 	    $(call run_pnr,$(TOP_DIR)/check_floorplan.tcl,$(TOP_BUILD)/check_scan.log)
 	@grep "^check_floorplan" $(TOP_BUILD)/check_scan.log
 
+# A part with band tails also must refuse band chain 0 with its tail left out.
+SCAN_CASES := spare_unnamed $(if $(filter-out 0,$(SCAN_BAND_TAIL)),tail_bypassed)
+
 ddc_top-check-scan-case: $(TOP_BUILD)/3_place.odb
 	@mkdir -p $(TOP_BUILD)/cases
-	@if env $(top_env) CHECK_DEF=$(TOP_BUILD)/3_place.def CHECK_SCAN=1 CHECK_CASE=tests/cases/ddc_top/scan/spare_unnamed.tcl \
-	        $(PNR_CMD) $(TOP_DIR)/check_floorplan.tcl > $(TOP_BUILD)/cases/spare_unnamed.log 2>&1; then \
-	    echo "FAIL spare_unnamed: the check passed a bad input"; exit 1; \
-	fi
-	@grep -q "check_floorplan: [0-9]* faults in" $(TOP_BUILD)/cases/spare_unnamed.log \
-	    || { tail -20 $(TOP_BUILD)/cases/spare_unnamed.log; echo "FAIL spare_unnamed: the check stopped without a fault"; exit 1; }
-	@echo "ok   spare_unnamed: $$(grep '^check_floorplan: ' $(TOP_BUILD)/cases/spare_unnamed.log | grep -v -m1 ': case ')"
+	@for name in $(SCAN_CASES); do \
+	    log=$(TOP_BUILD)/cases/$$name.log; \
+	    if env $(top_env) CHECK_DEF=$(TOP_BUILD)/3_place.def CHECK_SCAN=1 CHECK_CASE=tests/cases/ddc_top/scan/$$name.tcl \
+	            $(PNR_CMD) $(TOP_DIR)/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "FAIL $$name: the check passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q "check_floorplan: [0-9]* faults in" $$log \
+	        || { tail -20 $$log; echo "FAIL $$name: the check stopped without a fault"; exit 1; }; \
+	    echo "ok   $$name: $$(grep '^check_floorplan: ' $$log | grep -v -m1 ': case ')"; \
+	done
 
 # Supply feed points for the sign-off settings
 .PHONY: ddc_top-bumps

@@ -479,6 +479,6 @@ Address     Name         32-tap part (ddc_top)                            16-tap
 A row of the 16-tap part holds four taps for I and the same four for Q in
 its 64 bits, lane m in bits [16m+15:16m] for m = 0 to 3, and each band
 reads set s from rows 4s to 4s + 3 as in the 32-tap part. The band port
-coef_data is 64 bits wide. Every output depends on 2 x TAPS - 4 input
-pairs, so the windows of sections 3 and 7 that count input history are
-shorter on the 16-tap part by 32 pairs (two lane frames).
+coef_data is 64 bits wide. An output's history is 28 pairs in place of
+60, so every window that counts it ends two lane frames sooner, as
+section 3.4 gives for both parts.

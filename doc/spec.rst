@@ -1156,8 +1156,8 @@ An output uses the 2 * TAPS - 4 pairs before its frame's first pair, so
 the register-to-effect windows that count this history are shorter on
 ddc16: the first output with only a new blank setting, and the outputs
 left undefined after a DIVTEST skip or a resync. The model derives them
-from TAPS, and the Kandy-DDC interface gives them for each part (sections
-3.3 and 7). Frame and lane timing at the pins are those of release 2.1.
+from TAPS, and the Kandy-DDC interface gives them for each part (section
+3.4). Frame and lane timing at the pins are those of release 2.1.
 
 18.3 Registers
 --------------

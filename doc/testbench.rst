@@ -1006,15 +1006,17 @@ and -131,068.
 
 All runs below were made on top of commit 4413006, which holds the
 testbench and model of this section and the ddc16 sources. The sign-off
-function checks of ``ddc16_top`` (``signoff run signoff/ddc16_top.toml
---only design,bench,coverage,mutants``) passed, and ``make test`` passed
-on the 32-tap configurations, with the results in the following table.
-The run times are the simulator's wall times summed over the twelve runs.
+function checks of both ddc16 levels (``signoff run
+signoff/ddc16_top.toml --only design,bench,coverage,mutants``, and the
+same for ``ddc16_band``) passed, and ``make test`` passed on the 32-tap
+configurations, with the results in the following table. The run times
+are the simulator's wall times summed over the twelve runs.
 
 ==============  ========  ==========  ========  ===========  ================  ================
 Configuration   Taps      Run time    Lines     Branches     Mutants, all      Mutants, control
 ==============  ========  ==========  ========  ===========  ================  ================
 ddc16_top       16        1.81 s      99.9%     93.3%        28 of 30 (93%)    20 of 20 (100%)
+ddc16_band      16        1.90 s      100%      95.1%        28 of 30 (93%)    20 of 20 (100%)
 ddc_top         32        1.65 s      99.9%     93.3%        28 of 30 (93%)    20 of 20 (100%)
 ddc_band        32        1.66 s      100%      95.1%        29 of 30 (97%)    19 of 20 (95%)
 ddc_band_qrail  32        2.04 s      100%      95.1%        28 of 30 (93%)    20 of 20 (100%)
@@ -1022,7 +1024,12 @@ ddc_band_qrail  32        2.04 s      100%      95.1%        28 of 30 (93%)    2
 
 The two survivors of ``ddc16_top`` are those of the 32-tap top in
 section 5: band E6's run_first reset term inverted, and bit 0 of the
-coefficient sequencer's linger count stuck at 1. The twelve runs of
+coefficient sequencer's linger count stuck at 1. Those of ``ddc16_band``
+are the clk_h mux's function input stuck at 1, which shows only with
+test_mode = 1 (section 5), and the upper clamp's count term stuck at 0,
+which no port stimulus reaches (section 2.10); the QRAIL band of release
+2.1 keeps the same upper-clamp survivor in the same run of ``make
+test``. The twelve runs of
 ``ddc16_top`` are given in the following table.
 
 ==================  ======  ========  ==============  ===============================================
@@ -1052,8 +1059,7 @@ eco-qrail-bench-mutant`` within ``make test``: qinv_qrail on the patched
 RTL in the four-state simulator in 2.0 s, the 2.0 RTL refused with
 ``qrail: band 0 STATUS read acknowledged at count 2 of frame 894 returns
 QRAIL = 0, model clamps give QRAIL = 1``, and band L2's rail_step stuck
-at 1 refused with the line given in section 2.13. The ``ddc16_band``
-configuration was not run.
+at 1 refused with the line given in section 2.13.
 
 7.6 Checks seen to fail
 -----------------------
@@ -1132,5 +1138,4 @@ The items of section 6 hold for the 16-tap part as well. In addition:
   model and in the four-state run of the filter alone.
 * DIVTEST skips at p = 2 and 3. The runs of section 7.5 skipped at p = 0
   and 1.
-* The ``ddc16_band`` configuration's bench, coverage and mutant checks,
-  which run the same twelve runs with their mutants drawn in band L1.
+* The gate-level runs of both ddc16 levels, which need their netlists.

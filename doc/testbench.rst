@@ -519,32 +519,48 @@ start and an all-ones start of the simulator, each time ending at about
 On the RTL of release 2.0 the combined run failed with 18 errors in
 both simulators, all in the qrail part, the first being
 ``qrail: band 0 STATUS read acknowledged at count 2 of frame 808 returns
-QRAIL = 0, model clamps give QRAIL = 1``. The hand mutants in the
-following table were each applied to a copy of the 2.1 RTL and run as
-+test=qinv_qrail in the four-state simulator.
+QRAIL = 0, model clamps give QRAIL = 1``.
 
-========================================================  ======  ========
-Mutant                                                    Errors  Outcome
-========================================================  ======  ========
-Set without the clk_req step qualifier                    4       caught
-Clamp taken at every output, not at window ends           6       caught
-Clear on bit 0 in place of bit 1                          23      caught
-Bit 1 read back as 0                                      18      caught
-Clamp also on a step landing exactly on 0 or 2^18 - 1     7       caught
-Clearing write wins over a clamp at the same edge         2       caught
-Clamp in either direction, without the count's sign       11      caught
-STATUS bit 2 read back as QRAIL                           18      caught
-Q sign never inverted by QINV                             33      caught
-Clamp also on a step landing exactly on 2^18 - 1 only     none    survives
-========================================================  ======  ========
+The hand mutants of the QRAIL logic are kept as patches in
+``tests/cases/mutants`` and are run by ``make eco-qrail-hand-mutants``,
+which applies each one to a copy of the patched RTL, runs
++test=qinv_qrail in the four-state simulator (seed 1) and compares the
+outcome with the one listed in ``flow/eco_qrail.mk``. The first hand
+edits were not kept, so the patches were written again from their
+descriptions. The results on the bench and RTL of commit ceba78a, which
+places both clearing writes on every band (section 2.13), are given in
+the following table beside the error counts of the first bench.
 
-Each QRAIL mutant gave the same number of errors as in the qrail run
-alone. The QINV mutant failed 13 checks in the qinv part and 20 in the
-qrail part, where QINV is 1 on bands L2 and E6. The survivor lies in the
-upper clamp, which no input reaches (section 2.10). A scratch build that
-left out the clearing between the parts also passed, but its qrail part
-took the qinv part's latency in place of settling its own and ran with
-the 4% overrange flags of the qinv part.
+========================================================  ===========================  ======  =====  ========
+Mutant                                                    Patch                        First   Now    Outcome
+========================================================  ===========================  ======  =====  ========
+Set without the clk_req step qualifier                    qrail_set_no_step            4       6      caught
+Clamp taken at every output, not at window ends           qrail_clamp_every_output     6       8      caught
+Clear on bit 0 in place of bit 1                          qrail_clear_bit0             23      29     caught
+Bit 1 read back as 0                                      qrail_read_zero              18      20     caught
+Clamp also on a step landing exactly on 0 or 2^18 - 1     qrail_clamp_exact            7       7      caught
+Clearing write wins over a clamp at the same edge         qrail_clear_wins             2       4      caught
+Clamp in either direction, without the count's sign       qrail_clamp_no_sign          11      5      caught
+STATUS bit 2 read back as QRAIL                           qrail_bit2_read              18      20     caught
+Q sign never inverted by QINV                             qrail_qinv_never             33      37     caught
+Clamp also on a step landing exactly on 2^18 - 1 only     qrail_clamp_exact_upper      none    none   survives
+========================================================  ===========================  ======  =====  ========
+
+Every caught mutant fails in the qrail part alone but the QINV mutant,
+which fails 13 checks in the qinv part and 24 in the qrail part, where QINV is 1 on
+bands L2 and E6. The clearing-write mutant now fails one read on every
+band, the read after the write at the clamp's own edge, where the first
+bench placed that write on bands L1 and E6 alone. Its first error is
+``qrail: band 0 STATUS read acknowledged at count 4 of frame 1506 returns
+QRAIL = 0, model clamps give QRAIL = 1``. The mutant that clamps without
+the count's sign takes the clamp whenever the count differs from QTARGET,
+and its five errors are reads of bands L2 and E6 that return QRAIL = 1
+where the model gives 0. The survivor lies in the upper clamp, which no
+input reaches (section 2.10). The target fails when an outcome differs
+from the listed one, as it did with the survivor listed as caught. A scratch build that left out the clearing
+between the parts also passed, but its qrail part took the qinv part's
+latency in place of settling its own and ran with the 4% overrange flags
+of the qinv part.
 
 The new QRAIL checks were seen to fail in three scratch builds of the
 bench, with expectations altered together, each in its own check: the
@@ -578,7 +594,7 @@ Verilator run ended at 43 us after 0.60 s of processor time). Its qrail
 part compared 1,687 lane outputs before the reset and 71 after it, and
 judged 62 STATUS reads before the reset (41 to read QRAIL = 0, 19 to
 read 1 and 2 either) and 6 after it (5 and 1). The hand mutants of
-section 2.12 were not run again on it.
+section 2.12 were run again on it, with the results given there.
 
 3 Figure
 ========

@@ -461,3 +461,22 @@ ECO_SIGNOFF_TARGETS := eco-qrail-picture eco-qrail-top-case eco-qrail-spares-che
 # wired.
 SPARE_USED_ARGS = --used ddc_band 2.1 $(ECO_REPORTS)/spares_used.rpt
 spare-list: $(ECO_REPORTS)/eco_routed.def
+
+# ---------------------------------------------------------------------------
+# Hand mutants of the QRAIL logic
+# ---------------------------------------------------------------------------
+
+# Each runs as +test=qinv_qrail on the patched RTL. The upper clamp that
+# exact_upper changes cannot be reached from the ports, so it survives.
+ECO_HAND_MUTANTS := qrail_set_no_step:caught qrail_clamp_every_output:caught qrail_clear_bit0:caught \
+    qrail_read_zero:caught qrail_clamp_exact:caught qrail_clear_wins:caught qrail_clamp_no_sign:caught \
+    qrail_bit2_read:caught qrail_qinv_never:caught qrail_clamp_exact_upper:survived
+
+ECO_HAND_MUTANT_RESULTS := $(foreach entry,$(ECO_HAND_MUTANTS),$(HAND_MUTANT_DIR)/$(firstword $(subst :, ,$(entry))).result)
+
+$(HAND_MUTANT_DIR)/qrail_%.result: FORCE $(ECO_SRC)/applied.txt $(SIM_SRAM_STORE)
+	$(call hand_mutant,qrail_$*,$(ECO_SRC),$(ECO_BENCH_FILES),+test=qinv_qrail)
+
+.PHONY: eco-qrail-hand-mutants
+eco-qrail-hand-mutants: $(ECO_HAND_MUTANT_RESULTS)
+	$(call hand_mutant_table,$(ECO_HAND_MUTANTS))

@@ -271,3 +271,43 @@ check-sim-cases: check-reset-x-case check-dividers-case check-gated-registers-ca
 
 .PHONY: check-sim
 check-sim: check-sim-rtl check-scan check-sim-cases
+
+# ---------------------------------------------------------------------------
+# Hand mutants of the testbench
+# ---------------------------------------------------------------------------
+
+# Each mutant is a patch in tests/cases/mutants, applied to a copy of an RTL
+# tree and run in one testbench run. The result line gives the outcome and
+# the bench's error count: caught when the bench fails, survived when it
+# passes, and the target stops on a run that does neither.
+HAND_MUTANT_DIR := $(SIM_DIR)/mutants
+
+# $(call hand_mutant,NAME,SOURCE_ROOT,BENCH_FILES,PLUSARGS)
+define hand_mutant
+	@rm -rf $(HAND_MUTANT_DIR)/$(1) && mkdir -p $(HAND_MUTANT_DIR)/$(1)
+	@cp -r $(2)/rtl $(HAND_MUTANT_DIR)/$(1)/rtl
+	@patch -s -d $(HAND_MUTANT_DIR)/$(1) -p1 < tests/cases/mutants/$(1).patch
+	@if diff -rq $(2)/rtl $(HAND_MUTANT_DIR)/$(1)/rtl > /dev/null; then echo "FAIL $(1): the patch changed nothing"; exit 1; fi
+	@log=$(HAND_MUTANT_DIR)/$(1).log; status=0; \
+	$(call simulate,ddc_tb,$(addprefix $(HAND_MUTANT_DIR)/$(1)/,$(SIM_RTL)) $(3) $(4),$(SIM_RTL_CELLS) $(SIM_SRAM_STORE),$$log) \
+	    || status=$$?; \
+	if grep -q "^BENCH FAIL: [0-9]* errors" $$log; then \
+	    echo "$(1) caught $$(sed -n 's/^BENCH FAIL: \([0-9]*\) errors/\1/p' $$log) $(strip $(4))" > $(HAND_MUTANT_DIR)/$(1).result; \
+	elif [ $$status -eq 0 ] && grep -q "^BENCH PASS$$" $$log; then \
+	    echo "$(1) survived 0 $(strip $(4))" > $(HAND_MUTANT_DIR)/$(1).result; \
+	else \
+	    tail -5 $$log; echo "FAIL $(1): exit $$status without the bench's verdict, log $$log"; exit 1; \
+	fi; \
+	cat $(HAND_MUTANT_DIR)/$(1).result
+endef
+
+# Outcomes against the expected ones, NAME:OUTCOME words
+# $(call hand_mutant_table,EXPECTED)
+define hand_mutant_table
+	@failed=0; for entry in $(1); do \
+	    name=$${entry%%:*}; expected=$${entry##*:}; \
+	    read -r _ outcome errors run < $(HAND_MUTANT_DIR)/$$name.result; \
+	    printf "%-32s %-9s %4s  %s\n" $$name $$outcome $$errors "$$run"; \
+	    [ "$$outcome" = "$$expected" ] || { echo "FAIL $$name: $$outcome, expected $$expected"; failed=1; }; \
+	done; exit $$failed
+endef

@@ -310,15 +310,17 @@ magnitude bits are judged from these reads as follows.
   give every lane output to the stop in all four bits and every later
   read, for one choice of R.
 
-The outputs of frames K + 4 up to the window of the first usable read,
-and of frames X + 4 up to the window of the first read after the wrap,
-are still compared in their sign bits only. The qrail run of release 2.1
-reads no QTHR of its slipped band, and its magnitude bits are judged as
-before. In the four-state simulator on the present bench, the four rounds
-skipped at p = 3, 0, 1 and 2 as planned. While slipped, 17, 17, 17 and 13
-outputs were compared in all four bits, and after the wrap 32, 32, 32 and
-31, out of 127, 126, 126 and 121 outputs judged from the DIVTEST write to
-the stop.
+Frames K + 4 and X + 4 are those of the 32-tap part. The bench takes
+both from the model's history in whole frames, which is 2 on the 16-tap
+part. The outputs of frames K + 4 up to the window of the first usable
+read, and of frames X + 4 up to the window of the first read after the
+wrap, are still compared in their sign bits only. The qrail run of
+release 2.1 reads no QTHR of its slipped band, and its magnitude bits are
+judged as before. In the four-state simulator at commit a8ef658, the
+four rounds skipped at p = 3, 0, 1 and 2 as planned. While slipped, 17,
+17, 17 and 13 outputs were compared in all four bits, and after the wrap
+32, 32, 32 and 31, out of 127, 126, 126 and 121 outputs judged from the
+DIVTEST write to the stop.
 
 2.8 NCO carries
 ---------------
@@ -646,6 +648,51 @@ part compared 1,687 lane outputs before the reset and 71 after it, and
 judged 62 STATUS reads before the reset (41 to read QRAIL = 0, 19 to
 read 1 and 2 either) and 6 after it (5 and 1). The hand mutants of
 section 2.12 were run again on it, with the results given there.
+
+2.14 Runs with the slip and reset checks
+----------------------------------------
+
+The checks of sections 2.3 and 2.7 lengthen two runs. The resync run now
+ends at 16 us of simulated time (5 us before) and the reset_phase run at
+10 us (4 us before). ``make test`` at commit a8ef658 ran sign-off's lock,
+design, bench, coverage and mutant checks of ddc_top and ddc_band, and
+every check passed. The processor times of the runs in sign-off's bench
+check of ddc_top are given in the following table.
+
+==================  ======  ========  ==============
+Run                 Result  CPU time  Simulated time
+==================  ======  ========  ==============
++test=workload      pass    0.095 s   9 us
++test=reset_fs      pass    0.060 s   6 us
++test=reset_cfg     pass    0.045 s   4 us
++test=cut_access    pass    0.042 s   5 us
++test=run_set       pass    0.632 s   15 us
++test=resync        pass    0.159 s   16 us
++test=strobe        pass    0.065 s   6 us
++test=agc           pass    0.038 s   4 us
++test=registers     pass    0.139 s   16 us
++test=reset_phase   pass    0.105 s   10 us
++test=nco_carry     pass    0.095 s   6 us
++test=qinv          pass    0.176 s   11 us
+==================  ======  ========  ==============
+
+The twelve runs took 1.65 s together at the top and 1.62 s at the band,
+against the 40 s that sign-off allows. The coverage and mutant figures of
+the same checks are given in the following table.
+
+========  =====  ========  ===========  ================  ================
+Level     Runs   Lines     Branches     Mutants, all      Mutants, control
+========  =====  ========  ===========  ================  ================
+ddc_band  12     100%      95.1%        29 of 30 (97%)    19 of 20 (95%)
+ddc_top   12     99.9%     93.3%        28 of 30 (93%)    20 of 20 (100%)
+========  =====  ========  ===========  ================  ================
+
+The survivors are those of section 5: at the band re_port inverted and a
+clock mux input stuck at 1 at the test bypass, and at the top band E6's
+run_first reset and coef_sequencer's linger. The branch figures lie below
+the 99.7% and 99.5% of section 5, which earlier runs gave. The earlier
+bench was not run again under the present sign-off command (1.6d), so the
+two are not compared here.
 
 3 Figure
 ========

@@ -95,6 +95,37 @@ stage  = "layout"
 reason = "the top's flip-flops become scan flip-flops after the floorplan and, after global placement, form chains 8 (clk_fs and clk_q) and 9 (clk_cfg) and the 30-flop tails of chains 0 to 7 between the bands' scan_out pins and their scan_out gates"
 
 # ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# Bumps on a 25 um checkerboard, VDD at the south-west bump, 26 for each
+# rail on the 343.872 x 110.160 um die. Each feed point is where the
+# bump's own rail crosses from M8 to M9 under it. The lists below are
+# generated: make PART=ddc16 ddc_top-bumps runs scripts/bump_points.py on
+# the floorplan DEF. Each band carries the power of its own sign-off run.
+[power]
+sources.VDD = [
+    ["M9", 20.336, 15.980], ["M9", 70.336, 15.980], ["M9", 120.336, 15.980], ["M9", 170.336, 15.980],
+    ["M9", 220.336, 15.980], ["M9", 270.336, 15.980], ["M9", 320.336, 15.980],
+    ["M9", 45.336, 40.980], ["M9", 95.336, 40.980], ["M9", 145.336, 40.980], ["M9", 195.336, 40.980],
+    ["M9", 245.336, 40.980], ["M9", 295.336, 40.980],
+    ["M9", 20.336, 65.980], ["M9", 70.336, 65.980], ["M9", 120.336, 65.980], ["M9", 170.336, 65.980],
+    ["M9", 220.336, 65.980], ["M9", 270.336, 65.980], ["M9", 320.336, 65.980],
+    ["M9", 45.336, 90.980], ["M9", 95.336, 90.980], ["M9", 145.336, 90.980], ["M9", 195.336, 90.980],
+    ["M9", 245.336, 90.980], ["M9", 295.336, 90.980],
+]
+sources.VSS = [
+    ["M9", 48.536, 19.180], ["M9", 98.536, 19.180], ["M9", 148.536, 19.180], ["M9", 198.536, 19.180],
+    ["M9", 248.536, 19.180], ["M9", 298.536, 19.180],
+    ["M9", 23.536, 44.180], ["M9", 73.536, 44.180], ["M9", 123.536, 44.180], ["M9", 173.536, 44.180],
+    ["M9", 223.536, 44.180], ["M9", 273.536, 44.180], ["M9", 323.536, 44.180],
+    ["M9", 48.536, 69.180], ["M9", 98.536, 69.180], ["M9", 148.536, 69.180], ["M9", 198.536, 69.180],
+    ["M9", 248.536, 69.180], ["M9", 298.536, 69.180],
+    ["M9", 23.536, 94.180], ["M9", 73.536, 94.180], ["M9", 123.536, 94.180], ["M9", 173.536, 94.180],
+    ["M9", 223.536, 94.180], ["M9", 273.536, 94.180], ["M9", 323.536, 94.180],
+]
+
+# ---------------------------------------------------------------------------
 # Goals of the derivative
 # ---------------------------------------------------------------------------
 

@@ -372,17 +372,19 @@ The 16-tap derivative keeps the rules of sections 2 to 8, and its sizes
 follow from them afresh. Its band synthesizes to about 71% of the 2.0
 band's cell area, and its SRAM, the fakeram_256x64 (16.72 x 42.0 um), is
 half as tall as the 256 x 128 macro, so the band, the strip and the die
-all shrink.
+all shrink. Unlike release 2.x, the band outline counts the spare groups.
 
 9.1 Band outline
 ----------------
 
-The band is sized from its synthesized cell area with every flip-flop
-counted as SDFHx1, at 58% starting utilization, 2:1 and with four rows
-(1.08 um) of margin. At 58% the cell area asks for 2,596.1 um2 of core.
-Inside the margins of a 2:1 die that holds it, the core is 131.45 rows
-high, which rounds to 131, so the core starts at 58.4%. The outline of run B25 is derived in the following
-table.
+The band is sized as in section 2, from its synthesized cell area with
+every flip-flop counted as SDFHx1, at 58% starting utilization, 2:1 and
+with four rows (1.08 um) of margin. The twelve spare groups of section
+9.6 are added to the cell area (``OUTLINE_SPARES``), so the outline has
+room for them from the start. At 58% the cell area asks for 2,621.7 um2
+of core. Inside the margins of a 2:1 die that holds it, the core is
+132.11 rows high, which rounds to 132, so the core starts at 58.1%. The
+outline of run B25 is derived in the following table.
 
 =============================  =============  ====================================
 Quantity                       Value          Derivation
@@ -390,16 +392,19 @@ Quantity                       Value          Derivation
 Synthesized cells              9,461          7,731 logic, 1,703 flip-flops, 27 gates
 Synthesized area               1,381.6 um2    as mapped
 Cell area with scan flops      1,505.7 um2    every flip-flop as SDFHx1
-Core area                      2,578.5 um2    72.900 x 35.370, 131 rows
-Starting utilization           58.4%          1,505.7 / 2,578.5
-Outline                        75.060 x       core plus 1.08 on each side,
-                               37.530         width 2 x height
+Spare groups                   14.9 um2       12 groups of 11 cells (section 8)
+Cell area of the outline       1,520.6 um2    1,505.7 + 14.9
+Core area                      2,617.4 um2    73.440 x 35.640, 132 rows
+Starting utilization           58.1%          1,520.6 / 2,617.4
+Outline                        75.600 x       core plus 1.08 on each side,
+                               37.800         width 2 x height
 =============================  =============  ====================================
 
-The band's 169 signal pins lie on M3 along the south edge at a 0.396 um
-pitch, in the order of section 2, with coef_data[0] to coef_data[63]
-from 39.312 to 64.278 um from the band's west edge. The band views are
-those of section 2 under the name ``ddc16_band``.
+The outline is 2,857.7 um2, which is the band's die area goal. The band's
+169 signal pins lie on M3 along the south edge at a 0.396 um pitch, in
+the order of section 2, with coef_data[0] to coef_data[63] from 39.312
+to 64.278 um from the band's west edge. The band views are those of
+section 2 under the name ``ddc16_band``.
 
 9.2 Strip and die
 -----------------
@@ -407,24 +412,48 @@ those of section 2 under the name ``ddc16_band``.
 The strip holds the four SRAMs and every top cell, as in section 3. With
 the 42.0 um SRAM the corridor above it sets the strip's height. Only M6
 runs horizontally over an SRAM, so the nets that leave the west region
-eastward pass either on M6 over the L1 SRAM or through the corridor. The SRAM
-is half as tall as in release 2.0, so it has half as many M6 tracks over
-it. The strip was chosen by global routing of the ddc16
-top at four heights (trial runs T21a to T21d, on the band's views ahead
-of power recovery), given in the following table.
+eastward pass either on M6 over the L1 SRAM or through the corridor.
+The SRAM is half as tall as in release 2.x, so it has half as many M6
+tracks over it. The strip height, the top of the west region and the
+router's layer adjustment were chosen by global routing of the ddc16 top
+in the trial runs given in the following table. Runs T21a to T21d used
+the band's views ahead of power recovery, and the later runs the
+recovered views.
 
-==========  ==============  ================================================
-Strip rows  Corridor (um)   Global route
-==========  ==============  ================================================
-200         9.84            295 tracks over the adjusted capacity
-216         14.16           25 tracks over
-232         18.48           1 track over
-240         20.64           no overflow, detailed route without violations
-==========  ==============  ================================================
+=====  ==============================================  ==================================================
+Run    Change                                          Global route
+=====  ==============================================  ==================================================
+T21a   strip of 200 rows, corridor 9.84 um             295 tracks over the adjusted capacity
+T21b   216 rows, corridor 14.16 um                     25 tracks over
+T21c   232 rows, corridor 18.48 um                     1 track over
+T21d   240 rows, corridor 20.64 um                     no overflow, detailed route without violations
+T21e   240 rows on the recovered band views            3 tracks over at the west region's north-east
+                                                       corner
+T21f   west region up to the L1 SRAM's top edge        no overflow
+T21g   band outline with spares, band chains with      after the port buffers, 1 track over on one gcell
+       tails (section 9.7)                             edge at the west end (x 8, y 48 um), at 0.25
+T21    layer adjustment 0.20                           no overflow, detailed route with 0 violations
+=====  ==============================================  ==================================================
 
-Every overflow lay at the west end, where the west region's eastbound
-nets meet the L1 SRAM. The strip of 240 rows is given in the following
-table.
+Every overflow of runs T21a to T21c lay at the west end, where the west
+region's eastbound nets meet the L1 SRAM, and 240 rows was the lowest
+strip that routed. In run T21e, beside the short SRAM, the west region's
+cells packed against its north-east corner, where the nets that leave
+the region eastward meet the clk_fs trunk in the corridor. The west
+region of the ddc16 top therefore ends at the L1 SRAM's top edge
+(``WEST_REGION_TOP = sram``), which leaves the corridor's west end to the
+trunk and to those nets. The 2.x top keeps its region up to the strip's
+top.
+
+The strip is two thirds as high as in release 2.x, and its west end
+takes the 24 west pins, the ADC delay chains and the start of the clk_fs
+trunk beside an SRAM half as tall. After the port buffers of run T21g,
+global routing at the 2.x layer adjustment of 0.25 still ran one track
+over there. The ddc16 top therefore routes with an adjustment of 0.20,
+which gives the global router 80% of each signal layer's tracks instead
+of 75%, and the 2.x top keeps 0.25.
+
+The strip of 240 rows is given in the following table.
 
 ==============================  ==========  =================================
 Item                            Height      Use
@@ -440,26 +469,32 @@ Gap to the bands                2.16        keeps the top row's rail off the
                                             band obstruction
 ==============================  ==========  =================================
 
-The die follows from the band row and the strip, as given in the
-following table.
+The macro placer sets each SRAM 0.024 um higher (y = 4.344 um), so the
+placement summary of run T21 gives 20.616 um from the SRAM tops to the
+strip top. The die follows from the band row and the strip, as given in
+the following table.
 
 ============================  ==========  ====================================
 Quantity                      Value       Derivation
 ============================  ==========  ====================================
-Band step                     85.104      first multiple of 0.432 at or above
-                                          75.060 + 10 (197 steps)
-Channel between bands         10.044      85.104 - 75.060
-Band width on the grid        75.168      75.060 rounded up to 174 steps
-Core width                    330.480     3 x 85.104 + 75.168
-Band height on the grid       38.88       37.530 rounded up to 18 steps of 2.16
+Band step                     85.968      first multiple of 0.432 at or above
+                                          75.600 + 10 (199 steps)
+Channel between bands         10.368      85.968 - 75.600 (24 steps)
+Band width on the grid        75.600      175 steps, no rounding needed
+Core width                    333.504     3 x 85.968 + 75.600
+Band height on the grid       38.88       37.800 rounded up to 18 steps of 2.16
 Core height                   105.84      64.80 + 2.16 + 38.88
 Edge margin, east and west    5.184       12 steps
 Edge margin, north and south  2.16        8 rows
-Die                           340.848 x   core plus the edge margins
+Die                           343.872 x   core plus the edge margins
                               110.160
 ============================  ==========  ====================================
 
-The die is 37,548 um2, 35% less than the 57,678 um2 of release 2.x.
+The floorplan log of run T21 gives the same figures (die 343.872 x
+110.160 um, strip 64.800 um, band step 85.968 um, channel 10.368 um). The
+bands stand at y = 69.120 um, from x = 5.184 (L1), 91.152 (L2), 177.120
+(L5) and 263.088 um (E6). The die is 37,881 um2, 34% less than the
+57,678 um2 of release 2.x.
 
 9.3 SRAMs and placement regions
 -------------------------------
@@ -471,30 +506,30 @@ the lowest coef_data pin, 19.872 um into its band, and its pin edge lies
 2.72 um west of that pin. The SRAMs stand 2.16 um above the bottom of the
 core, with the keep-outs of section 3.
 
-The placement regions follow from the rules of section 3 and are given
-in the following table.
+The placement regions of run T21, as its placement log gives them, are
+given in the following table.
 
-======  ==================================  =====================================
-Region  Span (x by y)                       Units
-======  ==================================  =====================================
-West    5.2 to 23.1 by 2.2 to 67.0          ADC capture, AGC, attenuator registers
-Middle  135.3 to 205.4 by 27.0 to 67.0      register port, bridge, top divider
-East    303.1 to 335.6 by 2.2 to 67.0       output mux, lane registers
-======  ==================================  =====================================
+======  ==================================  =====  =====================================
+Region  Span (x by y)                       Cells  Units
+======  ==================================  =====  =====================================
+West    5.2 to 23.1 by 2.2 to 46.3          503    ADC capture, AGC, attenuator registers
+Middle  136.8 to 207.1 by 27.0 to 67.0      278    register port, bridge, top divider
+East    305.7 to 338.7 by 2.2 to 67.0       20     output mux, lane registers
+======  ==================================  =====  =====================================
 
-The west region ends 2 um short of the L1 SRAM, which now stands 19.872
-um into its band, so the region is 17.9 um wide against 10.9 um in
-release 2.x. The middle region extends 30 um on each side of the middle
-channel over the upper 40 um of the strip. The east region would be the
-last 40 um of the E6 band's span, but it starts no nearer than 6 um to
-the E6 SRAM's pin edge, which sets it on ddc16 and leaves it 32.5 um
-wide.
+The west region ends 2 um short of the L1 SRAM, which stands 19.872 um
+into its band, so the region is 17.9 um wide against 10.9 um in release
+2.x. It rises only to the SRAM's top edge (section 9.2). The middle
+region extends 30 um on each side of the middle channel over the upper
+40 um of the strip. The east region would be the last 40 um of the E6
+band's span, but it starts no nearer than 6 um to the E6 SRAM's pin
+edge (299.680 um), which sets it on ddc16 and leaves it 33.0 um wide.
 
 9.4 Pins
 --------
 
 The pins are placed by the rules of section 5, as given in the following
-table.
+table from the floorplan of run T21.
 
 =======  ============================================  ===================  ============
 Edge     Pins                                          Span                 Layers
@@ -505,71 +540,84 @@ West     rst_fs_n, adc_data0, adc_data1, adc_ovr,      strip, 3.2 to 66.0   M4, 
 East     lane_clk                                      y = 56.652           M4
 East     lane0 to lane3, iq and valid (20 pins)        strip, 3.2 to 66.0   M4, M6
 North    clk_cfg, rst_cfg_n, cfg_*, test_mode,         middle channel,      M5, M7
-         scan_en, scan_in, scan_out (104 pins)         165.348 to 175.392
+         scan_en, scan_in, scan_out (104 pins)         166.752 to 177.120
 =======  ============================================  ===================  ============
 
 The clock pins sit in the middle of the corridor, where the clk_fs trunk
-runs. The middle channel is 10.044 um wide as in release 2.x.
+runs. The middle channel is 10.368 um wide, which holds 216 M5 tracks,
+and the 104 north pins take 58 of them and 46 M7 tracks.
 
 9.5 Power grid
 --------------
 
 The grid of section 6 is kept with its pitches, widths and strap pairs.
 The bumps follow the rule of section 6, a 25 um square grid centred on
-the die with no bump nearer than 10 um to an edge. On the 340.848 x
-110.160 um die this gives 13 columns from x = 20.424 and 4 rows from
-y = 17.580, which is 26 bumps a rail in the checkerboard, and the top's
-floorplan stage places them so. The expected drop on this grid comes from
-the floorplan run's analysis and the measured drop from sign-off on the
-routed top. Each is held to the shares of section 7.
+the die with no bump nearer than 10 um to an edge. On the 343.872 x
+110.160 um die this gives 13 columns from x = 21.936 and 4 rows from
+y = 17.580, which is 26 bumps a rail in the checkerboard. The floorplan
+of run T21 places them so, with the M9 pairs from 15.152 um and the M8
+pairs from 1.320 um into the core, so that every bump stands 1.6 um from
+the M8 to M9 via array of its own rail. The expected drop on this grid
+comes from the floorplan run's analysis and the measured drop from
+sign-off on the routed top. Each is held to the shares of section 7.
 
 9.6 Spare cells
 ---------------
 
 The spare groups are those of section 8, at about the pitch of release
-2.0. In the band they stand 18.2 by 11.8 um apart, against 21.5 by 10.5
-um, and along the strip one stands about every 40 um. The grid of each
-level is given in the following table.
+2.x. In the band they stand 18.36 by 11.88 um apart, against 21.5 by
+10.5 um, and along the strip one stands about every 42 um. The grid of
+each level, as the placement records of runs B25 and T21
+(``reports/spares.rpt``) place the groups, is given in the following
+table.
 
 =====  =======================================  ==========================  ======  =====
 Level  Grid                                     Grid points (um)            Groups  Cells
 =====  =======================================  ==========================  ======  =====
-Band   4 by 3 over the core, at the             x 10.193, 28.418, 46.643,   12      132
-       centre of each twelfth                   64.868; y 6.975, 18.765,
-                                                30.555
-Top    one line along the strip, 330.480        x 25.839 + 41.310 k         8       88
-       split into 8 steps of 41.310, at         (k = 0 to 7); y 57.192
+Band   4 by 3 over the core, at the             x 10.260, 28.620, 46.980,   12      132
+       centre of each twelfth                   65.340; y 7.020, 18.900,
+                                                30.780
+Top    one line along the strip, 333.504        x 26.028 + 41.688 k         8       88
+       split into 8 steps of 41.688, at         (k = 0 to 7); y 57.192
        the middle of the corridor between
        the SRAM keep-outs and the strip top
 =====  =======================================  ==========================  ======  =====
 
-The four bands hold 48 groups, so the die holds 56 groups and 616 spare
-cells. The top's groups 3 and 4 lie in the middle placement region and
-group 7 in the east region, where they are fixed cells that belong to
-none. In the band the spares take 14.9 um2, or 0.58 points of the placed
-utilization of 60.9% in run B25, and the outline is sized without them.
+Each group of both records is centred in x on its grid point and takes
+the row at the point and the row above. The four bands hold 48 groups,
+so the die holds 56 groups and 616 spare cells. The top's groups 3 and 4
+lie in the middle placement region and group 7 in the east region, where
+they are fixed cells that belong to none. In the band the spares take
+14.9 um2, or 0.57 points of the core, and they are part of the starting
+58.1% (section 9.1). The placed band of run B25 stands at 60.4% with its
+taps.
 
 9.7 Scan chains
 ---------------
 
-Each band keeps two chains, stitched by location as in release 2.0. In
+Each band keeps two chains, stitched by location as in release 2.x. In
 run B25 they hold 852 and 851 flip-flops. The top has 1,379 flip-flops
 (run T21), 1,128 of them on clk_fs and clk_q and 251 on clk_cfg. Stitched
-as in release 2.x, chain 8 would hold all 1,128, 24% more than the band
-chains, against the 10% allowed between chains 0 to 8 (specification,
-section 13).
+as in release 2.x, chain 8 would hold all 1,128 and the band chains would
+be 24% shorter, against the 10% of the longest by which chains 0 to 8
+may differ (Kandy-DDC specification, section 13).
 
-Each band chain k (0 to 7) therefore begins at the top with the 30 top
-clk_fs flip-flops nearest the band's scan_in pin, walked from the
-farthest to the pin, and those flip-flops leave chain 8. With h flip-flops
-in each of the eight heads, chain 8 holds 1,128 - 8h and the longer band
-chain 852 + h, which meet at h = 30.7. The count must be even, because
-each scan flip-flop gives QN only and an even head keeps the band chain's
-polarity, so h = 30. The flip-flop that ends a head must not also drive a
-band input, because the band's timing view cannot know that two of its
-pins switch as one. The stitch therefore ends each head on the nearest
-flip-flop whose output reaches no band input. The scan ports and chain 9
-are as in release 2.x.
+Each band chain k (0 to 7) therefore ends at the top with a tail of 30
+top clk_fs flip-flops, which leave chain 8. The tail runs from the
+band's scan_out pin through the 30 flip-flops nearest that pin to the
+test_mode gate of scan_out[k]. With t flip-flops in each of the eight
+tails, chain 8 holds 1,128 - 8t and the longer band chain 852 + t, which
+meet at t = 30.7. The count must be even, because each scan flip-flop
+gives QN only and an even tail keeps the band chain's polarity, so
+t = 30. The scan ports and chain 9 are as in release 2.x.
+
+The top flip-flops were first stitched as heads ahead of each band's
+scan_in pin. The top's equivalence check, which holds scan_en at 0, then
+found the eight band scan_in pins driven by registers instead of the
+scan_in ports, and the sign-off configuration declares inserted scan
+logic by port (``[[inserted]]``), where a macro pin cannot be named. A
+tail leaves every band input as the RTL drives it, and all that it adds
+lies behind the band's scan_out pin, on the path to a scan port.
 
 The chains of ddc16 are given in the following table. Chains 0 to 8 lie
 within 0.8% of each other (888 against 881).
@@ -577,12 +625,18 @@ within 0.8% of each other (888 against 881).
 ===========  ==========================  ======================================  ===============
 Chain        Ports                       Flip-flops                              ddc16
 ===========  ==========================  ======================================  ===============
-0, 2, 4, 6   scan_in[k] to scan_out[k]   30 top clk_fs, then band chain 0 (852)  882 true
-1, 3, 5, 7   scan_in[k] to scan_out[k]   30 top clk_fs, then band chain 1 (851)  881 inverted
+0, 2, 4, 6   scan_in[k] to scan_out[k]   band chain 0 (852), then 30 top clk_fs  882 true
+1, 3, 5, 7   scan_in[k] to scan_out[k]   band chain 1 (851), then 30 top clk_fs  881 inverted
 8            scan_in[8] to scan_out[8]   top clk_fs and then clk_q               888 true
 9            scan_in[9] to scan_out[9]   top clk_cfg                             251 inverted
 ===========  ==========================  ======================================  ===============
 
 The top's chain check (``ddc_top-check-scan`` with PART=ddc16) walks
-chains 0 to 9 and their heads on the placed top and counts the 1,379 top
-scan flip-flops on them, with the 8 spare flip-flops apart.
+each band chain from its scan_in port straight into the band and from
+the band's scan_out pin through its tail, walks chains 8 and 9, and
+counts the 1,379 top scan flip-flops on them, with the 8 spare
+flip-flops apart. On the placed top of run T21 it found tails of 30 on
+chains 0 to 7 and chains 8 and 9 of 888 and 251 flip-flops. Its bad
+input ``tail_bypassed``, band chain 0 wired past its tail, is refused
+with 30 top flip-flops off the chains. The scan shift simulation and its
+cut case (``check-scan-tail-case``) follow the tails in the same way.

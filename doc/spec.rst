@@ -1230,18 +1230,19 @@ flip-flops of it. In the estimate's terms it has lost 3,686 synthesized
 cells, or about 4,240 laid out at 2.0's ratio, which is 50% of the 2.0
 polyphase. The corrected estimate is therefore about 10,900 cells laid
 out and 4.005 - 0.50 x 0.92 = 3.54 mW, both within the rounding of the
-first. The cells of the placed band of run B25 are given in the following
-table. The clock tree, hold repair and routing add to them.
+first. The cells of the placed band of run B25, on the outline that
+counts the spare groups, are given in the following table. The clock
+tree, hold repair and routing add to them.
 
 ============  ======
 Kind          Cells
 ============  ======
 Flip-flops    1,715
 Clock gates   27
-Buffers       3,024
+Buffers       3,009
 Logic         5,416
-Taps          395
-Total         10,577
+Taps          398
+Total         10,565
 ============  ======
 
 The flip-flops include the 12 spare flip-flops, and the other 1,703 form
@@ -1267,8 +1268,9 @@ Power of the top's own cells at SS on    top    at most 2.45 mW  the goal of rel
 the workload                                                     is that of 2.1 less half the read hold
 Setup at SS in func                      both   at least +10 ps  the floor of the power recovery stage
                                                                  (section 15)
-Die area                                 band   at most 2,817.1  the outline of run B25, 2,817.0 um2
-                                                um2              (Kandy-DDC floorplan, section 9.1)
+Die area                                 band   at most 2,857.7  the outline of run B25 with its spare
+                                                um2              groups, 75.600 x 37.800 um (Kandy-DDC
+                                                                 floorplan, section 9.1)
 =======================================  =====  ===============  ==============================================
 
 The band's die area is a goal of its configuration until the derivative's
@@ -1282,8 +1284,10 @@ estimate. The goal on the top's own cells leaves them out.
 The clock tree rules of sections 12 and 16.5 hold for both levels. The
 top's trunk, delay chains and balance across the levels are sized from
 the latencies and spreads of the ddc16 band, never from those of 2.0. The
-band figures, measured behind the band's clock pin on the routed database
-of run B25 at SS, are given in the following table.
+band figures were measured behind the band's clock pin at SS on the
+routed database of the first layout of run B25, before its outline
+counted the spare groups, and the top's clock settings rest on them. They
+are given in the following table.
 
 ======  =============  ===========  ========  ===========
 Clock   Earliest (ps)  Latest (ps)  Mid (ps)  Spread (ps)
@@ -1294,6 +1298,9 @@ clk_q   289.8          301.8        296       12.0
 
 The band keeps two chains, and the top keeps the ten scan ports. The band
 chains of ddc16 are much shorter than those of release 2.x, so each band
-chain begins at the top with an even number of top clk_fs flip-flops
-taken out of chain 8, which keeps chains 0 to 8 within 10% of each other.
-The chains are derived in the Kandy-DDC floorplan, section 9.7.
+chain ends at the top with a tail of an even number of top clk_fs
+flip-flops taken out of chain 8, between the band's scan_out pin and the
+test_mode gate of its scan_out port. This keeps chains 0 to 8 within 10%
+of each other and leaves every band input as the RTL drives it, which
+the top's equivalence check compares with scan_en held at 0. The chains
+are derived in the Kandy-DDC floorplan, section 9.7.

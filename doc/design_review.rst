@@ -483,9 +483,9 @@ review's own.
    * - D2
      - high
      - Keeping the 2.0 chain plan breaks the 10% chain-length rule. The polyphase holds 873 flip-flops at 32 taps and about 391 at 16, so a ddc16 band has about 1,703 (852 a chain), while the top's clk_fs chain loses only the 64 bits of the read hold and keeps about 1,128, 24% longer, with the scan ports fixed.
-     - Each band chain k begins at the top with the 30 top clk_fs flip-flops nearest the band's scan_in pin, taken out of chain 8. The count is even, so the band chain keeps its polarity, and the last of them drives no band input. Chains 0 to 8 hold 881 to 888 flip-flops, and the chain table is rewritten (floorplan document, section 9.7).
-     - The top's chain check (ddc_top-check-scan with PART=ddc16), which walks chains 0 to 9 and their heads; the scan shift simulation of every chain.
-     - passed: the chain check on the placed top of run T21 (heads of 30 on chains 0 to 7, chain 8 of 888 and chain 9 of 251 flip-flops, 1,379 top scan flip-flops on the chains, 8 spare flip-flops apart); planned: the scan shift simulation in make signoff
+     - Each band chain k ends at the top with a tail of the 30 top clk_fs flip-flops nearest the band's scan_out pin, taken out of chain 8 and stitched between that pin and the test_mode gate of scan_out[k]. The count is even, so the band chain keeps its polarity. Chains 0 to 8 hold 881 to 888 flip-flops, and the chain table is rewritten (Kandy-DDC floorplan, section 9.7). The same flip-flops stitched as heads ahead of each band's scan_in pin were dropped, because the top's equivalence check, with scan_en held at 0, found the eight band scan_in pins driven by registers instead of the ports, and the sign-off configuration's inserted scan logic is declared by port and cannot name a macro pin. A tail leaves every band input as the RTL drives it.
+     - The top's chain check (ddc_top-check-scan with PART=ddc16), which walks each band chain from its scan_in port into the band and from the band's scan_out pin through its tail, and its bad input tail_bypassed (band chain 0 wired past its tail); the top's equivalence check in sign-off; the scan shift simulation of every chain and its cut case (check-scan-tail-case).
+     - passed: the chain check on the placed top of run T21 (tails of 30 on chains 0 to 7, chain 8 of 888 and chain 9 of 251 flip-flops, 1,379 top scan flip-flops on the chains, 8 spare flip-flops apart), which refused tail_bypassed; planned: the top's equivalence check, the scan shift simulation and check-scan-tail-case on the tails in make signoff
    * - D3
      - medium
      - The register-to-effect windows are not those of 2.1. An output uses 2 * TAPS - 4 pairs of history, 60 at 32 taps and 28 at 16, so the first output with only a new blank setting comes at frame A + 4 instead of A + 6, and the undefined windows after a DIVTEST skip or a resync would cover outputs that are exact, which quietly loosens the check. The model's history constant was tied to 32 taps.

@@ -34,7 +34,8 @@ Target                 Runs
 ``check-sim-rtl``      both RTL checks and ``check-bench-reset``
 ``check-scan``         ``scan_shift_tb`` on the placed and the routed band
                        netlist, ``scan_shift_top_tb`` on the placed top
-``check-sim-cases``    the four bad inputs, each as an expected failure
+``check-sim-cases``    the eleven bad inputs, each as an expected failure
+                       (thirteen on the 16-tap part, section 10.2)
 ``check-sim``          all of the above
 =====================  =======================================================
 
@@ -529,7 +530,7 @@ SRAM model             fakeram_256x128                         fakeram_256x64
 Band netlists          ``build/ddc_band/stages``,              ``build/ddc16_band/stages``, the same stages
                        ``6_place.v`` and ``12_power.v``
 Top netlist and log    ``build/ddc_top/3_place.v``, ``.log``   ``build/ddc16_top/3_place.v``, ``.log``
-Band heads             none                                    30 top clk_fs flops ahead of each band chain
+Band tails             none                                    30 top clk_fs flops after each band chain
 Run list               twelve runs, qinv last                  twelve runs, qinv_qrail last
 Identity reference     8f99232 (release 1.1, no clock gate)    63f8bba (first commit with the ddc16 sources)
 Output folders         ``build/sim``, ``build/gates``          ``build/sim/ddc16_top``, ``build/gates/ddc16_top``
@@ -541,12 +542,12 @@ gated-register generator takes the part's top and band module names and
 reads generate-if blocks with a constant condition, which the 16-tap
 coefficient access uses to zero the staging words past a 64-bit row.
 
-The top's band chains are derived from two reports. Top chain k is the
-band head of chain k, as the placement log lists it (``scan: chain k
-begins with N top clk_fs flops``), followed by band chain k mod 2 of the
-band's chain report. Its length is N plus the band chain's length, and an
+The top's band chains are derived from two reports. Top chain k is band
+chain k mod 2 of the band's chain report, followed by the band tail of
+chain k, as the placement log lists it (``scan: chain k ends with N top
+clk_fs flops``). Its length is the band chain's length plus N, and an
 odd N would turn its polarity. Chains 8 and 9 come from the log's chain
-lines, as before. Without head lines (``SCAN_BAND_HEAD`` of 0) the
+lines, as before. Without tail lines (``SCAN_BAND_TAIL`` of 0) the
 lengths and polarities are those of release 2.x.
 
 10.2 Targets
@@ -558,9 +559,9 @@ The targets and their parts are given in the following table.
 Target                                     ``PART=ddc``                              ``PART=ddc16``
 =========================================  ========================================  =========================================
 ``check-sim-rtl``, ``check-bench-nco``     as in sections 2 to 4                     the same on the 16-tap RTL and bench
-``check-scan``                             placed and routed band, placed top        the same, band heads included
+``check-scan``                             placed and routed band, placed top        the same, band tails included
 ``check-sim-cases``                        eleven bad inputs                         the same eleven, ``gate_if_signal`` and
-                                                                                     ``head_cut``
+                                                                                     ``tail_cut``
 ``gate-activity``, ``gate-identity``       as in section 7                           the same, reference 63f8bba
 and their cases
 ``gate-table``, ``gate-table-case``        as in section 7                           refused: the table rests on release
@@ -570,8 +571,9 @@ and their cases
 The two bad inputs of the 16-tap part are a generate-if on a signal in its
 coefficient access (``sim_gate_if_signal.patch``), on which the generator
 must stop with its own message, and the placed top with the scan input of
-the middle flop of the band head of chain 0 tied low (``sim_chain_cut.py
---chain 0``). The second runs wherever ``SCAN_BAND_HEAD`` is above 0.
+the middle flop of the band tail of chain 0 tied low (``sim_chain_cut.py
+--chain 0``, ``check-scan-tail-case``). The second runs wherever
+``SCAN_BAND_TAIL`` is above 0.
 
 10.3 Identity reference of the 16-tap part
 ------------------------------------------
@@ -600,8 +602,12 @@ The results below come from ``make PART=ddc16 check-sim gate-checks
 THREADS=4 TOP_THREADS=4`` at commit b34fb76, on the ddc16 band built at
 that commit through power recovery (``12_power``) and the ddc16 top
 through placement, in one build folder. Every check and every bad input
-passed. The run times of each target, with every layout up to date, are
-given in the following table.
+passed. At that commit the 30 top clk_fs flops of each band chain stood
+ahead of the band's scan_in pin as a head, and the cut case was
+``check-scan-head-case`` (``head_cut``). The tails of section 10.1 have
+since replaced the heads with the same lengths and polarities. The run
+times of each target, with every layout up to date, are given in the
+following table.
 
 =====================  =======  ========================================================
 Target                 Time     Runs
@@ -640,7 +646,8 @@ Top, placed     9           251     inverted  251    inverted  2038
 ==============  ==========  ======  ========  =====  ========  ========
 
 The routed band is ``stages/12_power.v``. The top was read with it, and
-each of chains 0 to 7 holds 30 head flops and a band chain.
+each of chains 0 to 7 held 30 top flops, then stitched as a head, and a
+band chain.
 
 The same targets were run again after the merge at commit 3fc5b49, whose
 band outline counts the spare groups (die 75.600 x 37.800 um), with the
@@ -649,7 +656,10 @@ chain for chain and run for run. The ddc16 top was then placed on the
 routed band views and routed to ``6_final``, and ``make PART=ddc16
 check-scan-top check-scan-top-case check-scan-head-case
 SCAN_TOP=build/ddc16_top/6_final.v`` passed all ten chains with the
-lengths above (1.4 s) and refused both cuts of the routed top.
+lengths above (1.4 s) and refused both cuts of the routed top, still with
+the heads. The scan shift and its cut case have not yet been run on the
+tails. The top's chain check found the tails on the placed top of run
+T21 (Kandy-DDC floorplan, section 9.7).
 
 The activity run reported every one of the 143 gates. The identity check
 gave equal traces and verdicts in all twelve runs, from 22,595 trace lines
@@ -732,6 +742,8 @@ The following were not run or not judged:
   sign-off and the flat timing.
 * The gating of the 16-tap part against an ungated RTL, which does not
   exist (section 10.3), and its gate table and measured savings.
+* The scan shift and ``check-scan-tail-case`` on the 16-tap top with its
+  band tails, which replaced the heads after the runs of section 10.4.
 * The scan shift on the top after its power recovery (``7_power``) in
   the 16-tap part. As for the 32-tap part, ``check-scan-top`` reads the
   placed top, and the routed ``6_final`` was read once by hand

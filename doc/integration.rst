@@ -634,7 +634,128 @@ with a manifest that names runs B24 (band) and T20 (top), set by
 ``HANDOFF_RUNS_2.1``. The spares that release 2.1 took are marked in
 the spare list of section 12.
 
-14 Open items
+15 ddc16
+========
+
+Release 3.0 adds ddc16, the 16-tap derivative, as a hard block of its
+own, ``ddc16_top``, beside the release 2.1 block, which is unchanged. It
+contains four placements of the band partition ``ddc16_band``, four
+fakeram_256x64 SRAMs and the top logic. Clocks, modes, port names, port
+budgets and floorplan rules are those of release 2.1 (Kandy-DDC
+specification, section 18). The figures below come from runs B25 (band)
+and T21 (top). ``make PART=ddc16 handoff`` writes the views of section
+2.1 under the part's module names into ``build/handoff-ddc16``, with a
+manifest that names runs B25 and T21 (``HANDOFF_RUNS_3.0``).
+
+15.1 Outline and pins
+---------------------
+
+The outlines are given in the following table, derived in the Kandy-DDC
+floorplan, section 9.
+
+====================  ==========================================================================
+Item                  ddc16
+====================  ==========================================================================
+Top die               343.872 x 110.160 um (run T21)
+Band outline          75.600 x 37.800 um (run B25), 169 signal pins on M3 along the south edge at
+                      a 0.396 um pitch, coef_data[63:0] from 39.312 to 64.278 um from the band's
+                      west edge
+Band placements       L1, L2, L5 and E6 at x = 5.184, 91.152, 177.120 and 263.088 um, all at
+                      y = 69.120 um and R0
+Channels              10.368 um between bands
+====================  ==========================================================================
+
+The top's pins by edge are given in the following table. The ports and
+their budgets are those of section 3 (Kandy-DDC interface, section 1),
+and only their positions move with the smaller die.
+
+=======  ============================================  =======================  ============
+Edge     Pins                                          Span (um)                Layers
+=======  ============================================  =======================  ============
+West     clk_fs, clk_att                               y = 56.652, 55.116       M4
+West     rst_fs_n, adc_data0, adc_data1, adc_ovr,      y from 3.2 to 66.0       M4, M6
+         att_word (24 pins)
+East     lane_clk                                      y = 56.652               M4
+East     lane0 to lane3, iq and valid (20 pins)        y from 3.2 to 66.0       M4, M6
+North    clk_cfg, rst_cfg_n, cfg_*, test_mode,         x from 166.752 to        M5, M7
+         scan_en, scan_in, scan_out (104 pins)         177.120
+=======  ============================================  =======================  ============
+
+15.2 Memories
+-------------
+
+Each band reads its coefficient rows from one fakeram_256x64 of the
+ASAP7 platform (16.72 x 42.0 um), which holds 64 sets of four 64-bit
+rows. Each SRAM stands under its band at R180 with its pin edge east,
+19.872 um into the band, at x = 25.056, 111.024, 196.992 and 282.960 um
+and y = 4.344 um. Like the 256 x 128 macro it has an abstract and a
+typical-only Liberty view and no layout, so every result of section 8
+rests on its model in the same way and is an estimate, and its cell in
+the top GDS is empty.
+
+15.3 Register differences
+-------------------------
+
+The register map is that of release 2.1 apart from the ID register and
+the coefficient staging words, whose differences are given in the
+Kandy-DDC interface, section 8. ID reads 0x4B443136 ("KD16") on ddc16
+against 0x4B444443 on release 2.x, and software tells the parts apart by
+ID alone. A coefficient row is 64 bits in COEF_DATA0 and COEF_DATA1, and
+COEF_DATA2 and COEF_DATA3 are held but never stored.
+
+15.4 Power
+----------
+
+The power and static drop figures of ddc16 are those of the release
+run's sign-off at SS on the workload, and they are entered from the
+release 3.0 record. The goals are at most 3.70 mW for each band and at
+most 2.45 mW for the top's own cells (Kandy-DDC specification, section
+18.6), and the drop is held to the limits of section 6.3. Every top
+figure that includes the SRAMs rests on their model (section 15.2). The
+drop analysis feeds each rail at the bump grid of section 6.2, which on
+this die gives 13 columns from x = 21.936 um and 4 rows from
+y = 17.580 um, 26 bumps per rail.
+
+15.5 Spare cells
+----------------
+
+Each band holds 12 spare groups on a 4 by 3 grid and the top 8 groups
+along its strip above the SRAMs, 56 groups and 616 cells in the die. The
+groups, their cells and their ties are those of section 12, and the
+grid points are given in the Kandy-DDC floorplan, section 9.6. The spare
+list of section 12 covers the 2.x part only. The ddc16 spares by name,
+cell and lower-left corner stand in the placement records of the two
+levels (``build/ddc16_band/reports/spares.rpt`` and
+``build/ddc16_top/reports/spares.rpt``), which the spare check holds the
+final databases to. A band spare at
+(x, y) lies at its placement's origin plus (x, y) in the top, at the
+origins of section 15.1.
+
+15.6 Scan chains
+----------------
+
+The block has the ten scan ports of section 7. Each band chain ends in
+the top with a tail of 30 top clk_fs flip-flops between the band's
+scan_out pin and the test_mode gate of scan_out[k], which keeps chains 0
+to 8 within 10% of each other. The chains are given in the following
+table.
+
+=====================  ========================================  ======  ========  ========
+Chain                  Flip-flops                                Length  Polarity  Run
+=====================  ========================================  ======  ========  ========
+0, 2, 4, 6             first chain of L1, L2, L5, E6, then 30    882     true      B25, T21
+                       top clk_fs registers
+1, 3, 5, 7             second chain of L1, L2, L5, E6, then 30   881     inverted  B25, T21
+                       top clk_fs registers
+8                      top clk_fs and clk_q registers            888     true      T21
+9                      top clk_cfg registers                     251     inverted  T21
+=====================  ========================================  ======  ========  ========
+
+A shift of 888 cycles fills every chain. The modes and the scan arcs of
+the timing views are those of sections 7.2 and 7.3, and scan_out is low
+in func.
+
+16 Open items
 =============
 
 Both levels of release 2.0 end SIGNOFF PASS in one ``make signoff`` from

@@ -1,0 +1,90 @@
+.. ===========================================================================
+.. ddc16.rst : record of the 16-tap derivative's first layouts, B25 and T21
+.. ===========================================================================
+
+=============================
+Kandy-DDC ddc16 layout record
+=============================
+
+1 Runs
+======
+
+Run B25 is the first ddc16 band and run T21 the first ddc16 top on its
+views, both from RTL with the flow of release 2.0 at ``PART=ddc16``.
+They were built in a clean clone at 95549f2 (band) and 410807e (top),
+whose layout inputs are those of fce8026. The band's sign-off ran on
+B25 at 410807e. The strip, the west region and the layer adjustment of
+the top were chosen in the trial runs T21a to T21g of the Kandy-DDC
+floorplan, section 9.2, which also gives their global route figures.
+
+2 Band
+======
+
+Synthesis gave 7,731 logic cells, 1,703 flip-flops and 27 clock gates
+(9,461 cells, 1,381.6 um2). With every flip-flop counted as SDFHx1 and
+the twelve spare groups (14.9 um2) the cell area is 1,520.6 um2, which
+at 58% and 2:1 gives the outline 75.600 x 37.800 um (132 rows). Placement
+holds 10,565 cells with taps, at 60.4% of the core. The flow's figures
+of the routed and filled database (``11_final``) at SS and FF are given
+in the following table.
+
+=======  =================  =================
+Clock    Setup at SS (ps)   Hold at FF (ps)
+=======  =================  =================
+clk_fs   +35.0              +2.9
+clk_h    +196.7             +10.1
+clk_q    +28.1              +10.2
+=======  =================  =================
+
+The power recovery took 51 changes, and the sign-off on its result
+ended as follows.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 45 s
+   PASS  ir           2 of 2 items passed, 589 s
+   PASS  mutants      2 of 2 items passed, 623 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS ddc16_band: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: synth_cells=9461 die_area_um2=2857.7 power_mw=3.4985 setup_slack_ns=0.03801 hold_slack_ns=0.005962
+
+Sign-off's slack is +38.0, +268.7 and +310.8 ps of setup in func at SS,
+TT and FF, and +24.3, +12.2 and +6.5 ps of hold; shift holds +23.2,
++12.0 and +6.0 ps. Clock pin slew is at most 26.9 ps at TT, the drop
+0.22% on VDD and 0.23% on VSS, and the power 3.499 mW at SS on the
+workload against 4.007 mW of the 2.1 band.
+
+3 Top
+=====
+
+Synthesis gave 3,932 logic cells, 1,379 flip-flops and 43 clock gates
+(5,354 cells). The die is 343.872 x 110.160 um. The flow's figures of
+``6_final`` are +64.0 ps of setup at SS and +8.1 ps of hold at FF on
+clk_fs, and +25.0 ps and +14.8 ps on clk_q. The power recovery took
+1,010 changes.
+
+Each band chain first began with its 30 top flip-flops, ahead of the
+band's scan_in pin. The top's equivalence check, with scan_en held at 0,
+then found the eight band scan_in pins driven by registers where the RTL
+drives them from the ports (``fail macros: 8 of 820 macro inputs differ
+from the synthesised netlist``), and sign-off's [[inserted]] table names
+ports only (``u_band_*/scan_in* matches no port of the final netlist``).
+The band chains now end with their 30 flip-flops instead, between each
+band's scan_out pin and its scan_out gate, which leaves every band input
+as the RTL drives it.
+
+The own checks on T21 with the band views of B25 passed: flat timing at
+SS and FF in both modes (worst setup +12.2 ps, hold +8.1 ps), the clock
+report at SS, TT and FF with no miss, scan shift of all ten chains and
+every bad input of the simulation checks, the SLVT share (4.4% band,
+2.6% top), the spare checks of the final databases and DEFs, and the
+hand-off with its manifest. A later make of these checks was given four
+threads where the layouts were built with eight, and built the band's
+routing stages again at four, so T21 has no sign-off run of its own.
+
+4 Not checked
+=============
+
+The top's sign-off did not run on T21 (section 3). The ddc16 parts of
+the release run, which builds both parts again from a clean checkout,
+replace these runs.

@@ -83,23 +83,23 @@ groups of the table route with none. The added wires are shown in
 The sign-off figures of B23 (release 2.0 run) and B24 (``ddc_band-qrail``)
 are given in the following table, in ps unless stated.
 
-===========================  ==============  ==============
-Figure                       B23             B24
-===========================  ==============  ==============
-Setup / hold, func, SS       +24.4 / +20.6   +18.3 / +20.6
-Setup / hold, func, TT       +250.8 / +13.1  +243.2 / +13.1
-Setup / hold, func, FF       +338.7 / +9.1   +339.1 / +9.1
-Setup / hold, shift, SS      +4518 / +20.5   +4517 / +20.5
-Setup / hold, shift, TT      +4581 / +13.0   +4581 / +13.0
-Setup / hold, shift, FF      +4611 / +8.2    +4611 / +8.2
-TNS, every mode and corner   0               0
-Skew within the band, SS     68.3            68.2
-Static drop, VDD / VSS       0.281% / 0.275% 0.281% / 0.275%
-Power on the workload, SS    4.005 mW        4.007 mW
-Cells added / removed        \-              0 / 0
-Cells resized / moved        \-              0 / 0
-Nets rerouted                \-              43
-===========================  ==============  ==============
+===========================  =================  =================
+Figure                       B23                B24
+===========================  =================  =================
+Setup / hold, func, SS       +24.4 / +20.6      +18.3 / +20.6
+Setup / hold, func, TT       +250.8 / +13.1     +243.2 / +13.1
+Setup / hold, func, FF       +338.7 / +9.1      +339.1 / +9.1
+Setup / hold, shift, SS      +4518 / +20.5      +4517 / +20.5
+Setup / hold, shift, TT      +4581 / +13.0      +4581 / +13.0
+Setup / hold, shift, FF      +4611 / +8.2       +4611 / +8.2
+TNS, every mode and corner   0                  0
+Skew within the band, SS     68.3               68.2
+Static drop, VDD / VSS       0.281% / 0.275%    0.281% / 0.275%
+Power on the workload, SS    4.005 mW           4.007 mW
+Cells added / removed        \-                 0 / 0
+Cells resized / moved        \-                 0 / 0
+Nets rerouted                \-                 43
+===========================  =================  =================
 
 Setup at SS in func fell by 6.1 ps on the loop's own paths: four of the
 loop's nets feed the flag's AOI22, and the router lengthened their wires
@@ -120,15 +120,11 @@ the views of B24. Its figures are given in the release 2.1 record.
 The top's [frozen] table starts from T19's final netlist and keeps ports,
 netlist and clock tree. Two other starts were run on the layouts of a
 clean build at ce63de1, each with placement and base layers kept as well,
-and sign-off refused both:
+and sign-off refused both, with the following messages.
 
-=============================  ===============================================================
-Start                          Sign-off's message
-=============================  ===============================================================
-T19's DEF (7_power.def)        ``frozen.start is the final layout itself``
-T19's layout database          ``openroad exited with 1: Error: incompatible database schema
-(7_power.odb)                  revision 0.139 > 0.129``
-=============================  ===============================================================
+* T19's DEF (``7_power.def``): ``frozen.start is the final layout itself``
+* T19's layout database (``7_power.odb``): ``openroad exited with 1: Error:
+  incompatible database schema revision 0.139 > 0.129``
 
 The DEF is the final layout of the ECO top byte for byte, since the ECO
 leaves the top as it is, and the layout tool writes its database in a

@@ -73,14 +73,17 @@ The band chains now end with their 30 flip-flops instead, between each
 band's scan_out pin and its scan_out gate, which leaves every band input
 as the RTL drives it.
 
-The own checks on T21 with the band views of B25 passed: flat timing at
-SS and FF in both modes (worst setup +12.2 ps, hold +8.1 ps), the clock
-report at SS, TT and FF with no miss, scan shift of all ten chains and
-every bad input of the simulation checks, the SLVT share (4.4% band,
-2.6% top), the spare checks of the final databases and DEFs, and the
-hand-off with its manifest. A later make of these checks was given four
-threads where the layouts were built with eight, and built the band's
-routing stages again at four, so T21 has no sign-off run of its own.
+The make of the own checks was given four threads where the layouts had
+been built with eight. Since the thread count is a stamped setting, it
+first built the band's stages from the clock tree to the power recovery
+again at four threads, with the band's views, and then judged T21 with
+that band: flat timing at SS and FF in both modes (worst setup +12.2 ps,
+hold +8.1 ps), the clock report at SS, TT and FF with no miss, scan
+shift of all ten chains and every bad input of the simulation checks,
+the SLVT share (4.4% band, 2.6% top), the spare checks of the final
+databases and DEFs, and the hand-off with its manifest, all passed. T21
+and the band it was built on were not judged together, and T21 has no
+sign-off run of its own.
 
 4 Not checked
 =============

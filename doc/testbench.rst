@@ -72,12 +72,10 @@ Run                 Checks
                     every output from one set, start and stop frames against the RUN writes
                     (section 2.6); after a reset, the requantizer near its threshold
                     (section 2.1)
-+test=resync        Four DIVTEST slips of band L5 at p = 3, 0, 1 and 2, each in its own epoch
-                    and realigned by a resync, STATUS.slip of the slipped band only,
++test=resync        DIVTEST slip of band L5, resync, STATUS.slip of the slipped band only,
                     write-one-to-clear, the lane of band L5 from the skip to its stop against
-                    the interface with QTHR read while slipped and after the wrap
-                    (section 2.7), band L2 against the model throughout, restart of band L5
-                    against the model
+                    the interface (section 2.7), band L2 against the model throughout,
+                    restart of band L5 against the model
 +test=strobe        Armed strobe before the start, two PHASE writes (the last one loaded), a
                     frequency change without a phase, NCO_STAT, pending FREQ and PHASE reads,
                     resync and strobe written together with no slip reported
@@ -95,12 +93,11 @@ Run                 Checks
                     cfg_rdata = 0, no effect), COEF_CMD to a running band refused with its
                     row unchanged, LANE_SEL set to 0x1B, 0x00 and 0x9C with all lanes
                     against the model
-+test=reset_phase   rst_fs_n pulses of four clk_fs cycles at each top count from 0 to 15
-                    while all four bands run, band L1 one count ahead after a DIVTEST skip
-                    before each pulse (section 2.3); every band against the model from each
-                    start, band L1 up to its DIVTEST write, bands L2, L5 and E6 with an
-                    output in the frame before each pulse and exactly one more after a fall
-                    at count 11 or later, all four bands after the last restart
++test=reset_phase   rst_fs_n pulses of four clk_fs cycles at top counts 0, 1, 2 and 3 while
+                    all four bands run, band L1 one count ahead after a DIVTEST skip before
+                    each pulse (section 2.3); every band against the model from each start,
+                    band L1 up to its DIVTEST write, bands L2, L5 and E6 with an output in
+                    the frame before each pulse, all four bands after the last restart
 +test=nco_carry     FREQ = 0x7FFFFFFF and 0xFFFFFFFF with six armed phases below 512 on all
                     four bands, so that the carry of every sample-1 sum runs through the
                     NCO adder's propagate terms until the accumulator wraps (section 2.8);
@@ -175,18 +172,7 @@ that band L1 is one count ahead of the top and the other bands, as in
 the gate-level run in which a skip pending from the start had shifted
 the band before its reset. Across the four pulses every band takes
 its reset at each of the four steps of a clk_q cycle, one of them a clk_q
-edge, whatever the depth of the reset path. The run goes on through the
-other twelve counts in the same way, so that rst_fs_n falls once at every
-count of a frame.
-
-After each fall the bench counts the lane outputs over the next 24
-clk_fs edges, before the divider can wrap again. Lanes 1 to 3, which
-carry bands L2, L5 and E6 under the reset LANE_SEL, must give exactly one
-output in phase 0 of the next frame after a fall at count 11 or later and
-none after a fall at count 10 or earlier, and no output outside phase 0
-(Kandy-DDC interface, section 5). Lane 0 carries band L1, whose output
-comes in phase 3 while it runs one count ahead, and the interface gives
-no rule for it.
+edge, whatever the depth of the reset path.
 
 The four bands share one coefficient set, staged once per row and
 written to every band. After each pulse the bands restart with their
@@ -278,50 +264,13 @@ of the Kandy-DDC interface, section 7, for one of these answers:
 The phase-0 outputs up to frame K are compared with the model as usual.
 The output of frame K - 2 (K - 1 at p = 3) in phase 3 is compared with the
 model in all four bits. The sign bits of the phase-3 outputs of frames
-K + 4 on are compared with the model of frames one pair earlier, and the
-sign bits of the lane outputs from X + 7 up to the stop with the model.
-The band is then stopped and restarted and compared in full.
-
-The run holds four such rounds, each in an epoch of its own that a
-rst_fs_n pulse of 200 ns begins. The DIVTEST write of each round is
-placed so that its acknowledge falls at top count 7, 11, 15 and 3 in
-turn. Both edges W then give the same step, p = 3, 0, 1 and 2, because
-an acknowledge at count c gives p = floor((c + 6) / 4) mod 4 for either
-edge unless c is 1, 5, 9 or 13. The check fails when the step that the
-lane shows is not the planned one.
-
-Band L5 runs with QWIN 2, QTARGET 2, QSTEP 24 and QTHR_INIT 300, so that
-its threshold moves every two outputs, and QTHR is read three times while
-the band is slipped and three times after the wrap. A read returns T
-after edge R - 1, 29 or 28 edges before the edge of its acknowledge. The
-magnitude bits are judged from these reads as follows.
-
-* While slipped, T steps at top count 3 of frame s + 2 for a window that
-  ends with the output of frame s, since the band's counter runs one
-  count ahead. The window ends are not known after the undefined outputs,
-  so every end modulo QWIN and both choices of R are tried. For each, the
-  first read in a window that begins at frame K + 4 or later gives T of
-  that window, and the model of frames one pair earlier, stepped by the
-  loop from there, must give every phase-3 output up to frame X - 3 in
-  all four bits and the value of every later read before frame X - 1.
-  One choice must explain all of them.
-* After the wrap the windows begin with the output of frame X - 1 and T
-  steps at top count 4. The first read in a window that begins at frame
-  X + 4 or later gives T of that window, and the model from there must
-  give every lane output to the stop in all four bits and every later
-  read, for one choice of R.
-
-Frames K + 4 and X + 4 are those of the 32-tap part. The bench takes
-both from the model's history in whole frames, which is 2 on the 16-tap
-part. The outputs of frames K + 4 up to the window of the first usable
-read, and of frames X + 4 up to the window of the first read after the
-wrap, are still compared in their sign bits only. The qrail run of
-release 2.1 reads no QTHR of its slipped band, and its magnitude bits are
-judged as before. In the four-state simulator at commit a8ef658, the
-four rounds skipped at p = 3, 0, 1 and 2 as planned. While slipped, 17,
-17, 17 and 13 outputs were compared in all four bits, and after the wrap
-32, 32, 32 and 31, out of 127, 126, 126 and 121 outputs judged from the
-DIVTEST write to the stop.
+K + n on are compared with the model of frames one pair earlier, and the
+sign bits of the lane outputs from X + n + 3 up to the stop with the
+model, n being the history in whole frames (4 at TAPS = 32, 2 at
+TAPS = 16, section 7.3).
+The band is then stopped and restarted and compared in full. In the
+bench check on top of commit 9a1cf91 the skip fell at p = 3 and the
+resync was acknowledged at count 9, and 57 outputs were checked this way.
 
 2.8 NCO carries
 ---------------
@@ -650,51 +599,6 @@ judged 62 STATUS reads before the reset (41 to read QRAIL = 0, 19 to
 read 1 and 2 either) and 6 after it (5 and 1). The hand mutants of
 section 2.12 were run again on it, with the results given there.
 
-2.14 Runs with the slip and reset checks
-----------------------------------------
-
-The checks of sections 2.3 and 2.7 lengthen two runs. The resync run now
-ends at 16 us of simulated time (5 us before) and the reset_phase run at
-10 us (4 us before). ``make test`` at commit a8ef658 ran sign-off's lock,
-design, bench, coverage and mutant checks of ddc_top and ddc_band, and
-every check passed. The processor times of the runs in sign-off's bench
-check of ddc_top are given in the following table.
-
-==================  ======  ========  ==============
-Run                 Result  CPU time  Simulated time
-==================  ======  ========  ==============
-+test=workload      pass    0.095 s   9 us
-+test=reset_fs      pass    0.060 s   6 us
-+test=reset_cfg     pass    0.045 s   4 us
-+test=cut_access    pass    0.042 s   5 us
-+test=run_set       pass    0.632 s   15 us
-+test=resync        pass    0.159 s   16 us
-+test=strobe        pass    0.065 s   6 us
-+test=agc           pass    0.038 s   4 us
-+test=registers     pass    0.139 s   16 us
-+test=reset_phase   pass    0.105 s   10 us
-+test=nco_carry     pass    0.095 s   6 us
-+test=qinv          pass    0.176 s   11 us
-==================  ======  ========  ==============
-
-The twelve runs took 1.65 s together at the top and 1.62 s at the band,
-against the 40 s that sign-off allows. The coverage and mutant figures of
-the same checks are given in the following table.
-
-========  =====  ========  ===========  ================  ================
-Level     Runs   Lines     Branches     Mutants, all      Mutants, control
-========  =====  ========  ===========  ================  ================
-ddc_band  12     100%      95.1%        29 of 30 (97%)    19 of 20 (95%)
-ddc_top   12     99.9%     93.3%        28 of 30 (93%)    20 of 20 (100%)
-========  =====  ========  ===========  ================  ================
-
-The survivors are those of section 5: at the band re_port inverted and a
-clock mux input stuck at 1 at the test bypass, and at the top band E6's
-run_first reset and coef_sequencer's linger. The branch figures lie below
-the 99.7% and 99.5% of section 5, which earlier runs gave. The earlier
-bench was not run again under the present sign-off command (1.6d), so the
-two are not compared here.
-
 3 Figure
 ========
 
@@ -812,10 +716,6 @@ Wrap frame A at every count of the resync     +test=resync        BENCH FAIL
 QINV one frame late                           +test=qinv          BENCH FAIL
 Output after a fall only from count 12        +test=qinv          BENCH FAIL
 blank from one frame late                     +test=qinv          BENCH FAIL
-Slipped loop from one above the QTHR read     +test=resync        BENCH FAIL
-Loop after the wrap from one above the read   +test=resync        BENCH FAIL
-Skip planned one step later                   +test=resync        BENCH FAIL
-One output after a fall only from count 12    +test=reset_phase   BENCH FAIL
 ============================================  ==================  =================
 
 With the period check judged from the first sync, the five-cycle case
@@ -853,21 +753,13 @@ in band L1 at 2577.655 ns, after the pulse at top count 0, and in bands
 L2, L5 and E6 at 3061.271 ns, after the pulse at count 1. Run the same
 way outside make, the nine other runs pass on that input. A build with
 the command line of the sign-off bench check stopped on the first of
-these failures at 2578 ns. With the sixteen pulses of section 2.3 the
-case fails 16 times, the first four at the same instants as before.
+these failures at 2578 ns.
 
 ``make check-bench-reset`` runs reset_phase on the RTL in the same
 simulator, with every register and SRAM row starting unknown. The kit's
 SRAM model ORs each write into the old row, so a row that starts unknown
 stays unknown, and the target reads a copy that stores the written word.
 With that copy all ten runs pass in four states, run outside make.
-
-The last four cases were altered together in one scratch build of the
-bench of section 2.7 and 2.3, each in its own check, and run in the
-four-state simulator. The resync run failed with 12 errors, three in each
-round: the planned step, and a later QTHR read one above the model's T
-both while slipped and after the wrap. The reset_phase run failed on
-lanes 1 to 3 after the fall at count 11.
 
 The model itself was compared once, outside the bench, with a direct
 implementation of the formulas of sections 5.2 to 5.8 (including the
@@ -965,65 +857,23 @@ shows them in a run.
   is used only in the first output after a start, when both versions
   have just loaded it.
 
-5.1 Hand mutants of the slip and reset checks
----------------------------------------------
-
-The checks of sections 2.3 and 2.7 that judge the magnitude bits of a
-slipped band, the skip at every step p and the falls of rst_fs_n at every
-count each have a hand mutant that the bench before them did not catch
-in the run that now holds the check. The mutants are patches in
-``tests/cases/mutants``, and ``make check-bench-mutants`` (part of ``make
-test``) applies each one to a copy of the RTL and runs it in the
-four-state simulator (seed 1). The results are given in the following
-table, with the earlier bench being that of commit ceba78a, run over all
-twelve runs of the release 2.0 list.
-
-==================================================  =============================  =============  ============  ==========================
-Mutant                                              Patch                          Run            Errors now    Earlier bench
-==================================================  =============================  =============  ============  ==========================
-Skip taken from count 13 only                       base_skip_only_13              +test=resync   3             every run passes
-frame_start also high while the divider is slipped  base_frame_start_slipped       +test=resync   5             every run passes
-divided_reset loaded at every clk_fs edge           base_divided_reset_every_edge  reset_phase    6             caught by +test=qinv only
-Clearing write wins over a slip at the same edge    base_slip_clear_wins           +test=resync   none          every run passes
-==================================================  =============================  =============  ============  ==========================
-
-The first mutant skips at p = 3 whatever the step of the write, so the
-three rounds planned for p = 0, 1 and 2 fail their cadence check, and the
-round at p = 3, the only one of the earlier bench, still passes. The
-second restarts the threshold loop from QTHR_INIT at every output while
-the band is slipped, which changes magnitude bits alone. It fails the
-slipped-loop check of section 2.7 in all four rounds, and in the round
-at p = 0 also the four-bit check of the output of frame K - 2, which the
-earlier run at p = 3 never met. The qrail run of release 2.1 catches it
-too, with two STATUS reads of band L5 that return QRAIL = 0 while the
-band is slipped on the lower bound. The third cuts the lane output that
-must still leave after a fall at count 11 or 12, which the reset_phase
-run now sees on lanes 1 to 3. In the earlier bench only the qinv run
-failed it (4 errors), and the four-state simulator also stopped the
-reset_fs and reset_phase runs on the top's assertion that no clk_fs value
-read on clk_q changes at a clk_q edge, which the sign-off mutation check
-leaves out. The fourth survives every run of both benches, for the
-reason given in section 6.
-
 6 Not checked
 =============
 
 The following are not checked, or are checked more loosely than the
 specification states:
 
-* The magnitude bits of a slipped band's outputs from frame K + 4 up to
-  the window of the first QTHR read that the check of section 2.7 can
-  use, and from frame X + 4 up to the window of the first read after the
-  wrap. T is not defined there, because the windows hold outputs that
-  the interface leaves undefined, so only the sign bits are compared.
-  The qrail run reads no QTHR of its slipped band and compares sign bits
-  only. The outputs that the interface leaves undefined are not compared
-  at all.
-* A reset that meets a DIVTEST skip still pending. The skip is taken
-  within four edges of the write's edge W, so such a reset must fall
-  while the DIVTEST write is outstanding and reach the band within those
-  edges, and no run places one there. Each skip of band L1 in the
-  reset_phase run is complete before its pulse.
+* The magnitude bits of a slipped band's outputs from frame K + n up to
+  its stop. The interface ties them to the threshold that QTHR reads, and
+  the resync run does not read QTHR while the band is slipped or in the
+  windows after the wrap, so only the sign bits are compared there. The
+  outputs that the interface leaves undefined are not compared at all.
+* A DIVTEST skip at p = 0, 1 and 2. The check of section 2.7 covers every
+  p, but the resync run on top of commit 9a1cf91 skipped at p = 3 only.
+* Falls of rst_fs_n at the other twelve counts of a frame, and a reset
+  that meets a DIVTEST skip still pending. The reset_phase run covers the
+  four steps of a clk_q cycle, and each skip of band L1 is complete before
+  its pulse.
 * The edge at which a LANE_SEL write reaches the lanes. Outputs from the
   write to two frames after its acknowledge may come from the old or the
   new band; outputs with no model value for either are counted and
@@ -1033,17 +883,8 @@ specification states:
   reach the port; such a write must have stored the new row.
 * CMD_STAT pending bits, which clear within a frame and cannot be seen
   through the register port; the value read after reset only.
-* A STATUS.slip clear that meets a new slip, which no access can reach.
-  A slip is reported at the edge at which the counters load, the step
-  from 14 to 15 of frame X - 1, and that edge comes before the
-  acknowledge of the CMD write that issued the resync (X is A - 1 or A).
-  The port then takes no access for at least two clk_cfg cycles, and a
-  write is acknowledged three cycles after it is taken, so the edge W of
-  the next STATUS write lies at least 27 clk_fs edges after the slip. The
-  mutant in which the clear wins at that edge survives every run (section
-  5.1).
-* Reads of the write-only CMD and DIVTEST, and the value of COEF_CMD
-  after rst_cfg_n.
+* A STATUS.slip clear that meets a new slip, reads of the write-only CMD
+  and DIVTEST, and the value of COEF_CMD after rst_cfg_n.
 * Effects of writes to unmapped addresses on other registers.
 * The latency of a window step (measured, 8 edges after the window's
   last capture, and required only to land within 10 edges).
@@ -1051,6 +892,20 @@ specification states:
   is not read.
 * Threshold saturation at 2^18 - 1, which needs magnitudes near full
   scale with a threshold above them.
+
+Checks of the first three items were written: QTHR read three times
+while a band is slipped and three times after the wrap, with the loop's
+model held to every output and read from the first usable read; four
+resync rounds with the skip at p = 3, 0, 1 and 2; and a rst_fs_n fall at
+each of the 16 counts with the one lane output after a fall at count 11
+or later. Each caught a mutant that the runs above pass (a skip taken
+from count 13 only, frame_start while slipped, divided_reset at every
+edge). With them, the simulator's compile of the testbench took more
+than 37 minutes for the QRAIL and 16-tap configurations, against about
+two minutes without them, and passed sign-off's 60-minute limit on a
+loaded machine, so they are not in the testbench and these items stay
+open until the checks are written in a form that compiles in the
+budget.
 
 7 The 16-tap part
 =================

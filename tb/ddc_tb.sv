@@ -403,51 +403,6 @@ module ddc_tb;
     ack_count = -1;
   endfunction
 
-  // Edge, as 16 * frame + count, of the last clk_fs rising edge before time
-  // t, and how far into that period t lies
-  function automatic int edge_before(realtime t, output real fraction);
-    real period;
-    real since;
-    int  periods;
-    period   = real'(fs_low_ps + fs_high_ps) / 1000.0;
-    since    = (t - fs_rise_time[fs_rise_index]) / period;
-    periods  = int'($floor(since));
-    fraction = since - real'(periods);
-    return 16 * fs_rise_frame[fs_rise_index] + fs_rise_count[fs_rise_index] + periods;
-  endfunction
-
-  // An access called at a clk_cfg falling edge goes out at the next one, the
-  // port takes it 5 ns later and cfg_ack rises three cycles after that
-  // (Kandy-DDC interface, section 3.3), so 45 ns on. Waits at falling edges
-  // until such an access would be acknowledged in the clk_fs period after
-  // the target edge, within the fractions given. reached is 0 once that
-  // period has passed.
-  task automatic wait_for_ack(input int target, input real fraction_lo, input real fraction_hi, output bit reached);
-    real fraction;
-    int  predicted;
-    reached = 1'b0;
-    forever begin
-      @(negedge clk_cfg);
-      predicted = edge_before($realtime + 45.0, fraction);
-      if (predicted > target) return;
-      if (predicted == target && fraction > fraction_lo && fraction < fraction_hi) begin
-        reached = 1'b1;
-        return;
-      end
-    end
-  endtask
-
-  // Next access acknowledged at the given top count, away from the edges
-  task automatic wait_for_count(input int count);
-    bit reached;
-    int target;
-    do begin
-      target = 16 * frame + count;
-      while (target <= 16 * frame + count_c + 60) target += 16;
-      wait_for_ack(target, 0.05, 0.95, reached);
-    end while (!reached);
-  endtask
-
   // An acknowledge with no request, or longer than one cycle
   bit cfg_ack_last;
   always @(negedge clk_cfg) begin
@@ -559,12 +514,6 @@ module ddc_tb;
     bit value;
   } blank_event_t;
 
-  // QTHR read at edge 16 * A + c of its acknowledge
-  typedef struct {
-    int ack_edge;
-    int value;
-  } thr_read_t;
-
   logic [31:0]   run_reg;
   logic [31:0]   set_reg;
   logic [31:0]   lane_sel_reg;
@@ -584,7 +533,6 @@ module ddc_tb;
   int            ignore_hi [4][$];
   qinv_event_t   qinv_events [4][$];
   blank_event_t  blank_events [4][$];
-  thr_read_t     thr_reads [4][$];
   bit            epoch_blank [4];
   bit            epoch_qinv [4];
   int            epoch_set;
@@ -623,7 +571,6 @@ module ddc_tb;
       ignore_hi[b].delete();
       qinv_events[b].delete();
       blank_events[b].delete();
-      thr_reads[b].delete();
       epoch_blank[b] = blank_reg[b];
       epoch_qinv[b]  = qinv_reg[b];
     end
@@ -721,16 +668,6 @@ module ddc_tb;
     end
     blank_reg[band] = blank;
     qinv_reg[band]  = qinv;
-  endtask
-
-  task automatic read_qthr(input int band);
-    logic [31:0] data;
-    thr_read_t   entry;
-    reg_read(band_addr(band, B_QTHR), data);
-    if (data[31:18] != 14'd0) fail($sformatf("QTHR of band %0d reads 0x%08h, bits above 17 set", band, data));
-    entry.ack_edge = 16 * ack_frame + ack_count;
-    entry.value    = int'(data[17:0]);
-    thr_reads[band].push_back(entry);
   endtask
 
   task automatic write_blank(input int band, input bit value);
@@ -921,55 +858,17 @@ module ddc_tb;
   // Pin low for four clk_fs cycles, falling just after the falling edge at
   // which the counter copy reads at_count. The 10 ps step lets the sampling
   // process update count_c at that edge first.
-  task automatic pulse_fs_reset(input int at_count, input logic [3:0] judged = 4'h0);
+  task automatic pulse_fs_reset(input int at_count);
     do begin
       @(negedge clk_fs);
       #10ps;
     end while (count_c != at_count);
     assert_fs_reset();
     expect_quiet_after_fall();
-    count_outputs_after_fall(at_count, judged);
     $display("INFO: rst_fs_n falls at top count %0d", at_count);
     wait_fs(4);
     #10ps;
     release_fs_reset();
-  endtask
-
-  // After a fall at count 11 or later each judged lane gives exactly one
-  // more output, in phase 0 of the next frame, and after a fall at count 10
-  // or earlier none (Kandy-DDC interface, section 5). Lane outputs are
-  // counted over the next 24 edges, before the divider wraps again.
-  task automatic count_outputs_after_fall(input int at_count, input logic [3:0] judged);
-    int fall_frame;
-    fall_frame = frame;
-    if (judged == 4'h0) return;
-    fork
-      begin
-        int next_frame [4];
-        int elsewhere [4];
-        foreach (next_frame[k]) begin
-          next_frame[k] = 0;
-          elsewhere[k]  = 0;
-        end
-        repeat (24) begin
-          @(negedge clk_fs);
-          #10ps;
-          for (int lane = 0; lane < 4; lane++) begin
-            if (!lane_valid_of(lane)) continue;
-            if (frame == fall_frame + 1 && count_c == 0) next_frame[lane]++;
-            else if (frame > fall_frame && count_c > 3) elsewhere[lane]++;
-          end
-        end
-        for (int lane = 0; lane < 4; lane++) begin
-          if (!judged[lane]) continue;
-          if (next_frame[lane] != (at_count >= 11) || elsewhere[lane] != 0)
-            fail($sformatf("lane %0d gave %0d outputs in the frame after rst_fs_n fell at count %0d and %0d later, expected %0d and 0",
-                           lane, next_frame[lane], at_count, elsewhere[lane], at_count >= 11));
-        end
-        $display("INFO: after rst_fs_n fell at count %0d, lanes 1 to 3 gave %0d, %0d and %0d outputs in the next frame",
-                 at_count, next_frame[1], next_frame[2], next_frame[3]);
-      end
-    join_none
   endtask
 
   // Lanes quiet and att_word at 32 from a few cycles after the pin falls
@@ -1832,33 +1731,8 @@ module ddc_tb;
     quantizer_checks();
   endtask
 
-  // DIVTEST slips of band 2, one at each step p, each realigned by a resync
-  // and judged in an epoch of its own. The DIVTEST write is acknowledged at
-  // a count that gives the same p for either landing edge.
+  // DIVTEST slip of band 2, resync, STATUS.slip, realigned lanes
   task automatic run_resync();
-    int divtest_counts [4];
-    int planned_steps  [4];
-    divtest_counts = '{7, 11, 15, 3};
-    planned_steps  = '{3, 0, 1, 2};
-    power_on();
-    setup_tones();
-    load_set(1, 11);
-    load_set(2, 12);
-    for (int round = 0; round < 4; round++) begin
-      if (round > 0) begin
-        assert_fs_reset();
-        expect_quiet_after_fall();
-        #200ns;
-        release_fs_reset();
-        wait_ready();
-      end
-      slip_round(divtest_counts[round], planned_steps[round]);
-    end
-  endtask
-
-  // Slip, resync, STATUS.slip, realigned lanes and QTHR reads while slipped
-  // and after the wrap. A window of two outputs keeps T moving.
-  task automatic slip_round(input int divtest_count, input int planned_step);
     int realign_frame;
     int count;
     int skip_frame;
@@ -1866,21 +1740,22 @@ module ddc_tb;
     int resync_frame;
     int resync_count;
     int restart_frame;
+    power_on();
+    setup_tones();
+    load_set(1, 11);
+    load_set(2, 12);
     write_set(32'h000C_0B00);
     setup_bands(4'b0110, 1'b1);
-    write_quant(2, '{qwin: 2, qtarget: 2, qstep: 24, qthr_init: 300});
     write_run(32'b0110);
     wait_frames(15);
 
     slip_lane = 2;
-    wait_for_count(divtest_count);
     reg_write(band_addr(2, B_DIVTEST), 32'h1);
     skip_frame = ack_frame;
     skip_count = ack_count;
     ignore_lo[2].push_back(skip_edges(skip_frame, skip_count, 0) / 16 + 1);
     ignore_hi[2].push_back(1 << 30);
-    wait_frames(2);
-    for (int k = 0; k < 3; k++) read_qthr(2);
+    wait_frames(6);
     reg_expect(band_addr(2, B_STATUS), 32'h0, "STATUS of band 2 before the resync");
     write_cmd(32'h1);
     resync_frame = ack_frame;
@@ -1897,7 +1772,6 @@ module ddc_tb;
     foreach (lane_outs[k]) if (lane_outs[k].lane == 2 && lane_outs[k].frame > realign_frame + 2) count++;
     if (count < frame - realign_frame - 3)
       fail($sformatf("lane 2 gave %0d outputs in the %0d frames after realignment", count, frame - realign_frame - 3));
-    for (int k = 0; k < 3; k++) read_qthr(2);
 
     // STATUS.slip is write-one-to-clear
     reg_write(band_addr(2, B_STATUS), 32'h0);
@@ -1912,8 +1786,8 @@ module ddc_tb;
     wait_frames(8);
     write_run(32'b0110);
     wait_frames(20);
-    check_epoch($sformatf("resync, skip at p = %0d", planned_step));
-    check_skip(2, skip_frame, skip_count, resync_frame, resync_count, restart_frame, planned_step);
+    check_epoch("resync");
+    check_skip(2, skip_frame, skip_count, resync_frame, resync_count, restart_frame);
   endtask
 
   // Edge, in pair numbering, at which the counter skips for the DIVTEST write
@@ -1930,8 +1804,7 @@ module ddc_tb;
   // The outputs the skip leaves undefined are passed over, and only sign
   // bits are compared while the threshold has taken undefined counts.
   task automatic check_skip(input int band, input int skip_frame, input int skip_count,
-                            input int resync_frame, input int resync_count, input int stop_frame,
-                            input int planned_step = -1);
+                            input int resync_frame, input int resync_count, input int stop_frame);
     int               phase0 [int];
     int               phase3 [int];
     int               skip_k;
@@ -1983,8 +1856,6 @@ module ddc_tb;
     end
     $display("INFO: band %0d skips at count %0d of frame %0d and wraps in frame %0d", band, 4 * skip_p + 2,
              skip_k, wrap_x);
-    if (planned_step >= 0 && skip_p != planned_step)
-      fail($sformatf("band %0d skips at p = %0d, the DIVTEST write was placed for p = %0d", band, skip_p, planned_step));
 
     // Model of the run from its first output
     s0 = -1;
@@ -2050,199 +1921,18 @@ module ddc_tb;
                        phase0[f] & 4'b1010, signs));
       checked++;
     end
-
-    // Magnitude bits with the threshold that QTHR reads, where the run read it
-    if (thr_reads[band].size() > 0) begin
-      checked += slipped_magnitudes(band, start_events[band][0].cfg, skip_k, wrap_x, s0, shifted_i, shifted_q, phase3);
-      checked += wrapped_magnitudes(band, start_events[band][0].cfg, wrap_x, stop_frame, s0, z_i, z_q, phase0);
-    end
     $display("INFO: band %0d: %0d outputs between the DIVTEST write and the stop against the figures", band, checked);
   endtask
 
-  // Last window end at or before edge e: the last output s whose step at
-  // top count step of frame s + 2 is no later than e, taken back to an
-  // output with s = ending (mod window)
-  function automatic int last_window_end(int e, int step, int ending, int window);
-    int s;
-    s = (e - step) / 16 - 2;
-    while (((s - ending) % window + window) % window != 0) s--;
-    return s;
-  endfunction
-
-  // A slipped band's loop from its first QTHR read in a window that begins
-  // at K + HISTORY_FRAMES or later, where every count of the window is
-  // defined. The window ends are unknown after the skip, and T steps at top
-  // count 3, because the band's counter runs one count ahead. A read returns
-  // T after edge R - 1, 29 or 28 edges before its acknowledge. Every
-  // hypothesis of window end and edge is tried; one must explain every
-  // output up to frame X - 3 and every later read before frame X - 1.
-  function automatic int slipped_magnitudes(int band, quant_cfg_t cfg, int skip_k, int wrap_x, int s0,
-                                            longint z_i [], longint z_q [], int phase3 [int]);
-    int    window;
-    int    best;
-    string best_text;
-    window    = (cfg.qwin == 0) ? 1 : cfg.qwin;
-    best      = -1;
-    best_text = "no read in a window that begins after the undefined outputs";
-    for (int ending = 0; ending < window; ending++)
-      for (int late = 0; late < 2; late++) begin
-        requantizer_model quant;
-        quant_cfg_t       from_read;
-        int               first_read;
-        int               start;
-        int               matched;
-        int               after [int];
-        string            text;
-        first_read = -1;
-        foreach (thr_reads[band][r]) begin
-          int e;
-          e = thr_reads[band][r].ack_edge - 29 + late;
-          if (e >= 16 * (wrap_x - 1)) break;
-          start = last_window_end(e, 3, ending, window) + 1;
-          if (start >= skip_k + HISTORY_FRAMES) begin
-            first_read = r;
-            break;
-          end
-        end
-        if (first_read < 0) continue;
-
-        from_read           = cfg;
-        from_read.qthr_init = thr_reads[band][first_read].value;
-        quant   = new();
-        quant.start(from_read);
-        matched = 0;
-        text    = "";
-        for (int s = start; s <= wrap_x - 3 && text == ""; s++) begin
-          logic [3:0] nibble;
-          nibble   = quant.quantize(z_i[s - s0], z_q[s - s0]);
-          after[s] = quant.threshold;
-          if (!phase3.exists(s + 2)) continue;
-          if (phase3[s + 2] != nibble)
-            text = $sformatf("output of frame %0d in phase 3 of frame %0d is %04b, model %04b", s, s + 2,
-                             phase3[s + 2], nibble);
-          else
-            matched++;
-        end
-        for (int r = first_read + 1; r < thr_reads[band].size() && text == ""; r++) begin
-          int e;
-          int last;
-          int expected;
-          e    = thr_reads[band][r].ack_edge - 29 + late;
-          last = (e - 3) / 16 - 2;
-          if (e >= 16 * (wrap_x - 1) || last > wrap_x - 3) break;
-          expected = (last >= start) ? after[last] : from_read.qthr_init;
-          if (thr_reads[band][r].value != expected)
-            text = $sformatf("QTHR read acknowledged at count %0d of frame %0d is %0d, model %0d",
-                             thr_reads[band][r].ack_edge % 16, thr_reads[band][r].ack_edge / 16,
-                             thr_reads[band][r].value, expected);
-        end
-        if (text == "" && matched > 0) begin
-          $display("INFO: band %0d: slipped loop from QTHR = %0d, window from frame %0d, %0d outputs in all four bits",
-                   band, from_read.qthr_init, start, matched);
-          return matched;
-        end
-        if (text == "") text = "no output after the read";
-        if (matched > best) begin
-          best      = matched;
-          best_text = $sformatf("%s, %0d outputs matched before it (window ends at frames %0d mod %0d, R - 1 at %0d edges)",
-                                text, matched, ending, window, 29 - late);
-        end
-      end
-    fail($sformatf("band %0d: magnitude bits while slipped: %s", band, best_text));
-    return 0;
-  endfunction
-
-  // After the wrap the windows begin with the output of frame X - 1 and T
-  // steps at top count 4. From the first QTHR read in a window that begins
-  // at frame X + HISTORY_FRAMES or later, the loop must explain every
-  // output to the stop and every later read.
-  function automatic int wrapped_magnitudes(int band, quant_cfg_t cfg, int wrap_x, int stop_frame, int s0,
-                                            longint z_i [], longint z_q [], int phase0 [int]);
-    int    window;
-    int    ending;
-    int    best;
-    string best_text;
-    window    = (cfg.qwin == 0) ? 1 : cfg.qwin;
-    ending    = wrap_x - 2;
-    best      = -1;
-    best_text = "no read in a window that begins after the undefined outputs";
-    for (int late = 0; late < 2; late++) begin
-      requantizer_model quant;
-      quant_cfg_t       from_read;
-      int               first_read;
-      int               start;
-      int               last;
-      int               matched;
-      int               after [int];
-      string            text;
-      first_read = -1;
-      foreach (thr_reads[band][r]) begin
-        int e;
-        e     = thr_reads[band][r].ack_edge - 29 + late;
-        start = last_window_end(e, 4, ending, window) + 1;
-        if (start >= wrap_x + HISTORY_FRAMES) begin
-          first_read = r;
-          break;
-        end
-      end
-      if (first_read < 0) continue;
-
-      from_read           = cfg;
-      from_read.qthr_init = thr_reads[band][first_read].value;
-      quant   = new();
-      quant.start(from_read);
-      matched = 0;
-      text    = "";
-      last    = start - 1;
-      for (int s = start; s <= stop_frame && phase0.exists(s + latency) && text == ""; s++) begin
-        logic [3:0] nibble;
-        nibble   = quant.quantize(z_i[s - s0], z_q[s - s0]);
-        after[s] = quant.threshold;
-        last     = s;
-        if (phase0[s + latency] != nibble)
-          text = $sformatf("output of frame %0d in lane frame %0d is %04b, model %04b", s, s + latency,
-                           phase0[s + latency], nibble);
-        else
-          matched++;
-      end
-      for (int r = first_read + 1; r < thr_reads[band].size() && text == ""; r++) begin
-        int e;
-        int stepped;
-        int expected;
-        e       = thr_reads[band][r].ack_edge - 29 + late;
-        stepped = (e - 4) / 16 - 2;
-        if (stepped > last) break;
-        expected = (stepped >= start) ? after[stepped] : from_read.qthr_init;
-        if (thr_reads[band][r].value != expected)
-          text = $sformatf("QTHR read acknowledged at count %0d of frame %0d is %0d, model %0d",
-                           thr_reads[band][r].ack_edge % 16, thr_reads[band][r].ack_edge / 16,
-                           thr_reads[band][r].value, expected);
-      end
-      if (text == "" && matched > 0) begin
-        $display("INFO: band %0d: loop after the wrap from QTHR = %0d, window from frame %0d, %0d outputs in all four bits",
-                 band, from_read.qthr_init, start, matched);
-        return matched;
-      end
-      if (text == "") text = "no output after the read";
-      if (matched > best) begin
-        best      = matched;
-        best_text = $sformatf("%s, %0d outputs matched before it (R - 1 at %0d edges)", text, matched, 29 - late);
-      end
-    end
-    fail($sformatf("band %0d: magnitude bits after the wrap: %s", band, best_text));
-    return 0;
-  endfunction
-
-  // rst_fs_n pulses at each of the 16 counts while every band runs, band L1
+  // rst_fs_n pulses at four successive counts while every band runs, band L1
   // one count ahead of the others after a DIVTEST skip. Each band thus takes
-  // its reset at every step within a clk_q cycle, one of them a clk_q edge,
-  // and lanes 1 to 3 give their one output after a fall at count 11 or later.
+  // its reset at every step within a clk_q cycle, one of them a clk_q edge.
   task automatic run_reset_phase();
     power_on();
     setup_tones();
     load_shared_set(0);
 
-    for (int step = 0; step < 16; step++) begin
+    for (int step = 0; step < 4; step++) begin
       write_run(32'hF);
       wait_frames(step == 0 ? 24 : 10);
 
@@ -2259,7 +1949,7 @@ module ddc_tb;
         if (lane_seen_cycles[lane].size() == 0 || cycle - lane_seen_cycles[lane][$] > 16)
           fail($sformatf("lane %0d gave no output in the frame before pulse %0d", lane, step));
 
-      pulse_fs_reset(step, 4'b1110);
+      pulse_fs_reset(step);
       wait_ready();
       slip_lane = -1;
     end

@@ -21,9 +21,9 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
          return;
        end
      end
-@@ -565,6 +567,22 @@
-     int value;
-   } thr_read_t;
+@@ -514,6 +516,22 @@
+     bit value;
+   } blank_event_t;
  
 +  // STATUS access at edge 16 * A + c of its acknowledge
 +  typedef struct {
@@ -44,16 +44,16 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
    logic [31:0]   run_reg;
    logic [31:0]   set_reg;
    logic [31:0]   lane_sel_reg;
-@@ -585,6 +603,8 @@
+@@ -533,6 +551,8 @@
+   int            ignore_hi [4][$];
    qinv_event_t   qinv_events [4][$];
    blank_event_t  blank_events [4][$];
-   thr_read_t     thr_reads [4][$];
 +  status_access_t status_accesses [4][$];
 +  clamp_window_t clamp_windows [4][$];
    bit            epoch_blank [4];
    bit            epoch_qinv [4];
    int            epoch_set;
-@@ -629,6 +649,8 @@
+@@ -576,6 +596,8 @@
      end
      epoch_set      = set_reg;
      epoch_lane_sel = lane_sel_reg;
@@ -62,7 +62,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
    endfunction
  
    task automatic write_run(input logic [31:0] value);
-@@ -1013,6 +1035,9 @@
+@@ -912,6 +934,9 @@
  
    int pred [4][int];
  
@@ -72,7 +72,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
    // Band that drives a lane in a frame, or -1 while a LANE_SEL write lands
    function automatic int lane_band(int lane, int at_frame, output int old_band, output int new_band);
      logic [31:0] value;
-@@ -1115,6 +1140,7 @@
+@@ -1014,6 +1039,7 @@
          nibble     = quant.quantize(z_i[k], z_q[k], model.qinv_for(lane_frame));
          if (keep) pred[band][lane_frame] = nibble;
          if (keep && lane_frame == last) threshold_after[band] = quant.threshold;
@@ -80,7 +80,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
          if (observed.exists(lane_frame)) begin
            if (observed[lane_frame] != nibble && !(qinv_open(band, lane_frame) && observed[lane_frame] == (nibble ^ 4'b0010))) begin
              miss_frame    = lane_frame;
-@@ -1375,6 +1401,7 @@
+@@ -1274,6 +1300,7 @@
      outputs = lane_outs.size();
      last_frame = frame;
      foreach (pred[b]) pred[b].delete();
@@ -88,7 +88,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
      foreach (lane_outs[k]) begin
        int band;
        int old_band;
-@@ -1926,6 +1953,10 @@
+@@ -1800,6 +1827,10 @@
      return -1;
    endfunction
  
@@ -99,7 +99,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
    // Lane of a band after a DIVTEST skip and the resync that realigns it.
    // The outputs the skip leaves undefined are passed over, and only sign
    // bits are compared while the threshold has taken undefined counts.
-@@ -1951,7 +1982,9 @@
+@@ -1824,7 +1855,9 @@
      foreach (slip_outs[k]) if (slip_outs[k].lane == band) phase3[slip_outs[k].frame] = slip_outs[k].nibble;
  
      // Cadence under each landing edge and each resync frame the figures allow
@@ -110,7 +110,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
      for (int late = 0; late < 2 && !found; late++) begin
        int edge_k;
        edge_k = skip_edges(skip_frame, skip_count, late);
-@@ -1981,6 +2014,8 @@
+@@ -1854,6 +1887,8 @@
                       band, skip_count, skip_frame, resync_count, resync_frame));
        return;
      end
@@ -118,8 +118,8 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
 +    found_wrap_frame = wrap_x;
      $display("INFO: band %0d skips at count %0d of frame %0d and wraps in frame %0d", band, 4 * skip_p + 2,
               skip_k, wrap_x);
-     if (planned_step >= 0 && skip_p != planned_step)
-@@ -2436,6 +2471,456 @@
+ 
+@@ -2126,6 +2161,490 @@
      check_epoch("after rst_fs_n");
    endtask
  
@@ -173,6 +173,40 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
 +    entry.value    = value;
 +    entry.aim      = AIM_NONE;
 +    status_accesses[band].push_back(entry);
++  endtask
++
++  // Edge, as 16 * frame + count, of the last clk_fs rising edge before time
++  // t, and how far into that period t lies
++  function automatic int edge_before(realtime t, output real fraction);
++    real period;
++    real since;
++    int  periods;
++    period   = real'(fs_low_ps + fs_high_ps) / 1000.0;
++    since    = (t - fs_rise_time[fs_rise_index]) / period;
++    periods  = int'($floor(since));
++    fraction = since - real'(periods);
++    return 16 * fs_rise_frame[fs_rise_index] + fs_rise_count[fs_rise_index] + periods;
++  endfunction
++
++  // An access called at a clk_cfg falling edge goes out at the next one, the
++  // port takes it 5 ns later and cfg_ack rises three cycles after that
++  // (Kandy-DDC interface, section 3.3), so 45 ns on. Waits at falling edges
++  // until such an access would be acknowledged in the clk_fs period after
++  // the target edge, within the fractions given. reached is 0 once that
++  // period has passed.
++  task automatic wait_for_ack(input int target, input real fraction_lo, input real fraction_hi, output bit reached);
++    real fraction;
++    int  predicted;
++    reached = 1'b0;
++    forever begin
++      @(negedge clk_cfg);
++      predicted = edge_before($realtime + 45.0, fraction);
++      if (predicted > target) return;
++      if (predicted == target && fraction > fraction_lo && fraction < fraction_hi) begin
++        reached = 1'b1;
++        return;
++      end
++    end
 +  endtask
 +
 +  // One start of a stopped band toward 0, with one STATUS access placed at
@@ -576,7 +610,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
    // Requantizer near its threshold, windows of one and two outputs.
    // Taps of -2 to 2 keep each polyphase sum within a few hundred of 0, so the
    // sign bit turns on the low bits of every product. Taps up to 1000 keep z
-@@ -2830,65 +3315,90 @@
+@@ -2520,65 +3039,90 @@
    // Main
    // ==========================================================================
  
@@ -718,7 +752,7 @@ diff --git a/tb/ddc_tb.sv b/tb/ddc_tb.sv
  
      fs_low_ps  = int'(period_ns * 1000.0) / 2;
      fs_high_ps = int'(period_ns * 1000.0) - fs_low_ps;
-@@ -2907,13 +3417,12 @@
+@@ -2597,13 +3141,12 @@
        "reset_phase": run_reset_phase();
        "nco_carry":   run_nco_carry();
        "qinv":        run_qinv();

@@ -367,23 +367,3 @@ define hand_mutant_table
 	    [ "$$outcome" = "$$expected" ] || { echo "FAIL $$name: $$outcome, expected $$expected"; failed=1; }; \
 	done; exit $$failed
 endef
-
-# Mutants for the checks of the slipped loop, the skip steps and the falls
-# at every count, each in the run that holds the check. A clear that wins
-# over a new slip survives: no access can reach the edge of a slip.
-BENCH_HAND_MUTANTS := base_skip_only_13:caught base_frame_start_slipped:caught base_divided_reset_every_edge:caught \
-    base_slip_clear_wins:survived
-
-hand_mutant_run_base_skip_only_13             := +test=resync
-hand_mutant_run_base_frame_start_slipped      := +test=resync
-hand_mutant_run_base_divided_reset_every_edge := +test=reset_phase
-hand_mutant_run_base_slip_clear_wins          := +test=resync
-
-BENCH_HAND_MUTANT_RESULTS := $(foreach entry,$(BENCH_HAND_MUTANTS),$(HAND_MUTANT_DIR)/$(firstword $(subst :, ,$(entry))).result)
-
-$(HAND_MUTANT_DIR)/base_%.result: FORCE $(SIM_SRAM_STORE)
-	$(call hand_mutant,base_$*,.,$(BENCH_FILES),$(hand_mutant_run_base_$*))
-
-.PHONY: check-bench-mutants
-check-bench-mutants: $(BENCH_HAND_MUTANT_RESULTS)
-	$(call hand_mutant_table,$(BENCH_HAND_MUTANTS))

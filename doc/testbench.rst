@@ -560,7 +560,9 @@ the count's sign takes the clamp whenever the count differs from QTARGET,
 and its five errors are reads of bands L2 and E6 that return QRAIL = 1
 where the model gives 0. The survivor lies in the upper clamp, which no
 input reaches (section 2.10). The target fails when an outcome differs
-from the listed one, as it did with the survivor listed as caught. A scratch build that left out the clearing
+from the listed one, as it did with the survivor listed as caught. The
+same target at 86fad56, on the size-selectable bench, gave the same
+outcomes and error counts. A scratch build that left out the clearing
 between the parts also passed, but its qrail part took the qinv part's
 latency in place of settling its own and ran with the 4% overrange flags
 of the qinv part.

@@ -497,7 +497,7 @@ review's own.
      - CI time is not budgeted. Release 1.1's CI took 18 minutes with four sign-off configurations. ddc16 adds two configurations with bench and mutants, a second band flow through placement, a second top placement, two early sign-offs and an equivalence run, and running every bench at both sizes would double the 2.x mutant runs as well, which comes to more than 25 minutes.
      - Each configuration's bench runs its own size only. CI's contents and time are stated in the README and timed on the first landing, aiming at 20 minutes and never past 25, with what CI leaves to make signoff listed.
      - The CI run on the first landing.
-     - CI's contents, its time on the first landing and what it leaves to make signoff are stated in the README
+     - passed: CI's contents and what it leaves to make signoff are stated in the README; ``.ci/run`` on a clean clone of 86fad56 passed in 11.8 minutes, with the ddc16 configurations' bench, coverage and mutant checks and the ddc16 flow through placement included
    * - D5
      - medium-low
      - The size basis named an accumulator four bits narrower, which overflows. The worst-case sum at 16 taps is 16 x 2^15 x 2^12 = 2^31, which needs 33 bits signed, and a 30-bit accumulator wraps on the plan's own test of extreme taps in every lane.

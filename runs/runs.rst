@@ -73,6 +73,8 @@ B23   band   eb660eb  route      +45.8 / 0       +172.5 / 0      +64.3 / 0      
 T19   top    eb660eb  route      +77.6 / 0       none            +17.7 / 0       +10.4 / 0       0         1,254.7  0
 B24   band   d0b0fb6  ECO        +20.5 / 0       +66.7 / 0       +8.0 / 0        +8.9 / 0        0         2,281.4  0
 T20   top    d0b0fb6  none       +77.6 / 0       none            +17.7 / 0       +10.4 / 0       0         1,254.7  0
+B25   band   410807e  route      +35.0 / 0       +196.7 / 0      +28.1 / 0       +2.9 / 0        0         1,633.4  0
+T21   top    410807e  route      +64.0 / 0       none            +25.0 / 0       +8.1 / 0        0         n/r      0
 ====  =====  =======  =========  ==============  ==============  ==============  ==============  ========  =======  ===
 
 Setup figures are WNS / TNS per clock, hold is the worst clock's WNS /
@@ -248,3 +250,10 @@ T19's, since its database is T19's. Both are layouts of the ``make
 signoff`` from a clean checkout at d0b0fb6 (an earlier build at 87a38ad
 and 7e34e0e gave the same DEFs); the record is the QRAIL ECO record, and
 the sign-off runs are in the release 2.1 record.
+
+Runs B25 and T21 are the first layouts of the 16-tap derivative ddc16,
+from its RTL with ``PART=ddc16``. Their rows give the flow's timing of
+``11_final`` and ``6_final``, before the power recovery, and B25's area
+is sign-off's. T21 has no sign-off run. The record is the ddc16 layout
+record, and the trial runs T21a to T21g are given in the Kandy-DDC
+floorplan, section 9.2.

@@ -85,9 +85,32 @@ databases and DEFs, and the hand-off with its manifest, all passed. T21
 and the band it was built on were not judged together, and T21 has no
 sign-off run of its own.
 
-4 Not checked
+4 Clean build and sign-off
+==========================
+
+``make -k -j3 ddc16-signoff THREADS=8`` in a clean clone at 38aad5f took
+44 minutes. It rebuilt both levels with the flow and sign-off figures of
+B25 and T21 (the band's recorded figures equal, the top's power tables,
+flat timing and clock reports the same to the last digit) and ended as
+follows.
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc16_band: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   FAIL  clocks       14 of 16 items passed, 529 s
+           fail slew/func/TT: 71.077 ps (at most 60), u_reg_bridge.bus_wdata[102]$_DFFE_PP_/CLK; 22 of 1379 pins over
+   SIGNOFF FAIL ddc16_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's other figures are setup +20.9, +155.0 and +192.5 ps in func at
+SS, TT and FF, hold +22.9, +14.0 and +8.0 ps in func and +4.1 ps in
+shift at FF, drop 1.07% on VDD and 1.21% on VSS, and 31.50 mW at SS on
+the workload, of which 1.935 mW in the top's own cells. The pins over
+the slew limit are the bus word registers of band E6 behind their
+register clock gate, which stand spread along the band's span; no fix
+was tried. The own checks of the same make passed.
+
+5 Not checked
 =============
 
-The top's sign-off did not run on T21 (section 3). The ddc16 parts of
-the release run, which builds both parts again from a clean checkout,
-replace these runs.
+The release run, which builds 2.0, 2.1 and ddc16 together from a clean
+checkout, has not run.

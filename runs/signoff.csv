@@ -1,4 +1,34 @@
 name,figure,value
+ddc16_band,bench_lane_fs_cycles_per_sample,16
+ddc16_band,cell_area_um2,1633.38
+ddc16_band,core_area_um2,2617.4
+ddc16_band,die_area_um2,2857.68
+ddc16_band,excepted_endpoints,313
+ddc16_band,exceptions,11
+ddc16_band,hold_slack_ns,0.005962
+ddc16_band,multicycles,1
+ddc16_band,period_ns,0.888889
+ddc16_band,power_mw,3.49854
+ddc16_band,setup_slack_ns,0.03801
+ddc16_band,synth_cells,9461
+ddc16_band,timed_endpoints,6944
+ddc16_band,wire_length_um,43092.8
+ddc16_top,bench_lane_fs_cycles_per_sample,16
+ddc16_top,cell_area_um2,1072.67
+ddc16_top,core_area_um2,21611.1
+ddc16_top,die_area_um2,37880.9
+ddc16_top,excepted_endpoints,2286
+ddc16_top,exceptions,23
+ddc16_top,hold_slack_ns,0.004069
+ddc16_top,max_delays_ns,14.4444
+ddc16_top,multicycles,7
+ddc16_top,period_ns,0.888889
+ddc16_top,power_mw,31.502
+ddc16_top,setup_slack_ns,0.020939
+ddc16_top,synth_cells,5354
+ddc16_top,timed_endpoints,7338
+ddc16_top,top_cells_power_mw,1.93456
+ddc16_top,wire_length_um,173346
 ddc_band,bench_lane_fs_cycles_per_sample,16
 ddc_band,cell_area_um2,2281.42
 ddc_band,core_area_um2,3593.24

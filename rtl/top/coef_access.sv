@@ -159,17 +159,14 @@ module coef_access (
     if (divided_reset) begin
       access_enable <= '0;
       access_write  <= 1'b0;
-      access_error  <= 1'b0;
       reading       <= 1'b0;
       acknowledge   <= 1'b0;
     end else if (take) begin
       if (run[held_band]) begin
-        access_error <= 1'b1;
-        acknowledge  <= 1'b1;
+        acknowledge <= 1'b1;
       end else begin
         access_enable[held_band] <= 1'b1;
         access_write             <= held_write;
-        access_error             <= 1'b0;
       end
     end else if (access_enable != 4'd0) begin
       access_enable <= '0;
@@ -183,6 +180,13 @@ module coef_access (
     end else if (!request_q) begin
       acknowledge <= 1'b0;
     end
+  end
+
+  // No reset, like the read data below: a divided reset can fall while the
+  // acknowledge of a refused command still crosses to clk_cfg.
+  always_ff @(posedge clk_q) begin
+    if (take)
+      access_error <= run[held_band];
   end
 
   // Held stable while the acknowledge is high. No reset, so the gates open

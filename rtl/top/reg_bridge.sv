@@ -430,8 +430,9 @@ module reg_bridge (
     endcase
   end
 
-  // Held stable while the acknowledge is high. Two gates, open at either
-  // load and in reset.
+  // No reset: the word must stay put while its acknowledge crosses to
+  // clk_cfg, and a sample-side reset may fall in that window. Two gates,
+  // open at either load.
   logic read_load;
   logic clk_read_data_low_gated;
   logic clk_read_data_high_gated;
@@ -440,31 +441,27 @@ module reg_bridge (
 
   clock_gate u_cg_read_data_low (
     .clk_in      (clk_fs),
-    .enable      (read_load || sample_reset),
+    .enable      (read_load),
     .test_enable (scan_en),
     .clk_out     (clk_read_data_low_gated)
   );
 
   clock_gate u_cg_read_data_high (
     .clk_in      (clk_fs),
-    .enable      (read_load || sample_reset),
+    .enable      (read_load),
     .test_enable (scan_en),
     .clk_out     (clk_read_data_high_gated)
   );
 
   always_ff @(posedge clk_read_data_low_gated) begin
-    if (sample_reset)
-      read_data[15:0] <= '0;
-    else if (take && !band_target)
+    if (take && !band_target)
       read_data[15:0] <= top_value[15:0];
     else if (band_wait && (wait_count == 2'd3))
       read_data[15:0] <= bus_rdata[band_select][15:0];
   end
 
   always_ff @(posedge clk_read_data_high_gated) begin
-    if (sample_reset)
-      read_data[31:16] <= '0;
-    else if (take && !band_target)
+    if (take && !band_target)
       read_data[31:16] <= top_value[31:16];
     else if (band_wait && (wait_count == 2'd3))
       read_data[31:16] <= bus_rdata[band_select][31:16];

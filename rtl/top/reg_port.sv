@@ -98,6 +98,7 @@ module reg_port (
 
   port_state_t state;
   logic [5:0]  drain_count;
+  logic        answer;
   logic        accept;
   logic [31:0] local_value;
 
@@ -120,16 +121,21 @@ module reg_port (
     end
   end
 
+  // The reset reaches this logic two clk_cfg edges after the pin falls, so
+  // an access cut by a reset of the minimum width can still be answered at
+  // the edge before. The reset holds that answer off the pin.
+  assign cfg_ack = answer && !port_reset;
+
   // Drain: 32 cycles, then both acknowledges low
   always_ff @(posedge clk_cfg) begin
     if (port_reset) begin
       state       <= DRAIN;
       drain_count <= '0;
-      cfg_ack     <= 1'b0;
+      answer      <= 1'b0;
       cfg_err     <= 1'b0;
       cfg_rdata   <= '0;
     end else begin
-      cfg_ack   <= 1'b0;
+      answer    <= 1'b0;
       cfg_err   <= 1'b0;
       cfg_rdata <= '0;
       case (state)
@@ -141,7 +147,7 @@ module reg_port (
         end
         IDLE: begin
           if (accept && local_answer) begin
-            cfg_ack   <= 1'b1;
+            answer    <= 1'b1;
             cfg_err   <= local_error;
             cfg_rdata <= local_value;
             state     <= RELEASE;
@@ -153,7 +159,7 @@ module reg_port (
         end
         BRIDGE: begin
           if (bridge_done) begin
-            cfg_ack   <= 1'b1;
+            answer    <= 1'b1;
             cfg_err   <= bridge_error;
             cfg_rdata <= (bridge_error || cfg_we) ? 32'd0 : bridge_read_data;
             state     <= RELEASE;
@@ -161,7 +167,7 @@ module reg_port (
         end
         COMMAND: begin
           if (command_done) begin
-            cfg_ack <= 1'b1;
+            answer  <= 1'b1;
             cfg_err <= command_error;
             state   <= RELEASE;
           end

@@ -107,24 +107,37 @@ Address with no register                            none
 Write to a read-only register                       none
 Sample side in reset at the start of the access     none
 COEF_CMD to a band whose RUN bit is set             none
-Access outstanding when rst_fs_n is asserted        may have been performed (section 5)
-COEF_CMD outstanding when rst_fs_n is asserted      the row is the old one or the new one
+Access outstanding when rst_fs_n falls              may have been performed (section 5)
+COEF_CMD outstanding when rst_fs_n falls            the row is the old one or the new one
 ==================================================  ==========================================
 
-Every other access is answered with cfg_err = 0.
+An access outstanding when rst_fs_n falls ends with cfg_err = 1, or,
+when its acknowledge reaches the port first, completes normally, and a
+read then returns the value from before the reset. Every other access is
+answered with cfg_err = 0.
 
 3.3 Write timing
 ----------------
 
 The port takes a request at a clk_cfg edge, and for a write to a top or
-band register cfg_ack rises exactly three clk_cfg cycles later. A write
-to a band register takes effect at the band at the clk_fs edge W, which
-lies 27.75 to 28.75 clk_fs periods (24.7 ns to 25.6 ns) before the
-clk_cfg edge that raises cfg_ack. A write to RUN reaches the band's run
-control at the same edge, and logic in the band that samples at edge W
-still sees the old value. W is one of two neighbouring clk_fs edges,
-because the request can be taken into clk_fs at either edge around the
-instant it arrives.
+band register cfg_ack rises exactly three clk_cfg cycles later. Accesses
+to COEF_DATA0 to COEF_DATA3, reads of COEF_CMD and the refusals decided
+when an access begins raise cfg_ack at the clk_cfg edge that takes the
+request.
+
+A write to a band register takes effect at the band at the clk_fs edge
+W, which lies 5 to 6 clk_fs periods after the clk_cfg edge that takes
+the request, at any clk_cfg frequency. At 100 MHz this is 27.75 to 28.75
+clk_fs periods (24.7 ns to 25.6 ns) before the clk_cfg edge that raises
+cfg_ack. A write to RUN reaches the band's run control at the same edge,
+and logic in the band that samples at edge W still sees the old value.
+W is one of two neighbouring clk_fs edges, because the request can be
+taken into clk_fs at either edge around the instant it arrives.
+
+For an access to a top register, W is the edge at which a band register
+would take the same access. A write to a top register takes effect at
+edge W - 2, and a read of a top register returns the register's value
+after edge W - 3.
 
 The effect at the lanes is counted in frames of the top divider
 (specification, sections 3.2 and 5.9). A is the frame that contains the
@@ -143,6 +156,9 @@ Last lane output with the old blank only   A            A + 1 for c_a = 15, eith
 First lane output with the new blank only  section 3.4
 First output after a RUN start             A            A + 1 for c_a >= 14, either for c_a = 13
 Last output before a RUN stop              A - 3        A - 2 for c_a >= 13, either for c_a = 12
+First output with the new SET              A - 1        A - 2 for c_a <= 2, either for c_a = 3
+First lane output with the new LANE_SEL    A            A - 1 for c_a <= 10, either for c_a = 11
+First window with new QWIN to QTHR_INIT    A - 3        A - 2 for c_a >= 13, either for c_a = 12
 =========================================  ===========  =========================================
 
 QINV acts on whole outputs. The band copies it at every step of its
@@ -162,6 +178,19 @@ four at TAPS = 16.
 RUN acts at frame boundaries. A band gives the output of frame s when its
 run control is 1 at the step to 2 of frame s - 1 and still 1 at the step
 to 1 of frame s + 1.
+
+SET and LANE_SEL act on whole outputs. The top copies both for its clk_q
+logic at every step of its counter to 4p + 2. The output of frame s uses
+the set of the copy taken at the step to 6 of frame s, and the lane
+output in frame F comes from the band that the copy taken at the step to
+14 of frame F - 1 selects.
+
+QWIN, QTARGET, QSTEP and QTHR_INIT act on whole windows. The band takes
+all four for a window at the step to 1 of frame s + 2, where s is the
+frame of the window's first output, and keeps them for the whole window.
+The frame in the table is the first s from which a window begins with
+the new values. QTHR_INIT is used only by a window that begins at a
+start.
 
 Where a row names "either", the frame depends on the clk_fs edge at which
 the request was taken, and a testbench must accept both frames at that
@@ -243,9 +272,11 @@ Addr     Name        Acc   Reset        Bits
 =======  ==========  ====  ===========  =====================================================
 
 A resync or strobe written to CMD is pending until ``top_clocks`` issues
-it. Both bits may be written at once: the resync is issued first and the
-strobe in a later frame. A write to CMD while the same command is still
-pending has no further effect.
+it. Both bits may be written at once. The resync is then issued first,
+and the strobe takes effect at the first pair of frame X + 1, X being the
+frame in which the counters wrap after the resync (section 7). A write to
+CMD while the same command is still pending has no further effect. A read
+of CMD returns 0.
 
 4.2 Coefficient registers
 -------------------------
@@ -266,13 +297,15 @@ Addr     Name        Acc   Reset        Bits
 A write to COEF_CMD performs the row operation and is acknowledged when
 it is complete. A write command stores COEF_DATA3 to COEF_DATA0 in the
 row. A read command loads the row into COEF_DATA3 to COEF_DATA0. A read
-of COEF_CMD returns the last command written.
+of COEF_CMD returns the last command written. COEF_CMD reads 0 after
+rst_cfg_n and keeps its value through rst_fs_n, and its bits not named
+read as 0.
 
 4.3 Band registers
 ------------------
 
 Each band has the registers in the following table, at its base address
-plus the offset. Offsets 0x0A to 0x3F have no register.
+plus the offset. Offsets 0x0B to 0x3F have no register.
 
 ======  ===========  ====  =========  =======================================================
 Offset  Name         Acc   Reset      Bits
@@ -293,9 +326,9 @@ Offset  Name         Acc   Reset      Bits
 0x0A    DIVTEST      WO    \-         [0] write 1: the divider skips one count
 ======  ===========  ====  =========  =======================================================
 
-DIVTEST is the only register at 0x0A. Reads of FREQ and PHASE return the
-pending values. Bits of CTRL above bit 1 read as 0 and are ignored on
-write.
+DIVTEST is the only register at 0x0A, and a read of it returns 0. Reads
+of FREQ and PHASE return the pending values. Bits of CTRL above bit 1
+read as 0 and are ignored on write.
 
 STATUS bits above bit 1 read as 0. A write of 1 to bit 0 clears only
 slip, and a write of 1 to bit 1 clears only QRAIL.
@@ -310,9 +343,11 @@ threshold step is clamped at a bound of T's range (specification, section
 A step that lands exactly on 0 or on 2^18 - 1 does not set it, nor does
 any window while QSTEP is 0. The bit stays set until software writes 1 to
 bit 1 or rst_fs_n resets the band's registers. A clamp reported in the
-cycle of a clearing write keeps it set. QINV has no effect on it. A
-stopped band never sets it, since its requantizer takes no step, and
-neither does a band whose threshold loop is held in reset by a resync.
+cycle of a clearing write keeps it set. QINV has no effect on it. The
+window that ends with the last output before a stop still steps T and
+can set QRAIL. After that step a stopped band takes none and never sets
+it, and neither does a band whose threshold loop is held in reset by a
+resync.
 
 With z[s] the last output of a window (section 3.3 counts frames, and
 the band's counter is taken as aligned with the top's), the band steps T at the step of its counter to 4 of frame s + 2, and QRAIL is
@@ -344,8 +379,8 @@ The effect of each reset alone is given in the following table.
 ================  ========================================================  ==========================================
 Reset             Sample side                                               Register port
 ================  ========================================================  ==========================================
-rst_fs_n          every clk_fs, clk_h, clk_q register reset, bands          "sample side in reset" set; new and
-                  stopped, lanes and att_word at reset values, SRAMs kept   outstanding accesses end with cfg_err = 1
+rst_fs_n          every clk_fs, clk_h, clk_q register reset, bands          "sample side in reset" set, new accesses
+                  stopped, lanes and att_word at reset values, SRAMs kept   end with cfg_err = 1
 rst_cfg_n         runs on, configuration kept                               port idle, drain of 32 cycles, then ready
 ================  ========================================================  ==========================================
 
@@ -353,10 +388,13 @@ During rst_fs_n and until "sample side in reset" releases, att_word is
 the manual reset word 32, and lane_k_valid and lane_k_iq are 0 from the
 first lane_clk rising edge more than five clk_fs cycles after the fall.
 lane_clk keeps running, and no lane_clk period is shorter than 3,556 ps.
-An access that begins in the first clk_cfg cycle after rst_fs_n rises is answered
-with cfg_err = 1, because the sample side is still in reset. An access
-that begins in the first clk_cfg cycle after rst_cfg_n rises is held
-until the drain ends and is then performed normally.
+An access outstanding when rst_fs_n falls ends with cfg_err = 1, or,
+when its acknowledge reaches the port first, completes normally, and a
+read then returns the value from before the reset. An access that begins
+in the first clk_cfg cycle after rst_fs_n rises is answered with
+cfg_err = 1, because the sample side is still in reset. An access that
+begins in the first clk_cfg cycle after rst_cfg_n rises is held until
+the drain ends and is then performed normally.
 
 A lane can therefore still carry one output after rst_fs_n falls, the
 lane output in frame F when the fall comes after the step to 11 of frame
@@ -421,10 +459,12 @@ Here n is the history in whole frames of section 3.4, 4 at TAPS = 32 and
 With frames one pair earlier, frame s holds the pairs 16s - 1 to
 16s + 14. Halfband 2 pairs y1[2r - 1] with y1[2r], so y2[r] is formed
 from y1[2r - j] in place of y1[2r + 1 - j], while the NCO, the mixer and
-halfband 1 are unchanged. The skip does not reset the requantizer, and
-the outputs that are not defined enter its window counts. The sign bits
-therefore follow this model from frame K + n on, and the magnitude bits
-only with the threshold that QTHR reads.
+halfband 1 are unchanged. A strobe while the band runs one count ahead
+loads PHASE at the first pair of the top's frame or at the pair before
+it. Which of the two is not defined. The skip does not reset the
+requantizer, and the outputs that are not defined enter its window
+counts. The sign bits therefore follow this model from frame K + n on,
+and the magnitude bits only with the threshold that QTHR reads.
 
 The resync loads the counters at the step from 14 to 15 of frame X - 1,
 at which the band's counter holds 15 for a second edge. The band reports

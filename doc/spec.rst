@@ -194,7 +194,8 @@ holds its reset value, and the SRAM contents are kept.
 rst_cfg_n resets only the register port and the request and state
 registers on the clk_cfg side of ``reg_bridge`` and ``coef_access``. The
 datapath and its configuration keep running. The held address, data and
-command registers of a handshake and the request synchronizers have no
+command registers of a handshake, the read data and refusal flag that
+return with its acknowledge, and the request synchronizers have no
 reset, so a reset on one side never changes what the other side is
 loading. After rst_cfg_n releases, the port waits 32 clk_cfg cycles and
 then until both synchronized acknowledges are low before it takes a
@@ -208,12 +209,15 @@ never complete a later one.
 
 While "sample side in reset" is asserted at the clk_cfg side, a new
 access to a sample-side register or to COEF_CMD is answered with
-cfg_err = 1 and has no effect, and an access already outstanding is ended
-with cfg_err = 1. Such an ended access may still have been performed: an
-SRAM row keeps a write, a register loses it to the reset. After its own
-reset the sample side takes a request only once it has seen the request
-low, so a request cut by a reset is never replayed. The coefficient
-staging registers are on the clk_cfg side and stay accessible.
+cfg_err = 1 and has no effect. An access outstanding when rst_fs_n falls
+ends with cfg_err = 1, or, when its acknowledge reaches the port first,
+completes normally, and a read then returns the value from before the
+reset. An access ended with cfg_err = 1 may still have been performed,
+in which case an SRAM row keeps a write and a register loses it to the
+reset. After its own reset the sample side takes a request only once it
+has seen the request low, so a request cut by a reset is never replayed.
+The coefficient staging registers are on the clk_cfg side and stay
+accessible.
 
 5 Band datapath
 ===============
@@ -363,8 +367,10 @@ bit is sticky, cleared by a write of 1 to STATUS bit 1 or by rst_fs_n,
 and a clamp in the cycle of the clearing write keeps it set. The clamp
 is registered on clk_req with the step, together with the loop's reset
 term, and the STATUS register takes it at the clk_fs edge after a
-clk_req edge that stepped T, so a stopped band and a band whose loop is
-held in reset by a resync never set it. The interface gives the timing
+clk_req edge that stepped T. The window that ends with the last output
+before a stop still steps T and can set QRAIL. After that step a stopped
+band takes none, so it never sets QRAIL, and neither does a band whose
+loop is held in reset by a resync. The interface gives the timing
 of the bit at the register port (Kandy-DDC interface, section 4.3).
 
 In this datapath only the lower bound can be reached. A band whose input
@@ -424,6 +430,11 @@ occupancy (the sum of bins AGC_UPPER to 7) moves the word one step:
 * occupancy > AGC_TARGET: word = min(word + 1, 63)
 * occupancy < AGC_TARGET: word = max(word - 1, 0)
 
+A window step reaches the att_word pins at the clk_att edge E + 8, E
+being the clk_fs edge that captures the window's last pair. A write to
+AGC_UPPER or AGC_TARGET that takes effect within those eight cycles may
+or may not apply to that step.
+
 The overrange flag adds the fast-attack step: a flag captured at edge E
 gives min(word + AGC_FAST.step, 63) at the att_word pins from the clk_att
 edge E + 2. Flags captured at the next AGC_FAST.holdoff edges are then
@@ -431,7 +442,11 @@ ignored, so flags already in the loop do not raise the word again. When a
 window step and a fast attack fall in the same cycle, the fast attack is
 taken and the window step is dropped. With AGC_CTRL.enable = 0 the word
 is AGC_CTRL.manual and fast attack is off; the histogram still runs. On
-enable, the loop starts from the manual word.
+enable, the loop starts from the manual word. A flag captured within one
+clk_fs cycle of a change of AGC_CTRL.enable may or may not raise the
+word. Clearing AGC_CTRL.enable ends a hold-off, and a hold-off runs for
+the AGC_FAST.holdoff in force at its fast attack, whatever is written
+later.
 
 The loop delay from a flag at the pin to the word at the pin is three
 clk_fs cycles (capture, decision, output register), within the five

@@ -297,7 +297,8 @@ Addr     Name        Acc   Reset        Bits
 A write to COEF_CMD performs the row operation and is acknowledged when
 it is complete. A write command stores COEF_DATA3 to COEF_DATA0 in the
 row. A read command loads the row into COEF_DATA3 to COEF_DATA0. A read
-of COEF_CMD returns the last command written. COEF_CMD reads 0 after
+of COEF_CMD returns the last command answered with cfg_err = 0, so a
+refused command leaves it unchanged. COEF_CMD reads 0 after
 rst_cfg_n and keeps its value through rst_fs_n, and its bits not named
 read as 0.
 
@@ -394,7 +395,10 @@ read then returns the value from before the reset. An access that begins
 in the first clk_cfg cycle after rst_fs_n rises is answered with
 cfg_err = 1, because the sample side is still in reset. An access that
 begins in the first clk_cfg cycle after rst_cfg_n rises is held until
-the drain ends and is then performed normally.
+the drain ends and is then performed normally. cfg_ack is low from the
+second clk_cfg edge at which rst_cfg_n is sampled low until the drain
+ends, so with rst_cfg_n low for the minimum of two cycles an access cut
+by the reset is never answered after the release.
 
 A lane can therefore still carry one output after rst_fs_n falls, the
 lane output in frame F when the fall comes after the step to 11 of frame

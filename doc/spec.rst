@@ -827,6 +827,7 @@ Unit                Registers                                        Clock
 ``halfband_h``      Even result and output pair, I and Q             clk_h
 ``requantizer``     Window length, target, step, start threshold     clk_fs
 ``reg_bridge``      Held write, address and data of an access        clk_cfg
+``reg_bridge``      Read data of an access                           clk_fs
 ``coef_access``     Held row command and the four staging words      clk_cfg
 ``coef_access``     Coefficient read hold                            clk_q
 ==================  ===============================================  ========

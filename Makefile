@@ -436,8 +436,8 @@ all: band band-floorplan-check band-equiv band-final band-views-routed band-pict
 # final databases among them), then the same for the QRAIL ECO of release
 # 2.1 on the 2.0 layouts, the hand-off of both releases, and all of this
 # for the 16-tap derivative.
-SIGNOFF_CHECKS := signoff-band signoff-top flat-timing clock-report check-sim vt-share band-spares-check-final \
-    ddc_top-spares-check-final ddc_top-route-case
+SIGNOFF_CHECKS := signoff-band signoff-top flat-timing clock-report flat-timing-cases clock-report-cases check-sim \
+    vt-share band-spares-check-final ddc_top-spares-check-final ddc_top-route-case
 ifeq ($(PART),ddc16)
 SIGNOFF_PART := handoff
 else

@@ -35,6 +35,15 @@ proc level_of {pin} {
     return top
 }
 
+# Every negative slack measured below fails the run at its end
+set ::misses {}
+
+proc miss_if_negative {what delay slack} {
+    if {$slack < 0} {
+        lappend ::misses [format "%s %s %.1f ps" $what [expr {$delay eq "min" ? "hold" : "setup"}] $slack]
+    }
+}
+
 proc worst {paths} {
     set worst 1e30
     set total 0.0
@@ -59,6 +68,8 @@ foreach clock $clocks {
         continue
     }
     puts $out [format "%-10s %10.1f %12.1f %10.1f %12.1f %9d" $clock {*}[lrange $setup 0 1] {*}[lrange $hold 0 1] [lindex $setup 2]]
+    miss_if_negative "clock $clock" max [lindex $setup 0]
+    miss_if_negative "clock $clock" min [lindex $hold 0]
     puts [format "flat: %-8s %-5s %-2s setup %8.1f / %9.1f  hold %8.1f / %9.1f" $clock $mode $corner \
         {*}[lrange $setup 0 1] {*}[lrange $hold 0 1]]
 }
@@ -78,6 +89,7 @@ foreach delay {max min} {
                 if {![dict exists $crossings $key $delay]} { dict set crossings $key $delay [list 1e30 0] }
                 lassign [dict get $crossings $key $delay] low count
                 dict set crossings $key $delay [list [expr {min($low, $slack)}] [incr count]]
+                miss_if_negative "crossing [join $key { }] at [get_full_name [get_property $path endpoint]]" $delay $slack
             }
         }
     }
@@ -116,6 +128,7 @@ foreach entry $exceptions {
         }
     }
     set covered [worst [find_timing_paths -path_delay $delay {*}$query -group_path_count 100000 -endpoint_path_count 1]]
+    if {[lindex $covered 2] > 0} { miss_if_negative "u_band_$band exception" $delay [lindex $covered 0] }
     puts $out "u_band_$band: $command"
     puts $out [format "  reason: %s" $reason]
     puts $out [format "  %s slack of the paths it covers: %.1f ps over %d endpoints" \
@@ -130,15 +143,24 @@ if {$mode eq "func"} {
     puts $out "\nADC inputs against clk_fs at the pin (100 ps to 578 ps after the edge)"
     puts $out [format "  setup %.1f / %.1f ps, hold %.1f / %.1f ps over %d endpoints" \
         {*}[lrange $setup 0 1] {*}[lrange $hold 0 1] [lindex $setup 2]]
+    if {[lindex $setup 2] == 0} { lappend ::misses "ADC inputs: no timed endpoints" }
+    miss_if_negative "ADC inputs" max [lindex $setup 0]
+    miss_if_negative "ADC inputs" min [lindex $hold 0]
     puts [format "flat: adc_pin  %-5s %-2s setup %8.1f / %9.1f  hold %8.1f / %9.1f" $mode $corner \
         {*}[lrange $setup 0 1] {*}[lrange $hold 0 1]]
 }
 
 puts $out "\nunconstrained endpoints: [llength $open]"
 foreach line [lrange $open 0 19] { puts $out "  $line" }
+puts $out "\nmisses, negative slack or nothing timed: [llength $::misses]"
+foreach line [lrange $::misses 0 49] { puts $out "  $line" }
 close $out
 
 if {[llength $open] > 0} {
     error "flat_timing: [llength $open] unconstrained endpoints, listed in $report"
+}
+if {[llength $::misses] > 0} {
+    foreach line [lrange $::misses 0 9] { puts "flat: miss $line" }
+    error "flat_timing: [llength $::misses] misses in $mode $corner, negative slack or nothing timed, listed in $report"
 }
 puts "flat_timing: $mode $corner written to $report"

@@ -39,7 +39,7 @@ top_cts_env = \
     CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
     CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_CLUSTER_SIZE=24 CLOCK_MAX_SKEW=30 \
     CLOCK_WIRE_LAYER=M5 TAP_CORNER=SS CLOCK_GATE_CLASSES='12 ICGx3_ASAP7_75t_SL 24 ICGx5_ASAP7_75t_SL' \
-    CLOCK_GATE_TOLERANCE=8 CLOCK_GATE_REACH=30 CLOCK_GATE_TRIES=6 \
+    CLOCK_GATE_TOLERANCE=8 CLOCK_GATE_REACH=30 CLOCK_GATE_TRIES=6 CLOCK_GATE_SPAN=40 \
     BAND_FS_LATENCY=$(BAND_FS_LATENCY) BAND_Q_LATENCY=$(BAND_Q_LATENCY) \
     DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL DIVIDER_DATA_BUFFER=BUFx2_ASAP7_75t_L DIVIDER_LEAD=76 FS_LEAD=39 \
     SRAM_BUFFER=BUFx4_ASAP7_75t_SL SRAM_LEAD=60 \
@@ -225,13 +225,19 @@ expect_fail = if $(4) > $(2) 2>&1; then echo "FAIL $(1): the check passed a bad 
     grep -q "$(3)" $(2) || { tail -5 $(2); echo "FAIL $(1): the check stopped for another cause"; exit 1; }; \
     echo "ok   $(1): $$(grep -m1 "$(3)" $(2))"
 
-flat-timing-cases:
+flat-timing-cases: $(FLAT_READS)
 	@mkdir -p $(FLAT_DIR)/cases
 	@$(call expect_fail,flat_missing_spef,$(FLAT_DIR)/cases/missing_spef.log,cannot read, \
 	    env $(call flat_env,SS,func,$(FLAT_DIR)/cases/missing_spef.rpt) FLAT_TOP_SPEF=$(TOP_BUILD)/missing.spef \
 	    $(PNR_CMD) scripts/flat_timing.tcl)
 	@$(call expect_fail,flat_unclocked,$(FLAT_DIR)/cases/unclocked.log,unconstrained endpoints, \
 	    env $(call flat_env,SS,func,$(FLAT_DIR)/cases/unclocked.rpt) FLAT_CASE=tests/cases/flat_unclocked.tcl \
+	    $(PNR_CMD) scripts/flat_timing.tcl)
+	@$(call expect_fail,flat_setup_miss,$(FLAT_DIR)/cases/setup_miss.log,misses in func SS, \
+	    env $(call flat_env,SS,func,$(FLAT_DIR)/cases/setup_miss.rpt) FLAT_CASE=tests/cases/flat_setup_miss.tcl \
+	    $(PNR_CMD) scripts/flat_timing.tcl)
+	@$(call expect_fail,flat_hold_miss,$(FLAT_DIR)/cases/hold_miss.log,misses in shift FF, \
+	    env $(call flat_env,FF,shift,$(FLAT_DIR)/cases/hold_miss.rpt) FLAT_CASE=tests/cases/flat_hold_miss.tcl \
 	    $(PNR_CMD) scripts/flat_timing.tcl)
 
 # A global route on a tenth of the tracks must stop on its overflow.
@@ -259,7 +265,7 @@ ddc_top-reroute-cases: $(TOP_BUILD)/5_route.odb
 	@$(call reroute_case,violations,3 router violations remain)
 	@$(call reroute_case,silent,the router gave no violation count)
 
-clock-report-cases:
+clock-report-cases: $(FLAT_READS)
 	@mkdir -p $(FLAT_DIR)/cases
 	@$(call expect_fail,clock_slow_trunk,$(FLAT_DIR)/cases/slow_trunk.log,limits missed, \
 	    env $(call flat_env,SS,func,$(FLAT_DIR)/cases/slow_trunk.rpt) FLAT_CASE=tests/cases/clock_slow_trunk.tcl \

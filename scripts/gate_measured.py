@@ -50,10 +50,12 @@ def read_netlist(path):
             continue
         master, name = match.group(1), match.group(2).lstrip("\\")
         pins = dict(PIN_RE.findall(statement))
-        if master.startswith("ICG") and re.search(r"(^|\.)u_cg_\w+\.u_icg$", name):
+        gate = re.search(r"^(.*(?:^|\.)u_cg_\w+)\.u_icg(?:_copy\d+)?$", name)
+        if master.startswith("ICG") and gate:
             if "GCLK" not in pins:
                 fail(f"{path}: {name} has no GCLK connection")
-            gates[name[: -len(".u_icg")]] = pins["GCLK"].strip().lstrip("\\").strip()
+            # A gate cloned in layout keeps its RTL name with a copy suffix
+            gates.setdefault(gate.group(1), []).append((name, pins["GCLK"].strip().lstrip("\\").strip()))
         elif "CLK" in pins and not master.startswith("ICG"):
             loads.setdefault(pins["CLK"].strip().lstrip("\\").strip(), []).append(name)
             masters[name] = master
@@ -118,7 +120,7 @@ def measure(level, args_level, predicted):
         fail(f"{name}: gates of the netlist and the prediction differ: "
              f"{sorted(set(expected) ^ set(gates))[:3]}")
     # Clock pin energy per toggle of the free registers, by cell
-    gated_registers = {r for g in gates for r in loads.get(gates[g], [])}
+    gated_registers = {r for g in gates for _, net in gates[g] for r in loads.get(net, [])}
     sums = {}
     for register, master in masters.items():
         rate = rates.get(f"{register}.CLK", 0.0)
@@ -129,7 +131,7 @@ def measure(level, args_level, predicted):
     energy = {master: total / count for master, (total, count) in sums.items()}
     rows = []
     for gate in sorted(gates):
-        registers = loads.get(gates[gate], [])
+        registers = [r for _, net in gates[gate] for r in loads.get(net, [])]
         if not registers:
             fail(f"{name}: {gate} drives no register")
         icg = f"{gate}.u_icg"
@@ -144,9 +146,11 @@ def measure(level, args_level, predicted):
             if register not in clock_table:
                 fail(f"{name}: {register} is not in {clock_path}")
             pin_power += clock_table[register]["internal"]
-        if icg not in table:
-            fail(f"{name}: {icg} is not in {table_path}")
-        gate_power = table[icg]["total"]
+        gate_power = 0.0
+        for copy, _ in gates[gate]:
+            if copy not in table:
+                fail(f"{name}: {copy} is not in {table_path}")
+            gate_power += table[copy]["total"]
         if gated > 0:
             at_full = pin_power * full / gated
         else:

@@ -100,6 +100,51 @@ puts "divider: [llength $data_loads] data loads behind a buffer"
 # Register clock gates
 # ---------------------------------------------------------------------------
 
+# A bus launch gate's registers stand between the bridge and their band's
+# pins, and those of band E6 spread over 141 um of the ddc16 strip (run
+# T21), where one gate gave its 22 clock pins 71 ps of slew at TT. A gate
+# whose registers span more than CLOCK_GATE_SPAN um along their longer
+# side is cloned, each copy on the same clock, enable and test enable, and
+# the registers are shared out among them in runs along that side.
+proc split_wide_gates {span_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach gate [register_gates] {
+        set sinks [gate_sinks $gate]
+        set points {}
+        foreach iterm $sinks {
+            set box [[$iterm getInst] getBBox]
+            lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        set xs [lmap point $points { lindex $point 1 }]
+        set ys [lmap point $points { lindex $point 2 }]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set span [expr {max($width, $height) / double($dbu)}]
+        set copies [expr {int(ceil($span / $span_um))}]
+        if {$copies < 2} continue
+        set points [lsort -integer -index $axis $points]
+        set name [$gate getName]
+        for {set copy 1} {$copy < $copies} {incr copy} {
+            set first [expr {$copy * [llength $points] / $copies}]
+            set last [expr {($copy + 1) * [llength $points] / $copies - 1}]
+            set clone [odb::dbInst_create $block [$gate getMaster] ${name}_copy$copy]
+            foreach pin {CLK ENA SE} { [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set net [odb::dbNet_create $block ${name}_copy${copy}_gclk]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            foreach point [lrange $points $first $last] {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        puts [format "gates: %s registers span %.1f um, %d copies" $name $span $copies]
+    }
+}
+split_wide_gates [env_setting CLOCK_GATE_SPAN]
+
 place_gates_at_centroids
 size_gates
 detailed_placement

@@ -1509,6 +1509,70 @@ module ddc_tb;
     check_epoch("after the rst_fs_n pulse");
   endtask
 
+  // Access cut by a rst_cfg_n of two clk_cfg cycles falling fall_ns after
+  // its take: a read of QTHR_INIT of band L1, a write, a row write, or the
+  // read with cfg_req kept high through the reset. The master lowers
+  // cfg_req at the fall and raises a read of QTHR_INIT of band L5 2.3 ns
+  // after the release, inside the input budget. The answer to the request
+  // then pending must wait for the drain and carry its own data.
+  localparam int CUT_READ  = 0;
+  localparam int CUT_WRITE = 1;
+  localparam int CUT_ROW   = 2;
+  localparam int CUT_HELD  = 3;
+
+  task automatic cut_by_port_reset(input int kind, input real fall_ns);
+    string       what [4];
+    logic [31:0] expected;
+    int          waited;
+    what = '{"read", "write", "row write", "held read"};
+
+    @(negedge clk_cfg);
+    cfg_we    = (kind == CUT_WRITE || kind == CUT_ROW);
+    cfg_addr  = (kind == CUT_ROW) ? A_COEF_CMD : band_addr(0, kind == CUT_WRITE ? B_QSTEP : B_QTHR_INIT);
+    cfg_wdata = (kind == CUT_ROW) ? 32'h0001_00CA : 32'h5A;
+    cfg_req   = 1'b1;
+    port_busy = 1'b1;
+    @(posedge clk_cfg);
+    #(fall_ns * 1ns);
+    rst_cfg_n = 1'b0;
+    if (kind != CUT_HELD) begin
+      cfg_req   = 1'b0;
+      port_busy = 1'b0;
+    end
+
+    // Low at two edges
+    @(posedge clk_cfg);
+    @(posedge clk_cfg);
+    #1.3ns;
+    rst_cfg_n = 1'b1;
+    expected  = 32'h1_1111;
+    #2.3ns;
+    if (kind != CUT_HELD) begin
+      cfg_we    = 1'b0;
+      cfg_addr  = band_addr(2, B_QTHR_INIT);
+      cfg_req   = 1'b1;
+      port_busy = 1'b1;
+      expected  = 32'h3_3333;
+    end
+
+    waited = 0;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+    end while (!cfg_ack && waited < 400);
+    if (!cfg_ack)
+      fail($sformatf("no cfg_ack after a %s cut by a two-cycle rst_cfg_n", what[kind]));
+    else if (waited < 32)
+      fail($sformatf("%s cut by a two-cycle rst_cfg_n %0.1f ns after its take: cfg_ack %0d clk_cfg cycles after the release, inside the drain, with cfg_err = %0d and 0x%08h",
+                     what[kind], fall_ns, waited, cfg_err, cfg_rdata));
+    else if (cfg_err || cfg_rdata !== expected)
+      fail($sformatf("read of 0x%03h after a %s cut by a two-cycle rst_cfg_n returns cfg_err = %0d with 0x%08h, expected 0x%08h",
+                     cfg_addr, what[kind], cfg_err, cfg_rdata, expected));
+    @(negedge clk_cfg);
+    cfg_req   = 1'b0;
+    port_busy = 1'b0;
+  endtask
+
   // rst_cfg_n alone in traffic, and a one-cycle rst_cfg_n during an access
   task automatic run_reset_cfg();
     logic [31:0] data;
@@ -1567,6 +1631,16 @@ module ddc_tb;
       fail($sformatf("access acknowledged %0d clk_cfg cycles after a one-cycle rst_cfg_n", ack_cycle_cfg - release_cycle));
     wait_frames(20);
     check_epoch("through rst_cfg_n");
+
+    // Accesses cut by rst_cfg_n of the minimum width
+    reg_write(band_addr(0, B_QTHR_INIT), 32'h1_1111);
+    reg_write(band_addr(2, B_QTHR_INIT), 32'h3_3333);
+    for (int step = 0; step < 16; step++) begin
+      int kind;
+      kind = step % 4;
+      if (kind == CUT_WRITE || kind == CUT_ROW) cut_by_port_reset(kind, 12.5 + 4.0 * (step / 4));
+      else cut_by_port_reset(kind, 10.5 + 2.0 * (step / 4));
+    end
   endtask
 
   // Start a row write and cut it after some clk_cfg cycles
@@ -1604,6 +1678,74 @@ module ddc_tb;
     return row;
   endfunction
 
+  // One access with a 3.7 ns rst_fs_n pulse falling fall_ns after the
+  // clk_cfg edge that takes it, then the wait for the sample side
+  task automatic access_across_fs_pulse(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
+                                        input real fall_ns, output logic [31:0] rdata, output bit err);
+    fork
+      cfg_access(we, addr, wdata, rdata, err);
+      begin
+        @(negedge clk_cfg);
+        @(posedge clk_cfg);
+        #(fall_ns * 1ns);
+        assert_fs_reset();
+        #3.7ns;
+        release_fs_reset();
+      end
+    join
+    wait_ready();
+  endtask
+
+  // A read refused by the pulse returns 0, any other the written value
+  task automatic read_across_fs_pulse(input logic [11:0] addr, input logic [31:0] value, input real fall_ns,
+                                      output bit err);
+    logic [31:0] data;
+    reg_write(addr, value);
+    access_across_fs_pulse(1'b0, addr, 32'd0, fall_ns, data, err);
+    if (!err && data !== value)
+      fail($sformatf("read of 0x%03h with rst_fs_n falling %0.1f ns after its take: cfg_err = 0 with 0x%08h, expected 0x%08h",
+                     addr, fall_ns, data, value));
+  endtask
+
+  // Row command to band E6 while it runs, so refused unless the pulse ends
+  // it first. The staging words hold another row before it: a new one for
+  // a write, the next row read back for a read. Row 135 is the one
+  // addressed and stored is its content.
+  task automatic row_command_across_fs_pulse(input bit write, input real fall_ns, inout row_t stored,
+                                             output bit err);
+    row_t        staged;
+    row_t        after;
+    logic [31:0] data;
+    string       what;
+
+    if (write) begin
+      staged = random_row();
+      for (int word = 0; word < ROW_WORDS; word++)
+        reg_write(12'(A_COEF_DATA0 + word), staged[32*word +: 32]);
+    end else begin
+      read_row(3, 136, staged);
+    end
+    reg_write(A_RUN, 32'h8);
+    access_across_fs_pulse(1'b1, A_COEF_CMD, 32'h0000_0387 | (32'(write) << 16), fall_ns, data, err);
+
+    // Row for a write, staging words for a read
+    if (write) begin
+      read_row(3, 135, after);
+    end else begin
+      for (int word = 0; word < ROW_WORDS; word++) begin
+        reg_read(12'(A_COEF_DATA0 + word), data);
+        after[32*word +: 32] = data;
+      end
+    end
+    what = $sformatf("row %s of band E6 with rst_fs_n falling %0.1f ns after its take", write ? "write" : "read", fall_ns);
+    if (!err && after !== (write ? staged : stored))
+      fail($sformatf("%s: cfg_err = 0, %s %h, expected %h", what, write ? "row" : "staging words", after,
+                     write ? staged : stored));
+    else if (after !== staged && after !== stored)
+      fail($sformatf("%s: %s %h, neither %h nor %h", what, write ? "row" : "staging words", after, stored, staged));
+    if (write) stored = after;
+  endtask
+
   // Register write and row writes cut by each reset
   task automatic run_cut_access();
     logic [31:0] data;
@@ -1611,7 +1753,9 @@ module ddc_tb;
     row_t        old_row;
     row_t        after;
     row_t        written;
+    row_t        stored;
     int          cut_cycle;
+    int          refused;
     power_on();
 
     // Register write cut by rst_fs_n: refused, lost, never replayed
@@ -1695,6 +1839,28 @@ module ddc_tb;
         $display("INFO: row write cut by rst_fs_n after %0d cycles left the %s row", cut == 0 ? 1 : 4,
                  after === written ? "new" : "old");
     end
+
+    // Reads of LANE_SEL and QTHR_INIT of band E6 with a short rst_fs_n
+    // pulse falling 0.3 to 30 ns after the take
+    refused = 0;
+    for (int step = 0; step < 32; step++) begin
+      read_across_fs_pulse(step % 2 ? band_addr(3, B_QTHR_INIT) : A_LANE_SEL, step % 2 ? 32'h6A67 : 32'h1B,
+                           0.3 + 0.96 * step, err);
+      refused += err;
+    end
+    $display("INFO: %0d of 32 reads across a rst_fs_n pulse refused", refused);
+
+    // Row commands to running band E6 with the pulse falling 4 to 12 ns
+    // after the take
+    stored = random_row();
+    write_row(3, 135, stored);
+    write_row(3, 136, random_row());
+    refused = 0;
+    for (int step = 0; step < 12; step++) begin
+      row_command_across_fs_pulse(step % 2, 4.0 + 0.75 * step, stored, err);
+      refused += err;
+    end
+    $display("INFO: %0d of 12 row commands across a rst_fs_n pulse refused", refused);
   endtask
 
   // Stop and start, and a set change while running

@@ -505,8 +505,8 @@ TEST_CONFIGS := ddc_top ddc_band ddc_band_qrail ddc16_band ddc16_top
 TEST_JOBS    := $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 2 : 1 )))
 
 test: ddc16-sources ddc16-test table-check table-check-case check-sim-rtl check-bench-nco check-reset-x-case check-dividers-case \
-    check-bench-reset-case vt-share-case spare-list-cases gate-checks eco-qrail-sim-bench eco-qrail-bench-case \
-    eco-qrail-bench-mutant
+    check-bench-reset-case check-bench-port-case vt-share-case spare-list-cases gate-checks eco-qrail-sim-bench \
+    eco-qrail-bench-case eco-qrail-bench-mutant
 	@mkdir -p $(TEST_DIR)
 	@rm -f $(TEST_CONFIGS:%=$(TEST_DIR)/%.status)
 	@for config in $(TEST_CONFIGS); do \

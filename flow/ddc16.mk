@@ -31,7 +31,7 @@ DDC16_MAKE = $(MAKE) --no-print-directory PART=ddc16
 # The simulation checks that need no layout, with their bad inputs
 ddc16-test: ddc16-sources
 	+$(DDC16_MAKE) check-sim-rtl check-reset-x-case check-dividers-case check-gated-registers-case \
-	    check-bench-reset-case gate-checks
+	    check-bench-reset-case check-bench-port-case gate-checks
 
 # Band flow through placement with its floorplan and spare checks, the top
 # placed on the band's placement views with its floorplan, scan and spare

@@ -292,6 +292,41 @@ check-bench-reset-case: $(SIM_SRAM_STORE) $(SIM_SOURCES)
 	    echo "FAIL frame_ok_reset: exit $$status without the assertion at band_clocks.sv:$$line, log $$log"; exit 1; \
 	fi
 
+# The bench ends a run with its own error count and the simulator still
+# exits 0, so a case is judged on the count and on one line of the check
+# that it was written for.
+# $(call bench_refused,NAME,PATCH,RUN,PATTERN)
+define bench_refused
+	$(call sim_rtl_copy,$(1),$(2))
+	@log=$(SIM_DIR)/$(1).log; status=0; \
+	$(call simulate,ddc_tb,$(addprefix $(SIM_DIR)/cases/$(1)/,$(SIM_RTL_NAMES)) $(BENCH_FILES) +test=$(3), \
+	    $(SIM_RTL_CELLS) $(SIM_SRAM_STORE),$$log,,$(SIM_DEFINES)) || status=$$?; \
+	if grep -q "^BENCH FAIL: [0-9]* errors$$" $$log && ! grep -q "^BENCH PASS$$" $$log \
+	    && grep "^BENCH FAIL: " $$log | grep -q '$(strip $(4))'; then \
+	    grep "^BENCH FAIL: " $$log | grep -m 2 '$(strip $(4))'; \
+	    echo "ok   $(1): bad input refused, $$(grep -m1 -o '^BENCH FAIL: [0-9]* errors' $$log)"; \
+	else \
+	    tail -5 $$log; \
+	    echo "FAIL $(1): exit $$status without the bench's failure on $(strip $(4)), log $$log"; exit 1; \
+	fi
+endef
+
+# Register port faults of an access that a reset cuts: the read word and
+# the row command error lost to rst_fs_n, and cfg_ack of a cut access let
+# through a rst_cfg_n of two cycles. Both runs pass on the RTL first.
+.PHONY: check-bench-port-case
+check-bench-port-case: $(SIM_SRAM_STORE) $(SIM_SOURCES)
+	$(call sim_pass,port_cut_access,ddc_tb,$(SIM_RTL) $(BENCH_FILES),$(SIM_RTL_CELLS) $(SIM_SRAM_STORE),BENCH,, \
+	    +test=cut_access)
+	$(call sim_pass,port_reset_cfg,ddc_tb,$(SIM_RTL) $(BENCH_FILES),$(SIM_RTL_CELLS) $(SIM_SRAM_STORE),BENCH,, \
+	    +test=reset_cfg)
+	$(call bench_refused,read_data_reset,tests/cases/sim_read_data_reset.patch,cut_access, \
+	    read of 0x[0-9a-f]* with rst_fs_n falling .* cfg_err = 0 with)
+	$(call bench_refused,access_error_reset,tests/cases/sim_access_error_reset.patch,cut_access, \
+	    of band E6 with rst_fs_n falling .* cfg_err = 0)
+	$(call bench_refused,ack_in_port_reset,tests/cases/sim_ack_in_port_reset.patch,reset_cfg, \
+	    cut by a two-cycle rst_cfg_n .* inside the drain)
+
 check-scan-case: $(SCAN_CELLS) $(STAGE_DIR)/6_place.odb
 	$(call scan_inputs,$(SCAN_PLACED) $(SCAN_REPORT) $(SCAN_ORDER))
 	@mkdir -p $(SIM_DIR)/cases
@@ -318,7 +353,7 @@ check-scan-tail-case: $(SCAN_CELLS) $(BAND_FINAL).odb $(TOP_BUILD)/3_place.odb
 	    $(SCAN_CELLS) $(SIM_SRAM),SCAN,gate,$(foreach band,0 2 4 6,$(call top_band_chain_args,$(band))) $(top_chain_args), \
 	    chain 0: )
 
-check-sim-cases: check-reset-x-case check-dividers-case check-gated-registers-case check-bench-reset-case \
+check-sim-cases: check-reset-x-case check-dividers-case check-gated-registers-case check-bench-reset-case check-bench-port-case \
     check-scan-case check-scan-top-case $(if $(filter-out 0,$(SCAN_BAND_TAIL)),check-scan-tail-case)
 
 # ---------------------------------------------------------------------------

@@ -366,6 +366,17 @@ the same on each), because of the run's stimulus (Kandy-DDC testbench,
 section 2.8). The check compares the verdicts and does not require a
 pass; since the stimulus was mended every run passes on both RTLs.
 
+The register port mends of commit 8a2b836 change the port's outputs on
+purpose: read data and the row command error are kept through rst_fs_n,
+and cfg_ack is held low while the port reset is asserted. The reference
+takes the same mends, written for its own RTL, from
+``tests/sim/identity_port.patch`` (``identity_port_ddc16.patch`` for the
+16-tap reference of section 10.3). Without them the reset_cfg traces of
+8a2b836 differ at 3,819 ns, where the reference answers the read cut by
+the run's one-cycle rst_cfg_n, and the cut_access traces differ in the
+reads across a rst_fs_n pulse (Kandy-DDC testbench, section 2.14).
+With them every run of both parts gives equal traces and verdicts.
+
 8 Release 2.1 checks
 ====================
 

@@ -7,9 +7,11 @@
 ifeq ($(PART),ddc16)
 GATE_DIR       := $(BUILD)/gates/$(TOP_NAME)
 GATE_REFERENCE ?= 63f8bba
+GATE_PORT_MEND := tests/sim/identity_port_ddc16.patch
 else
 GATE_DIR       := $(BUILD)/gates
 GATE_REFERENCE ?= 8f99232
+GATE_PORT_MEND := tests/sim/identity_port.patch
 endif
 GATE_ACTIVITY  := $(GATE_DIR)/activity.log
 GATE_TABLE     := doc/gate_table.rst
@@ -85,25 +87,37 @@ endif
 # for line. The verdict itself is compared, not required to pass: the
 # nco_carry run fails in the simulator on both RTLs (sign-off runs the
 # testbench in Verilator, where it passes).
+#
+# The register port mends of commit 8a2b836 change the port's cycles on
+# purpose, in reset_cfg and cut_access, so the reference takes them too,
+# written for its own RTL.
 GATE_REFERENCE_DIR := $(GATE_DIR)/reference
+
+# $(call gate_port_mend): the mends applied to the reference copy
+define gate_port_mend
+	@patch -s -d $(GATE_REFERENCE_DIR) -p1 --no-backup-if-mismatch < $(GATE_PORT_MEND) \
+	    || { echo "FAIL gate reference: $(GATE_PORT_MEND) does not apply to $(GATE_REFERENCE)"; exit 1; }
+endef
 
 ifeq ($(PART),ddc16)
 # The 16-tap reference is the patched copy that the reference commit's own
 # sources and patch sets give.
-$(GATE_REFERENCE_DIR)/rtl.stamp:
+$(GATE_REFERENCE_DIR)/rtl.stamp: $(GATE_PORT_MEND)
 	@rm -rf $(GATE_REFERENCE_DIR) && mkdir -p $(GATE_REFERENCE_DIR)
 	git archive $(GATE_REFERENCE) $(ECO_COPIED) eco | tar -x -C $(GATE_REFERENCE_DIR)
 	@for patch in $(DDC16_PATCHES); do \
 	    patch -s -d $(GATE_REFERENCE_DIR) -p1 --no-backup-if-mismatch < $(GATE_REFERENCE_DIR)/$$patch \
 	        || { echo "FAIL gate reference: $$patch of $(GATE_REFERENCE) does not apply"; exit 1; }; \
 	done
+	$(call gate_port_mend)
 	@for file in $(SIM_RTL_NAMES); do test -s $(GATE_REFERENCE_DIR)/$$file \
 	    || { echo "FAIL gate reference: no $$file at $(GATE_REFERENCE)"; exit 1; }; done
 	@touch $@
 else
-$(GATE_REFERENCE_DIR)/rtl.stamp:
+$(GATE_REFERENCE_DIR)/rtl.stamp: $(GATE_PORT_MEND)
 	@rm -rf $(GATE_REFERENCE_DIR) && mkdir -p $(GATE_REFERENCE_DIR)
 	git archive $(GATE_REFERENCE) rtl | tar -x -C $(GATE_REFERENCE_DIR)
+	$(call gate_port_mend)
 	@touch $@
 endif
 

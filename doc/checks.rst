@@ -34,16 +34,16 @@ Target                 Runs
 ``check-sim-rtl``      both RTL checks and ``check-bench-reset``
 ``check-scan``         ``scan_shift_tb`` on the placed and the routed band
                        netlist, ``scan_shift_top_tb`` on the placed top
-``check-sim-cases``    the eleven bad inputs, each as an expected failure
-                       (thirteen on the 16-tap part, section 10.2)
+``check-sim-cases``    the fourteen bad inputs, each as an expected failure
+                       (sixteen on the 16-tap part, section 10.2)
 ``check-sim``          all of the above
 =====================  =======================================================
 
 The RTL checks need no flow output. The scan checks read the netlists and
 chain reports under ``build/``, which make builds first, and fail when one
 is missing. Section 10 gives what each check reads for each part. The
-testbench run and its bad input are described in the Kandy-DDC testbench
-document, section 4.
+testbench runs and their bad inputs are described in the Kandy-DDC
+testbench document, section 4.
 
 2 Four-state reset
 ==================
@@ -571,7 +571,7 @@ Target                                     ``PART=ddc``                         
 =========================================  ========================================  =========================================
 ``check-sim-rtl``, ``check-bench-nco``     as in sections 2 to 4                     the same on the 16-tap RTL and bench
 ``check-scan``                             placed and routed band, placed top        the same, band tails included
-``check-sim-cases``                        eleven bad inputs                         the same eleven, ``gate_if_signal`` and
+``check-sim-cases``                        fourteen bad inputs                       the same fourteen, ``gate_if_signal`` and
                                                                                      ``tail_cut``
 ``gate-activity``, ``gate-identity``       as in section 7                           the same, reference 63f8bba
 and their cases

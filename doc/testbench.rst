@@ -63,11 +63,14 @@ Run                 Checks
                     configuration kept, an access in the first clk_cfg cycle after the
                     release acknowledged no sooner than 32 clk_cfg cycles later with its own
                     data; a one-cycle rst_cfg_n during a read, followed by a read of another
-                    register that must return that register's value
+                    register that must return that register's value; a read, a write, a row
+                    write and a held read cut by a rst_cfg_n of two cycles, with no cfg_ack
+                    inside the drain (section 2.14)
 +test=cut_access    LANE_SEL write cut by rst_fs_n (cfg_err = 1, reset value afterwards and
                     ten frames later); staging reachable and other accesses refused while the
                     sample side is in reset; row writes cut by rst_cfg_n and by rst_fs_n, one
-                    and several cycles into the command, each row afterwards old or new
+                    and several cycles into the command, each row afterwards old or new;
+                    reads and row commands across a 3.7 ns rst_fs_n pulse (section 2.14)
 +test=run_set       Start and stop of two bands, restarts, a SET change on a running band;
                     every output from one set, start and stop frames against the RUN writes
                     (section 2.6); after a reset, the requantizer near its threshold
@@ -601,6 +604,108 @@ judged 62 STATUS reads before the reset (41 to read QRAIL = 0, 19 to
 read 1 and 2 either) and 6 after it (5 and 1). The hand mutants of
 section 2.12 were run again on it, with the results given there.
 
+2.14 Accesses cut by a reset
+----------------------------
+
+The cut_access and reset_cfg runs end with single accesses that a reset
+meets at a set time after the take, the clk_cfg edge at which the port
+takes the request (Kandy-DDC interface, section 3.3). Each case is one
+call of a task in a loop over the times.
+
+In cut_access, rst_fs_n is low for 3.7 ns, which the sample side
+stretches to a full reset (specification, section 4.1). A word that the
+clk_cfg side takes with an acknowledge must not change while that
+acknowledge can still be seen there, so every access must end as the
+following table gives. The register is written before each read, rows
+135 and 136 of band E6 are written with the band stopped before the row
+commands, and RUN = 0x8 is written before each command. After each case
+the bench waits for the sample side to accept an access again.
+
+=====================================  ======================  ==========================================
+Access                                 Pulse after the take    Accepted endings
+=====================================  ======================  ==========================================
+Read of LANE_SEL holding 0x1B and of   0.3 to 30.1 ns, 32      cfg_err = 1 with cfg_rdata = 0, or
+QTHR_INIT of band E6 holding 0x6A67,   falls 0.96 ns apart     cfg_err = 0 with the written value
+in turn
+Row write of row 135 of band E6        4.75 to 12.25 ns, 6     cfg_err = 1 with the row old or new, or
+(COEF_CMD = 0x00010387), new row in    falls 1.5 ns apart      cfg_err = 0 with the new row
+the staging words
+Row read of row 135 of band E6, row    4.0 to 11.5 ns, 6       cfg_err = 1 with the staging words holding
+136 read back just before              falls 1.5 ns apart      row 135 or 136, or cfg_err = 0 with row 135
+=====================================  ======================  ==========================================
+
+In reset_cfg, rst_cfg_n falls after the take and is sampled low at two
+clk_cfg edges, the minimum width, and rises 1.3 ns after the second. The
+master, which rst_cfg_n does not reset, lowers cfg_req at the fall and
+raises a read of QTHR_INIT of band L5 (0x33333) 2.3 ns after the release,
+inside the 4.0 ns input budget. QTHR_INIT of band L1 holds 0x11111. The
+next answer must come no sooner than 32 clk_cfg cycles after the release,
+when the drain of the interface, section 5, has ended, and must carry the
+data of the request then pending. The cases are given in the following
+table.
+
+======================================  =======================  ==========================================
+Cut access                              Falls after the take     Answer required
+======================================  =======================  ==========================================
+Read of QTHR_INIT of band L1            10.5, 12.5, 14.5,        read of band L5 with cfg_err = 0 and
+                                        16.5 ns                  0x00033333
+Write of QSTEP of band L1               12.5, 16.5, 20.5,        the same
+                                        24.5 ns
+Row write of row 202 of band L1         12.5, 16.5, 20.5,        the same
+(stopped)                               24.5 ns
+Read of QTHR_INIT of band L1 with       10.5, 12.5, 14.5,        the same read with cfg_err = 0 and
+cfg_req kept high through the reset     16.5 ns                  0x00011111
+======================================  =======================  ==========================================
+
+Both runs were made in the four-state simulator (seed 1) on the RTL of
+commit 8a2b836 and on the same RTL with ``reg_bridge.sv``,
+``coef_access.sv`` and ``reg_port.sv`` of commit b712c78, whose port has
+the faults that 8a2b836 mends. The outcomes are given in the following
+table.
+
+==========================  ==========================================  =============================================
+Cases                       RTL of 8a2b836                              Port of b712c78
+==========================  ==========================================  =============================================
+32 reads across rst_fs_n    pass, 9 refused, 23 with the value          19 fail, falls 8.9 to 26.2 ns, each with
+                                                                        cfg_err = 0 and 0x00000000
+12 row commands across      pass, all 12 refused with the row and       5 fail, cfg_err = 0 on row writes at 7.75,
+rst_fs_n                    the staging words unchanged                 9.25 and 12.25 ns with the old row, and on
+                                                                        row reads at 8.5 and 10.0 ns with row 136
+16 accesses cut by          pass                                        7 fail, cfg_ack one clk_cfg cycle after the
+rst_cfg_n                                                               release: reads at 10.5 and 16.5 ns, held
+                                                                        reads at 10.5 and 12.5 ns, the write at
+                                                                        16.5 ns, row writes at 20.5 and 24.5 ns
+==========================  ==========================================  =============================================
+
+The first failure of each kind on the port of b712c78 was::
+
+  BENCH FAIL: 7483.217 ns read of 0x1c7 with rst_fs_n falling 8.9 ns after its take: cfg_err = 0 with 0x00000000, expected 0x00006a67
+  BENCH FAIL: 17233.217 ns row write of band E6 with rst_fs_n falling 7.8 ns after its take: cfg_err = 0, row 280daae5fab8d00a621f180bd62fda09, expected fd57a6e29dca713dc85f27fde6cf3211
+  BENCH FAIL: 17813.217 ns row read of band E6 with rst_fs_n falling 8.5 ns after its take: cfg_err = 0, staging words f5fc215da958b29857552b08cbe274fa, expected 280daae5fab8d00a621f180bd62fda09
+  BENCH FAIL: 4663.217 ns read cut by a two-cycle rst_cfg_n 10.5 ns after its take: cfg_ack 1 clk_cfg cycles after the release, inside the drain, with cfg_err = 0 and 0x00011111
+
+The same runs pass on the ddc16 and QRAIL copies of the sources, with
+the same counts of refused accesses. In sign-off's bench check (Verilator
+5.046, ``--only bench -j 2``) with the testbench of commit 93b7d7d, all
+twelve runs passed in each configuration. The same check with the
+testbench of 8a2b836 was run on the same day for comparison. The item
+times that sign-off prints and the C++ build, from the start of the
+compiler to the first run, are given in the following table.
+
+===============  ===========  ===========  ================  ===============  =====================
+Configuration    Item before  Item now     C++ build before  C++ build now    cut_access, reset_cfg
+===============  ===========  ===========  ================  ===============  =====================
+ddc_top          133 s        145 s        105 s             109 s            0.52 s, 0.32 s
+ddc_top-qrail    300 s        327 s        239 s             263 s            0.71 s, 0.38 s
+ddc16_top        323 s        335 s        243 s             267 s            0.50 s, 0.31 s
+===============  ===========  ===========  ================  ===============  =====================
+
+The last column gives the Verilator wall times of the two runs, against
+0.14 s and 0.15 s before on ddc_top. cut_access now ends at 21 us of simulated time
+(20 us on ddc16) and reset_cfg at 12 us (11 us), against 5 us and 4 us.
+The machine was shared with other runs, so the differences in build time
+are rough.
+
 3 Figure
 ========
 
@@ -763,6 +868,31 @@ SRAM model ORs each write into the old row, so a row that starts unknown
 stays unknown, and the target reads a copy that stores the written word.
 With that copy all ten runs pass in four states, run outside make.
 
+The checks of section 2.14 have three kept bad inputs, each of which puts
+one fault of the port of commit b712c78 back into a copy of ``rtl/``. They
+are given in the following table. ``make check-bench-port-case`` first
+runs cut_access and reset_cfg on the RTL, which must pass, and then the
+run of each case in the four-state simulator. The simulator exits with 0
+after a failed bench run, so a case passes only when the run ends with the
+bench's error count and a failure line of the check it was written for.
+The target is part of ``check-sim-cases``, of ``make test`` and of the
+16-tap part's simulation checks.
+
+===============================  ==========================================  ============  ==================
+Patch in ``tests/cases``         Fault                                       Run           Outcome
+===============================  ==========================================  ============  ==================
+``sim_read_data_reset``          read_data cleared by sample_reset           cut_access    19 errors
+                                 (``reg_bridge.sv``)
+``sim_access_error_reset``       access_error cleared by divided_reset       cut_access    5 errors
+                                 (``coef_access.sv``)
+``sim_ack_in_port_reset``        cfg_ack driven straight from its register   reset_cfg     7 errors
+                                 (``reg_port.sv``)
+===============================  ==========================================  ============  ==================
+
+Each case gave the failure lines of its fault given in section 2.14, and
+the same counts on the 16-tap part (``make PART=ddc16
+check-bench-port-case``).
+
 The model itself was compared once, outside the bench, with a direct
 implementation of the formulas of sections 5.2 to 5.8 (including the
 polyphase sum over g[j] rather than rows) on 640 random pairs with
@@ -883,6 +1013,15 @@ specification states:
 * cfg_err on a row write cut by rst_fs_n whose acknowledge arrives within
   three clk_cfg cycles of the pin falling, before the reset status can
   reach the port; such a write must have stored the new row.
+* The cuts of section 2.14 at other phases of clk_fs against clk_cfg.
+  Each fall time is run once, at the phase that the run reaches there,
+  and the pass on the RTL rests on those phases. No row command of
+  cut_access ended with cfg_err = 0, so that ending has been checked only
+  on the faulty port.
+* The row that a row write cut by the two-cycle rst_cfg_n leaves, and
+  the value of the write to QSTEP cut in the same way. The reset_cfg
+  cases judge the next answer alone. Rows after longer rst_cfg_n pulses
+  are read back in cut_access.
 * CMD_STAT pending bits, which clear within a frame and cannot be seen
   through the register port; the value read after reset only.
 * A STATUS.slip clear that meets a new slip, reads of the write-only CMD

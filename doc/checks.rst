@@ -34,16 +34,16 @@ Target                 Runs
 ``check-sim-rtl``      both RTL checks and ``check-bench-reset``
 ``check-scan``         ``scan_shift_tb`` on the placed and the routed band
                        netlist, ``scan_shift_top_tb`` on the placed top
-``check-sim-cases``    the eleven bad inputs, each as an expected failure
-                       (thirteen on the 16-tap part, section 10.2)
+``check-sim-cases``    the fourteen bad inputs, each as an expected failure
+                       (sixteen on the 16-tap part, section 10.2)
 ``check-sim``          all of the above
 =====================  =======================================================
 
 The RTL checks need no flow output. The scan checks read the netlists and
 chain reports under ``build/``, which make builds first, and fail when one
 is missing. Section 10 gives what each check reads for each part. The
-testbench run and its bad input are described in the Kandy-DDC testbench
-document, section 4.
+testbench runs and their bad inputs are described in the Kandy-DDC
+testbench document, section 4.
 
 2 Four-state reset
 ==================
@@ -366,6 +366,17 @@ the same on each), because of the run's stimulus (Kandy-DDC testbench,
 section 2.8). The check compares the verdicts and does not require a
 pass; since the stimulus was mended every run passes on both RTLs.
 
+The register port mends of commit 8a2b836 change the port's outputs on
+purpose: read data and the row command error are kept through rst_fs_n,
+and cfg_ack is held low while the port reset is asserted. The reference
+takes the same mends, written for its own RTL, from
+``tests/sim/identity_port.patch`` (``identity_port_ddc16.patch`` for the
+16-tap reference of section 10.3). Without them the reset_cfg traces of
+8a2b836 differ at 3,819 ns, where the reference answers the read cut by
+the run's one-cycle rst_cfg_n, and the cut_access traces differ in the
+reads across a rst_fs_n pulse (Kandy-DDC testbench, section 2.14).
+With them every run of both parts gives equal traces and verdicts.
+
 8 Release 2.1 checks
 ====================
 
@@ -560,7 +571,7 @@ Target                                     ``PART=ddc``                         
 =========================================  ========================================  =========================================
 ``check-sim-rtl``, ``check-bench-nco``     as in sections 2 to 4                     the same on the 16-tap RTL and bench
 ``check-scan``                             placed and routed band, placed top        the same, band tails included
-``check-sim-cases``                        eleven bad inputs                         the same eleven, ``gate_if_signal`` and
+``check-sim-cases``                        fourteen bad inputs                       the same fourteen, ``gate_if_signal`` and
                                                                                      ``tail_cut``
 ``gate-activity``, ``gate-identity``       as in section 7                           the same, reference 63f8bba
 and their cases

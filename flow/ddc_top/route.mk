@@ -73,12 +73,10 @@ top_skew_env = \
 # Routing. The 16-tap strip is 64.8 um high against 95.0 um, and its west
 # end takes the 24 west pins, the ADC delay chains and the clk_fs trunk's
 # start beside an SRAM half as tall: at 0.25 the global route after the
-# port buffers ran one track over on one gcell edge there (run T21g).
-ifeq ($(PART),ddc16)
+# port buffers ran one track over on one gcell edge there (run T21g). The
+# 2.x top at 0.25 ran one track over in the middle of its strip once the
+# wide gates were cloned, on an edge crossed by their clock nets (run T22a).
 TOP_ROUTE_ADJUSTMENT := 0.20
-else
-TOP_ROUTE_ADJUSTMENT := 0.25
-endif
 top_grt_env = ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT)
 
 # A stage follows its script, the shared ones, the stage before and the

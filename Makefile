@@ -439,7 +439,7 @@ all: band band-floorplan-check band-equiv band-final band-views-routed band-pict
 SIGNOFF_CHECKS := signoff-band signoff-top flat-timing clock-report flat-timing-cases clock-report-cases check-sim \
     vt-share band-spares-check-final ddc_top-spares-check-final ddc_top-route-case
 ifeq ($(PART),ddc16)
-SIGNOFF_PART := handoff
+SIGNOFF_PART := ddc16-release-sums handoff
 else
 SIGNOFF_PART := spare-list gate-measured gate-measured-case $(ECO_SIGNOFF_TARGETS) handoff
 SIGNOFF_DERIVATIVE := ddc16-signoff

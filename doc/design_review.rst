@@ -372,7 +372,7 @@ given in the following table; their numbers are this review's own.
    * - R1
      - high
      - One ICGx1 in RVT driving a whole register group fails slew, capacitance and skew: a 32-bit word is 14.4 fF of clock pins, on which ICGx1_R rises in about 130 ps at TT against 60 ps allowed; the AGC histogram and the coefficient read hold exceed the gate's 46 fF; gated branches of 8 and 32 bits differ by about 90 ps at SS, against 18.9 ps left of the 100 ps across the levels.
-     - No gate drives more than 24 clock pins (larger groups split in the RTL on one enable); the flow gives every gate of a clock one SLVT cell by the clock's largest branch (ICGx3 up to 12 pins, ICGx5 up to 24), places it at its registers' centroid, takes out any tree buffer under it, and taps it anew where its registers stray from the free mean (specification, sections 16.1 and 16.5).
+     - No gate drives more than 24 clock pins (larger groups split in the RTL on one enable); the flow gives every gate of a clock one SLVT cell by the clock's largest branch (ICGx3 up to 12 pins, ICGx5 up to 24), clones a top gate whose registers span more than 40 um, places each gate at its registers' centroid, takes out any tree buffer under it, and taps it anew where its registers stray from the free mean (specification, sections 16.1 and 16.5).
      - The clocks and electrical checks of ddc_band and ddc_top; the clock report with gated and free sinks apart.
      - passed: the clocks and electrical checks of ddc_band and ddc_top pass on runs B23 and T19 (clock pin slew at most 26.1 ps band and 54.5 ps top at TT against 60 ps); gates of 8 to 24 pins as ICGx5 SLVT, every gate driving its registers directly; in the clock report at SS the gated and free means lie within 1 to 5 ps of each other in every domain and level, every skew within a level is met (at most 68.3 ps), and across the levels clk_fs spreads 94.9 ps and clk_q 91.8 ps at SS against 100 ps (release 2.0 record); the release candidate T18 had missed clk_fs across the levels at 104.1 ps, from band L1's pin, which the top's balance now sizes over whole delay chains
    * - R2

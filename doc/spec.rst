@@ -912,6 +912,15 @@ are SLVT like the tree's buffers, so that gated and free branches keep
 their relation from SS to FF. Repair never resizes a gate, as ICG cells
 are not in its cell list.
 
+At the top, a gate whose registers span more than ``CLOCK_GATE_SPAN``
+(40 um) along the longer side of their bounding box at placement is
+cloned first, one copy for every 40 um or part of it. The copies share
+the gate's clock, enable and test enable, take its name with the suffix
+``_copyN``, and each drives one run of the registers along that side. The
+bus launch registers stand between the register bridge and their band's
+pins, and one gate over such a span gave its clock pins more slew than
+the 60 ps limit allows.
+
 The tree builder takes each gate as a sink of its clock's tree and builds
 a small tree under it; it taps the gate earlier by the delay of that
 tree, and it may hang a buffer under the gate. After the tree, each

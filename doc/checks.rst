@@ -707,7 +707,33 @@ same lines and wrote the same generated lists and traces, apart from line
 numbers of the benches in the logs. The 2.x scan checks were not run,
 because no 2.x layout was built in this build folder.
 
-11 Not checked
+11 Flat timing and the clock report
+===================================
+
+``flat-timing`` reads both levels' netlists and extractions in one
+session for each of SS and FF in func and shift, and reports the worst
+slack by capture clock, by crossing between clocks or levels, over each
+band exception and at the ADC pins. The run fails on an unconstrained
+endpoint other than the forwarded clocks, on any negative setup or hold
+slack among those it reports, and on ADC pins that no path times.
+``clock-report`` reports insertion and skew by domain and level at SS,
+TT and FF and fails on a missed limit. Both run in ``make signoff``
+beside their bad inputs, which are given in the following table.
+
+===========================  ===================================================  ==========================
+Target                       Bad input                                            Expected message
+===========================  ===================================================  ==========================
+``flat-timing-cases``        a missing top SPEF                                   cannot read
+\                            clk_cfg deleted (``flat_unclocked.tcl``)             unconstrained endpoints
+\                            1,000 ps of clk_fs setup uncertainty at SS in func   misses in func SS
+                             (``flat_setup_miss.tcl``)
+\                            500 ps of clk_fs hold uncertainty at FF in shift     misses in shift FF
+                             (``flat_hold_miss.tcl``)
+``clock-report-cases``       a slow trunk, a late capture, a late clk_cfg tree,   limits missed, miss, and
+                             clk_cfg deleted, test_mode free, a missing netlist   the reason of each
+===========================  ===================================================  ==========================
+
+12 Not checked
 ==============
 
 The following were not run or not judged:

@@ -109,8 +109,30 @@ the slew limit are the bus word registers of band E6 behind their
 register clock gate, which stand spread along the band's span; no fix
 was tried. The own checks of the same make passed.
 
-5 Not checked
+5 Top T24
+=========
+
+T24 is the ddc16 top with the register port mends (register port mends
+record) and the top flow's gate cloning: a register clock gate whose
+registers span more than 40 um at placement is cloned along the span
+(Kandy-DDC specification, section 16.5). At placement three gates of
+T24 spanned more than 40 um (the AGC histogram gate 2 at 42.9 um, band
+L1's bus address and low data gate at 70.2 um and the divided lane copy
+gate at 66.7 um), and each got one copy. Clock pin slew at TT fell from
+71.1 ps to 43.8 ps, the worst now ``u_agc_wideband.histogram[51]``.
+
+The clock report at SS misses on T24, where T21 passed: clk_fs spreads
+105.5 ps across the levels (T21 82.8 ps), clk_q 103.8 ps (T21 83.4 ps),
+and the top's clk_q spreads 83.4 ps within the level against 80 ps. TT
+and FF pass. The tree builder built the top's clk_q tree deeper than for
+the RTL before the mends, as for T22 (register port mends record), and
+the balance stage cannot bring both divided and sample clocks within
+100 ps.
+
+SIGNOFF_T24
+
+6 Not checked
 =============
 
-The release run, which builds 2.0, 2.1 and ddc16 together from a clean
-checkout, has not run.
+The clock report's misses on T24 are not mended, so release 3.0 is not
+complete.

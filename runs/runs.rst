@@ -75,6 +75,9 @@ B24   band   d0b0fb6  ECO        +20.5 / 0       +66.7 / 0       +8.0 / 0       
 T20   top    d0b0fb6  none       +77.6 / 0       none            +17.7 / 0       +10.4 / 0       0         1,254.7  0
 B25   band   410807e  route      +35.0 / 0       +196.7 / 0      +28.1 / 0       +2.9 / 0        0         1,633.4  0
 T21   top    410807e  route      +64.0 / 0       none            +25.0 / 0       +8.1 / 0        0         n/r      0
+T22   top    852808a  route      +82.4 / 0       none            +58.5 / 0       +14.4 / 0       0         n/r      0
+T23   top    852808a  none       +82.4 / 0       none            +58.5 / 0       +14.4 / 0       0         n/r      0
+T24   top    852808a  route      +82.3 / 0       none            +45.0 / 0       +14.2 / 0       0         n/r      0
 ====  =====  =======  =========  ==============  ==============  ==============  ==============  ========  =======  ===
 
 Setup figures are WNS / TNS per clock, hold is the worst clock's WNS /
@@ -257,3 +260,13 @@ from its RTL with ``PART=ddc16``. Their rows give the flow's timing of
 is sign-off's. T21 has no sign-off run. The record is the ddc16 layout
 record, and the trial runs T21a to T21g are given in the Kandy-DDC
 floorplan, section 9.2.
+
+Runs T22 to T24 are the tops with the register port mends, on the
+unchanged bands: T22 is ddc_top on B23 (the 2.0 configuration), T23 is
+T22 streamed with B24 and judged on its views (2.1), and T24 is
+ddc16_top on B25. Their rows give ``6_final`` before the power recovery,
+from the ``make signoff`` of a clean checkout at 852808a, whose DEFs
+equal those of the first builds at b04b45a (T22) and 047132c (T24). Run
+T22a at 047132c stopped at global route, one track over on one gcell
+edge at a layer adjustment of 0.25. The record is the register port
+mends record.

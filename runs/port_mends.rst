@@ -1,0 +1,119 @@
+.. ===========================================================================
+.. port_mends.rst : register port mends and the tops that carry them
+.. ===========================================================================
+
+=============================
+Kandy-DDC register port mends
+=============================
+
+1 Faults
+========
+
+Three faults of the register port were found at the ports of ddc_top of
+releases 2.0 and 2.1 and of ddc16_top, together with one own sign-off
+check that could not fail. All change the top's RTL or a check of the
+laid-out tops, so they went into one new run of each top.
+
+Read data and the row command error were cleared by rst_fs_n while their
+acknowledge crossed to clk_cfg. In ``reg_bridge`` the read data had a
+reset on ``sample_reset`` with its gates open in reset, and in
+``coef_access`` the refusal flag ``access_error`` was cleared by
+``divided_reset``. The clk_cfg side takes the error from the reset
+status through a synchronizer of its own, which was still low at the
+edge that took the acknowledge, so a read ended with cfg_err = 0 and the
+cleared word, and a refused row command ended with cfg_err = 0, was
+recorded in COEF_CMD, and a refused row read loaded the staging words
+with the row read before it. Both registers lost their reset (8a2b836):
+the read data loads only at a read, the refusal flag only when a command
+is taken, and both stay as they are while the acknowledge crosses.
+
+An access cut by an rst_cfg_n of the minimum two cycles could be
+answered at the first clk_cfg edge after the release. The port's reset
+comes two edges after the pin falls, so the port ran on for those edges,
+registered the cut access's acknowledge, and showed it to the master at
+the next edge, where the master had already raised its next request.
+cfg_ack is now the registered acknowledge held low while the port reset
+is asserted (8a2b836), so the acknowledge registered in those two edges
+never reaches the pin, and the drain then holds the next access.
+
+The flat timing check printed its slacks and failed only on
+unconstrained endpoints, so it passed whatever the slack (run T3 had a
+flat hold slack of -91.3 ps at SS at the ADC capture registers and
+passed). It now fails on any negative setup or hold slack that it
+reports, by clock, crossing, band exception or ADC pin, and on ADC pins
+that no path times, in each of the four runs (SS and FF, func and
+shift). Two bad inputs, a setup miss at SS in func and a hold miss at FF
+in shift, join the others, and ``make signoff`` runs them and the clock
+report's bad inputs (9c190d2).
+
+2 Testbench
+===========
+
+The testbench's cut_access run reads LANE_SEL and QTHR_INIT of band E6
+32 times with a 3.7 ns rst_fs_n pulse falling 0.3 to 30.1 ns after the
+clk_cfg edge that takes the read, and sends 12 row writes and reads to
+the running band with the pulse 4.0 to 12.25 ns after the take, reading
+the row or the staging words back. The reset_cfg run cuts a read, a
+write, a row write and a read held through the reset with a two-cycle
+rst_cfg_n at four times each and requires the next answer at least 32
+cycles after the release with its own data (Kandy-DDC testbench,
+section 2.14). On the port of b712c78 the following failed.
+
+======================  ========  ==============================================
+Case                    Failures  Falls after the take
+======================  ========  ==============================================
+Reads across rst_fs_n   19 of 32  8.9 to 26.2 ns, each cfg_err = 0 with 0
+Row commands            5 of 12   writes at 7.75, 9.25, 12.25 ns, reads at 8.5,
+                                  10.0 ns
+Two-cycle rst_cfg_n     7 of 16   reads at 10.5, 16.5 ns, held reads at 10.5,
+                                  12.5 ns, a write at 16.5 ns, row writes at
+                                  20.5, 24.5 ns
+======================  ========  ==============================================
+
+A typical line was ``read of 0x1c7 with rst_fs_n falling 8.9 ns after
+its take: cfg_err = 0 with 0x00000000, expected 0x00006a67``. On the
+mended port all runs pass in the three configurations; 9 of the 32 reads
+are refused and 23 return the value, and all 12 row commands are
+refused. Each fault is kept as a bad input (``sim_read_data_reset``,
+``sim_access_error_reset``, ``sim_ack_in_port_reset``), which ``make
+check-bench-port-case`` must see refused with 19, 5 and 7 errors.
+
+3 Layouts
+=========
+
+The new tops were run from synthesis on the unchanged bands. Their flow
+has two other changes. A register clock gate whose registers span more
+than 40 um at placement is cloned along the span before the tree
+(specification, section 16.5): in T21 the gate of band E6's bus address
+and low data words drove 22 clock pins spread over 141 um, which gave
+71.1 ps of slew at TT against 60. The top's global route adjustment is
+0.20 for both parts: the first 2.x run, T22a at 047132c, cloned 11
+gates (the AGC histogram's, two bus launch gates and the divided lane
+copy) and ran one track over at 0.25 on one gcell edge in the middle of
+its strip, which the clones' clock nets cross.
+
+===========  ==================================  =============================
+Run          Configuration                       Carries the mends
+===========  ==================================  =============================
+T22          ddc_top on B23 (2.0)                yes
+T23          T22 streamed with B24 (2.1)         yes
+T24          ddc16_top on B25 (3.0)              yes
+T19, T20     2.0 and 2.1 as released             no (built at b712c78 and
+                                                 earlier)
+T21          ddc16 first build                   no
+===========  ==================================  =============================
+
+FIGURES
+
+4 Not checked
+=============
+
+Each fall time of the bench runs once, at one phase of the clocks. No
+row command ended with cfg_err = 0 on the mended port, so that ending
+was seen only on the faulty one. Some cuts of the faulty port are not
+caught (reads at 12.5 and 14.5 ns, writes at 12.5, 20.5 and 24.5 ns),
+though every kind of cut is caught at least once. After a two-cycle
+rst_cfg_n the row written and the register written are not read back;
+only the next answer is judged. An rst_cfg_n sampled low at only one
+edge, which a pulse of two cycles can give when both of its edges meet
+the sampling edge, is not covered by the port's hold on cfg_ack.

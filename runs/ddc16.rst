@@ -129,7 +129,16 @@ the RTL before the mends, as for T22 (register port mends record), and
 the balance stage cannot bring both divided and sample clocks within
 100 ps.
 
-SIGNOFF_T24
+The ``make -k -j3 signoff`` of a clean checkout at 852808a rebuilt B25
+and T24 with the sums of their first builds and ended as follows.
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc16_band: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ddc16_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own clock report of the same make failed at SS as above; its other
+own checks passed.
 
 6 Not checked
 =============

@@ -103,7 +103,37 @@ T19, T20     2.0 and 2.1 as released             no (built at b712c78 and
 T21          ddc16 first build                   no
 ===========  ==================================  =============================
 
-FIGURES
+The sign-off figures of the new tops against those of the tops before
+the mends are given in the following table, from the ``make -k -j3
+signoff`` of a clean checkout at 852808a (T22, T24), the release 2.0
+record (T19) and the clean ddc16 build at 38aad5f (T21). Skew across
+the levels is the own clock report at SS.
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             T19         T22         T21         T24
+=================================  ==========  ==========  ==========  ==========
+Setup, func, SS                    +21.9 ps    +26.8 ps    +20.9 ps    +25.8 ps
+Hold, func and shift, FF           +12.2,      +12.9,      +8.0,       +11.5,
+                                   +12.2 ps    +9.7 ps     +4.1 ps     +11.9 ps
+Clock pin slew, TT (60 ps)         54.5 ps     36.6 ps     71.1 ps     43.8 ps
+Static drop                        0.89%       0.84%       1.21%       1.21%
+Top's own cells, SS                2.110 mW    2.185 mW    1.935 mW    1.968 mW
+Skew across the levels, clk_fs     94.9 ps     117.7 ps    82.8 ps     105.5 ps
+Skew across the levels, clk_q      91.8 ps     114.2 ps    83.4 ps     103.8 ps
+Top clk_q skew in the level        62.3 ps     56.0 ps     32.5 ps     83.4 ps
+Sign-off                           PASS (29)   PASS (29)   FAIL        PASS (29)
+=================================  ==========  ==========  ==========  ==========
+
+Sign-off of both new tops passes, and the own clock report fails at SS
+on both (and on T23). With the mended RTL the tree builder built the
+top's clk_q tree five to six levels deep at 188 to 196 ps from the clock
+mux; the same flow on the RTL of b712c78, run again to the tree stage
+on B23, built three to four levels at 112 to 129 ps. At the divider's
+earliest allowed tap the top's clk_q registers then come 58 ps after the
+bands' (0.5 ps at b712c78), and the balance stage moves the band pins to
+222 ps at SS, between what clk_fs and clk_q want, and meets neither.
+The tree builder's -useful_skew 0 and -no_tree_balance left the tree as
+it was. This stays open.
 
 4 Not checked
 =============

@@ -75,9 +75,9 @@ B24   band   d0b0fb6  ECO        +20.5 / 0       +66.7 / 0       +8.0 / 0       
 T20   top    d0b0fb6  none       +77.6 / 0       none            +17.7 / 0       +10.4 / 0       0         1,254.7  0
 B25   band   410807e  route      +35.0 / 0       +196.7 / 0      +28.1 / 0       +2.9 / 0        0         1,633.4  0
 T21   top    410807e  route      +64.0 / 0       none            +25.0 / 0       +8.1 / 0        0         n/r      0
-T22   top    852808a  route      +82.4 / 0       none            +58.5 / 0       +14.4 / 0       0         n/r      0
+T22   top    852808a  route      +82.4 / 0       none            +58.5 / 0       +14.4 / 0       0         1,279.8  0
 T23   top    852808a  none       +82.4 / 0       none            +58.5 / 0       +14.4 / 0       0         n/r      0
-T24   top    852808a  route      +82.3 / 0       none            +45.0 / 0       +14.2 / 0       0         n/r      0
+T24   top    852808a  route      +82.3 / 0       none            +45.0 / 0       +14.2 / 0       0         1,097.8  0
 ====  =====  =======  =========  ==============  ==============  ==============  ==============  ========  =======  ===
 
 Setup figures are WNS / TNS per clock, hold is the worst clock's WNS /

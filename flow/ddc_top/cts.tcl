@@ -160,6 +160,137 @@ clock_tree_synthesis \
     -sink_clustering_size [env_setting CLOCK_CLUSTER_SIZE] \
     -max_skew [env_setting CLOCK_MAX_SKEW]
 detailed_placement
+
+# ---------------------------------------------------------------------------
+# Top clk_q tree
+# ---------------------------------------------------------------------------
+
+# The tree builder balanced the top clk_q tree's free registers against
+# its gated ones with levels of its own: 5 to 6 buffers deep and 188 to
+# 196 ps from the clk_q mux at SS (run T22), where a tree of 3 to 4 levels
+# took 112 to 129 ps (run T19). The divider, held within DIVIDER_LEAD of
+# the latest top clk_fs register, then clocked the top clk_q registers
+# 58 ps after the bands' own, and the clock report missed the skew across
+# the levels. The builder's clk_q tree is replaced by one of three levels:
+# a root buffer beside the mux, a relay for each group of sinks (groups
+# part where the sinks leave a gap of more than Q_TREE_GAP um along the
+# strip) and leaf buffers over clusters of at most CLOCK_CLUSTER_SIZE
+# sinks, split in halves along the longer side. The gates' own delay is
+# balanced after, when they are tapped anew.
+
+# Sinks of a split, each as {iterm x y}, shared out into k clusters
+proc split_sinks {points k} {
+    if {$k <= 1 || [llength $points] <= 1} { return [list $points] }
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {$k / 2}]
+    set first [expr {int(round(double([llength $points]) * $half / $k))}]
+    return [concat [split_sinks [lrange $points 0 [expr {$first - 1}]] $half] \
+                   [split_sinks [lrange $points $first end] [expr {$k - $half}]]]
+}
+
+# Sinks in groups along x, parted at each gap wider than gap_um
+proc sink_groups {points gap_um} {
+    set gap [expr {$gap_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set groups {}
+    set group {}
+    set last ""
+    foreach point [lsort -integer -index 1 $points] {
+        if {$last ne "" && [lindex $point 1] - $last > $gap} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $point
+        set last [lindex $point 1]
+    }
+    lappend groups $group
+    return $groups
+}
+
+proc centroid {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 1]}]
+        set y [expr {$y + [lindex $point 2]}]
+    }
+    return [list [expr {int($x / [llength $points])}] [expr {int($y / [llength $points])}]]
+}
+
+# A placed clock buffer on input_net, driving a new clock net of its own name
+proc tree_buffer {name master xy input_net} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    $buffer setLocation {*}$xy
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input_net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [output_iterm $buffer] connect $net
+    return $net
+}
+
+proc rebuild_q_tree {root_net} {
+    set block [ord::get_db_block]
+    set sinks {}
+    set buffers {}
+    set queue [list $root_net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_clock_buffer $inst]} {
+                lappend buffers $inst
+                lappend queue [[output_iterm $inst] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach iterm $sinks { $iterm disconnect }
+    foreach buffer $buffers {
+        set below [[output_iterm $buffer] getNet]
+        lassign [buffer_ports $buffer] in out
+        $in disconnect
+        $out disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $below
+    }
+    set points {}
+    foreach iterm $sinks {
+        set box [[$iterm getInst] getBBox]
+        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set root [env_setting CLOCK_ROOT_BUFFER]
+    set dbu [$block getDbUnitsPerMicron]
+    set top [tree_buffer q_tree_root $root [[[$root_net getFirstOutput] getInst] getLocation] $root_net]
+    set group_index 0
+    foreach group [sink_groups $points [env_setting Q_TREE_GAP]] {
+        set clusters [split_sinks $group [expr {int(ceil([llength $group] / double([env_setting CLOCK_CLUSTER_SIZE])))}]]
+        set leaves [lmap cluster $clusters { list "" {*}[centroid $cluster] }]
+        set relay_xy [centroid $leaves]
+        set relay [tree_buffer q_tree_group$group_index $root $relay_xy $top]
+        set leaf_index 0
+        foreach cluster $clusters leaf $leaves {
+            set master [expr {[llength $cluster] > [env_setting Q_LEAF_SMALL_LOAD] ? [env_setting Q_LEAF_BUFFER] : [env_setting Q_LEAF_SMALL_BUFFER]}]
+            set net [tree_buffer q_tree_group${group_index}_leaf$leaf_index $master [lrange $leaf 1 2] $relay]
+            foreach point $cluster { [lindex $point 0] connect $net }
+            incr leaf_index
+        }
+        puts [format "q tree: group %d, %d sinks under %d leaves, relay at (%.1f, %.1f)" $group_index [llength $group] \
+            [llength $clusters] [expr {[lindex $relay_xy 0] / double($dbu)}] [expr {[lindex $relay_xy 1] / double($dbu)}]]
+        incr group_index
+    }
+    puts "q tree: [llength $sinks] sinks, [llength $buffers] buffers of the tree builder replaced"
+}
+
+set q_mux_net [net_of_pin $q_mux/Y]
+rebuild_q_tree $q_mux_net
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -307,6 +438,55 @@ set taps [lsort -unique -index 0 $taps]
 puts [format "taps: %d clk_fs tree nets" [llength $taps]]
 
 # ---------------------------------------------------------------------------
+# SRAMs
+# ---------------------------------------------------------------------------
+
+# Each SRAM clock pin takes a buffer of its own beside the pin. The four
+# buffers hang on one relay above the middle of the SRAM row, fed by a
+# root buffer of their own beside the clk_q mux, so that the SRAMs come
+# as many buffers after the mux as the registers and their long wires
+# load neither the mux nor the register tree. Run T22, which hung them on
+# the register tree's nets, had them 563 to 621 ps for a register mean
+# of 575 ps at SS. An SRAM that comes more than half a DELAY_STEP ahead
+# of the mean clk_q register arrival is delayed by cells ahead of its
+# buffer.
+set sram_master [$db findMaster [env_setting SRAM_BUFFER]]
+set sram_buffers {}
+foreach iterm $sram_pins {
+    set sram [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found sram_x sram_y
+    set buffer [odb::dbInst_create $block $sram_master ${sram}_clock_buffer]
+    $buffer setLocation [expr {int($sram_x) + 2 * [$sram_master getHeight]}] [expr {int($sram_y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${sram}_clock]
+    [output_iterm $buffer] connect $net
+    $iterm connect $net
+    lappend sram_buffers [list $buffer {*}[$buffer getLocation]]
+}
+set sram_root [tree_buffer q_tree_sram_root [env_setting CLOCK_ROOT_BUFFER] \
+    [[[$q_mux_net getFirstOutput] getInst] getLocation] $q_mux_net]
+lassign [centroid $sram_buffers] relay_x relay_y
+set sram_relay [tree_buffer q_tree_sram [env_setting CLOCK_ROOT_BUFFER] \
+    [list $relay_x [expr {$relay_y + 4 * [$sram_master getHeight]}]] $sram_root]
+foreach item $sram_buffers { [[lindex $item 0] findITerm A] connect $sram_relay }
+estimate_parasitics -placement
+set q_mean [mean_register_arrival clk_q $corner]
+foreach item $sram_buffers {
+    set buffer [lindex $item 0]
+    set sram [string range [$buffer getName] 0 end-[string length _clock_buffer]]
+    set count 0
+    set arrival [clock_arrival_of $sram/clk clk_q $corner]
+    while {$arrival < $q_mean - [env_setting DELAY_STEP] / 2.0} {
+        insert_buffer -buffer_cell [env_setting DELAY_BUFFER] -load_pins [get_pins [$buffer getName]/A] \
+            -buffer_name ${sram}_delay -net_name ${sram}_delay
+        estimate_parasitics -placement
+        set arrival [clock_arrival_of $sram/clk clk_q $corner]
+        incr count
+    }
+    puts [format "sram: %s/clk %.1f ps for a register mean of %.1f ps, %d delay cells" $sram $arrival $q_mean $count]
+}
+
+# ---------------------------------------------------------------------------
 # Divider
 # ---------------------------------------------------------------------------
 
@@ -332,31 +512,8 @@ puts [format "divider: %s on %s at %.1f ps, latest clk_fs register %.1f ps, top 
     [$divider getName] [$net getName] [clock_arrival_of [$divider getName]/CLK clk_fs $corner] $fs_latest $q_mean $band_q]
 
 # ---------------------------------------------------------------------------
-# SRAMs and forwarded clocks
+# Forwarded clocks
 # ---------------------------------------------------------------------------
-
-# Each SRAM clock pin takes a buffer of its own beside the pin, hung on
-# the clk_q tree net that brings it nearest the mean clk_q register arrival.
-# The candidates are tried from SRAM_LEAD ahead of the mean, because the
-# buffer and its wire from a distant tap add 40 to 70 ps.
-set q_root [net_of_pin $q_mux/Y]
-set q_taps [tree_taps $q_root clk_q $corner]
-set q_mean [mean_register_arrival clk_q $corner]
-set sram_lead [env_setting SRAM_LEAD]
-set sram_master [$db findMaster [env_setting SRAM_BUFFER]]
-foreach iterm $sram_pins {
-    set sram [[$iterm getInst] getName]
-    lassign [$iterm getAvgXY] found sram_x sram_y
-    set buffer [odb::dbInst_create $block $sram_master ${sram}_clock_buffer]
-    $buffer setLocation [expr {int($sram_x) + 2 * [$sram_master getHeight]}] [expr {int($sram_y)}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${sram}_clock]
-    [output_iterm $buffer] connect $net
-    $iterm connect $net
-    lassign [best_tap [$buffer findITerm A] [taps_near $q_taps [expr {$q_mean - $sram_lead}] 16] \
-        [list clock_arrival_of $sram/clk clk_q $corner] $q_mean] tap arrival
-    puts [format "sram: %s/clk on %s, %.1f ps for %.1f ps" $sram [$tap getName] $arrival $q_mean]
-}
 
 # clk_att and lane_clk leave from the leaf net that clocks most of their
 # registers (the attenuator word and the lane outputs), and the rest of
@@ -428,7 +585,7 @@ while {[llength $queue] > 0} {
 }
 set kept 0
 foreach inst [$block getInsts] {
-    if {[regexp {^(trunk_|root_delay|u_band_[a-z0-9]+_delay|u_coef_ram_.*_clock_buffer)} [$inst getName]]} {
+    if {[regexp {^(trunk_|root_delay|u_band_[a-z0-9]+_delay|u_coef_ram_.*_(clock_buffer|delay))} [$inst getName]]} {
         $inst setDoNotTouch 1
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

@@ -17,9 +17,10 @@ top_route_env = REPORT_DIR=$(TOP_REPORTS) LIBS_FF='$(LIBS_FF)' \
 # (the first 2.0 band, 109.6 to 175.0 and 297.8 to 311.9 ps). FS_LEAD puts
 # the top's clk_fs registers ahead of the bands' so that the divider,
 # held within DIVIDER_LEAD of the latest top clk_fs register, can clock
-# the top clk_q tree late enough for the bands' clk_q. SRAM taps are
-# tried from SRAM_LEAD ahead of the mean clk_q register arrival, and the
-# root delay cells stand ROOT_PITCH (um) apart.
+# the top clk_q tree late enough for the bands' clk_q. The top clk_q tree
+# parts its sinks into groups at gaps over Q_TREE_GAP um, with leaves of
+# Q_LEAF_BUFFER, or Q_LEAF_SMALL_BUFFER for Q_LEAF_SMALL_LOAD sinks or
+# fewer, and the root delay cells stand ROOT_PITCH (um) apart.
 # The repair stages keep ECO_MARGIN of hold and ECO_SETUP_MARGIN of setup
 # on the routed database. The setup margin lies above the power recovery's
 # floor of 10 ps at SS in func, which a routed top at +9.7 ps (run T16 of
@@ -42,7 +43,8 @@ top_cts_env = \
     CLOCK_GATE_TOLERANCE=8 CLOCK_GATE_REACH=30 CLOCK_GATE_TRIES=6 CLOCK_GATE_SPAN=40 \
     BAND_FS_LATENCY=$(BAND_FS_LATENCY) BAND_Q_LATENCY=$(BAND_Q_LATENCY) \
     DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL DIVIDER_DATA_BUFFER=BUFx2_ASAP7_75t_L DIVIDER_LEAD=76 FS_LEAD=39 \
-    SRAM_BUFFER=BUFx4_ASAP7_75t_SL SRAM_LEAD=60 \
+    SRAM_BUFFER=BUFx4_ASAP7_75t_SL Q_TREE_GAP=30 Q_LEAF_BUFFER=BUFx8_ASAP7_75t_SL \
+    Q_LEAF_SMALL_BUFFER=BUFx4_ASAP7_75t_SL Q_LEAF_SMALL_LOAD=12 \
     TRUNK_BUFFER=BUFx12f_ASAP7_75t_SL DELAY_BUFFER=BUFx4_ASAP7_75t_SL DELAY_STEP=20 ROOT_PITCH=8 \
     SETUP_MARGIN=10 HOLD_MARGIN=15 PORT_BUFFER=BUFx4_ASAP7_75t_L ECO_MARGIN=5 \
     ECO_SETUP_MARGIN=15
@@ -98,7 +100,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).hash
 	@echo "stage: $(TOP_NAME) $(1)"
 	@env $$(top_env) $$(top_route_env) $$(top_cts_env) $$(top_adc_env) $$(top_skew_env) $$(top_grt_env) $(4) \
 	    $$(call run_pnr,$(TOP_DIR)/$(2).tcl,$(TOP_BUILD)/$(1).log)
-	@grep -h "^trunk:\|^band:\|^root:\|^divider:\|^adc:\|^skew:\|^sram:\|^forward:\|^bypass:\|^slack:\|^route:\|^taps:" \
+	@grep -h "^q tree:\|^trunk:\|^band:\|^root:\|^divider:\|^adc:\|^skew:\|^sram:\|^forward:\|^bypass:\|^slack:\|^route:\|^taps:" \
 	    $(TOP_BUILD)/$(1).log || true
 endef
 

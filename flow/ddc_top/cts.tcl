@@ -66,16 +66,26 @@ set cfg_mux u_top_clocks.u_clk_cfg_mux.u_mux
 foreach mux [list $q_mux $cfg_mux] { [[inst_of $mux] findITerm B1] disconnect }
 
 # The divider flop drives the clk_q mux through inverters or buffers.
+# Synthesis left an INVx1 of the regular Vt there, 18.6 ps of the 116 ps
+# from the divider's clock pin to the clk_q mux output at SS (run T26,
+# ddc16_top), and its slow edge slowed the mux: each inverter of that way
+# becomes DIVIDER_INVERTER.
 set net [[[inst_of $q_mux] findITerm A1] getNet]
+set inverters 0
 while 1 {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { error "cts.tcl: $q_mux/A1 has no driver" }
-    if {[[[$driver getInst] getMaster] isSequential]} break
-    set net [[[$driver getInst] findITerm A] getNet]
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} break
+    if {[string match INV* [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster [env_setting DIVIDER_INVERTER]]
+        incr inverters
+    }
+    set net [[$inst findITerm A] getNet]
 }
 set divider [$driver getInst]
 $divider swapMaster [$db findMaster [env_setting DIVIDER_FLOP]]
-puts "divider: [$divider getName] drives $q_mux/A1"
+puts "divider: [$divider getName] drives $q_mux/A1 through $inverters inverters"
 
 # The divider's output is a clock net, which hold repair leaves alone, so
 # its data loads (the counter and the next scan input) go behind a buffer

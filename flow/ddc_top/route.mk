@@ -21,6 +21,10 @@ top_route_env = REPORT_DIR=$(TOP_REPORTS) LIBS_FF='$(LIBS_FF)' \
 # parts its sinks into groups at gaps over Q_TREE_GAP um, with leaves of
 # Q_LEAF_BUFFER, or Q_LEAF_SMALL_BUFFER for Q_LEAF_SMALL_LOAD sinks or
 # fewer, and the root delay cells stand ROOT_PITCH (um) apart.
+# DIVIDER_LEAD stands 14 ps inside the 80 ps limit on a level's skew:
+# on the routed 16-tap top the divider came 12.6 ps further ahead of the
+# latest top clk_fs register than at the tree stage (66.8 to 79.4 ps at SS,
+# run T29, with a lead of 76).
 # The repair stages keep ECO_MARGIN of hold and ECO_SETUP_MARGIN of setup
 # on the routed database. The setup margin lies above the power recovery's
 # floor of 10 ps at SS in func, which a routed top at +9.7 ps (run T16 of
@@ -42,7 +46,7 @@ top_cts_env = \
     CLOCK_WIRE_LAYER=M5 TAP_CORNER=SS CLOCK_GATE_CLASSES='12 ICGx3_ASAP7_75t_SL 24 ICGx5_ASAP7_75t_SL' \
     CLOCK_GATE_TOLERANCE=8 CLOCK_GATE_REACH=30 CLOCK_GATE_TRIES=6 CLOCK_GATE_SPAN=40 \
     BAND_FS_LATENCY=$(BAND_FS_LATENCY) BAND_Q_LATENCY=$(BAND_Q_LATENCY) \
-    DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL DIVIDER_DATA_BUFFER=BUFx2_ASAP7_75t_L DIVIDER_LEAD=76 FS_LEAD=39 \
+    DIVIDER_FLOP=SDFHx4_ASAP7_75t_SL DIVIDER_INVERTER=INVx3_ASAP7_75t_SL DIVIDER_DATA_BUFFER=BUFx2_ASAP7_75t_L DIVIDER_LEAD=66 FS_LEAD=39 \
     SRAM_BUFFER=BUFx4_ASAP7_75t_SL Q_TREE_GAP=30 Q_LEAF_BUFFER=BUFx8_ASAP7_75t_SL \
     Q_LEAF_SMALL_BUFFER=BUFx4_ASAP7_75t_SL Q_LEAF_SMALL_LOAD=12 \
     TRUNK_BUFFER=BUFx12f_ASAP7_75t_SL DELAY_BUFFER=BUFx4_ASAP7_75t_SL DELAY_STEP=20 ROOT_PITCH=8 \

@@ -58,11 +58,11 @@ endif
 # ---------------------------------------------------------------------------
 
 # Both levels rebuilt byte for byte against the sums of their first builds
-# (B25 as rebuilt at 047132c, T24)
+# (B25 as rebuilt at 047132c, T30)
 DDC16_BAND_DEF := 709f2b6860f0269f043f8352dcacfd5953b90459720d4908c42e3dffef3a5aff
-DDC16_TOP_DEF  := 9f91ebd61a3d8605ae09c8447e31b0295d855170b690e958a8e677963fc830c2
+DDC16_TOP_DEF  := e679b2eea4bec8d3782217421ddf941eee2612d5bddeb0ba2793c79a63e68b61
 
 .PHONY: ddc16-release-sums
 ddc16-release-sums: $(BAND_FINAL).odb $(TOP_FINAL).odb
 	@$(call release_sum,3.0 band B25,$(BAND_FINAL).def,$(DDC16_BAND_DEF))
-	@$(call release_sum,3.0 top T24,$(TOP_FINAL).def,$(DDC16_TOP_DEF))
+	@$(call release_sum,3.0 top T30,$(TOP_FINAL).def,$(DDC16_TOP_DEF))

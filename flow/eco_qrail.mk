@@ -207,17 +207,17 @@ eco-qrail-picture: doc/images/ddc_band_qrail_eco.png
 # ---------------------------------------------------------------------------
 
 # The ECO changes no top: its final files are those of the 2.0
-# configuration's top, run T22, and its DEF must carry T22's sum. Its GDS
+# configuration's top, run T27, and its DEF must carry T27's sum. Its GDS
 # is streamed again with the ECO band's GDS, and flat timing and the clock
 # report judge it on the new views.
 ECO_TOP     := $(ECO_DIR)/ddc_top
 ECO_TOP_GDS := $(ECO_TOP)/final.gds
-TOP_DEF_T22 := 13adddb93e48e4bb20f9ff7bec57d52bd01459dc5ba4bb94ff9400da67ee2ed0
+TOP_DEF_T27 := 05c09875b19ed20359473f5c3a2b11b74ec1341c5ba7c6f91a7627ff82d849f0
 
 # $(call def_sum_check,NAME,DEF)
 def_sum_check = sum=$$(sha256sum < $(2) | cut -d' ' -f1); \
-    if [ "$$sum" != "$(TOP_DEF_T22)" ]; then echo "$(1): $(2) is not T22's DEF (sha256 $$sum)"; exit 1; fi; \
-    echo "$(1): $(2) is T22's DEF"
+    if [ "$$sum" != "$(TOP_DEF_T27)" ]; then echo "$(1): $(2) is not T27's DEF (sha256 $$sum)"; exit 1; fi; \
+    echo "$(1): $(2) is T27's DEF"
 
 $(ECO_TOP)/7_power.def: $(TOP_FINAL).odb
 	@mkdir -p $(ECO_TOP)
@@ -242,7 +242,7 @@ eco-qrail-top-case: $(ECO_TOP)/7_power.def
 	@mkdir -p $(ECO_TOP)/cases
 	@python3 tests/cases/def_move_cell.py $(ECO_TOP)/7_power.def $(ECO_TOP)/cases/moved.def > /dev/null
 	@if ( $(call def_sum_check,top case,$(ECO_TOP)/cases/moved.def) ) > $(ECO_TOP)/cases/moved.log 2>&1; then \
-	    echo "FAIL eco_top_moved: a DEF with a moved cell was taken as T22's"; exit 1; fi
+	    echo "FAIL eco_top_moved: a DEF with a moved cell was taken as T27's"; exit 1; fi
 	@echo "ok   eco_top_moved: $$(cat $(ECO_TOP)/cases/moved.log)"
 
 # ---------------------------------------------------------------------------
@@ -250,7 +250,7 @@ eco-qrail-top-case: $(ECO_TOP)/7_power.def
 # ---------------------------------------------------------------------------
 
 # The 2.0 checks run again with the patched sources, the ECO band's
-# netlist, views and chain report, and the top's T22 netlist.
+# netlist, views and chain report, and the top's T27 netlist.
 ECO_SIM_RTL      := $(addprefix $(ECO_SRC)/,$(SIM_RTL))
 ECO_BENCH_FILES  := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_BAND_NETLIST := $(ECO_STAGES)/eco_final.v
@@ -314,7 +314,7 @@ eco-qrail-sim-bench: $(ECO_SRC)/applied.txt $(SIM_SRAM_STORE)
 	    +test=qinv_qrail)
 
 # Chain lengths and polarities from the ECO stage's report. The top's own
-# chains 8 and 9 are those of T22.
+# chains 8 and 9 are those of T27.
 eco-qrail-scan: SCAN_REPORT = $(ECO_SCAN_REPORT)
 eco-qrail-scan: $(SCAN_CELLS) $(ECO_STAGES)/eco_final.odb $(ECO_TOP)/7_power.def $(TOP_BUILD)/3_place.odb
 	$(call scan_inputs,$(ECO_BAND_NETLIST) $(ECO_SCAN_REPORT) $(ECO_TOP)/7_power.v $(SCAN_TOP_LOG))
@@ -331,7 +331,7 @@ eco-qrail-scan-case: $(SCAN_CELLS) $(ECO_STAGES)/eco_final.odb $(STAGE_DIR)/6_pl
 	    $(SCAN_CELLS),SCAN,gate,$(call band_chain_args,0))
 
 # Flat timing and the clock report read the ECO band's netlist and SPEF
-# and the top's T22 files. The make of each check is given the ECO's files
+# and the top's T27 files. The make of each check is given the ECO's files
 # in place of the 2.0 ones and names no prerequisite: this make has built
 # them, and a stamp read with the replaced names would run 2.0 stages again.
 ECO_FLAT_VARIABLES = FLAT_DIR=$(ECO_TOP)/flat BAND_NETLIST=$(ECO_VIEWS)/ddc_band.v VIEW_DIR=$(ECO_VIEWS) \
@@ -437,7 +437,7 @@ eco-qrail-floorplan-cases: $(ECO_STAGES)/eco_final.odb
 
 # The 2.0 hand-off rules run again on the ECO's layouts and views, into a
 # folder beside the 2.0 views, with a manifest that names the ECO runs.
-HANDOFF_RUNS_2.1 ?= ddc_band=B24 ddc_top=T23
+HANDOFF_RUNS_2.1 ?= ddc_band=B24 ddc_top=T28
 ECO_HANDOFF      := $(BUILD)/handoff-2.1
 
 ECO_HANDOFF_VARIABLES = HANDOFF=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO_HANDOFF).work HANDOFF_SETS=2.1 \
@@ -462,7 +462,8 @@ endif
 
 # The layouts rebuilt byte for byte: the 2.0 band (B23) and the 2.1 band
 # (B24) against the DEF sums of their release records, and the top with
-# the register port mends (T22) against the sum of its first build
+# the register port mends and the three-level clk_q tree (T27) against
+# the sum of its first build
 RELEASE_2_1_BAND_DEF := 20f04f1cf25213402606cdf85960cd360fda5cae4fd0e2218d0e7cbb6ec7a4da
 
 # $(call release_sum,NAME,DEF,SUM)
@@ -473,7 +474,7 @@ release_sum = sum=$$(sha256sum < $(2) | cut -d' ' -f1); \
 .PHONY: release-sums
 release-sums: $(BAND_FINAL).odb $(TOP_FINAL).odb $(ECO_STAGES)/eco_final.odb
 	@$(call release_sum,2.0 band B23,$(BAND_FINAL).def,$(RELEASE_2_0_BAND_DEF))
-	@$(call release_sum,2.x top T22,$(TOP_FINAL).def,$(TOP_DEF_T22))
+	@$(call release_sum,2.x top T27,$(TOP_FINAL).def,$(TOP_DEF_T27))
 	@$(call release_sum,2.1 band B24,$(ECO_STAGES)/eco_final.def,$(RELEASE_2_1_BAND_DEF))
 
 # Targets of make signoff after the 2.0 ones, band before top

@@ -19,8 +19,8 @@ else
 HANDOFF_SETS     ?= 2.0
 endif
 HANDOFF_RUNS_1.0 ?= ddc_band=B14 ddc_top=T10
-HANDOFF_RUNS_2.0 ?= ddc_band=B23 ddc_top=T22
-HANDOFF_RUNS_3.0 ?= ddc16_band=B25 ddc16_top=T24
+HANDOFF_RUNS_2.0 ?= ddc_band=B23 ddc_top=T27
+HANDOFF_RUNS_3.0 ?= ddc16_band=B25 ddc16_top=T30
 HANDOFF_RUNS      = $(foreach set,$(HANDOFF_SETS),$(HANDOFF_RUNS_$(set)))
 
 # Final band stage and band constraints of the set

@@ -236,9 +236,9 @@ the same form.
    * - C3
      - medium
      - The SRAM clock pins are the latest clk_q sinks, 40 to 70 ps behind the top clk_q registers, and top-to-L1 clk_q is already 91 ps at SS, so balancing the bands alone cannot meet 100 ps across the levels.
-     - The SRAM clocks are tapped earlier on the clk_q tree, and a stage on the routed database measures the extracted arrivals and trims the band and SRAM delay chains.
+     - The SRAM clocks hang on a relay of their own, fed beside the clk_q mux, as many buffers after the mux as the top clk_q registers, and a stage on the routed database measures the extracted arrivals and trims the band delay chains.
      - Clock report at SS, TT and FF on the routed top.
-     - passed: clock report of run T10, clk_q across the levels 75.8, 58.6 and 54.1 ps at SS, TT and FF
+     - passed: clock report of runs T27 and T30, clk_q across the levels 82.3 and 71.3 ps at SS, 59.4 and 54.0 ps at TT, 57.0 and 46.7 ps at FF (T10: 75.8, 58.6 and 54.1 ps)
    * - C4
      - medium
      - One band view serves both of the top's modes. Written with scan_en at 1 it loses the D checks of about 189 band inputs in func, and written with test_mode free it mixes the bypass clock into every clk_q arc.

@@ -635,10 +635,18 @@ clk_h and clk_q trees                                     180 ps
 The top divider sits mid-strip, and its clk_q tree (four SRAMs and the
 lane registers across about 400 um) is balanced to within 100 ps of every
 band's clk_q. The attenuator registers and clk_att share one clock
-buffer, as do the lane registers and lane_clk. SRAM clock pins join the
-top clk_q register tree after it is built, on taps tried from 60 ps ahead
-of the mean clk_q register arrival so that they do not trail the
-registers.
+buffer, as do the lane registers and lane_clk. The top clk_q tree has
+three levels of buffers after the clock mux: a root buffer beside the
+mux, one relay for each group of sinks (the groups part where the sinks
+leave a gap of more than 30 um along the strip) and leaf buffers over
+clusters of at most 24 sinks. Each SRAM clock pin takes a buffer beside
+the pin, and the four hang on one relay above the middle of the SRAM
+row, fed by a second root buffer beside the mux, so that the SRAMs come
+as many buffers after the mux as the registers and their long wires load
+neither the mux nor the register tree. An SRAM that would come more
+than 10 ps ahead of the mean clk_q register arrival is delayed by cells
+ahead of its buffer. The inverter between the divider flop and the clk_q
+mux is an INVx3 SLVT cell.
 
 The trunk's wires come out faster when routed than the placement
 estimate gives, so the band pins are balanced again on the routed layout

@@ -140,8 +140,41 @@ and T24 with the sums of their first builds and ended as follows.
 The own clock report of the same make failed at SS as above; its other
 own checks passed.
 
-6 Not checked
+6 Top T30
+=========
+
+T30 is T24's top with the flow's own three-level clk_q tree, the
+divider's inverter as an INVx3 SLVT cell and a divider lead of 66 ps
+(register port mends record). At the tree stage the top clk_q registers
+come 515.7 ps for the bands' 492.2 ps at SS (T24: the tree builder's
+clk_q tree, 5 to 6 levels deep). The own clock report passes at SS, TT
+and FF: across the levels clk_fs spreads 70.8, 54.8 and 50.4 ps and
+clk_q 71.3, 54.0 and 46.7 ps, and within the top clk_fs 59.4 ps and
+clk_q 57.0 ps at SS. T29, the same top with a divider lead of 76 ps,
+passed too but spread its top clk_fs level 79.4 ps against 80 ps.
+
+The ``make -k -j3 signoff`` of a clean checkout at 75362cd rebuilt B25
+with the sum of its first build and T30 with the sum of its first build
+at 852808a with the scripts of d0f55a3, and ended as follows.
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc16_band: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ddc16_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+On T30 setup is +26.1 ps at SS in func (goal +10 ps), hold +14.2 ps in
+func and +14.1 ps in shift at FF, clock pin slew 44.0 ps at TT (60 ps
+allowed), drop 1.21% (2.5% allowed), the top's own cells 1.944 mW at SS
+on the workload (goal 2.45 mW) and 31.51 mW in all, and the cell area
+1,069.7 um2. The band's figures are those of B25 in section 4. The own
+checks of the same make passed, the clock report at SS, TT and FF
+among them.
+
+7 Not checked
 =============
 
-The clock report's misses on T24 are not mended, so release 3.0 is not
-complete.
+``signoff run --release`` of both ddc16 levels is given in the README's
+release history once run. The ddc16 band outline is a goal of the
+band's configuration, not a locked limit, and the top's band latencies
+and spreads come from B25 as built before its outline counted the spare
+groups.

@@ -95,45 +95,101 @@ its strip, which the clones' clock nets cross.
 ===========  ==================================  =============================
 Run          Configuration                       Carries the mends
 ===========  ==================================  =============================
-T22          ddc_top on B23 (2.0)                yes
-T23          T22 streamed with B24 (2.1)         yes
-T24          ddc16_top on B25 (3.0)              yes
+T27          ddc_top on B23 (2.0)                yes
+T28          T27 streamed with B24 (2.1)         yes
+T30          ddc16_top on B25 (3.0)              yes
+T22 to T26,  earlier builds of the mended tops   yes (replaced by T27, T28
+T29                                              and T30)
 T19, T20     2.0 and 2.1 as released             no (built at b712c78 and
                                                  earlier)
 T21          ddc16 first build                   no
 ===========  ==================================  =============================
 
-The sign-off figures of the new tops against those of the tops before
-the mends are given in the following table, from the ``make -k -j3
-signoff`` of a clean checkout at 852808a (T22, T24), the release 2.0
-record (T19) and the clean ddc16 build at 38aad5f (T21). Skew across
-the levels is the own clock report at SS.
+The first mended tops, T22 to T24, passed sign-off but missed the own
+clock report at SS: across the levels clk_fs spread 117.7 ps on T22 and
+T23 and 105.5 ps on T24, clk_q 114.2 and 103.8 ps, against 100 ps, and
+the ddc16 top's clk_q spread 83.4 ps within the level against 80 ps.
+With the mended RTL the tree builder had built the top's clk_q tree five
+to six levels deep at 188 to 196 ps from the clock mux; the same flow on
+the RTL of b712c78, run again to the tree stage on B23, built three to
+four levels at 112 to 129 ps. The tree builder's -useful_skew 0,
+-may_skew 0 and -no_tree_balance left the tree as it was, and
+-no_timing, -no_insertion_delay and a clk_q tree built in a call of its
+own left it three to seven levels deep, with the top clk_q registers 14
+to 72 ps after the bands' at the tree stage (trials on T22's
+placement). The
+builder put a second-level buffer between the register groups at the
+mux and those 180 um east of it, and balanced the free registers
+against the gated ones with levels of its own. At the divider's
+earliest allowed tap the top's clk_q registers came 58 ps after the
+bands', and the balance stage moved the band pins to 222 ps at SS,
+between what clk_fs and clk_q want, and met neither.
 
-=================================  ==========  ==========  ==========  ==========
-Figure                             T19         T22         T21         T24
-=================================  ==========  ==========  ==========  ==========
-Setup, func, SS                    +21.9 ps    +26.8 ps    +20.9 ps    +25.8 ps
-Hold, func and shift, FF           +12.2,      +12.9,      +8.0,       +11.5,
-                                   +12.2 ps    +9.7 ps     +4.1 ps     +11.9 ps
-Clock pin slew, TT (60 ps)         54.5 ps     36.6 ps     71.1 ps     43.8 ps
-Static drop                        0.89%       0.84%       1.21%       1.21%
-Top's own cells, SS                2.110 mW    2.185 mW    1.935 mW    1.968 mW
-Skew across the levels, clk_fs     94.9 ps     117.7 ps    82.8 ps     105.5 ps
-Skew across the levels, clk_q      91.8 ps     114.2 ps    83.4 ps     103.8 ps
-Top clk_q skew in the level        62.3 ps     56.0 ps     32.5 ps     83.4 ps
-Sign-off                           PASS (29)   PASS (29)   FAIL        PASS (29)
-=================================  ==========  ==========  ==========  ==========
+The flow now replaces the builder's clk_q tree with one of three levels
+(Kandy-DDC specification, section 12): a root buffer beside the mux, a
+relay for each group of sinks and leaf buffers over clusters of at most
+24 sinks, with the SRAMs on a relay of their own fed by a second root
+buffer beside the mux. Tapped on the best of the tree's nets, as before,
+three SRAMs took the mux's own net, whose load then made every clk_q
+register about 100 ps later (a trial on T22's placement). The divider's INVx1 of the regular Vt,
+which took 18.6 ps and gave the mux a 48 ps edge on T26, is an INVx3
+SLVT cell from T27 on, and the divider lead is 66 ps from T30 on: with
+76 ps the routed T29 spread its top clk_fs level 79.4 ps against 80 ps.
+At the tree stage at SS the top clk_q registers come as follows.
 
-Sign-off of both new tops passes, and the own clock report fails at SS
-on both (and on T23). With the mended RTL the tree builder built the
-top's clk_q tree five to six levels deep at 188 to 196 ps from the clock
-mux; the same flow on the RTL of b712c78, run again to the tree stage
-on B23, built three to four levels at 112 to 129 ps. At the divider's
-earliest allowed tap the top's clk_q registers then come 58 ps after the
-bands' (0.5 ps at b712c78), and the balance stage moves the band pins to
-222 ps at SS, between what clk_fs and clk_q want, and meets neither.
-The tree builder's -useful_skew 0 and -no_tree_balance left the tree as
-it was. This stays open.
+=======  ===========================================  ==============  ==============
+Run      Tree                                         Top clk_q       Bands' clk_q
+=======  ===========================================  ==============  ==============
+T22      tree builder                                 575.4 ps        517.5 ps
+T25      three levels                                 525.3 ps        517.5 ps
+T27      three levels, divider inverter INVx3 SLVT    513.1 ps        517.5 ps
+T26      three levels (ddc16)                         506.1 ps        492.2 ps
+T29      three levels, inverter (ddc16)               494.9 ps        492.2 ps
+T30      three levels, inverter, lead 66 ps (ddc16)   515.7 ps        492.2 ps
+=======  ===========================================  ==============  ==============
+
+The own clock report on the routed tops at SS, TT and FF, with no miss
+on T25 to T30, gives the following skews.
+
+==========================================  ==========  ==========  ==========  ==========  ==========
+Figure                                      T22         T27         T28         T24         T30
+==========================================  ==========  ==========  ==========  ==========  ==========
+clk_fs across the levels, SS, TT, FF (ps)   117.7 SS    81.6,       81.6 SS     105.5 SS    70.8,
+                                                        58.0, 53.1                          54.8, 50.4
+clk_q across the levels, SS, TT, FF (ps)    114.2 SS    82.3,       82.2 SS     103.8 SS    71.3,
+                                                        59.4, 57.0                          54.0, 46.7
+Top clk_fs in the level, SS (ps)            59.2        59.0        59.0        n/r         59.4
+Top clk_q in the level, SS (ps)             56.0        50.7        50.7        83.4        57.0
+==========================================  ==========  ==========  ==========  ==========  ==========
+
+The sign-off figures of the tops against those of the tops before the
+mends are given in the following table, from the ``make -k -j3
+signoff`` of clean checkouts at 75362cd (T27, T30) and 852808a (T22,
+T24), the release 2.0 record (T19) and the clean ddc16 build at 38aad5f
+(T21). Skew across the levels is the own clock report at SS.
+
+=================================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                             T19         T22         T27         T21         T24         T30
+=================================  ==========  ==========  ==========  ==========  ==========  ==========
+Setup, func, SS                    +21.9 ps    +26.8 ps    +29.0 ps    +20.9 ps    +25.8 ps    +26.1 ps
+Hold, func and shift, FF           +12.2,      +12.9,      +11.5,      +8.0,       +11.5,      +14.2,
+                                   +12.2 ps    +9.7 ps     +11.5 ps    +4.1 ps     +11.9 ps    +14.1 ps
+Clock pin slew, TT (60 ps)         54.5 ps     36.6 ps     37.4 ps     71.1 ps     43.8 ps     44.0 ps
+Static drop                        0.89%       0.84%       0.84%       1.21%       1.21%       1.21%
+Top's own cells, SS                2.110 mW    2.185 mW    2.082 mW    1.935 mW    1.968 mW    1.944 mW
+Skew across the levels, clk_fs     94.9 ps     117.7 ps    81.6 ps     82.8 ps     105.5 ps    70.8 ps
+Skew across the levels, clk_q      91.8 ps     114.2 ps    82.3 ps     83.4 ps     103.8 ps    71.3 ps
+Top clk_q skew in the level        62.3 ps     56.0 ps     50.7 ps     32.5 ps     83.4 ps     57.0 ps
+Sign-off                           PASS (29)   PASS (29)   PASS (29)   FAIL        PASS (29)   PASS (29)
+=================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Sign-off of T27 and T30 passes, and so does every own check of the same
+make, the clock report at SS, TT and FF among them, with no miss. The
+three-level tree took 83 um2 of cells off the 2.x top (1,279.8 to
+1,196.8 um2 by sign-off) and 28 um2 off the 16-tap top, and with them
+0.103 mW and 0.024 mW of the tops' own cells at SS. Setup at SS rose by
+2.2 ps on T27 and 0.3 ps on T30; hold at FF fell by 1.4 ps in func on
+T27 and rose by 1.8 ps in shift, and rose on T30 in both modes.
 
 4 Not checked
 =============

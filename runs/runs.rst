@@ -78,6 +78,12 @@ T21   top    410807e  route      +64.0 / 0       none            +25.0 / 0      
 T22   top    852808a  route      +82.4 / 0       none            +58.5 / 0       +14.4 / 0       0         1,279.8  0
 T23   top    852808a  none       +82.4 / 0       none            +58.5 / 0       +14.4 / 0       0         n/r      0
 T24   top    852808a  route      +82.3 / 0       none            +45.0 / 0       +14.2 / 0       0         1,097.8  0
+T25   top    97fff24  route      +77.8 / 0       none            +72.7 / 0       +13.7 / 0       0         n/r      0
+T26   top    97fff24  route      +78.2 / 0       none            +113.9 / 0      +14.4 / 0       0         n/r      0
+T27   top    75362cd  route      +66.1 / 0       none            +91.4 / 0       +13.7 / 0       0         1,196.8  0
+T28   top    75362cd  none       +66.1 / 0       none            +91.4 / 0       +13.7 / 0       0         n/r      0
+T29   top    d0f55a3  route      +45.4 / 0       none            +165.5 / 0      +14.0 / 0       0         n/r      0
+T30   top    75362cd  route      +79.3 / 0       none            +81.9 / 0       +14.4 / 0       0         1,069.7  0
 ====  =====  =======  =========  ==============  ==============  ==============  ==============  ========  =======  ===
 
 Setup figures are WNS / TNS per clock, hold is the worst clock's WNS /
@@ -270,3 +276,16 @@ equal those of the first builds at b04b45a (T22) and 047132c (T24). Run
 T22a at 047132c stopped at global route, one track over on one gcell
 edge at a layer adjustment of 0.25. The record is the register port
 mends record.
+
+Runs T25 to T30 are the same tops with the flow's own three-level clk_q
+tree in place of the tree builder's: T25 (ddc_top) and T26 (ddc16_top)
+with the scripts of 97fff24, T27 (ddc_top on B23) and T29 (ddc16_top)
+with the divider's inverter swapped, as at d0f55a3 but with the divider
+lead still 76 ps, and T30 (ddc16_top) with the scripts of d0f55a3 and
+its lead of 66 ps, with which T27 came out the same. T28 is T27 streamed with B24 and judged on
+its views (2.1). T25, T26, T27 and T29 were first built on the sources
+of 852808a with those scripts; the ``make signoff`` of a clean checkout
+at 75362cd rebuilt T27 and T30 with the DEF sums of their first builds,
+and their rows are from that run. The rows give ``6_final`` before the
+power recovery, with hold the worse of clk_fs and clk_q at FF. The
+record is the register port mends record.

@@ -14,21 +14,21 @@ ddc16_band,synth_cells,9461
 ddc16_band,timed_endpoints,6944
 ddc16_band,wire_length_um,43092.8
 ddc16_top,bench_lane_fs_cycles_per_sample,16
-ddc16_top,cell_area_um2,1097.76
+ddc16_top,cell_area_um2,1069.71
 ddc16_top,core_area_um2,21611.1
 ddc16_top,die_area_um2,37880.9
 ddc16_top,excepted_endpoints,2288
 ddc16_top,exceptions,23
-ddc16_top,hold_slack_ns,0.011508
+ddc16_top,hold_slack_ns,0.014135
 ddc16_top,max_delays_ns,14.4444
 ddc16_top,multicycles,7
 ddc16_top,period_ns,0.888889
-ddc16_top,power_mw,31.5365
-ddc16_top,setup_slack_ns,0.025752
+ddc16_top,power_mw,31.513
+ddc16_top,setup_slack_ns,0.02605
 ddc16_top,synth_cells,5316
 ddc16_top,timed_endpoints,7344
-ddc16_top,top_cells_power_mw,1.96808
-ddc16_top,wire_length_um,173117
+ddc16_top,top_cells_power_mw,1.9444
+ddc16_top,wire_length_um,171178
 ddc_band,bench_lane_fs_cycles_per_sample,16
 ddc_band,cell_area_um2,2281.42
 ddc_band,core_area_um2,3593.24
@@ -88,21 +88,21 @@ ddc_band-qrail,synth_cells,13197
 ddc_band-qrail,timed_endpoints,8872
 ddc_band-qrail,wire_length_um,77685.8
 ddc_top,bench_lane_fs_cycles_per_sample,16
-ddc_top,cell_area_um2,1279.85
+ddc_top,cell_area_um2,1196.81
 ddc_top,core_area_um2,36335.7
 ddc_top,die_area_um2,57678
 ddc_top,excepted_endpoints,3442
 ddc_top,exceptions,23
-ddc_top,hold_slack_ns,0.009653
+ddc_top,hold_slack_ns,0.011487
 ddc_top,max_delays_ns,14.4444
 ddc_top,multicycles,7
 ddc_top,period_ns,0.888889
-ddc_top,power_mw,33.8372
-ddc_top,setup_slack_ns,0.026795
+ddc_top,power_mw,33.7354
+ddc_top,setup_slack_ns,0.029025
 ddc_top,synth_cells,5735
 ddc_top,timed_endpoints,8650
-ddc_top,top_cells_power_mw,2.18514
-ddc_top,wire_length_um,267877
+ddc_top,top_cells_power_mw,2.08245
+ddc_top,wire_length_um,266162
 ddc_top-power,bench_lane_fs_cycles_per_sample,16
 ddc_top-power,cell_area_um2,1202.49
 ddc_top-power,core_area_um2,36335.7

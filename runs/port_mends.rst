@@ -184,7 +184,9 @@ Sign-off                           PASS (29)   PASS (29)   PASS (29)   FAIL     
 =================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 Sign-off of T27 and T30 passes, and so does every own check of the same
-make, the clock report at SS, TT and FF among them, with no miss. The
+make, the clock report at SS, TT and FF among them, with no miss. T28
+ends SIGNOFF PASS ddc_top-qrail (30 passed) with T27's slack and the own
+cells at 2.082 mW. The
 three-level tree took 83 um2 of cells off the 2.x top (1,279.8 to
 1,196.8 um2 by sign-off) and 28 um2 off the 16-tap top, and with them
 0.103 mW and 0.024 mW of the tops' own cells at SS. Setup at SS rose by

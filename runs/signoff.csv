@@ -135,18 +135,18 @@ ddc_top-qinv,synth_cells,5669
 ddc_top-qinv,timed_endpoints,8532
 ddc_top-qinv,wire_length_um,254633
 ddc_top-qrail,bench_lane_fs_cycles_per_sample,16
-ddc_top-qrail,cell_area_um2,1254.7
+ddc_top-qrail,cell_area_um2,1196.81
 ddc_top-qrail,core_area_um2,36335.7
 ddc_top-qrail,die_area_um2,57678
-ddc_top-qrail,excepted_endpoints,3438
+ddc_top-qrail,excepted_endpoints,3442
 ddc_top-qrail,exceptions,23
-ddc_top-qrail,hold_slack_ns,0.012248
+ddc_top-qrail,hold_slack_ns,0.011487
 ddc_top-qrail,max_delays_ns,14.4444
 ddc_top-qrail,multicycles,7
 ddc_top-qrail,period_ns,0.888889
-ddc_top-qrail,power_mw,33.7736
-ddc_top-qrail,setup_slack_ns,0.021893
-ddc_top-qrail,synth_cells,5759
-ddc_top-qrail,timed_endpoints,8626
-ddc_top-qrail,top_cells_power_mw,2.11014
-ddc_top-qrail,wire_length_um,269345
+ddc_top-qrail,power_mw,33.7446
+ddc_top-qrail,setup_slack_ns,0.029025
+ddc_top-qrail,synth_cells,5735
+ddc_top-qrail,timed_endpoints,8650
+ddc_top-qrail,top_cells_power_mw,2.08249
+ddc_top-qrail,wire_length_um,266162

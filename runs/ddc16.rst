@@ -173,8 +173,14 @@ among them.
 7 Not checked
 =============
 
-``signoff run --release`` of both ddc16 levels is given in the README's
-release history once run. The ddc16 band outline is a goal of the
+``signoff run --release`` at the release commit b278130, on these
+layouts, each level in an output folder of its own, ended SIGNOFF PASS
+ddc16_band (28 passed) and SIGNOFF PASS ddc16_top (30 passed), with the
+figures above. Their mutation runs left the survivors that the 2.1
+levels leave: at the top a reset value in band E6's clock control
+(run_first) and bit 0 of the coefficient sequencer's linger count stuck
+at 1, in the band the clock mux's bypass input of the half-band gate
+stuck at 1 and the requantizer clamp's count term stuck at 0. The ddc16 band outline is a goal of the
 band's configuration, not a locked limit, and the top's band latencies
 and spreads come from B25 as built before its outline counted the spare
 groups.

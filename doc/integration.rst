@@ -286,13 +286,15 @@ synchronizer. Because the ASAP7 scan flip-flops have no reset pin, both
 are also asserted synchronously, so each clock must run while its reset
 is low. The resets are given in the following table.
 
-=========  ==============  ========================  ===========================================================
-Reset      Synchronized    Minimum low time          Effect
-=========  ==============  ========================  ===========================================================
-rst_fs_n   on clk_fs       2 clk_fs cycles (1.8 ns)  every clk_fs, clk_h and clk_q register, stretched to at
-                                                     least 64 clk_fs cycles, bands stopped, SRAM contents kept
-rst_cfg_n  on clk_cfg      2 clk_cfg cycles (20 ns)  register port only, the datapath runs on
-=========  ==============  ========================  ===========================================================
+=========  ==============  ===================================  ===========================================================
+Reset      Synchronized    Minimum low time                     Effect
+=========  ==============  ===================================  ===========================================================
+rst_fs_n   on clk_fs       2 clk_fs cycles (1.8 ns)             every clk_fs, clk_h and clk_q register, stretched to at
+                                                                least 64 clk_fs cycles, bands stopped, SRAM contents kept
+rst_cfg_n  on clk_cfg      2 clk_cfg cycles and 1 ns (21 ns),   register port only, the datapath runs on
+                           so that two clk_cfg edges sample it
+                           low
+=========  ==============  ===================================  ===========================================================
 
 While rst_fs_n holds the sample side in reset, the lanes carry 0,
 att_word holds the manual word 32 and lane_clk keeps running. The effect

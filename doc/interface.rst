@@ -397,8 +397,9 @@ cfg_err = 1, because the sample side is still in reset. An access that
 begins in the first clk_cfg cycle after rst_cfg_n rises is held until
 the drain ends and is then performed normally. cfg_ack is low from the
 second clk_cfg edge at which rst_cfg_n is sampled low until the drain
-ends, so with rst_cfg_n low for the minimum of two cycles an access cut
-by the reset is never answered after the release.
+ends, so with rst_cfg_n low for at least its minimum (Kandy-DDC
+integration notes, section 5.1) an access cut by the reset is never
+answered after the release.
 
 A lane can therefore still carry one output after rst_fs_n falls, the
 lane output in frame F when the fall comes after the step to 11 of frame

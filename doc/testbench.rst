@@ -635,10 +635,11 @@ Row read of row 135 of band E6, row    4.0 to 11.5 ns, 6       cfg_err = 1 with 
 =====================================  ======================  ==========================================
 
 In reset_cfg, rst_cfg_n falls after the take and is sampled low at two
-clk_cfg edges, the minimum width, and rises 1.3 ns after the second. The
-master, which rst_cfg_n does not reset, lowers cfg_req at the fall and
-raises a read of QTHR_INIT of band L5 (0x33333) 2.3 ns after the release,
-inside the 4.0 ns input budget. QTHR_INIT of band L1 holds 0x11111. The
+clk_cfg edges, the fewest that its minimum low time (Kandy-DDC
+integration notes, section 5.1) gives, and rises 1.3 ns after the
+second. The master, which rst_cfg_n does not reset, lowers cfg_req at
+the fall and raises a read of QTHR_INIT of band L5 (0x33333) 2.3 ns
+after the release, inside the 4.0 ns input budget. QTHR_INIT of band L1 holds 0x11111. The
 next answer must come no sooner than 32 clk_cfg cycles after the release,
 when the drain of the interface, section 5, has ended, and must carry the
 data of the request then pending. The cases are given in the following

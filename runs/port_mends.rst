@@ -203,5 +203,11 @@ caught (reads at 12.5 and 14.5 ns, writes at 12.5, 20.5 and 24.5 ns),
 though every kind of cut is caught at least once. After a two-cycle
 rst_cfg_n the row written and the register written are not read back;
 only the next answer is judged. An rst_cfg_n sampled low at only one
-edge, which a pulse of two cycles can give when both of its edges meet
-the sampling edge, is not covered by the port's hold on cfg_ack.
+edge, which a pulse of exactly two cycles can give when both of its
+edges meet the sampling edge, is not covered by the port's hold on
+cfg_ack; the port reset comes from the synchronizer's second stage, so
+the acknowledge registered at that one edge reaches the pin in the
+first cycle after the release. Such a pulse is shorter than the minimum
+low time of rst_cfg_n, 2 clk_cfg cycles and 1 ns (Kandy-DDC integration
+notes, section 5.1), which makes two clk_cfg edges sample the pin low;
+the design is as it was, and the bench runs no such pulse.
